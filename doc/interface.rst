@@ -1,0 +1,628 @@
+Yamdrok-MSO interface
+=====================
+
+This document gives what is seen at the ports and registers of the block,
+fully enough to verify it without the RTL. The top level is ``mso_top``. The
+segment partition ``mso_segment`` is placed four times inside it as
+``u_seg0`` to ``u_seg3``, west to east, and its own ports are given at the end.
+Times are in core clocks (7.692 ns) unless a unit is named.
+
+Ports of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 130 MHz
+   * - ``cfg_clk``
+     - in
+     -
+     - configuration clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low, for the top and the core side of every segment
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - configuration reset, active low, for the AXI front end only
+   * - ``rxa_l0_clk`` ... ``rxa_l3_clk``, ``rxb_l0_clk`` ... ``rxb_l3_clk``
+     - in
+     -
+     - recovered lane clocks of link A and link B, 135 MHz at most
+   * - ``rxa_l0_data[39:0]`` ... ``rxb_l3_data[39:0]``
+     - in
+     - own lane clock
+     - four 10-bit symbols a lane clock, the earliest in bits 9:0
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - in
+     - async
+     - lane reset of link A and of link B, active low, asserted while the PHY is unlocked
+   * - ``so0_data[59:0]`` ... ``so3_data[59:0]``
+     - out
+     - core, falling edge
+     - scanout pixel pair of port s: column 2k in bits 29:0 and column 2k+1 in bits 59:30
+   * - ``so0_de`` ... ``so3_de``
+     - out
+     - core, falling edge
+     - data enable: high for the 480 pairs of a line
+   * - ``so0_ls`` ... ``so3_ls``
+     - out
+     - core, falling edge
+     - line strobe: high for one clock at each line start
+   * - ``so0_fs`` ... ``so3_fs``
+     - out
+     - core, falling edge
+     - frame strobe: high together with the line strobe of line 0
+   * - ``axi_*``
+     - in/out
+     - config
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot``
+   * - ``sts_pll_trim[15:0]``
+     - out
+     - core
+     - the PLL trim word in force
+   * - ``sts_locked[3:0]``
+     - out
+     - core
+     - bit s is high while segment s is locked
+   * - ``sts_freerun``
+     - out
+     - core
+     - high while the panel runs on free-run timing (acquisition included)
+   * - ``sts_irq``
+     - out
+     - core
+     - interrupt, high while any enabled event is pending
+   * - ``scan_clk``
+     - in
+     -
+     - test clock, 25 MHz, used only with ``test_mode`` high
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - scan shift enable and test mode; both low in functional use
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in/out
+     - ``scan_clk``
+     - scan chains 0 to 15 run through segments 0 to 3 (four each), 16 to 19 through the top
+
+Segment s takes link A for s = 0 and 1 and link B for s = 2 and 3. Its lane 0
+is lane 2(s mod 2) of that link and its lane 1 is lane 2(s mod 2)+1. Segment 0
+is the leftmost 960 columns of the panel and feeds scanout port 0.
+
+Receive stream
+--------------
+
+Symbols
+~~~~~~~
+
+Each lane clock delivers four 10-bit 8b/10b symbols, the earliest in bits
+9:0. Within a symbol, bit 0 is the first bit on the line (bit *a* of the code
+group *abcdei fghj*). The PHY aligns symbol boundaries. Codes are those of the
+usual 8b/10b table with running disparity. The decoder takes the running
+disparity from the first valid symbol after a lane reset. A symbol that is
+not in the table is a code error, and a valid symbol of the wrong disparity is
+a disparity error. Either is delivered as data 0x00 and counted.
+
+The control symbols in use are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Code
+     - Value with K flag
+     - Meaning
+   * - BS
+     - K28.5
+     - 0xBC
+     - blanking start, begins every line period
+   * - SR
+     - K28.0
+     - 0x1C
+     - BS that also resets the scrambler
+   * - BE
+     - K27.7
+     - 0xFB
+     - blanking end, the active pixels follow
+   * - FS
+     - K30.7
+     - 0xFE
+     - fill start inside a transfer unit
+   * - FE
+     - K23.7
+     - 0xF7
+     - fill end
+   * - SS
+     - K28.2
+     - 0x5C
+     - start of the main stream attributes
+   * - SE
+     - K29.7
+     - 0xFD
+     - end of the main stream attributes
+
+Scrambling
+~~~~~~~~~~
+
+Data symbols are scrambled by the polynomial x^16 + x^5 + x^4 + x^3 + 1,
+run as a 16-bit register ``s`` as follows. An SR sets ``s`` to 0xFFFF, and the
+symbol after the SR is the first to use that value. Every other symbol,
+control or data, advances ``s`` by eight steps. In step i (i = 0 to 7) the key
+bit is ``s[15]``, and ``s`` becomes ``{s[14:0], 1'b0}`` XOR 0x0039 when
+``s[15]`` was 1, else ``{s[14:0], 1'b0}``. A data symbol's bit i is XORed with
+key bit i. Control symbols are sent unscrambled. The SR itself does not
+advance ``s``.
+
+Both lanes of a segment are scrambled alike and reset by SRs at the same
+symbol times. The source sends SR in place of BS at least once every 512 line
+periods.
+
+Line period
+~~~~~~~~~~~
+
+The two lanes of a segment carry their control symbols at the same symbol
+times; only the transport skews them, by up to 16 symbols either way. A line
+period on each lane is:
+
+#. BS or SR.
+#. VB-ID, one data symbol: bit 0 is high in vertical blanking, bit 1 is the
+   frame parity (it changes at each frame), bit 3 is high when there is no
+   video stream. The other bits are 0.
+#. Mvid[7:0], then Maud (0x00), each one data symbol.
+#. Blanking, made of data symbols that carry nothing. In one line period of
+   each vertical blanking the blanking holds the main stream attributes
+   (below).
+#. On an active line (VB-ID bit 0 low) a BE, then the active region.
+
+The active region of a line holds exactly 1,800 data bytes on each lane,
+after fill is removed: 480 pixels of 30 bits. It is sent in transfer units of
+64 symbols. A transfer unit carries its data symbols first and then, if it has
+fewer than 64, FS, any number of fill symbols and FE, so that the unit is 64
+symbols long. The fill positions are the same on both lanes. The line's last
+unit may end after its last data symbol. Data symbols after the 1,800th byte
+are blanking and are ignored until the next BS. A BS that arrives before the
+1,800th byte ends the line short.
+
+Pixels are packed into each lane's data bytes most significant bit first:
+R[9:0], G[9:0], B[9:0] of the lane's first pixel, then of its second, so that
+every 15 bytes carry four pixels. Lane 0 carries the even columns of the
+segment and lane 1 the odd ones.
+
+The main stream attributes are SS, SS, fifteen data bytes and SE, the same on
+both lanes: Mvid[23:16], Mvid[15:8], Mvid[7:0], Nvid[23:16], Nvid[15:8],
+Nvid[7:0], Htotal[15:8], Htotal[7:0], Vtotal[15:8], Vtotal[7:0],
+Hactive[15:8], Hactive[7:0], Vactive[15:8], Vactive[7:0] and a format byte
+(0x00 for 30-bit RGB).
+
+Line numbers
+~~~~~~~~~~~~
+
+A segment numbers the active lines of each frame from 0, counting line
+periods from the first active one after vertical blanking. It learns the line
+period, in lane clocks, from consecutive BS or SR symbols. When no BS or SR
+arrives within 2 lane clocks of the expected time, the segment counts a
+missed line period: the line number still advances, and that line delivers
+nothing. A line whose BE or data is damaged delivers a short line, or none.
+Either way the next line keeps its right number, so one damaged line stays one
+damaged line.
+
+Lock
+~~~~
+
+A segment is locked when both lanes have found BS at the same symbol after
+deskew, its last two line periods had their BS on time, and it has received
+the main stream attributes since its lane reset. It loses lock on two missed
+line periods in a row, on a deskew that no longer matches, or on a lane reset.
+
+Scanout
+-------
+
+Line and frame timing
+~~~~~~~~~~~~~~~~~~~~~
+
+All four ports run in step from one timing generator. A panel line starts
+with ``so_ls`` high for one clock. The line's first pair appears with
+``so_de`` high exactly **7** clocks after the clock in which ``so_ls`` is
+high, and ``so_de`` stays high for 480 clocks, one pair a clock, in column
+order. ``so_fs`` is high together with ``so_ls`` of line 0 of a frame.
+Between lines ``so_de`` is low and ``so_data`` is 0. Each output changes on
+the falling edge of ``core_clk``.
+
+A frame has VACTIVE active lines (register ``VACTIVE``). Line strobes come
+only with active lines.
+
+Locked timing
+~~~~~~~~~~~~~
+
+In locked mode the panel follows the source. Panel line P of the current
+frame starts when all three of these hold:
+
+* every enabled segment is ready for line P: it holds line P complete, or
+  it has already delivered a later line (so line P is lost in that segment);
+* ``LOCK_DELAY`` clocks (0 to 16, default 8) have passed since the last
+  segment became ready;
+* at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
+  passed since the previous line start.
+
+A segment that is disabled (``CTRL.SEG_ENABLE``), or that is ready for line
+P only because it has already delivered a later line, is shown blank on its
+port for that line: ``so_de`` is high for the usual 480 clocks and every pair
+is 0. After line VACTIVE-1 the panel waits in the same way for line 0 of the
+next frame, so the vertical blanking is the source's.
+
+If no line starts within ``LINE_TIMEOUT`` clocks (default 2,000) of the
+previous start, the panel gives up the source. It finishes the current frame
+with blank lines every ``FR_LINE_PERIOD`` clocks, runs the free-run vertical
+blanking, and goes on in free-run mode. ``IRQ_STATUS.LINE_TIMEOUT`` is set.
+
+Free-run timing
+~~~~~~~~~~~~~~~
+
+In free-run mode a line starts every ``FR_LINE_PERIOD`` clocks (default 500,
+never less than 490). A frame is VACTIVE active lines followed by
+``FR_FRAME_LINES`` minus VACTIVE blanking line periods without strobes
+(default 2,166 lines in all). Entering free-run from locked mode, the panel
+runs the blanking part first. The active lines show a pattern: the pixel of
+panel column c (0 to 3,839, segment s holding columns 960s to 960s+959) on
+active line l has R = c[9:0], G = l[9:0] and B = c[9:0] XOR l[9:0].
+
+The block leaves reset in free-run mode and begins with the free-run vertical
+blanking, so the first frame start comes ``FR_FRAME_LINES`` minus VACTIVE line
+periods after reset (3,000 clocks at the reset values). Software can change and
+commit the timing registers before it.
+
+Changes between modes
+~~~~~~~~~~~~~~~~~~~~~
+
+Modes change only between frames. With ``CTRL.FREERUN`` set, the panel goes
+to free-run after the last active line of the current locked frame. At the
+end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
+segment is locked, the panel acquires the source: it waits, as in locked
+mode, until every enabled segment holds line 0 of a frame, and starts that
+line in locked mode. If that takes longer than ``LINE_TIMEOUT`` clocks it runs
+another free-run frame. While it acquires, ``sts_freerun`` stays high and no
+strobes are sent. Every change of mode sets ``IRQ_STATUS.MODE_CHANGE``.
+
+Line memory and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each segment owns four line RAMs and uses them in turn. A RAM is written
+with one line from the line's header on, and read while that line is shown.
+A RAM is never written while it is read, and the RAM being read is freed when
+its 480 pairs have been read. Lines that the panel has passed (a lost line, or
+a line of the previous frame) are freed at the next line start. So a segment
+can lead the slowest one by up to two lines.
+
+A line that arrives while all four RAMs of its segment are held is an
+overflow. That line is not written, so the panel shows it blank for that
+segment, the segment's count in ``OVERFLOW_COUNT`` goes up by one and
+``IRQ_STATUS.LINE_OVERFLOW`` is set. A line that ends short of 480 pairs is
+discarded in the same way, without an overflow. In free-run mode every line
+is freed as soon as it is complete.
+
+Scanout CRC
+~~~~~~~~~~~
+
+Each port computes a CRC-32 over the frame's pairs as they leave the pins:
+polynomial 0x04C11DB7, not reflected, initial value 0xFFFFFFFF, no final
+XOR, fed with the 60 bits of each pair with ``so_de`` high, bit 59 first.
+Blank lines count. At each ``so_fs`` the value of the frame that just ended is
+stored in ``SCANOUT_CRC`` of that port and the CRC starts again.
+
+Configuration port
+------------------
+
+Bus behaviour
+~~~~~~~~~~~~~
+
+The AXI4-Lite port takes one access at a time. A write needs both its address
+and its data; ``axi_awready`` and ``axi_wready`` are raised together, once
+both valids are high. If a read address and a write are both waiting when the
+port is idle, the write goes first. An access completes in at most 16
+``cfg_clk`` cycles when no reset intervenes. Responses are OKAY (0) or SLVERR
+(2). An address outside the map, or not a multiple of 4, answers SLVERR; its
+write does nothing and its read returns 0. Byte strobes are honoured for the
+read-write registers. A read-only register ignores writes and answers OKAY.
+
+Registers
+~~~~~~~~~
+
+All registers live in the core domain. The timing registers and the PLL trim
+word have a shadow copy that software writes and reads, and a copy in force
+that takes the shadow's value at the first frame start after a commit
+(``CTRL.COMMIT``). A commit written in the same clock as a frame start waits
+for the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D534F01
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x000000F0
+     - [0] FREERUN, [7:4] SEG_ENABLE, [8] COMMIT (write 1, reads 0), [9] ERROR_CLEAR (write 1, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - [0] FREERUN_ACTIVE, [1] ACQUIRING, [2] COMMIT_PENDING, [7:4] SEG_LOCKED, [11:8] SEG_ERROR
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] FRAME_START, [1] LINE_OVERFLOW, [2] LINE_TIMEOUT, [3] SEGMENT_ERROR, [4] PARITY_ERROR, [5] LOCK_CHANGE, [6] MODE_CHANGE
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [6:0], one bit for each event
+   * - 0x014
+     - ``PLL_TRIM``
+     - RW, shadowed
+     - 0x8000
+     - [15:0] trim word, driven on ``sts_pll_trim`` once in force
+   * - 0x018
+     - ``LINE_PERIOD``
+     - RO
+     - 0
+     - [21:0] core clocks from the header of line 0 to that of line 8 of the last frame, at segment 0 (the lowest enabled segment)
+   * - 0x01C
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [31:0] panel frames started since reset
+   * - 0x020
+     - ``FR_LINE_PERIOD``
+     - RW, shadowed
+     - 500
+     - [11:0] free-run line period; values below 490 act as 490
+   * - 0x024
+     - ``FR_FRAME_LINES``
+     - RW, shadowed
+     - 2166
+     - [11:0] free-run lines per frame, blanking included
+   * - 0x028
+     - ``VACTIVE``
+     - RW, shadowed
+     - 2160
+     - [11:0] active lines per frame, 1 or more
+   * - 0x02C
+     - ``LOCK_DELAY``
+     - RW, shadowed
+     - 8
+     - [4:0] clocks from the last segment ready to the line start; values above 16 act as 16
+   * - 0x030
+     - ``MIN_LINE_PERIOD``
+     - RW, shadowed
+     - 490
+     - [11:0] least locked line period; values below 490 act as 490
+   * - 0x034
+     - ``LINE_TIMEOUT``
+     - RW, shadowed
+     - 2000
+     - [15:0] clocks without a line start before the panel gives up the source
+   * - 0x038
+     - ``OVERFLOW_COUNT``
+     - RO
+     - 0
+     - [8s+7:8s] overflows of segment s, saturating at 255, cleared by ``CTRL.ERROR_CLEAR``
+   * - 0x040 to 0x04C
+     - ``SCANOUT_CRC0`` to ``3``
+     - RO
+     - 0
+     - CRC-32 of the last complete frame of port s
+   * - 0x100 + 0x40s + 4k
+     - ``SEGs_STATUSk``
+     - RO
+     -
+     - status word k (0 to 15) of segment s, below
+
+``IRQ_STATUS`` bits are sticky. Hardware sets a bit on its event, and writing
+1 clears it. A set and a clear in the same clock leave the bit set.
+``sts_irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is
+set. FRAME_START is set at every panel frame start, SEGMENT_ERROR when a
+segment's error flag rises, PARITY_ERROR when a line RAM word is read with
+bad parity, and LOCK_CHANGE when any bit of ``sts_locked`` changes.
+
+Segment status words
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - k
+     - Name
+     - Fields
+   * - 0
+     - ``STATE``
+     - [0] LOCKED, [1] ALIGNED, [2] MSA_VALID, [3] ERROR (sticky), [4] ELASTIC_OVERFLOW (sticky), [12:8] deskew of lane 1 against lane 0 in symbols, two's complement
+   * - 1
+     - ``MVID``
+     - [23:0] Mvid of the last attributes received
+   * - 2
+     - ``NVID``
+     - [23:0] Nvid of the last attributes received
+   * - 3
+     - ``RATE``
+     - [16:0] pair rate 2·Mvid/Nvid in pairs a lane clock, 16 fraction bits, rounded down; 0 while Nvid is 0
+   * - 4, 5, 6
+     - ``CRC_R``, ``CRC_G``, ``CRC_B``
+     - [15:0] CRC-16 of one colour over the last complete frame
+   * - 7, 8
+     - ``LANE0_ERRORS``, ``LANE1_ERRORS``
+     - [15:0] code errors, [31:16] disparity errors, each saturating
+   * - 9
+     - ``MSA_TOTAL``
+     - [15:0] Htotal, [31:16] Vtotal
+   * - 10
+     - ``MSA_ACTIVE``
+     - [15:0] Hactive, [31:16] Vactive
+   * - 11
+     - ``COUNTS``
+     - [15:0] line headers delivered, [31:16] frames delivered, both wrapping
+   * - 12 to 15
+     -
+     - read 0
+
+The error counters, ERROR and ELASTIC_OVERFLOW clear on ``CTRL.ERROR_CLEAR``.
+The segment CRC-16 uses polynomial 0x8005 (x^16 + x^15 + x^2 + 1), not
+reflected, initial value 0, and is fed with each pixel's 10-bit component,
+bit 9 first, pixels in column order. It restarts at each frame's first header
+and is stored when the next frame's first header arrives.
+
+A status word is read across a clock domain crossing of its own, so each
+word is consistent but two words read one after the other may come from
+different moments.
+
+Resets
+------
+
+Each reset may be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access that is under way ends with SLVERR, and the AXI port takes no new access until the core side has left reset.
+   * - ``cfg_rst_n``
+     - The AXI front end returns to idle and its ready signals stay low until both the configuration and the core side have left reset. An access under way is abandoned: no response is given for it, and a write that the core side had not yet performed is not performed. No core register changes, and no access is made that a master did not request.
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. Their status words keep their last values until new ones arrive. The other link, the top and the registers go on.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Requests that can meet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - AXI write and a hardware set of the same ``IRQ_STATUS`` bit in one clock
+     - the bit stays set
+   * - AXI write to a shadowed register and the frame start that applies a commit, in one clock
+     - the frame start applies the shadow value from before the write; the new value waits for the next commit
+   * - ``CTRL.COMMIT`` and a frame start in one clock
+     - the commit applies at the next frame start
+   * - AXI read of a counter or status word that hardware updates in the same clock
+     - the read returns the value from before the update
+   * - Read and write address both valid while idle
+     - the write goes first
+   * - Line writer and line reader of one segment
+     - never on the same RAM; the writer only takes a free RAM
+   * - A line start and a mode change
+     - modes change only between frames; a line that has started always completes its 480 pairs
+   * - ``CTRL.FREERUN`` written during a locked frame
+     - takes effect after that frame's last active line
+   * - A new line header while the previous line of the segment is incomplete
+     - the incomplete line is discarded and its RAM freed
+
+Segment partition ports
+-----------------------
+
+Every output of ``mso_segment`` on the core side comes straight from a
+register, and every core-side input goes straight into one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``lane0_clk``, ``lane1_clk``
+     - in
+     -
+     - the segment's two lane clocks
+   * - ``lane0_data[39:0]``, ``lane1_data[39:0]``
+     - in
+     - own lane clock
+     - symbols, as at the top
+   * - ``lane_rst_n``
+     - in
+     - async
+     - the link's lane reset
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     -
+     - core clock and reset
+   * - ``pix_valid``
+     - out
+     - core
+     - an entry is present this clock
+   * - ``pix_line_start``
+     - out
+     - core
+     - the entry is a line header
+   * - ``pix_frame_start``
+     - out
+     - core
+     - the header is that of line 0
+   * - ``pix_pair[59:0]``
+     - out
+     - core
+     - a pair (lane 0 pixel in 29:0, lane 1 pixel in 59:30), or in a header the line number in 11:0 and the frame parity in 12, other bits 0
+   * - ``ctl_enable``
+     - in
+     - core
+     - low: the segment delivers no entries
+   * - ``ctl_error_clear``
+     - in
+     - core
+     - one-clock pulse that clears the error counters and sticky flags
+   * - ``ctl_status_addr[3:0]``
+     - in
+     - core
+     - status word to read
+   * - ``sts_status_data[31:0]``
+     - out
+     - core
+     - the word that ``ctl_status_addr`` named two clocks earlier
+   * - ``sts_locked``
+     - out
+     - core
+     - the segment is locked
+   * - ``sts_error``
+     - out
+     - core
+     - sticky: a code, disparity or elastic-buffer overflow error since the last clear
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     -
+     - test clock and controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in/out
+     - ``scan_clk``
+     - the segment's four scan chains
+
+A segment delivers each active line as one header entry followed by its 480
+pair entries, at most one entry a clock. Entries of one line can have gaps
+between them but never interleave with another line's.

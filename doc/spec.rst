@@ -1,0 +1,383 @@
+Yamdrok-MSO specification
+=========================
+
+Yamdrok-MSO receives a 3840 x 2160, 120 Hz, 30-bit image over two four-lane
+eDP links as four single-stream transports, one for each 960-column segment
+of the panel, and scans the four segments out to the column-driver
+transmitters in step. It is built in IHP SG13G2 as one hardened segment
+partition, placed four times, inside a top level that holds 16 line SRAMs,
+the line alignment, the timing generator, the scanout formatters and an
+AXI4-Lite register file. The core clock is 130 MHz.
+
+What is seen at the ports and registers, with every outcome that a test can
+check, is in the interface document (*Yamdrok-MSO interface*). This document
+explains how the block is built and derives its main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Top
+     - ``mso_top``
+     - 1
+   * - Segment partition
+     - ``mso_segment``
+     - ``u_seg0`` to ``u_seg3``, west to east
+
+Segment s takes link A for s = 0 and 1 and link B for s = 2 and 3. Its lane 0
+and lane 1 are lanes 2(s mod 2) and 2(s mod 2)+1 of that link.
+
+Data flow
+---------
+
+Segment partition
+~~~~~~~~~~~~~~~~~
+
+Each lane delivers one 40-bit word a lane clock, four 10-bit symbols. The
+stream on a segment is single-stream transport on two lanes, 30 bits a pixel,
+with transfer units of 64 symbols, even pixels on lane 0 and odd ones on lane
+1. A pixel pair is one pixel from each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_decoder`` x2
+     - own lane
+     - 8b/10b decode of four symbols a clock with running disparity, code and disparity errors
+   * - ``lane_descrambler`` x2
+     - own lane
+     - parallel descrambler, 32 bits a clock, reset by SR
+   * - ``lane_deskew``
+     - lane 1 into lane 0
+     - mixed-clock FIFO of lane 1's symbols into lane 0's clock, a matching delay on lane 0, then both lanes aligned on BS to the symbol, for up to 16 symbols of skew either way at any phase
+   * - ``stream_parser``
+     - lane 0
+     - BS, SR and BE framing, line numbers with a flywheel on the line period, main stream attributes, fill removal
+   * - ``pixel_unpacker``
+     - lane 0
+     - 30-bit pixels from each lane's bytes, a header entry and 480 pair entries a line, at most one entry a clock through a skid queue of at least 4 entries
+   * - ``rate_recovery``
+     - lane 0
+     - pair rate 2·Mvid/Nvid a lane clock by an iterative divider, carried into core by handshake
+   * - ``pixel_elastic_buffer``
+     - lane 0 into core
+     - mixed-clock FIFO of ``ELASTIC_ENTRIES`` entries of 62 bits
+   * - ``segment_status``
+     - core
+     - per-frame CRC-16 of each colour, error counters, lock, the 16 status words
+
+The link cannot be stalled. The unpacker's peak output is 64 bits a lane
+clock, about 1.07 pairs, and the average at the nominal rate of 124.8 M pairs/s
+is 0.92 pairs a 135 MHz lane clock. The elastic buffer's write side takes one
+entry a clock, and its read side gives one entry a core clock.
+
+A line travels as a header entry, which carries the line number and the frame
+parity, and 480 pair entries. Carrying the number with the line lets the top
+match lines across segments after a line is lost, so that one damaged line
+stays one damaged line.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``line_writer`` x4
+     - core
+     - writes each segment's lines into its four line RAMs in turn, address 0 to 479, four parity bits in the spare word bits
+   * - ``line_ram`` x16
+     - core
+     - wrapper of one 512x64 SRAM with its read capture register
+   * - ``line_aligner``
+     - core
+     - the queue of held lines of each segment, the start condition of each panel line, the line timeout, acquisition, and the source line period
+   * - ``timing_generator``
+     - core
+     - line and frame timing, locked or free-running
+   * - ``line_reader`` x4
+     - core
+     - reads the current panel line, one pair a clock, at a fixed latency
+   * - ``scanout_formatter`` x4
+     - core
+     - port word, strobes, free-run pattern, scanout CRC-32, falling-edge output registers
+   * - ``axi_slave``
+     - config
+     - AXI4-Lite front end, one access at a time, handed to the register file by a toggle
+   * - ``register_file``
+     - core
+     - registers, interrupt, the segments' status window
+
+Each segment owns four RAMs: one being written, one being read, and two that
+hold complete lines. The RAM being read is never written. In locked mode a
+panel line starts a fixed delay after every segment holds it, and not before a
+minimum period after the previous start, so the panel follows the source's
+line rate. The aligner measures the source line period in core clocks, and
+software trims the display PLL on that figure to keep lines near 500 clocks.
+
+Main sizes and margins
+----------------------
+
+RAM ownership and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Take the lagging segment completing line n at time t, with the leading
+segment two lines ahead. The leading segment then holds n, n+1 and n+2 and
+starts writing n+3 in its fourth RAM about 20 clocks later. Panel line n starts
+at t + ``LOCK_DELAY`` (8 clocks by default), and its RAM is busy until the
+480th read, 8 + 7 + 480 = 495 clocks after t. The leading segment's header of
+line n+4 arrives one source line (about 500 clocks) plus its 20 clocks of
+blanking after t, so the RAM is free with about 25 clocks to spare. With
+``LOCK_DELAY`` at its limit of 16 the margin is 17 clocks, so the delay is
+capped at 16. A fixed 500-clock panel line would lose this margin at a rate of
+0.15 clocks a line for a source 300 ppm off, which is why locked lines follow
+the source.
+
+Elastic-buffer round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mixed-clock FIFO of D entries carries at most D/R entries a clock, where R
+is the round trip from a write until the writer sees that slot free again.
+The write pointer changes one lane clock after the write and takes two core
+clocks through the synchronizer, the reader reads at once and its pointer
+takes two lane clocks back. With the flags taken straight from the second
+synchronizer stage, R is 5 to 6.5 lane clocks, so 6 entries carry 0.92 to 1.2
+entries a clock against the 0.92 needed on average. The unpacker's skid queue
+covers the bursts of 1.07 pairs a clock within a transfer unit. At the planned
+24 entries the buffer holds about a quarter of a transfer unit of slack
+beyond the round trip.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner is 6.42 to 6.64 ns, and 6.84 ns
+with the 5% derate. The period of 7.692 ns less 0.25 ns of uncertainty, 0.31
+ns of scan-flop setup and 0.1 ns of wire leaves 0.19 ns, so nothing stands
+between DOUT and its capture register. Each RAM's clock is planned to arrive
+0.4 ns before the top's core flops, which raises the margin to about 0.6 ns.
+The RAM and its capture registers hang on one local branch of the tree, so
+that little of their clock paths lies outside the common path.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The data, address and control hold times of the SRAM at the slow corner are
+up to about 1.1 ns, against about 0.45 ns of clock-to-output of a register in
+the same channel. The early RAM clock covers most of the difference, and hold
+repair puts a delay cell on each input for the rest. The write mask is tied
+high and needs none.
+
+Scanout window
+~~~~~~~~~~~~~~
+
+The strip captures with a clock that arrives 2.0 ns after ours, with 3.1 ns
+of setup and 0.8 ns of hold. Data launched on our edge at 0 is captured at
+7.692 + 2.0 = 9.692 ns, so it must be valid by 9.692 - 3.1 = 6.59 ns, and it
+must not change before 2.0 + 0.8 = 2.8 ns. The output delays are therefore
+1.1 ns maximum and -2.8 ns minimum from our mean clock arrival. A falling-edge
+launch puts the data near 3.85 + 0.7 = 4.5 ns, which leaves about 1.3 ns of
+setup margin at the slow corner and about 1.0 ns of hold margin at the fast
+one. A rising-edge launch would need some 2.5 ns of hold delay on 252 outputs
+at the fast corner, which the slow corner cannot afford.
+
+Line-start latency
+~~~~~~~~~~~~~~~~~~
+
+The gate-driver strobes are timed to the latency from the line strobe to the
+first pair, so it is fixed at 7 core clocks at the pins. The read pipeline
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Stage
+   * - 0
+     - line start in the timing generator
+   * - 1
+     - RAM address register
+   * - 2
+     - SRAM access, data into the capture register beside the RAM
+   * - 3
+     - segment read mux
+   * - 4
+     - transport register
+   * - 5
+     - formatter
+   * - 6 and 7
+     - output register, launched on the falling edge, at the pins
+
+The line strobe passes a matching delay, so that ``so_ls`` leads the first
+``so_de`` by exactly 7 clocks at the pins. The limit is 8.
+
+Lane input hold window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane data changes 2.0 ns after its clock edge at the pin. With a data path of
+about 0.5 ns to the capture register, hold at the slow corner holds while the
+lane clock's insertion delay stays below about 2.4 ns, against its limit of
+2.7 ns. The lane trees are planned at 1.2 to 2.0 ns, and the capture
+registers sit in the first rows above the south edge.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty setup, hold
+     - Notes
+   * - ``core_clk``
+     - 7.692 ns
+     - 0.25, 0.05 ns
+     - display PLL, 130 MHz
+   * - ``cfg_clk``
+     - 15.384 ns
+     - 0.40, 0.05 ns
+     - core divided by two outside the block, rising edges aligned, timed as synchronous to core; clocks only the AXI front end
+   * - ``rxa_l0_clk`` to ``rxb_l3_clk``
+     - 7.407 ns
+     - 0.22, 0.05 ns
+     - recovered lane clocks, 135 MHz at most with 0.5% down-spread, asynchronous to core and to one another
+   * - ``lane0_clk``, ``lane1_clk``
+     - 7.407 ns
+     - 0.22, 0.05 ns
+     - a segment's two lane clocks
+   * - ``scan_clk``
+     - 40 ns
+     - 0.25, 0.05 ns
+     - shift mode only
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1). In ``shift`` a test clock mux at every clock
+root selects ``scan_clk``. The partition muxes its own three clocks from its
+own ``scan_clk`` pin, and the top muxes ``core_clk`` and ``cfg_clk``.
+
+Clock targets: core insertion at most 5.1 ns to every flop and SRAM and
+skew at most 0.8 ns, across the top and the four partitions, with each RAM's
+clock 0.4 ns early and the other sinks within 0.4 ns of one another. Lane
+insertion at most 2.7 ns and skew at most 0.5 ns. The configuration tree is
+built to the core tree's insertion, so that the handshake registers of both
+clocks stay within the core skew limit.
+
+Resets and crossings
+--------------------
+
+``core_rst_n`` resets the core domain of the top and of every partition.
+``cfg_rst_n`` resets the AXI front end. ``rxa_rst_n`` and ``rxb_rst_n`` reset
+the lane side of the segments of each link. Each is asserted
+asynchronously and released through a ``reset_synchronizer`` in every domain
+that it resets. In ``shift`` the reset synchronizers are bypassed, so that the
+tester controls reset.
+
+A reset of either side of a mixed-clock FIFO empties it from both sides: the
+reset is carried to the other side through a reset synchronizer, and neither
+side accepts a transfer until both have left reset. Either of ``core_rst_n``
+and ``cfg_rst_n`` clears the toggles and their remembered copies on both sides
+of the AXI handshake, so that a reset of one side alone neither loses nor
+invents an access.
+
+Every crossing is one of these:
+
+* a ``synchronizer`` of two flops on a single bit or on a toggle;
+* a Gray-coded pointer of a mixed-clock FIFO, through a ``synchronizer``;
+* data held stable under an enable that comes from a synchronizer
+  (request and acknowledge for Mvid, Nvid, the rate, the attributes and the
+  error counts; the AXI toggle handshake; the FIFO storage).
+
+Pointers of both mixed-clock FIFOs are cyclic Gray codes of 2N states, the
+middle 2N codes of the reflected code of the next power of two, whose two ends
+differ in one bit. So a depth that is not a power of two still changes one
+bit a step, the wrap included. An assertion in the FIFO checks every step.
+The Gray buses carry ``set_max_delay 6.0 -ignore_clock_latency`` with
+``set_false_path -hold``, and a project script reports each bus's bit spread
+at the first synchronizer (limit 1.0 ns) and its delay (limit 6.0 ns).
+
+Core and config are one synchronous pair, but no logic knows which core edge
+is also a config edge. The AXI front end therefore hands each access to the
+register file as a toggle that the core side sees exactly once, and the
+answer returns the same way.
+
+Floorplan
+---------
+
+The die is about 3.7 mm by 1.7 mm with its long south edge on the strip.
+
+.. code-block:: text
+
+   north: AXI, status, clocks, resets, test (over the vertical channel)
+   +--------+--------+--------+--------+---+---------+---------+---------+---------+
+   |        |        |        |        | v | R  c  R | R  c  R | R  c  R | R  c  R |
+   | u_seg0 | u_seg1 | u_seg2 | u_seg3 | e | R  c  R | R  c  R | R  c  R | R  c  R |
+   |        |        |        |        | r | seg0    | seg1    | seg2    | seg3    |
+   | lanes  | lanes  | lanes  | lanes  | t |   |     |   |     |   |     |   |     |
+   +--------+--------+--------+--------+---+---v-----+---v-----+---v-----+---v-----+
+   south:  A0 A1    A2 A3    B0 B1    B2 B3       so0       so1       so2       so3
+
+The partitions form a row along the south edge of the west half, each over
+its own lane pins, about 0.42 mm by 1.65 mm, with channels of at most 40 um.
+Inside a partition the lane units sit along the south edge, so that the lane
+trees stay small, the elastic buffer sits in the middle, and the core side at
+the north end. Its core-side pins are on its east edge at one height for all
+four copies. Partitions route Metal1 to Metal4 and leave Metal5 to the top,
+whose horizontal wires cross them to carry each segment's pixels east.
+
+Each segment's four RAMs form a cluster east of the partitions: two RAMs
+stacked on each side of a vertical channel about 80 um wide, turned R90 and
+R270 so that their pins face the channel. A RAM is 784.48 um by 191.34 um, so
+a cluster is 2 x 191.34 + 80 = 463 um wide and 2 x 784.48 = 1,569 um tall. The
+four clusters stand side by side in segment order, so that each channel runs
+straight down to its own scanout port. The channel holds the segment's write
+registers, the read capture registers beside each RAM's outputs, the read
+mux, the formatter, and at its south end the output registers beside the
+pins. The vertical channel between the partitions and the clusters holds the
+timing generator, the aligner, the register file and the AXI front end below
+their north pins, and carries the core clock trunk.
+
+South pins follow the strip, west to east: link A lanes 0 to 3, link B lanes
+0 to 3, then scanout ports 0 to 3. Each lane's clock pin sits in the middle of
+its data pins.
+
+Power
+-----
+
+TopMetal1 (vertical) and TopMetal2 (horizontal) carry power. The partition's
+supply pins are TopMetal1 straps joined to its Metal1 rails by via stacks.
+The SRAMs' supply pins are Metal4 stripes, which run east to west once the
+RAMs are turned, so TopMetal1 straps cross each RAM. The static IR-drop limit
+of 3% is shared as 1.0% inside a partition and 2.0% at the top, since the two
+drops add.
+
+Test
+----
+
+Full scan and clock gating throughout. Clock gates are ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper with ``scan_en`` on SCE. Each partition has
+four chains and the top four of its own, so the top has 20 chains, and every
+chain starts and ends at a top-level port. Chains are ordered by clock domain
+with a lockup latch (``sg13g2_dllrq_1``) where the domain changes, the
+falling-edge output registers stand at the head of their chains, and no chain
+ends on a synchronizer's first stage.
+
+Sizing parameter
+----------------
+
+``ELASTIC_ENTRIES`` in ``mso_pkg`` sets the depth of the elastic buffer,
+planned 24 and accepted 6 to 30. It is set once at the first synthesis to
+bring the block nearest 114,000 cells, and the partition is instantiated
+without an override. Throughput at 6 and at 30 entries is shown by the
+project's own simulation builds at those depths.
