@@ -108,10 +108,12 @@ Symbols
 Each lane clock delivers four 10-bit 8b/10b symbols, the earliest in bits
 9:0. Within a symbol, bit 0 is the first bit on the line (bit *a* of the code
 group *abcdei fghj*). The PHY aligns symbol boundaries. Codes are those of the
-usual 8b/10b table with running disparity. The decoder takes the running
-disparity from the first valid symbol after a lane reset. A symbol that is
-not in the table is a code error, and a valid symbol of the wrong disparity is
-a disparity error. Either is delivered as data 0x00 and counted.
+usual 8b/10b table with running disparity. After a lane reset the decoder
+takes the running disparity from the first symbol that is valid in only one
+column. A symbol that is not in the table is a code error, and a valid symbol
+of the wrong disparity is a disparity error. Either is delivered as data 0x00
+with an error flag and counted. A valid K code that is not one of the control
+symbols below is dropped.
 
 The control symbols in use are:
 
@@ -157,7 +159,7 @@ Scrambling
 Data symbols are scrambled by the polynomial x^16 + x^5 + x^4 + x^3 + 1,
 run as a 16-bit register ``s`` as follows. An SR sets ``s`` to 0xFFFF, and the
 symbol after the SR is the first to use that value. Every other symbol,
-control or data, advances ``s`` by eight steps. In step i (i = 0 to 7) the key
+control, data or errored, advances ``s`` by eight steps. In step i (i = 0 to 7) the key
 bit is ``s[15]``, and ``s`` becomes ``{s[14:0], 1'b0}`` XOR 0x0039 when
 ``s[15]`` was 1, else ``{s[14:0], 1'b0}``. A data symbol's bit i is XORed with
 key bit i. Control symbols are sent unscrambled. The SR itself does not
@@ -178,7 +180,8 @@ period on each lane is:
 #. VB-ID, one data symbol: bit 0 is high in vertical blanking, bit 1 is the
    frame parity (it changes at each frame), bit 3 is high when there is no
    video stream. The other bits are 0.
-#. Mvid[7:0], then Maud (0x00), each one data symbol.
+#. Mvid[7:0], then Maud (0x00), each one data symbol. The receiver takes Mvid
+   from the attributes only.
 #. Blanking, made of data symbols that carry nothing. In one line period of
    each vertical blanking the blanking holds the main stream attributes
    (below).
@@ -191,9 +194,12 @@ fewer than 64, FS, any number of fill symbols and FE, so that the unit is 64
 symbols long. The fill positions are the same on both lanes. The line's last
 unit may end after its last data symbol. Data symbols after the 1,800th byte
 are blanking and are ignored until the next BS. A BS that arrives before the
-1,800th byte ends the line short.
+1,800th byte ends the line short. Inside the active region an errored symbol
+counts as one byte of 0x00, so the byte count stays in step.
 
-Pixels are packed into each lane's data bytes most significant bit first:
+A 30-bit pixel is {R, G, B}, R in bits 29:20 and B in bits 9:0, in the
+segment's entries and at the scanout pins alike. Pixels are packed into each
+lane's data bytes most significant bit first:
 R[9:0], G[9:0], B[9:0] of the lane's first pixel, then of its second, so that
 every 15 bytes carry four pixels. Lane 0 carries the even columns of the
 segment and lane 1 the odd ones.
@@ -202,27 +208,35 @@ The main stream attributes are SS, SS, fifteen data bytes and SE, the same on
 both lanes: Mvid[23:16], Mvid[15:8], Mvid[7:0], Nvid[23:16], Nvid[15:8],
 Nvid[7:0], Htotal[15:8], Htotal[7:0], Vtotal[15:8], Vtotal[7:0],
 Hactive[15:8], Hactive[7:0], Vactive[15:8], Vactive[7:0] and a format byte
-(0x00 for 30-bit RGB).
+(0x00 for 30-bit RGB). A set is stored only when both lanes carry exactly
+fifteen bytes, alike and without errors.
 
 Line numbers
 ~~~~~~~~~~~~
 
 A segment numbers the active lines of each frame from 0, counting line
-periods from the first active one after vertical blanking. It learns the line
-period, in lane clocks, from consecutive BS or SR symbols. When no BS or SR
-arrives within 2 lane clocks of the expected time, the segment counts a
-missed line period: the line number still advances, and that line delivers
-nothing. A line whose BE or data is damaged delivers a short line, or none.
-Either way the next line keeps its right number, so one damaged line stays one
-damaged line.
+periods from the first active one after vertical blanking. A VB-ID with bit 3
+set counts as blanking. After a lane reset, and after alignment is lost, no
+line is delivered until a blanking VB-ID has been seen.
+
+The segment learns the line period, in lane clocks, once two consecutive
+BS-to-BS times agree within 2 clocks. When no BS or SR arrives within 2 lane
+clocks of the expected time, it counts a missed line period: the line number
+still advances, and that line delivers nothing. A BS that arrives later, within
+half a period, is taken as the late start of the missed period and only moves
+the expected time. A line whose VB-ID, BE or data is damaged delivers a short
+line, or none, and its number is still counted. Either way the next line keeps
+its right number, so one damaged line stays one damaged line.
 
 Lock
 ~~~~
 
-A segment is locked when both lanes have found BS at the same symbol after
-deskew, its last two line periods had their BS on time, and it has received
-the main stream attributes since its lane reset. It loses lock on two missed
-line periods in a row, on a deskew that no longer matches, or on a lane reset.
+Line framing is held when two BS in a row came on time, and dropped after two
+missed line periods in a row. A BS off time changes neither. A segment is
+locked while both lanes have found BS at the same symbol after deskew, its
+line framing is held, and it has received the main stream attributes since
+its lane reset. It loses lock on two missed line periods in a row, on a
+deskew that no longer matches, or on a lane reset.
 
 Scanout
 -------
@@ -261,9 +275,14 @@ is 0. After line VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
 If no line starts within ``LINE_TIMEOUT`` clocks (default 2,000) of the
-previous start, the panel gives up the source. It finishes the current frame
+previous start, the panel gives up the source. While it waits for line 0 of
+the next frame, the source's vertical blanking comes first, so the time-out
+then counts from the end of a free-run vertical blanking timed from the last
+line start. It finishes the current frame
 with blank lines every ``FR_LINE_PERIOD`` clocks, runs the free-run vertical
-blanking, and goes on in free-run mode. ``IRQ_STATUS.LINE_TIMEOUT`` is set.
+blanking, and goes on in free-run mode. ``IRQ_STATUS.LINE_TIMEOUT`` and
+``IRQ_STATUS.MODE_CHANGE`` are set, and ``sts_freerun`` rises, at the
+time-out.
 
 Free-run timing
 ~~~~~~~~~~~~~~~
@@ -289,9 +308,15 @@ to free-run after the last active line of the current locked frame. At the
 end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
 segment is locked, the panel acquires the source: it waits, as in locked
 mode, until every enabled segment holds line 0 of a frame, and starts that
-line in locked mode. If that takes longer than ``LINE_TIMEOUT`` clocks it runs
-another free-run frame. While it acquires, ``sts_freerun`` stays high and no
-strobes are sent. Every change of mode sets ``IRQ_STATUS.MODE_CHANGE``.
+line in locked mode. Acquisition waits for one silent free-run frame (free-run
+timing without strobes) and then ``LINE_TIMEOUT`` clocks more; if line 0 has
+not started by then, the panel runs another free-run frame. A failed
+acquisition does not set ``IRQ_STATUS.LINE_TIMEOUT``. Acquisition needs at
+least one enabled segment. While it acquires, ``sts_freerun`` stays high and
+no strobes are sent. With ``CTRL.FREERUN`` set, the change to free-run comes
+at the end of the last active line's period. Every change of mode sets
+``IRQ_STATUS.MODE_CHANGE``. In locked mode with no segment enabled, blank
+lines start every ``MIN_LINE_PERIOD`` clocks.
 
 Line memory and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,9 +324,10 @@ Line memory and overflow
 Each segment owns four line RAMs and uses them in turn. A RAM is written
 with one line from the line's header on, and read while that line is shown.
 A RAM is never written while it is read, and the RAM being read is freed when
-its 480 pairs have been read. Lines that the panel has passed (a lost line, or
-a line of the previous frame) are freed at the next line start. So a segment
-can lead the slowest one by up to two lines.
+its 480 pairs have been read. Lines that the panel has passed (a line of a
+segment that was shown blank, or a line of the previous frame) are freed as
+soon as they reach the head of the segment's queue, so that a stale line never
+hides a later one. So a segment can lead the slowest one by up to two lines.
 
 A line that arrives while all four RAMs of its segment are held is an
 overflow. That line is not written, so the panel shows it blank for that

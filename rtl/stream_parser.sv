@@ -1,0 +1,494 @@
+// Framing and fill removal for the two deskewed lanes of a segment. Lane 0's
+// control symbols step one state machine through the four symbols of a word
+// in one clock (line period, VB-ID, main stream attributes, BE and the fill of
+// each transfer unit), and its verdict applies to both lanes. The next stage
+// holds each line to its 1,800 bytes and packs the kept bytes of each lane to
+// the low byte positions. The line period is learned from consecutive BS
+// symbols, and a BS more than 2 clocks late counts as a missed line period.
+module stream_parser (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          aligned,
+  input  logic [39:0]                   lane0_symbols,
+  input  logic [39:0]                   lane1_symbols,
+
+  // Active bytes, the earliest in bits 7:0
+  output logic [2:0]                    byte_count,
+  output logic [31:0]                   lane0_bytes,
+  output logic [31:0]                   lane1_bytes,
+
+  // Line header, ahead of the bytes of the same clock
+  output logic                          line_start,
+  output logic [mso_pkg::LINE_BITS-1:0] line_number,
+  output logic                          frame_parity,
+
+  // Attributes and framing
+  output logic                          msa_valid,
+  output logic                          msa_update,
+  output logic [23:0]                   mvid,
+  output logic [23:0]                   nvid,
+  output logic [15:0]                   htotal,
+  output logic [15:0]                   vtotal,
+  output logic [15:0]                   hactive,
+  output logic [15:0]                   vactive,
+  output logic                          framing_locked
+);
+
+  localparam int LINE_BYTES = mso_pkg::PAIRS_PER_LINE * mso_pkg::PIXEL_BITS / 8;
+  localparam int ATTRIBUTE_BYTES = 14;
+  localparam logic [11:0] PERIOD_LIMIT = 12'hFFF;
+
+  typedef enum logic [1:0] {
+    NUMBER_HOLD,
+    NUMBER_NEXT,
+    NUMBER_BLANK
+  } number_step_t;
+
+  // Classified symbols
+  logic [3:0]  is_start;
+  logic [3:0]  is_be;
+  logic [3:0]  is_fs;
+  logic [3:0]  is_fe;
+  logic [3:0]  is_ss;
+  logic [3:0]  is_se;
+  logic [3:0]  is_data;
+  logic [3:0]  is_clean;
+  logic [3:0]  vbid_active;
+  logic [3:0]  vbid_blank;
+  logic [3:0]  vbid_parity;
+  logic [31:0] lane0_word;
+  logic [31:0] lane1_word;
+  logic        aligned_word;
+
+  // Line state
+  logic [1:0]                    header_position;
+  logic [1:0]                    header_position_next;
+  logic                          line_open;
+  logic                          line_open_next;
+  logic                          active;
+  logic                          active_next;
+  logic                          in_fill;
+  logic                          in_fill_next;
+  logic                          parity;
+  logic                          parity_next;
+  logic [mso_pkg::LINE_BITS-1:0] line_count;
+  logic                          count_valid;
+  number_step_t                  number_step;
+
+  // Attribute state
+  logic                          ss_seen;
+  logic                          ss_seen_next;
+  logic                          attribute_open;
+  logic                          attribute_open_next;
+  logic [3:0]                    attribute_count;
+  logic [3:0]                    attribute_count_next;
+  logic [1:0]                    attribute_offset;
+  logic [1:0]                    attribute_offset_next;
+  logic [ATTRIBUTE_BYTES-1:0]    attribute_write;
+  logic [ATTRIBUTE_BYTES-1:0]    attribute_load;
+  logic                          attribute_done;
+  logic                          attribute_written;
+  logic                          attribute_commit;
+  logic [7:0]                    attribute_lane [4];
+  logic [7:0]                    attribute_buffer [ATTRIBUTE_BYTES];
+  logic                          attribute_clk;
+
+  // Line period
+  logic                          start_word;
+  logic [3:0]                    line_starts;
+  logic                          late_window;
+  logic                          miss_due;
+  logic [11:0]                   half_period;
+  logic [11:0]                   since_start;
+  logic                          start_seen;
+  logic                          measure_pending;
+  logic [11:0]                   measured;
+  logic [11:0]                   last_measured;
+  logic                          last_valid;
+  logic signed [12:0]            measure_difference;
+  logic                          period_valid;
+  logic                          armed;
+  logic signed [12:0]            reload_start;
+  logic signed [12:0]            reload_miss;
+  logic signed [12:0]            countdown;
+  logic                          on_time;
+  logic                          missed;
+  logic                          previous_on_time;
+  logic                          previous_missed;
+
+  // Kept bytes
+  logic [3:0]                    keep_next;
+  logic                          header_next;
+  logic                          header_parity_next;
+  logic [3:0]                    keep;
+  logic [2:0]                    keep_count;
+  logic                          header;
+  logic [mso_pkg::LINE_BITS-1:0] header_number;
+  logic                          header_parity;
+  logic [31:0]                   lane0_kept;
+  logic [31:0]                   lane1_kept;
+  logic [10:0]                   remaining;
+  logic [10:0]                   budget;
+  logic signed [11:0]            budget_left;
+  logic [2:0]                    count_next;
+  logic [31:0]                   lane0_packed;
+  logic [31:0]                   lane1_packed;
+
+  // Symbol classes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      is_start <= '0;
+      is_be <= '0;
+      is_fs <= '0;
+      is_fe <= '0;
+      is_ss <= '0;
+      is_se <= '0;
+      is_data <= '0;
+      is_clean <= '0;
+      vbid_active <= '0;
+      vbid_blank <= '0;
+      vbid_parity <= '0;
+      lane0_word <= '0;
+      lane1_word <= '0;
+      aligned_word <= 1'b0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        logic [9:0] symbol0;
+        logic [9:0] symbol1;
+        symbol0 = lane0_symbols[10*i+:10];
+        symbol1 = lane1_symbols[10*i+:10];
+        is_start[i] <= symbol0 == {2'b01, mso_pkg::SYM_BS} || symbol0 == {2'b01, mso_pkg::SYM_SR};
+        is_be[i] <= symbol0 == {2'b01, mso_pkg::SYM_BE};
+        is_fs[i] <= symbol0 == {2'b01, mso_pkg::SYM_FS};
+        is_fe[i] <= symbol0 == {2'b01, mso_pkg::SYM_FE};
+        is_ss[i] <= symbol0 == {2'b01, mso_pkg::SYM_SS};
+        is_se[i] <= symbol0 == {2'b01, mso_pkg::SYM_SE};
+        is_data[i] <= !symbol0[8];
+        is_clean[i] <= aligned && symbol0[9:8] == 2'b00 && symbol0 == symbol1;
+        vbid_active[i] <= symbol0[9:8] == 2'b00 && !symbol0[0] && !symbol0[3];
+        vbid_blank[i] <= symbol0[9:8] == 2'b00 && (symbol0[0] || symbol0[3]);
+        vbid_parity[i] <= symbol0[1];
+        lane0_word[8*i+:8] <= symbol0[7:0];
+        lane1_word[8*i+:8] <= symbol1[7:0];
+      end
+      aligned_word <= aligned;
+    end
+  end
+
+  // Symbol by symbol through the word
+  always_comb begin
+    logic       open;
+    logic       filling;
+    logic       collecting;
+    logic [3:0] collected;
+    header_position_next = header_position;
+    open = line_open && aligned_word;
+    active_next = active;
+    filling = in_fill;
+    parity_next = parity;
+    number_step = NUMBER_HOLD;
+    ss_seen_next = ss_seen;
+    collecting = attribute_open;
+    collected = attribute_count;
+    attribute_offset_next = attribute_offset;
+    attribute_write = '0;
+    attribute_done = 1'b0;
+    keep_next = '0;
+    header_next = 1'b0;
+    header_parity_next = parity;
+    for (int i = 0; i < 4; i++) begin
+      if (line_starts[i]) begin
+        header_position_next = 2'd1;
+        open = 1'b0;
+        active_next = 1'b0;
+        filling = 1'b0;
+        ss_seen_next = 1'b0;
+        collecting = 1'b0;
+        number_step = NUMBER_NEXT;
+      end else if (header_position_next != 2'd0) begin
+        // VB-ID, Mvid and Maud
+        // A line opens only once a blanking VB-ID has set the line count
+        // since reset, and a blanking line makes the next line number 0.
+        if (header_position_next == 2'd1) begin
+          open = vbid_active[i] && aligned_word && count_valid;
+          parity_next = vbid_parity[i];
+          if (vbid_blank[i]) number_step = NUMBER_BLANK;
+        end
+        header_position_next = header_position_next + 2'd1;
+      end else begin
+        // Active region
+        keep_next[i] = is_data[i] && open && active_next && !filling;
+        if (is_be[i] && open) begin
+          if (!active_next) begin
+            header_next = 1'b1;
+            header_parity_next = parity_next;
+          end
+          active_next = 1'b1;
+          filling = 1'b0;
+        end
+        if (is_fs[i]) filling = 1'b1;
+        if (is_fe[i]) filling = 1'b0;
+
+        // SS, SS, fifteen bytes and SE
+        if (is_ss[i]) begin
+          collecting = ss_seen_next;
+          collected = 4'd0;
+          attribute_offset_next = 2'(i + 1);
+        end else if (collecting) begin
+          if (is_clean[i] && collected != 4'd15) begin
+            for (int b = 0; b < ATTRIBUTE_BYTES; b++) begin
+              if (collected == 4'(b)) attribute_write[b] = 1'b1;
+            end
+            collected = collected + 4'd1;
+          end else begin
+            attribute_done = is_se[i] && collected == 4'd15;
+            collecting = 1'b0;
+          end
+        end
+        ss_seen_next = is_ss[i];
+      end
+    end
+
+    // A missed line period starts a line that delivers nothing
+    if (missed) begin
+      header_position_next = 2'd0;
+      open = 1'b0;
+      active_next = 1'b0;
+      filling = 1'b0;
+      number_step = NUMBER_NEXT;
+    end
+
+    line_open_next = open;
+    in_fill_next = filling;
+    attribute_open_next = collecting;
+    attribute_count_next = collected;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_position <= 2'd0;
+      line_open <= 1'b0;
+      active <= 1'b0;
+      in_fill <= 1'b0;
+      parity <= 1'b0;
+      line_count <= '0;
+      count_valid <= 1'b0;
+      ss_seen <= 1'b0;
+      attribute_open <= 1'b0;
+      attribute_count <= '0;
+      attribute_offset <= '0;
+      attribute_load <= '0;
+      attribute_written <= 1'b0;
+      attribute_commit <= 1'b0;
+      keep <= '0;
+      keep_count <= '0;
+      header <= 1'b0;
+      header_number <= '0;
+      header_parity <= 1'b0;
+      lane0_kept <= '0;
+      lane1_kept <= '0;
+    end else begin
+      header_position <= header_position_next;
+      line_open <= line_open_next;
+      active <= active_next;
+      in_fill <= in_fill_next;
+      parity <= parity_next;
+      case (number_step)
+        NUMBER_NEXT: line_count <= line_count + 1'b1;
+        NUMBER_BLANK: line_count <= '1;
+        default: ;
+      endcase
+      if (number_step == NUMBER_BLANK) count_valid <= 1'b1;
+      ss_seen <= ss_seen_next;
+      attribute_open <= attribute_open_next;
+      attribute_count <= attribute_count_next;
+      attribute_offset <= attribute_offset_next;
+      attribute_load <= attribute_write;
+      attribute_written <= attribute_done;
+      attribute_commit <= attribute_written;
+      keep <= keep_next;
+      keep_count <= 3'(keep_next[0]) + 3'(keep_next[1]) + 3'(keep_next[2]) + 3'(keep_next[3]);
+      header <= header_next;
+      header_number <= line_count;
+      header_parity <= header_parity_next;
+      lane0_kept <= lane0_word;
+      lane1_kept <= lane1_word;
+    end
+  end
+
+  // Attribute bytes, each written once a frame through its own gate
+  // The bytes are written a clock after the word, from the copy the next
+  // stage holds, so that each gate's enable comes straight from a register.
+  always_comb begin
+    for (int k = 0; k < 4; k++) attribute_lane[k] = lane0_kept[8*((32'(attribute_offset) + k) % 4)+:8];
+  end
+
+  for (genvar b = 0; b < ATTRIBUTE_BYTES; b++) begin : g_attribute_byte
+    logic       byte_clk;
+    logic [7:0] stored;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (attribute_load[b]),
+      .scan_en  (scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+      if (!rst_n) stored <= '0;
+      else stored <= attribute_lane[b % 4];
+    end
+
+    assign attribute_buffer[b] = stored;
+  end
+
+  // Attributes in force
+  clock_gate u_attribute_gate (
+    .clk      (clk),
+    .enable   (attribute_commit),
+    .scan_en  (scan_en),
+    .gated_clk(attribute_clk)
+  );
+
+  always_ff @(posedge attribute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mvid <= '0;
+      nvid <= '0;
+      htotal <= '0;
+      vtotal <= '0;
+      hactive <= '0;
+      vactive <= '0;
+    end else begin
+      mvid <= {attribute_buffer[0], attribute_buffer[1], attribute_buffer[2]};
+      nvid <= {attribute_buffer[3], attribute_buffer[4], attribute_buffer[5]};
+      htotal <= {attribute_buffer[6], attribute_buffer[7]};
+      vtotal <= {attribute_buffer[8], attribute_buffer[9]};
+      hactive <= {attribute_buffer[10], attribute_buffer[11]};
+      vactive <= {attribute_buffer[12], attribute_buffer[13]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msa_valid <= 1'b0;
+      msa_update <= 1'b0;
+    end else begin
+      msa_valid <= msa_valid || attribute_commit;
+      msa_update <= attribute_commit;
+    end
+  end
+
+  // Line period in clocks between start words, learned from two that agree
+  // A start in the clock of a miss, or in the half period after it, is the
+  // late start of the missed line period. It only moves the expected time,
+  // because that line was already counted and delivers nothing.
+  assign start_word = |is_start;
+  assign line_starts = (late_window || missed) ? 4'b0000 : is_start;
+  assign on_time = armed && countdown >= -13'sd2 && countdown <= 13'sd2;
+  assign missed = armed && miss_due;
+  assign measure_difference = $signed({1'b0, measured}) - $signed({1'b0, last_measured});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= '0;
+      start_seen <= 1'b0;
+      measure_pending <= 1'b0;
+      measured <= '0;
+      last_measured <= '0;
+      last_valid <= 1'b0;
+      period_valid <= 1'b0;
+      armed <= 1'b0;
+      reload_start <= '0;
+      reload_miss <= '0;
+      half_period <= '0;
+      countdown <= '0;
+      miss_due <= 1'b0;
+      late_window <= 1'b0;
+      previous_on_time <= 1'b0;
+      previous_missed <= 1'b0;
+      framing_locked <= 1'b0;
+    end else begin
+      // Measure
+      if (start_word) since_start <= 12'd1;
+      else if (since_start != PERIOD_LIMIT) since_start <= since_start + 12'd1;
+      start_seen <= start_seen || start_word;
+      measure_pending <= start_word && start_seen && since_start != PERIOD_LIMIT;
+      if (start_word) measured <= since_start;
+
+      // Learn
+      if (measure_pending) begin
+        if (last_valid && measure_difference >= -13'sd2 && measure_difference <= 13'sd2) begin
+          period_valid <= 1'b1;
+          reload_start <= $signed({1'b0, measured}) - 13'sd1;
+          reload_miss <= $signed({1'b0, measured}) - 13'sd4;
+          half_period <= {1'b0, measured[11:1]};
+        end
+        last_measured <= measured;
+        last_valid <= 1'b1;
+      end
+
+      // Expected start
+      if (start_word) begin
+        armed <= period_valid;
+        countdown <= reload_start;
+      end else if (missed) begin
+        countdown <= reload_miss;
+      end else begin
+        countdown <= countdown - 13'sd1;
+      end
+      miss_due <= !start_word && !missed && countdown == -13'sd2;
+      if (start_word || countdown == $signed({1'b0, half_period})) late_window <= 1'b0;
+      else if (missed) late_window <= 1'b1;
+
+      // Lock after two starts on time in a row, lost after two misses in a row
+      if (start_word || missed) begin
+        previous_on_time <= start_word && on_time;
+        previous_missed <= missed;
+        if (start_word && on_time && previous_on_time) framing_locked <= 1'b1;
+        if (missed && previous_missed) framing_locked <= 1'b0;
+      end
+    end
+  end
+
+  // Line length
+  assign budget = header ? 11'(LINE_BYTES) : remaining;
+  assign budget_left = $signed({1'b0, budget}) - $signed({9'b0, keep_count});
+  assign count_next = (budget_left < 0) ? budget[2:0] : keep_count;
+
+  // Packing to the low bytes
+  always_comb begin
+    logic [2:0] slot;
+    slot = 3'd0;
+    lane0_packed = '0;
+    lane1_packed = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (keep[i]) begin
+        lane0_packed[8*slot[1:0]+:8] = lane0_kept[8*i+:8];
+        lane1_packed[8*slot[1:0]+:8] = lane1_kept[8*i+:8];
+        slot = slot + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      byte_count <= '0;
+      lane0_bytes <= '0;
+      lane1_bytes <= '0;
+      line_start <= 1'b0;
+      line_number <= '0;
+      frame_parity <= 1'b0;
+    end else begin
+      remaining <= (budget_left < 0) ? 11'd0 : 11'(budget_left);
+      byte_count <= count_next;
+      lane0_bytes <= lane0_packed;
+      lane1_bytes <= lane1_packed;
+      line_start <= header;
+      line_number <= header_number;
+      frame_parity <= header_parity;
+    end
+  end
+
+endmodule
