@@ -1,0 +1,382 @@
+`timescale 1ns/1ps
+// Line aligner with its timing generator, four writers and four readers:
+// acquisition, line start latency, MIN_LINE_PERIOD, lost lines, overflow,
+// the time-out, forced free-run and the line period measure
+module line_aligner_tb;
+
+  localparam int VACTIVE = 10;
+  localparam int VTOTAL = 14;
+
+  int errors = 0;
+
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
+  logic [4:0]        lock_delay = 5'd8;
+  logic [11:0]       min_line_period = 12'd490;
+  logic [15:0]       line_timeout = 16'd2000;
+  logic              freerun_request = 1'b0;
+  logic [3:0]        segment_enable = 4'hF;
+  logic [3:0]        segment_locked = 4'hF;
+  logic [3:0]        entry_valid = '0;
+  logic [3:0]        entry_header = '0;
+  logic [3:0]        entry_first = '0;
+  logic [3:0][59:0]  entry_pair = '0;
+  logic [3:0][11:0]  entry_line;
+  logic [3:0]        entry_parity;
+  logic [3:0]        line_header;
+  logic [3:0]        line_claim;
+  logic [3:0]        line_complete;
+  logic [3:0][11:0]  header_line;
+  logic [3:0]        header_parity;
+  logic [3:0]        queue_full;
+  logic [3:0][1:0]   next_ram;
+  logic [3:0]        line_overflow;
+  logic [3:0]        read_done;
+  logic [3:0]        read_show;
+  logic [3:0][1:0]   read_ram;
+  logic              free_running;
+  logic              silent;
+  logic              frame_hold;
+  logic              start_command;
+  logic [11:0]       start_line;
+  logic              start_pattern;
+  logic              blanking;
+  logic              holding;
+  logic              frame_due;
+  logic              line_start;
+  logic              frame_start;
+  logic [9:0]        pattern_row;
+  logic              line_pattern;
+  logic              mode_change;
+  logic              line_timeout_event;
+  logic              freerun_active;
+  logic              acquiring;
+  logic [21:0]       line_period;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      entry_line[s] = entry_pair[s][11:0];
+      entry_parity[s] = entry_pair[s][12];
+    end
+  end
+
+  line_aligner dut (
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+    .vactive(12'(VACTIVE)), .lock_delay(lock_delay), .min_line_period(min_line_period),
+    .line_timeout(line_timeout), .freerun_request(freerun_request),
+    .segment_enable(segment_enable), .segment_locked(segment_locked),
+    .entry_valid(entry_valid), .entry_header(entry_header), .entry_first(entry_first),
+    .entry_line(entry_line), .entry_parity(entry_parity),
+    .line_header(line_header), .line_claim(line_claim), .line_complete(line_complete),
+    .header_line(header_line), .header_parity(header_parity),
+    .queue_full(queue_full), .next_ram(next_ram),
+    .read_done(read_done), .read_show(read_show), .read_ram(read_ram),
+    .line_start(line_start), .blanking(blanking), .holding(holding), .frame_due(frame_due),
+    .free_running(free_running), .silent(silent), .frame_hold(frame_hold),
+    .start_command(start_command), .start_line(start_line), .start_pattern(start_pattern),
+    .mode_change(mode_change), .line_timeout_event(line_timeout_event),
+    .freerun_active(freerun_active), .acquiring(acquiring), .line_period(line_period)
+  );
+
+  timing_generator u_timing (
+    .clk(clk), .rst_n(rst_n),
+    .vactive(12'(VACTIVE)), .fr_line_period(12'd500), .fr_frame_lines(12'(VTOTAL)),
+    .free_running(free_running), .silent(silent), .frame_hold(frame_hold),
+    .start_command(start_command), .start_line(start_line), .start_pattern(start_pattern),
+    .blanking(blanking), .holding(holding), .frame_due(frame_due),
+    .line_start(line_start), .frame_start(frame_start), .pattern_row(pattern_row),
+    .line_pattern(line_pattern)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : g_segment
+    logic              write_request;
+    logic [1:0]        write_ram;
+    logic [8:0]        write_address;
+    logic [63:0]       write_data;
+    logic              read_request;
+    logic [1:0]        read_select;
+    logic [8:0]        read_address;
+    logic              pair_valid;
+    logic [59:0]       pair_data;
+    logic              parity_error;
+
+    line_writer u_writer (
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+      .entry_valid(entry_valid[s]), .entry_header(entry_header[s]), .entry_pair(entry_pair[s]),
+      .queue_full(queue_full[s]), .next_ram(next_ram[s]),
+      .line_header(line_header[s]), .line_claim(line_claim[s]), .line_complete(line_complete[s]),
+      .header_line(header_line[s]), .header_parity(header_parity[s]), .line_overflow(line_overflow[s]),
+      .write_request(write_request), .write_ram(write_ram), .write_address(write_address),
+      .write_data(write_data)
+    );
+
+    line_reader u_reader (
+      .clk(clk), .rst_n(rst_n),
+      .line_start(line_start), .line_show(read_show[s]), .line_ram(read_ram[s]),
+      .read_request(read_request), .read_ram(read_select), .read_address(read_address),
+      .read_done(read_done[s]), .ram_data('0),
+      .pair_valid(pair_valid), .pair_data(pair_data), .parity_error(parity_error)
+    );
+
+    // The reader and the writer never share a RAM
+    always @(posedge clk) begin
+      if (write_request && read_request && write_ram == read_select) begin
+        errors++;
+        $display("ERROR: segment %0d writes and reads RAM %0d", s, write_ram);
+      end
+    end
+  end
+
+  always #5 clk = ~clk;
+
+  longint cycle = 0;
+
+  // Source schedule of each segment
+  int period = 500;
+  int skew [4] = '{0, 0, 0, 0};
+  int drop_segment = -1;
+  int drop_line = -1;
+  longint stop_at = 0;
+  longint source_start = 20;
+
+  // Observations
+  longint complete_at [4];
+  longint last_complete = 0;
+  longint start_at [$];
+  int start_number [$];
+  logic [3:0] start_show [$];
+  int overflows = 0;
+  int mode_changes = 0;
+  int timeouts = 0;
+  longint timeout_at = 0;
+  longint delay_seen [$];
+
+  always @(posedge clk) begin
+    if (rst_n) cycle <= cycle + 1;
+    for (int s = 0; s < 4; s++) begin
+      if (line_complete[s]) begin
+        complete_at[s] = cycle;
+        last_complete = cycle;
+      end
+      if (line_overflow[s]) overflows++;
+    end
+    if (start_command) begin
+      if (!start_pattern && !freerun_active) delay_seen.push_back(cycle - last_complete);
+    end
+    if (line_start) begin
+      start_at.push_back(cycle);
+      start_number.push_back(int'(u_timing.line_number));
+      start_show.push_back(read_show);
+    end
+    if (mode_change) mode_changes++;
+    if (line_timeout_event) begin
+      timeouts++;
+      timeout_at = cycle;
+    end
+  end
+
+  // Each segment sends a header at phase 5 of its line slot and 480 pairs
+  // one a clock after it
+  int source_line [4];
+  bit source_parity [4];
+  int source_phase [4];
+  bit source_running [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_source
+    always @(negedge clk) begin
+      entry_valid[s] = 1'b0;
+      entry_header[s] = 1'b0;
+      entry_first[s] = 1'b0;
+      if (rst_n && !source_running[s] && cycle == source_start + skew[s]) source_running[s] = 1'b1;
+      if (source_running[s] && (stop_at == 0 || cycle < stop_at)) begin
+        if (source_line[s] < VACTIVE && !(s == drop_segment && source_line[s] == drop_line)) begin
+          if (source_phase[s] == 5) begin
+            entry_valid[s] = 1'b1;
+            entry_header[s] = 1'b1;
+            entry_first[s] = (source_line[s] == 0);
+            entry_pair[s] = {47'b0, source_parity[s], 12'(source_line[s])};
+          end else if (source_phase[s] > 5 && source_phase[s] <= 485) begin
+            entry_valid[s] = 1'b1;
+            entry_pair[s] = 60'(source_phase[s]);
+          end
+        end
+        source_phase[s] = source_phase[s] + 1;
+        if (source_phase[s] == period) begin
+          source_phase[s] = 0;
+          source_line[s] = source_line[s] + 1;
+          if (source_line[s] == VTOTAL) begin
+            source_line[s] = 0;
+            source_parity[s] = ~source_parity[s];
+          end
+        end
+      end
+    end
+  end
+
+  task automatic expect_equal(string what, longint value, longint wanted);
+    if (value != wanted) begin
+      errors++;
+      $display("ERROR: %s is %0d, expected %0d", what, value, wanted);
+    end
+  endtask
+
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    start_at.delete();
+    start_number.delete();
+    start_show.delete();
+    delay_seen.delete();
+    overflows = 0;
+    mode_changes = 0;
+    timeouts = 0;
+    repeat (3) @(negedge clk);
+    cycle = 0;
+    for (int s = 0; s < 4; s++) begin
+      source_line[s] = 0;
+      source_parity[s] = 1'b0;
+      source_phase[s] = 0;
+      source_running[s] = 1'b0;
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // Index of the first start of a locked frame, or -1
+  function automatic int first_locked();
+    for (int i = 0; i < start_at.size(); i++) begin
+      if (start_number[i] == 0 && start_show[i] != '0) return i;
+    end
+    return -1;
+  endfunction
+
+  int first;
+
+  initial begin
+    // Acquisition in the silent frame, then locked lines that start exactly
+    // 3 + LOCK_DELAY clocks after the last segment completes its line
+    restart();
+    skew = '{0, 300, 700, 100};
+    repeat (20000) @(negedge clk);
+    first = first_locked();
+    if (first < 0) begin
+      errors++;
+      $display("ERROR: never locked");
+    end else begin
+      for (int i = first; i < first + VACTIVE; i++) begin
+        expect_equal("line number", start_number[i], i - first);
+        expect_equal("segments shown", start_show[i], 15);
+      end
+    end
+    if (delay_seen.size() < 2 * VACTIVE) begin
+      errors++;
+      $display("ERROR: only %0d locked starts", delay_seen.size());
+    end
+    foreach (delay_seen[i]) expect_equal("clocks from the last complete line to the start command", delay_seen[i], 11);
+    expect_equal("line period", line_period, 8 * 500);
+    expect_equal("overflows", overflows, 0);
+    expect_equal("mode changes", mode_changes, 1);
+
+    // Segments far ahead of a slow panel: lines exactly MIN_LINE_PERIOD apart
+    restart();
+    skew = '{0, 0, 0, 0};
+    lock_delay = 5'd0;
+    min_line_period = 12'd495;
+    period = 490;
+    repeat (20000) @(negedge clk);
+    first = first_locked();
+    if (first < 0) begin
+      errors++;
+      $display("ERROR: never locked at the shortest period");
+    end
+    for (int i = first + 1; i < first + VACTIVE; i++) expect_equal("line spacing", start_at[i] - start_at[i - 1], 495);
+    foreach (delay_seen[i]) if (delay_seen[i] < 3) expect_equal("clocks from the last complete line to the start command", delay_seen[i], 3);
+    period = 500;
+    min_line_period = 12'd490;
+
+    // A segment that loses a line is shown blank for it
+    restart();
+    lock_delay = 5'd8;
+    drop_segment = 2;
+    drop_line = 4;
+    repeat (20000) @(negedge clk);
+    first = first_locked();
+    expect_equal("segments shown for the lost line", start_show[first + 4], 4'b1011);
+    expect_equal("segments shown for the next line", start_show[first + 5], 15);
+
+    // Losing the frame's last line leaves line 0 of the next frame at the
+    // head, which comes only after the source's vertical blanking
+    restart();
+    line_timeout = 16'd4000;
+    drop_segment = 1;
+    drop_line = VACTIVE - 1;
+    repeat (20000) @(negedge clk);
+    first = first_locked();
+    expect_equal("segments shown for the lost last line", start_show[first + VACTIVE - 1], 4'b1101);
+    expect_equal("next frame's first line", start_number[first + VACTIVE], 0);
+    expect_equal("segments shown for the next frame's first line", start_show[first + VACTIVE], 15);
+    expect_equal("time-outs with a lost last line", timeouts, 0);
+    line_timeout = 16'd2000;
+    drop_segment = -1;
+    drop_line = -1;
+
+    // Three lines of skew overflow the leading segments; two do not
+    restart();
+    skew = '{0, 1500, 0, 0};
+    repeat (20000) @(negedge clk);
+    if (overflows == 0) begin
+      errors++;
+      $display("ERROR: no overflow at three lines of skew");
+    end
+    restart();
+    skew = '{0, 1000, 0, 0};
+    repeat (20000) @(negedge clk);
+    expect_equal("overflows at two lines of skew", overflows, 0);
+
+    // The source stops: a blank line exactly LINE_TIMEOUT after the last start
+    restart();
+    skew = '{0, 0, 0, 0};
+    stop_at = 9500;
+    repeat (20000) @(negedge clk);
+    expect_equal("time-outs", timeouts, 1);
+    for (int i = 0; i < start_at.size(); i++) begin
+      if (start_at[i] > timeout_at) begin
+        expect_equal("blank line after the time-out", start_at[i] - start_at[i - 1], 2000);
+        expect_equal("segments shown after the time-out", start_show[i], 0);
+        break;
+      end
+    end
+    if (!freerun_active) begin
+      errors++;
+      $display("ERROR: not in free-run after the time-out");
+    end
+    stop_at = 0;
+
+    // Free-run on request after the frame's last line, then acquired again
+    restart();
+    repeat (12000) @(negedge clk);
+    freerun_request = 1'b1;
+    repeat (8000) @(negedge clk);
+    if (!freerun_active || acquiring) begin
+      errors++;
+      $display("ERROR: free-run not entered on request");
+    end
+    freerun_request = 1'b0;
+    repeat (24000) @(negedge clk);
+    if (freerun_active) begin
+      errors++;
+      $display("ERROR: not locked again");
+    end
+    expect_equal("mode changes", mode_changes, 3);
+
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #10ms;
+    $display("FAIL");
+    $finish;
+  end
+
+endmodule
