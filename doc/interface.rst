@@ -483,7 +483,7 @@ Segment status words
      - Fields
    * - 0
      - ``STATE``
-     - [0] LOCKED, [1] ALIGNED, [2] MSA_VALID, [3] ERROR (sticky), [4] ELASTIC_OVERFLOW (sticky), [12:8] deskew of lane 1 against lane 0 in symbols, two's complement
+     - [0] LOCKED, [1] ALIGNED, [2] MSA_VALID, [3] ERROR (sticky), [4] ELASTIC_OVERFLOW (sticky), [12:8] deskew of lane 1 against lane 0 in symbols, two's complement, clamped to -16 to +15; since lane 1's clock phase is unknown, the value lies between the true skew less 4 and the true skew
    * - 1
      - ``MVID``
      - [23:0] Mvid of the last attributes received
@@ -492,7 +492,7 @@ Segment status words
      - [23:0] Nvid of the last attributes received
    * - 3
      - ``RATE``
-     - [16:0] pair rate 2·Mvid/Nvid in pairs a lane clock, 16 fraction bits, rounded down; 0 while Nvid is 0
+     - [16:0] pair rate 2·Mvid/Nvid in pairs a lane clock, 16 fraction bits, rounded down; 0 while Nvid is 0, and 0x1FFFF when Mvid is Nvid or more
    * - 4, 5, 6
      - ``CRC_R``, ``CRC_G``, ``CRC_B``
      - [15:0] CRC-16 of one colour over the last complete frame
@@ -619,7 +619,7 @@ register, and every core-side input goes straight into one.
    * - ``ctl_enable``
      - in
      - core
-     - low: the segment delivers no entries
+     - low: the segment delivers no entries; after it rises, delivery starts at the next line header
    * - ``ctl_error_clear``
      - in
      - core

@@ -50,6 +50,16 @@ module lane_decoder (
     else capture <= lane_data;
   end
 
+  // Pipeline fill after reset
+  // The reset value of the capture register is no code group, so the lookups
+  // of the first two clocks after reset are not counted as errors.
+  logic [1:0] pipeline_filled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pipeline_filled <= '0;
+    else pipeline_filled <= {pipeline_filled[0], 1'b1};
+  end
+
   // Sub-block lookup
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -244,7 +254,7 @@ module lane_decoder (
       disparity <= disparity_next;
       disparity_known <= disparity_known_next;
       symbols <= symbols_next;
-      code_error_count <= 3'(code_error[0]) + 3'(code_error[1]) + 3'(code_error[2]) + 3'(code_error[3]);
+      code_error_count <= pipeline_filled[1] ? 3'(code_error[0]) + 3'(code_error[1]) + 3'(code_error[2]) + 3'(code_error[3]) : 3'd0;
       disparity_error_count <= 3'(disparity_error[0]) + 3'(disparity_error[1]) + 3'(disparity_error[2])
                              + 3'(disparity_error[3]);
     end

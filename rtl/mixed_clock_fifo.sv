@@ -1,0 +1,190 @@
+// FIFO between two unrelated clocks. As in the circular FIFO of "Low-Latency
+// Interfaces for Mixed-Timing Domains", entries stay where they are written
+// and only the pointers cross. The pointers count through a cyclic Gray code
+// of 2*DEPTH states, the middle of the reflected code of the next power of
+// two, so that every step changes one bit for any depth, the wrap included.
+// Full and empty come straight from the second synchronizer stage, and a reset
+// of either side empties both sides and holds writes off until both have left
+// reset.
+module mixed_clock_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 40
+) (
+  input  logic             scan_en,
+  input  logic             test_mode,
+
+  // Write side
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             write_full,
+  output logic             write_ready,
+
+  // Read side
+  input  logic             read_clk,
+  input  logic             read_rst_n,
+  input  logic             read_enable,
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_empty
+);
+
+  localparam int POINTER_BITS = $clog2(2 * DEPTH);
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int HALF = 2 ** (POINTER_BITS - 1);
+  localparam int FIRST = HALF - DEPTH;
+
+  // Code of slot (lap, address): indices FIRST to HALF+DEPTH-1 of the reflected code
+  function automatic logic [POINTER_BITS-1:0] gray_code(input logic lap, input logic [ADDRESS_BITS-1:0] address);
+    logic [POINTER_BITS-1:0] index;
+    index = (lap ? POINTER_BITS'(HALF) : POINTER_BITS'(FIRST)) + POINTER_BITS'(address);
+    return index ^ (index >> 1);
+  endfunction
+
+  localparam logic [POINTER_BITS-1:0] EMPTY_GRAY = gray_code(1'b0, '0);
+  localparam logic [POINTER_BITS-1:0] FULL_GRAY = gray_code(1'b1, '0);
+
+  logic                    write_side_rst_n;
+  logic                    read_side_rst_n;
+  logic                    read_running;
+  logic                    write_push;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] write_address_next;
+  logic                    write_lap;
+  logic                    write_lap_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_next;
+  logic [POINTER_BITS-1:0] write_full_gray;
+  logic [POINTER_BITS-1:0] read_gray_synced;
+  logic                    read_pop;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [ADDRESS_BITS-1:0] read_address_next;
+  logic                    read_lap;
+  logic                    read_lap_next;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_next;
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [WIDTH-1:0]        storage [DEPTH];
+
+  // Side resets: each side also resets with the other one
+  reset_synchronizer u_write_reset (
+    .clk      (write_clk),
+    .rst_n_in (write_rst_n & read_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(write_side_rst_n)
+  );
+
+  reset_synchronizer u_read_reset (
+    .clk      (read_clk),
+    .rst_n_in (read_rst_n & write_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(read_side_rst_n)
+  );
+
+  // Read side out of reset, seen by the writer
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) read_running <= 1'b0;
+    else read_running <= 1'b1;
+  end
+
+  synchronizer u_read_running_sync (
+    .clk  (write_clk),
+    .rst_n(write_side_rst_n),
+    .d    (read_running),
+    .q    (write_ready)
+  );
+
+  // Write pointer
+  synchronizer #(
+    .WIDTH      (POINTER_BITS),
+    .RESET_VALUE(EMPTY_GRAY)
+  ) u_read_gray_sync (
+    .clk  (write_clk),
+    .rst_n(write_side_rst_n),
+    .d    (read_gray),
+    .q    (read_gray_synced)
+  );
+
+  assign write_full = !write_ready || (read_gray_synced == write_full_gray);
+
+  assign write_push = write_enable && !write_full;
+
+  always_comb begin
+    write_address_next = (write_address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : write_address + 1'b1;
+    write_lap_next = write_lap ^ (write_address == ADDRESS_BITS'(DEPTH - 1));
+    write_gray_next = gray_code(write_lap_next, write_address_next);
+  end
+
+  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      write_address <= '0;
+      write_lap <= 1'b0;
+      write_gray <= EMPTY_GRAY;
+      write_full_gray <= FULL_GRAY;
+    end else if (write_push) begin
+      write_address <= write_address_next;
+      write_lap <= write_lap_next;
+      write_gray <= write_gray_next;
+      write_full_gray <= gray_code(!write_lap_next, write_address_next);
+      assert ($countones(write_gray_next ^ write_gray) == 1);
+    end
+  end
+
+  // Storage, one gated clock an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
+
+    clock_gate u_entry_gate (
+      .clk      (write_clk),
+      .enable   (write_push && (write_address == ADDRESS_BITS'(entry))),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge write_side_rst_n) begin
+      if (!write_side_rst_n) entry_data <= '0;
+      else entry_data <= write_data;
+    end
+
+    assign storage[entry] = entry_data;
+  end
+
+  // Read pointer
+  synchronizer #(
+    .WIDTH      (POINTER_BITS),
+    .RESET_VALUE(EMPTY_GRAY)
+  ) u_write_gray_sync (
+    .clk  (read_clk),
+    .rst_n(read_side_rst_n),
+    .d    (write_gray),
+    .q    (write_gray_synced)
+  );
+
+  assign read_empty = (write_gray_synced == read_gray);
+
+  assign read_pop = read_enable && !read_empty;
+
+  always_comb begin
+    read_address_next = (read_address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : read_address + 1'b1;
+    read_lap_next = read_lap ^ (read_address == ADDRESS_BITS'(DEPTH - 1));
+    read_gray_next = gray_code(read_lap_next, read_address_next);
+  end
+
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_address <= '0;
+      read_lap <= 1'b0;
+      read_gray <= EMPTY_GRAY;
+    end else if (read_pop) begin
+      read_address <= read_address_next;
+      read_lap <= read_lap_next;
+      read_gray <= read_gray_next;
+      assert ($countones(read_gray_next ^ read_gray) == 1);
+    end
+  end
+
+  // Read data
+  assign read_data = storage[read_address];
+
+endmodule

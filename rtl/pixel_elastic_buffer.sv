@@ -1,0 +1,135 @@
+// Entries of the unpacker from lane 0's clock into the core clock. The core
+// side reads one entry a clock whenever the FIFO holds one and delivers it
+// while enabled, starting only at a line header. An overflow of the unpacker
+// crosses as a toggle, flipped at most once every four lane clocks so that the
+// core side sees every flip. Both ends of the toggle reset with either side.
+module pixel_elastic_buffer (
+  input  logic                          scan_en,
+  input  logic                          test_mode,
+
+  // Lane side
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n,
+  input  logic                          entry_valid,
+  input  logic [mso_pkg::PAIR_BITS+1:0] entry,
+  input  logic                          overflow,
+  output logic                          fifo_full,
+  output logic                          accept,
+
+  // Core side
+  input  logic                          core_clk,
+  input  logic                          core_rst_n,
+  input  logic                          ctl_enable,
+  output logic                          pix_valid,
+  output logic [mso_pkg::PAIR_BITS-1:0] pix_pair,
+  output logic                          pix_line_start,
+  output logic                          pix_frame_start,
+  output logic                          overflow_event
+);
+
+  import mso_pkg::*;
+
+  localparam int LINE_START_BIT = PAIR_BITS;
+  localparam int FRAME_START_BIT = PAIR_BITS + 1;
+
+  logic                 empty;
+  logic [PAIR_BITS+1:0] head;
+  logic                 enable;
+  logic                 delivering;
+  logic                 deliver;
+  logic                 lane_handshake_rst_n;
+  logic                 core_handshake_rst_n;
+  logic                 overflow_toggle;
+  logic [1:0]           overflow_holdoff;
+  logic                 overflow_synced;
+  logic                 overflow_previous;
+
+  mixed_clock_fifo #(
+    .DEPTH(ELASTIC_ENTRIES),
+    .WIDTH(PAIR_BITS + 2)
+  ) u_fifo (
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .write_clk   (lane_clk),
+    .write_rst_n (lane_rst_n),
+    .write_enable(entry_valid),
+    .write_data  (entry),
+    .write_full  (fifo_full),
+    .write_ready (accept),
+    .read_clk    (core_clk),
+    .read_rst_n  (core_rst_n),
+    .read_enable (1'b1),
+    .read_data   (head),
+    .read_empty  (empty)
+  );
+
+  // Delivery, opened and closed at line headers
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      enable <= 1'b0;
+      delivering <= 1'b0;
+    end else begin
+      enable <= ctl_enable;
+      if (!enable) delivering <= 1'b0;
+      else if (!empty && head[LINE_START_BIT]) delivering <= 1'b1;
+    end
+  end
+
+  assign deliver = !empty && enable && (delivering || head[LINE_START_BIT]);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pix_valid <= 1'b0;
+      pix_line_start <= 1'b0;
+      pix_frame_start <= 1'b0;
+      pix_pair <= '0;
+    end else begin
+      pix_valid <= deliver;
+      pix_line_start <= deliver && head[LINE_START_BIT];
+      pix_frame_start <= deliver && head[FRAME_START_BIT];
+      if (deliver) pix_pair <= head[PAIR_BITS-1:0];
+    end
+  end
+
+  // Overflow toggle
+  reset_synchronizer u_lane_handshake_reset (
+    .clk      (lane_clk),
+    .rst_n_in (lane_rst_n & core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(lane_handshake_rst_n)
+  );
+
+  reset_synchronizer u_core_handshake_reset (
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n & lane_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_handshake_rst_n)
+  );
+
+  always_ff @(posedge lane_clk or negedge lane_handshake_rst_n) begin
+    if (!lane_handshake_rst_n) begin
+      overflow_toggle <= 1'b0;
+      overflow_holdoff <= '0;
+    end else if (overflow_holdoff != '0) begin
+      overflow_holdoff <= overflow_holdoff - 1'b1;
+    end else if (overflow) begin
+      overflow_toggle <= !overflow_toggle;
+      overflow_holdoff <= 2'd3;
+    end
+  end
+
+  synchronizer u_overflow_sync (
+    .clk  (core_clk),
+    .rst_n(core_handshake_rst_n),
+    .d    (overflow_toggle),
+    .q    (overflow_synced)
+  );
+
+  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
+    if (!core_handshake_rst_n) overflow_previous <= 1'b0;
+    else overflow_previous <= overflow_synced;
+  end
+
+  assign overflow_event = overflow_synced ^ overflow_previous;
+
+endmodule
