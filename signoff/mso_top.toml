@@ -1,0 +1,77 @@
+include = "signoff/mso_top.limits.toml"
+design = "designs/mso_top.json"
+
+# The configuration clock is the core clock divided by two outside the block,
+# with rising edges aligned at the pins.
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/mso_top/1_synth.v"
+def = "build/mso_top/6_final.def"
+gds = "build/mso_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mso_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mso_top.shift.sdc"]
+
+# Line RAMs and the segment partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mso_segment"
+lef = "build/mso_segment/views/mso_segment.lef"
+gds = "build/mso_segment/6_final.gds"
+lib = { slow = "build/mso_segment/views/mso_segment_slow.lib", typical = "build/mso_segment/views/mso_segment_typ.lib", fast = "build/mso_segment/views/mso_segment_fast.lib" }
+
+[timing]
+max_fanout = 8
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the top's own chains after synthesis; the RTL leaves scan_in[19:16] unread and ties scan_out[19:16] low"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches (sg13g2_dllrq_1) hold the shifted bit for half a cycle where a chain changes clock domain"
+
+# Unused write data
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register has bits above 15, so the upper half of the write data and its two byte strobes reach no register"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n"]
+to = ["u_seg*.core_rst_n", "u_seg*.lane_rst_n"]
+modes = ["func"]
+reason = "outside resets into the partitions, whose own configuration follows each to its reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_seg*.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the partitions, which reach only scan data pins that scan_en holds unselected in this mode"
+
+# Power
+[power]
+mode = "func"
+workload = "test=workload"
