@@ -274,7 +274,7 @@ port for that line: ``so_de`` is high for the usual 480 clocks and every pair
 is 0. After line VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
-If no line starts within ``LINE_TIMEOUT`` clocks (default 2,000) of the
+If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
 previous start, the panel gives up the source. While it waits for line 0 of
 the next frame, the source's vertical blanking comes first, so the time-out
 then counts from the end of a free-run vertical blanking timed from the last
@@ -358,7 +358,10 @@ port is idle, the write goes first. An access completes in at most 16
 ``cfg_clk`` cycles when no reset intervenes. Responses are OKAY (0) or SLVERR
 (2). An address outside the map, or not a multiple of 4, answers SLVERR; its
 write does nothing and its read returns 0. Byte strobes are honoured for the
-read-write registers. A read-only register ignores writes and answers OKAY.
+read-write registers, for the write-one-to-clear bits of ``IRQ_STATUS``, and
+for the command bits of ``CTRL`` (COMMIT and ERROR_CLEAR are in byte 1). Data
+bits that no register holds are ignored. A read-only register ignores writes
+and answers OKAY.
 
 Registers
 ~~~~~~~~~
@@ -446,13 +449,13 @@ for the next one.
    * - 0x034
      - ``LINE_TIMEOUT``
      - RW, shadowed
-     - 2000
-     - [15:0] clocks without a line start before the panel gives up the source
+     - 4000
+     - [15:0] clocks without a line start before the panel gives up the source; the reset value exceeds the source's usual vertical blanking of about six lines, so that a lost last line of a frame does not end locked mode
    * - 0x038
      - ``OVERFLOW_COUNT``
      - RO
      - 0
-     - [8s+7:8s] overflows of segment s, saturating at 255, cleared by ``CTRL.ERROR_CLEAR``
+     - [8s+7:8s] overflows of segment s, saturating at 255, cleared by ``CTRL.ERROR_CLEAR``; an overflow in the clock of the clear counts as the first
    * - 0x040 to 0x04C
      - ``SCANOUT_CRC0`` to ``3``
      - RO

@@ -384,7 +384,7 @@ module mso_top (
       sts_locked <= '0;
       sts_freerun <= 1'b0;
       sts_irq <= 1'b0;
-      sts_pll_trim <= '0;
+      sts_pll_trim <= 16'h8000;
     end else begin
       sts_locked <= segment_locked;
       sts_freerun <= freerun_active;
