@@ -1,7 +1,7 @@
 package mso_pkg;
 
   // Elastic-buffer depth, the sizing parameter (accepted 6 to 30)
-  localparam int ELASTIC_ENTRIES = 24;
+  localparam int ELASTIC_ENTRIES = 30;
 
   // Segment geometry
   localparam int PAIRS_PER_LINE = 480;
