@@ -19,7 +19,7 @@ the test or run that covers it. The last column says where that test stands.
    * - R1
      - Segments two lines apart with fixed 500-clock panel lines. The leading segment finds no free RAM for line n+4 unless panel line n starts within about 37 clocks of the lagging segment completing it, and a source 300 ppm off drifts 0.15 clock a line into overflow after about 270 lines.
      - high
-     - Locked panel lines start ``LOCK_DELAY`` (at most 16) clocks after every segment holds the line, and not before ``MIN_LINE_PERIOD`` after the previous start. Free-run keeps fixed lines.
+     - Locked panel lines start ``LOCK_DELAY`` (at most 12) clocks after every segment holds the line, and not before ``MIN_LINE_PERIOD`` after the previous start. Free-run keeps fixed lines.
      - Bench runs ``crossing`` (two lines of skew at the worst phase), ``rate_offset`` and ``overflow``.
    * - R2
      - The PLL trim word cannot come from 2·Mvid/Nvid, which is in lane clocks, and spread and ppm leave the core up to 2,700 clocks a frame off.

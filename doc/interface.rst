@@ -263,7 +263,7 @@ frame starts when all three of these hold:
 
 * every enabled segment is ready for line P: it holds line P complete, or
   it has already delivered a later line (so line P is lost in that segment);
-* ``LOCK_DELAY`` clocks (0 to 16, default 8) have passed since the last
+* ``LOCK_DELAY`` clocks (0 to 12, default 8) have passed since the last
   segment became ready;
 * at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
   passed since the previous line start.
@@ -440,7 +440,7 @@ for the next one.
      - ``LOCK_DELAY``
      - RW, shadowed
      - 8
-     - [4:0] clocks from the last segment ready to the line start; values above 16 act as 16
+     - [4:0] clocks from the last segment ready to the line start; values above 12 act as 12
    * - 0x030
      - ``MIN_LINE_PERIOD``
      - RW, shadowed

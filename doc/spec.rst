@@ -133,17 +133,23 @@ Main sizes and margins
 RAM ownership and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Take the lagging segment completing line n at time t, with the leading
-segment two lines ahead. The leading segment then holds n, n+1 and n+2 and
-starts writing n+3 in its fourth RAM about 20 clocks later. Panel line n starts
-at t + ``LOCK_DELAY`` (8 clocks by default), and its RAM is busy until the
-480th read, 8 + 7 + 480 = 495 clocks after t. The leading segment's header of
-line n+4 arrives one source line (about 500 clocks) plus its 20 clocks of
-blanking after t, so the RAM is free with about 25 clocks to spare. With
-``LOCK_DELAY`` at its limit of 16 the margin is 17 clocks, so the delay is
-capped at 16. A fixed 500-clock panel line would lose this margin at a rate of
-0.15 clocks a line for a source 300 ppm off, which is why locked lines follow
-the source.
+Take the lagging segment's last pair of line n reaching the top at time t,
+with the leading segment two lines ahead. The leading segment then holds n,
+n+1 and n+2 and writes n+3 in its fourth RAM. Panel line n starts 5 +
+``LOCK_DELAY`` clocks after t, the reader starts 3 clocks later, and the RAM
+is free again after its 480th read, at t + ``LOCK_DELAY`` + 488. The leading
+segment's header of line n+4 arrives one source line (about 500 clocks) plus
+the source's horizontal blanking after t, and it needs that RAM.
+
+With reduced blanking a segment's line has as little as 5 clocks of blanking,
+and lane 1 sixteen symbols late in the lagging segment costs it 4 more lane
+clocks. The crossing run has exactly that case, and it passes with
+``LOCK_DELAY`` up to 14 and overflows at 15. So the delay is capped at 12,
+which keeps 2 clocks in hand at the worst phase and about 6 at the default of
+8 (the crossing run also passes with the leading segment 6 clocks further
+ahead at that setting). A fixed 500-clock panel line would lose this margin
+at a rate of 0.15 clocks a line for a source 300 ppm off, which is why locked
+lines follow the source.
 
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
