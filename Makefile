@@ -1,0 +1,197 @@
+# Yamdrok-MSO: synthesis and layout of the segment partition and the top
+
+include tools/tools.mk
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SIGNOFF_HOME ?= /opt/signoff
+BUILD ?= build
+CONSTRAINTS ?= constraints
+RTL_FILES ?= rtl/mso_pkg.sv $(filter-out rtl/mso_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_EFFORT ?= medium
+
+LEVELS := mso_segment mso_top
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+export THREADS PLATFORM_DIR
+export FLOW_DIR := flow
+
+.PHONY: all synth floorplan place cts route final views images counts check-floorplan signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+	@$(MAKE) --no-print-directory images
+
+# Stage outputs of each level
+synth_out = $(BUILD)/$(1)/1_synth.v
+floorplan_out = $(BUILD)/$(1)/2_floorplan.odb
+place_out = $(BUILD)/$(1)/3_place.odb
+cts_out = $(BUILD)/$(1)/4_cts.odb
+route_out = $(BUILD)/$(1)/5_route.odb
+final_out = $(BUILD)/$(1)/6_final.odb
+
+synth: $(foreach level,$(LEVELS),$(call synth_out,$(level)))
+floorplan: $(foreach level,$(LEVELS),$(call floorplan_out,$(level)))
+place: $(foreach level,$(LEVELS),$(call place_out,$(level)))
+cts: $(foreach level,$(LEVELS),$(call cts_out,$(level)))
+route: $(foreach level,$(LEVELS),$(call route_out,$(level)))
+final: $(foreach level,$(LEVELS),$(call final_out,$(level)))
+views: $(BUILD)/mso_segment/views/mso_segment.lef
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(call synth_out,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(call floorplan_out,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(call place_out,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(call cts_out,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(call route_out,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-final: $(call final_out,$(level))))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts route final,$(level)-$(stage)))
+
+# Content stamps
+# A stage runs again only when the content of one of its inputs changes: the
+# stamp lists their hashes and is rewritten only when that list differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a layout script of a level, and shows the end of its log on failure
+define layout_step
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_out,$(1)) \
+	  SDC_FUNC=$(call sdc_func,$(1)) SDC_SHIFT=$(call sdc_shift,$(1)) SEGMENT_LEF=$(SEGMENT_LEF) SEGMENT_LIBS=$(SEGMENT_LIBS) SEGMENT_GDS=$(SEGMENT_GDS) \
+	  CORNER=$(4) $(call pnr_run,$(3),$(BUILD)/$(1)/logs/$(2).log) \
+	  || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+sdc_func = $(CONSTRAINTS)/$(1).func.sdc
+sdc_shift = $(CONSTRAINTS)/$(1).shift.sdc
+
+# Run-time copies of the RAM's timing views
+# The kit gives the read data pins a load limit of 6.4e-14 in a file whose
+# unit is the pF, which every load breaks, and repair would put a buffer on
+# each read path for it. The copies give 0.064 pF, the largest load of the
+# RAM's own delay tables.
+KIT_DIR := $(BUILD)/kit
+RAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+RAM_LIBS := $(foreach corner,$(RAM_CORNERS),$(KIT_DIR)/$(SRAM)_$(corner).lib)
+export KIT_DIR
+
+$(KIT_DIR)/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
+	@mkdir -p $(@D)
+	@sed 's/\(max_capacitance *: *\)"6.4e-14"/\1"0.064"/' $< > $@
+	@grep -q 'max_capacitance *: *"0.064"' $@ || { echo "$@: load limit not found"; exit 1; }
+
+# Synthesis
+# The top takes the partition as a black box, placed later from its views.
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(SRAM).lef
+blackbox_mso_top := mso_segment
+
+define synth_rules
+$(BUILD)/$(1)/synth.stamp: $(RTL_FILES) $(call sdc_func,$(1)) $(SYNTH_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$$(stamp)
+
+$(call synth_out,$(1)): $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "$(1): synthesis"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_RTL="$(RTL_FILES)" \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_BLACKBOX="$(blackbox_$(1))" \
+	  SYNTH_SDC=$(call sdc_func,$(1)) SIGNOFF_DIR=$(SIGNOFF_HOME) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $$(call synth_run,$(BUILD)/$(1)/synth/synth.log) \
+	  || { tail -40 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cp $(BUILD)/$(1)/synth/netlist.v $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Layout stages
+# Each stage starts from the database that the one before it saved. The top
+# takes the partition's finished views; SEGMENT_LEF may name the early
+# abstract from the partition's floorplan to start the top sooner.
+SEGMENT_LEF ?= $(BUILD)/mso_segment/views/mso_segment.lef
+SEGMENT_GDS := $(BUILD)/mso_segment/6_final.gds
+SEGMENT_LIBS := $(if $(findstring /views/,$(SEGMENT_LEF)),$(patsubst %/,%,$(dir $(SEGMENT_LEF))))
+SEGMENT_VIEWS := $(SEGMENT_LEF) $(if $(SEGMENT_LIBS),$(foreach corner,slow typ fast,$(SEGMENT_LIBS)/mso_segment_$(corner).lib) $(SEGMENT_GDS))
+level_inputs = $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/settings.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
+  $(RAM_LIBS) tools/tools.mk $(if $(filter mso_top,$(1)),$(SEGMENT_VIEWS))
+
+define layout_rules
+$(BUILD)/$(1)/floorplan.stamp: $(call synth_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/floorplan.tcl FORCE
+	$$(stamp)
+$(call floorplan_out,$(1)): $(BUILD)/$(1)/floorplan.stamp
+	$$(call layout_step,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
+
+$(BUILD)/$(1)/place.stamp: $(call floorplan_out,$(1)) $(call level_inputs,$(1)) flow/place.tcl FORCE
+	$$(stamp)
+$(call place_out,$(1)): $(BUILD)/$(1)/place.stamp
+	$$(call layout_step,$(1),3_place,flow/place.tcl)
+
+$(BUILD)/$(1)/cts.stamp: $(call place_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+$(call cts_out,$(1)): $(BUILD)/$(1)/cts.stamp
+	$$(call layout_step,$(1),4_cts,flow/$(1)/clock.tcl)
+
+$(BUILD)/$(1)/route.stamp: $(call cts_out,$(1)) $(call level_inputs,$(1)) flow/route.tcl FORCE
+	$$(stamp)
+$(call route_out,$(1)): $(BUILD)/$(1)/route.stamp
+	$$(call layout_step,$(1),5_route,flow/route.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(call route_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/eco.tcl flow/finish.tcl FORCE
+	$$(stamp)
+$(call final_out,$(1)): $(BUILD)/$(1)/final.stamp
+	$$(call layout_step,$(1),6_final,flow/finish.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# The early abstract comes with the partition's floorplan, its GDS with
+# its final stage
+$(BUILD)/mso_segment/2_floorplan.lef: $(call floorplan_out,mso_segment)
+$(SEGMENT_GDS): $(call final_out,mso_segment)
+
+# Partition views for the top, one corner a session
+$(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call level_inputs,mso_segment) flow/views.tcl FORCE
+	$(stamp)
+$(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
+	$(call layout_step,mso_segment,7_views_slow,flow/views.tcl,slow)
+	$(call layout_step,mso_segment,7_views_typ,flow/views.tcl,typ)
+	$(call layout_step,mso_segment,7_views_fast,flow/views.tcl,fast)
+$(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib): \
+  $(BUILD)/mso_segment/views/mso_segment.lef
+
+# Pictures of every stage's layout, drawn by OpenROAD from the DEF
+images:
+	@for def in $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/[0-9]_*.def)); do \
+	  level=$$(basename $$(dirname $$def)); \
+	  image=$(BUILD)/$$level/images/$$(basename $$def .def).png; \
+	  mkdir -p $(BUILD)/$$level/images $(BUILD)/$$level/logs; \
+	  echo "$$level: picture of $$def"; \
+	  LEVEL=$$level DEF=$$def IMAGE=$$image SEGMENT_LEF=$(SEGMENT_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit flow/image.tcl > $(BUILD)/$$level/logs/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$level/logs/image.log; exit 1; }; \
+	done
+
+# Cell counts of the synthesized netlists
+counts: synth
+	@for level in $(LEVELS); do tclsh flow/cell_counts.tcl $(BUILD)/$$level/1_synth.v; done
+
+# Floorplan and scan targets on each level's placed layout
+check-floorplan: place
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/3_place.def PARTITION_LEF=$(SEGMENT_LEF) \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# Sign-off of every level, the partition first
+signoff: all check-floorplan
+	signoff run signoff/mso_segment.toml -j $(THREADS)
+	signoff run signoff/mso_top.toml -j $(THREADS)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

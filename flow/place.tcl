@@ -1,0 +1,43 @@
+# Placement: global placement, scan chains by location, repair and legal rows
+
+set ::flow $::env(FLOW_DIR)
+set ::build $::env(BUILD_DIR)
+foreach script [glob $::flow/common/*.tcl] {
+  source $script
+}
+source $::flow/$::env(LEVEL)/setup.tcl
+
+open_stage 2_floorplan
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# First placement, which orders the scan chains
+global_placement -timing_driven -density $place(density)
+
+set scan_ins {}
+set scan_outs {}
+foreach bit $scan(port_bits) {
+  lappend scan_ins "scan_in\[$bit\]"
+  lappend scan_outs "scan_out\[$bit\]"
+}
+set domains [scan_domains [lsort -unique [dict values $scan(flop_map)]] $scan(domain_order)]
+set chains [plan_scan_chains $domains [llength $scan(port_bits)] $scan(strip) $scan(strip_direction)]
+stitch_scan_chains $chains $scan_ins $scan_outs [report_file scan_chains.txt]
+
+# A buffer at every port that switches
+buffer_all_ports
+connect_supplies
+
+# Placement with the chains, then repair
+global_placement -incremental -timing_driven -density $place(density)
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(slew_margin)
+repair_timing -setup -setup_margin $place(setup_margin)
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_clock_slack 3_place
+report_register_placement 3_place
+report_design_area
+save_stage 3_place
