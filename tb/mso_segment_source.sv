@@ -1,0 +1,346 @@
+// eDP single-stream source of one segment on two lanes
+`timescale 1ns/1ps
+module mso_segment_source #(
+  parameter int SEGMENT = 0
+) (
+  input  logic        lane0_clk,
+  input  logic        lane1_clk,
+  output logic [39:0] lane0_data,
+  output logic [39:0] lane1_data
+);
+  import mso_model_pkg::*;
+  import mso_tb_pkg::*;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [31:0] key;
+    logic [9:0] code;
+  } lane_symbol_t;
+
+  // Stream position
+  longint next_symbol;
+  int line_global;
+  int line_length;
+  int frame;
+  int vline;
+  int active_line;
+  bit line_active;
+  int position;
+
+  // Active region
+  int unit;
+  int unit_position;
+  int unit_data;
+  int bytes_sent;
+  logic [119:0] group_bits [2];
+
+  logic [15:0] scrambler;
+  bit disparity [2];
+  bit line_silent;
+  lane_symbol_t lane_queue [2][$];
+
+  function automatic longint line_first_symbol(int line);
+    return longint'(real'(line) * symbols_per_line(SEGMENT));
+  endfunction
+
+  function automatic void start_line(int line);
+    line_record_t record;
+    line_global = line;
+    line_length = int'(line_first_symbol(line + 1) - line_first_symbol(line));
+    frame = line / vtotal();
+    vline = line % vtotal();
+    line_active = (vline >= VBLANK_LINES);
+    active_line = vline - VBLANK_LINES;
+    position = 0;
+    unit = 0;
+    unit_position = 0;
+    unit_data = 0;
+    bytes_sent = 0;
+    if (line_active) begin
+      if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
+        $display("ERROR: source line of %0d symbols is too short for 1800 bytes", line_length);
+      record.start_time = 0.0;
+      record.end_time = 0.0;
+      record.end_lanes = 0;
+      record.damaged = 0;
+      record.uncertain = 0;
+      line_log[SEGMENT][line_key(frame, active_line)] = record;
+    end
+  endfunction
+
+  function automatic void mark_damaged();
+    if (line_active && line_log[SEGMENT].exists(line_key(frame, active_line)))
+      line_log[SEGMENT][line_key(frame, active_line)].damaged = 1;
+  endfunction
+
+  // Produce the next symbol of both lanes
+  function automatic void generate_symbol();
+    bit control;
+    logic [7:0] value [2];
+    int kind;
+    int key;
+    bit drop;
+    bit pixel_data;
+    bit code_error [2];
+    bit disparity_error [2];
+    logic [23:0] step;
+    logic [10:0] encoded;
+    lane_symbol_t entry;
+    int offset;
+
+    control = 0;
+    value[0] = 8'h00;
+    value[1] = 8'h00;
+    kind = EVENT_NONE;
+    key = 0;
+    drop = 0;
+    pixel_data = 0;
+    code_error[0] = 0;
+    code_error[1] = 0;
+    disparity_error[0] = 0;
+    disparity_error[1] = 0;
+
+    if (next_symbol >= 0) begin
+      if (line_global < 0 || position == line_length)
+        start_line(line_global + 1);
+
+      // Symbol of the line period
+      if (position == 0) begin
+        control = 1;
+        value[0] = (vline == 0) ? SYMBOL_SR : SYMBOL_BS;
+        if (vline == 0) begin
+          kind = EVENT_SCRAMBLER_RESET;
+          key = frame;
+        end else if (line_active) begin
+          kind = EVENT_LINE_START;
+          key = line_key(frame, active_line);
+        end
+      end else if (position == 1) begin
+        value[0] = {6'd0, 1'(frame % 2), !line_active};
+      end else if (position == 2) begin
+        value[0] = 8'(mvid[SEGMENT]);
+      end else if (position == 3) begin
+        value[0] = 8'h00;
+      end else if (line_active && position == BE_POSITION) begin
+        control = 1;
+        value[0] = SYMBOL_BE;
+      end else if (line_active && position > BE_POSITION && bytes_sent < BYTES_PER_LANE) begin
+        if (unit_position == 0) begin
+          unit_data = transfer_unit_data(frame, SEGMENT, active_line, unit);
+          if (unit_data > BYTES_PER_LANE - bytes_sent)
+            unit_data = BYTES_PER_LANE - bytes_sent;
+        end
+        if (unit_position < unit_data) begin
+          if (bytes_sent % 15 == 0)
+            for (int l = 0; l < 2; l++)
+              group_bits[l] = lane_group(frame, SEGMENT, active_line, l, bytes_sent / 15);
+          for (int l = 0; l < 2; l++)
+            value[l] = group_bits[l][119 - 8 * (bytes_sent % 15) -: 8];
+          pixel_data = 1;
+          bytes_sent++;
+          if (bytes_sent == BYTES_PER_LANE) begin
+            kind = EVENT_LINE_END;
+            key = line_key(frame, active_line);
+          end
+        end else if (unit_position == unit_data) begin
+          control = 1;
+          value[0] = SYMBOL_FS;
+        end else if (unit_position == TRANSFER_UNIT - 1) begin
+          control = 1;
+          value[0] = SYMBOL_FE;
+        end
+        unit_position++;
+        if (unit_position == TRANSFER_UNIT) begin
+          unit_position = 0;
+          unit++;
+        end
+      end else if (vline == 0 && position >= MSA_POSITION && position < MSA_POSITION + 18) begin
+        offset = position - MSA_POSITION;
+        if (offset < 2) begin
+          control = 1;
+          value[0] = SYMBOL_SS;
+        end else if (offset == 17) begin
+          control = 1;
+          value[0] = SYMBOL_SE;
+        end else begin
+          value[0] = msa_byte(offset - 2, mvid[SEGMENT], NVID, HTOTAL, vtotal(), COLUMNS_PER_SEGMENT, source_vactive);
+        end
+      end
+      if (!pixel_data)
+        value[1] = value[0];
+
+      // Errors asked for by the test
+      foreach (injections[SEGMENT][i]) begin
+        if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
+          case (injections[SEGMENT][i].kind)
+            INJECT_DROP_CONTROL: drop = 1;
+            INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
+            default: disparity_error[injections[SEGMENT][i].lane] = 1;
+          endcase
+          if (position == 0 || position >= BE_POSITION)
+            mark_damaged();
+        end
+      end
+
+      if (position == 0)
+        line_silent = (source_stop_ns[SEGMENT] > 0.0 && $realtime >= source_stop_ns[SEGMENT]);
+      if (line_silent) begin
+        control = 0;
+        value[0] = 8'h00;
+        value[1] = 8'h00;
+        kind = EVENT_NONE;
+      end
+      if (drop && control) begin
+        control = 0;
+        value[0] = 8'h00;
+        value[1] = 8'h00;
+      end
+      position++;
+    end
+
+    // Scrambling
+    if (control && value[0] == SYMBOL_SR) begin
+      scrambler = 16'hFFFF;
+    end else begin
+      step = scrambler_step(scrambler);
+      scrambler = step[15:0];
+      if (!control) begin
+        value[0] = value[0] ^ step[23:16];
+        value[1] = value[1] ^ step[23:16];
+      end
+    end
+
+    // Coding
+    for (int l = 0; l < 2; l++) begin
+      if (code_error[l]) begin
+        entry.code = code_error_symbol(disparity[l]);
+        code_errors_sent[SEGMENT][l]++;
+      end else if (disparity_error[l]) begin
+        // A 6b block of 000111 ends positive and 111000 negative, so the
+        // running disparity turns over
+        entry.code = disparity_error_symbol(disparity[l]);
+        disparity[l] = !disparity[l];
+        disparity_errors_sent[SEGMENT][l]++;
+      end else begin
+        encoded = encode_8b10b(value[l], control, disparity[l]);
+        entry.code = encoded[9:0];
+        disparity[l] = encoded[10];
+      end
+      entry.kind = 2'(kind);
+      entry.key = 32'(key);
+      lane_queue[l].push_back(entry);
+    end
+    next_symbol++;
+  endfunction
+
+  // Symbols of one lane word, logged at the time they reach the pins
+  function automatic logic [39:0] next_word(int lane, real pin_time);
+    logic [39:0] word;
+    lane_symbol_t entry;
+    int key;
+    frame_record_t sync;
+    for (int i = 0; i < 4; i++) begin
+      while (lane_queue[lane].size() == 0)
+        generate_symbol();
+      entry = lane_queue[lane].pop_front();
+      word[10 * i +: 10] = entry.code;
+      key = int'(entry.key);
+      case (int'(entry.kind))
+        EVENT_LINE_START:
+          if (lane == 0 && line_log[SEGMENT].exists(key))
+            line_log[SEGMENT][key].start_time = pin_time;
+        EVENT_LINE_END:
+          if (line_log[SEGMENT].exists(key)) begin
+            line_log[SEGMENT][key].end_lanes = line_log[SEGMENT][key].end_lanes | (1 << lane);
+            if (pin_time > line_log[SEGMENT][key].end_time)
+              line_log[SEGMENT][key].end_time = pin_time;
+          end
+        EVENT_SCRAMBLER_RESET: begin
+          if (!scrambler_reset_log[SEGMENT].exists(key)) begin
+            sync.time_ns = pin_time;
+            sync.lanes = 0;
+            scrambler_reset_log[SEGMENT][key] = sync;
+          end
+          sync = scrambler_reset_log[SEGMENT][key];
+          sync.lanes = sync.lanes | (1 << lane);
+          if (pin_time > sync.time_ns)
+            sync.time_ns = pin_time;
+          scrambler_reset_log[SEGMENT][key] = sync;
+        end
+        default: ;
+      endcase
+    end
+    return word;
+  endfunction
+
+  // Start inside the stream at the first lane 0 edge
+  function automatic void start_stream();
+    longint first;
+    longint start;
+    int skew;
+    skew = lane1_skew[SEGMENT];
+    first = longint'((lane0_phase_ns[SEGMENT] + DATA_DELAY_NS - (source_origin_ns - segment_lead_ns[SEGMENT])) / symbol_period_ns(SEGMENT));
+    start = first - ((skew > 0) ? skew : 0);
+    scrambler = 16'hFFFF;
+    disparity[0] = 0;
+    disparity[1] = 0;
+    line_global = -1;
+    position = 0;
+    line_length = 0;
+    if (start < 0) begin
+      next_symbol = start;
+    end else begin
+      line_global = int'(real'(start) / symbols_per_line(SEGMENT));
+      while (line_global > 0 && line_first_symbol(line_global) > start)
+        line_global--;
+      while (line_first_symbol(line_global + 1) <= start)
+        line_global++;
+      next_symbol = line_first_symbol(line_global);
+      line_global--;
+      position = 0;
+      while (next_symbol < start)
+        generate_symbol();
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+    end
+    for (int i = 0; i < ((skew > 0) ? skew : 0); i++) begin
+      while (lane_queue[0].size() == 0)
+        generate_symbol();
+      void'(lane_queue[0].pop_front());
+    end
+    for (int i = 0; i < ((skew < 0) ? -skew : 0); i++) begin
+      while (lane_queue[1].size() == 0)
+        generate_symbol();
+      void'(lane_queue[1].pop_front());
+    end
+  endfunction
+
+  initial begin
+    lane0_data = 40'd0;
+    lane1_data = 40'd0;
+    next_symbol = 0;
+    line_global = -1;
+    line_silent = 0;
+    group_bits[0] = '0;
+    group_bits[1] = '0;
+    wait (sources_configured);
+    start_stream();
+    fork
+      forever begin
+        logic [39:0] word;
+        @(posedge lane0_clk);
+        word = next_word(0, $realtime + DATA_DELAY_NS);
+        #(DATA_DELAY_NS);
+        lane0_data = word;
+      end
+      forever begin
+        logic [39:0] word;
+        @(posedge lane1_clk);
+        word = next_word(1, $realtime + DATA_DELAY_NS);
+        #(DATA_DELAY_NS);
+        lane1_data = word;
+      end
+    join_none
+  end
+
+endmodule

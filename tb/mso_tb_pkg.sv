@@ -1,0 +1,272 @@
+// Shared state of the mso_top testbench: source settings, transmit logs, reset history
+`timescale 1ns/1ps
+package mso_tb_pkg;
+  import mso_model_pkg::*;
+
+  localparam int VBLANK_LINES = 3;
+  localparam int BE_POSITION = 10;
+  localparam int MSA_POSITION = 11;
+  localparam real DATA_DELAY_NS = 2.5;
+  localparam int NVID = 32768;
+  localparam int HTOTAL = 1000;
+
+  // Line outcomes at the scanout
+  localparam int EXPECT_SOURCE = 0;
+  localparam int EXPECT_BLANK = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  // Symbol events carried beside each transmitted symbol
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_LINE_START = 1;
+  localparam int EVENT_LINE_END = 2;
+  localparam int EVENT_SCRAMBLER_RESET = 3;
+
+  typedef enum int {
+    INJECT_CODE_ERROR,
+    INJECT_DISPARITY_ERROR,
+    INJECT_DROP_CONTROL
+  } inject_kind_t;
+
+  typedef struct {
+    int frame;
+    int vline;
+    int position;
+    int lane;
+    inject_kind_t kind;
+  } injection_t;
+
+  typedef struct {
+    real start_time;
+    real end_time;
+    int end_lanes;
+    bit damaged;
+    bit uncertain;
+  } line_record_t;
+
+  typedef struct {
+    real time_ns;
+    int lanes;
+  } frame_record_t;
+
+  // Source settings, fixed before the sources start
+  real lane_period_ns [SEGMENTS];
+  real lane0_phase_ns [SEGMENTS];
+  real lane1_phase_ns [SEGMENTS];
+  int lane1_skew [SEGMENTS];
+  real segment_lead_ns [SEGMENTS];
+  real line_period_ns;
+  real source_origin_ns;
+  int source_vactive;
+  int mvid [SEGMENTS];
+  bit sources_configured;
+
+  // Changes made while running
+  injection_t injections [SEGMENTS][$];
+  real source_stop_ns [SEGMENTS];
+
+  // What the sources sent
+  line_record_t line_log [SEGMENTS][int];
+  frame_record_t scrambler_reset_log [SEGMENTS][int];
+  int code_errors_sent [SEGMENTS][2];
+  int disparity_errors_sent [SEGMENTS][2];
+
+  // Reset and enable history
+  real link_reset_assert [2][$];
+  real link_reset_release [2][$];
+  real core_reset_assert [$];
+  real core_reset_release [$];
+  real enable_change_ns [SEGMENTS][$];
+  bit enable_value [SEGMENTS][$];
+
+  // Timing registers as the bench wrote them
+  typedef struct {
+    int vactive;
+    int fr_frame_lines;
+    int fr_line_period;
+    int lock_delay;
+    int min_line_period;
+    int line_timeout;
+    int pll_trim;
+  } timing_t;
+
+  timing_t timing_shadow;
+  timing_t timing_in_force;
+  bit commit_pending;
+  real commit_time_ns;
+
+  // What the scanout monitor has seen since the last core reset
+  localparam int MODE_UNKNOWN = 0;
+  localparam int MODE_LOCKED = 1;
+  localparam int MODE_FREERUN = 2;
+
+  int frames_started;
+  int line_starts;
+  int locked_frames;
+  int freerun_frames;
+  int current_mode;
+  int current_line;
+  int current_source_frame;
+  real last_line_start_ns;
+  real last_frame_start_ns;
+  bit frame_timed_out;
+  int timeouts_seen;
+  bit last_frame_crc_valid;
+  logic [31:0] last_frame_crc [SEGMENTS];
+  int unexpected_blanks [SEGMENTS];
+  bit overflow_expected;
+  bit trim_check_enabled;
+  bit verbose;
+  int steady_rate_milli;
+  int steady_rate_frames;
+  int worst_latency;
+  real offset_sum_ns;
+  int offset_count;
+
+  function automatic timing_t timing_reset_values();
+    timing_t values;
+    values.vactive = 2160;
+    values.fr_frame_lines = 2166;
+    values.fr_line_period = 500;
+    values.lock_delay = 8;
+    values.min_line_period = 490;
+    values.line_timeout = 4000;
+    values.pll_trim = 32'h8000;
+    return values;
+  endfunction
+
+  // Failures
+  int error_count;
+  int error_limit = 12;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= error_limit)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int line_key(int frame, int line);
+    return frame * 4096 + line;
+  endfunction
+
+  function automatic int vtotal();
+    return source_vactive + VBLANK_LINES;
+  endfunction
+
+  function automatic real symbol_period_ns(int segment);
+    return lane_period_ns[segment] / 4.0;
+  endfunction
+
+  function automatic real symbols_per_line(int segment);
+    return line_period_ns / symbol_period_ns(segment);
+  endfunction
+
+  // Mvid that a source with this segment's link clock would send
+  function automatic int source_mvid(int segment);
+    return int'(real'(NVID) * real'(HTOTAL) / symbols_per_line(segment) + 0.5);
+  endfunction
+
+  // Start of active line 0 of a frame on a segment, at the pins
+  function automatic real line_start_ns(int segment, int frame, int line);
+    return source_origin_ns - segment_lead_ns[segment] + real'(frame * vtotal() + VBLANK_LINES + line) * line_period_ns;
+  endfunction
+
+  function automatic void clear_logs();
+    for (int s = 0; s < SEGMENTS; s++) begin
+      injections[s].delete();
+      line_log[s].delete();
+      scrambler_reset_log[s].delete();
+      enable_change_ns[s].delete();
+      enable_value[s].delete();
+      source_stop_ns[s] = 0.0;
+      for (int l = 0; l < 2; l++) begin
+        code_errors_sent[s][l] = 0;
+        disparity_errors_sent[s][l] = 0;
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      link_reset_assert[l].delete();
+      link_reset_release[l].delete();
+    end
+    core_reset_assert.delete();
+    core_reset_release.delete();
+  endfunction
+
+  // Does a reset interval of the list meet the window
+  function automatic bit reset_meets(ref real asserted [$], ref real released [$], input real from_ns, input real to_ns);
+    real release_ns;
+    for (int i = 0; i < asserted.size(); i++) begin
+      release_ns = (i < released.size()) ? released[i] : 1.0e18;
+      if (asserted[i] <= to_ns && release_ns >= from_ns)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // 1 enabled, 0 disabled, 2 changed too close to the time
+  function automatic int segment_enabled_at(int segment, real time_ns, real margin_ns);
+    int state;
+    state = 1;
+    for (int i = 0; i < enable_change_ns[segment].size(); i++) begin
+      if (enable_change_ns[segment][i] > time_ns + margin_ns)
+        break;
+      if (enable_change_ns[segment][i] > time_ns - margin_ns)
+        return 2;
+      state = int'(enable_value[segment][i]);
+    end
+    return state;
+  endfunction
+
+  // What the scanout must show for a line of a locked frame
+  function automatic int line_expectation(int segment, int frame, int line);
+    line_record_t record;
+    frame_record_t sync;
+    int link;
+    real from_ns;
+    real to_ns;
+    if (!line_log[segment].exists(line_key(frame, line)))
+      return EXPECT_BLANK;
+    record = line_log[segment][line_key(frame, line)];
+    if (record.end_lanes != 3 || record.damaged)
+      return EXPECT_BLANK;
+    if (!scrambler_reset_log[segment].exists(frame))
+      return EXPECT_BLANK;
+    sync = scrambler_reset_log[segment][frame];
+    if (sync.lanes != 3)
+      return EXPECT_BLANK;
+    link = segment / 2;
+    from_ns = sync.time_ns - 400.0;
+    to_ns = record.end_time + 300.0;
+    if (reset_meets(link_reset_assert[link], link_reset_release[link], from_ns, to_ns))
+      return EXPECT_BLANK;
+    if (reset_meets(core_reset_assert, core_reset_release, record.start_time - 100.0, to_ns))
+      return EXPECT_BLANK;
+    if (reset_meets(link_reset_assert[link], link_reset_release[link], from_ns - 1500.0, to_ns + 1500.0))
+      return EXPECT_EITHER;
+    if (record.uncertain)
+      return EXPECT_EITHER;
+    return EXPECT_SOURCE;
+  endfunction
+
+  // Is a whole frame of a segment delivered, for the segment CRC
+  function automatic bit frame_delivered(int segment, int frame);
+    for (int line = 0; line < source_vactive; line++)
+      if (line_expectation(segment, frame, line) != EXPECT_SOURCE)
+        return 0;
+    return 1;
+  endfunction
+
+  // Newest frame whose line 0 has ended on every lane of the segment before a time
+  function automatic int newest_frame_started(int segment, real time_ns);
+    int newest;
+    int key;
+    newest = -1000;
+    if (line_log[segment].first(key))
+      do begin
+        if (key % 4096 == 0 && line_log[segment][key].end_lanes == 3 && line_log[segment][key].end_time < time_ns)
+          if (key / 4096 > newest)
+            newest = key / 4096;
+      end while (line_log[segment].next(key));
+    return newest;
+  endfunction
+
+endpackage
