@@ -18,7 +18,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place cts route final views images counts check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place cts route final views images counts check-floorplan signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -175,6 +175,13 @@ images:
 	    || { tail -20 $(BUILD)/$$level/logs/image.log; exit 1; }; \
 	done
 
+# The README's picture, from the top's final layout
+$(BUILD)/mso_top/images/6_final.png: $(call final_out,mso_top)
+	$(MAKE) images
+
+doc/images/mso_top.png: $(BUILD)/mso_top/images/6_final.png
+	convert $< -resize 640x -colors 64 $@
+
 # Cell counts of the synthesized netlists
 counts: synth
 	@for level in $(LEVELS); do tclsh flow/cell_counts.tcl $(BUILD)/$$level/1_synth.v; done
@@ -190,6 +197,24 @@ check-floorplan: place
 signoff: all check-floorplan
 	signoff run signoff/mso_segment.toml -j $(THREADS)
 	signoff run signoff/mso_top.toml -j $(THREADS)
+
+# Continuous integration
+# Function checks of both levels, the flow through detailed routing, the route
+# gate against the open items, the floorplan check, the early sign-off of each
+# placed level, the equivalence check, and the route gate's own bad cases.
+CI_OUT := $(BUILD)/ci
+CI_FUNCTION := lock,design,bench,mutants
+
+ci:
+	signoff run signoff/mso_segment.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/mso_segment
+	signoff run signoff/mso_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/mso_top
+	$(MAKE) route
+	tclsh scripts/check_route.tcl $(BUILD) signoff/pending $(LEVELS)
+	$(MAKE) check-floorplan
+	signoff run signoff/mso_segment.toml --early $(BUILD)/mso_segment/3_place.def --out $(CI_OUT)/early_mso_segment
+	signoff run signoff/mso_top.toml --early $(BUILD)/mso_top/3_place.def --out $(CI_OUT)/early_mso_top
+	$(MAKE) equiv
+	sh tests/check_route_cases.sh
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
