@@ -19,14 +19,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "lane0_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "lane1_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mso_tb",
@@ -43,8 +67,10 @@
       "rtl/timing_generator.sv",
       "model/mso_model_pkg.sv",
       "tb/mso_tb_pkg.sv",
-      "tb/mso_segment_source.sv",
+      "tb/mso_tb_if.sv",
       "tb/mso_axi_master.sv",
+      "tb/mso_test_pkg.sv",
+      "tb/mso_segment_source.sv",
       "tb/mso_scanout_monitor.sv",
       "tb/mso_tb.sv"
     ],

@@ -29,31 +29,93 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "cfg_clk", "period_ns": 15.384, "target_ns": 15.384},
-    {"port": "rxa_l0_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxa_l1_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxa_l2_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxa_l3_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxb_l0_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxb_l1_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxb_l2_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "rxb_l3_clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 15.384,
+      "target_ns": 15.384
+    },
+    {
+      "port": "rxa_l0_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxa_l1_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxa_l2_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxa_l3_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxb_l0_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxb_l1_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxb_l2_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "rxb_l3_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "rxa_rst_n", "active": "low", "sync": false},
-    {"port": "rxb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxa_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mso_tb",
     "files": [
       "model/mso_model_pkg.sv",
       "tb/mso_tb_pkg.sv",
-      "tb/mso_segment_source.sv",
+      "tb/mso_tb_if.sv",
       "tb/mso_axi_master.sv",
+      "tb/mso_test_pkg.sv",
+      "tb/mso_segment_source.sv",
       "tb/mso_scanout_monitor.sv",
       "tb/mso_tb.sv"
     ],

@@ -238,7 +238,7 @@ package mso_model_pkg;
     return 17'(numerator / nvid);
   endfunction
 
-  // Scrambler: eight steps of x^16 + x^5 + x^4 + x^3 + 1, returned as {key, next state}
+  // Eight scrambler steps of x^16 + x^5 + x^4 + x^3 + 1, returned as {key, next state}
   function automatic logic [23:0] scrambler_step(logic [15:0] state);
     logic [15:0] s;
     logic [7:0] key;
@@ -335,7 +335,7 @@ package mso_model_pkg;
     return symbol;
   endfunction
 
-  // One symbol: returns {running disparity after, symbol}, disparity 1 = positive
+  // One symbol as {running disparity after it, symbol}, 1 for positive disparity
   function automatic logic [10:0] encode_8b10b(logic [7:0] value, bit control, bit disparity);
     logic [9:0] code;
     logic [5:0] six;
@@ -365,7 +365,7 @@ package mso_model_pkg;
     return {(ones4 != 2) ? ~after_six : after_six, to_lane_order(code)};
   endfunction
 
-  // A code that is in no table; its two halves leave the running disparity where it was
+  // A code in no table, whose two halves leave the running disparity where it was
   function automatic logic [9:0] code_error_symbol(bit disparity);
     logic [9:0] code;
     code = 10'b111110_0000;
@@ -374,15 +374,15 @@ package mso_model_pkg;
     return to_lane_order(code);
   endfunction
 
-  // D.7.1 in the form of the other disparity: a valid symbol of the wrong
-  // disparity, after which the running disparity is turned over
+  // D.7.1 in the form of the other disparity, a valid symbol of the wrong
+  // disparity after which the running disparity is turned over
   function automatic logic [9:0] disparity_error_symbol(bit disparity);
     logic [9:0] code;
     code = disparity ? 10'b111000_1001 : 10'b000111_1001;
     return to_lane_order(code);
   endfunction
 
-  // Transfer units: data symbols of unit i of a line; pairs of units carry 112 bytes
+  // Data symbols in transfer unit i of a line, 112 bytes in each pair of units
   function automatic int transfer_unit_data(int frame, int segment, int line, int unit);
     logic [31:0] h;
     int offset;
@@ -394,7 +394,7 @@ package mso_model_pkg;
     return (unit % 2 == 0) ? 56 + offset : 56 - offset;
   endfunction
 
-  // Lane bytes: four pixels in every 15 bytes, R first, most significant bit first
+  // Four pixels in every 15 lane bytes, R first and most significant bit first
   function automatic logic [119:0] lane_group(int frame, int segment, int line, int lane, int group);
     logic [119:0] bits;
     for (int i = 0; i < 4; i++)

@@ -25,7 +25,9 @@ rtl/synchronizer.sv
 rtl/timing_generator.sv
 model/mso_model_pkg.sv
 tb/mso_tb_pkg.sv
-tb/mso_segment_source.sv
+tb/mso_tb_if.sv
 tb/mso_axi_master.sv
+tb/mso_test_pkg.sv
+tb/mso_segment_source.sv
 tb/mso_scanout_monitor.sv
 tb/mso_tb.sv

@@ -1,4 +1,4 @@
-// Scanout monitor: line and frame timing of the four ports, and every pair against the model
+// Scanout monitor of the mso_top testbench
 `timescale 1ns/1ps
 module mso_scanout_monitor (
   input logic              core_clk,
@@ -16,7 +16,6 @@ module mso_scanout_monitor (
   localparam int MODE_SAMPLE_CLOCKS = 100;
   localparam int TRIM_SAMPLE_CLOCKS = 10;
 
-  real core_period_ns;
   longint cycle;
   bit reset_seen;
   bit first_frame_seen;
@@ -36,6 +35,7 @@ module mso_scanout_monitor (
   longint frame_start_cycle;
   longint previous_line_cycle;
   timing_t frame_timing;
+  bit frame_committed;
   int previous_mode;
   longint previous_start_cycle;
   longint previous_last_line_cycle;
@@ -50,7 +50,6 @@ module mso_scanout_monitor (
   logic [15:0] sampled_trim;
 
   initial begin
-    core_period_ns = 7.692;
     cycle = 0;
     reset_seen = 0;
     clear_state();
@@ -64,6 +63,7 @@ module mso_scanout_monitor (
     pair_count = 0;
     line_number = 0;
     frame_open = 0;
+    frame_committed = 0;
     frame_mode = MODE_UNKNOWN;
     lines_in_frame = 0;
     frame_start_cycle = 0;
@@ -100,7 +100,7 @@ module mso_scanout_monitor (
     return effective_line_period(values.fr_line_period);
   endfunction
 
-  // Source frame shown by a locked frame: the newest frame whose line 0 every enabled segment has sent
+  // A locked frame shows the newest source frame whose line 0 every enabled segment has sent
   function automatic int shown_source_frame(real time_ns);
     int newest;
     int frame;
@@ -123,8 +123,11 @@ module mso_scanout_monitor (
     gap = frame_start_cycle - previous_start_cycle;
     period = free_run_period(previous_timing);
     if (previous_mode == MODE_FREERUN && frame_mode == MODE_FREERUN) begin
+      // An acquisition that gives up after LINE_TIMEOUT runs another free-run frame
       expected = longint'(previous_timing.fr_frame_lines) * period;
-      if (gap != expected)
+      if (gap >= expected + previous_timing.line_timeout && gap <= expected + previous_timing.line_timeout + 2)
+        $display("NOTE: acquisition gave up after %0d clocks", gap - expected);
+      else if (gap != expected)
         fail($sformatf("free-run frame lasted %0d clocks, expected %0d", gap, expected));
     end else if (previous_mode == MODE_FREERUN && frame_mode == MODE_LOCKED) begin
       expected = longint'(previous_timing.fr_frame_lines) * period;
@@ -159,7 +162,7 @@ module mso_scanout_monitor (
         last_frame_crc[s] = crc_expected[s];
       end
       last_frame_crc_valid = 1;
-      if (frame_mode == MODE_LOCKED && previous_mode == MODE_LOCKED && !frame_timed_out
+      if (frame_mode == MODE_LOCKED && previous_mode == MODE_LOCKED && !frame_timed_out && !frame_committed
           && lines_in_frame == frame_timing.vactive && lines_in_frame >= 2) begin
         clocks = previous_line_cycle - frame_start_cycle;
         rate = int'((longint'(lines_in_frame - 1) * PAIRS_PER_LINE * 1000 * 1000) / clocks);
@@ -181,9 +184,11 @@ module mso_scanout_monitor (
   endfunction
 
   function automatic void frame_begin();
+    frame_committed = 0;
     if (commit_pending && commit_time_ns < $realtime - 50.0 * core_period_ns) begin
       timing_in_force = timing_shadow;
       commit_pending = 0;
+      frame_committed = 1;
     end
     frame_timing = timing_in_force;
     frame_open = 1;
@@ -286,10 +291,14 @@ module mso_scanout_monitor (
             fail($sformatf("port %0d line %0d of source frame %0d is blank", segment, line_number, current_source_frame));
         end
       end else begin
-        fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h (%s, source frame %0d)",
+        if (kind == LINE_SOURCE)
+        fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h of source frame %0d",
                        segment, line_number, mismatch, pairs[segment][mismatch],
-                       expected_pair(kind, current_source_frame, segment, line_number, mismatch),
-                       kind.name(), current_source_frame));
+                       expected_pair(kind, current_source_frame, segment, line_number, mismatch), current_source_frame));
+      else
+        fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h of the free-run pattern",
+                       segment, line_number, mismatch, pairs[segment][mismatch],
+                       expected_pair(kind, current_source_frame, segment, line_number, mismatch)));
       end
     end
     for (int k = 0; k < PAIRS_PER_LINE; k++)
@@ -346,6 +355,18 @@ module mso_scanout_monitor (
   always @(negedge core_clk) begin
     sampled_freerun <= sts_freerun;
     sampled_trim <= sts_pll_trim;
+  end
+
+  // Scanout outputs change only on the falling edge, so what the rising edge
+  // sees must hold until just before the next falling edge
+  always @(posedge core_clk) begin
+    logic [3:0][59:0] data_at_rise;
+    logic [11:0] strobes_at_rise;
+    data_at_rise = so_data;
+    strobes_at_rise = {so_de, so_ls, so_fs};
+    #(0.5 * core_period_ns - 0.2);
+    if (core_rst_n && reset_seen && (so_data != data_at_rise || {so_de, so_ls, so_fs} != strobes_at_rise))
+      fail("a scanout output changed between the rising and the falling edge");
   end
 
   // Outputs count only once reset has acted

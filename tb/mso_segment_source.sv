@@ -170,7 +170,7 @@ module mso_segment_source #(
         value[1] = value[0];
 
       // Errors asked for by the test
-      foreach (injections[SEGMENT][i]) begin
+      for (int i = 0; i < injections[SEGMENT].size(); i++) begin
         if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
           case (injections[SEGMENT][i].kind)
             INJECT_DROP_CONTROL: drop = 1;
@@ -324,6 +324,8 @@ module mso_segment_source #(
     group_bits[0] = '0;
     group_bits[1] = '0;
     wait (sources_configured);
+    if (lanes_quiet)
+      wait (0);
     start_stream();
     fork
       forever begin

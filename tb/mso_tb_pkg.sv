@@ -1,4 +1,4 @@
-// Shared state of the mso_top testbench: source settings, transmit logs, reset history
+// Shared state of the mso_top testbench
 `timescale 1ns/1ps
 package mso_tb_pkg;
   import mso_model_pkg::*;
@@ -59,6 +59,7 @@ package mso_tb_pkg;
   int source_vactive;
   int mvid [SEGMENTS];
   bit sources_configured;
+  bit lanes_quiet;
 
   // Changes made while running
   injection_t injections [SEGMENTS][$];
@@ -132,6 +133,23 @@ package mso_tb_pkg;
     values.line_timeout = 4000;
     values.pll_trim = 32'h8000;
     return values;
+  endfunction
+
+  // Clock edges and status changes seen at the pins, counted in core clocks
+  real core_period_ns;
+  longint irq_rises [$];
+  longint irq_falls [$];
+  longint frame_strobe_cycles [$];
+  longint line_strobe_cycles [$];
+  longint trim_change_cycles [$];
+  logic [15:0] trim_change_values [$];
+  bit lock_changed;
+  logic [3:0] locked_watch_mask;
+  logic [3:0] locked_watch_value;
+
+  // Core clock count of a time, edge k rising at k + 1/2 periods
+  function automatic longint cycle_at(real time_ns);
+    return longint'($rtoi((time_ns - 0.5 * core_period_ns + 0.01) / core_period_ns));
   endfunction
 
   // Failures

@@ -1,5 +1,4 @@
-// Behavioural 512x64 single-port SRAM for simulation outside sign-off: one-cycle
-// read, bit-masked write, write-through, output held when not reading
+// Behavioural 512x64 single-port SRAM for simulation outside sign-off
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,

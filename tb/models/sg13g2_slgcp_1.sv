@@ -1,4 +1,4 @@
-// Behavioural clock gate for simulation outside sign-off: latch open while CLK is low
+// Behavioural clock gate for simulation outside sign-off
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

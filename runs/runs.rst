@@ -1,0 +1,107 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+the slow corner and hold is the worst hold slack at either corner, in ns, from
+the flow's own timing (5% derates, uncertainty, functional and shift modes)
+unless the row names the sign-off command. Overflow is the global router's
+count of congested cells after its repair passes, DRC the detailed router's
+markers, and area the die. A dash is a figure that the run does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 10 8 8 8 10 6 12
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Die (mm)
+   * - sizing
+     - 331a23b
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - lock_delay
+     - 01bb363
+     - top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - flow_first_full
+     - 916f643
+     - mso_segment
+     - place
+     - 0.00
+     - 0.00
+     - -0.005
+     - -
+     - -
+     - 0.435 x 1.650
+   * - flow_first_full
+     - 916f643
+     - mso_segment
+     - route
+     - 0.00
+     - 0.00
+     - 0.00
+     - 2
+     - 0
+     - 0.435 x 1.650
+   * - flow_first_full
+     - 916f643
+     - mso_top
+     - place
+     - -3.69 (reset recovery), +0.34 (data)
+     - -133.0
+     - -0.672
+     - -
+     - -
+     - 3.766 x 1.686
+   * - flow_first_full
+     - 916f643
+     - mso_top
+     - route
+     - 0.00
+     - 0.00
+     - 0.00
+     - 8,329
+     - 0
+     - 3.766 x 1.686
+   * - signoff_trial
+     - d54521c
+     - mso_segment
+     - sign-off layout, timing, decks
+     - +1.65
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.435 x 1.650
+   * - signoff_trial
+     - d54521c
+     - mso_top
+     - sign-off layout, timing, decks
+     - +0.022
+     - 0
+     - +0.065
+     - -
+     - 0
+     - 3.766 x 1.686
+
+Records: ``sizing.rst``, ``lock_delay.rst``, ``flow_first_full.rst``,
+``signoff_trial.rst``.

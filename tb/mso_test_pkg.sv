@@ -1,0 +1,1338 @@
+// Test program of the mso_top testbench, one task for each run
+`timescale 1ns/1ps
+package mso_test_pkg;
+  import mso_model_pkg::*;
+  import mso_tb_pkg::*;
+  import mso_axi_pkg::*;
+
+  class mso_test;
+
+    virtual mso_tb_if bus;
+    mso_axi_master axi;
+
+    // Register model
+    string test_name;
+    logic [31:0] ctrl_value;
+    logic [31:0] irq_enable_value;
+
+    // COUNTS of each segment at its last unambiguous reading
+    logic [31:0] counts_last [SEGMENTS];
+    real counts_time [SEGMENTS];
+    bit counts_valid [SEGMENTS];
+
+    // Write latency from request to the clock sts_irq shows it, and the offset of
+    // the FRAME_START set from the frame strobe
+    longint write_latency;
+    longint set_offset;
+    int frame_period;
+
+    // Accesses accepted before the last reset, for the toggle parities
+    int reset_mark;
+
+    function new(virtual mso_tb_if bus, string test_name);
+      this.bus = bus;
+      this.test_name = test_name;
+      axi = new(bus);
+      axi.cfg_period_ns = 2.0 * core_period_ns;
+      ctrl_value = 32'h0000_00F0;
+      irq_enable_value = 32'd0;
+      write_latency = 0;
+      set_offset = 0;
+      frame_period = 0;
+      reset_mark = 0;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        counts_last[s] = 32'd0;
+        counts_time[s] = 0.0;
+        counts_valid[s] = 0;
+      end
+    endfunction
+
+    task automatic run();
+      case (test_name)
+        "workload": run_workload();
+        "crossing": run_crossing();
+        "lock_delay": run_lock_delay();
+        "line_rate": run_line_rate();
+        "freerun": run_freerun();
+        "errors": run_errors();
+        "source_loss": run_source_loss();
+        "overflow": run_overflow();
+        "reset_core_cfg": run_reset_core_cfg();
+        "reset_lanes": run_reset_lanes();
+        "axi_races": run_axi_races();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Resets
+
+    task automatic set_core_reset(bit value);
+      bus.core_rst_n = value;
+      if (!value) begin
+        core_reset_assert.push_back($realtime);
+        reset_mark = axi.accepted_count;
+      end
+      else begin
+        core_reset_release.push_back($realtime);
+        ctrl_value = 32'h0000_00F0;
+        irq_enable_value = 32'd0;
+      end
+    endtask
+
+    task automatic set_link_reset(int link, bit value);
+      if (link == 0)
+        bus.rxa_rst_n = value;
+      else
+        bus.rxb_rst_n = value;
+      if (!value)
+        link_reset_assert[link].push_back($realtime);
+      else
+        link_reset_release[link].push_back($realtime);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Register access
+
+    function automatic void apply_write_to_model(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+      logic [31:0] value;
+      logic [31:0] mask;
+      mask = register_write_mask(address);
+      case (address)
+        REG_CTRL: begin
+          value = apply_strobes(ctrl_value, data, strobes) & mask;
+          for (int s = 0; s < SEGMENTS; s++)
+            if (value[4 + s] != ctrl_value[4 + s]) begin
+              enable_change_ns[s].push_back($realtime);
+              enable_value[s].push_back(value[4 + s]);
+            end
+          ctrl_value = value;
+          if (strobes[1] && data[8]) begin
+            commit_pending = 1;
+            commit_time_ns = $realtime;
+          end
+        end
+        REG_IRQ_ENABLE: irq_enable_value = apply_strobes(irq_enable_value, data, strobes) & mask;
+        REG_PLL_TRIM: timing_shadow.pll_trim = int'(apply_strobes(32'(timing_shadow.pll_trim), data, strobes) & mask);
+        REG_FR_LINE_PERIOD: timing_shadow.fr_line_period = int'(apply_strobes(32'(timing_shadow.fr_line_period), data, strobes) & mask);
+        REG_FR_FRAME_LINES: timing_shadow.fr_frame_lines = int'(apply_strobes(32'(timing_shadow.fr_frame_lines), data, strobes) & mask);
+        REG_VACTIVE: timing_shadow.vactive = int'(apply_strobes(32'(timing_shadow.vactive), data, strobes) & mask);
+        REG_LOCK_DELAY: timing_shadow.lock_delay = int'(apply_strobes(32'(timing_shadow.lock_delay), data, strobes) & mask);
+        REG_MIN_LINE_PERIOD: timing_shadow.min_line_period = int'(apply_strobes(32'(timing_shadow.min_line_period), data, strobes) & mask);
+        REG_LINE_TIMEOUT: timing_shadow.line_timeout = int'(apply_strobes(32'(timing_shadow.line_timeout), data, strobes) & mask);
+        default: ;
+      endcase
+    endfunction
+
+    // Expected value of a read-write register from the model
+    function automatic logic [31:0] model_register(logic [11:0] address);
+      case (address)
+        REG_CTRL: return ctrl_value;
+        REG_IRQ_ENABLE: return irq_enable_value;
+        REG_PLL_TRIM: return 32'(timing_shadow.pll_trim);
+        REG_FR_LINE_PERIOD: return 32'(timing_shadow.fr_line_period);
+        REG_FR_FRAME_LINES: return 32'(timing_shadow.fr_frame_lines);
+        REG_VACTIVE: return 32'(timing_shadow.vactive);
+        REG_LOCK_DELAY: return 32'(timing_shadow.lock_delay);
+        REG_MIN_LINE_PERIOD: return 32'(timing_shadow.min_line_period);
+        REG_LINE_TIMEOUT: return 32'(timing_shadow.line_timeout);
+        default: return 32'd0;
+      endcase
+    endfunction
+
+    function automatic void check_response(bit write, logic [11:0] address, logic [31:0] data, logic [1:0] response,
+                                           bit answered);
+      logic [1:0] expected;
+      string kind;
+      kind = write ? "write to" : "read of";
+      if (!answered) begin
+        fail($sformatf("%s 0x%03h got no response", kind, address));
+        return;
+      end
+      expected = register_exists(address) ? RESP_OKAY : RESP_SLVERR;
+      if (response != expected)
+        fail($sformatf("%s 0x%03h answered %0d, expected %0d", kind, address, response, expected));
+      if (!write && response != RESP_OKAY && data != 32'd0)
+        fail($sformatf("read of 0x%03h answered SLVERR with data %08h", address, data));
+      if (axi.response_cycles > 16)
+        fail($sformatf("%s 0x%03h took %0d cfg_clk cycles", kind, address, axi.response_cycles));
+    endfunction
+
+    task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
+      logic [1:0] response;
+      bit answered;
+      axi.write(address, data, strobes, response, answered);
+      check_response(1, address, data, response, answered);
+      if (answered && response == RESP_OKAY)
+        apply_write_to_model(address, data, strobes);
+    endtask
+
+    task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      bit answered;
+      axi.read(address, data, response, answered);
+      check_response(0, address, data, response, answered);
+    endtask
+
+    function automatic void compare_register(logic [11:0] address, logic [31:0] data, logic [31:0] expected,
+                                             logic [31:0] mask, string name);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("%s 0x%03h reads %08h, expected %08h under mask %08h", name, address, data, expected, mask));
+    endfunction
+
+    task automatic reg_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF, string name = "");
+      logic [31:0] data;
+      reg_read(address, data);
+      compare_register(address, data, expected, mask, name);
+    endtask
+
+    task automatic commit_timing();
+      wait_line_start();
+      wait_clocks(20);
+      reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Waiting
+
+    task automatic wait_clocks(int clocks);
+      repeat (clocks) @(posedge bus.core_clk);
+    endtask
+
+    task automatic wait_line_start(int limit = 20000);
+      int seen;
+      int waited;
+      seen = line_starts;
+      waited = 0;
+      while (line_starts == seen) begin
+        @(posedge bus.core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail("no line strobe");
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_frame_start(int limit = 40000);
+      int seen;
+      int waited;
+      seen = frames_started;
+      waited = 0;
+      while (frames_started == seen) begin
+        @(posedge bus.core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail("no frame strobe");
+          return;
+        end
+      end
+    endtask
+
+    // Wait for the strobe of a given line of some frame
+    task automatic wait_line(int line, int limit = 40000);
+      int waited;
+      waited = 0;
+      do begin
+        wait_line_start(limit);
+        waited++;
+      end while (current_line != line && waited < 64);
+    endtask
+
+    // Wait until the monitor has decided the mode of a new frame
+    task automatic wait_frame_mode();
+      wait_frame_start();
+      wait_clocks(110);
+    endtask
+
+    task automatic wait_locked_frames(int count, int limit_frames = 12);
+      int frames;
+      frames = 0;
+      while (locked_frames < count) begin
+        wait_frame_mode();
+        frames++;
+        if (frames > limit_frames) begin
+          fail($sformatf("only %0d locked frames after %0d frames", locked_frames, frames));
+          return;
+        end
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sources
+
+    // Nominal lane clocks, small lane skews, no segment skew
+    task automatic default_sources(int vactive);
+      real phases0 [SEGMENTS];
+      real phases1 [SEGMENTS];
+      int skews [SEGMENTS];
+      phases0 = '{0.3, 2.1, 4.4, 6.2};
+      phases1 = '{1.7, 5.9, 3.3, 0.9};
+      skews = '{3, -5, 8, -1};
+      for (int s = 0; s < SEGMENTS; s++) begin
+        lane_period_ns[s] = 7.407;
+        lane0_phase_ns[s] = phases0[s];
+        lane1_phase_ns[s] = phases1[s];
+        lane1_skew[s] = skews[s];
+        segment_lead_ns[s] = 0.0;
+      end
+      line_period_ns = 519.0 * 7.407;
+      source_vactive = vactive;
+    endtask
+
+    // Place the sources so that the leading segment's line 0 of a frame arrives
+    // shortly after the first acquisition point, and start them
+    task automatic start_sources(real reset_release_ns, int fr_frame_lines);
+      real acquisition_ns;
+      real lead;
+      lead = 0.0;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        mvid[s] = source_mvid(s);
+        if (segment_lead_ns[s] > lead)
+          lead = segment_lead_ns[s];
+      end
+      acquisition_ns = reset_release_ns + real'(3000 + fr_frame_lines * 500) * core_period_ns;
+      source_origin_ns = acquisition_ns + 150.0 * core_period_ns - real'(2 * vtotal() + VBLANK_LINES) * line_period_ns + lead;
+      sources_configured = 1;
+    endtask
+
+    // Check a read-only or reset register list
+    task automatic check_reset_values();
+      logic [11:0] addresses [$];
+      addresses = '{REG_ID, REG_CTRL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_PLL_TRIM, REG_LINE_PERIOD,
+                    REG_FRAME_COUNT, REG_FR_LINE_PERIOD, REG_FR_FRAME_LINES, REG_VACTIVE, REG_LOCK_DELAY,
+                    REG_MIN_LINE_PERIOD, REG_LINE_TIMEOUT, REG_OVERFLOW_COUNT, 12'h040, 12'h044, 12'h048, 12'h04C};
+      foreach (addresses[i])
+        if (addresses[i] == REG_IRQ_STATUS)
+          reg_check(REG_IRQ_STATUS, lock_changed ? 32'h0000_0020 : 32'd0, 32'hFFFF_FFFF,
+                    "IRQ_STATUS after reset, with only sts_locked moving:");
+        else
+          reg_check(addresses[i], register_reset_value(addresses[i]), 32'hFFFF_FFFF, "reset value of");
+      reg_check(REG_STATUS, 32'h0000_0001, 32'hFFFF_F00F, "STATUS after reset");
+    endtask
+
+    // Program small frames before the first frame start after a core reset,
+    // and let the panel acquire the source at the end of the first free-run frame
+    task automatic program_panel(int vactive, int fr_frame_lines, int line_timeout, bit stay_freerun);
+      reg_write(REG_VACTIVE, vactive);
+      reg_write(REG_FR_FRAME_LINES, fr_frame_lines);
+      reg_write(REG_LINE_TIMEOUT, line_timeout);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_007F);
+      reg_write(REG_CTRL, CTRL_SEG_ENABLE_ALL | CTRL_FREERUN | CTRL_COMMIT);
+      wait_frame_start(4000);
+      wait_clocks(20);
+      if (!stay_freerun)
+        reg_write(REG_CTRL, CTRL_SEG_ENABLE_ALL);
+    endtask
+
+    task automatic bring_up(int vactive, int fr_frame_lines, int line_timeout, bit check_resets = 1, bit stay_freerun = 0);
+      real release_ns;
+      release_ns = 100.3;
+      start_sources(release_ns, fr_frame_lines);
+      #(release_ns - $realtime);
+      set_core_reset(1);
+      bus.cfg_rst_n = 1;
+      #(200.0);
+      set_link_reset(0, 1);
+      set_link_reset(1, 1);
+      if (check_resets)
+        check_reset_values();
+      program_panel(vactive, fr_frame_lines, line_timeout, stay_freerun);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Register checks in traffic
+
+    // Newest frame whose line 0 header a segment has surely delivered, or -1000 with a header near
+    function automatic int delivered_frame(int segment, real time_ns);
+      int frame;
+      frame = -1000;
+      for (int f = 0; f < 1000; f++) begin
+        if (!line_log[segment].exists(line_key(f, 0)))
+          continue;
+        if (line_log[segment][line_key(f, 0)].start_time == 0.0)
+          continue;
+        if (line_log[segment][line_key(f, 0)].start_time < time_ns - 2000.0)
+          frame = f;
+        else if (line_log[segment][line_key(f, 0)].start_time < time_ns)
+          return -1000;
+      end
+      return frame;
+    endfunction
+
+    task automatic check_segment_status(int segment, bit expect_error = 0, int lane0_errors = 0, int lane1_errors = 0);
+      logic [31:0] data;
+      logic [11:0] base;
+      int frame;
+      logic [47:0] crc;
+      logic signed [4:0] deskew;
+      base = REG_SEGMENT_STATUS + 12'(64 * segment);
+
+      reg_read(base + 12'(4 * STATUS_STATE), data);
+      if (data[2:0] != 3'b111)
+        fail($sformatf("segment %0d STATE %08h: not locked, aligned and with attributes", segment, data));
+      if (data[3] != expect_error)
+        fail($sformatf("segment %0d STATE %08h: ERROR flag %0d, expected %0d", segment, data, data[3], expect_error));
+      if (data[4])
+        fail($sformatf("segment %0d STATE %08h: ELASTIC_OVERFLOW", segment, data));
+      deskew = data[12:8];
+      if (lane1_skew[segment] > -16 && lane1_skew[segment] < 16)
+        if (int'(deskew) < lane1_skew[segment] - 4 || int'(deskew) > lane1_skew[segment] + 4)
+          fail($sformatf("segment %0d deskew %0d symbols, lane 1 is %0d symbols late", segment, deskew, lane1_skew[segment]));
+
+      reg_check(base + 12'(4 * STATUS_MVID), 32'(mvid[segment]), 32'hFFFF_FFFF, $sformatf("segment %0d MVID", segment));
+      reg_check(base + 12'(4 * STATUS_NVID), 32'(NVID), 32'hFFFF_FFFF, $sformatf("segment %0d NVID", segment));
+      reg_check(base + 12'(4 * STATUS_RATE), 32'(pair_rate(mvid[segment], NVID)), 32'hFFFF_FFFF,
+                $sformatf("segment %0d RATE", segment));
+
+      // The CRC of a frame is stored when the next frame's first header arrives
+      frame = delivered_frame(segment, $realtime);
+      if (frame > 0 && frame_delivered(segment, frame - 1) && line_expectation(segment, frame, 0) == EXPECT_SOURCE) begin
+        crc = segment_frame_crc(frame - 1, segment, source_vactive);
+        reg_check(base + 12'(4 * STATUS_CRC_R), 32'(crc[15:0]), 32'hFFFF_FFFF, $sformatf("segment %0d CRC_R", segment));
+        reg_check(base + 12'(4 * STATUS_CRC_G), 32'(crc[31:16]), 32'hFFFF_FFFF, $sformatf("segment %0d CRC_G", segment));
+        reg_check(base + 12'(4 * STATUS_CRC_B), 32'(crc[47:32]), 32'hFFFF_FFFF, $sformatf("segment %0d CRC_B", segment));
+      end
+
+      reg_check(base + 12'(4 * STATUS_LANE0_ERRORS), 32'(lane0_errors), 32'hFFFF_FFFF,
+                $sformatf("segment %0d LANE0_ERRORS", segment));
+      reg_check(base + 12'(4 * STATUS_LANE1_ERRORS), 32'(lane1_errors), 32'hFFFF_FFFF,
+                $sformatf("segment %0d LANE1_ERRORS", segment));
+      reg_check(base + 12'(4 * STATUS_MSA_TOTAL), {16'(vtotal()), 16'(HTOTAL)}, 32'hFFFF_FFFF,
+                $sformatf("segment %0d MSA_TOTAL", segment));
+      reg_check(base + 12'(4 * STATUS_MSA_ACTIVE), {16'(source_vactive), 16'(COLUMNS_PER_SEGMENT)}, 32'hFFFF_FFFF,
+                $sformatf("segment %0d MSA_ACTIVE", segment));
+      for (int k = 12; k < 16; k++)
+        reg_check(base + 12'(4 * k), 32'd0, 32'hFFFF_FFFF, $sformatf("segment %0d word %0d", segment, k));
+    endtask
+
+    // Headers and frames a segment sent between two times
+    function automatic int headers_sent(int segment, real from_ns, real to_ns, bit frames_only);
+      int count;
+      int key;
+      count = 0;
+      if (line_log[segment].first(key))
+        do begin
+          if (line_log[segment][key].start_time > from_ns && line_log[segment][key].start_time <= to_ns)
+            if (!frames_only || key % 4096 == 0)
+              count++;
+        end while (line_log[segment].next(key));
+      return count;
+    endfunction
+
+    task automatic check_counts(int segment, bit first);
+      logic [31:0] data;
+      int headers;
+      int frames;
+      real now;
+      reg_read(REG_SEGMENT_STATUS + 12'(64 * segment + 4 * STATUS_COUNTS), data);
+      now = $realtime;
+      if (first)
+        counts_valid[segment] = 0;
+      if (headers_sent(segment, now - 1500.0, now - 50.0, 0) != 0)
+        return;
+      if (counts_valid[segment]) begin
+        headers = headers_sent(segment, counts_time[segment] - 1500.0, now - 1500.0, 0);
+        frames = headers_sent(segment, counts_time[segment] - 1500.0, now - 1500.0, 1);
+        if (16'(data[15:0] - counts_last[segment][15:0]) != 16'(headers)
+            || 16'(data[31:16] - counts_last[segment][31:16]) != 16'(frames))
+          fail($sformatf("segment %0d COUNTS went from %08h to %08h, the source sent %0d headers and %0d frames",
+                         segment, counts_last[segment], data, headers, frames));
+      end
+      counts_last[segment] = data;
+      counts_time[segment] = now;
+      counts_valid[segment] = 1;
+    endtask
+
+    task automatic check_panel_registers();
+      logic [31:0] data;
+      reg_read(REG_FRAME_COUNT, data);
+      if (data != 32'(frames_started))
+        fail($sformatf("FRAME_COUNT %0d, the scanout showed %0d frame strobes", data, frames_started));
+      if (last_frame_crc_valid)
+        for (int p = 0; p < SEGMENTS; p++)
+          reg_check(REG_SCANOUT_CRC0 + 12'(4 * p), last_frame_crc[p], 32'hFFFF_FFFF, $sformatf("SCANOUT_CRC%0d", p));
+      reg_read(REG_STATUS, data);
+      if (data[0] != (current_mode == MODE_FREERUN))
+        fail($sformatf("STATUS %08h: FREERUN_ACTIVE does not match the scanout mode", data));
+      if (data[7:4] != bus.sts_locked)
+        fail($sformatf("STATUS %08h: SEG_LOCKED differs from sts_locked %04b", data, bus.sts_locked));
+    endtask
+
+    // Frame that a segment's source is sending at a time
+    function automatic int source_frame_at(int segment, real time_ns);
+      real lines;
+      lines = (time_ns - source_origin_ns + segment_lead_ns[segment]) / line_period_ns;
+      return int'(lines - 0.5) / vtotal();
+    endfunction
+
+    task automatic inject(int segment, int frame, int vline, int position, int lane, inject_kind_t kind);
+      injection_t request;
+      request.frame = frame;
+      request.vline = vline;
+      request.position = position;
+      request.lane = lane;
+      request.kind = kind;
+      injections[segment].push_back(request);
+    endtask
+
+    task automatic check_irq(logic [31:0] expected, logic [31:0] mask, string name);
+      reg_check(REG_IRQ_STATUS, expected, mask, name);
+    endtask
+
+    task automatic clear_irq();
+      reg_write(REG_IRQ_STATUS, 32'h0000_007F);
+    endtask
+
+    // Poll STATUS until the panel leaves free-run, noting whether ACQUIRING showed
+    task automatic wait_acquired(output bit acquiring_seen, input int limit_reads = 400);
+      logic [31:0] data;
+      acquiring_seen = 0;
+      for (int i = 0; i < limit_reads; i++) begin
+        reg_read(REG_STATUS, data);
+        if (data[1]) begin
+          acquiring_seen = 1;
+          if (!data[0])
+            fail($sformatf("STATUS %08h: ACQUIRING without FREERUN_ACTIVE", data));
+        end
+        if (!data[0])
+          return;
+      end
+      fail("the panel did not leave free-run");
+    endtask
+
+    // Wait until a number of frame strobes have been seen, and 30 clocks more
+    task automatic wait_strobes(int count);
+      while (frame_strobe_cycles.size() < count)
+        @(posedge bus.core_clk);
+      wait_clocks(30);
+    endtask
+
+    // Wait until the next configuration clock edge is the given core clock or the one after
+    task automatic wait_until_cycle(longint target);
+      real time_ns;
+      time_ns = (real'(target) - 0.25) * core_period_ns;
+      if (time_ns > $realtime)
+        #(time_ns - $realtime);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Runs
+
+    task automatic run_workload();
+      default_sources(4);
+      bring_up(4, 5, 2600);
+      wait_locked_frames(1);
+      for (int s = 0; s < SEGMENTS; s++)
+        check_counts(s, 1);
+
+      // Locked frames with register checks in the middle of each
+      for (int frame = 0; frame < 3; frame++) begin
+        wait_line(1);
+        if (bus.sts_locked != 4'hF || bus.sts_freerun)
+          fail($sformatf("sts_locked %04b, sts_freerun %0d in locked traffic", bus.sts_locked, bus.sts_freerun));
+        check_panel_registers();
+        for (int s = 0; s < SEGMENTS; s++) begin
+          check_segment_status(s);
+          check_counts(s, 0);
+        end
+        reg_check(REG_IRQ_STATUS, (frame == 0) ? 32'h0000_0061 : 32'h0000_0001, 32'h0000_007F, "IRQ_STATUS in locked traffic");
+        if (!bus.sts_irq)
+          fail("sts_irq low with enabled events pending");
+        reg_write(REG_IRQ_ENABLE, 32'h0000_0002);
+        wait_clocks(4);
+        if (bus.sts_irq)
+          fail("sts_irq high with no pending event enabled");
+        reg_write(REG_IRQ_ENABLE, 32'h0000_007F);
+        clear_irq();
+      end
+      wait_frame_start();
+
+      if (steady_rate_frames < 2)
+        fail("fewer than two steady locked frames for the throughput figure");
+      $display("FIGURE pairs_per_kilocycle %0d", steady_rate_milli / 1000);
+      $display("FIGURE line_start_latency %0d", worst_latency);
+    endtask
+
+    // The line start follows the last segment by LOCK_DELAY, and values above
+    // 16 act as 16
+    task automatic run_lock_delay();
+      real offset_default;
+      real offset_longest;
+      int longest;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+
+      // Line 0 of the frame that applies a commit still waits with the old
+      // delay, so we compare lines 1 and 2 at LOCK_DELAY 8 and at 31.
+      wait_line(1);
+      offset_sum_ns = 0.0;
+      offset_count = 0;
+      if (!$value$plusargs("lock_delay=%d", longest))
+        longest = 31;
+      reg_write(REG_LOCK_DELAY, longest);
+      reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+      wait_frame_start();
+      offset_default = offset_sum_ns / real'(offset_count);
+      wait_line(1);
+      offset_sum_ns = 0.0;
+      offset_count = 0;
+      wait_frame_start();
+      offset_longest = offset_sum_ns / real'(offset_count);
+      $display("NOTE: line start %0.1f clocks after the last segment's data at LOCK_DELAY 8, %0.1f at %0d",
+               offset_default / core_period_ns, offset_longest / core_period_ns, longest);
+      if ((offset_longest - offset_default) / core_period_ns < 7.0 || (offset_longest - offset_default) / core_period_ns > 9.0)
+        fail($sformatf("LOCK_DELAY %0d delays the line start by %0.1f clocks more than LOCK_DELAY 8, not 8", longest,
+                       (offset_longest - offset_default) / core_period_ns));
+    endtask
+
+    // Segment clocks 300 ppm apart, lane 1 16 symbols early or late at both
+    // phase extremes, segments two lines apart, line starts at the latest
+    task automatic run_crossing();
+      int lead_clocks;
+      int lock_delay;
+      default_sources(8);
+      for (int s = 0; s < SEGMENTS; s++) begin
+        lane_period_ns[s] = 7.407 * (1.0 + 300.0e-6 * real'(s));
+        lane1_skew[s] = (s < 2) ? 16 : -16;
+        lane1_phase_ns[s] = (s % 2 == 0) ? 0.05 : lane_period_ns[s] - 0.05;
+      end
+      segment_lead_ns[0] = 0.0;
+      segment_lead_ns[1] = 0.6 * line_period_ns;
+      segment_lead_ns[2] = 1.3 * line_period_ns;
+      if (!$value$plusargs("lead_clocks=%d", lead_clocks))
+        lead_clocks = 0;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 16;
+      // Segment 0 completes each line on lane 1, 16 symbols after lane 0, so
+      // segment 3 leads it by exactly two lines at the later lanes
+      segment_lead_ns[3] = 2.0 * line_period_ns - 16.0 * symbol_period_ns(0) + real'(lead_clocks) * core_period_ns;
+      bring_up(8, 9, 2600);
+      reg_write(REG_LOCK_DELAY, lock_delay);
+      commit_timing();
+      wait_locked_frames(1);
+      for (int s = 0; s < SEGMENTS; s++)
+        check_counts(s, 1);
+      for (int frame = 0; frame < 2; frame++) begin
+        wait_line(3);
+        check_panel_registers();
+        for (int s = 0; s < SEGMENTS; s++) begin
+          check_segment_status(s);
+          check_counts(s, 0);
+        end
+        reg_check(REG_OVERFLOW_COUNT, 32'd0, 32'hFFFF_FFFF, "OVERFLOW_COUNT");
+      end
+      for (int s = 0; s < SEGMENTS; s++) begin
+        logic [31:0] data;
+        reg_read(REG_SEGMENT_STATUS + 12'(64 * s), data);
+        $display("NOTE: segment %0d lane 1 %0d symbols late, STATE deskew field %0d", s, lane1_skew[s],
+                 $signed(data[12:8]));
+      end
+    endtask
+
+    // Source lines 2 % longer than the panel's free-run lines
+    task automatic run_line_rate();
+      logic [31:0] data;
+      real expected;
+      real first;
+      real last;
+      int frame;
+      int strobes;
+      default_sources(9);
+      line_period_ns = 530.0 * 7.407;
+      bring_up(9, 10, 2600);
+      wait_locked_frames(1);
+
+      // MIN_LINE_PERIOD above the source's line period spaces the lines
+      reg_write(REG_MIN_LINE_PERIOD, 520);
+      commit_timing();
+      wait_frame_mode();
+      strobes = line_strobe_cycles.size() - 1;
+
+      // LINE_PERIOD once line 8's header is in
+      wait_line(8);
+      wait_clocks(200);
+      frame = current_source_frame;
+      first = line_log[0][line_key(frame, 0)].start_time;
+      last = line_log[0][line_key(frame, 8)].start_time;
+      expected = (last - first) / core_period_ns;
+      reg_read(REG_LINE_PERIOD, data);
+      $display("NOTE: LINE_PERIOD %0d, source %0.1f core clocks over 8 lines", data, expected);
+      if (real'(data) < expected - 2.0 || real'(data) > expected + 2.0)
+        fail($sformatf("LINE_PERIOD %0d, the source's 8 lines take %0.1f core clocks", data, expected));
+      for (int line = 1; line < 9; line++)
+        if (line_strobe_cycles[strobes + line] - line_strobe_cycles[strobes + line - 1] != 520)
+          fail($sformatf("line %0d started %0d clocks after the previous one, MIN_LINE_PERIOD is 520", line,
+                         line_strobe_cycles[strobes + line] - line_strobe_cycles[strobes + line - 1]));
+      wait_frame_mode();
+      if (current_mode != MODE_LOCKED)
+        fail("the panel left the source");
+    endtask
+
+    // Locked to free-run and back through CTRL.FREERUN
+    task automatic run_freerun();
+      bit acquiring_seen;
+      int locked_before;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      clear_irq();
+
+      // FREERUN in the middle of a locked frame
+      wait_line(1);
+      reg_write(REG_CTRL, ctrl_value | CTRL_FREERUN);
+      locked_before = locked_frames;
+      wait_frame_mode();
+      if (current_mode != MODE_FREERUN)
+        fail("the panel did not go to free-run after the locked frame");
+      if (locked_frames != locked_before)
+        fail("a locked frame started after CTRL.FREERUN");
+      if (!bus.sts_freerun)
+        fail("sts_freerun low in free-run");
+      check_irq(32'h0000_0041, 32'h0000_0047, "IRQ_STATUS after the change to free-run");
+      check_panel_registers();
+
+      // A free-run line period of 400 acts as 490
+      reg_write(REG_FR_LINE_PERIOD, 400);
+      commit_timing();
+      wait_frame_mode();
+      wait_frame_mode();
+      check_panel_registers();
+      reg_check(REG_FR_LINE_PERIOD, 400, 32'hFFFF_FFFF, "FR_LINE_PERIOD");
+      clear_irq();
+
+      // Back to the source
+      wait_line(1);
+      reg_write(REG_CTRL, ctrl_value & ~CTRL_FREERUN);
+      wait_acquired(acquiring_seen);
+      if (!acquiring_seen)
+        $display("NOTE: STATUS.ACQUIRING not seen while the panel acquired");
+      wait_locked_frames(locked_before + 1);
+      wait_line(1);
+      check_irq(32'h0000_0041, 32'h0000_0047, "IRQ_STATUS after the change to locked");
+      check_panel_registers();
+      for (int s = 0; s < SEGMENTS; s++)
+        check_segment_status(s);
+    endtask
+
+    // Coding and disparity errors, a damaged line, a missed line period, lost lock
+    task automatic run_errors();
+      int frame;
+      logic [31:0] data;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      clear_irq();
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+
+      // Errors in blanking symbols of segment 1
+      for (int i = 0; i < 3; i++)
+        inject(1, frame, 1, 20 + 20 * i, 0, INJECT_CODE_ERROR);
+      for (int i = 0; i < 2; i++)
+        inject(1, frame, 2, 20 + 10 * i, 1, INJECT_DISPARITY_ERROR);
+
+      // Lost BE on line 2 of segment 2, dropped BS on line 1 of segment 3
+      inject(2, frame, VBLANK_LINES + 2, BE_POSITION, 0, INJECT_CODE_ERROR);
+      inject(3, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
+      locked_watch_mask = 4'hF;
+      locked_watch_value = 4'hF;
+
+      while (source_frame_at(0, $realtime) <= frame)
+        wait_line_start();
+      wait_line(1);
+      locked_watch_mask = 4'h0;
+      check_segment_status(0);
+      check_segment_status(1, 1, 3, 2 << 16);
+      check_segment_status(2, 1, 1, 0);
+      check_segment_status(3);
+      reg_read(REG_STATUS, data);
+      if (data[11:8] != 4'b0110)
+        fail($sformatf("STATUS %08h: SEG_ERROR should be 0110", data));
+      check_irq(32'h0000_0009, 32'h0000_007F, "IRQ_STATUS after coding errors");
+
+      // ERROR_CLEAR
+      reg_write(REG_CTRL, ctrl_value | CTRL_ERROR_CLEAR);
+      wait_clocks(20);
+      for (int s = 0; s < SEGMENTS; s++)
+        check_segment_status(s);
+      reg_check(REG_STATUS, 32'd0, 32'h0000_0F00, "STATUS.SEG_ERROR after ERROR_CLEAR");
+      reg_check(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL after ERROR_CLEAR");
+      check_irq(32'h0000_0008, 32'h0000_0008, "IRQ_STATUS.SEGMENT_ERROR stays until cleared");
+      clear_irq();
+
+      // Segment 1 disabled from line 2 to the vertical blanking
+      wait_line(1);
+      wait_clocks(200);
+      reg_write(REG_CTRL, ctrl_value & ~32'h0000_0020);
+      wait_line(source_vactive - 1);
+      wait_clocks(700);
+      reg_write(REG_CTRL, ctrl_value | 32'h0000_0020);
+      wait_frame_mode();
+      if (current_mode != MODE_LOCKED)
+        fail("the panel left the source while a segment was disabled");
+
+      // Two missed line periods in a row on segment 0, shown on free-run timing
+      wait_line(1);
+      reg_write(REG_CTRL, ctrl_value | CTRL_FREERUN);
+      wait_frame_mode();
+      frame = source_frame_at(0, $realtime) + 1;
+      inject(0, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
+      inject(0, frame, VBLANK_LINES + 2, 0, 2, INJECT_DROP_CONTROL);
+      while (!scrambler_reset_log[0].exists(frame + 1))
+        wait_clocks(50);
+      if (bus.sts_locked[0])
+        fail("segment 0 still locked after two missed line periods");
+      reg_read(REG_STATUS, data);
+      if (data[7:4] != 4'b1110)
+        fail($sformatf("STATUS %08h: SEG_LOCKED should be 1110", data));
+      reg_read(REG_SEGMENT_STATUS, data);
+      if (data[0])
+        fail($sformatf("segment 0 STATE %08h: LOCKED after two missed line periods", data));
+      for (int i = 0; i < 40 && bus.sts_locked != 4'hF; i++)
+        wait_clocks(100);
+      if (bus.sts_locked != 4'hF)
+        fail($sformatf("sts_locked %04b: segment 0 did not lock again", bus.sts_locked));
+      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE");
+    endtask
+
+    // One link's source lost in mid-frame
+    task automatic run_source_loss();
+      int locked_before;
+      int timeouts_before;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      clear_irq();
+
+      // Link B stops sending at its next line start, line 1 or 2 of the frame
+      wait_line(0);
+      wait_clocks(200);
+      timeouts_before = timeouts_seen;
+      locked_before = locked_frames;
+      source_stop_ns[2] = $realtime;
+      source_stop_ns[3] = $realtime;
+      wait_frame_mode();
+      if (timeouts_seen != timeouts_before + 1)
+        fail("no line timeout after the source was lost");
+      if (current_mode != MODE_FREERUN)
+        fail("the panel did not go to free-run after the time-out");
+      if (bus.sts_locked != 4'b0011)
+        fail($sformatf("sts_locked %04b after link B lost its source", bus.sts_locked));
+      check_irq(32'h0000_0065, 32'h0000_0067, "IRQ_STATUS after the time-out");
+      check_panel_registers();
+      wait_frame_mode();
+      if (locked_frames != locked_before)
+        fail("the panel left free-run without link B");
+
+      // The source comes back and the panel acquires it again
+      source_stop_ns[2] = 0.0;
+      source_stop_ns[3] = 0.0;
+      wait_locked_frames(locked_before + 2);
+      for (int s = 0; s < SEGMENTS; s++)
+        check_segment_status(s);
+    endtask
+
+    // A segment a little more than two lines ahead overflows its line RAMs
+    task automatic run_overflow();
+      logic [31:0] data;
+      default_sources(8);
+      segment_lead_ns[3] = 2.0 * line_period_ns + 50.0 * core_period_ns;
+      overflow_expected = 1;
+      bring_up(8, 9, 2600);
+      wait_locked_frames(2);
+
+      // Read in the vertical blanking, once every overflowed line has been shown
+      wait_line(7);
+      wait_clocks(600);
+      reg_read(REG_OVERFLOW_COUNT, data);
+      $display("NOTE: OVERFLOW_COUNT %08h, blank lines of segments %0d %0d %0d %0d", data,
+               unexpected_blanks[0], unexpected_blanks[1], unexpected_blanks[2], unexpected_blanks[3]);
+      if (unexpected_blanks[3] == 0)
+        fail("segment 3 never overflowed");
+      if (data != {8'(unexpected_blanks[3]), 8'(unexpected_blanks[2]), 8'(unexpected_blanks[1]), 8'(unexpected_blanks[0])})
+        fail($sformatf("OVERFLOW_COUNT %08h does not count the blank lines", data));
+      if (unexpected_blanks[0] + unexpected_blanks[1] + unexpected_blanks[2] != 0)
+        fail("a segment other than the leading one lost lines");
+      check_irq(32'h0000_0002, 32'h0000_0002, "IRQ_STATUS.LINE_OVERFLOW");
+      if (!bus.sts_irq)
+        fail("sts_irq low with LINE_OVERFLOW pending and enabled");
+      reg_write(REG_CTRL, ctrl_value | CTRL_ERROR_CLEAR);
+      wait_clocks(20);
+      reg_check(REG_OVERFLOW_COUNT, 32'd0, 32'hFFFF_FFFF, "OVERFLOW_COUNT after ERROR_CLEAR");
+    endtask
+
+    // Configuration and core resets alone, in traffic
+    task automatic cfg_reset_pulse();
+      @(posedge bus.cfg_clk);
+      #(3.3);
+      bus.cfg_rst_n = 0;
+      reset_mark = axi.accepted_count;
+      repeat (4) begin
+        @(posedge bus.cfg_clk);
+        #(0.5);
+        if (bus.awready || bus.wready || bus.arready || bus.bvalid || bus.rvalid)
+          fail("AXI handshake signals high during the configuration reset");
+      end
+      #(5.1);
+      bus.cfg_rst_n = 1;
+    endtask
+
+    task automatic check_timing_registers();
+      logic [11:0] addresses [$];
+      addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_FR_LINE_PERIOD, REG_FR_FRAME_LINES, REG_VACTIVE,
+                    REG_LOCK_DELAY, REG_MIN_LINE_PERIOD, REG_LINE_TIMEOUT};
+      foreach (addresses[i])
+        reg_check(addresses[i], model_register(addresses[i]), 32'hFFFF_FFFF, "register after reset of another domain:");
+    endtask
+
+    // A configuration reset after a W1C of FRAME_START, with the bit set again.
+    // A repeated access would clear it, and an early answer would not be the ID.
+    task automatic cfg_reset_without_access();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit accepted;
+      bit answered;
+      int falls;
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0001);
+      wait_line_start();
+      wait_clocks(200);
+      reg_write(REG_IRQ_STATUS, 32'h0000_0001);
+      wait_frame_start();
+      wait_clocks(30);
+      if (!bus.sts_irq)
+        fail("FRAME_START did not set after its clear");
+      falls = irq_falls.size();
+      cfg_reset_pulse();
+      axi.request_read(REG_ID, accepted);
+      if (accepted)
+        axi.await_read_response(data, response, answered);
+      if (!accepted || !answered || response != RESP_OKAY || data != ID_VALUE)
+        fail($sformatf("first read after the configuration reset answered %0d with %08h", response, data));
+      wait_clocks(100);
+      if (irq_falls.size() != falls)
+        fail("FRAME_START cleared after the configuration reset: an access was made that no master asked for");
+      reg_check(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001, "IRQ_STATUS.FRAME_START after the configuration reset");
+    endtask
+
+    task automatic run_reset_core_cfg();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit accepted;
+      bit answered;
+      real reset_ns;
+      int frames_before;
+      int parity_mark;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      reg_write(REG_PLL_TRIM, 32'h0000_1111);
+
+      // Configuration reset with a write under way
+      wait_line(1);
+      frames_before = locked_frames;
+      axi.request_write(REG_PLL_TRIM, 32'h0000_2222, 4'hF, accepted);
+      cfg_reset_pulse();
+      axi.request_read(REG_ID, accepted);
+      if (accepted)
+        axi.await_read_response(data, response, answered);
+      if (!accepted || !answered || response != RESP_OKAY || data != ID_VALUE)
+        fail($sformatf("read in the first cycle after the configuration reset answered %0d with %08h", response, data));
+      reg_read(REG_PLL_TRIM, data);
+      if (data != 32'h1111 && data != 32'h2222)
+        fail($sformatf("PLL_TRIM %08h after a write abandoned by the configuration reset", data));
+      timing_shadow.pll_trim = int'(data);
+      check_timing_registers();
+      wait_frame_mode();
+      if (current_mode != MODE_LOCKED || locked_frames != frames_before + 1)
+        fail("the panel did not go on through the configuration reset");
+
+      // Configuration reset with nothing under way, at both parities of the
+      // accesses the core side has seen
+      cfg_reset_without_access();
+      parity_mark = reset_mark;
+      reg_read(REG_LINE_TIMEOUT, data);
+      cfg_reset_without_access();
+      if ((reset_mark - parity_mark) % 2 != 1)
+        fail("the configuration resets met the same access parity");
+      check_timing_registers();
+      reg_write(REG_IRQ_ENABLE, 32'h0000_007F);
+
+      // Core reset with a write under way
+      wait_line(1);
+      axi.request_write(REG_PLL_TRIM, 32'h0000_3333, 4'hF, accepted);
+      reset_ns = $realtime;
+      @(negedge bus.core_clk);
+      set_core_reset(0);
+      axi.await_write_response(response, answered);
+      if (!answered)
+        fail("write under way at the core reset got no answer");
+      else if (response != RESP_SLVERR && axi.response_time_ns > reset_ns + 2.0 * core_period_ns)
+        fail($sformatf("write under way at the core reset answered %0d, expected SLVERR", response));
+      repeat (6) begin
+        @(posedge bus.cfg_clk);
+        #(0.5);
+        if (bus.awready || bus.wready || bus.arready)
+          fail("AXI ready high while the core is in reset");
+      end
+      #(2.7);
+      set_core_reset(1);
+      if (bus.sts_pll_trim != 16'h8000)
+        fail($sformatf("sts_pll_trim %04h after core reset", bus.sts_pll_trim));
+      reg_write(REG_VACTIVE, 3);
+      reg_check(REG_VACTIVE, 3, 32'hFFFF_FFFF, "VACTIVE written in the first cycle after the core reset");
+      program_panel(3, 4, 2600, 1);
+
+      // Core reset with nothing under way, at both toggle parities
+      for (int parity = 0; parity < 2; parity++) begin
+        reg_write(REG_IRQ_ENABLE, 32'h0000_0055);
+        if (parity == 1 && (axi.accepted_count - parity_mark) % 2 == 0)
+          reg_read(REG_ID, data);
+        wait_clocks(50);
+        @(negedge bus.core_clk);
+        set_core_reset(0);
+        parity_mark = reset_mark;
+        wait_clocks(5);
+        #(1.3);
+        set_core_reset(1);
+        reg_check(REG_IRQ_ENABLE, 32'd0, 32'hFFFF_FFFF, "IRQ_ENABLE read in the first cycle after the core reset");
+        check_reset_values();
+        program_panel(3, 4, 2600, parity == 0);
+      end
+      wait_locked_frames(1, 24);
+      wait_line(1);
+      check_panel_registers();
+    endtask
+
+    // Lane resets alone, in traffic
+    task automatic lane_reset_case(int link);
+      logic [31:0] saved [SEGMENTS][16];
+      logic [31:0] data;
+      logic [1:0] response;
+      bit accepted;
+      bit answered;
+      int other;
+      wait_line(1);
+      for (int s = 2 * link; s < 2 * link + 2; s++)
+        for (int k = 0; k < 16; k++)
+          if (k == STATUS_MVID || k == STATUS_NVID || k == STATUS_RATE || k == STATUS_MSA_TOTAL || k == STATUS_MSA_ACTIVE)
+            reg_read(REG_SEGMENT_STATUS + 12'(64 * s + 4 * k), saved[s][k]);
+      clear_irq();
+      wait_line(1);
+      wait_clocks(150);
+      other = 1 - link;
+      locked_watch_mask = (other == 0) ? 4'b0011 : 4'b1100;
+      locked_watch_value = 4'hF;
+      set_link_reset(link, 0);
+      #(150.0);
+      set_link_reset(link, 1);
+      axi.request_read(REG_SEGMENT_STATUS + 12'(128 * link + 4 * STATUS_MSA_TOTAL), accepted);
+      if (accepted)
+        axi.await_read_response(data, response, answered);
+      if (!accepted || !answered || response != RESP_OKAY || data != saved[2 * link][STATUS_MSA_TOTAL])
+        fail($sformatf("read in the first cycle after the lane reset answered %0d with %08h", response, data));
+      wait_clocks(20);
+      if ((bus.sts_locked & ((link == 0) ? 4'b0011 : 4'b1100)) != 4'd0)
+        fail($sformatf("sts_locked %04b: the reset link's segments still locked", bus.sts_locked));
+      for (int s = 2 * link; s < 2 * link + 2; s++)
+        for (int k = 0; k < 16; k++)
+          if (k == STATUS_MVID || k == STATUS_NVID || k == STATUS_RATE || k == STATUS_MSA_TOTAL || k == STATUS_MSA_ACTIVE)
+            reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * k), saved[s][k], 32'hFFFF_FFFF,
+                      $sformatf("segment %0d word %0d after the lane reset", s, k));
+      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE after the lane reset");
+      check_timing_registers();
+
+      // The link locks again at its next frame
+      for (int i = 0; i < 100 && bus.sts_locked != 4'hF; i++)
+        wait_clocks(100);
+      locked_watch_mask = 4'd0;
+      if (bus.sts_locked != 4'hF)
+        fail($sformatf("sts_locked %04b: the link did not lock again", bus.sts_locked));
+    endtask
+
+    // Link A alone while the panel is locked, and link B alone while it runs
+    // on free-run timing after the time-out. The panel then acquires both.
+    task automatic run_reset_lanes();
+      int locked_before;
+      default_sources(3);
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      locked_before = locked_frames;
+      lane_reset_case(0);
+      lane_reset_case(1);
+      wait_locked_frames(locked_before + 2, 16);
+      check_panel_registers();
+      for (int s = 0; s < SEGMENTS; s++)
+        check_segment_status(s);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // AXI accesses meeting hardware updates, and bus rules
+
+    task automatic check_bus_rules();
+      logic [11:0] unmapped [$];
+      logic [31:0] data;
+      logic [1:0] response;
+      bit accepted;
+      bit answered;
+      bit write_taken;
+      bit read_taken;
+
+      // Outside the map or misaligned
+      unmapped = '{12'h03C, 12'h050, 12'h0FC, 12'h200, 12'hFFC, 12'h005, 12'h016, 12'h103};
+      foreach (unmapped[i]) begin
+        reg_read(unmapped[i], data);
+        reg_write(unmapped[i], 32'hFFFF_FFFF);
+      end
+      check_timing_registers();
+      reg_check(REG_PLL_TRIM, model_register(REG_PLL_TRIM), 32'hFFFF_FFFF, "PLL_TRIM after misaligned writes");
+
+      // Read-only registers ignore writes
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_OVERFLOW_COUNT, 32'hFFFF_FFFF);
+      reg_write(REG_SEGMENT_STATUS + 12'(4 * 12), 32'hFFFF_FFFF);
+      reg_check(REG_ID, ID_VALUE);
+      reg_check(REG_OVERFLOW_COUNT, 32'd0);
+      reg_check(REG_SEGMENT_STATUS + 12'(4 * 12), 32'd0);
+
+      // Byte strobes and field widths
+      reg_write(REG_PLL_TRIM, 32'hFFFF_ABCD, 4'b0001);
+      reg_check(REG_PLL_TRIM, model_register(REG_PLL_TRIM), 32'hFFFF_FFFF, "PLL_TRIM after a byte write");
+      reg_write(REG_PLL_TRIM, 32'h1234_5678, 4'b1110);
+      reg_check(REG_PLL_TRIM, model_register(REG_PLL_TRIM), 32'hFFFF_FFFF, "PLL_TRIM after an upper byte write");
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      reg_check(REG_IRQ_ENABLE, 32'h0000_007F);
+      reg_write(REG_LOCK_DELAY, 32'hFFFF_FFFF, 4'b0001);
+      reg_check(REG_LOCK_DELAY, model_register(REG_LOCK_DELAY));
+      reg_write(REG_LOCK_DELAY, 8);
+      reg_write(REG_CTRL, ctrl_value | CTRL_ERROR_CLEAR);
+      reg_check(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL: COMMIT and ERROR_CLEAR read 0");
+
+      // Address and data on different cycles
+      axi.request_write(REG_MIN_LINE_PERIOD, 32'd495, 4'hF, accepted, 3);
+      axi.await_write_response(response, answered);
+      if (accepted && answered && response == RESP_OKAY)
+        apply_write_to_model(REG_MIN_LINE_PERIOD, 32'd495, 4'hF);
+      axi.request_write(REG_MIN_LINE_PERIOD, 32'd490, 4'hF, accepted, -3);
+      axi.await_write_response(response, answered);
+      if (accepted && answered && response == RESP_OKAY)
+        apply_write_to_model(REG_MIN_LINE_PERIOD, 32'd490, 4'hF);
+      reg_check(REG_MIN_LINE_PERIOD, 32'd490);
+
+      // A read and a write waiting together
+      axi.request_both(REG_PLL_TRIM, 32'h0000_5A5A, REG_PLL_TRIM, write_taken, read_taken);
+      if (!write_taken || read_taken)
+        fail($sformatf("read and write offered together: write taken %0d, read taken %0d", write_taken, read_taken));
+      if (write_taken) begin
+        axi.await_write_response(response, answered);
+        apply_write_to_model(REG_PLL_TRIM, 32'h0000_5A5A, 4'hF);
+      end
+      if (read_taken)
+        axi.await_read_response(data, response, answered);
+      reg_check(REG_PLL_TRIM, 32'h0000_5A5A);
+
+      // Slow response handshakes
+      axi.response_delay = 3;
+      reg_write(REG_LINE_TIMEOUT, 2600);
+      reg_check(REG_LINE_TIMEOUT, 2600);
+      axi.response_delay = 0;
+    endtask
+
+    task automatic calibrate_irq();
+      bit accepted;
+      bit answered;
+      logic [1:0] response;
+      longint issue;
+      int falls;
+      for (int i = 0; i < 2; i++) begin
+        wait_frame_start();
+        wait_clocks(300);
+        falls = irq_falls.size();
+        axi.request_write(REG_IRQ_STATUS, 32'h0000_0001, 4'hF, accepted);
+        issue = cycle_at(axi.request_time_ns);
+        axi.await_write_response(response, answered);
+        wait_clocks(10);
+        if (irq_falls.size() != falls + 1) begin
+          fail("W1C of FRAME_START did not lower sts_irq");
+          return;
+        end
+        if (i == 1 && irq_falls[$] - issue != write_latency)
+          fail($sformatf("write latency %0d clocks, %0d before", irq_falls[$] - issue, write_latency));
+        write_latency = irq_falls[$] - issue;
+        wait_frame_start();
+        wait_clocks(30);
+        set_offset = irq_rises[$] - frame_strobe_cycles[$];
+      end
+      $display("NOTE: a write shows on sts_irq %0d clocks after its request; FRAME_START %0d clocks from so_fs",
+               write_latency, set_offset);
+    endtask
+
+    // Request a write so that it lands at a given clock, and return the clock
+    // it lands at
+    task automatic write_at(logic [11:0] address, logic [31:0] data, longint landing, output longint landed);
+      bit accepted;
+      bit answered;
+      logic [1:0] response;
+      wait_until_cycle(landing - write_latency - 1);
+      axi.request_write(address, data, 4'hF, accepted);
+      landed = cycle_at(axi.request_time_ns) + write_latency;
+      axi.await_write_response(response, answered);
+      if (!answered || response != RESP_OKAY)
+        fail($sformatf("write to 0x%03h answered %0d", address, response));
+      else
+        apply_write_to_model(address, data, 4'hF);
+    endtask
+
+    task automatic run_axi_races();
+      int offsets [$];
+      longint set_cycle;
+      longint landed;
+      longint fall;
+      int falls;
+      int rises;
+      int coincidences;
+      int changes;
+      logic [31:0] data;
+      logic [15:0] value;
+      logic [15:0] value_a;
+      logic [15:0] value_b;
+      bit accepted;
+      bit answered;
+      logic [1:0] response;
+      int count_before;
+      int strobes;
+      longint last_strobe;
+
+      // With no link the panel stays on free-run timing
+      default_sources(4);
+      lanes_quiet = 1;
+      bring_up(1, 3, 2600, 1, 1);
+      reg_write(REG_FR_LINE_PERIOD, 491);
+      commit_timing();
+      wait_frame_mode();
+      wait_frame_mode();
+      frame_period = 3 * 491;
+      check_bus_rules();
+      commit_timing();
+      wait_frame_mode();
+
+      // W1C of FRAME_START against its own set, one frame start each while the
+      // bit is set before it
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0001);
+      calibrate_irq();
+      offsets = '{0, 0, -1, 1, 0, 0};
+      coincidences = 0;
+      foreach (offsets[i]) begin
+        // Landing clocks have one parity, frame starts alternate
+        while (!bus.sts_irq || cycle_at($realtime) > frame_strobe_cycles[$] + frame_period - 200
+               || (offsets[i] == 0 && (frame_strobe_cycles[$] + frame_period + set_offset - write_latency) % 2 != 0))
+          wait_frame_start();
+        strobes = frame_strobe_cycles.size();
+        last_strobe = frame_strobe_cycles[$];
+        set_cycle = last_strobe + frame_period + set_offset;
+        falls = irq_falls.size();
+        rises = irq_rises.size();
+        write_at(REG_IRQ_STATUS, 32'h0000_0001, set_cycle + offsets[i], landed);
+        wait_strobes(strobes + 1);
+        if (frame_strobe_cycles[strobes] != last_strobe + frame_period)
+          fail("free-run frame strobe off its period");
+        if (irq_falls.size() == falls) begin
+          if (landed != set_cycle)
+            fail($sformatf("W1C landing %0d clocks from the set did not clear FRAME_START", landed - set_cycle));
+          else
+            coincidences++;
+        end else begin
+          fall = irq_falls[falls];
+          if (fall != landed)
+            fail($sformatf("W1C landed at %0d, expected %0d", fall, landed));
+          if (fall == set_cycle)
+            fail("W1C and FRAME_START set in the same clock left the bit clear");
+          else if (fall < set_cycle && (irq_rises.size() == rises || irq_rises[rises] != set_cycle))
+            fail("FRAME_START not set again after a W1C just before the frame start");
+          else if (fall > set_cycle && irq_rises.size() != rises)
+            fail("sts_irq rose again after a W1C just after the frame start");
+        end
+      end
+      $display("NOTE: W1C met the FRAME_START set in the same clock %0d times", coincidences);
+      if (coincidences == 0)
+        fail("no W1C landed in the clock of the FRAME_START set");
+
+      // CTRL.COMMIT against the frame start
+      trim_check_enabled = 0;
+      offsets = '{-1, 0, 1, 0};
+      foreach (offsets[i]) begin
+        wait_frame_start();
+        wait_clocks(100);
+        value = 16'h1000 + 16'(i);
+        reg_write(REG_PLL_TRIM, 32'(value));
+        strobes = frame_strobe_cycles.size();
+        last_strobe = frame_strobe_cycles[$];
+        set_cycle = last_strobe + frame_period + set_offset;
+        changes = trim_change_cycles.size();
+        write_at(REG_CTRL, ctrl_value | CTRL_COMMIT, set_cycle + offsets[i], landed);
+        commit_pending = 0;
+        wait_strobes(strobes + 2);
+        if (trim_change_cycles.size() != changes + 1 || trim_change_values[$] != value) begin
+          fail($sformatf("commit landing %0d clocks from a frame start: trim did not change once to %04h",
+                         landed - set_cycle, value));
+        end else if (landed < set_cycle && trim_change_cycles[$] > last_strobe + frame_period + 20) begin
+          fail($sformatf("commit %0d clocks before a frame start waited for the next one", set_cycle - landed));
+        end else if (landed >= set_cycle && trim_change_cycles[$] < last_strobe + 2 * frame_period - 20) begin
+          fail($sformatf("commit %0d clocks after a frame start applied at it", landed - set_cycle));
+        end
+        timing_in_force.pll_trim = int'(value);
+      end
+
+      // Shadow write against the frame start that applies a commit
+      offsets = '{-1, 0, 1};
+      foreach (offsets[i]) begin
+        wait_frame_start();
+        wait_clocks(100);
+        value_a = 16'h2000 + 16'(i);
+        value_b = 16'h3000 + 16'(i);
+        reg_write(REG_PLL_TRIM, 32'(value_a));
+        reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+        commit_pending = 0;
+        strobes = frame_strobe_cycles.size();
+        last_strobe = frame_strobe_cycles[$];
+        set_cycle = last_strobe + frame_period + set_offset;
+        write_at(REG_PLL_TRIM, 32'(value_b), set_cycle + offsets[i], landed);
+        wait_strobes(strobes + 1);
+        value = bus.sts_pll_trim;
+        if (landed < set_cycle && value != value_b)
+          fail($sformatf("shadow write %0d clocks before the frame start: %04h in force", set_cycle - landed, value));
+        if (landed >= set_cycle && value != value_a)
+          fail($sformatf("shadow write %0d clocks after the frame start: %04h in force", landed - set_cycle, value));
+        wait_strobes(strobes + 2);
+        if (bus.sts_pll_trim != value)
+          fail("trim changed at a frame start with no commit");
+        timing_in_force.pll_trim = int'(value);
+      end
+      reg_check(REG_STATUS, 32'd0, 32'h0000_0004, "STATUS.COMMIT_PENDING");
+
+      // FRAME_COUNT read as it changes
+      offsets = '{-2, 0, 2};
+      foreach (offsets[i]) begin
+        wait_frame_start();
+        wait_clocks(100);
+        last_strobe = frame_strobe_cycles[$];
+        set_cycle = last_strobe + frame_period + set_offset;
+        wait_until_cycle(set_cycle + offsets[i] - write_latency - 1);
+        count_before = frames_started;
+        axi.request_read(REG_FRAME_COUNT, accepted);
+        axi.await_read_response(data, response, answered);
+        wait_clocks(10);
+        if (!answered || response != RESP_OKAY)
+          fail("FRAME_COUNT read failed");
+        else if (data != 32'(count_before) && data != 32'(count_before + 1))
+          fail($sformatf("FRAME_COUNT read near a frame start gave %0d, the count was %0d", data, count_before));
+        else if (data == 32'(count_before + 1) && frames_started == count_before)
+          fail("FRAME_COUNT moved before its frame start");
+      end
+      trim_check_enabled = 1;
+    endtask
+
+  endclass
+
+endpackage
