@@ -78,6 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=crossing",
+      "+test=lock_delay",
       "+test=line_rate",
       "+test=freerun",
       "+test=errors",

@@ -123,6 +123,7 @@
     "plusargs": [
       "+test=workload",
       "+test=crossing",
+      "+test=lock_delay",
       "+test=line_rate",
       "+test=freerun",
       "+test=errors",

@@ -49,7 +49,7 @@ Ports of the top
    * - ``so0_data[59:0]`` ... ``so3_data[59:0]``
      - out
      - core, falling edge
-     - scanout pixel pair of port s: column 2k in bits 29:0 and column 2k+1 in bits 59:30
+     - scanout pixel pair of port s: column 2k in bits 29:0 and column 2k+1 in bits 59:30, each pixel {R, G, B} from its top bit down
    * - ``so0_de`` ... ``so3_de``
      - out
      - core, falling edge
@@ -235,7 +235,7 @@ Line framing is held when two BS in a row came on time, and dropped after two
 missed line periods in a row. A BS off time changes neither. A segment is
 locked while both lanes have found BS at the same symbol after deskew, its
 line framing is held, and it has received the main stream attributes since
-its lane reset. It loses lock on two missed line periods in a row, on a
+its lane reset. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
 deskew that no longer matches, or on a lane reset.
 
 Scanout
@@ -293,11 +293,13 @@ never less than 490). A frame is VACTIVE active lines followed by
 (default 2,166 lines in all). Entering free-run from locked mode, the panel
 runs the blanking part first. The active lines show a pattern: the pixel of
 panel column c (0 to 3,839, segment s holding columns 960s to 960s+959) on
-active line l has R = c[9:0], G = l[9:0] and B = c[9:0] XOR l[9:0].
+active line l has R = c[9:0], G = l[9:0] and B = c[9:0] XOR l[9:0]. A disabled
+segment shows the pattern too.
 
 The block leaves reset in free-run mode and begins with the free-run vertical
 blanking, so the first frame start comes ``FR_FRAME_LINES`` minus VACTIVE line
-periods after reset (3,000 clocks at the reset values). Software can change and
+periods after ``core_rst_n`` is released, plus the reset synchronizer's
+clocks (3,004 clocks at the reset values). Software can change and
 commit the timing registers before it.
 
 Changes between modes
@@ -537,7 +539,7 @@ Each reset may be asserted alone, at any time.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access that is under way ends with SLVERR, and the AXI port takes no new access until the core side has left reset.
+     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access that is under way ends with SLVERR, and the AXI port takes no new access until the core side has left reset.
    * - ``cfg_rst_n``
      - The AXI front end returns to idle and its ready signals stay low until both the configuration and the core side have left reset. An access under way is abandoned: no response is given for it, and a write that the core side had not yet performed is not performed. No core register changes, and no access is made that a master did not request.
    * - ``rxa_rst_n``, ``rxb_rst_n``

@@ -157,7 +157,7 @@ module mso_scanout_monitor (
       if (lines_in_frame != frame_timing.vactive)
         fail($sformatf("frame had %0d lines, VACTIVE is %0d", lines_in_frame, frame_timing.vactive));
       for (int s = 0; s < SEGMENTS; s++) begin
-        if (crc_observed[s] != crc_expected[s])
+        if (crc_observed[s] !== crc_expected[s])
           fail($sformatf("port %0d frame CRC %08h differs from the model's %08h", s, crc_observed[s], crc_expected[s]));
         last_frame_crc[s] = crc_expected[s];
       end
@@ -272,34 +272,33 @@ module mso_scanout_monitor (
     blank = 1;
     mismatch = -1;
     for (int k = 0; k < PAIRS_PER_LINE; k++) begin
-      if (pairs[segment][k] != 60'd0)
+      if (pairs[segment][k] !== 60'd0)
         blank = 0;
       expected = expected_pair(kind, current_source_frame, segment, line_number, k);
-      if (mismatch < 0 && pairs[segment][k] != expected)
+      if (mismatch < 0 && pairs[segment][k] !== expected)
         mismatch = k;
     end
     chosen = kind;
     if (kind == LINE_BLANK) begin
       if (!blank)
         fail($sformatf("port %0d line %0d: expected a blank line", segment, line_number));
+    end else if (mismatch >= 0 && blank && expectation == EXPECT_EITHER) begin
+      chosen = LINE_BLANK;
+    end else if (mismatch >= 0 && blank && kind == LINE_SOURCE) begin
+      chosen = LINE_BLANK;
+      unexpected_blanks[segment]++;
+      if (!overflow_expected)
+        fail($sformatf("port %0d line %0d of source frame %0d is blank", segment, line_number, current_source_frame));
     end else if (mismatch >= 0) begin
-      if (kind == LINE_SOURCE && blank) begin
-        chosen = LINE_BLANK;
-        if (expectation == EXPECT_SOURCE) begin
-          unexpected_blanks[segment]++;
-          if (!overflow_expected)
-            fail($sformatf("port %0d line %0d of source frame %0d is blank", segment, line_number, current_source_frame));
-        end
-      end else begin
-        if (kind == LINE_SOURCE)
-        fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h of source frame %0d",
-                       segment, line_number, mismatch, pairs[segment][mismatch],
-                       expected_pair(kind, current_source_frame, segment, line_number, mismatch), current_source_frame));
+      fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h (%s)", segment, line_number, mismatch,
+                     pairs[segment][mismatch], expected_pair(kind, current_source_frame, segment, line_number, mismatch),
+                     (kind == LINE_SOURCE) ? $sformatf("source frame %0d", current_source_frame) : "free-run pattern"));
+    end
+    if (kind == LINE_PATTERN && expectation == EXPECT_EITHER) begin
+      if (chosen == LINE_BLANK)
+        disabled_freerun_blank++;
       else
-        fail($sformatf("port %0d line %0d pair %0d is %015h, expected %015h of the free-run pattern",
-                       segment, line_number, mismatch, pairs[segment][mismatch],
-                       expected_pair(kind, current_source_frame, segment, line_number, mismatch)));
-      end
+        disabled_freerun_pattern++;
     end
     for (int k = 0; k < PAIRS_PER_LINE; k++)
       crc_expected[segment] = crc32_pair(crc_expected[segment],
@@ -318,7 +317,9 @@ module mso_scanout_monitor (
     latest_end = -1.0;
     for (int s = 0; s < SEGMENTS; s++) begin
       if (frame_mode == MODE_FREERUN) begin
-        check_segment_line(s, LINE_PATTERN, EXPECT_SOURCE);
+        // Free-run timing in the interface document has no rule for a disabled segment
+        enabled = segment_enabled_at(s, line_start_time, 300.0);
+        check_segment_line(s, LINE_PATTERN, (enabled == 1) ? EXPECT_SOURCE : EXPECT_EITHER);
       end else if (frame_timed_out) begin
         check_segment_line(s, LINE_BLANK, EXPECT_BLANK);
       end else begin
@@ -386,7 +387,9 @@ module mso_scanout_monitor (
     end else if (reset_seen) begin
       cycle++;
 
-      // Ports in step
+      // Known values, ports in step
+      if ($isunknown({so_data, so_de, so_ls, so_fs}))
+        fail("scanout output unknown after reset");
       for (int p = 1; p < SEGMENTS; p++)
         if (so_de[p] != so_de[0] || so_ls[p] != so_ls[0] || so_fs[p] != so_fs[0])
           fail($sformatf("port %0d strobes differ from port 0", p));
@@ -434,11 +437,11 @@ module mso_scanout_monitor (
       if (line_open && cycle - line_start_cycle == MODE_SAMPLE_CLOCKS) begin
         if (line_number == 0)
           decide_frame_mode();
-        else if (sampled_freerun != (frame_mode == MODE_FREERUN || frame_timed_out))
+        else if (sampled_freerun !== (frame_mode == MODE_FREERUN || frame_timed_out))
           fail($sformatf("sts_freerun %0d on line %0d of a frame in mode %0d", sampled_freerun, line_number, frame_mode));
       end
       if (line_open && cycle - line_start_cycle == TRIM_SAMPLE_CLOCKS && trim_check_enabled)
-        if (sampled_trim != 16'(timing_in_force.pll_trim))
+        if (sampled_trim !== 16'(timing_in_force.pll_trim))
           fail($sformatf("sts_pll_trim %04h, expected %04h", sampled_trim, 16'(timing_in_force.pll_trim)));
     end
   end

@@ -324,7 +324,7 @@ module mso_segment_source #(
     group_bits[0] = '0;
     group_bits[1] = '0;
     wait (sources_configured);
-    if (lanes_quiet)
+    if (link_quiet[SEGMENT / 2])
       wait (0);
     start_stream();
     fork

@@ -138,7 +138,7 @@ module mso_tb;
       longint edge_count;
       lane_clk[i] = 0;
       wait (sources_configured);
-      if (lanes_quiet)
+      if (link_quiet[i / 4])
         wait (0);
       period = lane_period_ns[i / 2];
       first_edge = lane0_phase_ns[i / 2] + ((i % 2 == 1) ? lane1_phase_ns[i / 2] : 0.0);
@@ -156,6 +156,20 @@ module mso_tb;
 
   //--------------------------------------------------------------------------
   // Pin watchers for the test program
+
+  // Known values once reset has acted and ended
+  bit reset_acted;
+
+  initial
+    reset_acted = 0;
+
+  always @(negedge bus.core_clk)
+    if (!bus.core_rst_n)
+      reset_acted = 1;
+    else if (reset_acted && bus.cfg_rst_n
+             && $isunknown({bus.sts_pll_trim, bus.sts_locked, bus.sts_freerun, bus.sts_irq, bus.awready,
+                            bus.wready, bus.bvalid, bus.arready, bus.rvalid}))
+      fail("status or AXI output unknown after reset");
 
   // No answer without a question
   always @(posedge bus.cfg_clk) begin
@@ -252,7 +266,8 @@ module mso_tb;
     scan_in = '0;
     error_count = 0;
     sources_configured = 0;
-    lanes_quiet = 0;
+    link_quiet[0] = 0;
+    link_quiet[1] = 0;
     clear_logs();
     core_reset_assert.push_back(0.0);
     link_reset_assert[0].push_back(0.0);
@@ -265,12 +280,14 @@ module mso_tb;
     offset_sum_ns = 0.0;
     offset_count = 0;
     timeouts_seen = 0;
+    disabled_freerun_blank = 0;
+    disabled_freerun_pattern = 0;
     for (int s = 0; s < SEGMENTS; s++)
       unexpected_blanks[s] = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
-    limit_us = 2000.0;
+    limit_us = 1000.0;
     #(0.1);
     bus.core_rst_n = 0;
     bus.cfg_rst_n = 0;
@@ -293,6 +310,9 @@ module mso_tb;
   end
 
   task automatic finish_run();
+    if (disabled_freerun_blank + disabled_freerun_pattern > 0)
+      $display("NOTE: disabled segments in free-run showed %0d blank lines and %0d pattern lines",
+               disabled_freerun_blank, disabled_freerun_pattern);
     $display("NOTE: run %s ended at %0.1f us", test_name, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -59,7 +59,7 @@ package mso_tb_pkg;
   int source_vactive;
   int mvid [SEGMENTS];
   bit sources_configured;
-  bit lanes_quiet;
+  bit link_quiet [2];
 
   // Changes made while running
   injection_t injections [SEGMENTS][$];
@@ -114,6 +114,8 @@ package mso_tb_pkg;
   bit last_frame_crc_valid;
   logic [31:0] last_frame_crc [SEGMENTS];
   int unexpected_blanks [SEGMENTS];
+  int disabled_freerun_blank;
+  int disabled_freerun_pattern;
   bit overflow_expected;
   bit trim_check_enabled;
   bit verbose;

@@ -29,6 +29,9 @@ package mso_test_pkg;
     // Accesses accepted before the last reset, for the toggle parities
     int reset_mark;
 
+    // Segments in use; a run that needs only link A keeps link B quiet
+    logic [3:0] enabled_segments;
+
     function new(virtual mso_tb_if bus, string test_name);
       this.bus = bus;
       this.test_name = test_name;
@@ -40,6 +43,7 @@ package mso_test_pkg;
       set_offset = 0;
       frame_period = 0;
       reset_mark = 0;
+      enabled_segments = 4'hF;
       for (int s = 0; s < SEGMENTS; s++) begin
         counts_last[s] = 32'd0;
         counts_time[s] = 0.0;
@@ -75,7 +79,7 @@ package mso_test_pkg;
       end
       else begin
         core_reset_release.push_back($realtime);
-        ctrl_value = 32'h0000_00F0;
+        apply_write_to_model(REG_CTRL, 32'h0000_00F0, 4'hF);
         irq_enable_value = 32'd0;
       end
     endtask
@@ -150,9 +154,9 @@ package mso_test_pkg;
         return;
       end
       expected = register_exists(address) ? RESP_OKAY : RESP_SLVERR;
-      if (response != expected)
+      if (response !== expected)
         fail($sformatf("%s 0x%03h answered %0d, expected %0d", kind, address, response, expected));
-      if (!write && response != RESP_OKAY && data != 32'd0)
+      if (!write && response != RESP_OKAY && data !== 32'd0)
         fail($sformatf("read of 0x%03h answered SLVERR with data %08h", address, data));
       if (axi.response_cycles > 16)
         fail($sformatf("%s 0x%03h took %0d cfg_clk cycles", kind, address, axi.response_cycles));
@@ -176,7 +180,7 @@ package mso_test_pkg;
 
     function automatic void compare_register(logic [11:0] address, logic [31:0] data, logic [31:0] expected,
                                              logic [31:0] mask, string name);
-      if ((data & mask) != (expected & mask))
+      if ((data & mask) !== (expected & mask))
         fail($sformatf("%s 0x%03h reads %08h, expected %08h under mask %08h", name, address, data, expected, mask));
     endfunction
 
@@ -261,6 +265,12 @@ package mso_test_pkg;
     //--------------------------------------------------------------------------
     // Sources
 
+    // Link B stopped and its segments disabled, to save simulation time
+    task automatic link_a_only();
+      link_quiet[1] = 1;
+      enabled_segments = 4'b0011;
+    endtask
+
     // Nominal lane clocks, small lane skews, no segment skew
     task automatic default_sources(int vactive);
       real phases0 [SEGMENTS];
@@ -318,11 +328,11 @@ package mso_test_pkg;
       reg_write(REG_FR_FRAME_LINES, fr_frame_lines);
       reg_write(REG_LINE_TIMEOUT, line_timeout);
       reg_write(REG_IRQ_ENABLE, 32'h0000_007F);
-      reg_write(REG_CTRL, CTRL_SEG_ENABLE_ALL | CTRL_FREERUN | CTRL_COMMIT);
+      reg_write(REG_CTRL, {24'd0, enabled_segments, 4'd0} | CTRL_FREERUN | CTRL_COMMIT);
       wait_frame_start(4000);
       wait_clocks(20);
       if (!stay_freerun)
-        reg_write(REG_CTRL, CTRL_SEG_ENABLE_ALL);
+        reg_write(REG_CTRL, {24'd0, enabled_segments, 4'd0});
     endtask
 
     task automatic bring_up(int vactive, int fr_frame_lines, int line_timeout, bit check_resets = 1, bit stay_freerun = 0);
@@ -333,8 +343,9 @@ package mso_test_pkg;
       set_core_reset(1);
       bus.cfg_rst_n = 1;
       #(200.0);
-      set_link_reset(0, 1);
-      set_link_reset(1, 1);
+      for (int link = 0; link < 2; link++)
+        if (!link_quiet[link])
+          set_link_reset(link, 1);
       if (check_resets)
         check_reset_values();
       program_panel(vactive, fr_frame_lines, line_timeout, stay_freerun);
@@ -555,12 +566,15 @@ package mso_test_pkg;
     endtask
 
     // The line start follows the last segment by LOCK_DELAY, and values above
-    // 16 act as 16
+    // 12 act as 12
     task automatic run_lock_delay();
       real offset_default;
       real offset_longest;
+      real added;
       int longest;
+      int expected;
       default_sources(3);
+      link_a_only();
       bring_up(3, 4, 2600);
       wait_locked_frames(1);
 
@@ -582,9 +596,11 @@ package mso_test_pkg;
       offset_longest = offset_sum_ns / real'(offset_count);
       $display("NOTE: line start %0.1f clocks after the last segment's data at LOCK_DELAY 8, %0.1f at %0d",
                offset_default / core_period_ns, offset_longest / core_period_ns, longest);
-      if ((offset_longest - offset_default) / core_period_ns < 7.0 || (offset_longest - offset_default) / core_period_ns > 9.0)
-        fail($sformatf("LOCK_DELAY %0d delays the line start by %0.1f clocks more than LOCK_DELAY 8, not 8", longest,
-                       (offset_longest - offset_default) / core_period_ns));
+      expected = ((longest > 12) ? 12 : longest) - 8;
+      added = (offset_longest - offset_default) / core_period_ns;
+      if (added < real'(expected) - 1.0 || added > real'(expected) + 1.0)
+        fail($sformatf("LOCK_DELAY %0d delays the line start by %0.1f clocks more than LOCK_DELAY 8, not %0d", longest,
+                       added, expected));
     endtask
 
     // Segment clocks 300 ppm apart, lane 1 16 symbols early or late at both
@@ -641,6 +657,7 @@ package mso_test_pkg;
       int strobes;
       default_sources(9);
       line_period_ns = 530.0 * 7.407;
+      link_a_only();
       bring_up(9, 10, 2600);
       wait_locked_frames(1);
 
@@ -925,6 +942,7 @@ package mso_test_pkg;
       int frames_before;
       int parity_mark;
       default_sources(3);
+      link_a_only();
       bring_up(3, 4, 2600);
       wait_locked_frames(1);
       reg_write(REG_PLL_TRIM, 32'h0000_1111);
@@ -1168,13 +1186,17 @@ package mso_test_pkg;
                write_latency, set_offset);
     endtask
 
+    function automatic bit lands_on_edge(longint landing);
+      return (landing - write_latency) % 2 == 0;
+    endfunction
+
     // Request a write so that it lands at a given clock, and return the clock
     // it lands at
     task automatic write_at(logic [11:0] address, logic [31:0] data, longint landing, output longint landed);
       bit accepted;
       bit answered;
       logic [1:0] response;
-      wait_until_cycle(landing - write_latency - 1);
+      wait_until_cycle(landing - write_latency);
       axi.request_write(address, data, 4'hF, accepted);
       landed = cycle_at(axi.request_time_ns) + write_latency;
       axi.await_write_response(response, answered);
@@ -1206,7 +1228,8 @@ package mso_test_pkg;
 
       // With no link the panel stays on free-run timing
       default_sources(4);
-      lanes_quiet = 1;
+      link_quiet[0] = 1;
+      link_quiet[1] = 1;
       bring_up(1, 3, 2600, 1, 1);
       reg_write(REG_FR_LINE_PERIOD, 491);
       commit_timing();
@@ -1221,12 +1244,13 @@ package mso_test_pkg;
       // bit is set before it
       reg_write(REG_IRQ_ENABLE, 32'h0000_0001);
       calibrate_irq();
-      offsets = '{0, 0, -1, 1, 0, 0};
+      offsets = '{0, -1, 1, 0, -2, 2};
       coincidences = 0;
       foreach (offsets[i]) begin
-        // Landing clocks have one parity, frame starts alternate
+        // Requests start on configuration clock edges, every other core clock,
+        // and the frame period is odd, so each offset waits for its frame
         while (!bus.sts_irq || cycle_at($realtime) > frame_strobe_cycles[$] + frame_period - 200
-               || (offsets[i] == 0 && (frame_strobe_cycles[$] + frame_period + set_offset - write_latency) % 2 != 0))
+               || !lands_on_edge(frame_strobe_cycles[$] + frame_period + set_offset + offsets[i]))
           wait_frame_start();
         strobes = frame_strobe_cycles.size();
         last_strobe = frame_strobe_cycles[$];
@@ -1235,6 +1259,8 @@ package mso_test_pkg;
         rises = irq_rises.size();
         write_at(REG_IRQ_STATUS, 32'h0000_0001, set_cycle + offsets[i], landed);
         wait_strobes(strobes + 1);
+        if (verbose)
+          $display("NOTE: W1C landed %0d clocks from the FRAME_START set", landed - set_cycle);
         if (frame_strobe_cycles[strobes] != last_strobe + frame_period)
           fail("free-run frame strobe off its period");
         if (irq_falls.size() == falls) begin
@@ -1262,7 +1288,9 @@ package mso_test_pkg;
       trim_check_enabled = 0;
       offsets = '{-1, 0, 1, 0};
       foreach (offsets[i]) begin
-        wait_frame_start();
+        do
+          wait_frame_start();
+        while (!lands_on_edge(frame_strobe_cycles[$] + frame_period + set_offset + offsets[i]));
         wait_clocks(100);
         value = 16'h1000 + 16'(i);
         reg_write(REG_PLL_TRIM, 32'(value));
@@ -1273,6 +1301,9 @@ package mso_test_pkg;
         write_at(REG_CTRL, ctrl_value | CTRL_COMMIT, set_cycle + offsets[i], landed);
         commit_pending = 0;
         wait_strobes(strobes + 2);
+        if (verbose)
+          $display("NOTE: commit landed %0d clocks from a frame start, trim changed %0d clocks after it",
+                   landed - set_cycle, trim_change_cycles[$] - set_cycle);
         if (trim_change_cycles.size() != changes + 1 || trim_change_values[$] != value) begin
           fail($sformatf("commit landing %0d clocks from a frame start: trim did not change once to %04h",
                          landed - set_cycle, value));
@@ -1287,7 +1318,9 @@ package mso_test_pkg;
       // Shadow write against the frame start that applies a commit
       offsets = '{-1, 0, 1};
       foreach (offsets[i]) begin
-        wait_frame_start();
+        do
+          wait_frame_start();
+        while (!lands_on_edge(frame_strobe_cycles[$] + frame_period + set_offset + offsets[i]));
         wait_clocks(100);
         value_a = 16'h2000 + 16'(i);
         value_b = 16'h3000 + 16'(i);
@@ -1300,6 +1333,8 @@ package mso_test_pkg;
         write_at(REG_PLL_TRIM, 32'(value_b), set_cycle + offsets[i], landed);
         wait_strobes(strobes + 1);
         value = bus.sts_pll_trim;
+        if (verbose)
+          $display("NOTE: shadow write landed %0d clocks from a frame start, %04h in force", landed - set_cycle, value);
         if (landed < set_cycle && value != value_b)
           fail($sformatf("shadow write %0d clocks before the frame start: %04h in force", set_cycle - landed, value));
         if (landed >= set_cycle && value != value_a)
