@@ -383,7 +383,9 @@ Sizing parameter
 ----------------
 
 ``ELASTIC_ENTRIES`` in ``mso_pkg`` sets the depth of the elastic buffer,
-planned 24 and accepted 6 to 30. It is set once at the first synthesis to
+planned 24 and accepted 6 to 30. It was set once, at the first synthesis, to
 bring the block nearest 114,000 cells, and the partition is instantiated
-without an override. Throughput at 6 and at 30 entries is shown by the
+without an override. Every depth left the block well short, so it is 30, and
+the corrected planned size is about 74,000 cells: 15,500 in each partition
+and 12,000 at the top, with the 16 SRAMs (run record *Sizing run*). Throughput at 6 and at 30 entries is shown by the
 project's own simulation builds at those depths.
