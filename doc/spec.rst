@@ -379,6 +379,18 @@ with a lockup latch (``sg13g2_dllrq_1``) where the domain changes, the
 falling-edge output registers stand at the head of their chains, and no chain
 ends on a synchronizer's first stage.
 
+The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0, one
+``scan_clk`` pulse) is timed in neither sign-off mode: ``func`` assumes
+``test_mode`` 0 and ``shift`` holds ``scan_en`` at 1. In capture every domain
+runs on ``scan_clk``, but a partition's flops get it through the partition's
+own muxes and tree while the top's get it through the top's, so a functional
+path between them can miss hold. The rule is that capture is timed flat
+across both levels, with the partitions' netlists and parasitics under their
+instances, at the slow and fast corners, with ``scan_clk`` on every clock
+root and none of the functional crossing exceptions, and that its hold misses
+are repaired without changing the two sign-off modes. That timing run belongs
+to the project's flat timing script, which is not written yet.
+
 Sizing parameter
 ----------------
 
