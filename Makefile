@@ -220,3 +220,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 FORCE:
+
+include tools/equiv.mk
