@@ -93,8 +93,13 @@ proc hang_ram_clock {ram early report} {
         set iterm [$inst findITerm A]
         set inverted [expr {!$inverted}]
       }
-      sg13g2_*lgcp_* {set iterm [$inst findITerm CLK]}
-      sg13g2_mux2_* {set iterm [$inst findITerm A0]}
+      sg13g2_*lgcp_* {
+        # The capture register's own clock gate: the RAM must hang above it,
+        # or it would see an edge only in the cycle after a read
+        set best ""
+        set best_error 1e9
+        set iterm [$inst findITerm CLK]
+      }
       default {break}
     }
   }
