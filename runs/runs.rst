@@ -102,6 +102,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.766 x 1.686
+   * - ram_clock
+     - 916f643
+     - mso_top
+     - route, sign-off power and IR
+     - 0.00
+     - 0.00
+     - 0.00
+     - -
+     - 0
+     - 3.766 x 1.686
 
 Records: ``sizing.rst``, ``lock_delay.rst``, ``flow_first_full.rst``,
-``signoff_trial.rst``.
+``signoff_trial.rst``, ``ram_clock.rst``.
