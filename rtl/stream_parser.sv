@@ -457,16 +457,23 @@ module stream_parser (
   assign count_next = (budget_left < 0) ? budget[2:0] : keep_count;
 
   // Packing to the low bytes
+  // Each kept byte goes to the slot given by the kept bytes before it. The
+  // slots are written at constant places, since a part-select at a running
+  // index was read differently by synthesis than by simulation.
   always_comb begin
-    logic [2:0] slot;
-    slot = 3'd0;
+    logic [2:0] kept_before;
     lane0_packed = '0;
     lane1_packed = '0;
     for (int i = 0; i < 4; i++) begin
-      if (keep[i]) begin
-        lane0_packed[8*slot[1:0]+:8] = lane0_kept[8*i+:8];
-        lane1_packed[8*slot[1:0]+:8] = lane1_kept[8*i+:8];
-        slot = slot + 3'd1;
+      kept_before = 3'd0;
+      for (int b = 0; b < i; b++) begin
+        kept_before = kept_before + 3'(keep[b]);
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (keep[i] && kept_before == 3'(j)) begin
+          lane0_packed[8*j+:8] = lane0_kept[8*i+:8];
+          lane1_packed[8*j+:8] = lane1_kept[8*i+:8];
+        end
       end
     end
   end

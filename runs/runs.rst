@@ -112,6 +112,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.766 x 1.686
+   * - parser_packing
+     - this change
+     - mso_segment
+     - RTL mutants, route, equivalence
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 0.435 x 1.650
 
 Records: ``sizing.rst``, ``lock_delay.rst``, ``flow_first_full.rst``,
-``signoff_trial.rst``, ``ram_clock.rst``.
+``signoff_trial.rst``, ``ram_clock.rst``, ``parser_packing.rst``.
