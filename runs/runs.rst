@@ -113,7 +113,7 @@ markers, and area the die. A dash is a figure that the run does not give.
      - 0
      - 3.766 x 1.686
    * - parser_packing
-     - this change
+     - 6aa9b4f
      - mso_segment
      - RTL mutants, route, equivalence
      - -
