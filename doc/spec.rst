@@ -202,31 +202,44 @@ Line-start latency
 ~~~~~~~~~~~~~~~~~~
 
 The gate-driver strobes are timed to the latency from the line strobe to the
-first pair, so it is fixed at 7 core clocks at the pins. The read pipeline
-is:
+first pair, so it is fixed at 7 core clocks at the pins. Counting from the
+clock in which the timing generator starts the line:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Stage
+     - Register or access
+     - At the pins
    * - 0
      - line start in the timing generator
+     -
    * - 1
-     - RAM address register
+     - formatter strobe register, falling edge
+     - ``so_ls``
    * - 2
-     - SRAM access, data into the capture register beside the RAM
+     - reader start delay
+     -
    * - 3
-     - segment read mux
+     - reader address counter, address 0
+     -
    * - 4
-     - transport register
+     - RAM select: address and read enable into the SRAM
+     -
    * - 5
-     - formatter
-   * - 6 and 7
-     - output register, launched on the falling edge, at the pins
+     - SRAM access
+     -
+   * - 6
+     - capture register beside the RAM
+     -
+   * - 7
+     - read mux and transport register
+     -
+   * - 8
+     - formatter port word register, falling edge
+     - first ``so_de``
 
-The line strobe passes a matching delay, so that ``so_ls`` leads the first
-``so_de`` by exactly 7 clocks at the pins. The limit is 8.
+The start delay in clocks 1 and 2 sets the figure of 7. The limit is 8.
 
 Lane input hold window
 ~~~~~~~~~~~~~~~~~~~~~~
