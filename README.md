@@ -34,16 +34,16 @@ sign-off verdict.
 | Equivalence of the routed netlist to the RTL | proved | proved | proved | `make equiv` |
 | Line coverage and branch coverage | at least 90% | pass | pass | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 (open) | not run (open) | sign-off `mutants`, `parser_packing` |
-| Core clock insertion | at most 5.1 ns | 2.03 to 2.65 ns across both levels | | flow clock report, `flow_first_full` |
-| Core clock skew | at most 0.8 ns | 0.62 ns with the RAMs, 0.37 ns among flops | | flow clock report, `flow_first_full` |
-| Lane clock insertion | at most 2.7 ns | 2.08 to 2.20 ns | | flow clock report, `flow_first_full` |
+| Core clock insertion | at most 5.1 ns | 2.03 to 2.65 ns across both levels | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
+| Core clock skew | at most 0.8 ns | 0.62 ns with the RAMs, 0.37 ns among flops | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
+| Lane clock insertion | at most 2.7 ns | 2.08 to 2.20 ns | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
 | Gray bus spread and delay | 1.0 ns, 6.0 ns | not measured | | |
 | Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan`, `flow_first_full` |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.09% | 0.16% | sign-off `ir` |
 | Power on the workload | | 33.0 mW | 46.2 mW | sign-off `power` |
 | Router DRC markers | 0 | 0 | 0 | `check_route` |
-| DRC and LVS of the GDS | clean | clean | DRC clean, LVS open | sign-off `decks`, `signoff_trial` (earlier layout) |
+| DRC and LVS of the GDS | clean | clean | DRC clean, LVS open | sign-off `decks` on the layout of RTL commit d54521c, `signoff_trial` |
 | Cells, buffers and ties apart | about 23,000 and 22,000 | 15,463 | 11,937 | `make counts`, `sizing` |
 
 The top is timed with the partition's Liberty views, not flat, so its slack
