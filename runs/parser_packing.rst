@@ -36,6 +36,9 @@ of kept bytes before it. After the change:
    * - Mutants at the partition (all, control)
      - not judged
      - 23 of 30, 12 of 20
+   * - Mutants at the top (all, control)
+     - not judged
+     - 25 of 30, control passes
    * - Equivalence of both routed netlists (``make equiv``)
      - proved
      - proved
@@ -45,5 +48,5 @@ of kept bytes before it. After the change:
 
 The synthesized netlists had followed the simulation's reading, since the
 partition's workload passed on its final netlist in the power check before
-the change. The mutant check is still open at the partition: the 16 survivors
-need sharper bench runs. The top's mutants were not run after the change.
+the change. The mutant check stays open at both levels, and its survivors need
+sharper bench runs. The top's figures come from the CI run at commit 0efbd26.

@@ -19,7 +19,8 @@ commit e55a2d4.
 
 The figures come from runs on commit e55a2d4 (RTL of commit 916f643 and the
 flow with the RAM clock fix), made in this repository's build folder, except
-the mutant figures, which come from the following parser change; `runs/`
+the mutant figures, which come from the CI run at commit 0efbd26 after the
+parser change; `runs/`
 has the table of runs and a record of each. "Sign-off" means the `signoff`
 command run with `--only` on the named groups, so no figure below is a
 sign-off verdict.
@@ -33,7 +34,7 @@ sign-off verdict.
 | Hold slack, slow and fast corners | at least 0 | +0.053 ns | +0.072 ns | sign-off `timing` |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved | `make equiv` |
 | Line coverage and branch coverage | at least 90% | pass | pass | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 (open) | not run (open) | sign-off `mutants`, `parser_packing` |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 (open) | 25 of 30 (open), control passes | sign-off `mutants` in CI at commit 0efbd26, `parser_packing` |
 | Core clock insertion | at most 5.1 ns | 2.03 to 2.65 ns across both levels | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
 | Core clock skew | at most 0.8 ns | 0.62 ns with the RAMs, 0.37 ns among flops | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
 | Lane clock insertion | at most 2.7 ns | 2.08 to 2.20 ns | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
@@ -67,9 +68,9 @@ no router DRC marker; the equivalence of both routed netlists to the RTL.
 Open:
 
 * Mutants: the partition's benches catch 23 of 30 mutants and 12 of 20 in
-  control logic, short of 26 and 14, and the top's have not been run since
-  the parser was changed so that its RTL reads alike in both simulators (run
-  record *Mutants: the parser's packing read two ways*).
+  control logic, short of 26 and 14, and the top's 25 of 30, short of 26
+  (run record *Mutants: the parser's packing read two ways*). The survivors
+  need sharper bench runs.
 * Gate-level simulation: not rerun since the RAM clock fix, which made the
   workload pass on the top's netlist.
 * The top's utilization is 44.8% against 62%, because the top holds about
