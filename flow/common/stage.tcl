@@ -18,16 +18,17 @@ proc open_stage {previous {corners {slow fast}}} {
   read_constraints
 }
 
-# The layout reads the functional constraints with scan_en left free, so
-# that repair also sees the shift paths into the scan inputs, which the
-# functional mode's case analysis would leave untimed. Once the tree is
+# The layout reads the functional constraints with scan_en and test_mode
+# left free, so that repair also sees the shift paths into the scan inputs,
+# which the functional mode's case analysis would leave untimed, and buffers
+# the test_mode net, whose slew a constant would hide. Once the tree is
 # built, the shift mode joins as two more scenes, so that repair holds its
 # hold checks at both corners too.
 proc read_constraints {} {
   set source [open $::sdc_func]
   set flow_sdc [open $::build/flow.sdc w]
   foreach line [split [read $source] \n] {
-    if {![regexp {^\s*set_case_analysis.*scan_en} $line]} {
+    if {![regexp {^\s*set_case_analysis.*(scan_en|test_mode)} $line]} {
       puts $flow_sdc $line
     }
   }
