@@ -203,7 +203,7 @@ signoff: all check-floorplan
 # gate against the open items, the floorplan check, the early sign-off of each
 # placed level, the equivalence check, and the route gate's own bad cases.
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/mso_segment.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/mso_segment
