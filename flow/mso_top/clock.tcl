@@ -165,6 +165,28 @@ foreach ram [rams] {
   hang_ram_clock $ram $clock(ram_early) $report
 }
 estimate_parasitics -placement
+
+# Delay buffers in front of each RAM clock pin
+# A capture register sits behind its own clock gate, and the RAM must hang
+# above that gate, so the nearest branch is still 0.6 to 1.0 ns early.
+# Buffers right at the RAM's pin take it back to the planned lead, which
+# keeps the RAMs inside the core tree's skew.
+foreach ram [rams] {
+  set capture [capture_register $ram]
+  set name [string map {. _ [ _ ] _ \\ {}} [$ram getName]]
+  set added 0
+  while {[clock_arrival $capture CLK] - [clock_arrival $ram A_CLK] > $clock(ram_early) + $clock(ram_tolerance)} {
+    if {$added >= $clock(ram_delay_limit)} {
+      error "clock: [$ram getName] is still [expr {[clock_arrival $capture CLK] - [clock_arrival $ram A_CLK]}] ns early"
+    }
+    set pin [get_pins "[get_full_name [sta::db_inst_to_sta $ram]]/A_CLK"]
+    insert_buffer -buffer_cell $clock(ram_delay_buffer) -load_pins $pin \
+      -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_net_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  puts $report [format "%-50s %d delay buffers" [$ram getName] $added]
+}
 puts $report "\nRAM clock pin against its capture register, slow corner"
 foreach ram [rams] {
   set capture [capture_register $ram]

@@ -50,6 +50,9 @@ set clock(cluster_size) 8
 set clock(cluster_diameter) 60
 set clock(max_skew) 0.35
 set clock(ram_early) 0.4
+set clock(ram_tolerance) 0.08
+set clock(ram_delay_buffer) sg13g2_buf_2
+set clock(ram_delay_limit) 10
 set clock(balance_buffer) sg13g2_buf_4
 set clock(balance_tolerance) 0.1
 set clock(balance_limit) 40
