@@ -1,6 +1,7 @@
 # Yamdrok-MSO: synthesis and layout of the segment partition and the top
 
 include tools/tools.mk
+include tools/sim.mk
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
