@@ -223,3 +223,4 @@ clean:
 FORCE:
 
 include tools/equiv.mk
+include tests/sim.mk

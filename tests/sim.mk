@@ -1,0 +1,31 @@
+# Own simulation runs: the four-state reset check and the elastic-buffer depths
+
+
+SIM_REPORTS = $(BUILD)/reports
+SIM_OUT = $(BUILD)/xsim
+
+# The scripts take the simulator's command and option words from here
+sim_environment = BUILD=$(BUILD) SIM_COMMAND="$(SIM) $(SIM_RTL_OPTIONS)" \
+  SIM_LIST_OPTION="$(SIM_LIST_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)"
+
+# Runs a script into its report, and shows the end of it, more on failure
+define sim_report
+	@mkdir -p $(SIM_REPORTS)
+	@if $(sim_environment) $(1) > $(SIM_REPORTS)/$(2) 2>&1; then tail -n $(3) $(SIM_REPORTS)/$(2); \
+	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
+endef
+
+.PHONY: xcheck xcheck-netlist sim-entries
+
+# Control outputs known after reset, and the check's own bad cases
+xcheck:
+	$(call sim_report,tests/xcheck/run_xcheck.sh rtl $(SIM_OUT)/xcheck/rtl,xcheck.log,1)
+	$(call sim_report,sh tests/check_xcheck_cases.sh,xcheck_cases.log,3)
+
+# The same check on the final netlists with the kit's cell models
+xcheck-netlist: $(foreach level,$(LEVELS),$(call final_out,$(level)))
+	$(call sim_report,tests/xcheck/run_xcheck.sh netlist $(SIM_OUT)/xcheck/netlist,xcheck_netlist.log,1)
+
+# Workload and crossing runs at 6 and 30 elastic-buffer entries
+sim-entries:
+	$(call sim_report,tests/entries/run_entries.sh,sim_entries.log,4)
