@@ -224,3 +224,4 @@ FORCE:
 
 include tools/equiv.mk
 include tests/sim.mk
+include tests/scan/scan.mk
