@@ -225,3 +225,4 @@ FORCE:
 include tools/equiv.mk
 include tests/sim.mk
 include tests/scan/scan.mk
+include scripts/reports.mk

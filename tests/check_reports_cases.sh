@@ -1,0 +1,100 @@
+#!/bin/sh
+# Each bad input must make its report script fail for the expected reason;
+# a listed miss must pass.
+cd "$(dirname "$0")/.."
+if [ -z "$PNR" ]; then
+  echo "check_reports_cases: PNR must give the layout tool's command"
+  exit 1
+fi
+BUILD=${BUILD:-build}
+cases=tests/cases
+work=$BUILD/flat/cases
+rm -rf "$work"
+mkdir -p "$work"
+
+export FLOW_DIR=flow
+export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
+export KIT_DIR=${KIT_DIR:-$BUILD/kit}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$BUILD/mso_top/6_final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$BUILD/mso_top/6_final.spef}
+export FLAT_SEGMENT_NETLIST=${FLAT_SEGMENT_NETLIST:-$BUILD/mso_segment/6_final.v}
+export FLAT_SEGMENT_SPEF=${FLAT_SEGMENT_SPEF:-$BUILD/mso_segment/6_final.spef}
+export FLAT_SEGMENT_ODB=${FLAT_SEGMENT_ODB:-$BUILD/mso_segment/6_final.odb}
+export FLAT_SDC_FUNC=constraints/mso_flat.func.sdc
+export FLAT_SDC_SHIFT=constraints/mso_flat.shift.sdc
+export FLAT_SDC_CAPTURE=constraints/mso_flat.capture.sdc
+export FLAT_KNOWN_MISSES=$cases/flat_timing/known_empty
+export FLAT_GRAY_BUSES=${FLAT_GRAY_BUSES:-16}
+export FLAT_GRAY_BITS=${FLAT_GRAY_BITS:-80}
+export FLAT_CORNERS=slow
+export FLAT_MODES=func
+for input in "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_SEGMENT_NETLIST" "$FLAT_SEGMENT_SPEF" "$FLAT_SEGMENT_ODB"; do
+  if [ ! -r "$input" ]; then
+    echo "check_reports_cases: cannot read $input"
+    exit 1
+  fi
+done
+status=0
+
+# run NAME SCRIPT [SETTING...]: one session of a report script on a case
+run() {
+  name=$1
+  script=$2
+  shift 2
+  env FLAT_REPORTS="$work/$name" "$@" $PNR -no_splash -no_init -threads 2 -exit "scripts/$script.tcl" \
+    > "$work/$name.log" 2>&1
+}
+
+# fails NAME SCRIPT REASON [SETTING...]: the script must fail, and say why
+fails() {
+  name=$1
+  script=$2
+  reason=$3
+  shift 3
+  if run "$name" "$script" "$@"; then
+    echo "$script case $name: passed, expected a failure"
+    status=1
+  elif ! grep -q "$script: FAIL .*$reason" "$work/$name.log"; then
+    echo "$script case $name: failed without '$reason', see $work/$name.log"
+    status=1
+  else
+    echo "$script case $name: failed as expected"
+  fi
+}
+
+# Broken copies of the layouts
+sed '0,/ sg13g2_buf_16 /s// sg13g2_nocell_16 /' "$FLAT_TOP_NETLIST" > "$work/missing_cell.v"
+awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+  "$FLAT_SEGMENT_SPEF" > "$work/half_nets.spef"
+if ! env CASE_ODB="$FLAT_SEGMENT_ODB" CASE_NETLIST="$work/delayed_bit.v" \
+    $PNR -no_splash -no_init -threads 2 -exit $cases/gray_report/delay_bit.tcl > "$work/delayed_bit.log" 2>&1; then
+  echo "check_reports_cases: the delayed Gray bit case could not be made, see $work/delayed_bit.log"
+  exit 1
+fi
+
+# Flat timing
+fails missing_cell flat_timing "unresolved" FLAT_TOP_NETLIST="$work/missing_cell.v"
+fails missing_spef flat_timing "cannot read" FLAT_SEGMENT_SPEF="$work/no_such.spef"
+fails half_nets flat_timing "nets without parasitics" FLAT_SEGMENT_SPEF="$work/half_nets.spef"
+fails no_paths flat_timing "no constrained path" FLAT_SDC_FUNC=$cases/flat_timing/no_paths.func.sdc
+fails unlisted_slack flat_timing "known misses do not name" FLAT_SDC_FUNC=$cases/flat_timing/tight.func.sdc
+if run listed_slack flat_timing FLAT_SDC_FUNC=$cases/flat_timing/tight.func.sdc \
+    FLAT_KNOWN_MISSES=$cases/flat_timing/known_func_setup \
+    && grep -q "known miss" "$work/listed_slack/flat_timing.rpt"; then
+  echo "flat_timing case listed_slack: passed as expected"
+else
+  echo "flat_timing case listed_slack: failed, expected a pass"
+  status=1
+fi
+
+# Clock report
+fails no_clock clock_report "has no source" FLAT_SDC_FUNC=$cases/clock_report/no_clock.func.sdc
+
+# Gray report
+# The delay cells' nets are in no SPEF, four in each partition, so the limit
+# on nets without parasitics is raised to let them through.
+fails delayed_bit gray_report "buses over a limit" FLAT_SEGMENT_NETLIST="$work/delayed_bit.v" \
+  FLAT_MAX_UNANNOTATED=20
+fails bus_count gray_report "the RTL implies" FLAT_GRAY_BUSES=15
+
+exit $status
