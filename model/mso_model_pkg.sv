@@ -17,6 +17,7 @@ package mso_model_pkg;
   localparam logic [7:0] SYMBOL_FE = 8'hF7;
   localparam logic [7:0] SYMBOL_SS = 8'h5C;
   localparam logic [7:0] SYMBOL_SE = 8'hFD;
+  localparam logic [7:0] SYMBOL_UNUSED_K = 8'hDC;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -210,16 +211,14 @@ package mso_model_pkg;
     return next;
   endfunction
 
-  // CRC-16 of R, G and B over one frame of a segment, as {B, G, R}
-  function automatic logic [47:0] segment_frame_crc(int frame, int segment, int lines);
+  // CRC-16 of R, G and B, as {B, G, R}, run on over some lines of a frame
+  function automatic logic [47:0] segment_crc_lines(logic [47:0] crc, int frame, int segment, int first, int last);
     logic [15:0] crc_r;
     logic [15:0] crc_g;
     logic [15:0] crc_b;
     logic [29:0] pixel;
-    crc_r = 16'd0;
-    crc_g = 16'd0;
-    crc_b = 16'd0;
-    for (int line = 0; line < lines; line++)
+    {crc_b, crc_g, crc_r} = crc;
+    for (int line = first; line <= last; line++)
       for (int column = 0; column < COLUMNS_PER_SEGMENT; column++) begin
         pixel = source_pixel(frame, segment, line, column);
         crc_r = crc16_component(crc_r, pixel[29:20]);
@@ -227,6 +226,11 @@ package mso_model_pkg;
         crc_b = crc16_component(crc_b, pixel[9:0]);
       end
     return {crc_b, crc_g, crc_r};
+  endfunction
+
+  // Over one whole frame of a segment
+  function automatic logic [47:0] segment_frame_crc(int frame, int segment, int lines);
+    return segment_crc_lines(48'd0, frame, segment, 0, lines - 1);
   endfunction
 
   // Pair rate 2*Mvid/Nvid with 16 fraction bits, rounded down
@@ -406,6 +410,12 @@ package mso_model_pkg;
     logic [119:0] bits;
     bits = lane_group(frame, segment, line, lane, byte_index / 15);
     return bits[119 - 8 * (byte_index % 15) -: 8];
+  endfunction
+
+  // Byte i of 15 of a secondary-data packet, which opens with a single SS and
+  // differs from the attributes in every byte
+  function automatic logic [7:0] sdp_byte(int index, int packet, logic [7:0] attribute);
+    return attribute ^ 8'(8'h5A + 8'(index) + 8'(packet << 4));
   endfunction
 
   // Main stream attribute byte i of 15

@@ -25,6 +25,7 @@ module mso_segment_source #(
   int vline;
   int active_line;
   bit line_active;
+  bit line_dense;
   int position;
 
   // Active region
@@ -56,6 +57,11 @@ module mso_segment_source #(
     unit_position = 0;
     unit_data = 0;
     bytes_sent = 0;
+    line_dense = 0;
+    for (int i = 0; i < injections[SEGMENT].size(); i++)
+      if (injections[SEGMENT][i].kind == INJECT_DENSE_LINE && injections[SEGMENT][i].frame == frame
+          && injections[SEGMENT][i].vline == vline)
+        line_dense = 1;
     if (line_active) begin
       if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
         $display("ERROR: source line of %0d symbols is too short for 1800 bytes", line_length);
@@ -64,6 +70,9 @@ module mso_segment_source #(
       record.end_lanes = 0;
       record.damaged = 0;
       record.uncertain = 0;
+      // Transfer units without fill bring the line in faster than the core
+      // reads it, so the elastic buffer overflows and the line is lost
+      record.damaged = line_dense;
       line_log[SEGMENT][line_key(frame, active_line)] = record;
     end
   endfunction
@@ -87,6 +96,7 @@ module mso_segment_source #(
     logic [10:0] encoded;
     lane_symbol_t entry;
     int offset;
+    int packet;
 
     control = 0;
     value[0] = 8'h00;
@@ -121,12 +131,15 @@ module mso_segment_source #(
         value[0] = 8'(mvid[SEGMENT]);
       end else if (position == 3) begin
         value[0] = 8'h00;
+      end else if (position == UNUSED_K_POSITION) begin
+        control = 1;
+        value[0] = SYMBOL_UNUSED_K;
       end else if (line_active && position == BE_POSITION) begin
         control = 1;
         value[0] = SYMBOL_BE;
       end else if (line_active && position > BE_POSITION && bytes_sent < BYTES_PER_LANE) begin
         if (unit_position == 0) begin
-          unit_data = transfer_unit_data(frame, SEGMENT, active_line, unit);
+          unit_data = line_dense ? TRANSFER_UNIT : transfer_unit_data(frame, SEGMENT, active_line, unit);
           if (unit_data > BYTES_PER_LANE - bytes_sent)
             unit_data = BYTES_PER_LANE - bytes_sent;
         end
@@ -156,6 +169,8 @@ module mso_segment_source #(
         end
       end else if (vline == 0 && position >= MSA_POSITION && position < MSA_POSITION + 18) begin
         offset = position - MSA_POSITION;
+        if (offset == 0)
+          msa_mvid[SEGMENT][frame] = mvid[SEGMENT];
         if (offset < 2) begin
           control = 1;
           value[0] = SYMBOL_SS;
@@ -163,7 +178,23 @@ module mso_segment_source #(
           control = 1;
           value[0] = SYMBOL_SE;
         end else begin
-          value[0] = msa_byte(offset - 2, mvid[SEGMENT], NVID, HTOTAL, vtotal(), COLUMNS_PER_SEGMENT, source_vactive);
+          value[0] = msa_byte(offset - 2, msa_mvid[SEGMENT][frame], NVID, HTOTAL, vtotal(), COLUMNS_PER_SEGMENT,
+                              source_vactive);
+        end
+      end else if (vline == 1 && position >= SDP_POSITION && position < SDP_POSITION + SDP_COUNT * SDP_SPACING) begin
+        // Secondary-data packets, each starting one symbol later in the word
+        offset = (position - SDP_POSITION) % SDP_SPACING;
+        packet = (position - SDP_POSITION) / SDP_SPACING;
+        if (offset == 0) begin
+          control = 1;
+          value[0] = SYMBOL_SS;
+        end else if (offset == 16) begin
+          control = 1;
+          value[0] = SYMBOL_SE;
+        end else if (offset < 16) begin
+          value[0] = sdp_byte(offset - 1, packet,
+                              msa_byte(offset - 1, mvid[SEGMENT], NVID, HTOTAL, vtotal(), COLUMNS_PER_SEGMENT,
+                                       source_vactive));
         end
       end
       if (!pixel_data)
@@ -173,6 +204,7 @@ module mso_segment_source #(
       for (int i = 0; i < injections[SEGMENT].size(); i++) begin
         if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
           case (injections[SEGMENT][i].kind)
+            INJECT_DENSE_LINE: ;
             INJECT_DROP_CONTROL: drop = 1;
             INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
             default: disparity_error[injections[SEGMENT][i].lane] = 1;
@@ -321,6 +353,7 @@ module mso_segment_source #(
     next_symbol = 0;
     line_global = -1;
     line_silent = 0;
+    line_dense = 0;
     group_bits[0] = '0;
     group_bits[1] = '0;
     wait (sources_configured);

@@ -6,9 +6,15 @@ package mso_tb_pkg;
   localparam int VBLANK_LINES = 3;
   localparam int BE_POSITION = 10;
   localparam int MSA_POSITION = 11;
+  localparam int UNUSED_K_POSITION = 5;
+  localparam int SDP_POSITION = 40;
+  localparam int SDP_SPACING = 21;
+  localparam int SDP_COUNT = 4;
   localparam real DATA_DELAY_NS = 2.5;
-  localparam int NVID = 32768;
+  // Every byte of Nvid and of Mvid is nonzero
+  localparam int NVID = 24'hC35A27;
   localparam int HTOTAL = 1000;
+  localparam int WANDER_CLOCKS = 1500;
 
   // Line outcomes at the scanout
   localparam int EXPECT_SOURCE = 0;
@@ -24,7 +30,8 @@ package mso_tb_pkg;
   typedef enum int {
     INJECT_CODE_ERROR,
     INJECT_DISPARITY_ERROR,
-    INJECT_DROP_CONTROL
+    INJECT_DROP_CONTROL,
+    INJECT_DENSE_LINE
   } inject_kind_t;
 
   typedef struct {
@@ -52,6 +59,7 @@ package mso_tb_pkg;
   real lane_period_ns [SEGMENTS];
   real lane0_phase_ns [SEGMENTS];
   real lane1_phase_ns [SEGMENTS];
+  real lane1_wander_ns [SEGMENTS];
   int lane1_skew [SEGMENTS];
   real segment_lead_ns [SEGMENTS];
   real line_period_ns;
@@ -68,6 +76,7 @@ package mso_tb_pkg;
   // What the sources sent
   line_record_t line_log [SEGMENTS][int];
   frame_record_t scrambler_reset_log [SEGMENTS][int];
+  int msa_mvid [SEGMENTS][int];
   int code_errors_sent [SEGMENTS][2];
   int disparity_errors_sent [SEGMENTS][2];
 
@@ -195,6 +204,7 @@ package mso_tb_pkg;
       injections[s].delete();
       line_log[s].delete();
       scrambler_reset_log[s].delete();
+      msa_mvid[s].delete();
       enable_change_ns[s].delete();
       enable_value[s].delete();
       source_stop_ns[s] = 0.0;
@@ -273,6 +283,19 @@ package mso_tb_pkg;
       if (line_expectation(segment, frame, line) != EXPECT_SOURCE)
         return 0;
     return 1;
+  endfunction
+
+  // Mvid of the newest attributes sent before a time
+  function automatic int mvid_sent_before(int segment, real time_ns);
+    int value;
+    int frame;
+    value = -1;
+    if (msa_mvid[segment].first(frame))
+      do begin
+        if (scrambler_reset_log[segment].exists(frame) && scrambler_reset_log[segment][frame].time_ns < time_ns)
+          value = msa_mvid[segment][frame];
+      end while (msa_mvid[segment].next(frame));
+    return value;
   endfunction
 
   // Newest frame whose line 0 has ended on every lane of the segment before a time

@@ -271,19 +271,21 @@ package mso_test_pkg;
       enabled_segments = 4'b0011;
     endtask
 
-    // Nominal lane clocks, small lane skews, no segment skew
+    // Nominal lane clocks, small lane skews, lane 1 wandering 1.5 ns about its
+    // phase, no segment skew
     task automatic default_sources(int vactive);
       real phases0 [SEGMENTS];
       real phases1 [SEGMENTS];
       int skews [SEGMENTS];
       phases0 = '{0.3, 2.1, 4.4, 6.2};
       phases1 = '{1.7, 5.9, 3.3, 0.9};
-      skews = '{3, -5, 8, -1};
+      skews = '{-6, 3, 8, -1};
       for (int s = 0; s < SEGMENTS; s++) begin
         lane_period_ns[s] = 7.407;
         lane0_phase_ns[s] = phases0[s];
         lane1_phase_ns[s] = phases1[s];
         lane1_skew[s] = skews[s];
+        lane1_wander_ns[s] = 1.5;
         segment_lead_ns[s] = 0.0;
       end
       line_period_ns = 519.0 * 7.407;
@@ -377,6 +379,8 @@ package mso_test_pkg;
       int frame;
       logic [47:0] crc;
       logic signed [4:0] deskew;
+      int settled_mvid;
+      int newest_mvid;
       base = REG_SEGMENT_STATUS + 12'(64 * segment);
 
       reg_read(base + 12'(4 * STATUS_STATE), data);
@@ -391,9 +395,14 @@ package mso_test_pkg;
         if (int'(deskew) < lane1_skew[segment] - 4 || int'(deskew) > lane1_skew[segment] + 4)
           fail($sformatf("segment %0d deskew %0d symbols, lane 1 is %0d symbols late", segment, deskew, lane1_skew[segment]));
 
-      reg_check(base + 12'(4 * STATUS_MVID), 32'(mvid[segment]), 32'hFFFF_FFFF, $sformatf("segment %0d MVID", segment));
+      // Attributes sent in the last microsecond may not have crossed yet
+      reg_read(base + 12'(4 * STATUS_MVID), data);
+      settled_mvid = mvid_sent_before(segment, $realtime - 1000.0);
+      newest_mvid = mvid_sent_before(segment, $realtime);
+      if (data != 32'(settled_mvid) && data != 32'(newest_mvid))
+        fail($sformatf("segment %0d MVID reads %08h, the source sent %08h", segment, data, newest_mvid));
       reg_check(base + 12'(4 * STATUS_NVID), 32'(NVID), 32'hFFFF_FFFF, $sformatf("segment %0d NVID", segment));
-      reg_check(base + 12'(4 * STATUS_RATE), 32'(pair_rate(mvid[segment], NVID)), 32'hFFFF_FFFF,
+      reg_check(base + 12'(4 * STATUS_RATE), 32'(pair_rate(int'(data), NVID)), 32'hFFFF_FFFF,
                 $sformatf("segment %0d RATE", segment));
 
       // The CRC of a frame is stored when the next frame's first header arrives
@@ -556,6 +565,12 @@ package mso_test_pkg;
           fail("sts_irq high with no pending event enabled");
         reg_write(REG_IRQ_ENABLE, 32'h0000_007F);
         clear_irq();
+
+        // Mvid moves, as it does when the source's stream clock drifts, and
+        // the next attributes must replace the status words
+        if (frame == 0)
+          for (int s = 0; s < SEGMENTS; s++)
+            mvid[s] = mvid[s] + 3;
       end
       wait_frame_start();
 
@@ -613,6 +628,7 @@ package mso_test_pkg;
         lane_period_ns[s] = 7.407 * (1.0 + 300.0e-6 * real'(s));
         lane1_skew[s] = (s < 2) ? 16 : -16;
         lane1_phase_ns[s] = (s % 2 == 0) ? 0.05 : lane_period_ns[s] - 0.05;
+        lane1_wander_ns[s] = 0.0;
       end
       segment_lead_ns[0] = 0.0;
       segment_lead_ns[1] = 0.6 * line_period_ns;
@@ -737,6 +753,9 @@ package mso_test_pkg;
     task automatic run_errors();
       int frame;
       logic [31:0] data;
+      logic [47:0] crc;
+      logic [11:0] base;
+      real enable_ns;
       default_sources(3);
       bring_up(3, 4, 2600);
       wait_locked_frames(1);
@@ -750,6 +769,10 @@ package mso_test_pkg;
       for (int i = 0; i < 2; i++)
         inject(1, frame, 2, 20 + 10 * i, 1, INJECT_DISPARITY_ERROR);
 
+      // Errors on lane 1 of segment 0
+      for (int i = 0; i < 2; i++)
+        inject(0, frame, 2, 30 + 10 * i, 1, INJECT_CODE_ERROR);
+
       // Lost BE on line 2 of segment 2, dropped BS on line 1 of segment 3
       inject(2, frame, VBLANK_LINES + 2, BE_POSITION, 0, INJECT_CODE_ERROR);
       inject(3, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
@@ -760,13 +783,13 @@ package mso_test_pkg;
         wait_line_start();
       wait_line(1);
       locked_watch_mask = 4'h0;
-      check_segment_status(0);
+      check_segment_status(0, 1, 0, 2);
       check_segment_status(1, 1, 3, 2 << 16);
       check_segment_status(2, 1, 1, 0);
       check_segment_status(3);
       reg_read(REG_STATUS, data);
-      if (data[11:8] != 4'b0110)
-        fail($sformatf("STATUS %08h: SEG_ERROR should be 0110", data));
+      if (data[11:8] != 4'b0111)
+        fail($sformatf("STATUS %08h: SEG_ERROR should be 0111", data));
       check_irq(32'h0000_0009, 32'h0000_007F, "IRQ_STATUS after coding errors");
 
       // ERROR_CLEAR
@@ -779,16 +802,39 @@ package mso_test_pkg;
       check_irq(32'h0000_0008, 32'h0000_0008, "IRQ_STATUS.SEGMENT_ERROR stays until cleared");
       clear_irq();
 
-      // Segment 1 disabled from line 2 to the vertical blanking
+      // Segment 1 disabled from line 2 to the vertical blanking, and segment 2
+      // from there to the middle of line 1 of the next frame. Segment 2 must
+      // start again at line 2's header, so it never delivers that frame's
+      // first header and its CRC runs on from the frame before.
       wait_line(1);
       wait_clocks(200);
       reg_write(REG_CTRL, ctrl_value & ~32'h0000_0020);
       wait_line(source_vactive - 1);
       wait_clocks(700);
-      reg_write(REG_CTRL, ctrl_value | 32'h0000_0020);
+      frame = 0;
+      while (line_start_ns(2, frame, 0) < $realtime)
+        frame++;
+      reg_write(REG_CTRL, (ctrl_value | 32'h0000_0020) & ~32'h0000_0040);
       wait_frame_mode();
       if (current_mode != MODE_LOCKED)
         fail("the panel left the source while a segment was disabled");
+      enable_ns = line_start_ns(2, frame, 1) + 0.6 * line_period_ns;
+      if (enable_ns < $realtime)
+        fail("segment 2 enabled again after the middle of line 1");
+      else
+        #(enable_ns - $realtime);
+      reg_write(REG_CTRL, ctrl_value | 32'h0000_0040);
+      line_log[2][line_key(frame, 1)].damaged = 1;
+      wait_frame_start();
+      wait_clocks(200);
+      if (!frame_delivered(2, frame - 1))
+        fail("segment 2 lost a line of the frame before it was disabled");
+      crc = segment_crc_lines(segment_crc_lines(48'd0, frame - 1, 2, 0, source_vactive - 1), frame, 2, 2,
+                              source_vactive - 1);
+      base = REG_SEGMENT_STATUS + 12'(64 * 2);
+      reg_check(base + 12'(4 * STATUS_CRC_R), 32'(crc[15:0]), 32'hFFFF_FFFF, "segment 2 CRC_R across the disabled lines");
+      reg_check(base + 12'(4 * STATUS_CRC_G), 32'(crc[31:16]), 32'hFFFF_FFFF, "segment 2 CRC_G across the disabled lines");
+      reg_check(base + 12'(4 * STATUS_CRC_B), 32'(crc[47:32]), 32'hFFFF_FFFF, "segment 2 CRC_B across the disabled lines");
 
       // Two missed line periods in a row on segment 0, shown on free-run timing
       wait_line(1);
@@ -1031,13 +1077,33 @@ package mso_test_pkg;
       bit accepted;
       bit answered;
       int other;
+      int frame;
       wait_line(1);
       for (int s = 2 * link; s < 2 * link + 2; s++)
         for (int k = 0; k < 16; k++)
-          if (k == STATUS_MVID || k == STATUS_NVID || k == STATUS_RATE || k == STATUS_MSA_TOTAL || k == STATUS_MSA_ACTIVE)
+          if (k == STATUS_STATE || k == STATUS_MVID || k == STATUS_NVID || k == STATUS_RATE || k == STATUS_MSA_TOTAL
+              || k == STATUS_MSA_ACTIVE)
             reg_read(REG_SEGMENT_STATUS + 12'(64 * s + 4 * k), saved[s][k]);
+
+      // Link A: line 0 of the next frame overflows segment 0's elastic buffer,
+      // and the flags are cleared before the lane reset
+      if (link == 0) begin
+        frame = source_frame_at(0, $realtime) + 1;
+        inject(0, frame, VBLANK_LINES, 0, 0, INJECT_DENSE_LINE);
+      end
       clear_irq();
       wait_line(1);
+      if (link == 0) begin
+        reg_check(REG_SEGMENT_STATUS + 12'(4 * STATUS_STATE), 32'h0000_0018, 32'h0000_0018,
+                  "segment 0 STATE after an elastic-buffer overflow: ERROR and ELASTIC_OVERFLOW");
+        reg_check(REG_STATUS, 32'h0000_0100, 32'h0000_0F00, "STATUS.SEG_ERROR after an elastic-buffer overflow");
+        check_irq(32'h0000_0008, 32'h0000_000A, "IRQ_STATUS after an elastic-buffer overflow");
+        reg_write(REG_CTRL, ctrl_value | CTRL_ERROR_CLEAR);
+        wait_clocks(20);
+        reg_check(REG_SEGMENT_STATUS + 12'(4 * STATUS_STATE), 32'd0, 32'h0000_0018,
+                  "segment 0 STATE after ERROR_CLEAR");
+        clear_irq();
+      end
       wait_clocks(150);
       other = 1 - link;
       locked_watch_mask = (other == 0) ? 4'b0011 : 4'b1100;
@@ -1050,6 +1116,12 @@ package mso_test_pkg;
         axi.await_read_response(data, response, answered);
       if (!accepted || !answered || response != RESP_OKAY || data != saved[2 * link][STATUS_MSA_TOTAL])
         fail($sformatf("read in the first cycle after the lane reset answered %0d with %08h", response, data));
+
+      // Lock, alignment and the attributes are gone, the deskew stays, and
+      // the reset raises no error
+      for (int s = 2 * link; s < 2 * link + 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), saved[s][STATUS_STATE] & 32'h0000_1F00,
+                  32'h0000_1F1F, $sformatf("segment %0d STATE just after the lane reset", s));
       wait_clocks(20);
       if ((bus.sts_locked & ((link == 0) ? 4'b0011 : 4'b1100)) != 4'd0)
         fail($sformatf("sts_locked %04b: the reset link's segments still locked", bus.sts_locked));
