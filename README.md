@@ -19,8 +19,9 @@ commit e55a2d4.
 
 The figures come from runs on commit e55a2d4 (RTL of commit 916f643 and the
 flow with the RAM clock fix), made in this repository's build folder, except
-the mutant figures, which come from the CI run at commit 0efbd26 after the
-parser change; `runs/`
+the mutant figures, which come from runs of the bench of commit 5dbdc28, and
+the clock and Gray-bus figures, which come from the flat reports on the layout
+of commit 69e8e63 (record *Flat reports of the routed levels*); `runs/`
 has the table of runs and a record of each. "Sign-off" means the `signoff`
 command run with `--only` on the named groups, so no figure below is a
 sign-off verdict.
@@ -34,11 +35,14 @@ sign-off verdict.
 | Hold slack, slow and fast corners | at least 0 | +0.053 ns | +0.072 ns | sign-off `timing` |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved | `make equiv` |
 | Line coverage and branch coverage | at least 90% | pass | pass | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 (open) | 25 of 30 (open), control passes | sign-off `mutants` in CI at commit 0efbd26, `parser_packing` |
-| Core clock insertion | at most 5.1 ns | 2.03 to 2.65 ns across both levels | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
-| Core clock skew | at most 0.8 ns | 0.62 ns with the RAMs, 0.37 ns among flops | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
-| Lane clock insertion | at most 2.7 ns | 2.08 to 2.20 ns | | flow clock report on the layout of RTL commit d54521c, `flow_first_full` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | not measured | | |
+| Mutants caught | 26 of 30, 14 of 20 | pass | pass | sign-off `mutants` on the bench of commit 5dbdc28 |
+| Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report`, commit 69e8e63 |
+| Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report`, commit 69e8e63 |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report`, commit 69e8e63 |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.679 ns, 1.159 ns | | `make gray-report`, commit 69e8e63 |
+| Flat setup and hold, three modes, both corners | at least 0 | +0.613 ns, +0.089 ns | | `make flat-timing`, commit 69e8e63 |
+| Scan shift through 20 chains | all pass | pass | pass | `make scan-sim`, commit 69e8e63 |
+| Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck_entries` |
 | Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan`, `flow_first_full` |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.09% | 0.16% | sign-off `ir` |
@@ -67,10 +71,16 @@ no router DRC marker; the equivalence of both routed netlists to the RTL.
 
 Open:
 
-* Mutants: the partition's benches catch 23 of 30 mutants and 12 of 20 in
-  control logic, short of 26 and 14, and the top's 25 of 30, short of 26
-  (run record *Mutants: the parser's packing read two ways*). The survivors
-  need sharper bench runs.
+* The bench's runs take 40 to 44 s together on a loaded machine, against the
+  limit of 40 s, since the runs that the mutant checks needed were added.
+* Whole sign-off runs: none has been made on the final layouts of the present
+  commit. The partition's whole run on the layout of commit 389730e (same
+  partition netlist) recorded its figures in `runs/signoff.csv` but was not
+  signed off, because the mutants were then open. The top's DRC and LVS,
+  gate-level simulation and `levels` check wait for whole runs.
+* The four-state reset check fails on the final netlists when the lane data
+  is unknown; it passes on the RTL and on the netlists with the lane data
+  held at 0 (record *Four-state reset check and elastic-buffer depths*).
 * Gate-level simulation: not rerun since the RAM clock fix, which made the
   workload pass on the top's netlist.
 * The top's utilization is 44.8% against 62%, because the top holds about
@@ -86,12 +96,8 @@ Open:
 * The top's shift mode cannot time the partitions' clock pins, because the
   partition has one timing view for all modes (listed as a limit of the
   sign-off command).
-* Not written yet: the Gray-bus report, the flat timing of the whole block
-  (including the scan capture cycle, see the specification's *Test*
-  section), the cross-level clock report, the scan shift simulation, the
-  four-state simulation, and the simulation builds at 6 and 30 elastic-buffer
-  entries. The whole sign-off runs, DRC and LVS of the final top, and the
-  partition's gate-level check have not been run on the final layouts.
+* The RTL is not frozen yet: the freeze waits for passing whole sign-off
+  runs at both levels.
 
 ## Repository
 
