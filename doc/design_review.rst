@@ -50,7 +50,7 @@ the test or run that covers it. The last column says where that test stands.
      - A config tree of about 1.4 ns against 3 to 5 ns of core insertion misses hold on every config-to-core bit by over 1 ns.
      - low
      - The config tree is built to the core tree's insertion.
-     - The flow's clock report puts the configuration tree at 2.56 ns against 2.03 to 2.65 ns of core insertion. The project's flat timing script is not written yet.
+     - The flow's clock report puts the configuration tree at 2.56 ns against 2.03 to 2.65 ns of core insertion. ``make clock-report`` on the layout of commit 69e8e63 gives the configuration registers a mean of 2.082 ns against the core's 2.406 ns, and 0.465 ns of spread across both, against 0.8 ns.
    * - R8
      - An outline of 3.6 by 1.9 mm with unturned RAM rows leaves the top at 32% utilization against 62%.
      - high
@@ -60,7 +60,7 @@ the test or run that covers it. The last column says where that test stands.
      - SRAM input hold of up to 1.1 ns against 0.45 ns of clock-to-output misses on about 1,200 pins, and the read path keeps only 0.19 ns; capture flops on the RAM's leaf net break the fanout limit.
      - high
      - RAM clock 0.4 ns early, delay cells on the RAM inputs from hold repair, RAM and capture registers on one local branch.
-     - Routed timing of the top met at both corners in the flow and in the sign-off trial (setup slack 0.022 ns); each RAM clock 0.33 to 0.52 ns early on its capture branch in the flow's clock report.
+     - Routed timing of the top met at both corners in the flow and in the sign-off trial (setup slack 0.022 ns); ``make clock-report`` on the layout of commit 69e8e63 puts each RAM clock 0.346 to 0.460 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` gives the RAM read path +0.613 ns of setup slack.
    * - R10
      - A north band over the partitions would carry about 863 wires where Metal3 and Metal5 give 524 tracks.
      - medium
@@ -85,4 +85,4 @@ the test or run that covers it. The last column says where that test stands.
      - The scan capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in neither mode, so hold between a partition's flops and the top's can fail on the tester.
      - medium
      - A flat capture timing run with ``scan_clk`` everywhere and no functional crossing exceptions, in the project's own timing scripts.
-     - Not built yet: needs routed databases of both levels.
+     - ``make flat-timing`` on the layout of commit 69e8e63: the capture mode meets setup (+6.633 ns) and hold (+0.089 ns) at both corners, and paths across the partitions' pins keep at least 0.149 ns of hold at the fast corner, so no repair was needed.
