@@ -359,16 +359,24 @@ module mso_scanout_monitor (
   end
 
   // Scanout outputs change only on the falling edge, so what the rising edge
-  // sees must hold until just before the next falling edge
+  // sees must still stand when the next falling edge comes. The falling edge
+  // reads the outputs before its own updates land.
+  logic [3:0][59:0] data_at_rise;
+  logic [11:0] strobes_at_rise;
+  bit rise_seen;
+
+  initial
+    rise_seen = 0;
+
   always @(posedge core_clk) begin
-    logic [3:0][59:0] data_at_rise;
-    logic [11:0] strobes_at_rise;
     data_at_rise = so_data;
     strobes_at_rise = {so_de, so_ls, so_fs};
-    #(0.5 * core_period_ns - 0.2);
-    if (core_rst_n && reset_seen && (so_data != data_at_rise || {so_de, so_ls, so_fs} != strobes_at_rise))
-      fail("a scanout output changed between the rising and the falling edge");
+    rise_seen = 1;
   end
+
+  always @(negedge core_clk)
+    if (rise_seen && core_rst_n && reset_seen && (so_data != data_at_rise || {so_de, so_ls, so_fs} != strobes_at_rise))
+      fail("a scanout output changed between the rising and the falling edge");
 
   // Outputs count only once reset has acted
   always @(negedge core_rst_n) begin

@@ -1,10 +1,10 @@
-// eDP single-stream source of one segment on two lanes
+// eDP single-stream source of one segment on two lanes, with their clocks
 `timescale 1ns/1ps
 module mso_segment_source #(
   parameter int SEGMENT = 0
 ) (
-  input  logic        lane0_clk,
-  input  logic        lane1_clk,
+  output logic        lane0_clk,
+  output logic        lane1_clk,
   output logic [39:0] lane0_data,
   output logic [39:0] lane1_data
 );
@@ -26,6 +26,7 @@ module mso_segment_source #(
   int active_line;
   bit line_active;
   bit line_dense;
+  bit line_no_video;
   int position;
 
   // Active region
@@ -58,10 +59,14 @@ module mso_segment_source #(
     unit_data = 0;
     bytes_sent = 0;
     line_dense = 0;
+    line_no_video = 0;
     for (int i = 0; i < injections[SEGMENT].size(); i++)
-      if (injections[SEGMENT][i].kind == INJECT_DENSE_LINE && injections[SEGMENT][i].frame == frame
-          && injections[SEGMENT][i].vline == vline)
-        line_dense = 1;
+      if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline) begin
+        if (injections[SEGMENT][i].kind == INJECT_DENSE_LINE)
+          line_dense = 1;
+        if (injections[SEGMENT][i].kind == INJECT_NO_VIDEO && !line_active && vline > 1)
+          line_no_video = 1;
+      end
     if (line_active) begin
       if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
         $display("ERROR: source line of %0d symbols is too short for 1800 bytes", line_length);
@@ -126,7 +131,7 @@ module mso_segment_source #(
           key = line_key(frame, active_line);
         end
       end else if (position == 1) begin
-        value[0] = {6'd0, 1'(frame % 2), !line_active};
+        value[0] = line_no_video ? {4'd0, 1'b1, 1'b0, 1'(frame % 2), 1'b0} : {6'd0, 1'(frame % 2), !line_active};
       end else if (position == 2) begin
         value[0] = 8'(mvid[SEGMENT]);
       end else if (position == 3) begin
@@ -134,10 +139,10 @@ module mso_segment_source #(
       end else if (position == UNUSED_K_POSITION) begin
         control = 1;
         value[0] = SYMBOL_UNUSED_K;
-      end else if (line_active && position == BE_POSITION) begin
+      end else if ((line_active || line_no_video) && position == BE_POSITION) begin
         control = 1;
         value[0] = SYMBOL_BE;
-      end else if (line_active && position > BE_POSITION && bytes_sent < BYTES_PER_LANE) begin
+      end else if ((line_active || line_no_video) && position > BE_POSITION && bytes_sent < BYTES_PER_LANE) begin
         if (unit_position == 0) begin
           unit_data = line_dense ? TRANSFER_UNIT : transfer_unit_data(frame, SEGMENT, active_line, unit);
           if (unit_data > BYTES_PER_LANE - bytes_sent)
@@ -151,7 +156,7 @@ module mso_segment_source #(
             value[l] = group_bits[l][119 - 8 * (bytes_sent % 15) -: 8];
           pixel_data = 1;
           bytes_sent++;
-          if (bytes_sent == BYTES_PER_LANE) begin
+          if (bytes_sent == BYTES_PER_LANE && line_active) begin
             kind = EVENT_LINE_END;
             key = line_key(frame, active_line);
           end
@@ -204,7 +209,7 @@ module mso_segment_source #(
       for (int i = 0; i < injections[SEGMENT].size(); i++) begin
         if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
           case (injections[SEGMENT][i].kind)
-            INJECT_DENSE_LINE: ;
+            INJECT_DENSE_LINE, INJECT_NO_VIDEO: ;
             INJECT_DROP_CONTROL: drop = 1;
             INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
             default: disparity_error[injections[SEGMENT][i].lane] = 1;
@@ -311,7 +316,8 @@ module mso_segment_source #(
     longint start;
     int skew;
     skew = lane1_skew[SEGMENT];
-    first = longint'((lane0_phase_ns[SEGMENT] + DATA_DELAY_NS - (source_origin_ns - segment_lead_ns[SEGMENT])) / symbol_period_ns(SEGMENT));
+    first = longint'((lane0_phase_ns[SEGMENT] + 0.5 * lane_period_ns[SEGMENT] - (source_origin_ns - segment_lead_ns[SEGMENT]))
+                     / symbol_period_ns(SEGMENT));
     start = first - ((skew > 0) ? skew : 0);
     scrambler = 16'hFFFF;
     disparity[0] = 0;
@@ -347,13 +353,53 @@ module mso_segment_source #(
     end
   endfunction
 
+  // Clock edges come from absolute times, so that 300 ppm offsets hold on
+  // average, and lane 1 may wander in phase against lane 0 as a slow sine.
+  // The lane's data changes on the falling edge, half a period from the
+  // capture, in the same process as the clock, so that it takes no time step
+  // or wake-up of its own.
+  task automatic run_lane(int lane);
+    real first_edge;
+    real period;
+    real amplitude;
+    real wander;
+    longint edge_count;
+    period = lane_period_ns[SEGMENT];
+    first_edge = lane0_phase_ns[SEGMENT] + ((lane == 1) ? lane1_phase_ns[SEGMENT] : 0.0);
+    amplitude = (lane == 1) ? lane1_wander_ns[SEGMENT] : 0.0;
+    edge_count = 0;
+    wander = 0.0;
+    #(first_edge - $realtime);
+    forever begin
+      if (lane == 0)
+        lane0_clk = 1;
+      else
+        lane1_clk = 1;
+      #(first_edge + wander + (real'(edge_count) + 0.5) * period - $realtime);
+      if (lane == 0) begin
+        lane0_clk = 0;
+        lane0_data = next_word(0, $realtime);
+      end else begin
+        lane1_clk = 0;
+        lane1_data = next_word(1, $realtime);
+      end
+      edge_count++;
+      if (amplitude != 0.0)
+        wander = amplitude * $sin(2.0 * 3.14159265 * real'(edge_count) / real'(WANDER_CLOCKS));
+      #(first_edge + wander + real'(edge_count) * period - $realtime);
+    end
+  endtask
+
   initial begin
+    lane0_clk = 0;
+    lane1_clk = 0;
     lane0_data = 40'd0;
     lane1_data = 40'd0;
     next_symbol = 0;
     line_global = -1;
     line_silent = 0;
     line_dense = 0;
+    line_no_video = 0;
     group_bits[0] = '0;
     group_bits[1] = '0;
     wait (sources_configured);
@@ -361,20 +407,8 @@ module mso_segment_source #(
       wait (0);
     start_stream();
     fork
-      forever begin
-        logic [39:0] word;
-        @(posedge lane0_clk);
-        word = next_word(0, $realtime + DATA_DELAY_NS);
-        #(DATA_DELAY_NS);
-        lane0_data = word;
-      end
-      forever begin
-        logic [39:0] word;
-        @(posedge lane1_clk);
-        word = next_word(1, $realtime + DATA_DELAY_NS);
-        #(DATA_DELAY_NS);
-        lane1_data = word;
-      end
+      run_lane(0);
+      run_lane(1);
     join_none
   end
 

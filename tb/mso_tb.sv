@@ -93,7 +93,8 @@ module mso_tb;
     .scan_out     (scan_out)
   );
 
-  // Segment s takes lanes 2(s mod 2) and 2(s mod 2)+1 of its link
+  // Segment s takes lanes 2(s mod 2) and 2(s mod 2)+1 of its link, and its
+  // source drives their clocks too
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_source
     mso_segment_source #(.SEGMENT(s)) u_source (
       .lane0_clk  (lane_clk[2 * s]),
@@ -127,36 +128,6 @@ module mso_tb;
       #(core_period_ns / 2.0);
       bus.core_clk = 0;
       #(core_period_ns / 2.0);
-    end
-  end
-
-  // Lane clocks from absolute edge times, so that 300 ppm offsets hold on
-  // average. Lane 1 may wander in phase against lane 0 as a slow sine.
-  for (genvar i = 0; i < 8; i++) begin : g_lane_clock
-    initial begin
-      real first_edge;
-      real period;
-      real amplitude;
-      real wander;
-      longint edge_count;
-      lane_clk[i] = 0;
-      wait (sources_configured);
-      if (link_quiet[i / 4])
-        wait (0);
-      period = lane_period_ns[i / 2];
-      first_edge = lane0_phase_ns[i / 2] + ((i % 2 == 1) ? lane1_phase_ns[i / 2] : 0.0);
-      amplitude = (i % 2 == 1) ? lane1_wander_ns[i / 2] : 0.0;
-      edge_count = 0;
-      wander = 0.0;
-      #(first_edge - $realtime);
-      forever begin
-        lane_clk[i] = 1;
-        #(first_edge + wander + (real'(edge_count) + 0.5) * period - $realtime);
-        lane_clk[i] = 0;
-        edge_count++;
-        wander = amplitude * $sin(2.0 * 3.14159265 * real'(edge_count) / real'(WANDER_CLOCKS));
-        #(first_edge + wander + real'(edge_count) * period - $realtime);
-      end
     end
   end
 

@@ -10,7 +10,6 @@ package mso_tb_pkg;
   localparam int SDP_POSITION = 40;
   localparam int SDP_SPACING = 21;
   localparam int SDP_COUNT = 4;
-  localparam real DATA_DELAY_NS = 2.5;
   // Every byte of Nvid and of Mvid is nonzero
   localparam int NVID = 24'hC35A27;
   localparam int HTOTAL = 1000;
@@ -31,7 +30,8 @@ package mso_tb_pkg;
     INJECT_CODE_ERROR,
     INJECT_DISPARITY_ERROR,
     INJECT_DROP_CONTROL,
-    INJECT_DENSE_LINE
+    INJECT_DENSE_LINE,
+    INJECT_NO_VIDEO
   } inject_kind_t;
 
   typedef struct {

@@ -272,12 +272,14 @@ package mso_test_pkg;
     endtask
 
     // Nominal lane clocks, small lane skews, lane 1 wandering 1.5 ns about its
-    // phase, no segment skew
+    // phase, no segment skew. Lane 0 of every segment has the same phase, so
+    // that their edges share simulation time steps, which saves about a third
+    // of the run time. The crossing run sets the segments' clocks apart.
     task automatic default_sources(int vactive);
       real phases0 [SEGMENTS];
       real phases1 [SEGMENTS];
       int skews [SEGMENTS];
-      phases0 = '{0.3, 2.1, 4.4, 6.2};
+      phases0 = '{0.3, 0.3, 0.3, 0.3};
       phases1 = '{1.7, 5.9, 3.3, 0.9};
       skews = '{-6, 3, 8, -1};
       for (int s = 0; s < SEGMENTS; s++) begin
@@ -776,6 +778,10 @@ package mso_test_pkg;
       // Lost BE on line 2 of segment 2, dropped BS on line 1 of segment 3
       inject(2, frame, VBLANK_LINES + 2, BE_POSITION, 0, INJECT_CODE_ERROR);
       inject(3, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
+
+      // The last blanking line of segment 3 says there is no video stream,
+      // yet carries a BE and an active region, and must count as blanking
+      inject(3, frame, VBLANK_LINES - 1, -1, 0, INJECT_NO_VIDEO);
       locked_watch_mask = 4'hF;
       locked_watch_value = 4'hF;
 
