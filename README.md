@@ -19,7 +19,7 @@ commit e55a2d4.
 
 The figures come from runs on commit e55a2d4 (RTL of commit 916f643 and the
 flow with the RAM clock fix), made in this repository's build folder, except
-the mutant figures, which come from runs of the bench of commit 5dbdc28, and
+the mutant figures, which come from runs of the bench of commit 23b72ed, and
 the clock and Gray-bus figures, which come from the flat reports on the layout
 of commit 69e8e63 (record *Flat reports of the routed levels*); `runs/`
 has the table of runs and a record of each. "Sign-off" means the `signoff`
@@ -35,7 +35,7 @@ sign-off verdict.
 | Hold slack, slow and fast corners | at least 0 | +0.053 ns | +0.072 ns | sign-off `timing` |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved | `make equiv` |
 | Line coverage and branch coverage | at least 90% | pass | pass | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | pass | pass | sign-off `mutants` on the bench of commit 5dbdc28 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` on the bench of commit 23b72ed |
 | Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report`, commit 69e8e63 |
 | Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report`, commit 69e8e63 |
 | Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report`, commit 69e8e63 |
@@ -71,8 +71,6 @@ no router DRC marker; the equivalence of both routed netlists to the RTL.
 
 Open:
 
-* The bench's runs take 40 to 44 s together on a loaded machine, against the
-  limit of 40 s, since the runs that the mutant checks needed were added.
 * Whole sign-off runs: none has been made on the final layouts of the present
   commit. The partition's whole run on the layout of commit 389730e (same
   partition netlist) recorded its figures in `runs/signoff.csv` but was not
