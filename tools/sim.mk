@@ -12,3 +12,6 @@ SIM_GATE_OPTIONS := -nospecify
 
 # Scan shift runs on the final netlists
 SIM_NETLIST_FLAGS := sim -nospecify +define+FUNCTIONAL --seed 1 --threads 1 --build-threads 1
+
+# Option word that sets a parameter of the top module, as NAME=VALUE
+SIM_PARAMETER_OPTION := -G
