@@ -30,12 +30,12 @@ the test or run that covers it. The last column says where that test stands.
      - A 24-entry (or 6-entry) FIFO with a plain reflected Gray pointer of 48 (or 12) states changes three bits at the wrap, so a synchronizer can capture a wrong pointer.
      - high
      - Cyclic Gray codes of 2N states for both FIFOs.
-     - Assertion in the FIFO on every pointer step, wrap included, in every bench run at 30 entries: pass. The FIFO's unit test runs depths 2 to 32. The project's own bench builds at 6 and 30 entries are not built yet.
+     - Assertion in the FIFO on every pointer step, wrap included, from each side's first reset on, in every bench run at 30 entries and in ``make sim-entries`` at 6 and 30 entries: pass. ``make gray-cases`` runs the FIFO's unit test at 6 and 30 entries: it passes on the RTL and fails at the assertion on a copy with binary pointers (run record *Gate-level simulation from random register values*).
    * - R4
      - At 6 entries the writer sees a slot free only 5 to 8.6 lane clocks after writing it, so 6 entries carry too little and pairs are lost, since the link cannot stall.
      - high
      - Flags straight from the second synchronizer stage, a lane-side skid queue of at least 4 entries, no drop on a pessimistic full, true overflow detected and reported.
-     - The FIFO's unit test carries 963 to 969 entries a thousand lane clocks at every depth from 6 to 30; the bench's workload at 30 entries gives 960 pairs a kilocycle. The bench builds at 6 and 30 entries are not built yet.
+     - The FIFO's unit test carries 963 to 969 entries a thousand lane clocks at every depth from 6 to 30; ``make sim-entries`` runs the workload and the crossing run at 6 and 30 entries, both passing with 960 pairs a kilocycle (run record *Four-state reset check and elastic-buffer depths*).
    * - R5
      - Lane 1 16 symbols late passes the FIFO alone, which adds 8 to 16 symbols of its own, so the aligner sees up to 32 and fails; a late pointer slips lane 1 after alignment.
      - medium

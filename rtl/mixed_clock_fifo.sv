@@ -126,9 +126,23 @@ module mixed_clock_fifo #(
       write_lap <= write_lap_next;
       write_gray <= write_gray_next;
       write_full_gray <= gray_code(!write_lap_next, write_address_next);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Every write pointer step changes exactly one bit, the wrap included. The
+  // check starts at the write side's first reset: a simulation that starts
+  // its registers at random values has no valid pointer before it.
+  bit write_reset_seen = 1'b0;
+
+  always @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end else if (write_push && write_reset_seen) begin
       assert ($countones(write_gray_next ^ write_gray) == 1);
     end
   end
+`endif
 
   // Storage, one gated clock an entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -180,9 +194,22 @@ module mixed_clock_fifo #(
       read_address <= read_address_next;
       read_lap <= read_lap_next;
       read_gray <= read_gray_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Every read pointer step changes exactly one bit, the wrap included, from
+  // the read side's first reset on, as for the write pointer.
+  bit read_reset_seen = 1'b0;
+
+  always @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_reset_seen <= 1'b1;
+    end else if (read_pop && read_reset_seen) begin
       assert ($countones(read_gray_next ^ read_gray) == 1);
     end
   end
+`endif
 
   // Read data
   assign read_data = storage[read_address];

@@ -6,7 +6,8 @@ SIM_OUT = $(BUILD)/xsim
 
 # The scripts take the simulator's command and option words from here
 sim_environment = BUILD=$(BUILD) SIM_COMMAND="$(SIM) $(SIM_RTL_OPTIONS)" \
-  SIM_LIST_OPTION="$(SIM_LIST_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)"
+  SIM_LIST_OPTION="$(SIM_LIST_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)" \
+  SIM_PARAMETER_OPTION="$(SIM_PARAMETER_OPTION)"
 
 # Runs a script into its report, and shows the end of it, more on failure
 define sim_report
@@ -15,7 +16,7 @@ define sim_report
 	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
 endef
 
-.PHONY: xcheck xcheck-netlist sim-entries
+.PHONY: xcheck xcheck-netlist sim-entries gray-cases
 
 # Control outputs known after reset, and the check's own bad cases
 xcheck:
@@ -29,3 +30,7 @@ xcheck-netlist: $(foreach level,$(LEVELS),$(call final_out,$(level)))
 # Workload and crossing runs at 6 and 30 elastic-buffer entries
 sim-entries:
 	$(call sim_report,tests/entries/run_entries.sh,sim_entries.log,4)
+
+# The FIFO's Gray-step assertion passes on the RTL and fails on binary pointers
+gray-cases:
+	$(call sim_report,sh tests/check_gray_cases.sh,gray_cases.log,4)
