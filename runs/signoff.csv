@@ -9,7 +9,7 @@ mso_segment,exceptions,13
 mso_segment,hold_slack_ns,0.067798
 mso_segment,max_delays_ns,10.5
 mso_segment,period_ns,7.692
-mso_segment,power_mw,32.3766
+mso_segment,power_mw,32.4322
 mso_segment,setup_slack_ns,1.58691
 mso_segment,synth_cells,16300
 mso_segment,timed_endpoints,26882
