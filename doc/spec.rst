@@ -401,8 +401,8 @@ path between them can miss hold. The rule is that capture is timed flat
 across both levels, with the partitions' netlists and parasitics under their
 instances, at the slow and fast corners, with ``scan_clk`` on every clock
 root and none of the functional crossing exceptions, and that its hold misses
-are repaired without changing the two sign-off modes. That timing run belongs
-to the project's flat timing script, which is not written yet.
+are repaired without changing the two sign-off modes. The project's flat
+timing script (``make flat-timing``) makes that run beside the two modes.
 
 Sizing parameter
 ----------------

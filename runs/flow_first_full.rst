@@ -68,4 +68,4 @@ register's branch, the configuration tree at 2.56 ns, and lane insertion 2.08
 to 2.20 ns, within the 2.7 ns limit but above the planned 1.2 to 2.0 ns.
 
 Not run here: the sign-off command's own timing, DRC and LVS on this build
-(see ``signoff_trial.rst`` for the earlier one).
+(see the record *Sign-off trial on the first routed layouts* for the earlier one).

@@ -122,6 +122,32 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 0.435 x 1.650
+   * - signoff_whole
+     - f5d1a44
+     - mso_segment
+     - whole sign-off
+     - +1.587
+     - 0
+     - +0.068
+     - -
+     - 0
+     - 0.435 x 1.650
+   * - signoff_whole
+     - f5d1a44
+     - mso_top
+     - whole sign-off
+     - +0.631
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 3.766 x 1.686
 
-Records: ``sizing.rst``, ``lock_delay.rst``, ``flow_first_full.rst``,
-``signoff_trial.rst``, ``ram_clock.rst``, ``parser_packing.rst``.
+Each run above has a record in this folder under its title: *Sizing run:
+ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
+full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
+*RAM clocks on the capture gate*, *Mutants: the parser's packing read two
+ways* and *Whole sign-off runs of both levels*. The project's own checks have
+records of their own: *Flat reports of the routed levels*, *Scan shift on the
+final netlists*, *Four-state reset check and elastic-buffer depths* and
+*Gate-level simulation from random register values*.

@@ -13,89 +13,91 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made at
-commit e55a2d4.
+commit 6ab222d.
 
 ## Targets and results
 
-The figures come from runs on commit e55a2d4 (RTL of commit 916f643 and the
-flow with the RAM clock fix), made in this repository's build folder, except
-the mutant figures, which come from runs of the bench of commit 23b72ed, and
-the clock and Gray-bus figures, which come from the flat reports on the layout
-of commit 69e8e63 (record *Flat reports of the routed levels*); `runs/`
-has the table of runs and a record of each. "Sign-off" means the `signoff`
-command run with `--only` on the named groups, so no figure below is a
-sign-off verdict.
+The figures come from the whole sign-off runs on commits f5d1a44 (partition)
+and 6ab222d (top), whose RTL, bench, constraints and layouts are the same
+(record *Whole sign-off runs of both levels*). The clock, Gray-bus, flat
+timing and scan figures come from the project's own reports on the same
+layouts, first made at commit 69e8e63 (records *Flat reports of the routed
+levels* and *Scan shift on the final netlists*). `runs/` has the table of
+runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN, one tool row | whole `signoff run` |
 | Testbench, 11 runs on the RTL | all pass | pass (tested in the top) | pass | sign-off `bench` |
-| Pairs per 1,000 core clocks, each port | at least 960 | | 960 | bench `workload` |
-| Line start to first pair at the pins | at most 8 clocks | | 7 | bench `workload` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.648 ns | +0.696 ns | sign-off `timing` |
-| Hold slack, slow and fast corners | at least 0 | +0.053 ns | +0.072 ns | sign-off `timing` |
-| Equivalence of the routed netlist to the RTL | proved | proved | proved | `make equiv` |
-| Line coverage and branch coverage | at least 90% | pass | pass | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` on the bench of commit 23b72ed |
-| Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report`, commit 69e8e63 |
-| Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report`, commit 69e8e63 |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report`, commit 69e8e63 |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.679 ns, 1.159 ns | | `make gray-report`, commit 69e8e63 |
-| Flat setup and hold, three modes, both corners | at least 0 | +0.613 ns, +0.089 ns | | `make flat-timing`, commit 69e8e63 |
-| Scan shift through 20 chains | all pass | pass | pass | `make scan-sim`, commit 69e8e63 |
-| Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck_entries` |
-| Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan`, `flow_first_full` |
+| Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
+| Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
+| Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.587 ns | +0.631 ns | sign-off `slack` |
+| Hold slack, slow, typical and fast corners | at least 0 | +0.068 ns | +0.067 ns | sign-off `slack` |
+| Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
+| Line coverage and branch coverage | at least 90% | 99.3%, 97.7% | 99.3%, 97.9% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report` |
+| Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.679 ns, 1.159 ns | | `make gray-report` |
+| Flat setup and hold, three modes, both corners | at least 0 | +0.613 ns, +0.089 ns | | `make flat-timing` |
+| Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
+| Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck-netlist` |
+| Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan` |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
-| Static IR drop | 1.0%, 2.0% | 0.09% | 0.16% | sign-off `ir` |
-| Power on the workload | | 33.0 mW | 46.2 mW | sign-off `power` |
-| Router DRC markers | 0 | 0 | 0 | `check_route` |
-| DRC and LVS of the GDS | clean | clean | DRC clean, LVS open | sign-off `decks` on the layout of RTL commit d54521c, `signoff_trial` |
-| Cells, buffers and ties apart | about 23,000 and 22,000 | 15,463 | 11,937 | `make counts`, `sizing` |
+| Static IR drop | 1.0%, 2.0% | 0.081% | 0.156% | sign-off `ir` |
+| Power on the workload, typical corner | | 32.43 mW | 177.2 mW with the partitions | sign-off `power` |
+| DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Cells, buffers and ties aside | about 23,000 and 22,000 | 15,466 | 11,935 | sign-off `size` |
 
-The top is timed with the partition's Liberty views, not flat, so its slack
-leaves out paths inside the partitions; the partition's own figures cover
-those. The top's slack check passes all 39 items, at every corner in both
-modes.
+The top is timed with the partition's timing views, not flat, so its slack
+leaves out paths inside the partitions. The partition's own figures and the
+flat runs of `make flat-timing` cover those.
 
 ## What is closed and what is open
 
-The block is **not signed off**: no whole `signoff run` has been made at
-either level, and the open items below stand in `signoff/pending` with their
-figures.
+The partition is signed off: its whole run on commit f5d1a44 gave
+`SIGNOFF PASS`. The top is **not signed off**: its whole run gave
+`SIGNOFF OPEN`, with every group passing but one item that stands in
+`signoff/pending` as a limit of the sign-off command.
+
+The RTL is frozen at commit f5d1a44. Later RTL changes need a reason from a
+report, a review or a failing test, and each names it in its run record.
 
 Closed: the specification, interface and review table; the full RTL at the
-sizing parameter of 30 entries; the testbench and reference model, whose
-eleven runs pass on the RTL; constraints of both levels in both modes; the
-flow at full size from synthesis to GDS at both levels, on the planned
-floorplan, with timing met in the flow at both corners and in both modes and
-no router DRC marker; the equivalence of both routed netlists to the RTL.
+sizing parameter of 30 entries; the testbench and reference model; the
+constraints of both levels in both modes; the flow at full size from
+synthesis to GDS at both levels on the planned floorplan; DRC, LVS, timing,
+power, IR drop, equivalence, gate-level simulation, coverage and mutants in
+the sign-off command at both levels; the project's own flat timing, clock,
+Gray-bus, floorplan, scan shift and four-state reports.
 
 Open:
 
-* Whole sign-off runs: none has been made on the final layouts of the present
-  commit. The partition's whole run on the layout of commit 389730e (same
-  partition netlist) recorded its figures in `runs/signoff.csv` but was not
-  signed off, because the mutants were then open. The top's DRC and LVS,
-  gate-level simulation and `levels` check wait for whole runs.
+* The top's `constrained:clock/shift` item (a `tool:` row): the sign-off
+  command reads one timing view a corner for a hardened block, and the
+  partition's is its functional one, so the partition's clock pins carry no
+  clock while the top shifts. The partition's own shift mode and the flat
+  shift and capture runs time those registers instead. The same item is open
+  in the early run.
+* The top's utilization is 44.8% against 62%, because the top holds about
+  12,400 cells against the planned 22,000, and the corrected planned size of
+  the block is about 74,000 cells rather than 114,000 (record *Sizing run:
+  ELASTIC_ENTRIES*).
+* The locked limits plan 46,000 and 44,000 cells for the partition and the
+  top, twice the requirements' 23,000 and 22,000, so the size check passes
+  against a bar that is too loose (row `limits/cells`).
 * The four-state reset check fails on the final netlists when the lane data
   is unknown; it passes on the RTL and on the netlists with the lane data
   held at 0 (record *Four-state reset check and elastic-buffer depths*).
-* Gate-level simulation: not rerun since the RAM clock fix, which made the
-  workload pass on the top's netlist.
-* The top's utilization is 44.8% against 62%, because the top holds about
-  12,400 cells against the planned 22,000, and the corrected planned size of
-  the block is about 74,000 cells rather than 114,000 (run record *Sizing
-  run*).
-* The top's `test_mode` net into the partitions is 0.07 ns over the
-  partition view's slew limit after the last tree rerun.
-* The top's global route leaves congestion at the north pins above the
-  vertical channel; the detailed router clears it.
+* Ten mutants survive the bench, all within the mutant bars; the record
+  *Whole sign-off runs of both levels* gives each with the reason that no
+  run sees it. No run sets `test_mode` high and none corrupts a RAM word.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
-  of skew with reduced horizontal blanking (run record *Crossing run*).
-* The top's shift mode cannot time the partitions' clock pins, because the
-  partition has one timing view for all modes (listed as a limit of the
-  sign-off command).
-* The RTL is not frozen yet: the freeze waits for passing whole sign-off
-  runs at both levels.
+  of skew with reduced horizontal blanking (record *Crossing run: overflow at
+  the longest lock delay*).
+* The DRC runs of the sign-off command did not check metal density.
 
 ## Repository
 
@@ -117,7 +119,7 @@ Open:
 ## Tools
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD for
+simulation and equivalence tools named in the README of `tools/`, OpenROAD for
 pictures, KLayout, Verilator, Tcl and GNU make. The IHP SG13G2 kit is read
 from `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform from
 `/opt/orfs/flow/platforms/ihp-sg13g2`; no kit file is copied into the
@@ -126,11 +128,16 @@ repository. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's function checks (lock, design, bench, mutants) at both levels, the
-flow at full size through detailed routing at both levels, the route gate
-(`scripts/check_route.tcl`) against `signoff/pending`, the floorplan and scan
-check (`scripts/check_floorplan.tcl`), `signoff run --early` on each placed
-level, and the equivalence check of the routed netlists against the RTL.
+command's function checks (lock, design, bench, mutants, coverage) at both
+levels, the flow at full size through detailed routing at both levels, the
+route gate (`scripts/check_route.tcl`) against `signoff/pending`, the
+floorplan and scan check (`scripts/check_floorplan.tcl`), `signoff run
+--early` on each placed level, the equivalence check of the routed netlists
+against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
+elastic-buffer entries, the FIFO's Gray-step check, the scan shift
+simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
+each of the project's own checks. CI on commit 00de7f0 took 986 s, before the
+Gray-step check was added.
 
 Other targets: `make` builds every level to GDS with the partition's views
 and the pictures, `make counts` prints cell counts, `make signoff` runs the
