@@ -136,8 +136,8 @@ floorplan and scan check (`scripts/check_floorplan.tcl`), `signoff run
 against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
 elastic-buffer entries, the FIFO's Gray-step check, the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
-each of the project's own checks. CI on commit 00de7f0 took 986 s, before the
-Gray-step check was added.
+each of the project's own checks. `.ci/run` passed on a fresh clone
+of commit e3ddbb2 with an empty HOME in 1,294 s on 8 threads.
 
 Other targets: `make` builds every level to GDS with the partition's views
 and the pictures, `make counts` prints cell counts, `make signoff` runs the
