@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -86,7 +86,8 @@
       "+test=overflow",
       "+test=reset_core_cfg",
       "+test=reset_lanes",
-      "+test=axi_races"
+      "+test=axi_races",
+      "+test=test_mode"
     ],
     "instance": "dut.u_seg0"
   },

@@ -81,7 +81,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -131,7 +131,8 @@
       "+test=overflow",
       "+test=reset_core_cfg",
       "+test=reset_lanes",
-      "+test=axi_races"
+      "+test=axi_races",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,6 +79,7 @@ module mso_scanout_monitor (
       last_frame_crc[s] = 32'd0;
     end
     frames_started = 0;
+    first_frame_cycles = 0;
     line_starts = 0;
     locked_frames = 0;
     freerun_frames = 0;
@@ -201,6 +202,7 @@ module mso_scanout_monitor (
     last_frame_start_ns = $realtime;
     if (!first_frame_seen) begin
       first_frame_seen = 1;
+      first_frame_cycles = cycle;
       $display("NOTE: first frame start %0d clocks after core reset", cycle);
       if (cycle < 2998 || cycle > 3012)
         fail($sformatf("first frame start %0d clocks after reset, the specification gives 3000", cycle));

@@ -26,26 +26,41 @@ module mso_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
+  // Clock pins. In test mode every clock root takes scan_clk, so the bench's
+  // core clock drives scan_clk and the functional clocks are held low: any
+  // logic left on them stops.
+  logic core_clk_pin;
+  logic cfg_clk_pin;
+  logic lane_clk_pin [8];
+
+  assign core_clk_pin = bus.core_clk & !test_mode;
+  assign cfg_clk_pin = bus.cfg_clk & !test_mode;
+  assign scan_clk = bus.core_clk & test_mode;
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane_pin
+    assign lane_clk_pin[i] = lane_clk[i] & !test_mode;
+  end
+
   mso_top dut (
-    .core_clk     (bus.core_clk),
-    .cfg_clk      (bus.cfg_clk),
+    .core_clk     (core_clk_pin),
+    .cfg_clk      (cfg_clk_pin),
     .core_rst_n   (bus.core_rst_n),
     .cfg_rst_n    (bus.cfg_rst_n),
-    .rxa_l0_clk   (lane_clk[0]),
+    .rxa_l0_clk   (lane_clk_pin[0]),
     .rxa_l0_data  (lane_data[0]),
-    .rxa_l1_clk   (lane_clk[1]),
+    .rxa_l1_clk   (lane_clk_pin[1]),
     .rxa_l1_data  (lane_data[1]),
-    .rxa_l2_clk   (lane_clk[2]),
+    .rxa_l2_clk   (lane_clk_pin[2]),
     .rxa_l2_data  (lane_data[2]),
-    .rxa_l3_clk   (lane_clk[3]),
+    .rxa_l3_clk   (lane_clk_pin[3]),
     .rxa_l3_data  (lane_data[3]),
-    .rxb_l0_clk   (lane_clk[4]),
+    .rxb_l0_clk   (lane_clk_pin[4]),
     .rxb_l0_data  (lane_data[4]),
-    .rxb_l1_clk   (lane_clk[5]),
+    .rxb_l1_clk   (lane_clk_pin[5]),
     .rxb_l1_data  (lane_data[5]),
-    .rxb_l2_clk   (lane_clk[6]),
+    .rxb_l2_clk   (lane_clk_pin[6]),
     .rxb_l2_data  (lane_data[6]),
-    .rxb_l3_clk   (lane_clk[7]),
+    .rxb_l3_clk   (lane_clk_pin[7]),
     .rxb_l3_data  (lane_data[7]),
     .rxa_rst_n    (bus.rxa_rst_n),
     .rxb_rst_n    (bus.rxb_rst_n),
@@ -115,21 +130,20 @@ module mso_tb;
     .sts_freerun  (bus.sts_freerun)
   );
 
-  // Core and configuration clocks, rising edges together
-  initial begin
-    bus.core_clk = 0;
-    bus.cfg_clk = 0;
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 7.692;
+  // Core and configuration clocks, rising edges together. In test mode the
+  // core clock is scan_clk, and the configuration side runs on it too.
+  task automatic run_clocks();
     #(core_period_ns / 2.0);
     forever begin
       bus.core_clk = 1;
-      bus.cfg_clk = ~bus.cfg_clk;
+      bus.cfg_clk = test_mode ? 1'b1 : ~bus.cfg_clk;
       #(core_period_ns / 2.0);
       bus.core_clk = 0;
+      if (test_mode)
+        bus.cfg_clk = 0;
       #(core_period_ns / 2.0);
     end
-  end
+  endtask
 
   //--------------------------------------------------------------------------
   // Pin watchers for the test program
@@ -222,6 +236,8 @@ module mso_tb;
     real limit_us;
 
     // Resets fall just after time 0, so that they act from any start state
+    bus.core_clk = 0;
+    bus.cfg_clk = 0;
     bus.core_rst_n = 1;
     bus.cfg_rst_n = 1;
     bus.rxa_rst_n = 1;
@@ -237,9 +253,7 @@ module mso_tb;
     bus.rready = 0;
     bus.awaiting_write = 0;
     bus.awaiting_read = 0;
-    scan_clk = 0;
     scan_en = 0;
-    test_mode = 0;
     scan_in = '0;
     error_count = 0;
     sources_configured = 0;
@@ -265,6 +279,18 @@ module mso_tb;
       test_name = "workload";
     verbose = $test$plusargs("verbose");
     limit_us = 1000.0;
+
+    // Test mode from the start, on the 25 MHz scan clock
+    test_mode = (test_name == "test_mode");
+    if (test_mode) begin
+      core_period_ns = SCAN_PERIOD_NS;
+      limit_us = 5000.0;
+    end else if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 7.692;
+    end
+    fork
+      run_clocks();
+    join_none
     #(0.1);
     bus.core_rst_n = 0;
     bus.cfg_rst_n = 0;

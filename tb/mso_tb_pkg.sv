@@ -14,6 +14,7 @@ package mso_tb_pkg;
   localparam int NVID = 24'hC35A27;
   localparam int HTOTAL = 1000;
   localparam int WANDER_CLOCKS = 1500;
+  localparam real SCAN_PERIOD_NS = 40.0;
 
   // Line outcomes at the scanout
   localparam int EXPECT_SOURCE = 0;
@@ -119,6 +120,7 @@ package mso_tb_pkg;
   real last_line_start_ns;
   real last_frame_start_ns;
   bit frame_timed_out;
+  longint first_frame_cycles;
   int timeouts_seen;
   bit last_frame_crc_valid;
   logic [31:0] last_frame_crc [SEGMENTS];

@@ -64,6 +64,7 @@ package mso_test_pkg;
         "reset_core_cfg": run_reset_core_cfg();
         "reset_lanes": run_reset_lanes();
         "axi_races": run_axi_races();
+        "test_mode": run_test_mode();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1444,6 +1445,99 @@ package mso_test_pkg;
           fail("FRAME_COUNT moved before its frame start");
       end
       trim_check_enabled = 1;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test mode
+
+    // Capture mode: test_mode high and scan_en low, every clock root on
+    // scan_clk and the lanes driven on it too. The block must work as in
+    // functional use, with its reset synchronizers bypassed.
+    task automatic run_test_mode();
+      int frame;
+      longint expected;
+      default_sources(3);
+      link_a_only();
+      for (int s = 0; s < SEGMENTS; s++) begin
+        lane_period_ns[s] = core_period_ns;
+        lane0_phase_ns[s] = 0.5 * core_period_ns;
+        lane1_phase_ns[s] = 0.0;
+        lane1_wander_ns[s] = 0.0;
+      end
+      line_period_ns = 519.0 * core_period_ns;
+      axi.cfg_period_ns = core_period_ns;
+      bring_up(3, 4, 2600);
+
+      // At the reset values the first frame starts 3,004 clocks after the
+      // release, two of them in the core reset's synchronizer, which test
+      // mode bypasses
+      expected = 3004 - 2;
+      if (first_frame_cycles != expected)
+        fail($sformatf("first frame start %0d clocks after the core reset in test mode, expected %0d",
+                       first_frame_cycles, expected));
+
+      // Source frames through the segments, as in locked traffic
+      wait_locked_frames(1);
+      for (int s = 0; s < 2; s++)
+        check_counts(s, 1);
+      wait_line(1);
+      check_panel_registers();
+      for (int s = 0; s < 2; s++) begin
+        check_segment_status(s);
+        check_counts(s, 0);
+      end
+      check_irq(32'h0000_0061, 32'h0000_007F, "IRQ_STATUS in test mode");
+      clear_irq();
+
+      // With the lanes and the core on one clock, a line without fill brings
+      // about 1.07 pairs a clock against the one that the core side takes, so
+      // it overflows the elastic buffer
+      frame = source_frame_at(0, $realtime) + 1;
+      for (int s = 0; s < 2; s++)
+        inject(s, frame, VBLANK_LINES + 1, 0, 0, INJECT_DENSE_LINE);
+      locked_watch_mask = 4'b0011;
+      locked_watch_value = 4'b0011;
+      while (source_frame_at(0, $realtime) <= frame)
+        wait_line_start();
+      wait_line(1);
+      locked_watch_mask = 4'd0;
+      for (int s = 0; s < 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), 32'h0000_0018, 32'h0000_0018,
+                  $sformatf("segment %0d STATE after an elastic-buffer overflow: ERROR and ELASTIC_OVERFLOW", s));
+      reg_check(REG_STATUS, 32'h0000_0300, 32'h0000_0F00, "STATUS.SEG_ERROR after elastic-buffer overflows");
+      check_irq(32'h0000_0008, 32'h0000_000A, "IRQ_STATUS after elastic-buffer overflows");
+      reg_write(REG_CTRL, ctrl_value | CTRL_ERROR_CLEAR);
+      wait_clocks(20);
+      clear_irq();
+      for (int s = 0; s < 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), 32'd0, 32'h0000_0018,
+                  $sformatf("segment %0d STATE after ERROR_CLEAR", s));
+
+      // Lane reset of link A. The overflows may have left the handshake
+      // toggles set, and the reset must clear both sides without an event.
+      wait_line(1);
+      set_link_reset(0, 0);
+      wait_clocks(3);
+      set_link_reset(0, 1);
+      wait_clocks(20);
+      if (bus.sts_locked != 4'd0)
+        fail($sformatf("sts_locked %04b after the lane reset", bus.sts_locked));
+      for (int s = 0; s < 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), 32'd0, 32'h0000_001F,
+                  $sformatf("segment %0d STATE after the lane reset", s));
+      reg_check(REG_STATUS, 32'd0, 32'h0000_0FF0, "STATUS after the lane reset");
+      check_irq(32'h0000_0020, 32'h0000_0028, "IRQ_STATUS after the lane reset: LOCK_CHANGE and no SEGMENT_ERROR");
+
+      // Link A locks again at its next attributes, and the panel shows it
+      for (int i = 0; i < 200 && bus.sts_locked != 4'b0011; i++)
+        wait_clocks(100);
+      if (bus.sts_locked != 4'b0011)
+        fail($sformatf("sts_locked %04b: link A did not lock again", bus.sts_locked));
+      wait_locked_frames(locked_frames + 1, 16);
+      wait_line(1);
+      check_panel_registers();
+      for (int s = 0; s < 2; s++)
+        check_segment_status(s);
     endtask
 
   endclass
