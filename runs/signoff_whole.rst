@@ -3,11 +3,14 @@ Whole sign-off runs of both levels
 
 The sign-off command (signoff 1.6d) ran in full on both levels, with
 ``--record``, from a clean checkout of each commit whose build folder had been
-rebuilt from that commit by ``make all``. The partition ran first, on commit
-f5d1a44, and the top then ran on commit 6ab222d, which only removes pending
-rows and adds the partition's figures to ``runs/signoff.csv``. The RTL, the
-bench, the constraints and the layouts are the same at both commits. Each ran
-on 8 cores, the partition in 14 minutes and the top in 19.
+rebuilt from that commit by ``make all``. The runs below are those on commit
+474fe1c, which adds the bench's test-mode run. They ran on 8 cores, the
+partition in 12 minutes and the top in 18, one after the other. The same
+runs had been made before on commits f5d1a44 (partition) and 6ab222d (top),
+with the eleven runs of the bench before it: the partition gave SIGNOFF PASS
+and the top SIGNOFF OPEN, with every figure below the same but for the bench,
+coverage and mutants, whose earlier figures are given where they differ. The
+RTL, the constraints and the layouts are those of the RTL freeze at f5d1a44.
 
 Partition: SIGNOFF PASS
 -----------------------
@@ -23,26 +26,26 @@ Partition: SIGNOFF PASS
    PASS  placement    3 of 3 items passed
    PASS  structure    7 of 7 items passed
    PASS  antenna      1 of 1 items passed
-   PASS  grid         7 of 7 items passed
    PASS  crossings    9 of 9 items passed
+   PASS  grid         7 of 7 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  corners      12 of 12 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        36 of 36 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  exceptions   3 of 3 items passed
    PASS  equiv        5 of 5 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
    PASS  sdc          25 of 25 items passed
-   PASS  power        5 of 5 items passed
-   PASS  bench        17 of 17 items passed
+   PASS  bench        18 of 18 items passed
    PASS  lvs          9 of 9 items passed
-   PASS  rtl          5 of 5 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        5 of 5 items passed
+   PASS  rtl          5 of 5 items passed
    PASS  drc          3 of 3 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
@@ -55,41 +58,44 @@ The slack check's worst setup path is in the stream parser
 (``u_parser.attribute_count[3]`` to ``u_parser.attribute_load[13]``, +1.587 ns
 at the slow corner) and its worst hold path is a scan shift path from
 ``scan_in[0]`` (+0.068 ns at the fast corner). Coverage is 99.3% of lines and
-97.7% of branches. The mutant check caught 27 of 30 mutants and 16 of 20 in
-the control logic. The DRC run used 862 rules of the kit's deck and did not
-check density.
+98.0% of branches (97.7% before the test-mode run). The mutant check caught
+27 of 30 mutants and 17 of 20 in the control logic (16 before). The DRC run
+used 862 rules of the kit's deck and did not check density. The command noted
+that the bench's twelve runs took 40 s in all inside this run, where other
+checks shared the cores; alone, in ``--only lock,design,bench`` on 4 cores,
+the same runs took 30.6 s.
 
 Top: SIGNOFF OPEN, with one open item
 -------------------------------------
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
    PASS  design       14 of 14 items passed
-   PASS  structure    7 of 7 items passed
    PASS  placement    3 of 3 items passed
+   PASS  structure    7 of 7 items passed
    PASS  grid         7 of 7 items passed
    PASS  antenna      1 of 1 items passed
    PASS  parasitics   3 of 3 items passed
-   PASS  corners      12 of 12 items passed
    PASS  electrical   19 of 19 items passed
-   PASS  crossings    5 of 5 items passed
    PASS  slack        39 of 39 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  bench        24 of 24 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  crossings    5 of 5 items passed
    PASS  clocks       13 of 13 items passed
    PASS  exceptions   3 of 3 items passed
    OPEN  constrained  18 of 19 items passed
    PASS  sdc          32 of 32 items passed
+   PASS  bench        25 of 25 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  macros       11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  gatesim      22 of 22 items passed
    PASS  power        12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  lvs          11 of 11 items passed
    PASS  mutants      2 of 2 items passed
@@ -121,9 +127,10 @@ worst hold path is a RAM write data input, ``A_DIN[63]`` of
 ``g_segment[3].g_ram[1]``, +0.067 ns at the fast corner. The top is timed
 with the partition's timing views, not flat. LVS compared 59,707 instances,
 28,636 nets and 759 ports, with the partition and the SRAMs as black boxes
-(the partition's own run checks its inside). The mutant check caught 27 of
-30 mutants (one more was proved equivalent) and 19 of 20 in the control
-logic. Coverage is 99.3% of lines and 97.9% of branches. Power is 177.2 mW on
+(the partition's own run checks its inside). The mutant check caught 28 of
+30 mutants (27 before the test-mode run; one more was proved equivalent) and
+19 of 20 in the control logic. Coverage is 99.3% of lines and 98.1% of
+branches (97.9% before). Power is 177.2 mW on
 the workload at the typical corner, which counts each partition with the
 32.43 mW of its own run. The DRC run did not check density.
 
@@ -161,11 +168,11 @@ Figures
      - 0.081%, 0.079%
      - 0.156%, 0.153%
    * - Lines and branches covered
-     - 99.3%, 97.7%
-     - 99.3%, 97.9%
+     - 99.3%, 98.0%
+     - 99.3%, 98.1%
    * - Mutants caught, all and control
-     - 27 of 30, 16 of 20
-     - 27 of 30, 19 of 20
+     - 27 of 30, 17 of 20
+     - 28 of 30, 19 of 20
    * - Wire length
      - 1.108 m
      - 3.627 m
@@ -173,7 +180,27 @@ Figures
 Surviving mutants
 -----------------
 
-The bench missed these mutants. For each we give why no run sees it.
+Partition mutant 104 and top mutant 3 survived the runs on f5d1a44 and
+6ab222d: both keep the elastic buffer's handshake in reset, or out of it,
+while ``test_mode`` is high, and no run then set ``test_mode``. The test-mode
+run catches both. The mutant reports of these runs give::
+
+   104,control,caught,test=test_mode,"rtl/reset_synchronizer.sv:23:
+     u_elastic_buffer.u_core_handshake_reset.rst_n_in inverted in ..."
+   3,all,caught,test=test_mode,"rtl/reset_synchronizer.sv:23:
+     u_seg1.u_elastic_buffer.u_core_handshake_reset.rst_n_in stuck at 1 in ..."
+
+In the mutant runs made while the test was written, the test-mode run failed
+on mutant 104 at its overflow check (segment 0's ``STATE`` read 0x00001A07
+where 0x00000018 was expected) and on mutant 3 at its lane reset check
+(segment 1's ``STATE`` read 0x00000318 where 0 was expected).
+
+Top mutant 3 shows only when an odd number of overflow events has come
+before the lane reset, which the run's fixed stimulus gives, so a change to
+the overflow handshake could hide it again.
+
+The bench still misses the mutants below. For each we give why no run sees
+it.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +223,6 @@ The bench missed these mutants. For each we give why no run sees it.
    * - partition 102
      - a second BE in one line is taken as the line's end again
      - a compliant stream has one BE a line, and the interface gives no outcome for a second one
-   * - partition 104, top 3
-     - the elastic buffer's handshake reset is inverted or stuck while ``test_mode`` is high
-     - no bench run sets ``test_mode`` high
    * - partition 105
      - the FIFO updates its full code on idle clocks instead of on writes
      - the buffer then reports full one entry early, which no run reaches, because the core side drains it
@@ -207,7 +231,7 @@ The bench missed these mutants. For each we give why no run sees it.
      - it only changes the descrambled VB-ID on lane 1, which no output carries
    * - top 13
      - the line reader's parity check stuck at 0
-     - no run corrupts a RAM word, so the parity never fails
+     - no run corrupts a RAM word, so the parity never fails. The interface gives no way to write a word with bad parity, and the sign-off command's design check refuses a bench that reaches inside the design to corrupt the SRAM model
    * - top 95
      - the elastic buffer's read-running synchronizer is never reset
      - it only matters while the write side alone is in reset, and no run checks the buffer's read side in that window

@@ -13,13 +13,13 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made at
-commit 6ab222d.
+commit 6ab222d, whose layout is that of 474fe1c.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs on commits f5d1a44 (partition)
-and 6ab222d (top), whose RTL, bench, constraints and layouts are the same
-(record *Whole sign-off runs of both levels*). The clock, Gray-bus, flat
+The figures come from the whole sign-off runs of both levels on commit
+474fe1c, whose RTL, constraints and layouts are those of the RTL freeze at
+f5d1a44 (record *Whole sign-off runs of both levels*). The clock, Gray-bus, flat
 timing and scan figures come from the project's own reports on the same
 layouts, first made at commit 69e8e63 (records *Flat reports of the routed
 levels* and *Scan shift on the final netlists*). `runs/` has the table of
@@ -28,15 +28,15 @@ runs and a record of each.
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | OPEN, one tool row | whole `signoff run` |
-| Testbench, 11 runs on the RTL | all pass | pass (tested in the top) | pass | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass | pass (tested in the top) | pass | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
 | Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.587 ns | +0.631 ns | sign-off `slack` |
 | Hold slack, slow, typical and fast corners | at least 0 | +0.068 ns | +0.067 ns | sign-off `slack` |
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
-| Line coverage and branch coverage | at least 90% | 99.3%, 97.7% | 99.3%, 97.9% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Line coverage and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report` |
 | Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report` |
 | Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report` |
@@ -57,10 +57,11 @@ flat runs of `make flat-timing` cover those.
 
 ## What is closed and what is open
 
-The partition is signed off: its whole run on commit f5d1a44 gave
-`SIGNOFF PASS`. The top is **not signed off**: its whole run gave
-`SIGNOFF OPEN`, with every group passing but one item that stands in
-`signoff/pending` as a limit of the sign-off command.
+The partition is signed off: its whole run on commit 474fe1c gave
+`SIGNOFF PASS`, as did the one before on f5d1a44. The top is **not signed
+off**: its whole run on 474fe1c gave `SIGNOFF OPEN`, with every group passing
+but one item that stands in `signoff/pending` as a limit of the sign-off
+command.
 
 The RTL is frozen at commit f5d1a44. Later RTL changes need a reason from a
 report, a review or a failing test, and each names it in its run record.
@@ -91,9 +92,13 @@ Open:
 * The four-state reset check fails on the final netlists when the lane data
   is unknown; it passes on the RTL and on the netlists with the lane data
   held at 0 (record *Four-state reset check and elastic-buffer depths*).
-* Ten mutants survive the bench, all within the mutant bars; the record
+* Nine mutants survive the bench, all within the mutant bars; the record
   *Whole sign-off runs of both levels* gives each with the reason that no
-  run sees it. No run sets `test_mode` high and none corrupts a RAM word.
+  run sees it. No run corrupts a RAM word, so the line reader's parity check
+  is not tested.
+* The bench's twelve runs take 30.6 s alone, but the sign-off command
+  measured 40 s inside the partition's whole run, where other checks share
+  the cores, and noted it.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
