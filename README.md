@@ -102,6 +102,9 @@ Open:
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
+* The top's global route ends with congestion at the AXI and status pins on
+  the north edge, above the vertical channel; the detailed router clears it,
+  with no marker left.
 * The DRC runs of the sign-off command did not check metal density.
 
 ## Repository
@@ -110,14 +113,15 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `mso_pkg.sv` holds the sizing parameter |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
-| `tests/unit/` | unit testbenches of the RTL units |
-| `tests/cases/`, `tests/check_route_cases.sh` | bad inputs that the project's own checks must reject |
+| `tests/unit/` | unit testbenches of the RTL units; the FIFO's runs in `make gray-cases` |
+| `tests/xcheck/`, `tests/scan/`, `tests/entries/` | the four-state reset check, the scan shift simulation and the elastic-buffer depth runs |
+| `tests/cases/`, `tests/check_*_cases.sh` | bad inputs that the project's own checks must reject |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: a Tcl library with setup, floorplan, clock and ECO files per level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | the design descriptions that the sign-off command reads |
-| `scripts/` | the project's own checks (floorplan and scan targets, route gate) |
+| `scripts/` | the project's own checks and reports (floorplan and scan targets, route gate, flat timing, clocks, Gray buses) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
