@@ -55,12 +55,12 @@ the test or run that covers it. The last column says where that test stands.
      - An outline of 3.6 by 1.9 mm with unturned RAM rows leaves the top at 32% utilization against 62%.
      - high
      - RAMs turned R90 and R270 in four clusters, each channel above its scanout port; outline about 3.7 by 1.7 mm, sized from the utilization targets.
-     - One-cluster routing trial of the turned RAMs: routed with no marker. Floorplan check on the placed top: everything passes but utilization, 44.8% against 62%, listed as open.
+     - One-cluster routing trial of the turned RAMs: routed with no marker. Floorplan check on the placed top: everything passes but utilization, 44.8% against 62%, listed as open. A placement trial with 48 um cluster channels missed setup by 22.9 ns (run record *Floorplan trial: narrower cluster channels*).
    * - R9
      - SRAM input hold of up to 1.1 ns against 0.45 ns of clock-to-output misses on about 1,200 pins, and the read path keeps only 0.19 ns; capture flops on the RAM's leaf net break the fanout limit.
      - high
      - RAM clock 0.4 ns early, delay cells on the RAM inputs from hold repair, RAM and capture registers on one local branch.
-     - Routed timing of the top met at both corners in the flow and in the sign-off trial (setup slack 0.022 ns); ``make clock-report`` on the layout of commit 69e8e63 puts each RAM clock 0.346 to 0.460 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` gives the RAM read path +0.613 ns of setup slack.
+     - Routed timing of the top met at every corner in the whole sign-off run on commit 474fe1c (setup slack +0.631 ns on a RAM read path, hold slack +0.067 ns on a RAM data input); ``make clock-report`` on the layout of commit 69e8e63 puts each RAM clock 0.346 to 0.460 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` gives the RAM read path +0.613 ns of setup slack.
    * - R10
      - A north band over the partitions would carry about 863 wires where Metal3 and Metal5 give 524 tracks.
      - medium
@@ -85,4 +85,4 @@ the test or run that covers it. The last column says where that test stands.
      - The scan capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in neither mode, so hold between a partition's flops and the top's can fail on the tester.
      - medium
      - A flat capture timing run with ``scan_clk`` everywhere and no functional crossing exceptions, in the project's own timing scripts.
-     - ``make flat-timing`` on the layout of commit 69e8e63: the capture mode meets setup (+6.633 ns) and hold (+0.089 ns) at both corners, and paths across the partitions' pins keep at least 0.149 ns of hold at the fast corner, so no repair was needed.
+     - ``make flat-timing`` on the layout of commit 69e8e63: the capture mode meets setup (+6.633 ns) and hold (+0.089 ns) at both corners, and paths across the partitions' pins keep at least 0.149 ns of hold at the fast corner, so no repair was needed. Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.

@@ -158,7 +158,7 @@ ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
 full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
 *RAM clocks on the capture gate*, *Mutants: the parser's packing read two
 ways*, *Whole sign-off runs of both levels* and *Floorplan trial: narrower
-cluster channels*. The project's own checks have
+cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths* and
 *Gate-level simulation from random register values*.

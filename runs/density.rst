@@ -1,0 +1,67 @@
+Metal density of the final GDS
+==============================
+
+The sign-off command's DRC runs the kit's deck without its density rules,
+and says so ("density was not checked"). We ran the kit's DRC script with
+only the density rules on the final GDS of each level, on the layouts of
+commit 474fe1c (the layouts of the RTL freeze), with 4 threads::
+
+   run_drc.py --path=build/mso_segment/6_final.gds --topcell=mso_segment
+              --density_only --density_thr=4
+
+and the same on ``build/mso_top/6_final.gds``, which holds the partitions'
+GDS. The partition's run took 60 s and the top's 532 s. Both failed on the
+global minimum density of every metal layer, and the top also on the
+minimum of 25% of Metal2 to Metal5 in every 800 x 800 um window (M2Fil.h to
+M5Fil.h, with 17, 16, 16 and 36 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+     - Rule
+   * - Activ
+     - 37.94%
+     - 35.15%
+     - 35% to 55%
+   * - GatPoly
+     - 19.66%
+     - 19.64%
+     - at least 15%
+   * - Metal1
+     - 33.71%
+     - 33.50%
+     - 35% to 60% (M1.j)
+   * - Metal2
+     - 9.86%
+     - 21.31%
+     - 35% to 60% (M2.j)
+   * - Metal3
+     - 13.57%
+     - 23.43%
+     - 35% to 60% (M3.j)
+   * - Metal4
+     - 9.41%
+     - 26.02%
+     - 35% to 60% (M4.j)
+   * - Metal5
+     - 0.61%
+     - 4.99%
+     - 35% to 60% (M5.j)
+   * - TopMetal1
+     - 8.52%
+     - 11.57%
+     - 25% to 70% (TM1.c)
+   * - TopMetal2
+     - 0.00%
+     - 13.04%
+     - 25% to 70% (TM2.c)
+
+The layouts carry filler cells but no metal fill: the flow has no fill step.
+The partition leaves Metal5 and the top metals to the top, which routes
+across it there, so its own fill could only cover Activ, GatPoly and Metal1 to
+Metal4, and the top's fill would have to cover the rest over the whole die.
+Neither is done, so the block does not meet the kit's density rules as
+delivered, and this stays open.

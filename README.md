@@ -105,7 +105,9 @@ Open:
 * The top's global route ends with congestion at the AXI and status pins on
   the north edge, above the vertical channel; the detailed router clears it,
   with no marker left.
-* The DRC runs of the sign-off command did not check metal density.
+* The layouts carry no metal fill. The sign-off command's DRC does not check
+  density, and the kit's density rules fail on both levels' GDS for every
+  metal layer (record *Metal density of the final GDS*).
 
 ## Repository
 
