@@ -148,7 +148,7 @@ against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
 elastic-buffer entries, the FIFO's Gray-step check, the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit e3ddbb2 with an empty HOME in 1,294 s on 8 threads.
+of commit 5270da1 with an empty HOME in 1,075 s on 8 threads.
 
 Other targets: `make` builds every level to GDS with the partition's views
 and the pictures, `make counts` prints cell counts, `make signoff` runs the
