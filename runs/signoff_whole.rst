@@ -121,6 +121,14 @@ registers on ``scan_clk``, and the flat shift and capture runs of
 routed levels*). Every other group passed, so the verdict is OPEN and the top
 is not signed off.
 
+We tried one way round it and did not keep it. With the top's functional
+clock pins held at 0 by case analysis in the shift constraints (a tester
+does hold them while it shifts), ``--only constrained,sdc,clocks,slack`` on
+commit b64640c passed all 19 items of ``constrained``, with the same slack.
+It passes only because the command then takes the partition's registers as
+clocked by a constant, while they shift on ``scan_clk`` inside, so the
+constraint would hide the gap that the item reports rather than close it.
+
 The worst setup path is a line RAM read, ``g_segment[3].g_ram[0]`` from
 ``A_DOUT[47]`` to its capture register, +0.631 ns at the slow corner. The
 worst hold path is a RAM write data input, ``A_DIN[63]`` of
