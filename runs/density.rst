@@ -60,8 +60,18 @@ M5Fil.h, with 17, 16, 16 and 36 markers):
      - 25% to 70% (TM2.c)
 
 The layouts carry filler cells but no metal fill: the flow has no fill step.
+We ran the kit's fill script on the top's final GDS with its metal and top
+metal fill on and its Activ fill off (Activ and GatPoly already pass), in
+KLayout's batch mode. It ran for 6 minutes, printed its steps for Metal1 to
+Metal5, and wrote a GDS of exactly the input's size with no shape on the fill
+datatype, and the density run on it gave the figures above again. The script
+fills the hole of the seal ring's layer (``EdgeSeal``), less keep-outs around
+existing metal, so on a block without a seal ring it has nowhere to fill. In
+this kit the metal fill is therefore a step for the chip, inside its seal
+ring, after the block's GDS is placed in it.
+
 The partition leaves Metal5 and the top metals to the top, which routes
-across it there, so its own fill could only cover Activ, GatPoly and Metal1 to
-Metal4, and the top's fill would have to cover the rest over the whole die.
-Neither is done, so the block does not meet the kit's density rules as
-delivered, and this stays open.
+across it there, so a fill of its own could only cover Activ, GatPoly and
+Metal1 to Metal4. Neither level is filled, so the block does not meet the
+kit's density rules as delivered. This stays open, and chip integration has
+to fill the block's area.

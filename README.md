@@ -107,7 +107,9 @@ Open:
   with no marker left.
 * The layouts carry no metal fill. The sign-off command's DRC does not check
   density, and the kit's density rules fail on both levels' GDS for every
-  metal layer (record *Metal density of the final GDS*).
+  metal layer. The kit's fill script fills only inside a seal ring, so the
+  fill is left to chip integration (record *Metal density of the final
+  GDS*).
 
 ## Repository
 
