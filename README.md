@@ -22,7 +22,8 @@ The figures come from the whole sign-off runs of both levels on commit
 f5d1a44 (record *Whole sign-off runs of both levels*). The clock, Gray-bus, flat
 timing and scan figures come from the project's own reports on the same
 layouts, first made at commit 69e8e63 (records *Flat reports of the routed
-levels* and *Scan shift on the final netlists*). `runs/` has the table of
+levels* and *Scan shift on the final netlists*) and made again with the same
+figures by CI on commit 5270da1. `runs/` has the table of
 runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
@@ -85,7 +86,9 @@ Open:
 * The top's utilization is 44.8% against 62%, because the top holds about
   12,400 cells against the planned 22,000, and the corrected planned size of
   the block is about 74,000 cells rather than 114,000 (record *Sizing run:
-  ELASTIC_ENTRIES*).
+  ELASTIC_ENTRIES*). Narrower cluster channels would raise it, but a
+  placement with 48 um channels missed setup by 22.9 ns (record *Floorplan
+  trial: narrower cluster channels*).
 * The locked limits plan 46,000 and 44,000 cells for the partition and the
   top, twice the requirements' 23,000 and 22,000, so the size check passes
   against a bar that is too loose (row `limits/cells`).
