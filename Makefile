@@ -64,7 +64,7 @@ define layout_step
 	@echo "$(1): $(2)"
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_out,$(1)) \
 	  SDC_FUNC=$(call sdc_func,$(1)) SDC_SHIFT=$(call sdc_shift,$(1)) SEGMENT_LEF=$(SEGMENT_LEF) SEGMENT_LIBS=$(SEGMENT_LIBS) SEGMENT_GDS=$(SEGMENT_GDS) \
-	  CORNER=$(4) $(call pnr_run,$(3),$(BUILD)/$(1)/logs/$(2).log) \
+	  CORNER=$(4) VIEW_MODE=$(5) $(call pnr_run,$(3),$(BUILD)/$(1)/logs/$(2).log) \
 	  || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -154,14 +154,19 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(BUILD)/mso_segment/2_floorplan.lef: $(call floorplan_out,mso_segment)
 $(SEGMENT_GDS): $(call final_out,mso_segment)
 
-# Partition views for the top, one corner a session
+# Partition views for the top, one corner and one mode a session. The top
+# is timed with the functional views in its func mode and with the shift
+# views in its shift mode.
 $(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call level_inputs,mso_segment) flow/views.tcl FORCE
 	$(stamp)
 $(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
-	$(call layout_step,mso_segment,7_views_slow,flow/views.tcl,slow)
-	$(call layout_step,mso_segment,7_views_typ,flow/views.tcl,typ)
-	$(call layout_step,mso_segment,7_views_fast,flow/views.tcl,fast)
-$(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib): \
+	$(call layout_step,mso_segment,7_views_slow,flow/views.tcl,slow,func)
+	$(call layout_step,mso_segment,7_views_typ,flow/views.tcl,typ,func)
+	$(call layout_step,mso_segment,7_views_fast,flow/views.tcl,fast,func)
+	$(call layout_step,mso_segment,7_views_shift_slow,flow/views.tcl,slow,shift)
+	$(call layout_step,mso_segment,7_views_shift_typ,flow/views.tcl,typ,shift)
+	$(call layout_step,mso_segment,7_views_shift_fast,flow/views.tcl,fast,shift)
+$(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib): \
   $(BUILD)/mso_segment/views/mso_segment.lef
 
 # Pictures of every stage's layout, drawn by OpenROAD from the DEF

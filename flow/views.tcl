@@ -1,4 +1,6 @@
-# Views of the finished partition for the top: abstract and one corner's timing
+# Views of the finished partition for the top: abstract and one corner's
+# timing in one mode. The functional views keep their old names; the shift
+# views are mso_segment_shift_CORNER.lib.
 
 set ::flow $::env(FLOW_DIR)
 set ::build $::env(BUILD_DIR)
@@ -7,6 +9,16 @@ foreach script [glob $::flow/common/*.tcl] {
 }
 source $::flow/$::env(LEVEL)/setup.tcl
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode eq "func"} {
+  set sdc $::sdc_func
+  set view ${::design}_$corner
+} elseif {$mode eq "shift"} {
+  set sdc $::sdc_shift
+  set view ${::design}_shift_$corner
+} else {
+  error "views: unknown mode $mode"
+}
 file mkdir $::build/views
 
 # One corner a session, or the faster views get the slow clock-to-output
@@ -15,8 +27,8 @@ set_kit_rc
 read_db $::build/6_final.odb
 
 # The driving cells of the ports belong to the top, not to these arcs
-set source [open $::sdc_func]
-set constraints [open $::build/views/func_$corner.sdc w]
+set source [open $sdc]
+set constraints [open $::build/views/${mode}_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match "*set_driving_cell*" $line]} {
     puts $constraints $line
@@ -25,12 +37,12 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 set ::clock_tree_built 1
-read_sdc $::build/views/func_$corner.sdc
+read_sdc $::build/views/${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $::build/6_final.spef
 
-write_timing_model -corner $corner -library_name ${::design}_$corner $::build/views/${::design}_$corner.lib
+write_timing_model -corner $corner -library_name $view $::build/views/$view.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_partition_abstract $::build/views/$::design.lef
 }

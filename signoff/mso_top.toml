@@ -10,14 +10,44 @@ synth = "build/mso_top/1_synth.v"
 def = "build/mso_top/6_final.def"
 gds = "build/mso_top/6_final.gds"
 
+# Corners
+# The kit's three corners, and the slow and fast ones again under the names
+# that state their RC, for the shift mode alone. They are the same libraries
+# and the same extraction; the second names only let the partition's entry
+# below give the shift mode its shift-mode timing views. A hardened block's
+# timing view holds one mode: in the functional one, core_clk and lane0_clk
+# clock the registers, while in shift every register of the partition is on
+# its scan_clk pin through its own clock muxes.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "slow_1p08V_125C_rcmax"
+role = "slow"
+
+[[corner]]
+name = "fast_1p32V_m40C_rcmin"
+role = "fast"
+
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/mso_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mso_top.shift.sdc"]
+corners = ["slow_1p08V_125C_rcmax", "fast_1p32V_m40C_rcmin"]
 
 # Line RAMs and the segment partition
 [[macro]]
@@ -27,7 +57,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "mso_segment"
 lef = "build/mso_segment/views/mso_segment.lef"
 gds = "build/mso_segment/6_final.gds"
-lib = { slow = "build/mso_segment/views/mso_segment_slow.lib", typical = "build/mso_segment/views/mso_segment_typ.lib", fast = "build/mso_segment/views/mso_segment_fast.lib" }
+# Functional views in the func corners, shift views in the shift corners,
+# each written in a session of its own (flow/views.tcl)
+lib = { slow_1p08V_125C = "build/mso_segment/views/mso_segment_slow.lib", typ_1p20V_25C = "build/mso_segment/views/mso_segment_typ.lib", fast_1p32V_m40C = "build/mso_segment/views/mso_segment_fast.lib", slow_1p08V_125C_rcmax = "build/mso_segment/views/mso_segment_shift_slow.lib", fast_1p32V_m40C_rcmin = "build/mso_segment/views/mso_segment_shift_fast.lib" }
 
 [timing]
 max_fanout = 8
