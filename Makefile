@@ -19,7 +19,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place cts route final views images counts check-floorplan signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final views handoff images counts check-floorplan signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -169,6 +169,38 @@ $(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
 $(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib): \
   $(BUILD)/mso_segment/views/mso_segment.lef
 
+# The top's own views for chip integration, also one corner and mode a session
+TOP_VIEW_INPUTS := $(call final_out,mso_top) $(call level_inputs,mso_top) flow/views.tcl \
+  $(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib)
+$(BUILD)/mso_top/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/mso_top/views/mso_top.lef: $(BUILD)/mso_top/views.stamp
+	$(call layout_step,mso_top,7_views_slow,flow/views.tcl,slow,func)
+	$(call layout_step,mso_top,7_views_typ,flow/views.tcl,typ,func)
+	$(call layout_step,mso_top,7_views_fast,flow/views.tcl,fast,func)
+	$(call layout_step,mso_top,7_views_shift_slow,flow/views.tcl,slow,shift)
+	$(call layout_step,mso_top,7_views_shift_typ,flow/views.tcl,typ,shift)
+	$(call layout_step,mso_top,7_views_shift_fast,flow/views.tcl,fast,shift)
+
+# Hand-off views of both levels: GDS, abstract, Liberty by mode and corner,
+# netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_top.lef
+	@for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/6_final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
+	  cp $(BUILD)/$$level/6_final.v $$out/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $$out/$$level.spef; \
+	  for mode in func shift; do cp $(CONSTRAINTS)/$$level.$$mode.sdc $$out/; done; \
+	  for corner in slow typ fast; do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/$${level}_func_$$corner.lib; \
+	    cp $(BUILD)/$$level/views/$${level}_shift_$$corner.lib $$out/$${level}_shift_$$corner.lib; \
+	  done; \
+	  (cd $$out && sha1sum * > SHA1SUMS); \
+	  echo "$$level: hand-off views in $$out"; \
+	done
+
 # Pictures of every stage's layout, drawn by OpenROAD from the DEF
 images:
 	@for def in $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/[0-9]_*.def)); do \
@@ -199,10 +231,23 @@ check-floorplan: place
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl || exit 1; \
 	done
 
-# Sign-off of every level, the partition first
-signoff: all check-floorplan
+# Sign-off of every level, the partition first, then the project's own
+# checks on the same layouts, each run even when one before it fails. The
+# flat reports read the sign-off runs' extraction of each corner.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports
+
+signoff: all handoff check-floorplan
 	signoff run signoff/mso_segment.toml -j $(THREADS)
 	signoff run signoff/mso_top.toml -j $(THREADS)
+	@status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target \
+	    FLAT_TOP_SPEF='$(SIGNOFF_OUT)/mso_top/parasitics/%CORNER%.spef' \
+	    FLAT_SEGMENT_SPEF='$(SIGNOFF_OUT)/mso_segment/parasitics/%CORNER%.spef' \
+	    || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration
 # Function checks of both levels, the flow through detailed routing, the route

@@ -1,6 +1,6 @@
-# Views of the finished partition for the top: abstract and one corner's
-# timing in one mode. The functional views keep their old names; the shift
-# views are mso_segment_shift_CORNER.lib.
+# Views of a finished level: its abstract, and one corner's timing in one
+# mode. The functional views are LEVEL_CORNER.lib, the shift views
+# LEVEL_shift_CORNER.lib.
 
 set ::flow $::env(FLOW_DIR)
 set ::build $::env(BUILD_DIR)
@@ -20,6 +20,15 @@ if {$mode eq "func"} {
   error "views: unknown mode $mode"
 }
 file mkdir $::build/views
+
+# A level above the partition takes the partition's views of the same mode
+if {$mode eq "shift"} {
+  foreach corner_name [array names ::block_libs] {
+    set ::block_libs($corner_name) [lmap lib $::block_libs($corner_name) {
+      regsub {mso_segment_([a-z]+)\.lib$} $lib {mso_segment_shift_\1.lib}
+    }]
+  }
+}
 
 # One corner a session, or the faster views get the slow clock-to-output
 read_kit [list $corner]
@@ -43,6 +52,12 @@ read_spef $::build/6_final.spef
 
 write_timing_model -corner $corner -library_name $view $::build/views/$view.lib
 
+# The partition's abstract leaves the top its Metal5 between the rails; the
+# top's is closed to chip integration up to its top routing layer
 if {$corner eq "slow" && $mode eq "func"} {
-  write_partition_abstract $::build/views/$::design.lef
+  if {$::design eq "mso_segment"} {
+    write_partition_abstract $::build/views/$::design.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $::build/views/$::design.lef
+  }
 }

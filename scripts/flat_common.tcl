@@ -108,10 +108,25 @@ proc link_flat {} {
   if {![llength $::partitions]} {
     fail "no instance of $::flat_partition under $::flat_top"
   }
-  read_spef [input_file FLAT_TOP_SPEF]
+  read_spef [corner_spef FLAT_TOP_SPEF]
   foreach partition $::partitions {
-    read_spef -path [get_full_name $partition] [input_file FLAT_SEGMENT_SPEF]
+    read_spef -path [get_full_name $partition] [corner_spef FLAT_SEGMENT_SPEF]
   }
+}
+
+# A parasitics path may hold %CORNER%, for the sign-off runs' extraction of
+# each corner (slow with max RC, fast with min RC); otherwise every corner
+# reads the flow's nominal extraction
+proc corner_spef {name} {
+  set kit_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+  set corner [setting FLAT_CORNER ""]
+  if {[string match *%CORNER%* [setting $name ""]]} {
+    if {![dict exists $kit_names $corner]} {
+      fail "$name: no parasitics name for corner '$corner'"
+    }
+    set ::env($name) [string map [list %CORNER% [dict get $kit_names $corner]] $::env($name)]
+  }
+  return [input_file $name]
 }
 
 # Drivers without parasitics, leaving out outputs that drive no net, such

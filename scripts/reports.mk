@@ -22,9 +22,14 @@ FLAT_INPUTS := $(foreach level,mso_segment mso_top,$(BUILD)/$(level)/6_final.v $
   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(BUILD)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib) \
   $(wildcard $(FLAT_CONSTRAINTS)/mso_flat.*.sdc) scripts/flat_common.tcl
 
+# The flow's nominal extraction by default; the sign-off runs' extraction of
+# each corner with FLAT_TOP_SPEF=.../%CORNER%.spef and the same for the partition
+FLAT_TOP_SPEF ?= $(BUILD)/mso_top/6_final.spef
+FLAT_SEGMENT_SPEF ?= $(BUILD)/mso_segment/6_final.spef
+
 flat_env = FLOW_DIR=flow KIT_DIR=$(BUILD)/kit FLAT_REPORTS=$(REPORTS_DIR) \
-  FLAT_TOP_NETLIST=$(BUILD)/mso_top/6_final.v FLAT_TOP_SPEF=$(BUILD)/mso_top/6_final.spef \
-  FLAT_SEGMENT_NETLIST=$(BUILD)/mso_segment/6_final.v FLAT_SEGMENT_SPEF=$(BUILD)/mso_segment/6_final.spef \
+  FLAT_TOP_NETLIST=$(BUILD)/mso_top/6_final.v FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+  FLAT_SEGMENT_NETLIST=$(BUILD)/mso_segment/6_final.v FLAT_SEGMENT_SPEF='$(FLAT_SEGMENT_SPEF)' \
   FLAT_SDC_FUNC=$(FLAT_CONSTRAINTS)/mso_flat.func.sdc FLAT_SDC_SHIFT=$(FLAT_CONSTRAINTS)/mso_flat.shift.sdc \
   FLAT_SDC_CAPTURE=$(FLAT_CONSTRAINTS)/mso_flat.capture.sdc FLAT_MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED)
 
