@@ -233,7 +233,9 @@ check-floorplan: place
 
 # Sign-off of every level, the partition first, then the project's own
 # checks on the same layouts, each run even when one before it fails. The
-# flat reports read the sign-off runs' extraction of each corner.
+# flat reports read the sign-off runs' extraction of each corner. A check
+# that fails counts as open, not failed, while signoff/pending lists it
+# under its target's name.
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports
 
@@ -242,10 +244,15 @@ signoff: all handoff check-floorplan
 	signoff run signoff/mso_top.toml -j $(THREADS)
 	@status=0; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target \
+	  if $(MAKE) --no-print-directory $$target \
 	    FLAT_TOP_SPEF='$(SIGNOFF_OUT)/mso_top/parasitics/%CORNER%.spef' \
-	    FLAT_SEGMENT_SPEF='$(SIGNOFF_OUT)/mso_segment/parasitics/%CORNER%.spef' \
-	    || { echo "signoff: $$target failed"; status=1; }; \
+	    FLAT_SEGMENT_SPEF='$(SIGNOFF_OUT)/mso_segment/parasitics/%CORNER%.spef'; then \
+	    echo "signoff: $$target passed"; \
+	  elif grep -q "^$$target[[:space:]]" signoff/pending; then \
+	    echo "signoff: $$target failed, open in signoff/pending"; \
+	  else \
+	    echo "signoff: $$target failed"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

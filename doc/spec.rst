@@ -289,6 +289,9 @@ The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
 (``test_mode`` 1, ``scan_en`` 1). In ``shift`` a test clock mux at every clock
 root selects ``scan_clk``. The partition muxes its own three clocks from its
 own ``scan_clk`` pin, and the top muxes ``core_clk`` and ``cfg_clk``.
+So the partition gives the top a timing view of each mode: in the ``func``
+views its clock pins are ``core_clk``, ``lane0_clk`` and ``lane1_clk``, and
+in the ``shift`` views ``scan_clk`` alone.
 
 Clock targets: core insertion at most 5.1 ns to every flop and SRAM and
 skew at most 0.8 ns, across the top and the four partitions, with each RAM's

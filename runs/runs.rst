@@ -142,6 +142,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.766 x 1.686
+   * - shift_views
+     - f5d1a44
+     - mso_top
+     - whole sign-off
+     - +0.631
+     - 0
+     - +0.062
+     - -
+     - 0
+     - 3.766 x 1.686
    * - floorplan_channels
      - f5d1a44
      - mso_top
@@ -157,8 +167,8 @@ Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
 full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
 *RAM clocks on the capture gate*, *Mutants: the parser's packing read two
-ways*, *Whole sign-off runs of both levels* and *Floorplan trial: narrower
-cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
+ways*, *Whole sign-off runs of both levels*, *Shift-mode views of the
+partition at the top* and *Floorplan trial: narrower cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths* and
 *Gate-level simulation from random register values*.

@@ -21,11 +21,11 @@ mso_top,core_area_um2,6.23101e+06
 mso_top,die_area_um2,6.34835e+06
 mso_top,excepted_endpoints,120
 mso_top,exceptions,11
-mso_top,hold_slack_ns,0.0669
+mso_top,hold_slack_ns,0.062204
 mso_top,max_delays_ns,6
 mso_top,period_ns,7.692
 mso_top,power_mw,177.174
 mso_top,setup_slack_ns,0.630754
 mso_top,synth_cells,12418
-mso_top,timed_endpoints,23616
+mso_top,timed_endpoints,24380
 mso_top,wire_length_um,3.62692e+06

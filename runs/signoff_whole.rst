@@ -119,7 +119,9 @@ clock in the top's shift mode. The partition's own shift mode times those
 registers on ``scan_clk``, and the flat shift and capture runs of
 ``make flat-timing`` time them across both levels (record *Flat reports of the
 routed levels*). Every other group passed, so the verdict is OPEN and the top
-is not signed off.
+is not signed off. The item was closed later by shift-mode views of the
+partition, and the top's whole run on commit 649fed9 gave SIGNOFF PASS
+(record *Shift-mode views of the partition at the top*).
 
 We tried one way round it and did not keep it. With the top's functional
 clock pins held at 0 by case analysis in the shift constraints (a tester

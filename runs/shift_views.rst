@@ -1,0 +1,86 @@
+Shift-mode views of the partition at the top
+============================================
+
+Until commit 649fed9 the top's whole sign-off run ended OPEN on one item,
+``constrained:clock/shift``. The top read the partition through one timing
+view a corner, written from the partition's functional constraints. In that
+view ``core_clk`` and ``lane0_clk`` are the partition's clock pins, and the
+top's shift constraints put no clock on them, because inside the partition
+every register then shifts on ``scan_clk`` through the partition's own clock
+muxes. We had listed the item as a limit of the sign-off command, since it
+takes a macro's Liberty by corner and not by mode.
+
+That reading was wrong. The command lets each mode name its own corners and
+takes a macro's Liberty by corner name, so two more corners give the shift
+mode views of its own. The fix has three parts:
+
+* ``flow/views.tcl`` writes the partition's views for both modes, each mode
+  and corner in a session of its own, from the mode's constraints without
+  their driving cells. In the shift views ``scan_clk`` is the only clock pin.
+* ``signoff/mso_top.toml`` lists the kit's three corners and, for the shift
+  mode alone, the slow and fast ones again as ``slow_1p08V_125C_rcmax`` and
+  ``fast_1p32V_m40C_rcmin``. These are the same libraries with the same RC;
+  the command's ``corners`` check accepted them as a slow corner with max RC
+  and a fast one with min RC.
+* The partition's entry gives the functional views for the first three
+  corners and the shift views for the other two.
+
+The layouts did not change. The functional views came out byte for byte the
+same as before.
+
+Whole runs on commit 649fed9
+----------------------------
+
+Both levels ran in full (signoff 1.6d, 8 cores, with ``--record``) from a
+checkout of 649fed9 whose build folder ``make all`` had brought up to date.
+Only the partition's shift views were new. The partition took 15 minutes and
+gave the figures of the runs on 474fe1c. The top took 19 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   PASS  constrained  19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS mso_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, item
+     - 474fe1c
+     - 649fed9
+   * - ``constrained:clock/shift``
+     - 8 clock pins without a clock (pending)
+     - pass
+   * - setup, func, slow
+     - +0.631 ns
+     - +0.631 ns
+   * - hold, func, fast
+     - +0.067 ns
+     - +0.067 ns
+   * - setup, shift, slow
+     - not recorded
+     - +6.681 ns, ``scan_in[16]`` to a scanout register's scan input
+   * - hold, shift, fast
+     - not recorded
+     - +0.062 ns, ``rxa_l3_data[18]`` to ``u_seg1/lane1_data[18]``
+   * - verdict
+     - SIGNOFF OPEN
+     - SIGNOFF PASS
+
+The shift mode's worst hold path now ends on a partition pin, which the shift
+views time against ``scan_clk``; the functional views had given those pins
+no check in shift. The shift mode is timed at the slow and fast corners, as
+the requirements ask, and no longer at the typical one, so the slack check
+has 36 items where it had 39. Coverage (99.3% of lines, 98.1% of branches),
+the mutants (28 of 30 and 19 of 20), power (177.2 mW), static drop (0.156%)
+and the other figures equal those of 474fe1c.
+
+The top's own layout flow still times its shift mode with the partition's
+functional views, since its sessions load one set of views a corner. The
+flat shift run of ``make flat-timing``, which reads the partitions'
+netlists and not their views, met setup by 6.547 ns and hold by 0.051 ns at
+the slow corner on these layouts (run on commit ea47797, with the
+partition's extraction from its sign-off run).

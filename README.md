@@ -17,24 +17,24 @@ commit 6ab222d, whose layout is that of 474fe1c.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of both levels on commit
-474fe1c, whose RTL, constraints and layouts are those of the RTL freeze at
-f5d1a44 (record *Whole sign-off runs of both levels*). The clock, Gray-bus, flat
-timing and scan figures come from the project's own reports on the same
-layouts, first made at commit 69e8e63 (records *Flat reports of the routed
-levels* and *Scan shift on the final netlists*) and made again with the same
-figures by CI on commit 5270da1. `runs/` has the table of
-runs and a record of each.
+The sign-off figures come from the whole runs of both levels on commit
+649fed9, whose RTL, constraints and layouts are those of the RTL freeze at
+f5d1a44 (records *Shift-mode views of the partition at the top* and *Whole
+sign-off runs of both levels*). The clock, Gray-bus, flat timing and scan
+figures come from the project's own reports on the same layouts, first made
+at commit 69e8e63 (records *Flat reports of the routed levels* and *Scan
+shift on the final netlists*) and made again with the same figures by CI on
+commit 5270da1. `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN, one tool row | whole `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | whole `signoff run` |
 | Testbench, 12 runs on the RTL | all pass | pass (tested in the top) | pass | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
 | Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.587 ns | +0.631 ns | sign-off `slack` |
-| Hold slack, slow, typical and fast corners | at least 0 | +0.068 ns | +0.067 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.068 ns | +0.062 ns | sign-off `slack` |
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | Line coverage and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
@@ -58,31 +58,27 @@ flat runs of `make flat-timing` cover those.
 
 ## What is closed and what is open
 
-The partition is signed off: its whole run on commit 474fe1c gave
-`SIGNOFF PASS`, as did the one before on f5d1a44. The top is **not signed
-off**: its whole run on 474fe1c gave `SIGNOFF OPEN`, with every group passing
-but one item that stands in `signoff/pending` as a limit of the sign-off
-command.
+Both levels are signed off by the sign-off command: the whole runs on commit
+649fed9 gave `SIGNOFF PASS` for the partition and for the top. The top's
+shift mode is timed with the partition's shift-mode timing views, which
+closed the one item that had kept it open (record *Shift-mode views of the
+partition at the top*). The design is not yet signed off as a whole, because
+`make signoff` also runs the project's own checks, and the four-state reset
+check on the netlists fails (below).
 
 The RTL is frozen at commit f5d1a44. Later RTL changes need a reason from a
 report, a review or a failing test, and each names it in its run record.
 
-Closed: the specification, interface and review table; the full RTL at the
-sizing parameter of 30 entries; the testbench and reference model; the
-constraints of both levels in both modes; the flow at full size from
-synthesis to GDS at both levels on the planned floorplan; DRC, LVS, timing,
-power, IR drop, equivalence, gate-level simulation, coverage and mutants in
-the sign-off command at both levels; the project's own flat timing, clock,
-Gray-bus, floorplan, scan shift and four-state reports.
+Closed: the specification, interface, review table and integration notes;
+the full RTL at the sizing parameter of 30 entries; the testbench and
+reference model; the constraints of both levels in both modes; the flow at
+full size from synthesis to GDS at both levels on the planned floorplan, and
+the hand-off views; every check of the sign-off command at both levels; the
+project's own flat timing, clock, Gray-bus, floorplan, scan shift and RTL
+four-state reports.
 
 Open:
 
-* The top's `constrained:clock/shift` item (a `tool:` row): the sign-off
-  command reads one timing view a corner for a hardened block, and the
-  partition's is its functional one, so the partition's clock pins carry no
-  clock while the top shifts. The partition's own shift mode and the flat
-  shift and capture runs time those registers instead. The same item is open
-  in the early run.
 * The top's utilization is 44.8% against 62%, because the top holds about
   12,400 cells against the planned 22,000, and the corrected planned size of
   the block is about 74,000 cells rather than 114,000 (record *Sizing run:
@@ -93,15 +89,18 @@ Open:
   top, twice the requirements' 23,000 and 22,000, so the size check passes
   against a bar that is too loose (row `limits/cells`).
 * The four-state reset check fails on the final netlists when the lane data
-  is unknown; it passes on the RTL and on the netlists with the lane data
-  held at 0 (record *Four-state reset check and elastic-buffer depths*).
+  is unknown (row `xcheck-netlist`); it passes on the RTL and on the
+  netlists with the lane data held at 0 (record *Four-state reset check and
+  elastic-buffer depths*). Lock depends on what the lanes carry, so on the
+  netlists an unknown lane makes the lock status unknown, while the RTL's
+  decoder hides it by taking its default.
 * Nine mutants survive the bench, all within the mutant bars; the record
   *Whole sign-off runs of both levels* gives each with the reason that no
   run sees it. No run corrupts a RAM word, so the line reader's parity check
   is not tested.
-* The bench's twelve runs take 30.6 s alone, but the sign-off command
-  measured 40 s inside the partition's whole run, where other checks share
-  the cores, and noted it.
+* The bench's twelve runs took 30.6 s alone on commit 474fe1c, but the
+  sign-off command measured 40 s inside the partition's whole run there,
+  where other checks shared the cores.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
@@ -129,7 +128,7 @@ Open:
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `scripts/` | the project's own checks and reports (floorplan and scan targets, route gate, flat timing, clocks, Gray buses) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -156,6 +155,12 @@ each of the project's own checks. `.ci/run` passed on a fresh clone
 of commit 5270da1 with an empty HOME in 1,075 s on 8 threads.
 
 Other targets: `make` builds every level to GDS with the partition's views
-and the pictures, `make counts` prints cell counts, `make signoff` runs the
-whole sign-off of the partition and then the top. `build/` may be a link to a
+and the pictures, `make handoff` collects the hand-off views of both levels
+(GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) under
+`build/handoff/`, and `make counts` prints cell counts. `make signoff` runs
+the whole sign-off of the partition and then the top, and then the project's
+own checks on the same layouts (equivalence, scan shift, both four-state
+reset checks and the flat reports on the sign-off runs' extraction); a check
+that fails while `signoff/pending` lists it under its name is reported as
+open. `build/` may be a link to a
 folder outside the checkout; every result is rebuilt from committed files.
