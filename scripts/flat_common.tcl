@@ -130,7 +130,8 @@ proc corner_spef {name} {
 }
 
 # Drivers without parasitics, leaving out outputs that drive no net, such
-# as the unused Q_N of the scan flops
+# as the unused Q_N of the scan flops, and input ports that reach no cell,
+# such as the unread upper write data
 proc check_annotation {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set missing {}
@@ -140,7 +141,15 @@ proc check_annotation {} {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      fail "unannotated driver $name not found"
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        fail "unannotated driver $name not found"
+      }
+      set net [get_nets -quiet -of_objects $port]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net]]} {
+        lappend missing $name
+      }
+      continue
     }
     if {[get_nets -quiet -of_objects $pin] ne ""} {
       lappend missing $name

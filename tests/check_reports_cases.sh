@@ -66,6 +66,13 @@ fails() {
 sed '0,/ sg13g2_buf_16 /s// sg13g2_nocell_16 /' "$FLAT_TOP_NETLIST" > "$work/missing_cell.v"
 awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
   "$FLAT_SEGMENT_SPEF" > "$work/half_nets.spef"
+port_net=$(awk '/^\*[0-9]+ axi_wdata\[0\]$/ { print $1; exit }' "$FLAT_TOP_SPEF")
+if [ -z "$port_net" ]; then
+  echo "check_reports_cases: no net of axi_wdata[0] in $FLAT_TOP_SPEF"
+  exit 1
+fi
+awk -v net="$port_net" '$1 == "*D_NET" { skip = ($2 == net) } !skip { print } $1 == "*END" { skip = 0 }' \
+  "$FLAT_TOP_SPEF" > "$work/port_unannotated.spef"
 if ! env CASE_ODB="$FLAT_SEGMENT_ODB" CASE_NETLIST="$work/delayed_bit.v" \
     $PNR -no_splash -no_init -threads 2 -exit $cases/gray_report/delay_bit.tcl > "$work/delayed_bit.log" 2>&1; then
   echo "check_reports_cases: the delayed Gray bit case could not be made, see $work/delayed_bit.log"
@@ -76,6 +83,8 @@ fi
 fails missing_cell flat_timing "unresolved" FLAT_TOP_NETLIST="$work/missing_cell.v"
 fails missing_spef flat_timing "cannot read" FLAT_SEGMENT_SPEF="$work/no_such.spef"
 fails half_nets flat_timing "nets without parasitics" FLAT_SEGMENT_SPEF="$work/half_nets.spef"
+fails port_unannotated flat_timing "nets without parasitics" FLAT_TOP_SPEF="$work/port_unannotated.spef"
+fails corner_spef flat_timing "cannot read" FLAT_SEGMENT_SPEF="$work/no_such/%CORNER%.spef"
 fails no_paths flat_timing "no constrained path" FLAT_SDC_FUNC=$cases/flat_timing/no_paths.func.sdc
 fails unlisted_slack flat_timing "known misses do not name" FLAT_SDC_FUNC=$cases/flat_timing/tight.func.sdc
 if run listed_slack flat_timing FLAT_SDC_FUNC=$cases/flat_timing/tight.func.sdc \
