@@ -188,3 +188,57 @@ The largest figures belong to the elastic buffers' read pointers, from the
 core clock into lane 0. Every bus meets both limits. In the bad case, four
 delay cells on one bit of the elastic buffer's write pointer raised that bus
 to 2.7 ns of spread, and the script failed.
+
+On the sign-off runs' extraction
+--------------------------------
+
+``make signoff`` runs the three scripts on the parasitics that the sign-off
+runs extract for each corner (slow with max RC, fast with min RC), in place
+of the flow's one nominal extraction. We ran them so on commit 4793624,
+with the extraction of the whole runs on 649fed9, whose layouts are the
+ones above. The sign-off extraction leaves out the nets of input ports that
+reach no cell, which the annotation check first took for missing nets; it
+now counts a port only when its net reaches a cell, and a new bad case
+checks that a read port without parasitics still fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nominal extraction
+     - Sign-off extraction
+     - Limit
+   * - flat setup, func, slow
+     - +0.613 ns
+     - +0.631 ns
+     - at least 0
+   * - flat hold, every mode and corner
+     - +0.089 ns
+     - +0.067 ns (func and shift, fast)
+     - at least 0
+   * - flat setup, shift and capture, slow
+     - +6.547 ns
+     - +6.378 ns
+     - at least 0
+   * - core insertion, latest sink, slow
+     - 2.540 ns
+     - 2.641 ns
+     - at most 5.1 ns
+   * - core skew, flops and RAMs
+     - 0.544 ns
+     - 0.564 ns
+     - at most 0.8 ns
+   * - lane insertion and skew, worst
+     - 2.072, 0.121 ns
+     - 2.144, 0.122 ns
+     - 2.7, 0.5 ns
+   * - Gray bus spread and delay, worst
+     - 0.679, 1.159 ns
+     - 0.738, 1.208 ns
+     - 1.0, 6.0 ns
+
+Every figure is met. The flat func setup and hold now equal the top's
+sign-off slack (+0.631 ns and +0.067 ns), since both read the same
+parasitics. The RAM clocks lead their capture registers by 0.372 to 0.478 ns
+at the slow corner and 0.135 to 0.193 ns at the fast one, close to the
+figures on the nominal extraction.

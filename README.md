@@ -20,11 +20,12 @@ commit 6ab222d, whose layout is that of 474fe1c.
 The sign-off figures come from the whole runs of both levels on commit
 649fed9, whose RTL, constraints and layouts are those of the RTL freeze at
 f5d1a44 (records *Shift-mode views of the partition at the top* and *Whole
-sign-off runs of both levels*). The clock, Gray-bus, flat timing and scan
-figures come from the project's own reports on the same layouts, first made
-at commit 69e8e63 (records *Flat reports of the routed levels* and *Scan
-shift on the final netlists*) and made again with the same figures by CI on
-commit 5270da1. `runs/` has the table of runs and a record of each.
+sign-off runs of both levels*). The clock, Gray-bus and flat timing figures
+come from the project's own reports on commit 4793624, on the same layouts
+with the parasitics of those sign-off runs (record *Flat reports of the
+routed levels*, which also gives the figures on the flow's own extraction).
+The scan figures come from the same commit (record *Scan shift on the final
+netlists*). `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -38,11 +39,11 @@ commit 5270da1. `runs/` has the table of runs and a record of each.
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | Line coverage and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Core clock insertion | at most 5.1 ns | 2.540 ns slow across both levels | | `make clock-report` |
-| Core clock skew | at most 0.8 ns | 0.544 ns with the RAMs, 0.291 ns among flops | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.072 ns, 0.121 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.679 ns, 1.159 ns | | `make gray-report` |
-| Flat setup and hold, three modes, both corners | at least 0 | +0.613 ns, +0.089 ns | | `make flat-timing` |
+| Core clock insertion | at most 5.1 ns | 2.641 ns slow across both levels | | `make clock-report` |
+| Core clock skew | at most 0.8 ns | 0.564 ns with the RAMs, 0.297 ns among flops | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.144 ns, 0.122 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.738 ns, 1.208 ns | | `make gray-report` |
+| Flat setup and hold, three modes, both corners | at least 0 | +0.631 ns, +0.067 ns | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck-netlist` |
 | Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan` |
