@@ -154,18 +154,22 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(BUILD)/mso_segment/2_floorplan.lef: $(call floorplan_out,mso_segment)
 $(SEGMENT_GDS): $(call final_out,mso_segment)
 
-# Partition views for the top, one corner and one mode a session. The top
-# is timed with the functional views in its func mode and with the shift
-# views in its shift mode.
+# Timing views of a level, one corner and one mode a session
+define view_steps
+	$(call layout_step,$(1),7_views_slow,flow/views.tcl,slow,func)
+	$(call layout_step,$(1),7_views_typ,flow/views.tcl,typ,func)
+	$(call layout_step,$(1),7_views_fast,flow/views.tcl,fast,func)
+	$(call layout_step,$(1),7_views_shift_slow,flow/views.tcl,slow,shift)
+	$(call layout_step,$(1),7_views_shift_typ,flow/views.tcl,typ,shift)
+	$(call layout_step,$(1),7_views_shift_fast,flow/views.tcl,fast,shift)
+endef
+
+# Partition views for the top, which is timed with the functional views in
+# its func mode and with the shift views in its shift mode
 $(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call level_inputs,mso_segment) flow/views.tcl FORCE
 	$(stamp)
 $(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
-	$(call layout_step,mso_segment,7_views_slow,flow/views.tcl,slow,func)
-	$(call layout_step,mso_segment,7_views_typ,flow/views.tcl,typ,func)
-	$(call layout_step,mso_segment,7_views_fast,flow/views.tcl,fast,func)
-	$(call layout_step,mso_segment,7_views_shift_slow,flow/views.tcl,slow,shift)
-	$(call layout_step,mso_segment,7_views_shift_typ,flow/views.tcl,typ,shift)
-	$(call layout_step,mso_segment,7_views_shift_fast,flow/views.tcl,fast,shift)
+	$(call view_steps,mso_segment)
 $(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib): \
   $(BUILD)/mso_segment/views/mso_segment.lef
 
@@ -175,12 +179,7 @@ TOP_VIEW_INPUTS := $(call final_out,mso_top) $(call level_inputs,mso_top) flow/v
 $(BUILD)/mso_top/views.stamp: $(TOP_VIEW_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/mso_top/views/mso_top.lef: $(BUILD)/mso_top/views.stamp
-	$(call layout_step,mso_top,7_views_slow,flow/views.tcl,slow,func)
-	$(call layout_step,mso_top,7_views_typ,flow/views.tcl,typ,func)
-	$(call layout_step,mso_top,7_views_fast,flow/views.tcl,fast,func)
-	$(call layout_step,mso_top,7_views_shift_slow,flow/views.tcl,slow,shift)
-	$(call layout_step,mso_top,7_views_shift_typ,flow/views.tcl,typ,shift)
-	$(call layout_step,mso_top,7_views_shift_fast,flow/views.tcl,fast,shift)
+	$(call view_steps,mso_top)
 
 # Hand-off views of both levels: GDS, abstract, Liberty by mode and corner,
 # netlist, parasitics and constraints

@@ -24,8 +24,8 @@ sign-off runs of both levels*). The clock, Gray-bus and flat timing figures
 come from the project's own reports on commit 4793624, on the same layouts
 with the parasitics of those sign-off runs (record *Flat reports of the
 routed levels*, which also gives the figures on the flow's own extraction).
-The scan figures come from the same commit (record *Scan shift on the final
-netlists*). `runs/` has the table of runs and a record of each.
+The scan figures come from the run of the own checks on commit bdc7c30, on
+the same layouts (record *Scan shift on the final netlists*). `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
