@@ -14,7 +14,9 @@ Inputs
 The run read the netlists and chain reports that the flow had left in the
 build folder for commit 69e8e63. The two layouts before it (top netlist SHA-1
 ``1e0a2811`` and ``2567a825``) gave the same chain lengths and the same
-results.
+results. The run of the own checks on commit bdc7c30, on the layouts of the
+RTL freeze (top netlist SHA-1 ``06c92642``), measured the same 20 lengths
+again, all passing.
 
 .. list-table::
    :header-rows: 1
