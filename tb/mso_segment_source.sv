@@ -26,7 +26,9 @@ module mso_segment_source #(
   int active_line;
   bit line_active;
   bit line_dense;
+  bit line_full_rate;
   bit line_no_video;
+  int be_position;
   int position;
 
   // Active region
@@ -47,6 +49,8 @@ module mso_segment_source #(
 
   function automatic void start_line(int line);
     line_record_t record;
+    bit after_late_line;
+    after_late_line = line_full_rate && be_position != BE_POSITION;
     line_global = line;
     line_length = int'(line_first_symbol(line + 1) - line_first_symbol(line));
     frame = line / vtotal();
@@ -59,13 +63,20 @@ module mso_segment_source #(
     unit_data = 0;
     bytes_sent = 0;
     line_dense = 0;
+    line_full_rate = 0;
     line_no_video = 0;
+    be_position = BE_POSITION;
     for (int i = 0; i < injections[SEGMENT].size(); i++)
       if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline) begin
         if (injections[SEGMENT][i].kind == INJECT_DENSE_LINE)
           line_dense = 1;
+        if (injections[SEGMENT][i].kind == INJECT_FULL_RATE_LINE)
+          line_full_rate = 1;
         if (injections[SEGMENT][i].kind == INJECT_NO_VIDEO && !line_active && vline > 1)
           line_no_video = 1;
+        // The last full-rate data symbol ends the line period
+        if (injections[SEGMENT][i].kind == INJECT_LATE_ACTIVE && line_active)
+          be_position = line_length - 1 - FULL_RATE_SYMBOLS;
       end
     if (line_active) begin
       if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
@@ -76,8 +87,11 @@ module mso_segment_source #(
       record.damaged = 0;
       record.uncertain = 0;
       // Transfer units without fill bring the line in faster than the core
-      // reads it, so the elastic buffer overflows and the line is lost
-      record.damaged = line_dense;
+      // reads it, so the elastic buffer overflows and the line is lost. A
+      // full-rate line leaves about 18 entries in the buffer, which it holds,
+      // but a second one straight behind it brings some 36 entries more than
+      // the core clock takes, and that line is lost.
+      record.damaged = line_dense || (line_full_rate && after_late_line);
       line_log[SEGMENT][line_key(frame, active_line)] = record;
     end
   endfunction
@@ -139,12 +153,17 @@ module mso_segment_source #(
       end else if (position == UNUSED_K_POSITION) begin
         control = 1;
         value[0] = SYMBOL_UNUSED_K;
-      end else if ((line_active || line_no_video) && position == BE_POSITION) begin
+      end else if ((line_active || line_no_video) && position == be_position) begin
         control = 1;
         value[0] = SYMBOL_BE;
-      end else if ((line_active || line_no_video) && position > BE_POSITION && bytes_sent < BYTES_PER_LANE) begin
+      end else if ((line_active || line_no_video) && position > be_position && bytes_sent < BYTES_PER_LANE) begin
         if (unit_position == 0) begin
-          unit_data = line_dense ? TRANSFER_UNIT : transfer_unit_data(frame, SEGMENT, active_line, unit);
+          if (line_dense)
+            unit_data = TRANSFER_UNIT;
+          else if (line_full_rate)
+            unit_data = FULL_RATE_UNIT_DATA;
+          else
+            unit_data = transfer_unit_data(frame, SEGMENT, active_line, unit);
           if (unit_data > BYTES_PER_LANE - bytes_sent)
             unit_data = BYTES_PER_LANE - bytes_sent;
         end
@@ -209,7 +228,7 @@ module mso_segment_source #(
       for (int i = 0; i < injections[SEGMENT].size(); i++) begin
         if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
           case (injections[SEGMENT][i].kind)
-            INJECT_DENSE_LINE, INJECT_NO_VIDEO: ;
+            INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE: ;
             INJECT_DROP_CONTROL: drop = 1;
             INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
             default: disparity_error[injections[SEGMENT][i].lane] = 1;
@@ -399,7 +418,9 @@ module mso_segment_source #(
     line_global = -1;
     line_silent = 0;
     line_dense = 0;
+    line_full_rate = 0;
     line_no_video = 0;
+    be_position = BE_POSITION;
     group_bits[0] = '0;
     group_bits[1] = '0;
     wait (sources_configured);

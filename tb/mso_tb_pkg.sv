@@ -10,6 +10,9 @@ package mso_tb_pkg;
   localparam int SDP_POSITION = 40;
   localparam int SDP_SPACING = 21;
   localparam int SDP_COUNT = 4;
+  // Transfer units of 60 data symbols carry one pair a lane clock
+  localparam int FULL_RATE_UNIT_DATA = 60;
+  localparam int FULL_RATE_SYMBOLS = (BYTES_PER_LANE / FULL_RATE_UNIT_DATA - 1) * TRANSFER_UNIT + FULL_RATE_UNIT_DATA;
   // Every byte of Nvid and of Mvid is nonzero
   localparam int NVID = 24'hC35A27;
   localparam int HTOTAL = 1000;
@@ -32,7 +35,9 @@ package mso_tb_pkg;
     INJECT_DISPARITY_ERROR,
     INJECT_DROP_CONTROL,
     INJECT_DENSE_LINE,
-    INJECT_NO_VIDEO
+    INJECT_NO_VIDEO,
+    INJECT_FULL_RATE_LINE,
+    INJECT_LATE_ACTIVE
   } inject_kind_t;
 
   typedef struct {

@@ -1152,6 +1152,7 @@ package mso_test_pkg;
     // on free-run timing after the time-out. The panel then acquires both.
     task automatic run_reset_lanes();
       int locked_before;
+      int frame;
       default_sources(3);
       bring_up(3, 4, 2600);
       wait_locked_frames(1);
@@ -1162,6 +1163,29 @@ package mso_test_pkg;
       check_panel_registers();
       for (int s = 0; s < SEGMENTS; s++)
         check_segment_status(s);
+
+      // Lines at one pair a lane clock. The elastic buffer must carry one such
+      // line whole on segment 1. Segment 3 sends two, line 0 as late as it can
+      // go so that line 1 follows at once, and the buffer must lose line 1.
+      frame = source_frame_at(0, $realtime) + 1;
+      inject(1, frame, VBLANK_LINES, -1, 0, INJECT_FULL_RATE_LINE);
+      inject(3, frame, VBLANK_LINES, -1, 0, INJECT_LATE_ACTIVE);
+      inject(3, frame, VBLANK_LINES, -1, 0, INJECT_FULL_RATE_LINE);
+      inject(3, frame, VBLANK_LINES + 1, -1, 0, INJECT_FULL_RATE_LINE);
+      clear_irq();
+      do
+        wait_frame_mode();
+      while (current_source_frame < frame && current_mode == MODE_LOCKED);
+      if (current_mode != MODE_LOCKED)
+        fail("the panel left the source before the full-rate lines");
+      wait_line(source_vactive - 1);
+      wait_clocks(PAIRS_PER_LINE + 20);
+      reg_check(REG_SEGMENT_STATUS + 12'(64 + 4 * STATUS_STATE), 32'd0, 32'h0000_0018,
+                "segment 1 STATE after a full-rate line: no ERROR or ELASTIC_OVERFLOW");
+      reg_check(REG_SEGMENT_STATUS + 12'(192 + 4 * STATUS_STATE), 32'h0000_0018, 32'h0000_0018,
+                "segment 3 STATE after two full-rate lines: ERROR and ELASTIC_OVERFLOW");
+      reg_check(REG_STATUS, 32'h0000_0800, 32'h0000_0F00, "STATUS.SEG_ERROR after the full-rate lines");
+      check_irq(32'h0000_0008, 32'h0000_000A, "IRQ_STATUS after the full-rate lines");
     endtask
 
     //--------------------------------------------------------------------------
