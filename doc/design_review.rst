@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases R11 to R14. Each row gives the failing
+second reading of the plan added cases R11 to R14, and a probe run of the
+bench after the RTL freeze added R15. Each row gives the failing
 case, its severity, the fix that the plan and the specification now carry, and
 the test or run that covers it. The last column says where that test stands.
 
@@ -86,3 +87,8 @@ the test or run that covers it. The last column says where that test stands.
      - medium
      - A flat capture timing run with ``scan_clk`` everywhere and no functional crossing exceptions, in the project's own timing scripts.
      - ``make flat-timing`` on the layout of commit 69e8e63: the capture mode meets setup (+6.633 ns) and hold (+0.089 ns) at both corners, and paths across the partitions' pins keep at least 0.149 ns of hold at the fast corner, so no repair was needed. Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.
+   * - R15
+     - A lane reset in mid-frame. The descramblers restart from their seed while the source's scrambler runs on, so until the next SR every VB-ID and data byte is garbage. A garbage VB-ID that reads as blanking sets the line count, and later garbage lines were delivered and shown as the next frame's line 0; a garbage attribute set could also be stored and give lock.
+     - high
+     - The stream parser takes a blanking VB-ID, and stores an attribute set, only after an SR since its lane reset (record *Lines after a lane reset in mid-frame*).
+     - Bench run ``reset_lanes`` with a lane reset in mid-frame; see the record for its result.

@@ -216,8 +216,12 @@ Line numbers
 
 A segment numbers the active lines of each frame from 0, counting line
 periods from the first active one after vertical blanking. A VB-ID with bit 3
-set counts as blanking. After a lane reset, and after alignment is lost, no
-line is delivered until a blanking VB-ID has been seen.
+set counts as blanking. After alignment is lost, no line is delivered until
+a blanking VB-ID has been seen. After a lane reset the descramblers start
+from their seed while the source's scrambler runs on, so data symbols are
+meaningless until the next SR: no line is delivered until an SR and then a
+blanking VB-ID have been seen, and no attribute set is stored before that
+SR.
 
 The segment learns the line period, in lane clocks, once two consecutive
 BS-to-BS times agree within 2 clocks. When no BS or SR arrives within 2 lane
@@ -235,7 +239,7 @@ Line framing is held when two BS in a row came on time, and dropped after two
 missed line periods in a row. A BS off time changes neither. A segment is
 locked while both lanes have found BS at the same symbol after deskew, its
 line framing is held, and it has received the main stream attributes since
-its lane reset. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
+the first SR after its lane reset. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
 deskew that no longer matches, or on a lane reset.
 
 Scanout

@@ -47,6 +47,7 @@ module stream_parser (
 
   // Classified symbols
   logic [3:0]  is_start;
+  logic [3:0]  is_sr;
   logic [3:0]  is_be;
   logic [3:0]  is_fs;
   logic [3:0]  is_fe;
@@ -74,6 +75,8 @@ module stream_parser (
   logic                          parity_next;
   logic [mso_pkg::LINE_BITS-1:0] line_count;
   logic                          count_valid;
+  logic                          descrambled;
+  logic                          descrambled_next;
   number_step_t                  number_step;
 
   // Attribute state
@@ -139,6 +142,7 @@ module stream_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       is_start <= '0;
+      is_sr <= '0;
       is_be <= '0;
       is_fs <= '0;
       is_fe <= '0;
@@ -159,6 +163,7 @@ module stream_parser (
         symbol0 = lane0_symbols[10*i+:10];
         symbol1 = lane1_symbols[10*i+:10];
         is_start[i] <= symbol0 == {2'b01, mso_pkg::SYM_BS} || symbol0 == {2'b01, mso_pkg::SYM_SR};
+        is_sr[i] <= symbol0 == {2'b01, mso_pkg::SYM_SR};
         is_be[i] <= symbol0 == {2'b01, mso_pkg::SYM_BE};
         is_fs[i] <= symbol0 == {2'b01, mso_pkg::SYM_FS};
         is_fe[i] <= symbol0 == {2'b01, mso_pkg::SYM_FE};
@@ -197,7 +202,11 @@ module stream_parser (
     keep_next = '0;
     header_next = 1'b0;
     header_parity_next = parity;
+    descrambled_next = descrambled;
     for (int i = 0; i < 4; i++) begin
+      // The descramblers restart from their seed at a lane reset, so data
+      // symbols mean nothing until the source's next SR
+      if (is_sr[i]) descrambled_next = 1'b1;
       if (line_starts[i]) begin
         header_position_next = 2'd1;
         open = 1'b0;
@@ -208,12 +217,13 @@ module stream_parser (
         number_step = NUMBER_NEXT;
       end else if (header_position_next != 2'd0) begin
         // VB-ID, Mvid and Maud
-        // A line opens only once a blanking VB-ID has set the line count
-        // since reset, and a blanking line makes the next line number 0.
+        // A line opens only once a blanking VB-ID after an SR has set the
+        // line count since reset, and a blanking line makes the next line
+        // number 0.
         if (header_position_next == 2'd1) begin
           open = vbid_active[i] && aligned_word && count_valid;
           parity_next = vbid_parity[i];
-          if (vbid_blank[i]) number_step = NUMBER_BLANK;
+          if (vbid_blank[i] && descrambled_next) number_step = NUMBER_BLANK;
         end
         header_position_next = header_position_next + 2'd1;
       end else begin
@@ -242,7 +252,7 @@ module stream_parser (
             end
             collected = collected + 4'd1;
           end else begin
-            attribute_done = is_se[i] && collected == 4'd15;
+            attribute_done = is_se[i] && collected == 4'd15 && descrambled_next;
             collecting = 1'b0;
           end
         end
@@ -274,6 +284,7 @@ module stream_parser (
       parity <= 1'b0;
       line_count <= '0;
       count_valid <= 1'b0;
+      descrambled <= 1'b0;
       ss_seen <= 1'b0;
       attribute_open <= 1'b0;
       attribute_count <= '0;
@@ -300,6 +311,7 @@ module stream_parser (
         default: ;
       endcase
       if (number_step == NUMBER_BLANK) count_valid <= 1'b1;
+      descrambled <= descrambled_next;
       ss_seen <= ss_seen_next;
       attribute_open <= attribute_open_next;
       attribute_count <= attribute_count_next;
