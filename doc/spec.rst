@@ -13,9 +13,12 @@ What is seen at the ports and registers, with every outcome that a test can
 check, is in the interface document (*Yamdrok-MSO interface*). This document
 explains how the block is built and derives its main sizes and margins.
 
-The RTL is frozen at commit f5d1a44, on which both levels made their whole
+The RTL was frozen at commit f5d1a44, on which both levels made their whole
 sign-off runs. A later RTL change needs a reason from a report, a review or a
-failing test, and its run record gives that reason.
+failing test, and its run record gives that reason. There has been one: at
+commit 89ed052 the stream parser waits for an SR after a lane reset before it
+delivers lines or stores attributes (record *Lines after a lane reset in
+mid-frame*).
 
 Levels
 ------
