@@ -129,13 +129,32 @@ proc is_first_sync_stage {inst} {
   return [string match "*sync_meta*" [$inst getName]]
 }
 
+# Index of the last flop that is no synchronizer's first stage
+proc safe_tail {members} {
+  set index [expr {[llength $members] - 1}]
+  while {$index > 0 && [is_first_sync_stage [lindex $members $index]]} {
+    incr index -1
+  }
+  return $index
+}
+
+proc move_to_end {items index} {
+  return [linsert [lreplace $items $index $index] end [lindex $items $index]]
+}
+
 # Chains of near-equal length over the domain-ordered flops
 proc plan_scan_chains {domains chain_count strip direction} {
   set sequence {}
   set labels {}
   set reverse 1
   foreach {domain members} $domains {
-    foreach inst [serpentine $members $strip $direction $reverse] {
+    set ordered [serpentine $members $strip $direction $reverse]
+
+    # A domain never ends on a synchronizer's first stage either, which
+    # would then feed the lockup latch
+    set ordered [move_to_end $ordered [safe_tail $ordered]]
+
+    foreach inst $ordered {
       lappend sequence $inst
       lappend labels $domain
     }
@@ -151,17 +170,9 @@ proc plan_scan_chains {domains chain_count strip direction} {
     set member_labels [lrange $labels $start $end]
 
     # A chain never ends on a synchronizer's first stage
-    set last [expr {[llength $members] - 1}]
-    set swap $last
-    while {$swap > 0 && [is_first_sync_stage [lindex $members $swap]]} {
-      incr swap -1
-    }
-    if {$swap != $last} {
-      set tail [lindex $members $swap]
-      set tail_label [lindex $member_labels $swap]
-      set members [linsert [lreplace $members $swap $swap] end $tail]
-      set member_labels [linsert [lreplace $member_labels $swap $swap] end $tail_label]
-    }
+    set tail [safe_tail $members]
+    set members [move_to_end $members $tail]
+    set member_labels [move_to_end $member_labels $tail]
     lappend chains [list $members $member_labels]
     set start [expr {$end + 1}]
   }
