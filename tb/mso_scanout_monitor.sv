@@ -144,6 +144,15 @@ module mso_scanout_monitor (
         if (gap < expected - 2 || gap > expected + 2)
           fail($sformatf("free-run blanking after locked frame lasted %0d clocks from the last line start, expected %0d",
                          gap, expected));
+    end else if (previous_timed_out) begin
+      // A frame that timed out ends with the free-run blanking, and the panel
+      // may acquire the source at its end
+      gap = frame_start_cycle - previous_last_line_cycle;
+      expected = longint'(1 + previous_timing.fr_frame_lines - previous_timing.vactive) * period;
+      $display("NOTE: locked frame starts %0d clocks after the last line of a frame that timed out", gap);
+      if (gap < expected || gap > expected + previous_timing.line_timeout + 2)
+        fail($sformatf("locked frame started %0d clocks after the last line of a timed-out frame, outside %0d to %0d",
+                       gap, expected, expected + previous_timing.line_timeout));
     end else begin
       gap = frame_start_cycle - previous_last_line_cycle;
       if (gap > previous_timing.line_timeout + 2)

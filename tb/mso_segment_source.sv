@@ -28,6 +28,7 @@ module mso_segment_source #(
   bit line_dense;
   bit line_full_rate;
   bit line_no_video;
+  bit line_no_sr;
   int be_position;
   int position;
 
@@ -65,6 +66,7 @@ module mso_segment_source #(
     line_dense = 0;
     line_full_rate = 0;
     line_no_video = 0;
+    line_no_sr = 0;
     be_position = BE_POSITION;
     for (int i = 0; i < injections[SEGMENT].size(); i++)
       if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline) begin
@@ -74,6 +76,9 @@ module mso_segment_source #(
           line_full_rate = 1;
         if (injections[SEGMENT][i].kind == INJECT_NO_VIDEO && !line_active && vline > 1)
           line_no_video = 1;
+        // A frame may start with BS, since SR is due only every 512 line periods
+        if (injections[SEGMENT][i].kind == INJECT_NO_SR && vline == 0)
+          line_no_sr = 1;
         // The last full-rate data symbol ends the line period
         if (injections[SEGMENT][i].kind == INJECT_LATE_ACTIVE && line_active)
           be_position = line_length - 1 - FULL_RATE_SYMBOLS;
@@ -136,8 +141,8 @@ module mso_segment_source #(
       // Symbol of the line period
       if (position == 0) begin
         control = 1;
-        value[0] = (vline == 0) ? SYMBOL_SR : SYMBOL_BS;
-        if (vline == 0) begin
+        value[0] = (vline == 0 && !line_no_sr) ? SYMBOL_SR : SYMBOL_BS;
+        if (vline == 0 && !line_no_sr) begin
           kind = EVENT_SCRAMBLER_RESET;
           key = frame;
         end else if (line_active) begin
@@ -228,7 +233,7 @@ module mso_segment_source #(
       for (int i = 0; i < injections[SEGMENT].size(); i++) begin
         if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
           case (injections[SEGMENT][i].kind)
-            INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE: ;
+            INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE, INJECT_NO_SR: ;
             INJECT_DROP_CONTROL: drop = 1;
             INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
             default: disparity_error[injections[SEGMENT][i].lane] = 1;
@@ -420,6 +425,7 @@ module mso_segment_source #(
     line_dense = 0;
     line_full_rate = 0;
     line_no_video = 0;
+    line_no_sr = 0;
     be_position = BE_POSITION;
     group_bits[0] = '0;
     group_bits[1] = '0;

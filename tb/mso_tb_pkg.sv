@@ -37,7 +37,8 @@ package mso_tb_pkg;
     INJECT_DENSE_LINE,
     INJECT_NO_VIDEO,
     INJECT_FULL_RATE_LINE,
-    INJECT_LATE_ACTIVE
+    INJECT_LATE_ACTIVE,
+    INJECT_NO_SR
   } inject_kind_t;
 
   typedef struct {

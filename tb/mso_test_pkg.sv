@@ -1085,6 +1085,7 @@ package mso_test_pkg;
       bit answered;
       int other;
       int frame;
+      int timeouts_before;
       wait_line(1);
       for (int s = 2 * link; s < 2 * link + 2; s++)
         for (int k = 0; k < 16; k++)
@@ -1115,6 +1116,7 @@ package mso_test_pkg;
       other = 1 - link;
       locked_watch_mask = (other == 0) ? 4'b0011 : 4'b1100;
       locked_watch_value = 4'hF;
+      timeouts_before = timeouts_seen;
       set_link_reset(link, 0);
       #(150.0);
       set_link_reset(link, 1);
@@ -1146,6 +1148,118 @@ package mso_test_pkg;
       locked_watch_mask = 4'd0;
       if (bus.sts_locked != 4'hF)
         fail($sformatf("sts_locked %04b: the link did not lock again", bus.sts_locked));
+
+      // Link A: the next frame's line 0 comes well within LINE_TIMEOUT, so
+      // the panel shows the lost line blank and stays locked
+      if (link == 0) begin
+        wait_frame_mode();
+        if (timeouts_seen != timeouts_before || current_mode != MODE_LOCKED)
+          fail("the panel timed out on the line lost to the reset of link A");
+      end
+    endtask
+
+    function automatic bit sync_sent(int segment, int frame);
+      return scrambler_reset_log[segment].exists(frame) && scrambler_reset_log[segment][frame].lanes == 3;
+    endfunction
+
+    // Link A reset in the middle of line 1 of a locked frame. Its next frame
+    // starts with BS, so the descramblers stay out of step with the source
+    // for more than a frame, and the link's segments must deliver no line,
+    // store no attributes and stay unlocked until the SR after that.
+    task automatic lane_reset_mid_frame();
+      logic [11:0] base;
+      logic [31:0] counts [2];
+      real reset_ns;
+      real check_ns;
+      int frame;
+      int shown;
+      int waited;
+
+      wait_line(0);
+      frame = source_frame_at(0, $realtime);
+      for (int s = 0; s < 2; s++)
+        inject(s, frame + 1, 0, -1, 0, INJECT_NO_SR);
+      clear_irq();
+
+      // Reset
+      reset_ns = line_start_ns(0, frame, 1) + 0.5 * line_period_ns;
+      if (reset_ns < $realtime)
+        fail("the lane reset came after the middle of line 1");
+      else
+        #(reset_ns - $realtime);
+      locked_watch_mask = 4'b1100;
+      locked_watch_value = 4'hF;
+      set_link_reset(0, 0);
+      #(150.0);
+      set_link_reset(0, 1);
+      if (current_mode != MODE_LOCKED || current_source_frame != frame)
+        fail($sformatf("the lane reset came in source frame %0d, the panel shows frame %0d in mode %0d", frame,
+                       current_source_frame, current_mode));
+
+      // Lock lost
+      wait_clocks(20);
+      if (bus.sts_locked != 4'b1100)
+        fail($sformatf("sts_locked %04b after the lane reset in mid-frame", bus.sts_locked));
+      locked_watch_mask = 4'hF;
+      locked_watch_value = 4'b1100;
+      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE after the lane reset in mid-frame");
+      clear_irq();
+      for (int s = 0; s < 2; s++)
+        reg_read(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_COUNTS), counts[s]);
+
+      // No attributes from the frame without SR
+      check_ns = line_start_ns(0, frame + 1, 1 - VBLANK_LINES) + 1000.0;
+      #(check_ns - $realtime);
+      for (int s = 0; s < 2; s++) begin
+        base = REG_SEGMENT_STATUS + 12'(64 * s);
+        reg_check(base + 12'(4 * STATUS_STATE), 32'd0, 32'h0000_0005,
+                  $sformatf("segment %0d STATE before the SR: LOCKED or MSA_VALID set", s));
+        reg_check(base + 12'(4 * STATUS_MVID), 32'(mvid_sent_before(s, reset_ns)), 32'hFFFF_FFFF,
+                  $sformatf("segment %0d MVID before the SR", s));
+        reg_check(base + 12'(4 * STATUS_NVID), 32'(NVID), 32'hFFFF_FFFF, $sformatf("segment %0d NVID before the SR", s));
+        reg_check(base + 12'(4 * STATUS_MSA_TOTAL), {16'(vtotal()), 16'(HTOTAL)}, 32'hFFFF_FFFF,
+                  $sformatf("segment %0d MSA_TOTAL before the SR", s));
+        reg_check(base + 12'(4 * STATUS_MSA_ACTIVE), {16'(source_vactive), 16'(COLUMNS_PER_SEGMENT)}, 32'hFFFF_FFFF,
+                  $sformatf("segment %0d MSA_ACTIVE before the SR", s));
+      end
+      check_irq(32'd0, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE before the SR");
+
+      // Lock regained after the SR
+      waited = 0;
+      while (!(sync_sent(0, frame + 2) && sync_sent(1, frame + 2)) && waited < 40000) begin
+        wait_clocks(10);
+        waited += 10;
+      end
+      if (waited >= 40000)
+        fail("the source sent no SR after the frame without one");
+      locked_watch_mask = 4'b1100;
+
+      // No header delivered before the SR. The panel has given up the source
+      // by now, so a line would show in COUNTS and not at the scanout.
+      for (int s = 0; s < 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_COUNTS), counts[s], 32'hFFFF_FFFF,
+                  $sformatf("segment %0d COUNTS from the lane reset to the SR", s));
+      for (int i = 0; i < 100 && bus.sts_locked != 4'hF; i++)
+        wait_clocks(100);
+      if (bus.sts_locked != 4'hF)
+        fail($sformatf("sts_locked %04b: link A did not lock again after the SR", bus.sts_locked));
+      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE as link A locked again");
+      for (int s = 0; s < 2; s++)
+        reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), 32'h0000_0007, 32'h0000_0007,
+                  $sformatf("segment %0d STATE after the SR: LOCKED, ALIGNED and MSA_VALID", s));
+
+      // A whole frame from that SR on
+      wait_locked_frames(locked_frames + 1);
+      shown = current_source_frame;
+      if (shown < frame + 2)
+        fail($sformatf("the panel locked to source frame %0d, before the SR of frame %0d", shown, frame + 2));
+      wait_line(source_vactive - 1);
+      for (int s = 0; s < 2; s++)
+        for (int line = 0; line < source_vactive; line++)
+          if (line_expectation(s, shown, line) != EXPECT_SOURCE)
+            fail($sformatf("segment %0d line %0d of source frame %0d was not sent whole", s, line, shown));
+      locked_watch_mask = 4'd0;
+      check_panel_registers();
     endtask
 
     // Link A alone while the panel is locked, and link B alone while it runs
@@ -1163,6 +1277,7 @@ package mso_test_pkg;
       check_panel_registers();
       for (int s = 0; s < SEGMENTS; s++)
         check_segment_status(s);
+      lane_reset_mid_frame();
 
       // Lines at one pair a lane clock. The elastic buffer must carry one such
       // line whole on segment 1. Segment 3 sends two, line 0 as late as it can
