@@ -36,4 +36,20 @@ proc buffer_all_ports {} {
       }
     }
   }
+
+  # scan_clk is no clock in the functional constraints, so buffer_ports
+  # gives it a data buffer. It drives the test clock muxes across the level,
+  # and a small one there added 0.8 ns of shift-mode latency, so it gets a
+  # clock-sized buffer, which repair must not size down again.
+  set test_clock [[db_block] findBTerm scan_clk]
+  if {$test_clock ne "NULL"} {
+    foreach iterm [[$test_clock getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        $inst setDoNotTouch 1
+        puts "ports: [$inst getName] on scan_clk is now sg13g2_buf_8"
+      }
+    }
+  }
 }
