@@ -32,6 +32,7 @@ global_placement -incremental -timing_driven -density $place(density)
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(slew_margin)
 repair_timing -setup -setup_margin $place(setup_margin)
+buffer_bare_inputs
 detailed_placement
 optimize_mirroring
 check_placement

@@ -30,6 +30,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
+buffer_bare_inputs
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -53,3 +53,28 @@ proc buffer_all_ports {} {
     }
   }
 }
+
+# Repair may take a port's buffer away again (the top lost cfg_rst_n's in
+# placement), so each repair ends with this. An input port whose net
+# reaches any cell other than a buffer, a hold delay cell or an antenna
+# diode gets a buffer.
+proc buffer_bare_inputs {} {
+  foreach bterm [[db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf_|dlygate|antenna)} $master]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+        -buffer_name [$net getName]_port_buffer -net_name [$net getName]_port
+      puts "ports: [$bterm getName] had lost its buffer and has one again"
+    }
+  }
+}

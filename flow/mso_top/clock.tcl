@@ -223,6 +223,7 @@ estimate_parasitics -placement
 # Repair at both corners
 repair_timing -setup -setup_margin $clock(setup_margin)
 repair_timing -hold -hold_margin $clock(hold_margin)
+buffer_bare_inputs
 detailed_placement
 check_placement
 
