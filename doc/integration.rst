@@ -54,9 +54,9 @@ the block then shifts on it.
 Outline and pins
 ----------------
 
-The block is 3,765.6 um by 1,685.88 um (LEF ``SIZE``). The abstract closes
-Metal1 to TopMetal2 over the whole outline, so chip-level routing must go
-round the block.
+The block is 3,768.96 um by 1,685.88 um (the final layout's ``DIEAREA``).
+The abstract closes Metal1 to TopMetal2 over the whole outline, so
+chip-level routing must go round the block.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its grid ends in
 TopMetal2 straps across the whole width, which the chip's grid must feed
-along their length. The static drop that the sign-off runs report (0.156% at
-the top and 0.081% inside a partition, in the whole runs on commit 474fe1c)
+along their length. The static drop that the sign-off runs report (0.257% at
+the top and 0.096% inside a partition, in the whole runs on commit dd3e879)
 assumes a feed on every TopMetal2 strap, so the chip's own drop to those
 straps adds to it. The block's power on the workload at the typical corner
-is 177.2 mW with its four partitions (same runs).
+is 175.3 mW with its four partitions (same runs).
 
 The layouts carry no metal fill. The kit's density rules fail on both
 levels' GDS for every metal layer, so the chip's fill must cover the block
@@ -120,8 +120,8 @@ Clocks
 
 The block times ``cfg_clk`` as synchronous to ``core_clk``, so the chip must
 keep their rising edges aligned at the block's pins within the clock
-uncertainty. Core insertion inside the block is 2.540 ns at the slow corner
-(record *Flat reports of the routed levels*); the chip balances the two
+uncertainty. Core insertion inside the block is 2.244 ns at the slow corner
+(record *Flat reports of the routed levels*, on commit dd3e879); the chip balances the two
 clocks to the pins, not beyond them.
 
 Port timing

@@ -242,3 +242,47 @@ sign-off slack (+0.631 ns and +0.067 ns), since both read the same
 parasitics. The RAM clocks lead their capture registers by 0.372 to 0.478 ns
 at the slow corner and 0.135 to 0.193 ns at the fast one, close to the
 figures on the nominal extraction.
+
+On the layouts after the parser change
+--------------------------------------
+
+The own checks of ``make signoff`` ran again on the layouts of commit
+dd3e879, with the extraction of that commit's whole sign-off runs (record
+*Whole sign-off runs after the parser change*). Every figure is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dd3e879
+     - Limit
+   * - flat setup, func, slow
+     - +0.630 ns
+     - at least 0
+   * - flat hold, every mode and corner
+     - +0.066 ns (func, shift and capture, fast)
+     - at least 0
+   * - flat setup, shift and capture, slow
+     - +6.698 ns
+     - at least 0
+   * - core insertion, latest sink, slow
+     - 2.244 ns
+     - at most 5.1 ns
+   * - core skew, flops and RAMs; flops alone
+     - 0.570 ns; 0.181 ns
+     - at most 0.8 ns
+   * - lane insertion and skew, worst
+     - 2.176, 0.170 ns
+     - 2.7, 0.5 ns
+   * - RAM clock lead, slow and fast
+     - 0.387 to 0.508 ns; 0.149 to 0.196 ns
+     - planned 0.4 ns
+   * - Gray bus spread and delay, worst
+     - 0.417, 1.107 ns
+     - 1.0, 6.0 ns
+
+Each partition's lane 0 tree (``rxa_l0_clk``, ``rxa_l2_clk``, ``rxb_l0_clk``,
+``rxb_l2_clk``) reaches 2.16 to 2.18 ns, past the planned 2.0 ns and within
+the limit. The same run passed the equivalence check and the scan shift
+through all 20 chains, and the four-state check on the netlists failed as
+listed in ``signoff/pending`` (``sts_locked`` unknown from 308 ns).

@@ -50,8 +50,8 @@ would about double the run's time.
 Layout after the change
 -----------------------
 
-Both levels were rebuilt from the new RTL with the unchanged flow. Two
-faults of the flow then showed in sign-off, neither of which the old
+Both levels were rebuilt from the new RTL with the unchanged flow. Three
+faults of the flow then showed in sign-off, none of which the old
 placement had met:
 
 * The partition's ``crossings`` check failed: a lane handshake's first
@@ -67,3 +67,9 @@ placement had met:
   partition's lane registers then took ``scan_clk`` later than the top's own
   registers, against whose mean arrival the top's shift inputs are timed.
   The port buffer of ``scan_clk`` is now a ``sg13g2_buf_8`` at both levels.
+* The top's ``electrical`` check failed on ``port_buffers``: placement
+  repair had taken away the buffer of ``cfg_rst_n``, which then drove its
+  reset synchronizers straight. Each repair now ends by buffering any input
+  port whose net reaches a cell other than a buffer, a hold delay cell or an
+  antenna diode (commit dd3e879); in the rebuild it added one, on
+  ``cfg_rst_n``.

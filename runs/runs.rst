@@ -152,6 +152,26 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.766 x 1.686
+   * - signoff_final
+     - 89ed052
+     - mso_segment
+     - whole sign-off
+     - +1.440
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 0.436 x 1.650
+   * - signoff_final
+     - 89ed052
+     - mso_top
+     - whole sign-off
+     - +0.630
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 3.769 x 1.686
    * - floorplan_channels
      - f5d1a44
      - mso_top
@@ -168,7 +188,9 @@ ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
 full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
 *RAM clocks on the capture gate*, *Mutants: the parser's packing read two
 ways*, *Whole sign-off runs of both levels*, *Shift-mode views of the
-partition at the top* and *Floorplan trial: narrower cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
+partition at the top*, *Lines after a lane reset in mid-frame*, *Whole
+sign-off runs after the parser change* and *Floorplan trial: narrower
+cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths* and
 *Gate-level simulation from random register values*.

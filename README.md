@@ -12,20 +12,18 @@ inside the top level (`mso_top`).
 ![Routed top level: four partitions in the west half, four clusters of four
 turned SRAMs in the east half](doc/images/mso_top.png)
 
-The picture is the routed top from `make doc/images/mso_top.png`, made at
-commit 6ab222d, whose layout is that of 474fe1c.
+The picture is the routed top from `make doc/images/mso_top.png`, made from
+the layout of commit dd3e879.
 
 ## Targets and results
 
 The sign-off figures come from the whole runs of both levels on commit
-649fed9, whose RTL, constraints and layouts are those of the RTL freeze at
-f5d1a44 (records *Shift-mode views of the partition at the top* and *Whole
-sign-off runs of both levels*). The clock, Gray-bus and flat timing figures
-come from the project's own reports on commit 4793624, on the same layouts
-with the parasitics of those sign-off runs (record *Flat reports of the
-routed levels*, which also gives the figures on the flow's own extraction).
-The scan figures come from the run of the own checks on commit bdc7c30, on
-the same layouts (record *Scan shift on the final netlists*). `runs/` has the table of runs and a record of each.
+dd3e879 (record *Whole sign-off runs after the parser change*). The clock,
+Gray-bus, flat timing and scan figures come from the project's own checks
+of `make signoff` on the same commit and layouts, with the parasitics of
+those sign-off runs (records *Flat reports of the routed levels* and *Scan
+shift on the final netlists*). `runs/` has the table of runs and a record
+of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -34,24 +32,24 @@ the same layouts (record *Scan shift on the final netlists*). `runs/` has the ta
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.587 ns | +0.631 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.068 ns | +0.062 ns | sign-off `slack` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.440 ns | +0.630 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.066 ns | sign-off `slack` |
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | Line coverage and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Core clock insertion | at most 5.1 ns | 2.641 ns slow across both levels | | `make clock-report` |
-| Core clock skew | at most 0.8 ns | 0.564 ns with the RAMs, 0.297 ns among flops | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.144 ns, 0.122 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.738 ns, 1.208 ns | | `make gray-report` |
-| Flat setup and hold, three modes, both corners | at least 0 | +0.631 ns, +0.067 ns | | `make flat-timing` |
+| Mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Core clock insertion | at most 5.1 ns | 2.244 ns slow across both levels | | `make clock-report` |
+| Core clock skew | at most 0.8 ns | 0.570 ns with the RAMs, 0.181 ns among flops | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.176 ns, 0.170 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.417 ns, 1.107 ns | | `make gray-report` |
+| Flat setup and hold, three modes, both corners | at least 0 | +0.630 ns, +0.066 ns | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck-netlist` |
-| Utilization | 68%, 62% | 70.3% | 44.8% (open) | `check_floorplan` |
+| Utilization | 68%, 62% | 70.6% | 44.7% (open) | `check_floorplan` |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
-| Static IR drop | 1.0%, 2.0% | 0.081% | 0.156% | sign-off `ir` |
-| Power on the workload, typical corner | | 32.43 mW | 177.2 mW with the partitions | sign-off `power` |
+| Static IR drop | 1.0%, 2.0% | 0.096% | 0.257% | sign-off `ir` |
+| Power on the workload, typical corner | | 32.29 mW | 175.3 mW with the partitions | sign-off `power` |
 | DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
-| Cells, buffers and ties aside | about 23,000 and 22,000 | 15,466 | 11,935 | sign-off `size` |
+| Cells, buffers and ties aside | about 23,000 and 22,000 | 15,482 | 11,935 | sign-off `size` |
 
 The top is timed with the partition's timing views, not flat, so its slack
 leaves out paths inside the partitions. The partition's own figures and the
@@ -60,15 +58,19 @@ flat runs of `make flat-timing` cover those.
 ## What is closed and what is open
 
 Both levels are signed off by the sign-off command: the whole runs on commit
-649fed9 gave `SIGNOFF PASS` for the partition and for the top. The top's
-shift mode is timed with the partition's shift-mode timing views, which
-closed the one item that had kept it open (record *Shift-mode views of the
-partition at the top*). The design is not yet signed off as a whole, because
-`make signoff` also runs the project's own checks, and the four-state reset
-check on the netlists fails (below).
+dd3e879 gave `SIGNOFF PASS` for the partition and for the top. The top's
+shift mode is timed with the partition's shift-mode timing views (record
+*Shift-mode views of the partition at the top*). The design is not yet
+signed off as a whole, because `make signoff` also runs the project's own
+checks, and the four-state reset check on the netlists fails (below).
 
-The RTL is frozen at commit f5d1a44. Later RTL changes need a reason from a
-report, a review or a failing test, and each names it in its run record.
+The RTL was frozen at commit f5d1a44. One change has followed, with its
+reason from a failing probe run: since commit 89ed052 the stream parser
+delivers no line and stores no attributes after a lane reset until the
+source's next SR, because until then the descramblers are out of step with
+the source (record *Lines after a lane reset in mid-frame*). Later RTL
+changes need a reason from a report, a review or a failing test, and each
+names it in its run record.
 
 Closed: the specification, interface, review table and integration notes;
 the full RTL at the sizing parameter of 30 entries; the testbench and
@@ -80,7 +82,7 @@ four-state reports.
 
 Open:
 
-* The top's utilization is 44.8% against 62%, because the top holds about
+* The top's utilization is 44.7% against 62%, because the top holds about
   12,400 cells against the planned 22,000, and the corrected planned size of
   the block is about 74,000 cells rather than 114,000 (record *Sizing run:
   ELASTIC_ENTRIES*). Narrower cluster channels would raise it, but a
@@ -95,13 +97,14 @@ Open:
   elastic-buffer depths*). Lock depends on what the lanes carry, so on the
   netlists an unknown lane makes the lock status unknown, while the RTL's
   decoder hides it by taking its default.
-* Nine mutants survive the bench, all within the mutant bars; the record
-  *Whole sign-off runs of both levels* gives each with the reason that no
-  run sees it. No run corrupts a RAM word, so the line reader's parity check
-  is not tested.
-* The bench's twelve runs took 30.6 s alone on commit 474fe1c, but the
-  sign-off command measured 40 s inside the partition's whole run there,
-  where other checks shared the cores.
+* Eight mutants survive the bench, all within the mutant bars; the record
+  *Whole sign-off runs after the parser change* gives each with the reason
+  that no run sees it. No run corrupts a RAM word, so the line reader's
+  parity check is not tested.
+* The bench's twelve runs took 31.7 s in an `--only bench` run, under the
+  40 s asked for, but this leaves little room, and on 474fe1c the sign-off
+  command measured 40 s inside a whole run, where other checks shared the
+  cores.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
