@@ -105,17 +105,27 @@ Open:
   40 s asked for, but this leaves little room, and on 474fe1c the sign-off
   command measured 40 s inside a whole run, where other checks shared the
   cores.
+* The bench's mid-frame lane reset catches the old parser's fault through
+  the segments' `COUNTS`, not at the scanout pins, because its short frames
+  let the panel give up the link before a garbage line reaches them.
+* The top's layout flow times its shift mode with the partition's
+  functional views, since its sessions load one view a corner; only the
+  sign-off runs and the flat reports time the top's shift mode with the
+  partition's shift behaviour. The partition's views are written from the
+  flow's nominal extraction at every corner.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
 * The top's global route ends with congestion at the AXI and status pins on
   the north edge, above the vertical channel; the detailed router clears it,
   with no marker left.
-* The layouts carry no metal fill. The sign-off command's DRC does not check
-  density, and the kit's density rules fail on both levels' GDS for every
-  metal layer. The kit's fill script fills only inside a seal ring, so the
-  fill is left to chip integration (record *Metal density of the final
-  GDS*).
+* The signed-off layouts carry no metal fill. The sign-off command's DRC
+  does not check density, and the kit's density rules fail on both levels'
+  unfilled GDS for every metal layer. `make fill` writes filled copies with
+  our own fill script; in a trial the filled top met every density rule and
+  the filled partition passed DRC and LVS, but the filled top's DRC and LVS
+  were not finished, so the fill is not signed off (record *Metal density of
+  the final GDS*).
 
 ## Repository
 
@@ -156,15 +166,18 @@ against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
 elastic-buffer entries, the FIFO's Gray-step check, the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit 5270da1 with an empty HOME in 1,075 s on 8 threads.
+of commit cf1c052 with an empty HOME in 1,274 s on 8 threads, and its
+final netlists were the same, bit for bit, as those of the signed-off runs
+on dd3e879.
 
 Other targets: `make` builds every level to GDS with the partition's views
-and the pictures, `make handoff` collects the hand-off views of both levels
+and the pictures. `make handoff` collects the hand-off views of both levels
 (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) under
-`build/handoff/`, and `make counts` prints cell counts. `make signoff` runs
-the whole sign-off of the partition and then the top, and then the project's
-own checks on the same layouts (equivalence, scan shift, both four-state
-reset checks and the flat reports on the sign-off runs' extraction); a check
-that fails while `signoff/pending` lists it under its name is reported as
-open. `build/` may be a link to a
+`build/handoff/`, `make fill` writes filled copies of both levels' GDS (not
+signed off), and `make counts` prints cell counts. `make signoff` runs the
+whole sign-off of the partition and then the top, and then the project's own
+checks on the same layouts (equivalence, scan shift, both four-state reset
+checks and the flat reports on the sign-off runs' extraction); a check that
+fails while `signoff/pending` lists it under its name is reported as open.
+`build/` may be a link to a
 folder outside the checkout; every result is rebuilt from committed files.
