@@ -19,7 +19,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place cts route final views handoff images counts check-floorplan signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final views handoff fill images counts check-floorplan signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -199,6 +199,20 @@ handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_t
 	  (cd $$out && sha1sum * > SHA1SUMS); \
 	  echo "$$level: hand-off views in $$out"; \
 	done
+
+# Metal fill of both levels' GDS, kept apart from the signed-off GDS: the
+# partition fills Metal1 to Metal4, the top every metal outside the
+# partitions' and RAMs' own layers, with the filled partition in place
+PYTHON_EXE ?= python3
+FILL_BLOCKS := mso_segment:Metal1,Metal2,Metal3,Metal4 $(SRAM):Metal1,Metal2,Metal3,Metal4
+fill: $(BUILD)/mso_top/6_filled.gds
+$(BUILD)/mso_segment/6_filled.gds: $(SEGMENT_GDS) flow/fill.py
+	$(PYTHON_EXE) flow/fill.py input=$< output=$@ layers=Metal1,Metal2,Metal3,Metal4 threads=$(THREADS) \
+	  > $(BUILD)/mso_segment/logs/fill.log 2>&1 || { tail -20 $(BUILD)/mso_segment/logs/fill.log; exit 1; }
+$(BUILD)/mso_top/6_filled.gds: $(call final_out,mso_top) $(BUILD)/mso_segment/6_filled.gds flow/fill.py
+	$(PYTHON_EXE) flow/fill.py input=$(BUILD)/mso_top/6_final.gds output=$@ cells=$(BUILD)/mso_segment/6_filled.gds \
+	  layers=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 "blocks=$(FILL_BLOCKS)" threads=$(THREADS) \
+	  > $(BUILD)/mso_top/logs/fill.log 2>&1 || { tail -20 $(BUILD)/mso_top/logs/fill.log; exit 1; }
 
 # Pictures of every stage's layout, drawn by OpenROAD from the DEF
 images:

@@ -92,9 +92,12 @@ assumes a feed on every TopMetal2 strap, so the chip's own drop to those
 straps adds to it. The block's power on the workload at the typical corner
 is 175.3 mW with its four partitions (same runs).
 
-The layouts carry no metal fill. The kit's density rules fail on both
-levels' GDS for every metal layer, so the chip's fill must cover the block
-(run record *Metal density of the final GDS*).
+The signed-off layouts carry no metal fill, and the kit's density rules
+fail on both levels' GDS for every metal layer. ``make fill`` writes
+``6_filled.gds`` of each level with the block's own fill on the kit's fill
+datatype; a trial met every density rule at the top, but the filled top has
+no DRC verdict yet, so the chip's fill flow must either check it or fill the
+unfilled GDS itself (run record *Metal density of the final GDS*).
 
 Clocks
 ------

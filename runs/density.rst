@@ -75,3 +75,83 @@ across it there, so a fill of its own could only cover Activ, GatPoly and
 Metal1 to Metal4. Neither level is filled, so the block does not meet the
 kit's density rules as delivered. This stays open, and chip integration has
 to fill the block's area.
+
+Own fill script
+---------------
+
+``flow/fill.py`` is our own fill of a level's final GDS in KLayout's Python
+module, and ``make fill`` runs it on both levels into ``6_filled.gds``,
+beside the unfilled ``6_final.gds`` that the sign-off runs read. It reads
+the rule values from the kit's decks at run time and puts the fill on the
+fill datatype (22). Metal1 to Metal5 take the kit's 5 x 2 um box where the
+ground is open and then smaller boxes, down to the least width (MFil.a1),
+at the least space (MFil.b) into the gaps between wires, each kept MFil.c
+from the layer's shapes and MFil.d from transistors; the kit's box alone
+left the partition's Metal2 at 28%. TopMetal1 and TopMetal2 take the kit's
+5 x 10 um box under their TM1Fil and TM2Fil rules. The partition fills
+Metal1 to Metal4. The top takes the filled partition in place of its own
+copy, fills Metal1 to Metal4 outside the partitions' and RAMs' outlines and
+Metal5, TopMetal1 and TopMetal2 everywhere.
+
+A trial on the layouts of commit f9a1f34 (the RTL of 89ed052), with the
+kit's density deck (``--density_only``), on 4 processes, took 2.3 minutes
+for the partition and 12.7 for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition filled
+     - Top filled
+     - Rule
+   * - Activ
+     - 37.85%
+     - 35.14%
+     - 35% to 55%
+   * - Metal1
+     - 46.60%
+     - 44.28%
+     - 35% to 60%
+   * - Metal2
+     - 37.16%
+     - 37.36%
+     - 35% to 60%
+   * - Metal3
+     - 37.21%
+     - 39.79%
+     - 35% to 60%
+   * - Metal4
+     - 45.08%
+     - 45.37%
+     - 35% to 60%
+   * - Metal5
+     - 0.61% (left to the top)
+     - 50.06%
+     - 35% to 60%
+   * - TopMetal1
+     - 8.50% (left to the top)
+     - 29.86%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00% (left to the top)
+     - 36.92%
+     - 25% to 70%
+
+The filled top had no density marker, the 800 um window rules included.
+``make fill`` on the signed-off layouts of commit dd3e879, by the script's
+own measure, brought the top from 39.3%, 33.4%, 33.9%, 41.9%, 4.5%, 11.7% and
+13.0% to 44.3%, 37.5%, 39.8%, 45.5%, 50.0%, 29.9% and 36.9% on Metal1 to
+TopMetal2, in 1.5 minutes for the partition and 12.4 for the top, on 4
+processes; the density deck was not run on those.
+With the sign-off command's ``--only drc,lvs`` on trial configurations that
+pointed at the filled GDS, the filled partition passed LVS (9 of 9) and DRC
+(3 of 3) with the kit's full deck, which checks the fill rules, density
+aside; with density on, it failed only M5.j, TM1.c and TM2.c, the layers it
+leaves to the top. The filled top's trial was not finished: its LVS ended
+in an error because the trial's partition GDS lay outside the project, so
+the command had no clean report for it, and its DRC was stopped before the
+metal and fill rules had run. So the fill is not signed off: the signed-off
+GDS stays unfilled, and the filled GDS of ``make fill`` is offered to chip
+integration without a DRC verdict at the top. The Activ density of the top
+(35.14% against 35%) has almost no margin, and the script adds no Activ
+fill.
