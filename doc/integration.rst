@@ -95,9 +95,9 @@ is 175.3 mW with its four partitions (same runs).
 The signed-off layouts carry no metal fill, and the kit's density rules
 fail on both levels' GDS for every metal layer. ``make fill`` writes
 ``6_filled.gds`` of each level with the block's own fill on the kit's fill
-datatype; a trial met every density rule at the top, but the filled top has
-no DRC verdict yet, so the chip's fill flow must either check it or fill the
-unfilled GDS itself (run record *Metal density of the final GDS*).
+datatype. The sign-off command's DRC, with density, and its LVS passed on
+both filled GDS in separate runs, but the whole sign-off runs are of the
+unfilled GDS (run record *Metal density of the final GDS*).
 
 Clocks
 ------

@@ -150,8 +150,16 @@ aside; with density on, it failed only M5.j, TM1.c and TM2.c, the layers it
 leaves to the top. The filled top's trial was not finished: its LVS ended
 in an error because the trial's partition GDS lay outside the project, so
 the command had no clean report for it, and its DRC was stopped before the
-metal and fill rules had run. So the fill is not signed off: the signed-off
-GDS stays unfilled, and the filled GDS of ``make fill`` is offered to chip
-integration without a DRC verdict at the top. The Activ density of the top
+metal and fill rules had run. We then ran the same checks on the filled GDS of ``make fill`` from the
+layouts of commit dd3e879, with trial configurations outside the project
+that differ from the project's only in pointing at the filled GDS and, at
+the top, in ``density = true``. The filled partition passed LVS (9 of 9) and
+DRC (3 of 3, density not checked) in 5 minutes, into the build's sign-off
+folder where the top looks for it. The filled top then passed LVS (11 of 11,
+59,481 instances) and DRC (3 of 3, "ran 862 KLayout rules, density") in 24
+minutes, with the partitions and RAMs as checked black boxes. These are
+``--only drc,lvs`` runs, not whole runs, and the project's configurations
+still sign off the unfilled GDS, so the fill is not signed off; the filled
+GDS is offered to chip integration with these results. The Activ density of the top
 (35.14% against 35%) has almost no margin, and the script adds no Activ
 fill.

@@ -122,10 +122,10 @@ Open:
 * The signed-off layouts carry no metal fill. The sign-off command's DRC
   does not check density, and the kit's density rules fail on both levels'
   unfilled GDS for every metal layer. `make fill` writes filled copies with
-  our own fill script; in a trial the filled top met every density rule and
-  the filled partition passed DRC and LVS, but the filled top's DRC and LVS
-  were not finished, so the fill is not signed off (record *Metal density of
-  the final GDS*).
+  our own fill script. On the layouts of dd3e879 the sign-off command's
+  `--only drc,lvs` passed on both filled GDS, with density checked at the
+  top, but the whole runs sign off the unfilled GDS, so the fill is not
+  signed off (record *Metal density of the final GDS*).
 
 ## Repository
 
