@@ -52,3 +52,124 @@ channels, and did not try widths between 48 and 80 um. The committed
 floorplan keeps the plan's 80 um channels, and the utilization item stays
 open in ``signoff/pending``. Reaching 62% would need about 0.27 mm² less
 free area, which is about 40 um off every cluster channel.
+
+Channels sized by their logic
+-----------------------------
+
+We then measured where the top's cells sit in the routed layout of commit
+dd3e879. Each cluster channel held about 76,000 um² of cells (682 scan flops
+alone take 47,000 um²) in 73.4 um of rows, about 64% full, while the three
+channels between the partitions held about 2,000 um² each in 33,000 um² of
+rows, mostly buffers on the partitions' east pins and diodes beside them.
+The gaps between the clusters (4.8 um, inside the RAMs' halos) held no rows
+at all. So the inner partition channels and the cluster gaps could give
+area back for free, and the cluster channels could lose about 13 um before
+their rows reach 80%. A lower placement density target would then spread the
+clusters' cells out of their channels, which is what broke the 48 um trial,
+so the target went from 0.66 to 0.82.
+
+Three trials ran on the RTL of commit 89ed052 and the partition views of the
+signed-off partition, in a separate build folder, on 8 threads, through the
+top's whole flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting or figure
+     - Committed before (dd3e879)
+     - Trial 1
+     - Trial 2
+     - Trial 3 (committed, b4d365d)
+   * - Partition channel, cluster channel, cluster gap (um)
+     - 20.16, 80.16, 4.8
+     - 6.72, 67.2, 0.96
+     - 10.56, 64.32, 0.96
+     - 10.56, 67.2, 0.96
+   * - Strip under the RAMs, rows under the partitions
+     - 68.04 um, 3
+     - 60.48 um, 3
+     - 60.48 um, 2
+     - 60.48 um, 2
+   * - Core reset synchronizer
+     - placed freely
+     - placed freely
+     - fixed in the south strip between clusters 1 and 2
+     - fixed in the middle of the vertical channel
+   * - Die (um)
+     - 3,768.96 x 1,685.88
+     - 3,665.76 x 1,685.88
+     - 3,665.28 x 1,682.10
+     - 3,676.80 x 1,682.10
+   * - Free core area (mm²)
+     - 0.958
+     - 0.786
+     - 0.772
+     - 0.791
+   * - Utilization at placement, after routing
+     - 44.7%, 47.3%
+     - 54.7%, 58.4%
+     - 56.9%, not routed
+     - 55.2%, 59.3%
+   * - Setup WNS and TNS after routing and repair (ns)
+     - +0.630, 0 (sign-off)
+     - -0.098, -3.44
+     - -2.180, -3,561 at the route stage's repair
+     - +0.288, 0
+   * - Hold after routing (ns)
+     - +0.066 (sign-off)
+     - met
+     - met
+     - +0.075
+   * - Router markers
+     - 0
+     - 0
+     - 319 after 7 passes, stopped
+     - 0
+   * - Load limits missed after repair
+     - 0
+     - 2 (``u_seg0/pix_pair[15]``, ``u_seg0/sts_status_data[21]``)
+     - 14 drivers within the repair's margin of their limit, at the route stage
+     - 0
+
+Trial 1 placed and routed cleanly, but it failed two ways. Its worst path
+was the reset release to a falling-edge scanout register of segment 1, half
+a period long::
+
+   u_core_reset_sync.sync_out$_DFF_PN0_/CLK (sg13g2_sdfrbp_1)      2.33
+   ... 20 buffers, most sg13g2_buf_16 ...
+   g_segment[1].u_scanout_formatter.port_data[35]$_DFF_NP0_/RESET_B 5.69
+   slack (VIOLATED)                                                 -0.10
+
+At the higher density the placer had put the synchronizer at (2,053, 1,372)
+um, in cluster 0's channel, instead of the vertical channel, and the repair
+strung its net down that channel and east along the south strip. And with no
+rows between the partitions, partition 0's outputs drove 1.4 mm of wire
+across the other three to the first place a buffer could stand, over the
+partition pins' 0.30 pF limit.
+
+Trial 2 gave the partition channels one column of rows again (10.56 um),
+took one more row from under the partitions and 2.9 um from each cluster
+channel, and fixed the synchronizer and its test mux in the south strip
+between the middle clusters, close to the falling-edge registers. That made
+things worse: the reset now had to climb every cluster channel to the RAMs'
+read registers, its route-stage repair started at -5.7 ns on their RESET_B
+pins, and the global route reached 152% of capacity near (2,477, 922) um, in
+the stack gap of cluster 1. We stopped its detailed route with 319 markers
+left.
+
+Trial 3 keeps trial 2's partition channels and rows, goes back to 67.2 um
+cluster channels, and fixes the synchronizer in the middle of the vertical
+channel, where the clock trunk runs and every cluster channel is reached
+along the channels. Its route-stage repair started at +0.194 ns, and the
+routed layout met setup by 0.288 ns and hold by 0.075 ns in the flow's own
+timing, with no load or slew miss and no router marker. Its global route is
+still more crowded than before (19,540 gcell edges over their adjusted
+capacity by 66,533 tracks, against 11,964 by 28,113 in the committed
+layout), and the detailed router needed more passes, but it closed.
+
+The top is committed with trial 3's floorplan. Its utilization, 55.2% at
+placement as the floorplan check measures it, is still below 62% less the
+check's 3 points, so the item stays open in ``signoff/pending``. We did not
+try cluster channels below 67.2 um with the synchronizer mid-channel, nor a
+shorter partition, which would lower the die and take the strips above the
+RAM stacks.

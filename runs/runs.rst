@@ -182,6 +182,36 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - 3.636 x 1.686
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - final, trial 1
+     - -0.098
+     - -3.44
+     - met
+     - -
+     - 0
+     - 3.666 x 1.686
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - route, trial 2, stopped
+     - -2.180
+     - -3561
+     - met
+     - -
+     - 319
+     - 3.665 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - final, trial 3
+     - +0.288
+     - 0
+     - +0.075
+     - -
+     - 0
+     - 3.677 x 1.682
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -190,7 +220,7 @@ full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
 ways*, *Whole sign-off runs of both levels*, *Shift-mode views of the
 partition at the top*, *Lines after a lane reset in mid-frame*, *Whole
 sign-off runs after the parser change* and *Floorplan trial: narrower
-cluster channels*, and the density run of *Metal density of the final GDS*. The project's own checks have
+cluster channels* (with its section *Channels sized by their logic*), and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths* and
 *Gate-level simulation from random register values*.
