@@ -91,4 +91,4 @@ the test or run that covers it. The last column says where that test stands.
      - A lane reset in mid-frame. The descramblers restart from their seed while the source's scrambler runs on, so until the next SR every VB-ID and data byte is garbage. A garbage VB-ID that reads as blanking sets the line count, and later garbage lines were delivered and shown as the next frame's line 0; a garbage attribute set could also be stored and give lock.
      - high
      - The stream parser takes a blanking VB-ID, and stores an attribute set, only after an SR since its lane reset (record *Lines after a lane reset in mid-frame*).
-     - Bench run ``reset_lanes`` resets a link in mid-frame and skips the next SR: it fails on the RTL before the change (garbage line headers in ``COUNTS``) and passes after it.
+     - Bench run ``reset_lanes`` resets a link in mid-frame and skips the next SR: it fails on the RTL before the change (garbage line headers in ``COUNTS``) and passes after it. The same run then resets the link with a 2 ns pulse between two lane 0 clock edges, four lane clocks after an SR, and skips the next SR: the SR before the reset must not count. It passes on the RTL.

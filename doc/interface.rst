@@ -194,7 +194,10 @@ fewer than 64, FS, any number of fill symbols and FE, so that the unit is 64
 symbols long. The fill positions are the same on both lanes. The line's last
 unit may end after its last data symbol. Data symbols after the 1,800th byte
 are blanking and are ignored until the next BS. A BS that arrives before the
-1,800th byte ends the line short. Inside the active region an errored symbol
+1,800th byte ends the line short. A line has one header: a further BE in
+the active region, outside fill, starts no new line and carries no byte, so
+the byte count runs on. A source never sends BE inside fill, and what the
+segment does with one there is not defined. Inside the active region an errored symbol
 counts as one byte of 0x00, so the byte count stays in step.
 
 A 30-bit pixel is {R, G, B}, R in bits 29:20 and B in bits 9:0, in the

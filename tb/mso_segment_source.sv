@@ -30,12 +30,14 @@ module mso_segment_source #(
   bit line_no_video;
   bit line_no_sr;
   int be_position;
+  int extra_be_position;
   int position;
 
   // Active region
   int unit;
   int unit_position;
   int unit_data;
+  bit unit_extra;
   int bytes_sent;
   logic [119:0] group_bits [2];
 
@@ -62,7 +64,9 @@ module mso_segment_source #(
     unit = 0;
     unit_position = 0;
     unit_data = 0;
+    unit_extra = 0;
     bytes_sent = 0;
+    extra_be_position = -1;
     line_dense = 0;
     line_full_rate = 0;
     line_no_video = 0;
@@ -82,6 +86,8 @@ module mso_segment_source #(
         // The last full-rate data symbol ends the line period
         if (injections[SEGMENT][i].kind == INJECT_LATE_ACTIVE && line_active)
           be_position = line_length - 1 - FULL_RATE_SYMBOLS;
+        if (injections[SEGMENT][i].kind == INJECT_EXTRA_BE && line_active)
+          extra_be_position = injections[SEGMENT][i].position;
       end
     if (line_active) begin
       if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
@@ -163,6 +169,7 @@ module mso_segment_source #(
         value[0] = SYMBOL_BE;
       end else if ((line_active || line_no_video) && position > be_position && bytes_sent < BYTES_PER_LANE) begin
         if (unit_position == 0) begin
+          unit_extra = 0;
           if (line_dense)
             unit_data = TRANSFER_UNIT;
           else if (line_full_rate)
@@ -172,7 +179,18 @@ module mso_segment_source #(
           if (unit_data > BYTES_PER_LANE - bytes_sent)
             unit_data = BYTES_PER_LANE - bytes_sent;
         end
-        if (unit_position < unit_data) begin
+        // A second BE sits between two data symbols and takes the place of
+        // one fill symbol. A unit without room for it passes it on to the
+        // same place in the next unit, which keeps its place in the lane word.
+        if (extra_be_position >= 0 && position >= extra_be_position
+            && (position - extra_be_position) % TRANSFER_UNIT == 0 && unit_position > 0
+            && unit_position < unit_data && unit_data <= TRANSFER_UNIT - 3) begin
+          control = 1;
+          value[0] = SYMBOL_BE;
+          unit_extra = 1;
+          extra_be_position = -1;
+          extra_be_sent[SEGMENT]++;
+        end else if (unit_position < unit_data + int'(unit_extra)) begin
           if (bytes_sent % 15 == 0)
             for (int l = 0; l < 2; l++)
               group_bits[l] = lane_group(frame, SEGMENT, active_line, l, bytes_sent / 15);
@@ -184,7 +202,7 @@ module mso_segment_source #(
             kind = EVENT_LINE_END;
             key = line_key(frame, active_line);
           end
-        end else if (unit_position == unit_data) begin
+        end else if (unit_position == unit_data + int'(unit_extra)) begin
           control = 1;
           value[0] = SYMBOL_FS;
         end else if (unit_position == TRANSFER_UNIT - 1) begin
@@ -231,7 +249,8 @@ module mso_segment_source #(
 
       // Errors asked for by the test
       for (int i = 0; i < injections[SEGMENT].size(); i++) begin
-        if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position) begin
+        if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position
+            && injections[SEGMENT][i].kind != INJECT_EXTRA_BE) begin
           case (injections[SEGMENT][i].kind)
             INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE, INJECT_NO_SR: ;
             INJECT_DROP_CONTROL: drop = 1;
@@ -319,11 +338,14 @@ module mso_segment_source #(
         EVENT_SCRAMBLER_RESET: begin
           if (!scrambler_reset_log[SEGMENT].exists(key)) begin
             sync.time_ns = pin_time;
+            sync.lane0_time_ns = 0.0;
             sync.lanes = 0;
             scrambler_reset_log[SEGMENT][key] = sync;
           end
           sync = scrambler_reset_log[SEGMENT][key];
           sync.lanes = sync.lanes | (1 << lane);
+          if (lane == 0)
+            sync.lane0_time_ns = pin_time;
           if (pin_time > sync.time_ns)
             sync.time_ns = pin_time;
           scrambler_reset_log[SEGMENT][key] = sync;

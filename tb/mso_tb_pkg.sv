@@ -38,7 +38,8 @@ package mso_tb_pkg;
     INJECT_NO_VIDEO,
     INJECT_FULL_RATE_LINE,
     INJECT_LATE_ACTIVE,
-    INJECT_NO_SR
+    INJECT_NO_SR,
+    INJECT_EXTRA_BE
   } inject_kind_t;
 
   typedef struct {
@@ -59,6 +60,7 @@ package mso_tb_pkg;
 
   typedef struct {
     real time_ns;
+    real lane0_time_ns;
     int lanes;
   } frame_record_t;
 
@@ -86,6 +88,7 @@ package mso_tb_pkg;
   int msa_mvid [SEGMENTS][int];
   int code_errors_sent [SEGMENTS][2];
   int disparity_errors_sent [SEGMENTS][2];
+  int extra_be_sent [SEGMENTS];
 
   // Reset and enable history
   real link_reset_assert [2][$];
@@ -216,6 +219,7 @@ package mso_tb_pkg;
       enable_change_ns[s].delete();
       enable_value[s].delete();
       source_stop_ns[s] = 0.0;
+      extra_be_sent[s] = 0;
       for (int l = 0; l < 2; l++) begin
         code_errors_sent[s][l] = 0;
         disparity_errors_sent[s][l] = 0;

@@ -543,6 +543,7 @@ package mso_test_pkg;
     // Runs
 
     task automatic run_workload();
+      int be_frame;
       default_sources(4);
       bring_up(4, 5, 2600);
       wait_locked_frames(1);
@@ -574,8 +575,27 @@ package mso_test_pkg;
         if (frame == 0)
           for (int s = 0; s < SEGMENTS; s++)
             mvid[s] = mvid[s] + 3;
+
+        // A second BE in an active line neither starts a line nor takes a
+        // byte, so the line must show as sent. Segments 1 and 2 each take
+        // one in every line of the next source frame, one symbol later from
+        // line to line, so that it meets each place in the lane word.
+        if (frame == 0) begin
+          be_frame = source_frame_at(0, $realtime) + 1;
+          for (int line = 0; line < 4; line++) begin
+            inject(1, be_frame, VBLANK_LINES + line, BE_POSITION + 1 + 3 * TRANSFER_UNIT + 9 + line, 0,
+                   INJECT_EXTRA_BE);
+            inject(2, be_frame, VBLANK_LINES + line, BE_POSITION + 1 + 20 * TRANSFER_UNIT + 30 + line, 0,
+                   INJECT_EXTRA_BE);
+          end
+        end
       end
       wait_frame_start();
+      if (extra_be_sent[1] + extra_be_sent[2] != 8)
+        fail($sformatf("the sources sent %0d of the 8 extra BE symbols", extra_be_sent[1] + extra_be_sent[2]));
+      if (current_source_frame < be_frame)
+        fail($sformatf("the panel shows source frame %0d, the extra BE symbols went in frame %0d",
+                       current_source_frame, be_frame));
 
       if (steady_rate_frames < 2)
         fail("fewer than two steady locked frames for the throughput figure");
@@ -1167,13 +1187,9 @@ package mso_test_pkg;
     // for more than a frame, and the link's segments must deliver no line,
     // store no attributes and stay unlocked until the SR after that.
     task automatic lane_reset_mid_frame();
-      logic [11:0] base;
-      logic [31:0] counts [2];
       real reset_ns;
-      real check_ns;
       int frame;
       int shown;
-      int waited;
 
       wait_line(0);
       frame = source_frame_at(0, $realtime);
@@ -1196,13 +1212,38 @@ package mso_test_pkg;
         fail($sformatf("the lane reset came in source frame %0d, the panel shows frame %0d in mode %0d", frame,
                        current_source_frame, current_mode));
 
+      check_link_a_until_sr(frame, reset_ns);
+
+      // A whole frame from that SR on
+      wait_locked_frames(locked_frames + 1);
+      shown = current_source_frame;
+      if (shown < frame + 2)
+        fail($sformatf("the panel locked to source frame %0d, before the SR of frame %0d", shown, frame + 2));
+      wait_line(source_vactive - 1);
+      for (int s = 0; s < 2; s++)
+        for (int line = 0; line < source_vactive; line++)
+          if (line_expectation(s, shown, line) != EXPECT_SOURCE)
+            fail($sformatf("segment %0d line %0d of source frame %0d was not sent whole", s, line, shown));
+      locked_watch_mask = 4'd0;
+      check_panel_registers();
+    endtask
+
+    // Link A after a lane reset in a source frame whose next frame starts
+    // with BS: unlocked, with no attributes stored and no header delivered
+    // until the SR of the frame after, and locked again after that SR
+    task automatic check_link_a_until_sr(int frame, real reset_ns);
+      logic [11:0] base;
+      logic [31:0] counts [2];
+      real check_ns;
+      int waited;
+
       // Lock lost
       wait_clocks(20);
       if (bus.sts_locked != 4'b1100)
-        fail($sformatf("sts_locked %04b after the lane reset in mid-frame", bus.sts_locked));
+        fail($sformatf("sts_locked %04b after the lane reset of link A", bus.sts_locked));
       locked_watch_mask = 4'hF;
       locked_watch_value = 4'b1100;
-      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE after the lane reset in mid-frame");
+      check_irq(32'h0000_0020, 32'h0000_0020, "IRQ_STATUS.LOCK_CHANGE after the lane reset of link A");
       clear_irq();
       for (int s = 0; s < 2; s++)
         reg_read(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_COUNTS), counts[s]);
@@ -1247,19 +1288,54 @@ package mso_test_pkg;
       for (int s = 0; s < 2; s++)
         reg_check(REG_SEGMENT_STATUS + 12'(64 * s + 4 * STATUS_STATE), 32'h0000_0007, 32'h0000_0007,
                   $sformatf("segment %0d STATE after the SR: LOCKED, ALIGNED and MSA_VALID", s));
+    endtask
 
-      // A whole frame from that SR on
-      wait_locked_frames(locked_frames + 1);
-      shown = current_source_frame;
-      if (shown < frame + 2)
-        fail($sformatf("the panel locked to source frame %0d, before the SR of frame %0d", shown, frame + 2));
-      wait_line(source_vactive - 1);
+    // Link A reset by a 2 ns pulse between two lane 0 clock edges, four lane
+    // clocks after lane 0 took in the SR of a frame. The SR came before the
+    // reset, so it must not count: the next frame starts with BS, and the
+    // link must stay unlocked and deliver nothing until the SR after that.
+    task automatic lane_reset_after_sr();
+      real sr_ns;
+      real reset_ns;
+      real period;
+      int frame;
+      int polls;
+
+      frame = source_frame_at(0, $realtime) + 1;
+      if (line_start_ns(0, frame, -VBLANK_LINES) < $realtime + 1000.0)
+        frame++;
       for (int s = 0; s < 2; s++)
-        for (int line = 0; line < source_vactive; line++)
-          if (line_expectation(s, shown, line) != EXPECT_SOURCE)
-            fail($sformatf("segment %0d line %0d of source frame %0d was not sent whole", s, line, shown));
+        inject(s, frame + 1, 0, -1, 0, INJECT_NO_SR);
+      clear_irq();
+
+      // SR on lane 0 of both segments of link A
+      #(line_start_ns(0, frame, -VBLANK_LINES) - 200.0 - $realtime);
+      polls = 0;
+      while (!(scrambler_reset_log[0].exists(frame) && scrambler_reset_log[0][frame].lane0_time_ns > 0.0)
+             && polls < 1000) begin
+        #(0.5);
+        polls++;
+      end
+      if (polls >= 1000) begin
+        fail($sformatf("no SR on lane 0 of segment 0 in source frame %0d", frame));
+        return;
+      end
+      sr_ns = scrambler_reset_log[0][frame].lane0_time_ns;
+      #(0.5);
+      if (!scrambler_reset_log[1].exists(frame) || scrambler_reset_log[1][frame].lane0_time_ns != sr_ns)
+        fail("the SR reached lane 0 of segments 0 and 1 at different times");
+
+      // Reset
+      period = lane_period_ns[0];
+      reset_ns = sr_ns + 4.5 * period + 1.5;
+      #(reset_ns - $realtime);
+      locked_watch_mask = 4'b1100;
+      locked_watch_value = 4'hF;
+      set_link_reset(0, 0);
+      #(2.0);
+      set_link_reset(0, 1);
+      check_link_a_until_sr(frame, reset_ns);
       locked_watch_mask = 4'd0;
-      check_panel_registers();
     endtask
 
     // Link A alone while the panel is locked, and link B alone while it runs
@@ -1301,6 +1377,9 @@ package mso_test_pkg;
                 "segment 3 STATE after two full-rate lines: ERROR and ELASTIC_OVERFLOW");
       reg_check(REG_STATUS, 32'h0000_0800, 32'h0000_0F00, "STATUS.SEG_ERROR after the full-rate lines");
       check_irq(32'h0000_0008, 32'h0000_000A, "IRQ_STATUS after the full-rate lines");
+
+      // A short reset of link A just after an SR
+      lane_reset_after_sr();
     endtask
 
     //--------------------------------------------------------------------------
