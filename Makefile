@@ -22,7 +22,7 @@ export FLOW_DIR := flow
 .PHONY: all synth floorplan place cts route final views handoff fill images counts check-floorplan signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final views fill
 	@$(MAKE) --no-print-directory images
 
 # Stage outputs of each level
@@ -184,10 +184,10 @@ $(BUILD)/mso_top/views/mso_top.lef: $(BUILD)/mso_top/views.stamp
 # Hand-off views of both levels: GDS, abstract, Liberty by mode and corner,
 # netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_top.lef
+handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_top.lef fill
 	@for level in $(LEVELS); do \
 	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/6_final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/6_filled.gds $$out/$$level.gds; \
 	  cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
 	  cp $(BUILD)/$$level/6_final.v $$out/$$level.v; \
 	  cp $(BUILD)/$$level/6_final.spef $$out/$$level.spef; \
@@ -200,9 +200,9 @@ handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_t
 	  echo "$$level: hand-off views in $$out"; \
 	done
 
-# Metal fill of both levels' GDS, kept apart from the signed-off GDS: the
-# partition fills Metal1 to Metal4, the top every metal outside the
-# partitions' and RAMs' own layers, with the filled partition in place
+# Metal fill of both levels' GDS, which the sign-off reads: the partition
+# fills Metal1 to Metal4, the top every metal outside the partitions' and
+# RAMs' own layers, with the filled partition in place
 PYTHON_EXE ?= python3
 FILL_BLOCKS := mso_segment:Metal1,Metal2,Metal3,Metal4 $(SRAM):Metal1,Metal2,Metal3,Metal4
 fill: $(BUILD)/mso_top/6_filled.gds

@@ -4,7 +4,9 @@ design = "designs/mso_segment.json"
 [files]
 synth = "build/mso_segment/1_synth.v"
 def = "build/mso_segment/6_final.def"
-gds = "build/mso_segment/6_final.gds"
+# The filled GDS. Its density is judged at the top, because the partition
+# leaves Metal5 and the top metals to the top's fill.
+gds = "build/mso_segment/6_filled.gds"
 
 # Modes
 [[mode]]

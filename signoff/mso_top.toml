@@ -8,7 +8,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 [files]
 synth = "build/mso_top/1_synth.v"
 def = "build/mso_top/6_final.def"
-gds = "build/mso_top/6_final.gds"
+gds = "build/mso_top/6_filled.gds"
 
 # Corners
 # The kit's three corners, and the slow and fast ones again under the names
@@ -56,7 +56,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "mso_segment"
 lef = "build/mso_segment/views/mso_segment.lef"
-gds = "build/mso_segment/6_final.gds"
+gds = "build/mso_segment/6_filled.gds"
 # Functional views in the func corners, shift views in the shift corners,
 # each written in a session of its own (flow/views.tcl)
 lib = { slow_1p08V_125C = "build/mso_segment/views/mso_segment_slow.lib", typ_1p20V_25C = "build/mso_segment/views/mso_segment_typ.lib", fast_1p32V_m40C = "build/mso_segment/views/mso_segment_fast.lib", slow_1p08V_125C_rcmax = "build/mso_segment/views/mso_segment_shift_slow.lib", fast_1p32V_m40C_rcmin = "build/mso_segment/views/mso_segment_shift_fast.lib" }
@@ -107,3 +107,7 @@ reason = "scan inputs of the partitions, which reach only scan data pins that sc
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Metal density of the whole block, fill included
+[decks]
+density = true
