@@ -358,9 +358,7 @@ The die is about 3.7 mm by 1.7 mm with its long south edge on the strip.
    south:  A0 A1    A2 A3    B0 B1    B2 B3       so0       so1       so2       so3
 
 The partitions form a row along the south edge of the west half, each over
-its own lane pins, about 0.44 mm by 1.65 mm, with channels of 10.56 um (at
-most 40 um). A channel holds one column of rows, for the buffers on the
-partition's east pins, whose wires cross the partitions to the east.
+its own lane pins, about 0.42 mm by 1.65 mm, with channels of at most 40 um.
 Inside a partition the lane units sit along the south edge, so that the lane
 trees stay small, the elastic buffer sits in the middle, and the core side at
 the north end. Its core-side pins are on its east edge at one height for all
@@ -368,26 +366,28 @@ four copies. Partitions route Metal1 to Metal4 and leave Metal5 to the top,
 whose horizontal wires cross them to carry each segment's pixels east.
 
 Each segment's four RAMs form a cluster east of the partitions: two RAMs
-stacked on each side of a vertical channel 67.2 um wide, turned R90 and
+stacked on each side of a vertical channel about 80 um wide, turned R90 and
 R270 so that their pins face the channel. A RAM is 784.48 um by 191.34 um, so
-a cluster is 2 x 191.34 + 67.2 = 450 um wide and 2 x 784.48 = 1,569 um tall. The
+a cluster is 2 x 191.34 + 80 = 463 um wide and 2 x 784.48 = 1,569 um tall. The
 four clusters stand side by side in segment order, so that each channel runs
 straight down to its own scanout port. The channel holds the segment's write
 registers, the read capture registers beside each RAM's outputs, the read
 mux, the formatter, and at its south end the output registers beside the
 pins. The vertical channel between the partitions and the clusters holds the
 timing generator, the aligner, the register file and the AXI front end below
-their north pins, and carries the core clock trunk. The core reset
-synchronizer stands at its middle, because its release must reach the
-falling-edge output registers of every cluster within half a period.
+their north pins, and carries the core clock trunk.
 
-A cluster's logic takes about 76,000 um2, so the channel's rows (60.5 um
-wide inside the RAMs' 3.36 um halos) are about 80% full. The plan's 80 um
-channels and 20 um partition channels left the top at 45% utilization; with
-these widths the free area is 0.79 mm2 and the utilization about 55% at
-placement and 59% after routing, still short of 62%, because the top holds
-about 12,400 cells where the plan expected 22,000 and the die cannot shrink
-below the RAMs and partitions.
+These widths leave the top at about 45% utilization rather than 62%,
+because the top holds about 12,400 cells where the plan expected 22,000 and
+the die cannot shrink below the RAMs and partitions. A cluster's logic takes
+about 76,000 um2, about 64% of its channel's rows. Narrower channels were
+placed and routed in trials (record *Floorplan trial: narrower cluster
+channels*), and each failed one sign-off rule or another: 0.96 um and 2.4 um
+between the clusters break the kit's well spacing between neighbouring
+RAMs, partition channels narrower than 20 um lose their rows and leave
+partition 0's outputs over their load limit, and in the one build with
+67.2 um cluster channels and rows between the partitions the router could
+not finish.
 
 South pins follow the strip, west to east: link A lanes 0 to 3, link B lanes
 0 to 3, then scanout ports 0 to 3. Each lane's clock pin sits in the middle of

@@ -79,7 +79,7 @@ top's whole flow:
      - Committed before (dd3e879)
      - Trial 1
      - Trial 2
-     - Trial 3 (committed, b4d365d)
+     - Trial 3 (b4d365d)
    * - Partition channel, cluster channel, cluster gap (um)
      - 20.16, 80.16, 4.8
      - 6.72, 67.2, 0.96
@@ -167,9 +167,93 @@ still more crowded than before (19,540 gcell edges over their adjusted
 capacity by 66,533 tracks, against 11,964 by 28,113 in the committed
 layout), and the detailed router needed more passes, but it closed.
 
-The top is committed with trial 3's floorplan. Its utilization, 55.2% at
-placement as the floorplan check measures it, is still below 62% less the
-check's 3 points, so the item stays open in ``signoff/pending``. We did not
-try cluster channels below 67.2 um with the synchronizer mid-channel, nor a
-shorter partition, which would lower the die and take the strips above the
-RAM stacks.
+Trial 3's floorplan was committed as b4d365d, and a rebuild from that commit
+gave the same netlist bit for bit. It did not last, as the next section
+tells.
+
+Sign-off of trial 3, and two rebuilds
+-------------------------------------
+
+The whole sign-off run of the top on commit 16f6162 (trial 3's layout, with
+the fill) passed every check but DRC, which failed one rule, with the kit's
+density rules passing::
+
+   FAIL  drc          3 of 4 items passed, 1340 s
+   rule/NW.b1: 1560 of '5.1.NW.b1 : Min. PWell width between NWell regions
+   (different net) is 1.8 um' at (2766.00, 1632.83) in mso_top ...
+
+Every marker lay at the 0.96 um gaps between neighbouring clusters, where
+the east RAM of one cluster faces the west RAM of the next. The RAM's NWell
+reaches its outline and 0.225 um beyond it, so two RAMs 0.96 um apart leave
+less than the rule's 1.8 um of PWell between wells of different RAMs. The
+gaps went back to 4.8 um, as before.
+
+The rebuild with 4.8 um gaps (die 3,688.32 x 1,682.10 um, 53.2% at
+placement) met timing in the flow by only 0.006 ns in setup and 0.035 ns in
+hold, and left two outputs of partition 0 over their load limit
+(``u_seg0/sts_status_data[19]`` at 0.37 pF and ``[31]`` at 0.32 pF, limit
+0.30 pF), each driving 1.35 mm of wire to its first buffer in the vertical
+channel. The final layout had no row at all between the partitions: the
+10.56 um channels left 3.84 um of row inside the halos, and the power grid
+removed those pieces because no strap reached them (``PDN-0253 Removing 1317
+slivers of rows``). So trial 3's clean loads were luck, not room.
+
+We then put the partition channels back to 20.16 um, where rows survive,
+and the vertical channel's least width back to 60 um, which keeps the span
+between the last partition and the first cluster as before (die 3,717.12 x
+1,682.10 um). This build failed in global routing. The route stage's repair
+found 395 load and 517 fanout misses on the global routes and inserted 986
+buffers, its timing repair started at -4.52 ns on the reset pins of the
+write registers, and the incremental route then ended with
+``GRT-0232 Routing congestion too high``, up to 619% near (1,930, 1,598) um
+at the north end of cluster 0's west RAMs, where 1,407 nets had to cross a
+line that 1,024 tracks cross. Trial 3 had placed the same cells at the same
+density without this, so the 67.2 um channels at density 0.82 sit close to
+an edge that small changes push the router over.
+
+Last, we took trial 3 again with 2.4 um between the clusters, which leaves
+1.95 um of PWell between the wells of neighbouring RAMs (die 3,681.12 x
+1,682.10 um). It routed cleanly in the flow (setup +0.499 ns, hold +0.080
+ns, 54.5% at placement and 58.1% after routing), and the sign-off command's
+``--only drc,electrical,slack`` on its filled GDS passed timing (setup
++0.403 ns, hold +0.071 ns) and the load limits, with partition 0's
+``sts_status_data[21]`` at 286 of its 300 fF. Its DRC, density included,
+failed NW.b1 again, with 3,096 markers, all on PWell strips of the RAMs
+beside the 2.4 um gaps (516 at each of six RAM edges). The gaps of 4.8 um
+that the plan gives pass the same deck, so the rule needs more than the
+1.8 um between the RAMs' wells that we read from it; we did not find out
+how much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Die (um)
+     - Utilization, placed and routed
+     - Outcome
+   * - trial 3 with the fill, commit 16f6162
+     - 3,676.80 x 1,682.10
+     - 55.2%, 59.3%
+     - whole sign-off run: everything passed but DRC, 1,560 NW.b1 markers
+   * - 4.8 um gaps
+     - 3,688.32 x 1,682.10
+     - 53.2%, 57.6%
+     - setup +0.006 ns in the flow, two partition outputs over their load limit
+   * - 4.8 um gaps, 20.16 um partition channels
+     - 3,717.12 x 1,682.10
+     - not placed to the end
+     - global route failed (GRT-0232)
+   * - 2.4 um gaps
+     - 3,681.12 x 1,682.10
+     - 54.5%, 58.1%
+     - timing and loads passed, DRC failed, 3,096 NW.b1 markers
+
+None of the narrower floorplans passed everything, so the top went back to
+the floorplan of commit dd3e879, whose layout a rebuild reproduced bit for
+bit (netlist SHA-1 6ff77bd8), and whose whole sign-off on its filled GDS is
+recorded in *Whole sign-off runs on the filled GDS*. The utilization stays
+at 44.7% at placement and open in ``signoff/pending``. What was not tried:
+gaps between 2.4 and 4.8 um, cluster channels between 67.2 and 80.16 um,
+partition channels between 10.56 and 20.16 um with a strap placed in each,
+and a shorter partition, which would lower the die and take the strips above
+the RAM stacks.

@@ -212,6 +212,56 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.677 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - whole sign-off of trial 3 (16f6162), DRC failed
+     - +0.013
+     - 0
+     - +0.065
+     - -
+     - 1560 (sign-off NW.b1)
+     - 3.677 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - final, 4.8 um gaps
+     - +0.006
+     - 0
+     - +0.035
+     - -
+     - 0
+     - 3.688 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - route, 4.8 um gaps and 20.16 um partition channels, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3.717 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - final, 2.4 um gaps
+     - +0.499
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 3.681 x 1.682
+   * - floorplan_channels
+     - 89ed052
+     - mso_top
+     - sign-off drc, electrical, slack of 2.4 um gaps, DRC failed
+     - +0.403
+     - 0
+     - +0.071
+     - -
+     - 3096 (sign-off NW.b1)
+     - 3.681 x 1.682
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First

@@ -45,7 +45,7 @@ set ram_depth [microns [$sram_master getHeight]]
 
 # Outline
 # West to east: the partitions in a row, the vertical channel, then four
-# clusters of two RAM stacks facing a channel. The die is as tall as
+# clusters of two RAM stacks facing an 80 um channel. The die is as tall as
 # the taller of the partition row and the RAM stacks. The vertical channel
 # takes whatever free area the utilization target still asks for.
 set margin $floorplan(margin)
@@ -178,47 +178,6 @@ foreach port [get_ports *] {
 
 # Scan flops
 swap_scan_flops $scan(flop_map) scan_en
-
-# Core reset synchronizer
-# Its release must reach the falling-edge scanout registers within half a
-# period. Left to the placer at this density it drifts into a cluster and the
-# repair strings its net along a chain of buffers, so it is fixed, with the
-# test mux behind it, in the middle of the vertical channel, where every
-# cluster is reached along the channels.
-set reset_cells {}
-foreach inst [[db_block] getInsts] {
-  if {[string match {u_core_reset_sync.*} [$inst getName]]} {
-    lappend reset_cells $inst
-    set output [$inst findITerm Q]
-    if {[[$output getNet] getName] eq {u_core_reset_sync.sync_out}} {
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend reset_cells [$iterm getInst]
-        }
-      }
-    }
-  }
-}
-if {[llength $reset_cells] != 3} {
-  error "floorplan: expected two reset synchronizer flops and a mux, found [llength $reset_cells] cells"
-}
-set x [snap [expr {($vertical_west + $vertical_east) / 2.0 - 10.0}] 0.48]
-set y [expr {$margin_y + round($core_height / 2.0 / 3.78) * 3.78}]
-foreach row [[db_block] getRows] {
-  set box [$row getBBox]
-  if {abs([microns [$box yMin]] - $y) < 0.01 && [microns [$box xMin]] <= $x && [microns [$box xMax]] > $x + 20.0} {
-    set orientation [$row getOrient]
-  }
-}
-if {![info exists orientation]} {
-  error "floorplan: no row for the reset synchronizer at ($x, $y)"
-}
-foreach inst $reset_cells {
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
-}
 
 # Power grid
 # Metal1 rails reach TopMetal1 straps, which the TopMetal2 straps cross. The

@@ -3,16 +3,13 @@
 # Floorplan
 set floorplan(utilization) 0.62
 set floorplan(margin) 9.6
-set floorplan(south_rows) 2
-# Between the partitions, one column of rows for the buffers on their east
-# pins, whose wires cross the partitions to the vertical channel
-set floorplan(partition_channel) 10.56
-set floorplan(vertical_channel_min) 69.6
-# A cluster's logic fills about 80% of its channel's rows
-set floorplan(cluster_channel) 67.2
-set floorplan(cluster_gap) 0.96
+set floorplan(south_rows) 3
+set floorplan(partition_channel) 20.16
+set floorplan(vertical_channel_min) 60.0
+set floorplan(cluster_channel) 80.16
+set floorplan(cluster_gap) 4.8
 # The strip under the RAM stacks holds each port's output registers
-set floorplan(ram_south) 60.48
+set floorplan(ram_south) 68.04
 set floorplan(ram_stack_gap) 3.78
 set floorplan(macro_halo) 3.36
 set floorplan(south_pin_layer) Metal2
@@ -41,9 +38,7 @@ set pdn(strap2_pitch) 60.0
 set pdn(strap2_offset) 20.0
 
 # Placement
-# The cluster channels need about 80%; a lower target spreads their cells
-# into the strips and the partition channels, far from their RAMs
-set place(density) 0.82
+set place(density) 0.66
 set place(signal_layers) Metal2-Metal5
 set place(clock_layers) Metal2-Metal5
 set place(setup_margin) 0.0
