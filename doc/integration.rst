@@ -87,17 +87,21 @@ Power
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its grid ends in
 TopMetal2 straps across the whole width, which the chip's grid must feed
 along their length. The static drop that the sign-off runs report (0.257% at
-the top and 0.096% inside a partition, in the whole runs on commit dd3e879)
+the top and 0.096% inside a partition, in the whole runs on commit 587b798)
 assumes a feed on every TopMetal2 strap, so the chip's own drop to those
 straps adds to it. The block's power on the workload at the typical corner
 is 175.3 mW with its four partitions (same runs).
 
-The signed-off layouts carry no metal fill, and the kit's density rules
-fail on both levels' GDS for every metal layer. ``make fill`` writes
-``6_filled.gds`` of each level with the block's own fill on the kit's fill
-datatype. The sign-off command's DRC, with density, and its LVS passed on
-both filled GDS in separate runs, but the whole sign-off runs are of the
-unfilled GDS (run record *Metal density of the final GDS*).
+The hand-off GDS of each level is the filled one (``6_filled.gds``), with the
+block's own fill on the kit's fill datatype: Metal1 to Metal4 inside the
+partition, and at the top Metal1 to Metal4 outside the partitions and RAMs
+and Metal5, TopMetal1 and TopMetal2 everywhere. The top's GDS holds the
+filled partition. The whole sign-off runs on commit 587b798 checked the
+filled GDS of both levels, with the kit's density rules at the top (run
+records *Metal density of the final GDS* and *Whole sign-off runs on the
+filled GDS*). The top's Activ density is 35.14% against at least 35% and
+carries no Activ fill, so the chip's own Activ fill around the block should
+not leave its edge bare.
 
 Clocks
 ------

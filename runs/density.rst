@@ -163,3 +163,11 @@ still sign off the unfilled GDS, so the fill is not signed off; the filled
 GDS is offered to chip integration with these results. The Activ density of the top
 (35.14% against 35%) has almost no margin, and the script adds no Activ
 fill.
+
+Since commit 16f6162 the sign-off configurations read the filled GDS of
+both levels, with ``density = true`` at the top, and ``make all`` writes
+them. The whole runs on commit 587b798 passed with them (record *Whole
+sign-off runs on the filled GDS*): the partition's DRC without density
+(3 of 3) and LVS (9 of 9), and the top's DRC with density (3 of 3, "ran 862
+KLayout rules, density") and LVS (11 of 11). The fill is signed off from
+that commit on.

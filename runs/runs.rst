@@ -262,6 +262,26 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 3096 (sign-off NW.b1)
      - 3.681 x 1.682
+   * - signoff_filled
+     - 89ed052
+     - mso_segment
+     - whole sign-off, filled GDS (587b798)
+     - +1.440
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 0.436 x 1.650
+   * - signoff_filled
+     - 89ed052
+     - mso_top
+     - whole sign-off, filled GDS (587b798)
+     - +0.630
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 3.769 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -269,8 +289,10 @@ full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
 *RAM clocks on the capture gate*, *Mutants: the parser's packing read two
 ways*, *Whole sign-off runs of both levels*, *Shift-mode views of the
 partition at the top*, *Lines after a lane reset in mid-frame*, *Whole
-sign-off runs after the parser change* and *Floorplan trial: narrower
-cluster channels* (with its section *Channels sized by their logic*), and the density run of *Metal density of the final GDS*. The project's own checks have
+sign-off runs after the parser change*, *Floorplan trial: narrower
+cluster channels* (with its sections *Channels sized by their logic* and
+*Sign-off of trial 3, and two rebuilds*), *Whole sign-off runs on the filled
+GDS*, and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths* and
 *Gate-level simulation from random register values*.

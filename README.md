@@ -13,16 +13,17 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of commit dd3e879.
+the layout of commit 587b798.
 
 ## Targets and results
 
 The sign-off figures come from the whole runs of both levels on commit
-dd3e879 (record *Whole sign-off runs after the parser change*). The clock,
-Gray-bus, flat timing and scan figures come from the project's own checks
-of `make signoff` on the same commit and layouts, with the parasitics of
-those sign-off runs (records *Flat reports of the routed levels* and *Scan
-shift on the final netlists*). `runs/` has the table of runs and a record
+587b798, which read the filled GDS (record *Whole sign-off runs on the
+filled GDS*). Its layouts are those of commit dd3e879, rebuilt bit for bit.
+The clock, Gray-bus, flat timing and scan figures come from the project's
+own checks of `make signoff` on commit 587b798 and the same layouts, with
+the parasitics of those sign-off runs (records *Flat reports of the routed
+levels* and *Scan shift on the final netlists*). `runs/` has the table of runs and a record
 of each.
 
 | Target | Limit | Partition | Top | Run |
@@ -36,7 +37,7 @@ of each.
 | Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.066 ns | sign-off `slack` |
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | Line coverage and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Core clock insertion | at most 5.1 ns | 2.244 ns slow across both levels | | `make clock-report` |
 | Core clock skew | at most 0.8 ns | 0.570 ns with the RAMs, 0.181 ns among flops | | `make clock-report` |
 | Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.176 ns, 0.170 ns | | `make clock-report` |
@@ -48,7 +49,7 @@ of each.
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.096% | 0.257% | sign-off `ir` |
 | Power on the workload, typical corner | | 32.29 mW | 175.3 mW with the partitions | sign-off `power` |
-| DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
+| DRC and LVS of the filled GDS | clean | clean, density left to the top | clean, with density | sign-off `drc`, `lvs` |
 | Cells, buffers and ties aside | about 23,000 and 22,000 | 15,482 | 11,935 | sign-off `size` |
 
 The top is timed with the partition's timing views, not flat, so its slack
@@ -58,7 +59,8 @@ flat runs of `make flat-timing` cover those.
 ## What is closed and what is open
 
 Both levels are signed off by the sign-off command: the whole runs on commit
-dd3e879 gave `SIGNOFF PASS` for the partition and for the top. The top's
+587b798 gave `SIGNOFF PASS` for the partition and for the top, on the filled
+GDS, with the kit's density rules at the top. The top's
 shift mode is timed with the partition's shift-mode timing views (record
 *Shift-mode views of the partition at the top*). The design is not yet
 signed off as a whole, because `make signoff` also runs the project's own
@@ -75,19 +77,22 @@ names it in its run record.
 Closed: the specification, interface, review table and integration notes;
 the full RTL at the sizing parameter of 30 entries; the testbench and
 reference model; the constraints of both levels in both modes; the flow at
-full size from synthesis to GDS at both levels on the planned floorplan, and
-the hand-off views; every check of the sign-off command at both levels; the
+full size from synthesis to filled GDS at both levels on the planned
+floorplan, and the hand-off views; every check of the sign-off command at both levels; the
 project's own flat timing, clock, Gray-bus, floorplan, scan shift and RTL
 four-state reports.
 
 Open:
 
-* The top's utilization is 44.7% against 62%, because the top holds about
-  12,400 cells against the planned 22,000, and the corrected planned size of
-  the block is about 74,000 cells rather than 114,000 (record *Sizing run:
-  ELASTIC_ENTRIES*). Narrower cluster channels would raise it, but a
-  placement with 48 um channels missed setup by 22.9 ns (record *Floorplan
-  trial: narrower cluster channels*).
+* The top's utilization is 44.7% at placement against 62%, because the top
+  holds about 12,400 cells against the planned 22,000, and the corrected
+  planned size of the block is about 74,000 cells rather than 114,000
+  (record *Sizing run: ELASTIC_ENTRIES*). Narrower channels reached 53% to
+  57% at placement in trials, and one of them passed every sign-off check
+  but DRC, but each failed on the kit's well spacing between neighbouring
+  RAMs, a partition output's load limit, setup or the global route (record
+  *Floorplan trial: narrower cluster channels*), so the top keeps the plan's
+  channels.
 * The locked limits plan 46,000 and 44,000 cells for the partition and the
   top, twice the requirements' 23,000 and 22,000, so the size check passes
   against a bar that is too loose (row `limits/cells`).
@@ -97,14 +102,14 @@ Open:
   elastic-buffer depths*). Lock depends on what the lanes carry, so on the
   netlists an unknown lane makes the lock status unknown, while the RTL's
   decoder hides it by taking its default.
-* Eight mutants survive the bench, all within the mutant bars; the record
-  *Whole sign-off runs after the parser change* gives each with the reason
-  that no run sees it. No run corrupts a RAM word, so the line reader's
-  parity check is not tested.
-* The bench's twelve runs took 31.7 s in an `--only bench` run, under the
-  40 s asked for, but this leaves little room, and on 474fe1c the sign-off
-  command measured 40 s inside a whole run, where other checks shared the
-  cores.
+* Seven mutants survive the bench, all within the mutant bars; the record
+  *Whole sign-off runs on the filled GDS* gives each with the reason that no
+  run sees it, which is our reading and not a proof. No run corrupts a RAM
+  word, so the line reader's parity check is not tested.
+* The bench's twelve runs took 35.5 s inside the top's whole run on 587b798
+  and 29.2 s one after another on an idle machine, under the 40 s asked
+  for, but this leaves little room; on 474fe1c the sign-off command measured
+  40 s inside a whole run, where other checks shared the cores.
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
@@ -119,13 +124,12 @@ Open:
 * The top's global route ends with congestion at the AXI and status pins on
   the north edge, above the vertical channel; the detailed router clears it,
   with no marker left.
-* The signed-off layouts carry no metal fill. The sign-off command's DRC
-  does not check density, and the kit's density rules fail on both levels'
-  unfilled GDS for every metal layer. `make fill` writes filled copies with
-  our own fill script. On the layouts of dd3e879 the sign-off command's
-  `--only drc,lvs` passed on both filled GDS, with density checked at the
-  top, but the whole runs sign off the unfilled GDS, so the fill is not
-  signed off (record *Metal density of the final GDS*).
+* The metal fill comes from our own script (`make fill`), not from the
+  kit's, which fills nothing outside a seal ring (record *Metal density of
+  the final GDS*). The partition's density is judged only at the top, since
+  it leaves Metal5 and the top metals to the top's fill. The top's Activ
+  density (35.14% against at least 35%) has almost no margin, and the
+  script adds no Activ fill.
 
 ## Repository
 
@@ -173,8 +177,8 @@ on dd3e879.
 Other targets: `make` builds every level to GDS with the partition's views
 and the pictures. `make handoff` collects the hand-off views of both levels
 (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) under
-`build/handoff/`, `make fill` writes filled copies of both levels' GDS (not
-signed off), and `make counts` prints cell counts. `make signoff` runs the
+`build/handoff/`, `make fill` writes the filled GDS of both levels that the
+sign-off reads and the hand-off carries, and `make counts` prints cell counts. `make signoff` runs the
 whole sign-off of the partition and then the top, and then the project's own
 checks on the same layouts (equivalence, scan shift, both four-state reset
 checks and the flat reports on the sign-off runs' extraction); a check that
