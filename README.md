@@ -170,7 +170,7 @@ against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
 elastic-buffer entries, the FIFO's Gray-step check, the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit cf1c052 with an empty HOME in 1,274 s on 8 threads, and its
+of commit b776872 with an empty HOME in 1,279 s on 8 threads, and its
 final netlists were the same, bit for bit, as those of the signed-off runs
 on dd3e879.
 
