@@ -84,3 +84,47 @@ flat shift run of ``make flat-timing``, which reads the partitions'
 netlists and not their views, met setup by 6.547 ns and hold by 0.051 ns at
 the slow corner on these layouts (run on commit ea47797, with the
 partition's extraction from its sign-off run).
+
+Clock-to-output of the views by corner
+--------------------------------------
+
+With several corners loaded in one session, a written view can take the
+slow corner's delays at every corner, which hides hold misses at the level
+above. ``flow/views.tcl`` loads one corner and one mode a session, so each
+view should carry its own corner's delays. We read the first output arc of
+each view in the build of commit eb553e0, whose final netlists are those of
+the sign-off runs on dd3e879 (SHA-1 99fafb96 and 6ff77bd8). The value is the
+clock-to-output delay at the smallest slew and load of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``mso_segment``, func
+     - ``pix_frame_start``
+     - 2.360 ns
+     - 1.507 ns
+     - 1.000 ns
+   * - ``mso_segment``, shift
+     - ``pix_frame_start``
+     - 2.497 ns
+     - 1.595 ns
+     - 1.067 ns
+   * - ``mso_top``, func
+     - ``axi_arready``
+     - 2.971 ns
+     - 1.862 ns
+     - 1.247 ns
+   * - ``mso_top``, shift
+     - ``axi_arready``
+     - 4.281 ns
+     - 2.662 ns
+     - 1.735 ns
+
+The fast views carry about 0.42 of the slow delays, the ratio of the
+kit's cell delays between the two corners, so no view took another
+corner's delays.
