@@ -252,9 +252,13 @@ check-floorplan: place
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports
 
+# The release run passes SIGNOFF_FLAGS=--release, under which an open item
+# of the sign-off command fails the run
+SIGNOFF_FLAGS ?=
+
 signoff: all handoff check-floorplan
-	signoff run signoff/mso_segment.toml -j $(THREADS)
-	signoff run signoff/mso_top.toml -j $(THREADS)
+	signoff run signoff/mso_segment.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mso_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	for target in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$target \

@@ -118,6 +118,11 @@ Open:
   sign-off runs and the flat reports time the top's shift mode with the
   partition's shift behaviour. The partition's views are written from the
   flow's nominal extraction at every corner.
+* The lane 0 trees reach 2.16 to 2.18 ns from the top's pins to the
+  partitions' flops at the slow corner, within the 2.7 ns limit but above
+  the plan's 1.2 to 2.0 ns (record *Flat reports of the routed levels*).
+  The lane inputs still meet hold; the worst hold path of the partition
+  lies inside its elastic buffer.
 * `LOCK_DELAY` is capped at 12 clocks, below the plan's 16, to keep two lines
   of skew with reduced horizontal blanking (record *Crossing run: overflow at
   the longest lock delay*).
