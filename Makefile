@@ -277,8 +277,8 @@ signoff: all handoff check-floorplan
 # Function checks of both levels, the flow through detailed routing, the route
 # gate against the open items, the floorplan check, the early sign-off of each
 # placed level, the equivalence check of the final netlists, the four-state
-# reset check, the elastic-buffer depths, the scan shift simulation, the flat
-# reports, and the bad cases of each own check.
+# reset check, the elastic-buffer depths, the unit testbenches, the scan shift
+# simulation, the flat reports, and the bad cases of each own check.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
@@ -291,7 +291,7 @@ ci:
 	signoff run signoff/mso_segment.toml --early $(BUILD)/mso_segment/3_place.def --out $(CI_OUT)/early_mso_segment
 	signoff run signoff/mso_top.toml --early $(BUILD)/mso_top/3_place.def --out $(CI_OUT)/early_mso_top
 	$(MAKE) equiv
-	$(MAKE) xcheck sim-entries gray-cases
+	$(MAKE) xcheck sim-entries gray-cases unit
 	$(MAKE) scan-sim scan-cases
 	$(MAKE) flat-reports reports-cases
 	sh tests/check_route_cases.sh

@@ -282,6 +282,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.769 x 1.686
+   * - unit_benches
+     - 89ed052
+     - both
+     - RTL unit benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -294,5 +304,6 @@ cluster channels* (with its sections *Channels sized by their logic* and
 *Sign-off of trial 3, and two rebuilds*), *Whole sign-off runs on the filled
 GDS*, and the density run of *Metal density of the final GDS*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
-final netlists*, *Four-state reset check and elastic-buffer depths* and
-*Gate-level simulation from random register values*.
+final netlists*, *Four-state reset check and elastic-buffer depths*,
+*Gate-level simulation from random register values* and *Unit testbenches
+in make and CI*.

@@ -16,7 +16,7 @@ define sim_report
 	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
 endef
 
-.PHONY: xcheck xcheck-netlist sim-entries gray-cases
+.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit
 
 # Control outputs known after reset, and the check's own bad cases
 xcheck:
@@ -34,3 +34,8 @@ sim-entries:
 # The FIFO's Gray-step assertion passes on the RTL and fails on binary pointers
 gray-cases:
 	$(call sim_report,sh tests/check_gray_cases.sh,gray_cases.log,4)
+
+# Unit testbenches of the RTL units, and the runner's own bad cases
+unit:
+	$(call sim_report,tests/unit/run_units.sh $(SIM_OUT)/unit,unit.log,1)
+	$(call sim_report,sh tests/check_unit_cases.sh,unit_cases.log,2)

@@ -70,6 +70,8 @@ module scanout_formatter_tb;
     end
   end
 
+  // The ports are unknown until the first falling edge under reset, so the
+  // data between lines is checked from the release on
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (port_ls[0]) ls_cycle = cycle;
@@ -102,7 +104,7 @@ module scanout_formatter_tb;
       end
       crc = crc_step(crc, port_data[0]);
       pair_index++;
-    end else if (port_data !== '0) begin
+    end else if (rst_n && port_data !== '0) begin
       errors++;
       $display("ERROR: data between lines");
     end

@@ -104,8 +104,11 @@ Open:
   decoder hides it by taking its default.
 * Seven mutants survive the bench, all within the mutant bars; the record
   *Whole sign-off runs on the filled GDS* gives each with the reason that no
-  run sees it, which is our reading and not a proof. No run corrupts a RAM
-  word, so the line reader's parity check is not tested.
+  run sees it, which is our reading and not a proof. The top-level bench
+  corrupts no RAM word, so it leaves the line reader's parity check
+  untested; only the line reader's unit testbench stores a word with a
+  flipped bit and sees it reported (record *Unit testbenches in make and
+  CI*).
 * The bench's twelve runs took 35.5 s inside the top's whole run on 587b798
   and 29.2 s one after another on an idle machine, under the 40 s asked
   for, but this leaves little room; on 474fe1c the sign-off command measured
@@ -142,7 +145,7 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `mso_pkg.sv` holds the sizing parameter |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
-| `tests/unit/` | unit testbenches of the RTL units; the FIFO's runs in `make gray-cases` |
+| `tests/unit/` | unit testbenches of the RTL units, run by `make unit`; the FIFO's Gray-step runs in `make gray-cases` |
 | `tests/xcheck/`, `tests/scan/`, `tests/entries/` | the four-state reset check, the scan shift simulation and the elastic-buffer depth runs |
 | `tests/cases/`, `tests/check_*_cases.sh` | bad inputs that the project's own checks must reject |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) |
@@ -172,7 +175,8 @@ route gate (`scripts/check_route.tcl`) against `signoff/pending`, the
 floorplan and scan check (`scripts/check_floorplan.tcl`), `signoff run
 --early` on each placed level, the equivalence check of the routed netlists
 against the RTL, the four-state reset check on the RTL, the bench at 6 and 30
-elastic-buffer entries, the FIFO's Gray-step check, the scan shift
+elastic-buffer entries, the FIFO's Gray-step check, the unit testbenches of
+the RTL units (`make unit`), the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
 of commit b776872 with an empty HOME in 1,279 s on 8 threads, and its
