@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases R11 to R14, and a probe run of the
-bench after the RTL freeze added R15. Each row gives the failing
-case, its severity, the fix that the plan and the specification now carry, and
-the test or run that covers it. The last column says where that test stands.
+Each row gives a case in which the plan failed a requirement, its
+severity, the fix that the plan and the specification now carry, and the
+test or run for it with its result. Cases R1 to R10 were found before
+design work started, R11 to R14 in a later reading of the plan, and R15 in
+a probe run of the bench after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +15,7 @@ the test or run that covers it. The last column says where that test stands.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run, and result
    * - R1
      - Segments two lines apart with fixed 500-clock panel lines. The leading segment finds no free RAM for line n+4 unless panel line n starts within about 37 clocks of the lagging segment completing it, and a source 300 ppm off drifts 0.15 clock a line into overflow after about 270 lines.
      - high
@@ -51,17 +50,17 @@ the test or run that covers it. The last column says where that test stands.
      - A config tree of about 1.4 ns against 3 to 5 ns of core insertion misses hold on every config-to-core bit by over 1 ns.
      - low
      - The config tree is built to the core tree's insertion.
-     - The flow's clock report puts the configuration tree at 2.56 ns against 2.03 to 2.65 ns of core insertion. ``make clock-report`` on the layout of commit 69e8e63 gives the configuration registers a mean of 2.082 ns against the core's 2.406 ns, and 0.465 ns of spread across both, against 0.8 ns.
+     - ``make clock-report`` on the layouts of commit dd3e879 gives the configuration registers 1.920 to 1.936 ns against 1.674 to 2.244 ns for the core's flops and RAMs at the slow corner, all within the 0.8 ns skew limit (record *Flat reports of the routed levels*): pass.
    * - R8
      - An outline of 3.6 by 1.9 mm with unturned RAM rows leaves the top at 32% utilization against 62%.
      - high
      - RAMs turned R90 and R270 in four clusters, each channel above its scanout port; outline about 3.7 by 1.7 mm, sized from the utilization targets.
-     - One-cluster routing trial of the turned RAMs: routed with no marker. Floorplan check on the placed top: everything passes but utilization, 44.8% against 62%, listed as open. A placement trial with 48 um cluster channels missed setup by 22.9 ns (run record *Floorplan trial: narrower cluster channels*).
+     - Floorplan check on the placed top of commit dd3e879: everything passes but utilization, 44.7% against 62%, listed as open. Trials with narrower channels reached 53% to 57% but each failed setup, DRC, a load limit or the global route (run record *Floorplan trial: narrower cluster channels*).
    * - R9
      - SRAM input hold of up to 1.1 ns against 0.45 ns of clock-to-output misses on about 1,200 pins, and the read path keeps only 0.19 ns; capture flops on the RAM's leaf net break the fanout limit.
      - high
      - RAM clock 0.4 ns early, delay cells on the RAM inputs from hold repair, RAM and capture registers on one local branch.
-     - Routed timing of the top met at every corner in the whole sign-off run on commit 474fe1c (setup slack +0.631 ns on a RAM read path, hold slack +0.067 ns on a RAM data input); ``make clock-report`` on the layout of commit 69e8e63 puts each RAM clock 0.346 to 0.460 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` gives the RAM read path +0.613 ns of setup slack.
+     - Routed timing of the top met at every corner in the whole sign-off run on commit 587b798 (setup slack +0.630 ns, hold slack +0.066 ns). ``make clock-report`` on the layouts of commit dd3e879 puts each RAM clock 0.387 to 0.508 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` there gives +0.630 ns of flat setup slack (record *Flat reports of the routed levels*): pass.
    * - R10
      - A north band over the partitions would carry about 863 wires where Metal3 and Metal5 give 524 tracks.
      - medium
@@ -86,7 +85,7 @@ the test or run that covers it. The last column says where that test stands.
      - The scan capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in neither mode, so hold between a partition's flops and the top's can fail on the tester.
      - medium
      - A flat capture timing run with ``scan_clk`` everywhere and no functional crossing exceptions, in the project's own timing scripts.
-     - ``make flat-timing`` on the layout of commit 69e8e63: the capture mode meets setup (+6.633 ns) and hold (+0.089 ns) at both corners, and paths across the partitions' pins keep at least 0.149 ns of hold at the fast corner, so no repair was needed. Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.
+     - ``make flat-timing`` on the layouts of commit dd3e879: the shift and capture modes meet setup (+6.698 ns) and hold (+0.066 ns) at both corners, so no repair was needed (record *Flat reports of the routed levels*). Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.
    * - R15
      - A lane reset in mid-frame. The descramblers restart from their seed while the source's scrambler runs on, so until the next SR every VB-ID and data byte is garbage. A garbage VB-ID that reads as blanking sets the line count, and later garbage lines were delivered and shown as the next frame's line 0; a garbage attribute set could also be stored and give lock.
      - high

@@ -6,8 +6,9 @@ four ``mso_segment`` partitions and its 16 line SRAMs. Chip integration
 places it as one macro on the south edge of the timing controller, beside the
 column-driver transmitters that its scanout ports feed. These notes give what
 the chip needs from the block and what it must provide in return. The
-behaviour at the ports and registers is in the interface description, and
-the clocking and floorplan in the specification.
+behaviour at the ports and registers is in *Yamdrok-MSO interface*, and the
+clocking and floorplan in *Yamdrok-MSO specification*, sections *Clocks and
+modes* and *Floorplan*.
 
 Hand-off views
 --------------
@@ -99,8 +100,8 @@ and Metal5, TopMetal1 and TopMetal2 everywhere. The top's GDS holds the
 filled partition. The whole sign-off runs on commit 587b798 checked the
 filled GDS of both levels, with the kit's density rules at the top (run
 records *Metal density of the final GDS* and *Whole sign-off runs on the
-filled GDS*). The top's Activ density is 35.14% against at least 35% and
-carries no Activ fill, so the chip's own Activ fill around the block should
+filled GDS*). The top's Activ density is 35.09% against at least 35% in
+the whole run on 587b798 and carries no Activ fill, so the chip's own Activ fill around the block should
 not leave its edge bare.
 
 Clocks

@@ -1,10 +1,11 @@
 Yamdrok-MSO interface
 =====================
 
-This document gives what is seen at the ports and registers of the block,
-fully enough to verify it without the RTL. The top level is ``mso_top``. The
-segment partition ``mso_segment`` is placed four times inside it as
-``u_seg0`` to ``u_seg3``, west to east, and its own ports are given at the end.
+The block's top level is ``mso_top``. The segment partition
+``mso_segment`` is placed four times inside it as ``u_seg0`` to ``u_seg3``,
+west to east, and its own ports are given at the end. What is seen at the
+ports and registers is given here fully enough to verify the block without
+the RTL.
 Times are in core clocks (7.692 ns) unless a unit is named.
 
 Ports of the top

@@ -13,8 +13,7 @@ What is seen at the ports and registers, with every outcome that a test can
 check, is in the interface document (*Yamdrok-MSO interface*). This document
 explains how the block is built and derives its main sizes and margins.
 
-The RTL was frozen at commit f5d1a44, on which both levels made their whole
-sign-off runs. A later RTL change needs a reason from a report, a review or a
+The RTL was frozen at commit f5d1a44. A later RTL change needs a reason from a report, a review or a
 failing test, and its run record gives that reason. There has been one: at
 commit 89ed052 the stream parser waits for an SR after a lane reset before it
 delivers lines or stores attributes (record *Lines after a lane reset in
@@ -168,9 +167,9 @@ clocks through the synchronizer, the reader reads at once and its pointer
 takes two lane clocks back. With the flags taken straight from the second
 synchronizer stage, R is 5 to 6.5 lane clocks, so 6 entries carry 0.92 to 1.2
 entries a clock against the 0.92 needed on average. The unpacker's skid queue
-covers the bursts of 1.07 pairs a clock within a transfer unit. At the planned
-24 entries the buffer holds about a quarter of a transfer unit of slack
-beyond the round trip.
+covers the bursts of 1.07 pairs a clock within a transfer unit. The plan's
+24 entries hold about a quarter of a transfer unit of slack beyond the round
+trip, and the 30 entries built hold more.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -296,10 +295,10 @@ So the partition gives the top a timing view of each mode: in the ``func``
 views its clock pins are ``core_clk``, ``lane0_clk`` and ``lane1_clk``, and
 in the ``shift`` views ``scan_clk`` alone.
 
-Clock targets: core insertion at most 5.1 ns to every flop and SRAM and
-skew at most 0.8 ns, across the top and the four partitions, with each RAM's
-clock 0.4 ns early and the other sinks within 0.4 ns of one another. Lane
-insertion at most 2.7 ns and skew at most 0.5 ns. The configuration tree is
+The core tree reaches every flop and SRAM across the top and the four
+partitions within 5.1 ns, with at most 0.8 ns of skew. Each RAM's clock is
+planned 0.4 ns early, and the other sinks lie within 0.4 ns of one another.
+The lane trees stay within 2.7 ns of insertion and 0.5 ns of skew. The configuration tree is
 built to the core tree's insertion, so that the handshake registers of both
 clocks stay within the core skew limit.
 
@@ -358,7 +357,7 @@ The die is about 3.7 mm by 1.7 mm with its long south edge on the strip.
    south:  A0 A1    A2 A3    B0 B1    B2 B3       so0       so1       so2       so3
 
 The partitions form a row along the south edge of the west half, each over
-its own lane pins, about 0.42 mm by 1.65 mm, with channels of at most 40 um.
+its own lane pins, 0.436 mm by 1.650 mm, with channels of at most 40 um.
 Inside a partition the lane units sit along the south edge, so that the lane
 trees stay small, the elastic buffer sits in the middle, and the core side at
 the north end. Its core-side pins are on its east edge at one height for all
@@ -378,16 +377,18 @@ timing generator, the aligner, the register file and the AXI front end below
 their north pins, and carries the core clock trunk.
 
 These widths leave the top at about 45% utilization rather than 62%,
-because the top holds about 12,400 cells where the plan expected 22,000 and
+because the top holds about 11,900 cells, buffers and ties aside, where
+the plan expected 22,000, and
 the die cannot shrink below the RAMs and partitions. A cluster's logic takes
 about 76,000 um2, about 64% of its channel's rows. Narrower channels were
 placed and routed in trials (record *Floorplan trial: narrower cluster
-channels*), and each failed one sign-off rule or another: 0.96 um and 2.4 um
-between the clusters break the kit's well spacing between neighbouring
-RAMs, partition channels narrower than 20 um lose their rows and leave
-partition 0's outputs over their load limit, and in the one build with
-67.2 um cluster channels and rows between the partitions the router could
-not finish.
+channels*), and each failed a sign-off rule or the flow. Gaps of 0.96 um
+and 2.4 um between the clusters break the kit's well spacing between
+neighbouring RAMs. Partition channels narrower than 20 um lose their rows
+and leave partition 0's outputs over their load limit. The first trial
+missed setup, and two builds did not finish routing: one with 64.32 um
+cluster channels stopped with router markers, and one with 67.2 um cluster
+channels and rows between the partitions failed the global route.
 
 South pins follow the strip, west to east: link A lanes 0 to 3, link B lanes
 0 to 3, then scanout ports 0 to 3. Each lane's clock pin sits in the middle of
@@ -434,5 +435,6 @@ planned 24 and accepted 6 to 30. It was set once, at the first synthesis, to
 bring the block nearest 114,000 cells, and the partition is instantiated
 without an override. Every depth left the block well short, so it is 30, and
 the corrected planned size is about 74,000 cells: 15,500 in each partition
-and 12,000 at the top, with the 16 SRAMs (run record *Sizing run*). Throughput at 6 and at 30 entries is shown by the
-project's own simulation builds at those depths.
+and 12,000 at the top, with the 16 SRAMs (record *Sizing run: ELASTIC_ENTRIES*). Throughput at 6 and at 30 entries
+is shown by the project's own simulation builds at those depths (record
+*Four-state reset check and elastic-buffer depths*).

@@ -72,16 +72,16 @@ ring, after the block's GDS is placed in it.
 
 The partition leaves Metal5 and the top metals to the top, which routes
 across it there, so a fill of its own could only cover Activ, GatPoly and
-Metal1 to Metal4. Neither level is filled, so the block does not meet the
-kit's density rules as delivered. This stays open, and chip integration has
-to fill the block's area.
+Metal1 to Metal4. Before our own fill script (next section), neither level
+was filled, so the block did not meet the kit's density rules.
 
 Own fill script
 ---------------
 
 ``flow/fill.py`` is our own fill of a level's final GDS in KLayout's Python
 module, and ``make fill`` runs it on both levels into ``6_filled.gds``,
-beside the unfilled ``6_final.gds`` that the sign-off runs read. It reads
+beside the unfilled ``6_final.gds``, which the sign-off runs read until
+commit 16f6162. It reads
 the rule values from the kit's decks at run time and puts the fill on the
 fill datatype (22). Metal1 to Metal5 take the kit's 5 x 2 um box where the
 ground is open and then smaller boxes, down to the least width (MFil.a1),
@@ -161,8 +161,8 @@ minutes, with the partitions and RAMs as checked black boxes. These are
 ``--only drc,lvs`` runs, not whole runs, and the project's configurations
 still sign off the unfilled GDS, so the fill is not signed off; the filled
 GDS is offered to chip integration with these results. The Activ density of the top
-(35.14% against 35%) has almost no margin, and the script adds no Activ
-fill.
+in that run (35.14% against 35%) has almost no margin, and the script adds
+no Activ fill. The whole run on commit 587b798 read 35.09%.
 
 Since commit 16f6162 the sign-off configurations read the filled GDS of
 both levels, with ``density = true`` at the top, and ``make all`` writes

@@ -217,7 +217,7 @@ checks that a read port without parasitics still fails.
      - +0.067 ns (func and shift, fast)
      - at least 0
    * - flat setup, shift and capture, slow
-     - +6.547 ns
+     - +6.633 ns
      - +6.378 ns
      - at least 0
    * - core insertion, latest sink, slow
@@ -285,4 +285,5 @@ Each partition's lane 0 tree (``rxa_l0_clk``, ``rxa_l2_clk``, ``rxb_l0_clk``,
 ``rxb_l2_clk``) reaches 2.16 to 2.18 ns, past the planned 2.0 ns and within
 the limit. The same run passed the equivalence check and the scan shift
 through all 20 chains, and the four-state check on the netlists failed as
-listed in ``signoff/pending`` (``sts_locked`` unknown from 308 ns).
+listed in ``signoff/pending`` (``sts_locked`` unknown from 308 ns of
+simulation time, 191 ns after the release).

@@ -1,7 +1,8 @@
 Floorplan trial: narrower cluster channels
 ==========================================
 
-The top's utilization is 44.8% of its free core area against the 62% target,
+On the layout of commit e3ddbb2 the top's utilization was 44.8% of its free
+core area against the 62% target,
 with the cluster channels at the plan's 80 um and the vertical channel at
 its 60 um minimum. The top's cells take 0.461 mm² after routing, close to the
 plan's estimate, but the free area is 0.958 mm² where the plan expected about
@@ -48,7 +49,8 @@ its logic. In the committed floorplan the worst path misses the period by
 0.44 ns before clock tree synthesis, and routing closes it.
 
 We did not go on to clock tree synthesis or routing with the narrow
-channels, and did not try widths between 48 and 80 um. The committed
+channels, and at first did not try widths between 48 and 80 um (see the
+next section). The committed
 floorplan keeps the plan's 80 um channels, and the utilization item stays
 open in ``signoff/pending``. Reaching 62% would need about 0.27 mm² less
 free area, which is about 40 um off every cluster channel.
@@ -196,7 +198,8 @@ hold, and left two outputs of partition 0 over their load limit
 channel. The final layout had no row at all between the partitions: the
 10.56 um channels left 3.84 um of row inside the halos, and the power grid
 removed those pieces because no strap reached them (``PDN-0253 Removing 1317
-slivers of rows``). So trial 3's clean loads were luck, not room.
+slivers of rows``). So trial 3 met its load limits by chance, not because
+the channels had room for buffers.
 
 We then put the partition channels back to 20.16 um, where rows survive,
 and the vertical channel's least width back to 60 um, which keeps the span
@@ -208,8 +211,8 @@ write registers, and the incremental route then ended with
 ``GRT-0232 Routing congestion too high``, up to 619% near (1,930, 1,598) um
 at the north end of cluster 0's west RAMs, where 1,407 nets had to cross a
 line that 1,024 tracks cross. Trial 3 had placed the same cells at the same
-density without this, so the 67.2 um channels at density 0.82 sit close to
-an edge that small changes push the router over.
+density without this, so the 67.2 um channels at density 0.82 leave the
+global router very little margin.
 
 Last, we took trial 3 again with 2.4 um between the clusters, which leaves
 1.95 um of PWell between the wells of neighbouring RAMs (die 3,681.12 x

@@ -58,8 +58,8 @@ at both corners in both modes in the flow's timing, and the router leaves no
 DRC marker. The top's global route still reports 8,329 congested cells after
 its repair passes, most of them at the north edge above the vertical channel,
 where the AXI and status pins enter. The detailed router resolved them, but
-the margin there is thin, and the next floorplan change should spread those
-pins along the north edge.
+the margin there is thin. Spreading those pins along the north edge was not
+tried, and the congestion is still listed as open in the README.
 
 Clocks, from the flow's flat report of the earlier run on commit d54521c:
 core insertion 2.03 to 2.65 ns with 0.62 ns of skew including the RAMs (0.37

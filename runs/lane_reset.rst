@@ -21,8 +21,8 @@ RTL change
 This is the one RTL change after the freeze at f5d1a44, commit 89ed052.
 The stream parser keeps a flag that is cleared by its reset and set by an SR
 on lane 0. A blanking VB-ID sets the line count, and an attribute set is
-committed, only with the flag set. The interface description (*Line numbers*
-and *Lock*) states the rule, and the review table has it as R15.
+committed, only with the flag set. *Yamdrok-MSO interface*, sections
+*Line numbers* and *Lock*, states the rule, and the review table has it as R15.
 
 The bench's lane reset run now also resets link A in the middle of a
 locked frame and has the source skip the next frame's SR, as a source may

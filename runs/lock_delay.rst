@@ -43,8 +43,9 @@ plusargs to find the margin:
      - 2, 4 and 6 clocks
      - 0
 
-The fix caps ``LOCK_DELAY`` at 12 (``line_aligner``, and the register's
-description in the interface document), which keeps two clocks in hand at the
-worst phase and about six at the default of 8. The plan's "at most 16 clocks"
-still holds. The bench's crossing run keeps asking for 16, which now acts as
+The fix caps ``LOCK_DELAY`` at 12 (``line_aligner``, and *Yamdrok-MSO
+interface*, section *Registers*), which keeps two clocks in hand at the
+worst phase and about six at the default of 8. The plan's bound of at most
+16 clocks is still met, but the values 13 to 16 are no longer available,
+which the README lists as open. The bench's crossing run keeps asking for 16, which now acts as
 12.

@@ -2,7 +2,7 @@ RAM clocks on the capture gate
 ==============================
 
 The sign-off power check ran the bench's workload on the top's final netlist
-(RTL commit d54521c, flow at commit 14dc6e3), and every line came out blank:
+(flow at commit 14dc6e3, whose RTL is that of commit 916f643), and every line came out blank:
 
 .. code-block:: text
 

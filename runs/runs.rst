@@ -33,7 +33,7 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
    * - lock_delay
-     - 01bb363
+     - d54521c
      - top
      - RTL bench
      - -
@@ -282,6 +282,26 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.769 x 1.686
+   * - lane_reset
+     - 89ed052
+     - top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - density
+     - 89ed052
+     - both
+     - fill and density deck on the layouts of f9a1f34 and dd3e879
+     - -
+     - -
+     - -
+     - -
+     - 0 (density, top)
+     - -
    * - unit_benches
      - 89ed052
      - both

@@ -47,7 +47,8 @@ What stays open from this trial:
 
 * ``constrained:clock/shift`` at the top: the partition has one timing view for
   all modes, its functional one, so its clock pins carry no clock while the top
-  shifts. This is listed as a limit of the command.
+  shifts. This was listed as a limit of the command, a reading later found
+  wrong (record *Shift-mode views of the partition at the top*).
 * Power and IR drop at the top: the workload run fails on the gate-level
   netlist with every line blank, although it passes on the RTL. The cause was
   not found in this session, and the gate-level simulation check is open.

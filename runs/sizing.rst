@@ -5,7 +5,7 @@ The first synthesis of both levels at full size sets the elastic-buffer depth,
 the only sizing parameter, to bring four partitions and the top nearest the
 planned 114,000 cells. Counts are cells of the synthesized netlist with
 buffers and ties apart (``make counts``, slow corner library, functional
-constraints), from the same RTL at three depths.
+constraints), from the RTL of commit 331a23b at three depths.
 
 .. list-table::
    :header-rows: 1

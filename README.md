@@ -20,10 +20,11 @@ the layout of commit 587b798.
 The sign-off figures come from the whole runs of both levels on commit
 587b798, which read the filled GDS (record *Whole sign-off runs on the
 filled GDS*). Its layouts are those of commit dd3e879, rebuilt bit for bit.
-The clock, Gray-bus, flat timing and scan figures come from the project's
-own checks of `make signoff` on commit 587b798 and the same layouts, with
-the parasitics of those sign-off runs (records *Flat reports of the routed
-levels* and *Scan shift on the final netlists*). `runs/` has the table of runs and a record
+The clock, Gray-bus and flat timing figures come from the project's own
+checks of `make signoff` on the same layouts, with the parasitics of the
+whole sign-off runs on commit dd3e879 (record *Flat reports of the routed
+levels*, section *On the layouts after the parser change*), and the scan
+shift from the record *Scan shift on the final netlists*. `runs/` has the table of runs and a record
 of each.
 
 | Target | Limit | Partition | Top | Run |
@@ -45,7 +46,7 @@ of each.
 | Flat setup and hold, three modes, both corners | at least 0 | +0.630 ns, +0.066 ns | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset | none unknown | pass on the RTL, fails on the netlist with unknown lane data | | `make xcheck`, `xcheck-netlist` |
-| Utilization | 68%, 62% | 70.6% | 44.7% (open) | `check_floorplan` |
+| Utilization at placement | 68%, 62% | 70.6% | 44.7% (open) | `check_floorplan` on the layouts of dd3e879 |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.096% | 0.257% | sign-off `ir` |
 | Power on the workload, typical corner | | 32.29 mW | 175.3 mW with the partitions | sign-off `power` |
@@ -78,14 +79,16 @@ Closed: the specification, interface, review table and integration notes;
 the full RTL at the sizing parameter of 30 entries; the testbench and
 reference model; the constraints of both levels in both modes; the flow at
 full size from synthesis to filled GDS at both levels on the planned
-floorplan, and the hand-off views; every check of the sign-off command at both levels; the
-project's own flat timing, clock, Gray-bus, floorplan, scan shift and RTL
-four-state reports.
+floorplan, and the hand-off views; every check of the sign-off command at
+both levels; the project's own flat timing, clock, Gray-bus, scan shift and
+RTL four-state reports, and the floorplan check except the top's
+utilization.
 
 Open:
 
 * The top's utilization is 44.7% at placement against 62%, because the top
-  holds about 12,400 cells against the planned 22,000, and the corrected
+  holds about 11,900 cells, buffers and ties aside, against the planned
+  22,000, and the corrected
   planned size of the block is about 74,000 cells rather than 114,000
   (record *Sizing run: ELASTIC_ENTRIES*). Narrower channels reached 53% to
   57% at placement in trials, and one of them passed every sign-off check
@@ -95,7 +98,7 @@ Open:
   channels.
 * The locked limits plan 46,000 and 44,000 cells for the partition and the
   top, twice the requirements' 23,000 and 22,000, so the size check passes
-  against a bar that is too loose (row `limits/cells`).
+  against a limit twice the requirement (row `limits/cells`).
 * The four-state reset check fails on the final netlists when the lane data
   is unknown (row `xcheck-netlist`); it passes on the RTL and on the
   netlists with the lane data held at 0 (record *Four-state reset check and
@@ -109,10 +112,10 @@ Open:
   untested; only the line reader's unit testbench stores a word with a
   flipped bit and sees it reported (record *Unit testbenches in make and
   CI*).
-* The bench's twelve runs took 35.5 s inside the top's whole run on 587b798
-  and 29.2 s one after another on an idle machine, under the 40 s asked
-  for, but this leaves little room; on 474fe1c the sign-off command measured
-  40 s inside a whole run, where other checks shared the cores.
+* The bench's twelve runs took 35.5 s in the top's whole run on 587b798
+  (`rtl_simulation_s`), under the 40 s asked for. This leaves little room.
+  On 474fe1c the sign-off command measured 40 s in a whole run, where other
+  checks shared the cores.
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
@@ -136,8 +139,8 @@ Open:
   kit's, which fills nothing outside a seal ring (record *Metal density of
   the final GDS*). The partition's density is judged only at the top, since
   it leaves Metal5 and the top metals to the top's fill. The top's Activ
-  density (35.14% against at least 35%) has almost no margin, and the
-  script adds no Activ fill.
+  density (35.09% against at least 35% in the whole run on 587b798) has
+  almost no margin, and the script adds no Activ fill.
 
 ## Repository
 
