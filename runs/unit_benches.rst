@@ -50,8 +50,8 @@ copies of the line reader:
 
 .. code-block:: text
 
-   unit case parity_stuck: failed as expected (ERROR: 0 parity errors, expected 1)
-   unit case broken: failed as expected, with no verdict
+   unit case parity_stuck: failed as expected, fail ERROR: 0 parity errors, expected 1
+   unit case broken: failed as expected, no-verdict
 
 The first copy holds the parity error at 0, the change of the top's
 surviving mutant 13 (record *Whole sign-off runs on the filled GDS*). The
