@@ -312,6 +312,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - release_run
+     - 89ed052
+     - both
+     - release run, clean checkout (be6c97b)
+     - +0.630
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 3.769 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -322,7 +332,8 @@ partition at the top*, *Lines after a lane reset in mid-frame*, *Whole
 sign-off runs after the parser change*, *Floorplan trial: narrower
 cluster channels* (with its sections *Channels sized by their logic* and
 *Sign-off of trial 3, and two rebuilds*), *Whole sign-off runs on the filled
-GDS*, and the density run of *Metal density of the final GDS*. The project's own checks have
+GDS*, the density run of *Metal density of the final GDS* and the
+*Release run from a clean checkout*. The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values* and *Unit testbenches

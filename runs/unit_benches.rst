@@ -53,8 +53,9 @@ copies of the line reader:
    unit case parity_stuck: failed as expected, fail ERROR: 0 parity errors, expected 1
    unit case broken: failed as expected, no-verdict
 
-The first copy holds the parity error at 0, the change of the top's
-surviving mutant 13 (record *Whole sign-off runs on the filled GDS*). The
+The first copy never enables the parity check (``check`` held at 0), the
+change of the top's surviving mutant 13 (record *Whole sign-off runs on the
+filled GDS*). The
 top-level bench has no way to store a word with bad parity, but the unit
 bench writes one with a flipped bit and expects exactly one parity error,
 so this bench catches that change. The sign-off command's mutant check runs

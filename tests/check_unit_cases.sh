@@ -22,11 +22,11 @@ expect_result() {
   fi
 }
 
-# Parity error stuck at 0
-sed "s/^    else parity_error <= check & (|parity_fault);\$/    else parity_error <= 1'b0;/" \
+# Parity check never enabled, as the top's surviving mutant 13 has it
+sed "s/^      check <= show_delay\[2\];\$/      check <= 1'b0;/" \
   rtl/line_reader.sv > "$cases/parity_stuck/line_reader.sv"
 if cmp -s rtl/line_reader.sv "$cases/parity_stuck/line_reader.sv"; then
-  echo "unit case parity_stuck: the parity register was not found in rtl/line_reader.sv"
+  echo "unit case parity_stuck: the parity check's enable was not found in rtl/line_reader.sv"
   status=1
 else
   expect_result parity_stuck fail

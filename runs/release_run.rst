@@ -1,0 +1,98 @@
+Release run from a clean checkout
+=================================
+
+The release run is ``make signoff`` on a fresh clone of commit be6c97b, with
+an empty build folder, an empty HOME and only the kit's and the flow's paths
+in the environment, on 8 threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It built both levels from the RTL to the filled GDS with the partition's
+views and the hand-off views, ran the floorplan check, the sign-off command
+on the partition and then the top under the release bars, and then the
+project's own checks on the same layouts with the parasitics of those
+sign-off runs. It ended with exit status 0 after 4,277 s. The final
+netlists came out the same, bit for bit, as those of the whole runs on
+commit 587b798 and the layouts of dd3e879 (SHA-1 99fafb96 and 6ff77bd8).
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS mso_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist failed, open in signoff/pending
+   signoff: flat-reports passed
+
+``lock`` is not applicable in a clone outside the project's working
+folder, where the locked limits cannot be compared; the limits files
+themselves are the committed ones. Under the release bars the command
+skipped the kit's extra DRC rules on both levels ("the kit's extra rules
+were not run: this is a release of over 10,000 cells") and ran 590 rules in
+place of 862. The whole runs on 587b798, without the release bars, ran all
+862 on the same layouts and passed. The ``record`` check found every figure
+within its bar of ``runs/signoff.csv``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, slow corner
+     - +1.440 ns
+     - +0.630 ns
+   * - hold slack, every mode and corner
+     - +0.071 ns
+     - +0.066 ns
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (one more of each proved equivalent)
+   * - power on the workload, typical corner
+     - 32.29 mW
+     - 175.3 mW with the partitions
+   * - static drop, VDD
+     - 0.096%
+     - 0.257%
+   * - die
+     - 435.84 x 1,650.00 um
+     - 3,768.96 x 1,685.88 um
+   * - cells, buffers and ties aside
+     - 15,482
+     - 11,935
+   * - the bench's twelve runs on the RTL (``rtl_simulation_s``)
+     - 50.3 s
+     - 35.6 s
+
+The own checks gave the figures of the record *Flat reports of the routed
+levels* (section *On the layouts after the parser change*): flat setup
++0.630 ns and hold +0.066 ns in the functional mode, +6.698 ns and +0.066 ns
+in the shift and capture modes; core insertion 2.244 ns with 0.570 ns of
+skew (0.181 ns among flops alone), the RAM clocks 0.387 to 0.508 ns early,
+the configuration tree at 1.920 to 1.936 ns; lane insertion at most
+2.176 ns with 0.170 ns of skew; Gray buses at most 0.417 ns of spread and
+1.107 ns of delay. The scan shift passed all 20 chains (2,726 shifts), and
+the equivalence check proved both final netlists equal to the RTL.
+
+What failed or went unchecked
+-----------------------------
+
+* The four-state reset check on the netlists failed as listed in
+  ``signoff/pending`` (``sts_locked`` unknown from 307.68 ns of simulation
+  time, 191 ns after the release), so the design is not signed off as a
+  whole.
+* The bench's runs took 50.3 s in the partition's run, over the 40 s asked
+  for, and 35.6 s in the top's. The runs are the same, and each sign-off
+  run shares the cores among its checks. The longest, ``reset_lanes``,
+  took 10.9 s in the partition's run and 5.9 s in the top's. A bench-only
+  run of the top on commit 6422fc6 (``signoff run signoff/mso_top.toml
+  --only bench -j 8``), with nothing else on the machine, measured 41.1 s,
+  with 7.3 s for ``reset_lanes`` and 5.9 s for ``errors``, so the bench
+  misses the 40 s even alone.
+* The kit's extra DRC rules were not run here, as above.

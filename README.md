@@ -17,15 +17,16 @@ the layout of commit 587b798.
 
 ## Targets and results
 
-The sign-off figures come from the whole runs of both levels on commit
-587b798, which read the filled GDS (record *Whole sign-off runs on the
-filled GDS*). Its layouts are those of commit dd3e879, rebuilt bit for bit.
-The clock, Gray-bus and flat timing figures come from the project's own
-checks of `make signoff` on the same layouts, with the parasitics of the
-whole sign-off runs on commit dd3e879 (record *Flat reports of the routed
-levels*, section *On the layouts after the parser change*), and the scan
-shift from the record *Scan shift on the final netlists*. `runs/` has the table of runs and a record
-of each.
+The figures come from the release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit be6c97b, which built
+both levels from the RTL, gave SIGNOFF PASS at both under the release bars,
+and ran the project's own checks on the same layouts (record *Release run
+from a clean checkout*). Its netlists are those of commit dd3e879, bit for
+bit, and its figures equal those of the whole runs on commit 587b798
+(record *Whole sign-off runs on the filled GDS*), which also ran the kit's
+extra DRC rules that the release bars leave out. Later commits change no
+RTL, constraint or flow file. `runs/` has the table of runs and a record of
+each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -112,10 +113,12 @@ Open:
   untested; only the line reader's unit testbench stores a word with a
   flipped bit and sees it reported (record *Unit testbenches in make and
   CI*).
-* The bench's twelve runs took 35.5 s in the top's whole run on 587b798
-  (`rtl_simulation_s`), under the 40 s asked for. This leaves little room.
-  On 474fe1c the sign-off command measured 40 s in a whole run, where other
-  checks shared the cores.
+* The bench's twelve runs miss the 40 s asked for. The sign-off command
+  measured 41.1 s (`rtl_simulation_s`) in a bench-only run on an otherwise
+  idle machine, and 50.3 s and 35.6 s in the partition's and the top's
+  release runs, where they shared the cores with other checks (record
+  *Release run from a clean checkout*). The longest run, `reset_lanes`,
+  takes about a sixth of the total.
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
