@@ -62,7 +62,8 @@ flat runs of `make flat-timing` cover those.
 
 Both levels are signed off by the sign-off command: the whole runs on commit
 587b798 gave `SIGNOFF PASS` for the partition and for the top, on the filled
-GDS, with the kit's density rules at the top. The top's
+GDS, with the kit's density rules at the top, and so did the release run
+from a clean checkout of be6c97b under the release bars. The top's
 shift mode is timed with the partition's shift-mode timing views (record
 *Shift-mode views of the partition at the top*). The design is not yet
 signed off as a whole, because `make signoff` also runs the project's own
@@ -126,7 +127,8 @@ Open:
   functional views, since its sessions load one view a corner; only the
   sign-off runs and the flat reports time the top's shift mode with the
   partition's shift behaviour. The partition's views are written from the
-  flow's nominal extraction at every corner.
+  flow's one extraction at every corner; the sign-off command's parasitics
+  also come from one extraction, copied to each corner.
 * The lane 0 trees reach 2.16 to 2.18 ns from the top's pins to the
   partitions' flops at the slow corner, within the 2.7 ns limit but above
   the plan's 1.2 to 2.0 ns (record *Flat reports of the routed levels*).
