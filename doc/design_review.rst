@@ -25,7 +25,7 @@ a probe run of the bench after the RTL freeze.
      - The PLL trim word cannot come from 2·Mvid/Nvid, which is in lane clocks, and spread and ppm leave the core up to 2,700 clocks a frame off.
      - medium
      - The aligner measures the source line period in core clocks (``LINE_PERIOD``); software trims the PLL on it. The M/N rate stays a status value.
-     - Bench run ``line_rate`` checks ``LINE_PERIOD`` against the model: pass (4,083 read, 4,082.9 expected).
+     - Bench run ``line_rate`` checks ``LINE_PERIOD`` against the model: pass (4,083 read, 4,082.9 expected, in the release run on commit be6c97b).
    * - R3
      - A 24-entry (or 6-entry) FIFO with a plain reflected Gray pointer of 48 (or 12) states changes three bits at the wrap, so a synchronizer can capture a wrong pointer.
      - high
@@ -35,7 +35,7 @@ a probe run of the bench after the RTL freeze.
      - At 6 entries the writer sees a slot free only 5 to 8.6 lane clocks after writing it, so 6 entries carry too little and pairs are lost, since the link cannot stall.
      - high
      - Flags straight from the second synchronizer stage, a lane-side skid queue of at least 4 entries, no drop on a pessimistic full, true overflow detected and reported.
-     - The FIFO's unit test carries 963 to 969 entries a thousand lane clocks at every depth from 6 to 30; ``make sim-entries`` runs the workload and the crossing run at 6 and 30 entries, both passing with 960 pairs a kilocycle (run record *Four-state reset check and elastic-buffer depths*).
+     - The FIFO's unit test carries 963 to 968 entries a thousand lane clocks at full demand, at every depth from 6 to 30 (one run a depth on commit ad371f3); ``make sim-entries`` runs the workload and the crossing run at 6 and 30 entries, both passing with 960 pairs a kilocycle (run record *Four-state reset check and elastic-buffer depths*).
    * - R5
      - Lane 1 16 symbols late passes the FIFO alone, which adds 8 to 16 symbols of its own, so the aligner sees up to 32 and fails; a late pointer slips lane 1 after alignment.
      - medium
