@@ -187,7 +187,7 @@ elastic-buffer entries, the FIFO's Gray-step check, the unit testbenches of
 the RTL units (`make unit`), the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit b776872 with an empty HOME in 1,279 s on 8 threads, and its
+of commit a39aa03 with an empty HOME in 1,418 s on 8 threads, and its
 final netlists were the same, bit for bit, as those of the signed-off runs
 on dd3e879.
 
