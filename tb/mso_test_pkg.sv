@@ -250,6 +250,16 @@ package mso_test_pkg;
       wait_clocks(110);
     endtask
 
+    // Wait until the monitor has decided the mode of the frame that started last
+    task automatic wait_mode_decided();
+      longint since;
+      if (frame_strobe_cycles.size() == 0)
+        return;
+      since = cycle_at($realtime) - frame_strobe_cycles[$];
+      if (since < 110)
+        wait_clocks(int'(110 - since));
+    endtask
+
     task automatic wait_locked_frames(int count, int limit_frames = 12);
       int frames;
       frames = 0;
@@ -764,6 +774,10 @@ package mso_test_pkg;
       wait_acquired(acquiring_seen);
       if (!acquiring_seen)
         $display("NOTE: STATUS.ACQUIRING not seen while the panel acquired");
+
+      // FREERUN_ACTIVE falls as the locked frame starts, before the monitor
+      // has taken its mode, so waiting for the next frame start would skip it
+      wait_mode_decided();
       wait_locked_frames(locked_before + 1);
       wait_line(1);
       check_irq(32'h0000_0041, 32'h0000_0047, "IRQ_STATUS after the change to locked");
