@@ -250,6 +250,18 @@ package mso_test_pkg;
       wait_clocks(110);
     endtask
 
+    // Wait until some clocks into a line, in the current frame while that line
+    // is still the newest and not yet that far in
+    task automatic wait_into_line(int line, int clocks);
+      longint since;
+      since = (line_strobe_cycles.size() > 0) ? cycle_at($realtime) - line_strobe_cycles[$] : 0;
+      if (line_strobe_cycles.size() == 0 || current_line != line || since > clocks) begin
+        wait_line(line);
+        since = 0;
+      end
+      wait_clocks(int'(clocks - since));
+    endtask
+
     // Wait until the monitor has decided the mode of the frame that started last
     task automatic wait_mode_decided();
       longint since;
@@ -911,8 +923,7 @@ package mso_test_pkg;
       clear_irq();
 
       // Link B stops sending at its next line start, line 1 or 2 of the frame
-      wait_line(0);
-      wait_clocks(200);
+      wait_into_line(0, 200);
       timeouts_before = timeouts_seen;
       locked_before = locked_frames;
       source_stop_ns[2] = $realtime;
