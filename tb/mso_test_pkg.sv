@@ -1131,7 +1131,11 @@ package mso_test_pkg;
       int other;
       int frame;
       int timeouts_before;
-      wait_line(1);
+
+      // Link B's case starts in line 0 of a frame, just after link A's, so it
+      // takes its readings there and resets in line 1 of the same frame
+      if (link == 0)
+        wait_line(1);
       for (int s = 2 * link; s < 2 * link + 2; s++)
         for (int k = 0; k < 16; k++)
           if (k == STATUS_STATE || k == STATUS_MVID || k == STATUS_NVID || k == STATUS_RATE || k == STATUS_MSA_TOTAL
