@@ -262,6 +262,18 @@ package mso_test_pkg;
       wait_clocks(int'(clocks - since));
     endtask
 
+    // First source frame whose given vertical line is still a line period away
+    function automatic int frame_ahead(int vline);
+      int frame;
+      frame = source_frame_at(0, $realtime);
+      if (frame < 0)
+        frame = 0;
+      for (int s = 0; s < SEGMENTS; s++)
+        while (line_start_ns(s, frame, vline - VBLANK_LINES) < $realtime + line_period_ns)
+          frame++;
+      return frame;
+    endfunction
+
     // Wait until the monitor has decided the mode of the frame that started last
     task automatic wait_mode_decided();
       longint since;
@@ -1387,7 +1399,7 @@ package mso_test_pkg;
       // Lines at one pair a lane clock. The elastic buffer must carry one such
       // line whole on segment 1. Segment 3 sends two, line 0 as late as it can
       // go so that line 1 follows at once, and the buffer must lose line 1.
-      frame = source_frame_at(0, $realtime) + 1;
+      frame = frame_ahead(VBLANK_LINES);
       inject(1, frame, VBLANK_LINES, -1, 0, INJECT_FULL_RATE_LINE);
       inject(3, frame, VBLANK_LINES, -1, 0, INJECT_LATE_ACTIVE);
       inject(3, frame, VBLANK_LINES, -1, 0, INJECT_FULL_RATE_LINE);
