@@ -905,7 +905,7 @@ package mso_test_pkg;
       wait_line(1);
       reg_write(REG_CTRL, ctrl_value | CTRL_FREERUN);
       wait_frame_mode();
-      frame = source_frame_at(0, $realtime) + 1;
+      frame = frame_ahead(VBLANK_LINES + 1);
       inject(0, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
       inject(0, frame, VBLANK_LINES + 2, 0, 2, INJECT_DROP_CONTROL);
       while (!scrambler_reset_log[0].exists(frame + 1))
