@@ -302,7 +302,7 @@ module mso_segment_source #(
         disparity[l] = !disparity[l];
         disparity_errors_sent[SEGMENT][l]++;
       end else begin
-        encoded = encode_8b10b(value[l], control, disparity[l]);
+        encoded = code_table[control][disparity[l]][value[l]];
         entry.code = encoded[9:0];
         disparity[l] = encoded[10];
       end
@@ -451,6 +451,7 @@ module mso_segment_source #(
     be_position = BE_POSITION;
     group_bits[0] = '0;
     group_bits[1] = '0;
+    build_code_table();
     wait (sources_configured);
     if (link_quiet[SEGMENT / 2])
       wait (0);

@@ -169,6 +169,21 @@ package mso_tb_pkg;
   logic [3:0] locked_watch_mask;
   logic [3:0] locked_watch_value;
 
+  // 8b/10b codes by control flag, running disparity and value, as the model
+  // gives them, built once so that the sources look them up for each symbol
+  logic [10:0] code_table [2][2][256];
+  bit code_table_built;
+
+  function automatic void build_code_table();
+    if (code_table_built)
+      return;
+    for (int c = 0; c < 2; c++)
+      for (int d = 0; d < 2; d++)
+        for (int v = 0; v < 256; v++)
+          code_table[c][d][v] = encode_8b10b(8'(v), c[0], d[0]);
+    code_table_built = 1;
+  endfunction
+
   // Core clock count of a time, edge k rising at k + 1/2 periods
   function automatic longint cycle_at(real time_ns);
     return longint'($rtoi((time_ns - 0.5 * core_period_ns + 0.01) / core_period_ns));
