@@ -41,6 +41,10 @@ module mso_segment_source #(
   int bytes_sent;
   logic [119:0] group_bits [2];
 
+  // Injections of the current line, taken again whenever the test adds one
+  injection_t line_injections [$];
+  int injections_scanned;
+
   logic [15:0] scrambler;
   bit disparity [2];
   bit line_silent;
@@ -48,6 +52,14 @@ module mso_segment_source #(
 
   function automatic longint line_first_symbol(int line);
     return longint'(real'(line) * symbols_per_line(SEGMENT));
+  endfunction
+
+  function automatic void scan_line_injections();
+    line_injections.delete();
+    foreach (injections[SEGMENT][i])
+      if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline)
+        line_injections.push_back(injections[SEGMENT][i]);
+    injections_scanned = injections[SEGMENT].size();
   endfunction
 
   function automatic void start_line(int line);
@@ -72,23 +84,23 @@ module mso_segment_source #(
     line_no_video = 0;
     line_no_sr = 0;
     be_position = BE_POSITION;
-    for (int i = 0; i < injections[SEGMENT].size(); i++)
-      if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline) begin
-        if (injections[SEGMENT][i].kind == INJECT_DENSE_LINE)
-          line_dense = 1;
-        if (injections[SEGMENT][i].kind == INJECT_FULL_RATE_LINE)
-          line_full_rate = 1;
-        if (injections[SEGMENT][i].kind == INJECT_NO_VIDEO && !line_active && vline > 1)
-          line_no_video = 1;
-        // A frame may start with BS, since SR is due only every 512 line periods
-        if (injections[SEGMENT][i].kind == INJECT_NO_SR && vline == 0)
-          line_no_sr = 1;
-        // The last full-rate data symbol ends the line period
-        if (injections[SEGMENT][i].kind == INJECT_LATE_ACTIVE && line_active)
-          be_position = line_length - 1 - FULL_RATE_SYMBOLS;
-        if (injections[SEGMENT][i].kind == INJECT_EXTRA_BE && line_active)
-          extra_be_position = injections[SEGMENT][i].position;
-      end
+    scan_line_injections();
+    foreach (line_injections[i]) begin
+      if (line_injections[i].kind == INJECT_DENSE_LINE)
+        line_dense = 1;
+      if (line_injections[i].kind == INJECT_FULL_RATE_LINE)
+        line_full_rate = 1;
+      if (line_injections[i].kind == INJECT_NO_VIDEO && !line_active && vline > 1)
+        line_no_video = 1;
+      // A frame may start with BS, since SR is due only every 512 line periods
+      if (line_injections[i].kind == INJECT_NO_SR && vline == 0)
+        line_no_sr = 1;
+      // The last full-rate data symbol ends the line period
+      if (line_injections[i].kind == INJECT_LATE_ACTIVE && line_active)
+        be_position = line_length - 1 - FULL_RATE_SYMBOLS;
+      if (line_injections[i].kind == INJECT_EXTRA_BE && line_active)
+        extra_be_position = line_injections[i].position;
+    end
     if (line_active) begin
       if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
         $display("ERROR: source line of %0d symbols is too short for 1800 bytes", line_length);
@@ -248,14 +260,15 @@ module mso_segment_source #(
         value[1] = value[0];
 
       // Errors asked for by the test
-      for (int i = 0; i < injections[SEGMENT].size(); i++) begin
-        if (injections[SEGMENT][i].frame == frame && injections[SEGMENT][i].vline == vline && injections[SEGMENT][i].position == position
-            && injections[SEGMENT][i].kind != INJECT_EXTRA_BE) begin
-          case (injections[SEGMENT][i].kind)
+      if (injections[SEGMENT].size() != injections_scanned)
+        scan_line_injections();
+      foreach (line_injections[i]) begin
+        if (line_injections[i].position == position && line_injections[i].kind != INJECT_EXTRA_BE) begin
+          case (line_injections[i].kind)
             INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE, INJECT_NO_SR: ;
             INJECT_DROP_CONTROL: drop = 1;
-            INJECT_CODE_ERROR: code_error[injections[SEGMENT][i].lane] = 1;
-            default: disparity_error[injections[SEGMENT][i].lane] = 1;
+            INJECT_CODE_ERROR: code_error[line_injections[i].lane] = 1;
+            default: disparity_error[line_injections[i].lane] = 1;
           endcase
           if (position == 0 || position >= BE_POSITION)
             mark_damaged();
@@ -443,6 +456,7 @@ module mso_segment_source #(
     lane1_data = 40'd0;
     next_symbol = 0;
     line_global = -1;
+    injections_scanned = 0;
     line_silent = 0;
     line_dense = 0;
     line_full_rate = 0;
