@@ -3,7 +3,7 @@ Bench run time
 
 The bench's twelve runs took 35.7 to 42.2 s together (``rtl_simulation_s`` of
 ``signoff run signoff/mso_top.toml --only bench -j 8`` on an idle machine),
-against a limit of 40 s. Five waits lasted a frame longer than their checks
+against the 40 s asked for. Five waits lasted a frame longer than their checks
 need (freerun after the acquisition, source_loss before link B stops,
 reset_lanes before the reset of link B and before the full-rate lines, errors
 before the two missed line periods), and the sources encoded every symbol and

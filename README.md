@@ -114,12 +114,14 @@ Open:
   untested; only the line reader's unit testbench stores a word with a
   flipped bit and sees it reported (record *Unit testbenches in make and
   CI*).
-* The bench's twelve runs miss the 40 s asked for. The sign-off command
-  measured 41.1 s (`rtl_simulation_s`) in a bench-only run on an otherwise
-  idle machine, and 50.3 s and 35.6 s in the partition's and the top's
-  release runs, where they shared the cores with other checks (record
-  *Release run from a clean checkout*). The longest run, `reset_lanes`,
-  takes about a sixth of the total.
+* The bench's twelve runs are close to the 40 s asked for on a loaded
+  machine. Since commit 68ed0cf a bench-only run on an idle machine took
+  27.3 s (`rtl_simulation_s`) against 35.7 s for the bench before it, and
+  the same bench measured 31.0 s in another such run (record *Bench run
+  time*). Inside a whole sign-off run the runs share the cores with other
+  checks: the release run on be6c97b, with the older bench, measured
+  50.3 s in the partition's run and 35.6 s in the top's (record *Release
+  run from a clean checkout*).
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
