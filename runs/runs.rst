@@ -312,6 +312,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - bench_time
+     - 89ed052
+     - both
+     - RTL bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - release_run
      - 89ed052
      - both
@@ -333,7 +343,8 @@ sign-off runs after the parser change*, *Floorplan trial: narrower
 cluster channels* (with its sections *Channels sized by their logic* and
 *Sign-off of trial 3, and two rebuilds*), *Whole sign-off runs on the filled
 GDS*, the density run of *Metal density of the final GDS* and the
-*Release run from a clean checkout*. The project's own checks have
+*Release run from a clean checkout*, and the bench's *Bench run time*.
+The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values* and *Unit testbenches
