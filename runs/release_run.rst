@@ -1,7 +1,7 @@
 Release run from a clean checkout
 =================================
 
-The release run is ``make signoff`` on a fresh clone of commit be6c97b, with
+The release run is ``make signoff`` on a fresh clone, with
 an empty build folder, an empty HOME and only the kit's and the flow's paths
 in the environment, on 8 threads:
 
@@ -13,9 +13,12 @@ It built both levels from the RTL to the filled GDS with the partition's
 views and the hand-off views, ran the floorplan check, the sign-off command
 on the partition and then the top under the release bars, and then the
 project's own checks on the same layouts with the parasitics of those
-sign-off runs. It ended with exit status 0 after 4,277 s. The final
-netlists came out the same, bit for bit, as those of the whole runs on
-commit 587b798 and the layouts of dd3e879 (SHA-1 99fafb96 and 6ff77bd8).
+sign-off runs. It ran twice: on commit be6c97b, where it ended with exit
+status 0 after 4,277 s, and on commit 8268c6f, after the faster bench
+(record *Bench run time*), where it ended with exit status 0 after
+3,282 s. Both gave the lines below. The final netlists came out the same,
+bit for bit, as those of the whole runs on commit 587b798 and the layouts
+of dd3e879 (SHA-1 99fafb96 and 6ff77bd8).
 
 .. code-block:: text
 
@@ -38,6 +41,8 @@ within its bar of ``runs/signoff.csv``.
 
 Figures
 -------
+
+Every figure but the bench's time was the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +71,12 @@ Figures
    * - cells, buffers and ties aside
      - 15,482
      - 11,935
-   * - the bench's twelve runs on the RTL (``rtl_simulation_s``)
+   * - the bench's twelve runs on the RTL (``rtl_simulation_s``), be6c97b
      - 50.3 s
      - 35.6 s
+   * - the same on 8268c6f, with the faster bench
+     - 31.9 s
+     - 24.5 s
 
 The own checks gave the figures of the record *Flat reports of the routed
 levels* (section *On the layouts after the parser change*): flat setup
@@ -87,12 +95,9 @@ What failed or went unchecked
   ``signoff/pending`` (``sts_locked`` unknown from 307.68 ns of simulation
   time, 191 ns after the release), so the design is not signed off as a
   whole.
-* The bench's runs took 50.3 s in the partition's run, over the 40 s asked
-  for, and 35.6 s in the top's. The runs are the same, and each sign-off
-  run shares the cores among its checks. The longest, ``reset_lanes``,
-  took 10.9 s in the partition's run and 5.9 s in the top's. A bench-only
-  run of the top on commit 6422fc6 (``signoff run signoff/mso_top.toml
-  --only bench -j 8``), with nothing else on the machine, measured 41.1 s,
-  with 7.3 s for ``reset_lanes`` and 5.9 s for ``errors``, so the bench
-  misses the 40 s even alone.
+* On be6c97b the bench's runs took 50.3 s in the partition's run, over the
+  40 s asked for, and 35.6 s in the top's, and 41.1 s in a bench-only run
+  of the top on commit 6422fc6 on an otherwise idle machine. The faster
+  bench of 68ed0cf brought them to 31.9 s and 24.5 s in the run on
+  8268c6f.
 * The kit's extra DRC rules were not run here, as above.

@@ -325,7 +325,7 @@ markers, and area the die. A dash is a figure that the run does not give.
    * - release_run
      - 89ed052
      - both
-     - release run, clean checkout (be6c97b)
+     - release runs, clean checkouts (be6c97b, 8268c6f)
      - +0.630
      - 0
      - +0.066

@@ -18,20 +18,20 @@ the layout of commit 587b798.
 ## Targets and results
 
 The figures come from the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit be6c97b, which built
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 8268c6f, which built
 both levels from the RTL, gave SIGNOFF PASS at both under the release bars,
 and ran the project's own checks on the same layouts (record *Release run
 from a clean checkout*). Its netlists are those of commit dd3e879, bit for
 bit, and its figures equal those of the whole runs on commit 587b798
 (record *Whole sign-off runs on the filled GDS*), which also ran the kit's
-extra DRC rules that the release bars leave out. Later commits change no
-RTL, constraint or flow file. `runs/` has the table of runs and a record of
+extra DRC rules that the release bars leave out. Later commits change only
+records. `runs/` has the table of runs and a record of
 each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass | pass (tested in the top) | pass | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 31.9 s (tested in the top) | pass in 24.5 s | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
@@ -62,8 +62,8 @@ flat runs of `make flat-timing` cover those.
 
 Both levels are signed off by the sign-off command: the whole runs on commit
 587b798 gave `SIGNOFF PASS` for the partition and for the top, on the filled
-GDS, with the kit's density rules at the top, and so did the release run
-from a clean checkout of be6c97b under the release bars. The top's
+GDS, with the kit's density rules at the top, and so did the release runs
+from clean checkouts of be6c97b and 8268c6f under the release bars. The top's
 shift mode is timed with the partition's shift-mode timing views (record
 *Shift-mode views of the partition at the top*). The design is not yet
 signed off as a whole, because `make signoff` also runs the project's own
@@ -84,7 +84,9 @@ full size from synthesis to filled GDS at both levels on the planned
 floorplan, and the hand-off views; every check of the sign-off command at
 both levels; the project's own flat timing, clock, Gray-bus, scan shift and
 RTL four-state reports, and the floorplan check except the top's
-utilization.
+utilization; the unit testbenches (`make unit`); the bench's time, 31.9 s
+and 24.5 s inside the release run's two sign-off runs against 40 s, since
+the faster bench of 68ed0cf (record *Bench run time*).
 
 Open:
 
@@ -114,14 +116,6 @@ Open:
   untested; only the line reader's unit testbench stores a word with a
   flipped bit and sees it reported (record *Unit testbenches in make and
   CI*).
-* The bench's twelve runs are close to the 40 s asked for on a loaded
-  machine. Since commit 68ed0cf a bench-only run on an idle machine took
-  27.3 s (`rtl_simulation_s`) against 35.7 s for the bench before it, and
-  the same bench measured 31.0 s in another such run (record *Bench run
-  time*). Inside a whole sign-off run the runs share the cores with other
-  checks: the release run on be6c97b, with the older bench, measured
-  50.3 s in the partition's run and 35.6 s in the top's (record *Release
-  run from a clean checkout*).
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
