@@ -22,7 +22,8 @@ SIGNOFF_FLAGS=--release` on a clean checkout of commit 8268c6f, which built
 both levels from the RTL, gave SIGNOFF PASS at both under the release bars,
 and ran the project's own checks on the same layouts (record *Release run
 from a clean checkout*). Its netlists are those of commit dd3e879, bit for
-bit, and its figures equal those of the whole runs on commit 587b798
+bit, and its figures but the bench's time equal those of the whole runs
+on commit 587b798
 (record *Whole sign-off runs on the filled GDS*), which also ran the kit's
 extra DRC rules that the release bars leave out. Later commits change only
 records. `runs/` has the table of runs and a record of
@@ -183,7 +184,7 @@ elastic-buffer entries, the FIFO's Gray-step check, the unit testbenches of
 the RTL units (`make unit`), the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit a39aa03 with an empty HOME in 1,418 s on 8 threads, and its
+of commit 4746d72 with an empty HOME in 1,105 s on 8 threads, and its
 final netlists were the same, bit for bit, as those of the signed-off runs
 on dd3e879.
 
