@@ -60,6 +60,13 @@ module lane_deskew_tb;
     for (int i = 0; i < 4; i++) word[10*i+:10] = symbol(first + i, lane);
   endfunction
 
+  function automatic bit has_line_start(input logic [39:0] symbols);
+    for (int i = 0; i < 4; i++) begin
+      if (symbols[10*i+:10] == {2'b01, mso_pkg::SYM_BS} || symbols[10*i+:10] == {2'b01, mso_pkg::SYM_SR}) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   int lane0_word = 0;
   int lane1_word = 0;
 
@@ -156,6 +163,27 @@ module lane_deskew_tb;
     @(negedge lane0_clk) lane_rst_n = 1'b1;
     lines(2);
     expect_alignment("after lane reset", -9, (phase_fraction < 0.05 || phase_fraction > 0.95) ? 4 : 0);
+
+    // Lane reset between two clock edges
+    // The reset falls while the last tap of lane 0's delay line holds a line
+    // start, with no edge inside it. Lane 0's next line start then comes two
+    // words later and lane 1's 12 symbols after it, and that first pair must
+    // be measured.
+    do @(posedge lane0_clk); while (!has_line_start(lane0_symbols_in));
+    repeat (3) @(posedge lane0_clk);
+    #2 lane_rst_n = 1'b0;
+    lane1_skew = 12;
+    lane0_word = (LINE_SYMBOLS / 2) * (lane0_word / (LINE_SYMBOLS / 2) + 2) - 1;
+    lane1_word = lane0_word;
+    #1 lane_rst_n = 1'b1;
+    repeat (3 * LINE_SYMBOLS / 8) @(posedge lane0_clk);
+    slack = (phase_fraction < 0.05 || phase_fraction > 0.95) ? 4 : 0;
+    if (!aligned || int'($signed(skew)) < 12 - slack || int'($signed(skew)) > 12) begin
+      $display("ERROR: reset between clock edges: aligned %0d, skew %0d, 1.5 lines after the first line starts",
+               aligned, $signed(skew));
+      errors++;
+    end
+    expect_alignment("after a reset between clock edges", 12, slack);
 
     $display("phase %0.3f ns, %0d errors", lane1_phase, errors);
     if (errors == 0) $display("PASS");

@@ -62,6 +62,7 @@ module mixed_clock_fifo_tb #(
   int               read_chance = 100;
   int               pushes_after_reset = 0;
   int               pushes_not_ready = 0;
+  int               ready_clocks;
   logic [WIDTH-1:0] next_value = '0;
   int               full_demand_floor;
 
@@ -159,6 +160,11 @@ module mixed_clock_fifo_tb #(
     @(posedge write_clk);
     #1 write_rst_n = 1'b0;
     pushes_after_reset = 0;
+    #1;
+    if (write_ready || !write_full) begin
+      $display("ERROR: write side open in the clock of its own reset");
+      errors++;
+    end
     repeat (2) @(posedge read_clk);
     if (!read_empty) begin
       $display("ERROR: read side not empty during write reset");
@@ -177,6 +183,11 @@ module mixed_clock_fifo_tb #(
     @(posedge read_clk);
     #1 read_rst_n = 1'b0;
     pushes_after_reset = 0;
+    #1;
+    if (write_ready || !write_full) begin
+      $display("ERROR: write side open in the clock of the read reset");
+      errors++;
+    end
     repeat (2) @(posedge write_clk);
     if (!write_full || write_ready) begin
       $display("ERROR: write side open during read reset");
@@ -197,6 +208,28 @@ module mixed_clock_fifo_tb #(
     run_write_cycles(20 + int'(2.0 * DEPTH * read_period / write_period));
     if (expected.size() != 0 || !read_empty) begin
       $display("ERROR: %0d entries left after draining", expected.size());
+      errors++;
+    end
+
+    // Release of both sides with a slow write clock
+    // The read side runs well before the write side's second clock, so
+    // write_ready rises on the fourth write clock, two in each synchronizer.
+    write_period = 40.0;
+    run_write_cycles(2);
+    write_rst_n = 1'b0;
+    read_rst_n = 1'b0;
+    run_write_cycles(2);
+    @(negedge write_clk);
+    write_rst_n = 1'b1;
+    read_rst_n = 1'b1;
+    ready_clocks = 0;
+    while (!write_ready && ready_clocks < 8) begin
+      @(posedge write_clk);
+      #0.1;
+      ready_clocks++;
+    end
+    if (ready_clocks != 4) begin
+      $display("ERROR: write_ready rose %0d write clocks after the release, expected 4", ready_clocks);
       errors++;
     end
 

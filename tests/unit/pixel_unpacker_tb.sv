@@ -335,6 +335,20 @@ module pixel_unpacker_tb;
     send_line(13, 1'b0, 56, 1);
     finish_step("reset", 1, 1'b0);
 
+    // Reset with accept high while the queue's write pointer is off 0
+    fork
+      begin
+        repeat (200) @(posedge clk);
+        do @(negedge clk); while (dut.write_pointer == 2'd0);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+    send_line(14, 1'b0, 56, 2);
+    send_line(15, 1'b0, 56, 2);
+    finish_step("reset with accept high", 1, 1'b0);
+
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

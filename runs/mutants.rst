@@ -1,0 +1,208 @@
+Surviving mutants and their tests
+=================================
+
+The sign-off command's mutant check on the RTL of commit f12e0fe left four
+survivors at the partition level (6, 18, 29 and 98) and three at the top
+(11, 13 and 95). We read each one against the RTL and the interface, and
+checked the reasons given in the record *Whole sign-off runs of both
+levels*. None of them can be shown at the top's ports by a check that the
+interface decides, so the top-level bench is unchanged. Four (6, 18, 29 and
+95) are now caught by new checks in unit benches, two (11 and 13) were
+already caught by theirs, and each of these six now has a bad case. One
+(98) has no test.
+
+Partition mutants
+-----------------
+
+**6, the write side's reset synchronizer of the elastic buffer's FIFO keeps
+its first stage through a reset.** The write side then leaves reset one lane
+clock after the release instead of two. ``write_ready`` still follows the
+read side's running flag through two flops, so the change shows only when
+that flag is already up at the write side's second clock after the release.
+The read side needs three core clocks for it, so this takes a lane clock
+slower than about 87 MHz (1.5 core periods), or one that stops across the
+release of a core reset. The interface allows both, since it gives the lane
+clocks as 135 MHz at most. A line header that reaches the unpacker in the
+one clock that opens early is then delivered instead of dropped. The
+interface only says that the lane side writes nothing until both sides have
+left reset, with no clock count, so both outcomes meet it and the top-level
+bench has nothing to compare against. In test mode the synchronizer is
+bypassed. The FIFO's unit bench now releases both sides with a 40 ns write
+clock and expects ``write_ready`` on the fourth write clock, two in the
+write side's reset synchronizer and two in the read-running synchronizer.
+One clock less would release the write side unsynchronized. It is caught::
+
+   ERROR: write_ready rose 3 write clocks after the release, expected 4
+
+**18, the last tap of the deskew's lane 0 delay line is never reset.** Our
+earlier reason was wrong in its detail. In functional use the segment's
+reset synchronizer holds the deskew in reset for at least two lane clocks
+after the release, and the first of them loads the tap with the tap before
+it, which the reset holds at 0. So the change cannot show. In test mode that
+synchronizer is bypassed, and a lane reset with no ``scan_clk`` edge in it
+leaves the tap's word in place, which can hold a line start. The deskew
+takes it as lane 0's line start
+and waits up to seven clocks for lane 1, which cannot arrive that soon
+because lane 1's FIFO restarts empty. Meanwhile it ignores a new line start
+on lane 0. That shows only if lane 0's next line start comes within about
+two words of the reset, as from a PHY that relocked at once, and then the
+segment aligns one line later. The interface gives no line count for
+aligning after a lane reset, so the top-level bench cannot fail it. The
+deskew's unit bench now pulses the lane reset between two clock edges while
+the tap holds a line start. The stream resumes with lane 0's next line
+start in the second word and lane 1's 12 symbols later, and the bench
+expects the deskew aligned, with a skew of 12, 1.5 lines after that first
+pair. It is caught::
+
+   ERROR: reset between clock edges: aligned 0, skew 12, 1.5 lines after the first line starts
+
+**29, the unpacker's skid queue write pointer is never reset.** Our earlier
+reason was wrong. The pointer is cleared whenever ``accept`` is low, not at
+line starts. In the segment ``accept`` is the FIFO's ``write_ready``, which
+falls at the same moment as the unpacker's reset, because the FIFO's write
+side resets with the lane side. It stays low for at least the first lane
+clock after the release, in test mode too, since the read-running
+synchronizer is not bypassed. That clock clears the pointer before any
+entry can be written, so no port stimulus shows the change. At the
+unpacker's own ports ``accept`` may stay high through a reset. Its unit
+bench now resets it with ``accept`` high while the pointer is off 0, and
+expects the next line whole. It is caught::
+
+   reset with accept high: 0 complete lines, expected 1
+
+The mutant's copy fails from the first line too, since the four-state unit
+run leaves the pointer unknown until ``accept`` first falls.
+
+**98, rate recovery captures whether or not its request was acknowledged.**
+The core copy of the rate and the attributes then loads in every clock of
+``request_synced``, not only the first. In functional use this never
+changes an output, in any run and not only in ours. The holds and the
+quotient change only on ``load``, which waits until ``request`` and
+``acknowledge_synced`` are both low, and ``acknowledge_synced`` falls only
+after ``request_synced`` has fallen. A lane reset clears the holds, but it
+also resets both ends of the handshake at once, asynchronously. So every
+extra capture loads the values that the copy already holds. The only
+difference comes when ``scan_en`` is high between the first and the second
+capture clock and low at the second, because the forced bank clock then
+loads new attributes. That is shift mode, for which the interface defines
+no function, so we wrote no check. The rate recovery's unit bench passes on
+a copy with the change, as expected. We take the command's failed proof to
+come from its cutting out the synchronizer instances, which hides the order
+of the handshake. This mutant still survives.
+
+Top mutants
+-----------
+
+**11, bit 7 of the descrambler's seed key inverted, in segment 0's lane 1.**
+That bit keys the first symbol after an SR that shares its word, which is
+the VB-ID. The parser takes VB-ID from lane 0 alone, so our earlier reason
+holds and no port shows it. The descrambler's unit bench checks every
+symbol after an SR at each place in the word, and already fails on a copy
+with the change::
+
+   mismatch: 074aa470b6 want 0742a470b6
+
+**13, the line reader's parity check stuck at 0.** Our earlier reason
+holds. We also looked for a read of a word that was never written, but the
+reader reads only complete lines, and at the all-ones start an all-ones word
+has even parity in each quarter. The line reader's unit bench already
+catches it::
+
+   ERROR: 0 parity errors, expected 1
+
+**95, the second stage of the elastic buffer's read-running synchronizer is
+never reset, in segment 1.** That stage is ``write_ready`` itself, which
+then stays high after a reset until the next lane clock loads the reset
+first stage. Our earlier reason was wrong, since any reset that reaches the
+FIFO resets both of its sides. In functional use the extra clock follows
+only a core reset, with the unpacker still running. The unpacker then
+sends one more entry into a write side held in reset, where it is lost, and
+the next clock drops the line anyway, so nothing changes. In test mode a
+core reset with no ``scan_clk`` edge in it leaves ``write_ready`` high in
+the first clock after it. A line header in that clock would reach the core
+side without its pairs, and the top would discard the short line. The
+interface gives no outcome for a header in the first clock after a reset,
+so the top-level bench has no check. At the FIFO's ports the change breaks
+the rule that no port accepts a transfer while the logic behind it is in
+reset. The FIFO's unit bench now checks ``write_ready`` low and
+``write_full`` high 1 ns after either side's reset asserts, before any
+clock. It is caught::
+
+   ERROR: write side open in the clock of its own reset
+
+Bad cases
+---------
+
+``tests/check_unit_cases.sh`` applies each change above to a copy of its
+RTL file by ``sed``, runs the unit bench on the copy, and expects the bench
+to fail at the check that names it. A change to a module changes every
+instance of it in the bench. For 6 both reset synchronizers of the FIFO
+change, and only the write side's moves the clock that the check counts.
+For 95 the copy leaves out the reset of the second stage only where the
+synchronizer is one bit wide, which in the FIFO is the read-running one.
+The copies for 18 and 95 keep their value through clock edges in reset,
+where the mutant loads its D input, so both new checks look before any edge
+has passed in reset, where the two behave alike. For 6 the first stage is 1
+either way. ``make unit`` gave:
+
+.. code-block:: text
+
+   unit case parity_stuck: failed as expected, fail: ERROR: 0 parity errors, expected 1
+   unit case write_reset_early: failed as expected, fail: ERROR: write_ready rose 3 write clocks after the release, expected 4
+   unit case deskew_tap_kept: failed as expected, fail: ERROR: reset between clock edges: aligned 0, skew 12, 1.5 lines after the first line starts
+   unit case unpacker_pointer_kept: failed as expected, fail: reset with accept high: 0 complete lines, expected 1
+   unit case seed_key_bit: failed as expected, fail: mismatch: 074aa470b6 want 0742a470b6
+   unit case ready_kept: failed as expected, fail: ERROR: write side open in the clock of its own reset
+   unit case broken: failed as expected, no-verdict
+   unit cases: all 7 rejected as expected
+
+All fifteen unit benches pass on the RTL, and the FIFO's bench still passes
+at 6 and 30 entries in ``tests/check_gray_cases.sh``.
+
+Sign-off mutant check
+---------------------
+
+The command's mutant check runs only the top-level bench, so its counts do
+not move. We ran the check again at both levels after the changes. The top's
+counts take in the mutant of each draw that the command proved equivalent
+(21 and 106). The bench run time is the command's figure
+for the 12 runs together. The bench is the same in all four rows, and the
+times differ with the machine's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all
+     - Caught, control
+     - Survivors
+     - Bench run time (s)
+   * - partition, before
+     - 27 of 30
+     - 19 of 20
+     - 6, 18, 29, 98
+     - 28.2
+   * - partition, after
+     - 27 of 30
+     - 19 of 20
+     - 6, 18, 29, 98
+     - 30.4
+   * - top, before
+     - 28 of 30
+     - 19 of 20
+     - 11, 13, 95
+     - 35.4
+   * - top, after
+     - 28 of 30
+     - 19 of 20
+     - 11, 13, 95
+     - 32.7
+
+Not checked
+-----------
+
+The top-level bench was not changed, so we did not rebuild the mutant bench
+by hand. The claims that 6, 18, 29 and 95 need a slow or stopped lane
+clock, test mode, or a header in one given clock to show at the ports come
+from reading the RTL, and no top-level run tried those stimuli. Mutant 98
+has no test.
