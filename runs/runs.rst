@@ -332,6 +332,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.769 x 1.686
+   * - mutants
+     - 89ed052
+     - both
+     - RTL mutants, unit benches and their bad cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -343,7 +353,7 @@ sign-off runs after the parser change*, *Floorplan trial: narrower
 cluster channels* (with its sections *Channels sized by their logic* and
 *Sign-off of trial 3, and two rebuilds*), *Whole sign-off runs on the filled
 GDS*, the density run of *Metal density of the final GDS* and the
-*Release run from a clean checkout*, and the bench's *Bench run time*.
+*Release run from a clean checkout*, the bench's *Bench run time*, and *Surviving mutants and their tests*.
 The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,

@@ -110,13 +110,18 @@ Open:
   elastic-buffer depths*). Lock depends on what the lanes carry, so on the
   netlists an unknown lane makes the lock status unknown, while the RTL's
   decoder hides it by taking its default.
-* Seven mutants survive the bench, all within the mutant bars; the record
-  *Whole sign-off runs on the filled GDS* gives each with the reason that no
-  run sees it, which is our reading and not a proof. The top-level bench
-  corrupts no RAM word, so it leaves the line reader's parity check
-  untested; only the line reader's unit testbench stores a word with a
-  flipped bit and sees it reported (record *Unit testbenches in make and
-  CI*).
+* Seven mutants survive the top-level bench, all within the mutant bars
+  (record *Surviving mutants and their tests*). None of them changes an
+  outcome that the interface gives at the ports, so the bench has nothing
+  to compare against. Six of them (partition 6, 18 and 29, top 11, 13 and
+  95) are caught by the unit testbenches, and `make unit` applies each of
+  these changes to a copy of the RTL and sees its unit bench fail. These
+  unit checks do not count in the sign-off command's mutant figures.
+  Partition mutant 98 (rate recovery capturing without the acknowledge)
+  has no test, since it can only change what is loaded while `scan_en`
+  toggles, for which the interface defines no function. The top-level
+  bench corrupts no RAM word, so the line reader's parity check is tested
+  only by its unit bench.
 * The bench's mid-frame lane reset catches the old parser's fault through
   the segments' `COUNTS`, not at the scanout pins, because its short frames
   let the panel give up the link before a garbage line reaches them.
