@@ -202,7 +202,9 @@ handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_t
 
 # Metal fill of both levels' GDS, which the sign-off reads: the partition
 # fills Metal1 to Metal4, the top every metal outside the partitions' and
-# RAMs' own layers, with the filled partition in place
+# RAMs' own layers, with the filled partition in place. The top also takes
+# Activ fill outside the partitions and RAMs, since its Activ density is
+# close to the kit's minimum without it.
 PYTHON_EXE ?= python3
 FILL_BLOCKS := mso_segment:Metal1,Metal2,Metal3,Metal4 $(SRAM):Metal1,Metal2,Metal3,Metal4
 fill: $(BUILD)/mso_top/6_filled.gds
@@ -211,7 +213,7 @@ $(BUILD)/mso_segment/6_filled.gds: $(SEGMENT_GDS) flow/fill.py
 	  > $(BUILD)/mso_segment/logs/fill.log 2>&1 || { tail -20 $(BUILD)/mso_segment/logs/fill.log; exit 1; }
 $(BUILD)/mso_top/6_filled.gds: $(call final_out,mso_top) $(BUILD)/mso_segment/6_filled.gds flow/fill.py
 	$(PYTHON_EXE) flow/fill.py input=$(BUILD)/mso_top/6_final.gds output=$@ cells=$(BUILD)/mso_segment/6_filled.gds \
-	  layers=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 "blocks=$(FILL_BLOCKS)" threads=$(THREADS) \
+	  layers=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2,Activ "blocks=$(FILL_BLOCKS) mso_segment:Activ $(SRAM):Activ" threads=$(THREADS) \
 	  > $(BUILD)/mso_top/logs/fill.log 2>&1 || { tail -20 $(BUILD)/mso_top/logs/fill.log; exit 1; }
 
 # Pictures of every stage's layout, drawn by OpenROAD from the DEF

@@ -171,3 +171,116 @@ sign-off runs on the filled GDS*): the partition's DRC without density
 (3 of 3) and LVS (9 of 9), and the top's DRC with density (3 of 3, "ran 862
 KLayout rules, density") and LVS (11 of 11). The fill is signed off from
 that commit on.
+
+Activ fill
+----------
+
+The top's Activ density of 35.09% left almost nothing over the kit's
+minimum of 35% (AFil.g), as the fill script added no Activ. It now has an
+Activ pass, which puts Activ:filler on the fill datatype (layer 1,
+datatype 22), and ``make fill`` runs it on the top alone, outside the
+partitions' and RAMs' outlines. The partition's own Activ (37.9%) is left
+as it is. The rule values are read from the kit's tables and its extra
+deck at run time, as for the metals.
+
+There is little free ground for Activ at the top. The filler cells of the
+rows carry Activ and GatPoly, so the rows take no fill, and what is left
+are strips of a few um along the outline, beside the rows and around the
+RAMs, about 3% of the top's area. The kit's 3.4 um box would cover less
+than half of such a strip, so it is placed only where four rows and
+columns of it fit, and the strips take boxes from the greatest width
+(AFil.a, 5 um) down to the least (AFil.a1, 1 um), in both directions, at
+the least space of 0.42 um (AFil.b). Each box keeps AFil.c1 from Activ,
+AFil.c from Cont and GatPoly, AFil.e from TRANS and AFil.d from either side
+of NWell and nBuLay edges, and none goes into PWell:block or within AFil.i
+of it, so AFil.j never applies. The outline keeps the widest of these
+(1.5 um), since the block's neighbours are not known. The kit's table also
+holds an AFil_b of 1.0 um, which no deck reads. With it as the space the
+top would have reached only 36.8%. The rules ask for no GatPoly filler
+with the Activ filler (GFil.j only bounds a GatPoly filler that covers
+Activ filler), and GatPoly meets GFil.g without one, so none is added.
+
+We ran the script by hand on the layouts of commit f12e0fe with the
+Makefile's arguments for the top, on 4 processes, outside the build
+folder. The whole fill of the top took 6.3 minutes, against 6.9 minutes on
+8 processes for the metals alone in ``make fill``, because the free area of
+each tile is now worked out once per box space instead of once per box.
+The metal passes are unchanged: every metal fill box of the top lies where
+``make fill`` without the Activ pass put it, layer by layer. The kit's DRC
+script with only the density rules (``--density_only``) gave these figures
+for the top before and after the Activ pass, with no density marker in
+either run, the 800 um windows of AFil.g2 and AFil.g3 included::
+
+   Activ      Density % = 35.09%  [Min = 35.00%,  Max = 55.00%]
+   Activ      Density % = 37.12%  [Min = 35.00%,  Max = 55.00%]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before
+     - After
+     - Rule
+   * - Activ
+     - 35.09%
+     - 37.12%
+     - 35% to 55%
+   * - GatPoly
+     - 19.68%
+     - 19.68%
+     - at least 15%
+   * - Metal1
+     - 44.32%
+     - 44.32%
+     - 35% to 60%
+   * - Metal2
+     - 37.48%
+     - 37.48%
+     - 35% to 60%
+   * - Metal3
+     - 39.81%
+     - 39.81%
+     - 35% to 60%
+   * - Metal4
+     - 45.48%
+     - 45.48%
+     - 35% to 60%
+   * - Metal5
+     - 50.01%
+     - 50.01%
+     - 35% to 60%
+   * - TopMetal1
+     - 29.86%
+     - 29.86%
+     - 25% to 70%
+   * - TopMetal2
+     - 36.92%
+     - 36.92%
+     - 25% to 70%
+
+The density runs were given 1 thread before and 2 after, not 4, as they
+shared the machine with the full DRC below, and took 17 and 11 minutes.
+
+The kit's full DRC with its extra deck (``--mp=4 --density_thr=1
+--no_density``, density being run on its own above) took 71 minutes on
+the filled top, most of it in the extra deck. Every Activ and GatPoly
+filler rule of both decks passed, and the one rule with markers was the
+grid check of Metal1 pins, which flags the RAMs' pins::
+
+   Rule AFil.a1: 0 error(s)
+   Rule AFil.b: 0 error(s)
+   Violated rules are : {'metal1_pin_Offgrid'}
+
+The same grid table on the GDS without Activ fill gave the same 16,384
+markers in 7 minutes, so the Activ pass adds none. The rest of the full
+DRC was not run on that GDS. To see the Activ rules fail, we cut a
+60 x 40 um corner out of the filled top and added two Activ:filler boxes,
+one 0.6 um wide and one 0.2 um from a row's Activ and 0.27 um from its
+Cont. The full DRC of that piece, against the same piece without the two
+boxes, gained one AFil.a1 marker, one AFil.c1 marker and 19 AFil.c
+markers, and nothing else. The cut itself makes many other markers at its
+edges in both. The scratch piece was not kept.
+
+``make fill`` was not run with the new Activ pass in the build folder, so
+its GDS and the sign-off runs still hold the top without Activ fill until
+the next build. The sign-off command was not run on the filled top.
