@@ -100,9 +100,11 @@ and Metal5, TopMetal1 and TopMetal2 everywhere. The top's GDS holds the
 filled partition. The whole sign-off runs on commit 587b798 checked the
 filled GDS of both levels, with the kit's density rules at the top (run
 records *Metal density of the final GDS* and *Whole sign-off runs on the
-filled GDS*). The top's Activ density is 35.09% against at least 35% in
-the whole run on 587b798 and carries no Activ fill, so the chip's own Activ fill around the block should
-not leave its edge bare.
+filled GDS*). The top's GDS also carries Activ fill outside the
+partitions and RAMs, which keeps 1.5 um inside the block's outline, since
+its neighbours are not known. Its Activ density is 37.12% against at least
+35% in the kit's density deck (record *Metal density of the final GDS*,
+section *Activ fill*), where it was 35.09% without the Activ fill.
 
 Clocks
 ------

@@ -13,10 +13,13 @@ It built both levels from the RTL to the filled GDS with the partition's
 views and the hand-off views, ran the floorplan check, the sign-off command
 on the partition and then the top under the release bars, and then the
 project's own checks on the same layouts with the parasitics of those
-sign-off runs. It ran twice: on commit be6c97b, where it ended with exit
-status 0 after 4,277 s, and on commit 8268c6f, after the faster bench
-(record *Bench run time*), where it ended with exit status 0 after
-3,282 s. Both gave the lines below. The final netlists came out the same,
+sign-off runs. It ran four times, each ending with exit status 0: on
+commit be6c97b after 4,277 s, on commit 8268c6f after the faster bench
+(record *Bench run time*) after 3,282 s, on commit bc55752 after the unit
+checks of the surviving mutants (record *Surviving mutants and their
+tests*) after 3,346 s, and on commit c50ad93, the first with Activ fill at
+the top (record *Metal density of the final GDS*, section *Activ fill*),
+after 2,703 s. All four gave the lines below. The final netlists came out the same,
 bit for bit, as those of the whole runs on commit 587b798 and the layouts
 of dd3e879 (SHA-1 99fafb96 and 6ff77bd8).
 
@@ -42,7 +45,11 @@ within its bar of ``runs/signoff.csv``.
 Figures
 -------
 
-Every figure but the bench's time was the same in both runs.
+Every figure but the bench's time was the same in all four runs. The
+top's DRC on c50ad93 read the Activ density of the filled GDS as 37.12%,
+against 35.09% before the Activ fill::
+
+   Activ      Density % = 37.12%  [Min = 35.00%,  Max = 55.00%]
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +84,12 @@ Every figure but the bench's time was the same in both runs.
    * - the same on 8268c6f, with the faster bench
      - 31.9 s
      - 24.5 s
+   * - the same on bc55752, beside a DRC run of the kit's deck on 4 cores
+     - 36.1 s
+     - 43.0 s
+   * - the same on c50ad93, alone on the machine
+     - 30.1 s
+     - 31.5 s
 
 The own checks gave the figures of the record *Flat reports of the routed
 levels* (section *On the layouts after the parser change*): flat setup
@@ -99,5 +112,8 @@ What failed or went unchecked
   40 s asked for, and 35.6 s in the top's, and 41.1 s in a bench-only run
   of the top on commit 6422fc6 on an otherwise idle machine. The faster
   bench of 68ed0cf brought them to 31.9 s and 24.5 s in the run on
-  8268c6f.
+  8268c6f. The run on bc55752 shared the machine with a DRC run of the
+  kit's full deck on 4 cores, and the top's bench took 43.0 s there. The
+  bench did not change between 8268c6f and c50ad93, and the run on
+  c50ad93, alone on the machine, gave 30.1 s and 31.5 s.
 * The kit's extra DRC rules were not run here, as above.

@@ -295,7 +295,7 @@ markers, and area the die. A dash is a figure that the run does not give.
    * - density
      - 89ed052
      - both
-     - fill and density deck on the layouts of f9a1f34 and dd3e879
+     - fill and density deck on the layouts of f9a1f34 and dd3e879, Activ fill on those of f12e0fe
      - -
      - -
      - -
@@ -325,7 +325,7 @@ markers, and area the die. A dash is a figure that the run does not give.
    * - release_run
      - 89ed052
      - both
-     - release runs, clean checkouts (be6c97b, 8268c6f)
+     - release runs, clean checkouts (be6c97b, 8268c6f, bc55752, c50ad93)
      - +0.630
      - 0
      - +0.066

@@ -18,21 +18,20 @@ the layout of commit 587b798.
 ## Targets and results
 
 The figures come from the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 8268c6f, which built
+SIGNOFF_FLAGS=--release` on a clean checkout of commit c50ad93, which built
 both levels from the RTL, gave SIGNOFF PASS at both under the release bars,
 and ran the project's own checks on the same layouts (record *Release run
 from a clean checkout*). Its netlists are those of commit dd3e879, bit for
-bit, and its figures but the bench's time equal those of the whole runs
-on commit 587b798
-(record *Whole sign-off runs on the filled GDS*), which also ran the kit's
-extra DRC rules that the release bars leave out. Later commits change only
-records. `runs/` has the table of runs and a record of
-each.
+bit, and its figures but the bench's time and the top's Activ density
+equal those of the whole runs on commit 587b798 (record *Whole sign-off
+runs on the filled GDS*), which also ran the kit's extra DRC rules that the
+release bars leave out. Later commits change only records. `runs/` has the
+table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 31.9 s (tested in the top) | pass in 24.5 s | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 30.1 s (tested in the top) | pass in 31.5 s | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
@@ -64,8 +63,9 @@ flat runs of `make flat-timing` cover those.
 Both levels are signed off by the sign-off command: the whole runs on commit
 587b798 gave `SIGNOFF PASS` for the partition and for the top, on the filled
 GDS, with the kit's density rules at the top, and so did the release runs
-from clean checkouts of be6c97b and 8268c6f under the release bars. The top's
-shift mode is timed with the partition's shift-mode timing views (record
+from clean checkouts of be6c97b, 8268c6f, bc55752 and c50ad93 under the
+release bars, the last on the top's GDS with Activ fill. The top's shift
+mode is timed with the partition's shift-mode timing views (record
 *Shift-mode views of the partition at the top*). The design is not yet
 signed off as a whole, because `make signoff` also runs the project's own
 checks, and the four-state reset check on the netlists fails (below).
@@ -85,9 +85,11 @@ full size from synthesis to filled GDS at both levels on the planned
 floorplan, and the hand-off views; every check of the sign-off command at
 both levels; the project's own flat timing, clock, Gray-bus, scan shift and
 RTL four-state reports, and the floorplan check except the top's
-utilization; the unit testbenches (`make unit`); the bench's time, 31.9 s
-and 24.5 s inside the release run's two sign-off runs against 40 s, since
-the faster bench of 68ed0cf (record *Bench run time*).
+utilization; the unit testbenches (`make unit`), which also catch six of
+the seven mutants that survive the top-level bench; the Activ density of
+the top; the bench's time, 30.1 s and 31.5 s inside the release run's two
+sign-off runs against 40 s, since the faster bench of 68ed0cf (record
+*Bench run time*).
 
 Open:
 
@@ -145,9 +147,13 @@ Open:
 * The metal fill comes from our own script (`make fill`), not from the
   kit's, which fills nothing outside a seal ring (record *Metal density of
   the final GDS*). The partition's density is judged only at the top, since
-  it leaves Metal5 and the top metals to the top's fill. The top's Activ
-  density (35.09% against at least 35% in the whole run on 587b798) has
-  almost no margin, and the script adds no Activ fill.
+  it leaves Metal5 and the top metals to the top's fill. The script also
+  fills Activ at the top, outside the partitions and RAMs, which took the
+  top's Activ density from 35.09% to 37.12% against at least 35% in the
+  kit's density deck (section *Activ fill* of that record). The kit's
+  Activ fill rules are among its extra rules, which the release bars leave
+  out, so they were checked by the kit's full deck on the filled top of
+  the layouts of f12e0fe, with no marker, and not by a whole sign-off run.
 
 ## Repository
 
