@@ -281,6 +281,15 @@ boxes, gained one AFil.a1 marker, one AFil.c1 marker and 19 AFil.c
 markers, and nothing else. The cut itself makes many other markers at its
 edges in both. The scratch piece was not kept.
 
-``make fill`` was not run with the new Activ pass in the build folder, so
-its GDS and the sign-off runs still hold the top without Activ fill until
-the next build. The sign-off command was not run on the filled top.
+These runs used the script by hand, outside the build folder, and not the
+sign-off command.
+
+The release run on commit c50ad93 (record *Release run from a clean
+checkout*) built the same filled top through ``make fill`` and its DRC read
+37.12% of Activ again, under the release bars, which leave out the kit's
+extra rules and with them the AFil and GFil rules. We then ran the sign-off
+command's DRC alone on that GDS without the release bars, on 4 cores, in
+20 minutes::
+
+   PASS  drc          3 of 3 items passed, 1178 s
+   deck: ran 862 KLayout rules, density

@@ -51,6 +51,11 @@ against 35.09% before the Activ fill::
 
    Activ      Density % = 37.12%  [Min = 35.00%,  Max = 55.00%]
 
+The sign-off command's DRC alone (``--only drc``) without the release bars
+then ran all 862 rules of the kit, density included, on the filled top of
+the run on c50ad93 and passed (record *Metal density of the final GDS*,
+section *Activ fill*).
+
 .. list-table::
    :header-rows: 1
 

@@ -152,8 +152,10 @@ Open:
   top's Activ density from 35.09% to 37.12% against at least 35% in the
   kit's density deck (section *Activ fill* of that record). The kit's
   Activ fill rules are among its extra rules, which the release bars leave
-  out, so they were checked by the kit's full deck on the filled top of
-  the layouts of f12e0fe, with no marker, and not by a whole sign-off run.
+  out, so the sign-off command's DRC alone (`--only drc`, without the
+  release bars) ran on the release run's filled top of c50ad93: it passed
+  with all 862 rules and density. No whole run without the release bars
+  has read that GDS.
 
 ## Repository
 
@@ -195,7 +197,7 @@ elastic-buffer entries, the FIFO's Gray-step check, the unit testbenches of
 the RTL units (`make unit`), the scan shift
 simulation, the flat timing, clock and Gray-bus reports, and the bad cases of
 each of the project's own checks. `.ci/run` passed on a fresh clone
-of commit 4746d72 with an empty HOME in 1,105 s on 8 threads, and its
+of commit c50ad93 with an empty HOME in 1,087 s on 8 threads, and its
 final netlists were the same, bit for bit, as those of the signed-off runs
 on dd3e879.
 
