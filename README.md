@@ -113,9 +113,10 @@ Open:
   netlists an unknown lane makes the lock status unknown, while the RTL's
   decoder hides it by taking its default.
 * Seven mutants survive the top-level bench, all within the mutant bars
-  (record *Surviving mutants and their tests*). None of them changes an
-  outcome that the interface gives at the ports, so the bench has nothing
-  to compare against. Six of them (partition 6, 18 and 29, top 11, 13 and
+  (record *Surviving mutants and their tests*). By our reading of the RTL,
+  which no run has proved, none of them changes an outcome that the
+  interface gives at the ports, so the bench has nothing to compare
+  against. Six of them (partition 6, 18 and 29, top 11, 13 and
   95) are caught by the unit testbenches, and `make unit` applies each of
   these changes to a copy of the RTL and sees its unit bench fail. These
   unit checks do not count in the sign-off command's mutant figures.
