@@ -6,10 +6,9 @@ survivors at the partition level (6, 18, 29 and 98) and three at the top
 (11, 13 and 95). We read each one against the RTL and the interface, and
 checked the reasons given in the record *Whole sign-off runs of both
 levels*. None of them can be shown at the top's ports by a check that the
-interface decides, so the top-level bench is unchanged. Four (6, 18, 29 and
-95) are now caught by new checks in unit benches, two (11 and 13) were
-already caught by theirs, and each of these six now has a bad case. One
-(98) has no test.
+interface decides, so the top-level bench is unchanged. Five (6, 18, 29, 95
+and 98) are now caught by new checks in unit benches, two (11 and 13) were
+already caught by theirs, and each of the seven has a bad case.
 
 Partition mutants
 -----------------
@@ -85,10 +84,17 @@ extra capture loads the values that the copy already holds. The only
 difference comes when ``scan_en`` is high between the first and the second
 capture clock and low at the second, because the forced bank clock then
 loads new attributes. That is shift mode, for which the interface defines
-no function, so we wrote no check. The rate recovery's unit bench passes on
-a copy with the change, as expected. We take the command's failed proof to
-come from its cutting out the synchronizer instances, which hides the order
-of the handshake. This mutant still survives.
+no function, so the top-level bench has no check. We take the command's
+failed proof to come from its cutting out the synchronizer instances, which
+hides the order of the handshake.
+
+The rate recovery's unit bench passed on a copy with the change at first,
+since it compared only the values that the core copy ends with. It now also
+checks the capture itself: the core copy may load in the first clock of a
+request only, so the capture enable must never be high in two core clocks in
+a row. It is caught::
+
+   ERROR: core copy loaded in two clocks of one request at 251000
 
 Top mutants
 -----------
@@ -153,8 +159,9 @@ either way. ``make unit`` gave:
    unit case unpacker_pointer_kept: failed as expected, fail: reset with accept high: 0 complete lines, expected 1
    unit case seed_key_bit: failed as expected, fail: mismatch: 074aa470b6 want 0742a470b6
    unit case ready_kept: failed as expected, fail: ERROR: write side open in the clock of its own reset
+   unit case capture_every_clock: failed as expected, fail: ERROR: core copy loaded in two clocks of one request at 251000
    unit case broken: failed as expected, no-verdict
-   unit cases: all 7 rejected as expected
+   unit cases: all 8 rejected as expected
 
 All fifteen unit benches pass on the RTL, and the FIFO's bench still passes
 at 6 and 30 entries in ``tests/check_gray_cases.sh``.
@@ -204,5 +211,6 @@ Not checked
 The top-level bench was not changed, so we did not rebuild the mutant bench
 by hand. The claims that 6, 18, 29 and 95 need a slow or stopped lane
 clock, test mode, or a header in one given clock to show at the ports come
-from reading the RTL, and no top-level run tried those stimuli. Mutant 98
-has no test.
+from reading the RTL, and no top-level run tried those stimuli. The check
+for 98 reads the capture enable inside the unit, not a port, and no run
+drove ``scan_en`` in the middle of a transfer.

@@ -78,6 +78,12 @@ mutant_case ready_kept synchronizer.sv \
   "s/^      sync_out <= RESET_VALUE;\$/      if (WIDTH > 1) sync_out <= RESET_VALUE;/" \
   mixed_clock_fifo_tb "write side open in the clock of its own reset"
 
+# Core copy captured in every clock of the request, not only the first
+# (partition mutant 98)
+mutant_case capture_every_clock rate_recovery.sv \
+  "s/^  assign capture = request_synced \&\& !acknowledge;\$/  assign capture = request_synced;/" \
+  rate_recovery_tb "core copy loaded in two clocks of one request"
+
 # A copy cut off after its first 40 lines does not compile
 mkdir -p "$cases/broken"
 head -n 40 rtl/line_reader.sv > "$cases/broken/line_reader.sv"

@@ -1,6 +1,6 @@
 // Unit test of rate_recovery: the rate and the attributes in core for random
-// and edge values of Mvid and Nvid, updates that meet a transfer, and each
-// side's reset alone
+// and edge values of Mvid and Nvid, updates that meet a transfer, each side's
+// reset alone, and one capture a transfer
 `timescale 1ns / 1ps
 
 module rate_recovery_tb;
@@ -175,6 +175,19 @@ module rate_recovery_tb;
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;
+  end
+
+  // One capture a transfer
+  // The core copy must load in the first clock of each request alone, so
+  // that a later clock of the same request can never load a changed bank.
+  logic capture_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.capture && capture_before) begin
+      $display("ERROR: core copy loaded in two clocks of one request at %0t", $time);
+      errors++;
+    end
+    capture_before <= dut.capture;
   end
 
   // Watchdog

@@ -85,8 +85,8 @@ full size from synthesis to filled GDS at both levels on the planned
 floorplan, and the hand-off views; every check of the sign-off command at
 both levels; the project's own flat timing, clock, Gray-bus, scan shift and
 RTL four-state reports, and the floorplan check except the top's
-utilization; the unit testbenches (`make unit`), which also catch six of
-the seven mutants that survive the top-level bench; the Activ density of
+utilization; the unit testbenches (`make unit`), which also catch the seven
+mutants that survive the top-level bench; the Activ density of
 the top; the bench's time, 30.1 s and 31.5 s inside the release run's two
 sign-off runs against 40 s, since the faster bench of 68ed0cf (record
 *Bench run time*).
@@ -116,13 +116,14 @@ Open:
   (record *Surviving mutants and their tests*). By our reading of the RTL,
   which no run has proved, none of them changes an outcome that the
   interface gives at the ports, so the bench has nothing to compare
-  against. Six of them (partition 6, 18 and 29, top 11, 13 and
-  95) are caught by the unit testbenches, and `make unit` applies each of
-  these changes to a copy of the RTL and sees its unit bench fail. These
-  unit checks do not count in the sign-off command's mutant figures.
-  Partition mutant 98 (rate recovery capturing without the acknowledge)
-  has no test, since it can only change what is loaded while `scan_en`
-  toggles, for which the interface defines no function. The top-level
+  against. All seven (partition 6, 18, 29 and 98, top 11, 13 and 95) are
+  caught by the unit testbenches, and `make unit` applies each of these
+  changes to a copy of the RTL and sees its unit bench fail. These unit
+  checks do not count in the sign-off command's mutant figures. The check
+  for partition mutant 98 (rate recovery capturing without the
+  acknowledge) reads the unit's capture enable, since the change can only
+  alter what is loaded while `scan_en` toggles, for which the interface
+  defines no function. The top-level
   bench corrupts no RAM word, so the line reader's parity check is tested
   only by its unit bench.
 * The bench's mid-frame lane reset catches the old parser's fault through
