@@ -293,7 +293,7 @@ ci:
 	signoff run signoff/mso_segment.toml --early $(BUILD)/mso_segment/3_place.def --out $(CI_OUT)/early_mso_segment
 	signoff run signoff/mso_top.toml --early $(BUILD)/mso_top/3_place.def --out $(CI_OUT)/early_mso_top
 	$(MAKE) equiv
-	$(MAKE) xcheck sim-entries gray-cases unit
+	$(MAKE) xcheck sim-entries gray-cases unit bench-sim
 	$(MAKE) scan-sim scan-cases
 	$(MAKE) flat-reports reports-cases
 	sh tests/check_route_cases.sh

@@ -342,6 +342,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - bench_sim
+     - 89ed052
+     - top
+     - RTL bench in the project's simulator, 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -357,5 +367,5 @@ GDS*, the density run of *Metal density of the final GDS* and the
 The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
-*Gate-level simulation from random register values* and *Unit testbenches
-in make and CI*.
+*Gate-level simulation from random register values*, *Unit testbenches
+in make and CI* and *Bench in the project's simulator*.

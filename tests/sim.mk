@@ -16,7 +16,7 @@ define sim_report
 	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
 endef
 
-.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit
+.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim
 
 # Control outputs known after reset, and the check's own bad cases
 xcheck:
@@ -39,3 +39,8 @@ gray-cases:
 unit:
 	$(call sim_report,tests/unit/run_units.sh $(SIM_OUT)/unit,unit.log,1)
 	$(call sim_report,sh tests/check_unit_cases.sh,unit_cases.log,2)
+
+# Every run of the top-level bench in the simulator, and the runner's bad cases
+bench-sim:
+	$(call sim_report,tests/bench/run_bench.sh $(SIM_OUT)/bench,bench_sim.log,20)
+	$(call sim_report,sh tests/check_bench_cases.sh,bench_cases.log,4)
