@@ -235,6 +235,14 @@ $(BUILD)/mso_top/images/6_final.png: $(call final_out,mso_top)
 doc/images/mso_top.png: $(BUILD)/mso_top/images/6_final.png
 	convert $< -resize 640x -colors 64 $@
 
+# Pictures of both levels at placement, for the run records
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png): $(BUILD)/%/images/3_place.png: $(BUILD)/%/3_place.odb
+	$(MAKE) images
+
+runs/images/%_place.png: $(BUILD)/%/images/3_place.png
+	@mkdir -p runs/images
+	convert $< -resize 800x800 -colors 64 $@
+
 # Cell counts of the synthesized netlists
 counts: synth
 	@for level in $(LEVELS); do tclsh flow/cell_counts.tcl $(BUILD)/$$level/1_synth.v; done

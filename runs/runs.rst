@@ -342,6 +342,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - placed_timing
+     - 89ed052
+     - both
+     - placement of the final layouts (dd3e879)
+     - +0.09 (top, data), -3.16 (top, reset bypass)
+     - -
+     - -
+     - -
+     - -
+     - 3.769 x 1.686
    * - bench_sim
      - 89ed052
      - top
@@ -368,4 +378,5 @@ The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values*, *Unit testbenches
-in make and CI* and *Bench in the project's simulator*.
+in make and CI* and *Bench in the project's simulator*. *Placed timing of the
+final layouts* gives both levels' placed timing and pictures.
