@@ -255,10 +255,11 @@ check-floorplan: place
 	done
 
 # Sign-off of every level, the partition first, then the project's own
-# checks on the same layouts, each run even when one before it fails. The
-# flat reports read the sign-off runs' extraction of each corner. A check
-# that fails counts as open, not failed, while signoff/pending lists it
-# under its target's name.
+# checks on the same layouts
+# A failing sign-off run stops make. The own checks each run even when one
+# before them fails, and a failing one counts as open while signoff/pending
+# lists it under its target's name. The flat reports read the sign-off
+# runs' extraction of each corner.
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports
 
@@ -284,11 +285,6 @@ signoff: all handoff check-floorplan
 	exit $$status
 
 # Continuous integration
-# Function checks of both levels, the flow through detailed routing, the route
-# gate against the open items, the floorplan check, the early sign-off of each
-# placed level, the equivalence check of the final netlists, the four-state
-# reset check, the elastic-buffer depths, the unit testbenches, the scan shift
-# simulation, the flat reports, and the bad cases of each own check.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants,coverage
 

@@ -55,7 +55,7 @@ a probe run of the bench after the RTL freeze.
      - An outline of 3.6 by 1.9 mm with unturned RAM rows leaves the top at 32% utilization against 62%.
      - high
      - RAMs turned R90 and R270 in four clusters, each channel above its scanout port; outline about 3.7 by 1.7 mm, sized from the utilization targets.
-     - Floorplan check on the placed top of commit dd3e879: everything passes but utilization, 44.7% against 62%, listed as open. Trials with narrower channels reached 53% to 57% but each failed setup, DRC, a load limit or the global route (run record *Floorplan trial: narrower cluster channels*).
+     - Floorplan check on the placed top of commit dd3e879: everything passes but utilization, 44.7% against 62%, listed as open. Trials with narrower channels reached 53% to 57% but each failed setup, DRC, a load limit or the global route (run record *Floorplan trial: narrower cluster channels*). No one-cluster routing trial of the turned RAMs was run before the first full route of the top. That route was the first test of their pin access in both orientations, and it left no router marker, and the sign-off LVS of the filled top passed.
    * - R9
      - SRAM input hold of up to 1.1 ns against 0.45 ns of clock-to-output misses on about 1,200 pins, and the read path keeps only 0.19 ns; capture flops on the RAM's leaf net break the fanout limit.
      - high

@@ -43,9 +43,9 @@ views were computed with the nominal parasitics at every corner. The
 sign-off runs extract their own slow and fast parasitics (nominal
 capacitance times 1.12 and 0.88) and time the layout flat, so the views are
 close to, but not the same as, the sign-off timing. The timing models leave
-out exceptions given with ``-through`` or ``-to`` (the Gray buses' and the
-resets' ``set_max_delay`` bounds inside the block), so arcs through such
-paths can be tighter than the block's own constraints.
+out the block's internal exceptions (the ``set_max_delay`` bounds between
+its clocks, which cover the Gray buses, and those from its resets), so arcs
+through such paths can be tighter than the block's own constraints.
 
 A hardened block has one timing view a mode. Time the chip's ``func`` mode
 with the ``func`` views and its shift mode with the ``shift`` views. In the

@@ -150,7 +150,8 @@ the source's horizontal blanking after t, and it needs that RAM.
 With reduced blanking a segment's line has as little as 5 clocks of blanking,
 and lane 1 sixteen symbols late in the lagging segment costs it 4 more lane
 clocks. The crossing run has exactly that case, and it passes with
-``LOCK_DELAY`` up to 14 and overflows at 15. So the delay is capped at 12,
+``LOCK_DELAY`` up to 14 and overflows at 15 (run record *Crossing run:
+overflow at the longest lock delay*). So the delay is capped at 12,
 which keeps 2 clocks in hand at the worst phase and about 6 at the default of
 8 (the crossing run also passes with the leading segment 6 clocks further
 ahead at that setting). A fixed 500-clock panel line would lose this margin
@@ -331,9 +332,11 @@ Pointers of both mixed-clock FIFOs are cyclic Gray codes of 2N states, the
 middle 2N codes of the reflected code of the next power of two, whose two ends
 differ in one bit. So a depth that is not a power of two still changes one
 bit a step, the wrap included. An assertion in the FIFO checks every step.
-The Gray buses carry ``set_max_delay 6.0 -ignore_clock_latency`` with
-``set_false_path -hold``, and a project script reports each bus's bit spread
-at the first synchronizer (limit 1.0 ns) and its delay (limit 6.0 ns).
+In the partition's constraints every path from one of its three clocks to
+another, the Gray buses included, carries ``set_max_delay 6.0
+-ignore_clock_latency`` and ``set_false_path -hold``. A project script
+reports each Gray bus's bit spread at the first synchronizer (limit 1.0 ns)
+and its delay (limit 6.0 ns).
 
 Core and config are one synchronous pair, but no logic knows which core edge
 is also a config edge. The AXI front end therefore hands each access to the
