@@ -352,6 +352,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - 3.769 x 1.686
+   * - check_cases
+     - 89ed052
+     - both
+     - bad cases of the clock report and the floorplan check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - bench_sim
      - 89ed052
      - top
@@ -379,4 +389,5 @@ records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values*, *Unit testbenches
 in make and CI* and *Bench in the project's simulator*. *Placed timing of the
-final layouts* gives both levels' placed timing and pictures.
+final layouts* gives both levels' placed timing and pictures, and *Bad cases of
+the clock report and the floorplan check* the newer bad cases.

@@ -59,7 +59,7 @@ proc ports_matching {patterns} {
   set names {}
   foreach bterm [$::block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL"} {
+    if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach pattern $patterns {
@@ -180,7 +180,7 @@ proc check_layers {top} {
 
   set high {}
   foreach bterm [$::block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} {
+    if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach bpin [$bterm getBPins] {

@@ -62,6 +62,30 @@ fails() {
   fi
 }
 
+# clock_misses NAME FIGURE...: the clock report of a case misses these figures and no other
+clock_misses() {
+  name=$1
+  shift
+  found=$(sed -n 's/^  \(.*[^ ]\)  *[0-9.-]*  limit .* miss$/\1/p' "$work/$name/clock_report.rpt" | sort | tr '\n' ';')
+  wanted=$(printf '%s\n' "$@" | sort | tr '\n' ';')
+  if [ "$found" != "$wanted" ]; then
+    echo "clock_report case $name: misses '$found', expected '$wanted'"
+    status=1
+  fi
+}
+
+# buffer_net NETLIST PORT: the net that the buffer of an input port drives
+buffer_net() {
+  awk -v port="$2" '
+    { statement = statement $0 }
+    /;$/ {
+      if (index(statement, ".A(" port ")") && match(statement, /[.]X[(][^)]*[)]/)) {
+        print substr(statement, RSTART + 3, RLENGTH - 4)
+      }
+      statement = ""
+    }' "$1"
+}
+
 # Broken copies of the layouts
 sed '0,/ sg13g2_buf_16 /s// sg13g2_nocell_16 /' "$FLAT_TOP_NETLIST" > "$work/missing_cell.v"
 awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
@@ -73,6 +97,30 @@ if [ -z "$port_net" ]; then
 fi
 awk -v net="$port_net" '$1 == "*D_NET" { skip = ($2 == net) } !skip { print } $1 == "*END" { skip = 0 }' \
   "$FLAT_TOP_SPEF" > "$work/port_unannotated.spef"
+
+# Clock nets made slow
+lane_root=$(buffer_net "$FLAT_TOP_NETLIST" rxa_l1_clk)
+core_root=$(buffer_net "$FLAT_TOP_NETLIST" core_clk)
+lane_leaf=$(awk '/^ *sg13g2_[^ ]+ \\u_lane1_decoder\.capture\[0\]/ { inside = 1 }
+  inside && match($0, /[.]CLK[(][^)]*[)]/) { print substr($0, RSTART + 5, RLENGTH - 6); exit }
+  inside && /;$/ { inside = 0 }' "$FLAT_SEGMENT_NETLIST")
+for net in "$lane_root" "$core_root" "$lane_leaf"; do
+  if [ -z "$net" ] || [ "$(echo "$net" | wc -l)" -ne 1 ]; then
+    echo "check_reports_cases: clock nets not found, got '$lane_root' '$core_root' '$lane_leaf'"
+    exit 1
+  fi
+done
+scale=$cases/clock_report/scale_net.awk
+if ! awk -v net="$lane_root" -v resistance=1000 -v capacitance=1000 -f $scale "$FLAT_TOP_SPEF" \
+      > "$work/slow_lane_root.spef" \
+    || ! awk -v net="$core_root" -v resistance=1000 -v capacitance=1000 -f $scale "$FLAT_TOP_SPEF" \
+      > "$work/slow_core_root.spef" \
+    || ! awk -v net="$lane_leaf" -v resistance=500 -f $scale "$FLAT_SEGMENT_SPEF" \
+      > "$work/slow_lane_leaf.spef"; then
+  echo "check_reports_cases: the slow clock nets could not be made"
+  exit 1
+fi
+
 if ! env CASE_ODB="$FLAT_SEGMENT_ODB" CASE_NETLIST="$work/delayed_bit.v" \
     $PNR -no_splash -no_init -threads 2 -exit $cases/gray_report/delay_bit.tcl > "$work/delayed_bit.log" 2>&1; then
   echo "check_reports_cases: the delayed Gray bit case could not be made, see $work/delayed_bit.log"
@@ -98,6 +146,17 @@ fi
 
 # Clock report
 fails no_clock clock_report "has no source" FLAT_SDC_FUNC=$cases/clock_report/no_clock.func.sdc
+# A thousand times the resistance and capacitance of the net behind a
+# clock's port buffer delays all its sinks alike, so only insertion misses.
+# Five hundred times the resistance of one leaf net of the partition's lane 1
+# tree delays its flops by about 0.7 ns, over the skew limit of each
+# partition's second lane clock but under its insertion limit.
+fails slow_lane_root clock_report "clock figures over their limits" FLAT_TOP_SPEF="$work/slow_lane_root.spef"
+clock_misses slow_lane_root "rxa_l1_clk insertion, latest sink"
+fails slow_core_root clock_report "clock figures over their limits" FLAT_TOP_SPEF="$work/slow_core_root.spef"
+clock_misses slow_core_root "core insertion, latest sink" "spread of config and core flops together"
+fails slow_lane_leaf clock_report "clock figures over their limits" FLAT_SEGMENT_SPEF="$work/slow_lane_leaf.spef"
+clock_misses slow_lane_leaf "rxa_l1_clk skew" "rxa_l3_clk skew" "rxb_l1_clk skew" "rxb_l3_clk skew"
 
 # Gray report
 # The delay cells' nets are in no SPEF, four in each partition, so the limit

@@ -1,5 +1,14 @@
-# Copy of a SPEF with the resistance and capacitance of one net scaled by
-# one factor, for a clock tree made slower than its layout
+# Copy of a SPEF in which one net's resistance and capacitance are scaled,
+# to make a clock tree slower than its layout
+
+BEGIN {
+  if (resistance == "") {
+    resistance = 1
+  }
+  if (capacitance == "") {
+    capacitance = 1
+  }
+}
 
 /^\*NAME_MAP/ {
   in_map = 1
@@ -15,7 +24,7 @@ $1 == "*D_NET" {
   section = ""
   if (inside) {
     found++
-    $3 = $3 * factor
+    $3 = $3 * capacitance
   }
 }
 
@@ -23,8 +32,12 @@ inside && ($1 == "*CONN" || $1 == "*CAP" || $1 == "*RES") {
   section = $1
 }
 
-inside && (section == "*CAP" || section == "*RES") && $1 ~ /^[0-9]+$/ {
-  $NF = $NF * factor
+inside && section == "*CAP" && $1 ~ /^[0-9]+$/ {
+  $NF = $NF * capacitance
+}
+
+inside && section == "*RES" && $1 ~ /^[0-9]+$/ {
+  $NF = $NF * resistance
 }
 
 {
