@@ -195,6 +195,15 @@ final netlists.
 The capture cycle (``test_mode`` high, ``scan_en`` low) is timed only flat,
 by ``make flat-timing``, and not by either sign-off mode.
 
+``scan_en`` is constant in both sign-off modes, so no sign-off check times
+its changes. Its net is buffered by repair, not as a designed tree: 918
+buffers in up to 31 levels in each partition and 830 in up to 40 levels at
+the top. At the slow corner a change reaches the last scan enable pin about
+18 ns after the port (6.6 ns to a partition's pin and 11.2 ns inside it), so
+the test program must change ``scan_en`` at least one ``scan_clk`` period
+ahead of the next active edge (run record *Scan shift on the final
+netlists*, section *Scan enable network*).
+
 SRAMs
 -----
 

@@ -172,3 +172,43 @@ report's order, so two registers swapped within one chain would go unseen. The
 capture cycle and the resets in test mode are not exercised. The target reads
 whatever netlists and reports the build folder holds and never starts the
 layout, so it must run after the final stage of both levels.
+
+Scan enable network
+-------------------
+
+``scan_en`` is held constant in both sign-off modes (high in shift, low in
+``func``), so no sign-off check times its changes. We measured its network
+on the final layouts of the current build (those that the release run on
+commit c50ad93 signed off) in a session of the layout tool with the shift
+mode's constraints, the case analysis on ``scan_en`` taken off, an input
+delay of 0 against ``scan_clk``, propagated clocks and the flow's
+extraction, at the slow corner. A walk of the net through its buffers and
+inverters counted its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers and inverters
+     - Levels, at most
+     - Scan enable pins
+     - Latest arrival (ns)
+   * - partition
+     - 918
+     - 31
+     - 5,381
+     - 11.20 from the partition's pin
+   * - top
+     - 830
+     - 40
+     - 4,135
+     - 14.56 at the top's registers, 6.64 at ``u_seg0/scan_en``
+
+The net comes from the flow's repair passes (``rebuffer`` and
+``input`` cells of ``sg13g2_buf_1`` and ``sg13g2_inv_1``), not from a
+designed tree, and the deepest path strings 31 single-strength buffers. So
+a change of ``scan_en`` reaches the last partition register about 18 ns
+after the top's port, which the test program must allow for (integration
+notes, section *Test*). The session's hold figures for ``scan_en`` are not
+meaningful, since its input delay was our assumption. No designed buffer
+tree was tried.
