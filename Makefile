@@ -19,7 +19,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place cts route final views handoff fill images counts check-floorplan floorplan-cases signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final views handoff fill images counts check-floorplan floorplan-cases check-layout layout-cases signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views fill
@@ -258,6 +258,17 @@ check-floorplan: place
 floorplan-cases: place
 	PNR="$(PNR)" BUILD=$(BUILD) PARTITION_LEF=$(SEGMENT_LEF) sh tests/check_floorplan_cases.sh
 
+# Macros, supplies and routing on each level's routed layout
+check-layout: route
+	@status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level LAYOUT=$(BUILD)/$$level/5_route.def PARTITION_LEF=$(SEGMENT_LEF) \
+	    openroad -no_splash -no_init -exit scripts/check_layout.tcl || status=1; \
+	done; exit $$status
+
+# Broken layouts that the layout check must fail on
+layout-cases: route
+	PNR="$(PNR)" BUILD=$(BUILD) PARTITION_LEF=$(SEGMENT_LEF) sh tests/check_layout_cases.sh
+
 # Sign-off of every level, the partition first, then the project's own
 # checks on the same layouts
 # A failing sign-off run stops make. The own checks each run even when one
@@ -297,6 +308,7 @@ ci:
 	signoff run signoff/mso_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/mso_top
 	$(MAKE) route
 	tclsh scripts/check_route.tcl $(BUILD) signoff/pending $(LEVELS)
+	$(MAKE) check-layout layout-cases
 	$(MAKE) check-floorplan floorplan-cases
 	signoff run signoff/mso_segment.toml --early $(BUILD)/mso_segment/3_place.def --out $(CI_OUT)/early_mso_segment
 	signoff run signoff/mso_top.toml --early $(BUILD)/mso_top/3_place.def --out $(CI_OUT)/early_mso_top

@@ -362,6 +362,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - layout_check
+     - 89ed052
+     - both
+     - macros, supplies and routing of the routed levels
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
    * - bench_sim
      - 89ed052
      - top
@@ -389,5 +399,6 @@ records of their own: *Flat reports of the routed levels*, *Scan shift on the
 final netlists*, *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values*, *Unit testbenches
 in make and CI* and *Bench in the project's simulator*. *Placed timing of the
-final layouts* gives both levels' placed timing and pictures, and *Bad cases of
-the clock report and the floorplan check* the newer bad cases.
+final layouts* gives both levels' placed timing and pictures, *Bad cases of
+the clock report and the floorplan check* the newer bad cases, and *Layout
+check of the routed levels* the macro, supply and routing check.

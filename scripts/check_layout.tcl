@@ -1,8 +1,9 @@
 # Macros, supplies and routing of one level's routed layout
 
 set results {}
+set misses {}
 
-# Misses printed for each item; the row after them gives the full count
+# Misses printed under each item; its row gives the full count
 set miss_lines 20
 
 proc judge {name passed text} {
@@ -10,14 +11,15 @@ proc judge {name passed text} {
 }
 
 proc miss {name text} {
-  dict incr ::misses $name
-  if {[dict get $::misses $name] <= $::miss_lines} {
-    puts [format "%-4s %-22s %s" MISS $name $text]
-  }
+  dict lappend ::misses $name $text
 }
 
 proc misses_of {name} {
-  return [expr {[dict exists $::misses $name] ? [dict get $::misses $name] : 0}]
+  return [expr {[dict exists $::misses $name] ? [llength [dict get $::misses $name]] : 0}]
+}
+
+proc count_of {count singular plural} {
+  return "$count [expr {$count == 1 ? $singular : $plural}]"
 }
 
 proc env_or {name default} {
@@ -142,16 +144,24 @@ proc check_macros {expected} {
   judge macros/orientation [expr {![misses_of macros/orientation]}] \
     "[misses_of macros/orientation] of $count macros in an orientation their symmetry does not allow"
   judge macros/overlap [expr {![misses_of macros/overlap]}] \
-    "[misses_of macros/overlap] overlaps among [expr {$count * ($count - 1) / 2}] pairs of macros"
+    "[count_of [misses_of macros/overlap] overlap overlaps] among [expr {$count * ($count - 1) / 2}] pairs of macros"
 }
 
+# A supply net's wiring is a list of thousands of shapes, so each net is
+# looked at once
 proc has_special_wiring {net} {
-  foreach swire [$net getSWires] {
-    if {[llength [$swire getWires]]} {
-      return 1
+  set name [$net getName]
+  if {![dict exists $::special_wiring $name]} {
+    set wired 0
+    foreach swire [$net getSWires] {
+      if {[llength [$swire getWires]]} {
+        set wired 1
+        break
+      }
     }
+    dict set ::special_wiring $name $wired
   }
-  return 0
+  return [dict get $::special_wiring $name]
 }
 
 # Supply pins and nets
@@ -177,8 +187,12 @@ proc check_supplies {} {
       }
     }
   }
-  judge supply/pins [expr {$pins > 0 && ![misses_of supply/pins]}] \
-    "[misses_of supply/pins] of $pins supply pins not on a wired supply net"
+  if {$pins == 0} {
+    judge supply/pins 0 "no supply pins to check"
+  } else {
+    judge supply/pins [expr {![misses_of supply/pins]}] \
+      "[misses_of supply/pins] of $pins supply pins not on a wired supply net"
+  }
 
   set nets 0
   foreach net [$::block getNets] {
@@ -197,8 +211,12 @@ proc check_supplies {} {
       miss supply/nets "$name has no port"
     }
   }
-  judge supply/nets [expr {$nets > 0 && ![misses_of supply/nets]}] \
-    "[misses_of supply/nets] misses on $nets supply nets"
+  if {$nets == 0} {
+    judge supply/nets 0 "no supply nets to check"
+  } else {
+    judge supply/nets [expr {![misses_of supply/nets]}] \
+      "[count_of [misses_of supply/nets] miss misses] on [count_of $nets "supply net" "supply nets"]"
+  }
 }
 
 # Signal routing
@@ -217,19 +235,25 @@ proc check_routing {} {
     incr nets
     set wire [$net getWire]
     if {$wire eq "NULL" || [$wire isGlobalWire] || [$wire count] == 0} {
-      miss routing/nets "[$net getName] has [llength [$net getITerms]] cell pins and [llength [$net getBTerms]] ports but no wire"
+      miss routing/nets "[$net getName] has [count_of [llength [$net getITerms]] "cell pin" "cell pins"] and [count_of [llength [$net getBTerms]] port ports] but no wire"
     }
   }
-  judge routing/nets [expr {$nets > 0 && ![misses_of routing/nets]}] \
-    "[misses_of routing/nets] of $nets signal nets with two or more pins have no wire; $single nets of one pin or none are not judged"
+  if {$nets == 0} {
+    judge routing/nets 0 "no signal nets of two or more pins to check ($single of one pin or none)"
+  } else {
+    judge routing/nets [expr {![misses_of routing/nets]}] \
+      "[misses_of routing/nets] of $nets signal nets with two or more pins have no wire ($single of one pin or none are not judged)"
+  }
 }
 
 # Inputs
 # Run as LEVEL=mso_top openroad -exit -no_splash -no_init scripts/check_layout.tcl.
 # LAYOUT and PARTITION_LEF replace the default paths below. A LAYOUT that
-# ends in .odb is read as a database, which only the version of the tool
-# that wrote it can read. Anything else is read as DEF on the kit's LEFs.
+# ends in .odb is read as a database, and only a tool of the version that
+# wrote it can read one. Any other is read as DEF on the kit's LEFs, which
+# is how openroad reads the DEF that each stage writes beside its database.
 
+# The top holds 16 RAMs and four partitions, the partition no macro
 set level [env_or LEVEL ""]
 set expected_macros [dict create mso_segment 0 mso_top 20]
 if {![dict exists $expected_macros $level]} {
@@ -239,7 +263,7 @@ if {![dict exists $expected_macros $level]} {
 }
 set layout_path [env_or LAYOUT build/$level/5_route.def]
 set platform [env_or PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
-set misses {}
+set special_wiring {}
 
 if {[catch {
   if {![file readable $layout_path]} {
@@ -296,10 +320,17 @@ foreach result $results {
   if {!$passed} {
     incr failed
   }
+  set lines [expr {[dict exists $misses $name] ? [dict get $misses $name] : {}}]
+  foreach line [lrange $lines 0 [expr {$miss_lines - 1}]] {
+    puts [format "%-4s %-22s %s" MISS $name $line]
+  }
+  if {[llength $lines] > $miss_lines} {
+    puts [format "%-4s %-22s %s" MISS $name "and [expr {[llength $lines] - $miss_lines}] more"]
+  }
 }
 if {$failed} {
-  puts "LAYOUT FAIL $level: $failed items failed in $layout_path"
+  puts "LAYOUT FAIL $level: $failed of [llength $results] items failed on $layout_path"
   exit 1
 }
-puts "LAYOUT PASS $level: $layout_path"
+puts "LAYOUT PASS $level: [llength $results] items on $layout_path"
 exit 0
