@@ -85,6 +85,19 @@ placement DEFs by ``make images`` and scaled by the Makefile's rule for
 .. image:: images/mso_top_place.png
    :alt: Placed top: four partitions in the west half, sixteen turned RAMs in the east half
 
+Outlines
+--------
+
+The die and core outlines, read from each level's final DEF in OpenROAD
+(``getDieArea`` and ``getCoreArea``), in um:
+
+.. code-block:: text
+
+   mso_segment die 435.84 x 1650.00 core 426.24 x 1632.96 at (4.80 7.56)
+   mso_top die 3768.96 x 1685.88 core 3749.76 x 1663.20 at (9.60 11.34)
+
+The top's core is 6.237 mm2 and its die 2.24 times as wide as it is tall.
+
 Not checked
 -----------
 
