@@ -11,7 +11,12 @@ open_stage 2_floorplan
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
 # First placement, which orders the scan chains
+# The scan enable stays unbuffered until its own tree is built, or the
+# placer's repair would chain buffers along it.
+set scan_enable [get_nets [[port_net scan_en] getName]]
+set_dont_touch $scan_enable
 global_placement -timing_driven -density $place(density)
+unset_dont_touch $scan_enable
 
 set scan_ins {}
 set scan_outs {}
@@ -23,8 +28,9 @@ set domains [scan_domains [lsort -unique [dict values $scan(flop_map)]] $scan(do
 set chains [plan_scan_chains $domains [llength $scan(port_bits)] $scan(strip) $scan(strip_direction)]
 stitch_scan_chains $chains $scan_ins $scan_outs [report_file scan_chains.txt]
 
-# A buffer at every port that switches
+# A buffer at every port that switches, and the scan enable's tree
 buffer_all_ports
+build_scan_enable_tree scan_en $scan(enable_fanout) $scan(enable_leaf_cell) $scan(enable_upper_cell)
 connect_supplies
 
 # Placement with the chains, then repair

@@ -257,3 +257,110 @@ proc stitch_scan_chains {chains scan_in_ports scan_out_ports report} {
   close $out
   puts "scan: [llength $chains] chains stitched, $lockups lockup latches"
 }
+
+# Buffer tree of the scan enable
+# Left to repair, the enable's 4,000 to 5,400 loads were buffered in chains
+# of single-strength buffers up to 40 deep. So the enable gets a tree ahead
+# of repair: its loads are split in halves across the longer side until each
+# group fits one buffer, each group's buffer stands at the group's centre,
+# and the buffers are grouped the same way up to the port's buffer.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Groups of at most $fanout loads, each load a list {x y iterm}
+proc split_loads {loads fanout} {
+  set count [llength $loads]
+  if {$count <= $fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+
+  # Whole groups on the first side, so that only one group is short
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set first [expr {(($groups + 1) / 2) * $fanout}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+    [split_loads [lrange $sorted $first end] $fanout]]
+}
+
+proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
+  set db [ord::get_db]
+  set block [db_block]
+
+  # Root: the port's buffer, when buffer_ports gave it one
+  set root [port_net $port]
+  set drivers {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength [$root getITerms]] == 1 && [llength $drivers] == 1} {
+    set root [[lindex $drivers 0] findITerm X]
+    set root [$root getNet]
+  }
+
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[pin_location $iterm] $iterm]
+    }
+  }
+  if {[llength $loads] <= $fanout} {
+    return
+  }
+
+  set level 0
+  set added 0
+  set buffers {}
+  while {[llength $loads] > $fanout} {
+    set master [$db findMaster [expr {$level == 0 ? $leaf_cell : $upper_cell}]]
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $fanout] {
+      set name scan_enable_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
+      [$buffer findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load load_x load_y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {$level > 0} {
+        lappend buffers $buffer
+      }
+      set input [$buffer findITerm A]
+      $input connect $root
+      lappend next [list {*}[pin_location $input] $input]
+      incr index
+      incr added
+    }
+    set loads $next
+    incr level
+  }
+
+  # Repair would rebuild the tree into chains again. The leaves stay free, so
+  # that repair can size them for a spread group.
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "scan: $port tree of $added buffers in $level levels below [$root getName]"
+}

@@ -20,6 +20,9 @@ set scan(port_bits) {0 1 2 3}
 set scan(domain_order) {lane0_clk:rise lane1_clk:rise core_clk:rise core_clk:fall}
 set scan(strip) 15.12
 set scan(strip_direction) horizontal
+set scan(enable_fanout) 8
+set scan(enable_leaf_cell) sg13g2_buf_1
+set scan(enable_upper_cell) sg13g2_buf_4
 
 # Power grid
 set pdn(rail_width) 0.44

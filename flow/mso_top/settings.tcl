@@ -27,6 +27,9 @@ set scan(port_bits) {16 17 18 19}
 set scan(domain_order) {core_clk:fall core_clk:rise cfg_clk:rise}
 set scan(strip) 40.32
 set scan(strip_direction) vertical
+set scan(enable_fanout) 8
+set scan(enable_leaf_cell) sg13g2_buf_1
+set scan(enable_upper_cell) sg13g2_buf_4
 
 # Power grid
 set pdn(rail_width) 0.44
