@@ -276,7 +276,7 @@ layout-cases: route
 # lists it under its target's name. The flat reports read the sign-off
 # runs' extraction of each corner.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports
+OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports review-runs
 
 # The release run passes SIGNOFF_FLAGS=--release, under which an open item
 # of the sign-off command fails the run

@@ -5,7 +5,12 @@ Each row gives a case in which the plan failed a requirement, its
 severity, the fix that the plan and the specification now carry, and the
 test or run for it with its result. Cases R1 to R10 were found before
 design work started, R11 to R14 in a later reading of the plan, and R15 in
-a probe run of the bench after the RTL freeze.
+a probe run of the bench after the RTL freeze. R16 to R23 come from a
+second review of the changes of R11 to R15, made with only the requirements
+and the specification in hand, whose cases were then run against the RTL
+(record *Second review of the later changes*). R16 to R18 are faults of the
+RTL that are still open, and R19 to R23 were gaps in the specification's
+text, which now states what the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +96,43 @@ a probe run of the bench after the RTL freeze.
      - high
      - The stream parser takes a blanking VB-ID, and stores an attribute set, only after an SR since its lane reset (record *Lines after a lane reset in mid-frame*).
      - Bench run ``reset_lanes`` resets a link in mid-frame and skips the next SR: it fails on the RTL before the change (garbage line headers in ``COUNTS``) and passes after it. The same run then resets the link with a 2 ns pulse between two lane 0 clock edges, four lane clocks after an SR, and skips the next SR: the SR before the reset must not count. It passes on the RTL.
+   * - R16
+     - One line lost in the lagging segment, in the crossing run's set-up (segments two lines apart, lane 1 sixteen symbols late, 5 clocks of blanking) at a ``LOCK_DELAY`` of 12. The lagging segment becomes ready for the lost line only when the next line's header claims a RAM, one blanking later, which uses up the ownership margin, and the leading segment's line n+4 overflows. One damaged line becomes two.
+     - medium
+     - None yet. A segment could become ready for a skipped line at the missed or short line's end, or the cap on ``LOCK_DELAY`` could be lowered and the margin restated.
+     - Bench run ``review_skipped_line`` (``make review-runs``): fails on the RTL (``OVERFLOW_COUNT`` 01000000 and a second blank line). Open.
+   * - R17
+     - A link reset released after lane 1's SR but before lane 0's (lane 1 up to 16 symbols early). The parser takes the SR from lane 0 alone, so it delivers lines while lane 1's descrambler still runs from its seed, and every odd pixel is wrong for up to 512 lines, shown in locked mode with no error.
+     - high
+     - None yet. The parser should take the descramblers as in step only after an SR on both deskewed lanes. Requiring the SR at the same symbol of both lanes broke the ``reset_lanes`` and ``test_mode`` runs in a trial, so the change needs more work.
+     - Bench run ``review_lane1_sr`` (``make review-runs``): fails on the RTL (odd pixels wrong). Open.
+   * - R18
+     - A false BS in the active region of a line. It counts as a line start, the line ends short and the count advances, so the later lines of the frame are numbered one high and shown one line late, and one line is dropped.
+     - medium
+     - None yet. A BS off the expected time in the active region should not advance the line count.
+     - Bench run ``review_false_bs`` (``make review-runs``): fails on the RTL (source lines 3 to 7 shown one line late). Open.
+   * - R19
+     - Under the 0.5% down-spread the line period swings by 2.6 lane clocks, more than the 2-clock window, so a period learned once would make lines count as missed.
+     - low
+     - None needed. The RTL relearns the period whenever two consecutive BS-to-BS times agree, and the interface now says so. In a probe with 0.5% triangular spread at 30 to 33 kHz, 28 cases of 2,000 lines, no line was missed, but the worst error equalled the 2-clock window, so no margin is left, and 0.75% missed lines.
+     - Probe run of the second review (not kept as a test). The window has no margin: open as a risk.
+   * - R20
+     - A lost last active line with 7 vertical blanking lines: the segment is ready for it only at the next frame's line 0 header, about (V+1) lines later, past the default ``LINE_TIMEOUT`` of 4,000 clocks, so the panel gives up the source.
+     - medium
+     - The interface now gives the bound (V+1 line periods plus the horizontal blanking) and says that the reset value covers up to six blanking lines. Software must raise ``LINE_TIMEOUT`` for a longer vertical blanking.
+     - Probe run of the second review: with V = 3 a ``LINE_TIMEOUT`` of 2,000 timed out and 2,002 did not. Not kept as a test.
+   * - R21
+     - A core reset while a write response is already valid and the master holds ``bready`` low: "an access under way ends with SLVERR" would change a valid response, which AXI forbids.
+     - low
+     - None needed in the RTL, which never rewrites a valid response. The interface now says that only an access whose response is not yet valid ends with SLVERR.
+     - Read in the RTL by the second review. No run.
+   * - R22
+     - The line time-out changes mode in mid-frame, against the rule that modes change only between frames.
+     - low
+     - The interface now states the time-out as the one mid-frame change, with the timing of the first blank line and what happens to the lines held.
+     - Bench run ``source_loss``: pass.
+   * - R23
+     - Outcomes the specification left open: a start and a time-out in one clock, ``LINE_TIMEOUT`` below ``MIN_LINE_PERIOD``, numbering before the period is known, the ``STATE`` bits after a lane reset, a word in the lane clock of a reset's release, and the reset synchronizers in the capture cycle.
+     - low
+     - The interface and specification now give the RTL's outcome for each.
+     - Read in the RTL by the second review. No run.

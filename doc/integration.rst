@@ -196,10 +196,10 @@ The capture cycle (``test_mode`` high, ``scan_en`` low) is timed only flat,
 by ``make flat-timing``, and not by either sign-off mode.
 
 ``scan_en`` is constant in both sign-off modes, so no sign-off check times
-its changes. Its net is buffered by repair, not as a designed tree: 918
-buffers in up to 31 levels in each partition and 830 in up to 40 levels at
-the top. At the slow corner a change reaches the last scan enable pin about
-18 ns after the port (6.6 ns to a partition's pin and 11.2 ns inside it), so
+its changes. The placement stage gives it a buffer tree of fanout eight, 14
+levels deep at the top and 12 in each partition once repair has sized its
+leaves. At the slow corner a change reaches the last scan enable pin about
+11 ns after the port (5.8 ns to a partition's pin and 4.8 ns inside it), so
 the test program must change ``scan_en`` at least one ``scan_clk`` period
 ahead of the next active edge (run record *Scan shift on the final
 netlists*, section *Scan enable network*).

@@ -218,17 +218,22 @@ fifteen bytes, alike and without errors.
 Line numbers
 ~~~~~~~~~~~~
 
-A segment numbers the active lines of each frame from 0, counting line
-periods from the first active one after vertical blanking. A VB-ID with bit 3
-set counts as blanking. After alignment is lost, no line is delivered until
-a blanking VB-ID has been seen. After a lane reset the descramblers start
+A segment numbers the active lines of each frame from 0. A blanking VB-ID
+(bit 3 set) sets the count so that the next line period is line 0, and every
+later line period adds one, whether its line arrives whole, damaged or not at
+all. After alignment is lost, line numbering goes on, and lines are
+delivered again from the first active VB-ID after realignment. After a lane reset the descramblers start
 from their seed while the source's scrambler runs on, so data symbols are
 meaningless until the next SR: no line is delivered until an SR and then a
 blanking VB-ID have been seen, and no attribute set is stored before that
 SR.
 
-The segment learns the line period, in lane clocks, once two consecutive
-BS-to-BS times agree within 2 clocks. When no BS or SR arrives within 2 lane
+The segment measures every BS-to-BS time in lane clocks. When two
+consecutive times agree within 2 clocks, the later one becomes the line
+period, so the period follows a spread lane clock. Each BS or SR sets the
+expected time of the next one a line period after itself. Until the period
+is known (from the fourth BS after a lane reset), no missed period is
+counted. When no BS or SR arrives within 2 lane
 clocks of the expected time, it counts a missed line period: the line number
 still advances, and that line delivers nothing. A BS that arrives later, within
 half a period, is taken as the late start of the missed period and only moves
@@ -270,7 +275,8 @@ In locked mode the panel follows the source. Panel line P of the current
 frame starts when all three of these hold:
 
 * every enabled segment is ready for line P: it holds line P complete, or
-  it has already delivered a later line (so line P is lost in that segment);
+  the header of a later line has already claimed a RAM (so line P is lost in
+  that segment);
 * ``LOCK_DELAY`` clocks (0 to 12, default 8) have passed since the last
   segment became ready;
 * at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
@@ -283,12 +289,24 @@ is 0. After line VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
 If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
-previous start, the panel gives up the source. While it waits for line 0 of
+previous start, the panel gives up the source. A start exactly
+``LINE_TIMEOUT`` clocks after the previous one is in time, and a start wins
+over a time-out in the same clock. In mid-frame a value below
+``MIN_LINE_PERIOD`` acts as ``MIN_LINE_PERIOD``. A segment that loses the
+last active line is ready for it only at the next frame's line 0 header, so
+a lost last line keeps locked mode only while ``LINE_TIMEOUT`` exceeds V+1
+source line periods plus the source's horizontal blanking, V being the
+source's vertical blanking lines. The reset value covers up to six blanking
+lines of 500 clocks. While it waits for line 0 of
 the next frame, the source's vertical blanking comes first, so the time-out
 then counts from the end of a free-run vertical blanking timed from the last
 line start. It finishes the current frame
-with blank lines every ``FR_LINE_PERIOD`` clocks, runs the free-run vertical
-blanking, and goes on in free-run mode. ``IRQ_STATUS.LINE_TIMEOUT`` and
+with blank lines, the first exactly ``LINE_TIMEOUT`` clocks after the last
+start and the rest every ``FR_LINE_PERIOD`` clocks, runs the free-run
+vertical blanking, and goes on in free-run mode. Complete lines held in the
+RAMs are then freed, and an incomplete one is freed when it completes or
+when the next header arrives. A time-out while the panel holds for line 0
+starts a pattern frame at once, with ``so_fs``. ``IRQ_STATUS.LINE_TIMEOUT`` and
 ``IRQ_STATUS.MODE_CHANGE`` are set, and ``sts_freerun`` rises, at the
 time-out.
 
@@ -313,7 +331,9 @@ commit the timing registers before it.
 Changes between modes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Modes change only between frames. With ``CTRL.FREERUN`` set, the panel goes
+Modes change only between frames, except at a line time-out, where the
+panel changes to free-run timing at once and shows the rest of the frame as
+blank lines. With ``CTRL.FREERUN`` set, the panel goes
 to free-run after the last active line of the current locked frame. At the
 end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
 segment is locked, the panel acquires the source: it waits, as in locked
@@ -547,11 +567,11 @@ Each reset may be asserted alone, at any time.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access that is under way ends with SLVERR, and the AXI port takes no new access until the core side has left reset.
+     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access whose response is not yet valid ends with SLVERR at the next ``cfg_clk`` edge, with read data 0, and the AXI port takes no new access until the core side has left reset. A response that is already valid stays unchanged until the master takes it.
    * - ``cfg_rst_n``
      - The AXI front end returns to idle and its ready signals stay low until both the configuration and the core side have left reset. An access under way is abandoned: no response is given for it, and a write that the core side had not yet performed is not performed. No core register changes, and no access is made that a master did not request.
    * - ``rxa_rst_n``, ``rxb_rst_n``
-     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. Their status words keep their last values until new ones arrive. The other link, the top and the registers go on.
+     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. ``STATE.LOCKED``, ``STATE.ALIGNED`` and ``STATE.MSA_VALID`` fall with the reset, while the deskew field, Mvid, Nvid, the rate and the attribute words keep their last values until new ones arrive. The word that arrives in the lane clock of the release is lost. The other link, the top and the registers go on.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -577,7 +597,7 @@ Requests that can meet
    * - Line writer and line reader of one segment
      - never on the same RAM; the writer only takes a free RAM
    * - A line start and a mode change
-     - modes change only between frames; a line that has started always completes its 480 pairs
+     - a mode changes between frames, or at a line time-out; a line that has started always completes its 480 pairs
    * - ``CTRL.FREERUN`` written during a locked frame
      - takes effect after that frame's last active line
    * - A new line header while the previous line of the segment is incomplete

@@ -310,8 +310,8 @@ Resets and crossings
 ``cfg_rst_n`` resets the AXI front end. ``rxa_rst_n`` and ``rxb_rst_n`` reset
 the lane side of the segments of each link. Each is asserted
 asynchronously and released through a ``reset_synchronizer`` in every domain
-that it resets. In ``shift`` the reset synchronizers are bypassed, so that the
-tester controls reset.
+that it resets. While ``test_mode`` is high, in shift and in capture, the reset
+synchronizers are bypassed, so that the tester controls reset.
 
 A reset of either side of a mixed-clock FIFO empties it from both sides: the
 reset is carried to the other side through a reset synchronizer, and neither

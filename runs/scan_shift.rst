@@ -178,37 +178,60 @@ Scan enable network
 
 ``scan_en`` is held constant in both sign-off modes (high in shift, low in
 ``func``), so no sign-off check times its changes. We measured its network
-on the final layouts of the current build (those that the release run on
-commit c50ad93 signed off) in a session of the layout tool with the shift
-mode's constraints, the case analysis on ``scan_en`` taken off, an input
-delay of 0 against ``scan_clk``, propagated clocks and the flow's
-extraction, at the slow corner. A walk of the net through its buffers and
-inverters counted its cells.
+in a session of the layout tool with the shift mode's constraints, the case
+analysis on ``scan_en`` taken off, an input delay of 0 against
+``scan_clk``, propagated clocks and the flow's extraction, at the slow
+corner. A walk of the net through its buffers and inverters counted its
+cells. The session's hold figures for ``scan_en`` are not meaningful, since
+its input delay was our assumption.
+
+On the layouts of commit dd3e879 the network came from the flow's repair
+passes alone, chains of ``sg13g2_buf_1`` and ``sg13g2_inv_1`` up to 40 deep,
+and a change took about 18 ns to reach the last partition register. Since
+commit 8735a34 the placement stage builds a tree of its own. It keeps the
+net out of the first placement's repair, then splits the loads in halves
+across the longer side into groups of eight, places a ``sg13g2_buf_1`` at
+each group's centre, and groups those buffers the same way with
+``sg13g2_buf_4`` up to the port's buffer. Repair may still size and split
+the leaves' nets, but not the upper levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Layouts
      - Buffers and inverters
      - Levels, at most
-     - Scan enable pins
+     - Loads
      - Latest arrival (ns)
    * - partition
+     - dd3e879
      - 918
      - 31
-     - 5,381
+     - 5,382
      - 11.20 from the partition's pin
+   * - partition
+     - 8735a34
+     - 888 (771 built as the tree)
+     - 12
+     - 5,382
+     - 4.82 from the partition's pin
    * - top
+     - dd3e879
      - 830
      - 40
-     - 4,135
+     - 4,139
      - 14.56 at the top's registers, 6.64 at ``u_seg0/scan_en``
+   * - top
+     - 8735a34
+     - 936 (594 built as the tree)
+     - 14
+     - 4,139
+     - 6.17 at the top's registers, 5.78 at ``u_seg0/scan_en``
 
-The net comes from the flow's repair passes (``rebuffer`` and
-``input`` cells of ``sg13g2_buf_1`` and ``sg13g2_inv_1``), not from a
-designed tree, and the deepest path strings 31 single-strength buffers. So
-a change of ``scan_en`` reaches the last partition register about 18 ns
-after the top's port, which the test program must allow for (integration
-notes, section *Test*). The session's hold figures for ``scan_en`` are not
-meaningful, since its input delay was our assumption. No designed buffer
-tree was tried.
+The loads are the scan enable pins of the flops and clock gates and the
+antenna diodes on the net. So a change of ``scan_en`` now reaches the last partition register about
+11 ns after the top's port, against about 18 ns before, which the test
+program must allow for (integration notes, section *Test*). The partition's
+utilization at placement rose from 70.6% to 70.9%, within the 68% target's
+three points.

@@ -77,6 +77,7 @@ module mso_scanout_monitor (
       crc_observed[s] = 32'hFFFF_FFFF;
       crc_expected[s] = 32'hFFFF_FFFF;
       last_frame_crc[s] = 32'd0;
+      shown_lines[s].delete();
     end
     frames_started = 0;
     first_frame_cycles = 0;
@@ -274,6 +275,43 @@ module mso_scanout_monitor (
     check_frame_gap();
   endfunction
 
+  function automatic bit shows_source_line(int segment, int line);
+    for (int k = 0; k < PAIRS_PER_LINE; k++)
+      if (pairs[segment][k] !== expected_pair(LINE_SOURCE, current_source_frame, segment, line, k))
+        return 0;
+    return 1;
+  endfunction
+
+  // What a port showed for a locked line, against the source line
+  function automatic void record_shown_line(int segment, bit blank, bit source_shown);
+    shown_line_t shown;
+    logic [59:0] expected;
+    shown.outcome = SHOWN_SOURCE;
+    shown.even_wrong = 0;
+    shown.odd_wrong = 0;
+    shown.source_line = -1;
+    if (blank) begin
+      shown.outcome = SHOWN_BLANK;
+    end else if (!source_shown) begin
+      for (int k = 0; k < PAIRS_PER_LINE; k++) begin
+        expected = expected_pair(LINE_SOURCE, current_source_frame, segment, line_number, k);
+        if (pairs[segment][k][29:0] !== expected[29:0])
+          shown.even_wrong++;
+        if (pairs[segment][k][59:30] !== expected[59:30])
+          shown.odd_wrong++;
+      end
+      if (shown.even_wrong + shown.odd_wrong > 0)
+        shown.outcome = SHOWN_OTHER;
+    end
+
+    // A neighbouring line of the frame in its place
+    if (shown.outcome == SHOWN_OTHER)
+      for (int line = line_number - 2; line <= line_number + 2 && shown.source_line < 0; line++)
+        if (line >= 0 && line < source_vactive && line != line_number && shows_source_line(segment, line))
+          shown.source_line = line;
+    shown_lines[segment][line_key(current_source_frame, line_number)] = shown;
+  endfunction
+
   // One segment's line against what the model allows
   function automatic void check_segment_line(int segment, line_kind_t kind, int expectation);
     bit blank;
@@ -314,6 +352,8 @@ module mso_scanout_monitor (
     for (int k = 0; k < PAIRS_PER_LINE; k++)
       crc_expected[segment] = crc32_pair(crc_expected[segment],
                                          expected_pair(chosen, current_source_frame, segment, line_number, k));
+    if (kind != LINE_PATTERN && !frame_timed_out)
+      record_shown_line(segment, blank, kind == LINE_SOURCE && mismatch < 0);
   endfunction
 
   function automatic void line_end();

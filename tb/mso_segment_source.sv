@@ -267,6 +267,11 @@ module mso_segment_source #(
           case (line_injections[i].kind)
             INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE, INJECT_NO_SR: ;
             INJECT_DROP_CONTROL: drop = 1;
+            INJECT_FALSE_BS: begin
+              control = 1;
+              value[0] = SYMBOL_BS;
+              value[1] = SYMBOL_BS;
+            end
             INJECT_CODE_ERROR: code_error[line_injections[i].lane] = 1;
             default: disparity_error[line_injections[i].lane] = 1;
           endcase

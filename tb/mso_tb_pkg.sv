@@ -39,7 +39,8 @@ package mso_tb_pkg;
     INJECT_FULL_RATE_LINE,
     INJECT_LATE_ACTIVE,
     INJECT_NO_SR,
-    INJECT_EXTRA_BE
+    INJECT_EXTRA_BE,
+    INJECT_FALSE_BS
   } inject_kind_t;
 
   typedef struct {
@@ -63,6 +64,18 @@ package mso_tb_pkg;
     real lane0_time_ns;
     int lanes;
   } frame_record_t;
+
+  // What a port showed for a line of a locked frame
+  localparam int SHOWN_SOURCE = 0;
+  localparam int SHOWN_BLANK = 1;
+  localparam int SHOWN_OTHER = 2;
+
+  typedef struct {
+    int outcome;
+    int even_wrong;
+    int odd_wrong;
+    int source_line;
+  } shown_line_t;
 
   // Source settings, fixed before the sources start
   real lane_period_ns [SEGMENTS];
@@ -134,6 +147,7 @@ package mso_tb_pkg;
   bit last_frame_crc_valid;
   logic [31:0] last_frame_crc [SEGMENTS];
   int unexpected_blanks [SEGMENTS];
+  shown_line_t shown_lines [SEGMENTS][int];
   int disabled_freerun_blank;
   int disabled_freerun_pattern;
   bit overflow_expected;

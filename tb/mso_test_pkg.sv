@@ -65,6 +65,9 @@ package mso_test_pkg;
         "reset_lanes": run_reset_lanes();
         "axi_races": run_axi_races();
         "test_mode": run_test_mode();
+        "review_skipped_line": run_review_skipped_line();
+        "review_lane1_sr": run_review_lane1_sr();
+        "review_false_bs": run_review_false_bs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -677,9 +680,7 @@ package mso_test_pkg;
 
     // Segment clocks 300 ppm apart, lane 1 16 symbols early or late at both
     // phase extremes, segments two lines apart, line starts at the latest
-    task automatic run_crossing();
-      int lead_clocks;
-      int lock_delay;
+    task automatic crossing_sources(int lead_clocks);
       default_sources(8);
       for (int s = 0; s < SEGMENTS; s++) begin
         lane_period_ns[s] = 7.407 * (1.0 + 300.0e-6 * real'(s));
@@ -690,13 +691,19 @@ package mso_test_pkg;
       segment_lead_ns[0] = 0.0;
       segment_lead_ns[1] = 0.6 * line_period_ns;
       segment_lead_ns[2] = 1.3 * line_period_ns;
+      // Segment 0 completes each line on lane 1, 16 symbols after lane 0, so
+      // segment 3 leads it by exactly two lines at the later lanes
+      segment_lead_ns[3] = 2.0 * line_period_ns - 16.0 * symbol_period_ns(0) + real'(lead_clocks) * core_period_ns;
+    endtask
+
+    task automatic run_crossing();
+      int lead_clocks;
+      int lock_delay;
       if (!$value$plusargs("lead_clocks=%d", lead_clocks))
         lead_clocks = 0;
       if (!$value$plusargs("lock_delay=%d", lock_delay))
         lock_delay = 16;
-      // Segment 0 completes each line on lane 1, 16 symbols after lane 0, so
-      // segment 3 leads it by exactly two lines at the later lanes
-      segment_lead_ns[3] = 2.0 * line_period_ns - 16.0 * symbol_period_ns(0) + real'(lead_clocks) * core_period_ns;
+      crossing_sources(lead_clocks);
       bring_up(8, 9, 2600);
       reg_write(REG_LOCK_DELAY, lock_delay);
       commit_timing();
@@ -1704,6 +1711,153 @@ package mso_test_pkg;
           fail("FRAME_COUNT moved before its frame start");
       end
       trim_check_enabled = 1;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Review cases
+
+    function automatic string shown_text(shown_line_t shown);
+      if (shown.outcome == SHOWN_BLANK)
+        return "blank";
+      if (shown.source_line >= 0)
+        return $sformatf("as source line %0d", shown.source_line);
+      return $sformatf("with %0d even and %0d odd pixels wrong", shown.even_wrong, shown.odd_wrong);
+    endfunction
+
+    // Every line of some source frames shown as sent on every port, but one
+    // line of one port
+    function automatic void check_frames_shown(int first, int last, int spared_segment, int spared_frame,
+                                               int spared_line, string cause);
+      int key;
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int frame = first; frame <= last; frame++)
+          for (int line = 0; line < source_vactive; line++) begin
+            key = line_key(frame, line);
+            if (s == spared_segment && frame == spared_frame && line == spared_line)
+              continue;
+            if (!shown_lines[s].exists(key))
+              fail($sformatf("port %0d line %0d of source frame %0d not shown %s: one damaged line must stay one damaged line",
+                             s, line, frame, cause));
+            else if (shown_lines[s][key].outcome != SHOWN_SOURCE)
+              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: one damaged line must stay one damaged line",
+                             s, line, frame, shown_text(shown_lines[s][key]), cause));
+          end
+    endfunction
+
+    // The crossing run's sources at the capped LOCK_DELAY, with the BE of
+    // line 3 of a frame lost in the lagging segment 0
+    task automatic run_review_skipped_line();
+      int lock_delay;
+      int frame;
+      logic [31:0] data;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 12;
+      crossing_sources(0);
+      bring_up(8, 9, 2600);
+      reg_write(REG_LOCK_DELAY, lock_delay);
+      commit_timing();
+      wait_locked_frames(1);
+
+      // Lost line
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      if (!$test$plusargs("trigger_off"))
+        inject(0, frame, VBLANK_LINES + 3, BE_POSITION, 0, INJECT_CODE_ERROR);
+      while (source_frame_at(0, $realtime) <= frame + 1)
+        wait_line_start();
+      wait_line(3);
+
+      // One damaged line stays one damaged line
+      reg_read(REG_OVERFLOW_COUNT, data);
+      if (data != 32'd0)
+        fail($sformatf("OVERFLOW_COUNT %08h after one line lost in segment 0: one damaged line must stay one damaged line",
+                       data));
+      check_frames_shown(frame, frame + 1, 0, frame, 3, "after one line lost in segment 0");
+    endtask
+
+    // Link A released from reset between the SRs of its lanes, lane 1 16
+    // symbols early, so that only lane 0's descrambler takes the SR. The next
+    // frame carries none.
+    task automatic run_review_lane1_sr();
+      real offset;
+      real sync_ns;
+      real release_ns;
+      real end_ns;
+      int frame;
+      int checked [2];
+      default_sources(3);
+      lane1_skew[0] = -16;
+      lane1_skew[1] = -16;
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+
+      // With the release after lane 0's SR neither lane takes it
+      if (!$value$plusargs("release_offset=%f", offset))
+        offset = $test$plusargs("trigger_off") ? 15.0 : -15.0;
+      frame = source_frame_at(0, $realtime) + 1;
+      if (line_start_ns(0, frame, -VBLANK_LINES) < $realtime + 1000.0)
+        frame++;
+      sync_ns = line_start_ns(0, frame, -VBLANK_LINES);
+      for (int s = 0; s < 2; s++)
+        inject(s, frame + 1, 0, -1, 0, INJECT_NO_SR);
+
+      // Reset
+      #(sync_ns - 500.0 - $realtime);
+      set_link_reset(0, 0);
+      release_ns = sync_ns + offset;
+      #(release_ns - $realtime);
+      set_link_reset(0, 1);
+      wait_clocks(20);
+      if (scrambler_reset_log[0].exists(frame))
+        $display("NOTE: link A released at %0.1f ns, lane 0 of segment 0 took the SR of source frame %0d at %0.1f ns",
+                 release_ns, frame, scrambler_reset_log[0][frame].lane0_time_ns);
+
+      // Every line shown on link A's ports blank or as sent
+      checked = '{-1, -1};
+      end_ns = line_start_ns(0, frame + 2, 0);
+      while ($realtime < end_ns) begin
+        wait_clocks(10);
+        for (int s = 0; s < 2; s++)
+          check_lines_since(s, checked[s]);
+      end
+    endtask
+
+    function automatic void check_lines_since(int segment, ref int checked);
+      int key;
+      string rule;
+      rule = "after a lane reset no line may be delivered until the descramblers are in step with the source";
+      key = checked;
+      if (!shown_lines[segment].next(key))
+        return;
+      do begin
+        if (shown_lines[segment][key].outcome == SHOWN_OTHER)
+          fail($sformatf("port %0d line %0d of source frame %0d shown %s: %s", segment, key % 4096, key / 4096,
+                         shown_text(shown_lines[segment][key]), rule));
+        checked = key;
+      end while (shown_lines[segment].next(key));
+    endfunction
+
+    // A false BS in the active region of line 2 of a frame in segment 0
+    task automatic run_review_false_bs();
+      int frame;
+      int position;
+      default_sources(8);
+      bring_up(8, 9, 2600);
+      wait_locked_frames(1);
+      if (!$value$plusargs("position=%d", position))
+        position = 1000;
+
+      // False BS
+      wait_line(0);
+      frame = source_frame_at(0, $realtime) + 1;
+      if (!$test$plusargs("trigger_off"))
+        inject(0, frame, VBLANK_LINES + 2, position, 0, INJECT_FALSE_BS);
+      while (source_frame_at(0, $realtime) <= frame + 1)
+        wait_line_start();
+      wait_line(2);
+
+      // One damaged line stays one damaged line
+      check_frames_shown(frame, frame, 0, frame, 2, "after a false BS in line 2 of segment 0");
     endtask
 
     //--------------------------------------------------------------------------

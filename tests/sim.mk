@@ -16,7 +16,7 @@ define sim_report
 	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
 endef
 
-.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim
+.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim review-runs
 
 # Control outputs known after reset, and the check's own bad cases
 xcheck:
@@ -44,3 +44,7 @@ unit:
 bench-sim:
 	$(call sim_report,tests/bench/run_bench.sh $(SIM_OUT)/bench,bench_sim.log,20)
 	$(call sim_report,sh tests/check_bench_cases.sh,bench_cases.log,4)
+
+# Runs of the second review's open faults, which fail on the RTL
+review-runs:
+	$(call sim_report,env TESTS="review_skipped_line review_lane1_sr review_false_bs" tests/bench/run_bench.sh $(SIM_OUT)/review,review_runs.log,12)
