@@ -1,15 +1,6 @@
 # A copy of a level's placed DEF with one fault for the floorplan check
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc database_units {microns} {
-  return [expr {round($microns * [$::block getDbUnitsPerMicron])}]
-}
+source [file join [file dirname [info script]] .. edit_layout.tcl]
 
 proc port {name} {
   set bterm [$::block findBTerm $name]
@@ -17,14 +8,6 @@ proc port {name} {
     error "no port $name"
   }
   return $bterm
-}
-
-proc instance {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
 }
 
 # {layer x0 y0 x1 y1} of each box of a port's pins
@@ -79,19 +62,6 @@ proc ports_matching {pattern} {
     error "no port matches $pattern"
   }
   return $names
-}
-
-# Macros are FIRM, which the database will not move or turn
-proc move_instance {name dx dy {orient ""}} {
-  set inst [instance $name]
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  if {$orient ne ""} {
-    $inst setOrient $orient
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-  $inst setPlacementStatus $status
 }
 
 # The scan flop in the middle of the list by name loses its scan input

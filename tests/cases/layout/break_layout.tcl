@@ -1,23 +1,6 @@
 # A DEF copy of a level's routed database with one fault for the layout check
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc database_units {microns} {
-  return [expr {round($microns * [$::block getDbUnitsPerMicron])}]
-}
-
-proc instance {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
+source [file join [file dirname [info script]] .. edit_layout.tcl]
 
 proc net {name} {
   set net [$::block findNet $name]
@@ -25,19 +8,6 @@ proc net {name} {
     error "no net $name"
   }
   return $net
-}
-
-# Macros are FIRM, which the database will not move or turn
-proc move_instance {name dx dy {orient ""}} {
-  set inst [instance $name]
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  if {$orient ne ""} {
-    $inst setOrient $orient
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-  $inst setPlacementStatus $status
 }
 
 # The standard cell first by name, antenna diodes aside
