@@ -75,15 +75,48 @@ in the final report, and the sign-off command's timing of both modes passed
 in the release run. We did not change the placement stage for this, so the
 placed report still shows the miss.
 
-The pictures are the placed partition and the placed top, drawn from the
-placement DEFs by ``make images`` and scaled by the Makefile's rule for
-``runs/images/%_place.png``.
+The pictures are the placed partition and the placed top of commit 8735a34,
+with the scan enable tree, drawn from the placement DEFs by ``make images``
+and scaled by the Makefile's rule for ``runs/images/%_place.png``.
 
 .. image:: images/mso_segment_place.png
    :alt: Placed partition
 
 .. image:: images/mso_top_place.png
    :alt: Placed top: four partitions in the west half, sixteen turned RAMs in the east half
+
+With the scan enable tree
+-------------------------
+
+The layouts of commit 8735a34, which the release run on d739256 built bit
+for bit, give at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Partition (ns)
+     - Top (ns)
+   * - core_clk
+     - +1.82
+     - +0.26
+   * - cfg_clk
+     - -
+     - +2.67
+   * - lane clocks, worst
+     - +1.53
+     - +0.94
+   * - bounded crossings (``set_max_delay``)
+     - +1.39
+     - +1.41
+   * - reset recovery
+     - +1.58
+     - -4.12
+
+The data paths meet at both levels, and the top's reset recovery misses are
+again on the test-mode reset bypass from ``core_rst_n``, now 4.12 ns at the
+worst. The release run's sign-off timing passed in both modes at both
+levels.
 
 Outlines
 --------

@@ -106,9 +106,72 @@ the configuration tree at 1.920 to 1.936 ns; lane insertion at most
 1.107 ns of delay. The scan shift passed all 20 chains (2,726 shifts), and
 the equivalence check proved both final netlists equal to the RTL.
 
+With the scan enable tree
+-------------------------
+
+The fifth release run, on commit d739256, came after the scan enable tree
+(record *Scan shift on the final netlists*, section *Scan enable network*),
+the second review's bench runs (record *Second review of the later
+changes*) and the figures recorded with them. It ended with exit status 0
+after 2,746 s, with final netlists equal, bit for bit, to those of the
+layouts of commit 8735a34 (SHA-1 b6c5bc09 and 52a0ce3f):
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS mso_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist failed, open in signoff/pending
+   signoff: flat-reports passed
+   signoff: review-runs failed, open in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, slow corner
+     - +1.460 ns
+     - +0.324 ns
+   * - hold slack, every mode and corner
+     - +0.054 ns
+     - +0.066 ns
+   * - line and branch coverage
+     - 99.3%, 98.0%
+     - 99.3%, 98.1%
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - power on the workload, typical corner
+     - 33.00 mW
+     - 178.3 mW with the partitions
+   * - static drop, VDD
+     - 0.107%
+     - 0.188%
+   * - cells, buffers and ties aside
+     - 15,482
+     - 11,935 (73,863 for the block)
+   * - the bench's twelve runs on the RTL
+     - 33.0 s
+     - 27.8 s
+
+The own checks gave: flat setup +0.329 ns and hold +0.066 ns in the
+functional mode, +5.799 ns and +0.063 ns in the shift and capture modes;
+core insertion at most 2.512 ns with 0.587 ns of skew across flops and RAMs
+(0.241 ns among flops alone), the RAM clocks 0.372 to 0.498 ns early, the
+configuration tree at 2.045 to 2.080 ns; lane insertion at most 2.290 ns
+with 0.149 ns of skew; Gray buses at most 0.542 ns of spread and 1.098 ns of
+delay. The scan shift passed all 20 chains, and the equivalence check
+proved both final netlists equal to the RTL.
+
 What failed or went unchecked
 -----------------------------
 
+* The second review's three bench runs failed on d739256 as listed in
+  ``signoff/pending``.
 * The four-state reset check on the netlists failed as listed in
   ``signoff/pending`` (``sts_locked`` unknown from 307.68 ns of simulation
   time, 191 ns after the release), so the design is not signed off as a

@@ -372,6 +372,26 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - -
+   * - scan_enable_tree
+     - 89ed052
+     - both
+     - flow and sign-off runs with the scan enable tree (8735a34, recorded on d739256)
+     - +0.324 (top), +1.460 (partition)
+     - 0
+     - +0.054
+     - -
+     - 0
+     - 3.769 x 1.686
+   * - second_review
+     - 89ed052
+     - both
+     - review cases on the RTL, probe runs and three failing bench runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - bench_sim
      - 89ed052
      - top
@@ -396,9 +416,10 @@ GDS*, the density run of *Metal density of the final GDS* and the
 *Release run from a clean checkout*, the bench's *Bench run time*, and *Surviving mutants and their tests*.
 The project's own checks have
 records of their own: *Flat reports of the routed levels*, *Scan shift on the
-final netlists*, *Four-state reset check and elastic-buffer depths*,
+final netlists* (with its section *Scan enable network*), *Four-state reset check and elastic-buffer depths*,
 *Gate-level simulation from random register values*, *Unit testbenches
 in make and CI* and *Bench in the project's simulator*. *Placed timing of the
 final layouts* gives both levels' placed timing and pictures, *Bad cases of
 the clock report and the floorplan check* the newer bad cases, and *Layout
-check of the routed levels* the macro, supply and routing check.
+check of the routed levels* the macro, supply and routing check, and *Second
+review of the later changes* the review of rows R16 to R23.

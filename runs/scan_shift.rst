@@ -235,3 +235,45 @@ antenna diodes on the net. So a change of ``scan_en`` now reaches the last parti
 program must allow for (integration notes, section *Test*). The partition's
 utilization at placement rose from 70.6% to 70.9%, within the 68% target's
 three points.
+
+The tree moved the sign-off figures, as recorded on commit d739256 (runs
+with ``--record`` of every check but DRC on the layouts of 8735a34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, before
+     - Partition, after
+     - Top, before
+     - Top, after
+   * - setup slack (ns)
+     - +1.440
+     - +1.460
+     - +0.630
+     - +0.324
+   * - hold slack (ns)
+     - +0.071
+     - +0.054
+     - +0.066
+     - +0.066
+   * - cell area (um2)
+     - 521,789
+     - 524,625
+     - 453,353
+     - 469,169
+   * - wire length (mm)
+     - 1.100
+     - 1.100
+     - 3.262
+     - 3.578
+   * - power (mW)
+     - 32.29
+     - 33.00
+     - 175.3
+     - 178.3
+
+The top's worst setup path is now the recovery check from the core reset
+synchronizer to the falling-edge scanout registers of segment 3 (+0.324 ns).
+Before, it was +0.630 ns on another path. We did not look further into why
+the top's wiring grew by a tenth.

@@ -13,41 +13,40 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of commit 587b798.
+the layout of commit 8735a34, which the release run rebuilt bit for bit.
 
 ## Targets and results
 
 The figures come from the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit c50ad93, which built
-both levels from the RTL and gave SIGNOFF PASS at both (record *Release run
-from a clean checkout*). Its netlists are those of commit dd3e879, bit for
-bit. Later commits change no RTL, constraint or layout script. `runs/` has
-the table of runs and a record of each.
+SIGNOFF_FLAGS=--release` on a clean checkout of commit d739256, which built
+both levels from the RTL in 2,746 s and gave SIGNOFF PASS at both (record
+*Release run from a clean checkout*). Later commits change only documents
+and records. `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 30.1 s | pass in 31.5 s | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 33.0 s | pass in 27.8 s | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.440 ns | +0.630 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.066 ns | sign-off `slack` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.460 ns | +0.324 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.054 ns | +0.066 ns | sign-off `slack` |
 | Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`; `make equiv` |
 | Line and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.244 ns, 0.570 ns across both levels | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.176 ns, 0.170 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.417 ns, 1.107 ns | | `make gray-report` |
-| Flat setup and hold, three modes, both corners | at least 0 | +0.630 ns, +0.066 ns | | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.512 ns, 0.587 ns across both levels | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.290 ns, 0.149 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.542 ns, 1.098 ns | | `make gray-report` |
+| Flat setup and hold, three modes, both corners | at least 0 | +0.329 ns, +0.063 ns | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset | none unknown | RTL pass, netlists fail (open) | | `make xcheck`, `xcheck-netlist` |
 | Die outline (um) | about 2:1 | 435.84 x 1650.00 | 3768.96 x 1685.88 | final DEF, record *Placed timing of the final layouts* |
 | Core outline (um) | | 426.24 x 1632.96 | 3749.76 x 1663.20 (6.237 mm2) | the same |
-| Utilization at placement | 68%, 62% | 70.6% | 44.7% (open) | `check_floorplan` |
+| Utilization at placement | 68%, 62% | 70.9% | 44.8% (open) | `check_floorplan` |
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
-| Static IR drop | 1.0%, 2.0% | 0.096% | 0.257% | sign-off `ir` |
-| Power on the workload, typical corner | | 32.29 mW | 175.3 mW with the partitions | sign-off `power` |
+| Static IR drop | 1.0%, 2.0% | 0.107% | 0.188% | sign-off `ir` |
+| Power on the workload, typical corner | | 33.00 mW | 178.3 mW with the partitions | sign-off `power` |
 | DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc`, `lvs` |
 | Cells, buffers and ties aside | about 23,000 and 22,000 | 15,482 | 11,935 | sign-off `size` |
 
@@ -60,9 +59,11 @@ and `make flat-timing` cover.
 
 Both levels pass the sign-off command: the whole runs on commit 587b798
 (filled GDS, the kit's density rules at the top) and the release runs from
-clean checkouts of be6c97b, 8268c6f, bc55752 and c50ad93. The design is not
+clean checkouts of be6c97b, 8268c6f, bc55752, c50ad93 and, with the scan
+enable tree, d739256. The design is not
 yet signed off as a whole, because `make signoff` also runs the project's
-own checks, and the four-state reset check on the netlists fails.
+own checks, and the four-state reset check on the netlists and the second
+review's bench runs fail.
 
 The RTL was frozen at commit f5d1a44. One change has followed, from a
 failing probe run: since commit 89ed052 the stream parser delivers no line
@@ -85,10 +86,12 @@ Closed:
   each with bad cases that it must fail on
 * the unit testbenches (`make unit`), which catch all seven mutants that
   survive the top-level bench
+* a buffer tree for `scan_en`, built at placement (record *Scan shift on the
+  final netlists*, section *Scan enable network*)
 
 Open:
 
-* **Top utilization**, 44.7% at placement against 62%. The top holds about
+* **Top utilization**, 44.8% at placement against 62%. The top holds about
   11,900 cells where the plan expected 22,000, and the RAM clusters and
   partitions fix the outline. Three trials with narrower channels reached
   53% to 57% but failed on the RAMs' well spacing, a load limit, setup or
@@ -111,16 +114,25 @@ Open:
   show while `scan_en` toggles (record *Surviving mutants and their tests*).
   The top-level bench corrupts no RAM word, so the line reader's parity
   check is tested only by its unit bench.
-* **Scan enable.** Its network comes from repair, not from a designed tree,
-  and settles about 18 ns after the port at the slow corner; no sign-off
-  mode times its changes (record *Scan shift on the final netlists*).
-* **Lane clock trees** reach 2.16 to 2.18 ns at the slow corner, within the
-  2.7 ns limit but above the planned 1.2 to 2.0 ns.
+* **Second review.** A review of the later changes from the requirements and
+  the specification alone found three faults that the RTL still has: a line
+  lost in the lagging segment makes the leading one overflow at the
+  `LOCK_DELAY` cap of 12 (R16), lane 1 can miss the SR after a link reset and
+  then every odd pixel is wrong (R17), and a false BS in the active region
+  shifts the rest of the frame by a line (R18). Each has a bench run that
+  fails (`make review-runs`, row `review-runs`). The line period's 2-clock
+  window has no margin left under the 0.5% down-spread (R19). A trial fix
+  for R17 broke two bench runs and was not kept (record *Second review of
+  the later changes*).
+* **Scan enable timing.** No sign-off mode times changes of `scan_en`; it
+  settles about 11 ns after the port at the slow corner.
+* **Lane clock trees** of the lane 0 clocks reach 2.00 to 2.29 ns at the
+  slow corner, within the 2.7 ns limit but above the planned 1.2 to 2.0 ns.
 * **`LOCK_DELAY`** is capped at 12 clocks, below the planned 16, to keep two
   lines of skew with reduced blanking (record *Crossing run: overflow at the
   longest lock delay*).
 * **Placed top.** The placement report shows recovery misses of up to
-  3.16 ns on the test-mode reset bypass, which the clock tree stage's repair
+  4.12 ns on the test-mode reset bypass, which the clock tree stage's repair
   fixes (record *Placed timing of the final layouts*).
 * **Layout flow limits.** The top's flow times its shift mode with the
   partition's functional views, the partition's views come from one
