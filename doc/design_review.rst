@@ -55,17 +55,17 @@ text, which now states what the RTL does.
      - A config tree of about 1.4 ns against 3 to 5 ns of core insertion misses hold on every config-to-core bit by over 1 ns.
      - low
      - The config tree is built to the core tree's insertion.
-     - ``make clock-report`` on the layouts of commit dd3e879 gives the configuration registers 1.920 to 1.936 ns against 1.674 to 2.244 ns for the core's flops and RAMs at the slow corner, all within the 0.8 ns skew limit (record *Flat reports of the routed levels*): pass.
+     - ``make clock-report`` on the layouts of commit dd3e879 gives the configuration registers 1.920 to 1.936 ns against 1.674 to 2.244 ns for the core's flops and RAMs at the slow corner, all within the 0.8 ns skew limit (record *Flat reports of the routed levels*): pass. The release run on commit d739256 gives 2.045 to 2.080 ns against 1.924 to 2.512 ns, within the same limit (record *Release run from a clean checkout*): pass.
    * - R8
      - An outline of 3.6 by 1.9 mm with unturned RAM rows leaves the top at 32% utilization against 62%.
      - high
      - RAMs turned R90 and R270 in four clusters, each channel above its scanout port; outline about 3.7 by 1.7 mm, sized from the utilization targets.
-     - Floorplan check on the placed top of commit dd3e879: everything passes but utilization, 44.7% against 62%, listed as open. Trials with narrower channels reached 53% to 57% but each failed setup, DRC, a load limit or the global route (run record *Floorplan trial: narrower cluster channels*). No one-cluster routing trial of the turned RAMs was run before the first full route of the top. That route was the first test of their pin access in both orientations, and it left no router marker, and the sign-off LVS of the filled top passed.
+     - Floorplan check on the placed top of commit dd3e879: everything passes but utilization, 44.7% against 62%, listed as open (44.8% on the layouts of 8735a34). Trials with narrower channels reached 53% to 57% but each failed setup, DRC, a load limit or the global route (run record *Floorplan trial: narrower cluster channels*). No one-cluster routing trial of the turned RAMs was run before the first full route of the top. That route was the first test of their pin access in both orientations, and it left no router marker, and the sign-off LVS of the filled top passed.
    * - R9
      - SRAM input hold of up to 1.1 ns against 0.45 ns of clock-to-output misses on about 1,200 pins, and the read path keeps only 0.19 ns; capture flops on the RAM's leaf net break the fanout limit.
      - high
      - RAM clock 0.4 ns early, delay cells on the RAM inputs from hold repair, RAM and capture registers on one local branch.
-     - Routed timing of the top met at every corner in the whole sign-off run on commit 587b798 (setup slack +0.630 ns, hold slack +0.066 ns). ``make clock-report`` on the layouts of commit dd3e879 puts each RAM clock 0.387 to 0.508 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` there gives +0.630 ns of flat setup slack (record *Flat reports of the routed levels*): pass.
+     - Routed timing of the top met at every corner in the whole sign-off run on commit 587b798 (setup slack +0.630 ns, hold slack +0.066 ns). ``make clock-report`` on the layouts of commit dd3e879 puts each RAM clock 0.387 to 0.508 ns ahead of its capture registers at the slow corner, and ``make flat-timing`` there gives +0.630 ns of flat setup slack (record *Flat reports of the routed levels*): pass. In the release run on commit d739256 the top's setup slack is +0.324 ns, on a reset recovery path, the RAM clocks are 0.372 to 0.498 ns early, and flat setup is +0.329 ns: pass.
    * - R10
      - A north band over the partitions would carry about 863 wires where Metal3 and Metal5 give 524 tracks.
      - medium
@@ -90,7 +90,7 @@ text, which now states what the RTL does.
      - The scan capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in neither mode, so hold between a partition's flops and the top's can fail on the tester.
      - medium
      - A flat capture timing run with ``scan_clk`` everywhere and no functional crossing exceptions, in the project's own timing scripts.
-     - ``make flat-timing`` on the layouts of commit dd3e879: the shift and capture modes meet setup (+6.698 ns) and hold (+0.066 ns) at both corners, so no repair was needed (record *Flat reports of the routed levels*). Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.
+     - ``make flat-timing`` on the layouts of commit dd3e879: the shift and capture modes meet setup (+6.698 ns) and hold (+0.066 ns) at both corners, so no repair was needed (record *Flat reports of the routed levels*). In the release run on commit d739256 they meet with +5.799 ns and +0.063 ns. Bench run ``test_mode`` runs the block in that mode on ``scan_clk`` on the RTL and on both netlists, with no timing: pass.
    * - R15
      - A lane reset in mid-frame. The descramblers restart from their seed while the source's scrambler runs on, so until the next SR every VB-ID and data byte is garbage. A garbage VB-ID that reads as blanking sets the line count, and later garbage lines were delivered and shown as the next frame's line 0; a garbage attribute set could also be stored and give lock.
      - high
@@ -114,7 +114,7 @@ text, which now states what the RTL does.
    * - R19
      - Under the 0.5% down-spread the line period swings by 2.6 lane clocks, more than the 2-clock window, so a period learned once would make lines count as missed.
      - low
-     - None needed. The RTL relearns the period whenever two consecutive BS-to-BS times agree, and the interface now says so. In a probe with 0.5% triangular spread at 30 to 33 kHz, 28 cases of 2,000 lines, no line was missed, but the worst error equalled the 2-clock window, so no margin is left, and 0.75% missed lines.
+     - None needed. The RTL relearns the period whenever two consecutive BS-to-BS times agree, and the interface now says so. In a probe with 0.5% triangular spread at 30 to 33 kHz, 28 cases of 2,000 lines each, no line was missed. The worst error equalled the 2-clock window, so no margin is left, and a 0.75% spread made 62 lines count as missed.
      - Probe run of the second review (not kept as a test). The window has no margin: open as a risk.
    * - R20
      - A lost last active line with 7 vertical blanking lines: the segment is ready for it only at the next frame's line 0 header, about (V+1) lines later, past the default ``LINE_TIMEOUT`` of 4,000 clocks, so the panel gives up the source.

@@ -183,7 +183,7 @@ Test
 ----
 
 The block has 20 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-15 run through the partitions (four each, 1,329 or 1,330 registers) and
+15 run through the partitions (four each, 1,330 or 1,331 registers) and
 chains 16 to 19 through the top (1,023 or 1,024). Shift with ``test_mode`` and
 ``scan_en`` high, every reset held high and ``scan_clk`` at 25 MHz at most. The
 falling-edge scanout registers stand at the head of chain 16, and each change

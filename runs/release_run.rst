@@ -13,7 +13,7 @@ It built both levels from the RTL to the filled GDS with the partition's
 views and the hand-off views, ran the floorplan check, the sign-off command
 on the partition and then the top under the release bars, and then the
 project's own checks on the same layouts with the parasitics of those
-sign-off runs. It ran four times, each ending with exit status 0: on
+sign-off runs. It ran four times on the earlier layouts, each ending with exit status 0: on
 commit be6c97b after 4,277 s, on commit 8268c6f after the faster bench
 (record *Bench run time*) after 3,282 s, on commit bc55752 after the unit
 checks of the surviving mutants (record *Surviving mutants and their

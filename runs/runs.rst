@@ -325,7 +325,7 @@ markers, and area the die. A dash is a figure that the run does not give.
    * - release_run
      - 89ed052
      - both
-     - release runs, clean checkouts (be6c97b, 8268c6f, bc55752, c50ad93)
+     - release runs, clean checkouts (be6c97b, 8268c6f, bc55752, c50ad93; d739256 with the scan enable tree at +0.324)
      - +0.630
      - 0
      - +0.066
@@ -378,7 +378,7 @@ markers, and area the die. A dash is a figure that the run does not give.
      - flow and sign-off runs with the scan enable tree (8735a34, recorded on d739256)
      - +0.324 (top), +1.460 (partition)
      - 0
-     - +0.054
+     - +0.066 (top), +0.054 (partition)
      - -
      - 0
      - 3.769 x 1.686

@@ -230,7 +230,10 @@ the leaves' nets, but not the upper levels.
      - 6.17 at the top's registers, 5.78 at ``u_seg0/scan_en``
 
 The loads are the scan enable pins of the flops and clock gates and the
-antenna diodes on the net. So a change of ``scan_en`` now reaches the last partition register about
+antenna diodes on the net. The chain lengths above come from the layouts of
+commit 69e8e63. On those of 8735a34 the partition's chains hold 1,330 and
+1,331 registers and the top's 1,023 and 1,024, and the release run on
+d739256 shifted all 20 chains. So a change of ``scan_en`` now reaches the last partition register about
 11 ns after the top's port, against about 18 ns before, which the test
 program must allow for (integration notes, section *Test*). The partition's
 utilization at placement rose from 70.6% to 70.9%, within the 68% target's

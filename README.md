@@ -32,7 +32,7 @@ and records. `runs/` has the table of runs and a record of each.
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
 | Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.460 ns | +0.324 ns | sign-off `slack` |
 | Hold slack, every mode and corner | at least 0 | +0.054 ns | +0.066 ns | sign-off `slack` |
-| Equivalence of the netlists to the RTL | proved | proved | proved | sign-off `equiv`; `make equiv` |
+| Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` (at the top, 128 of 17,533 points rest on random cycles) |
 | Line and branch coverage | at least 90% | 99.3%, 98.0% | 99.3%, 98.1% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.512 ns, 0.587 ns across both levels | | `make clock-report` |
@@ -98,10 +98,10 @@ Open:
   the global route (record *Floorplan trial: narrower cluster channels*).
   The corrected planned size of the block is about 74,000 cells (record
   *Sizing run: ELASTIC_ENTRIES*).
-* **Cell limits.** The locked limits give 46,000 and 44,000 cells for the
+* **Cell limits.** The locked limits plan 46,000 and 44,000 cells for the
   partition and the top, twice the 23,000 and 22,000 of the requirements'
-  size item, so the sign-off size check passes against a limit twice the
-  requirement (row `limits/cells`).
+  size item, and the sign-off size check allows up to 69,000 and 66,000
+  (row `limits/cells`).
 * **Four-state reset check on the netlists.** With the lane data unknown for
   the whole run, `sts_locked` becomes unknown, and the scanout strobes follow
   at the end of the first free-run frame. Lock depends on what the lanes
@@ -140,8 +140,9 @@ Open:
   at the north pins that the detailed router clears.
 * **Metal fill** comes from our own script (`make fill`), since the kit's
   fills nothing outside a seal ring. The sign-off DRC with all 862 rules
-  passed on the release run's Activ-filled top, but no whole run without
-  the release bars has read that GDS (record *Metal density of the final
+  passed on the Activ-filled top of the release run on c50ad93. The later
+  layouts' filled GDS was read only under the release bars (590 rules), and
+  no whole run without them has read an Activ-filled GDS (record *Metal density of the final
   GDS*).
 * **Process.** The reference model and the top-level bench were committed
   after the RTL, not before it, and the turned RAMs' pin access was first
