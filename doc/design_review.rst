@@ -104,7 +104,7 @@ text, which now states what the RTL does.
    * - R17
      - A link reset released after lane 1's SR but before lane 0's (lane 1 up to 16 symbols early). The parser takes the SR from lane 0 alone, so it delivers lines while lane 1's descrambler still runs from its seed, and every odd pixel is wrong for up to 512 lines, shown in locked mode with no error.
      - high
-     - None yet. The parser should take the descramblers as in step only after an SR on both deskewed lanes. Requiring the SR at the same symbol of both lanes broke the ``reset_lanes`` and ``test_mode`` runs in a trial, so the change needs more work.
+     - None yet. The parser should take the descramblers as in step only after an SR on both deskewed lanes. Requiring the SR at the same symbol of both lanes broke the ``reset_lanes`` and ``test_mode`` runs in a trial, and taking it only while the deskew is aligned broke those and ``workload`` and ``crossing``, so the change needs more work.
      - Bench run ``review_lane1_sr`` (``make review-runs``): fails on the RTL (odd pixels wrong). Open.
    * - R18
      - A false BS in the active region of a line. It counts as a line start, the line ends short and the count advances, so the later lines of the frame are numbered one high and shown one line late, and one line is dropped.

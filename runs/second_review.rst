@@ -87,8 +87,14 @@ change. Ten of the bench's twelve runs passed, but two failed:
    reset_lanes: ERROR at 113868.522 ns: the panel timed out on the line lost to the reset of link A
    test_mode: ERROR at 255141.000 ns: segment 0 CRC_R 0x110 reads 00000000, expected 00003c6e under mask ffffffff
 
-So the change delays lines after a lane reset more than the bench allows,
-and it was not kept. The RTL is unchanged.
+A second trial took the SR only while the deskew reports both lanes
+aligned. The review's run ``review_lane1_sr`` then passed, but more of the
+twelve failed than in the first trial: ``workload`` and ``crossing`` read
+empty line CRCs for a segment, and ``reset_lanes`` and ``test_mode`` failed
+with the lines above. We take it that the deskew is not yet aligned at the
+first SR after a reset, so the parser waits for a later SR and the
+segment's lines are missing, but we did not trace it. Neither change was
+kept, and the RTL is unchanged.
 
 Tests
 -----

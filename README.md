@@ -121,8 +121,8 @@ Open:
   then every odd pixel is wrong (R17), and a false BS in the active region
   shifts the rest of the frame by a line (R18). Each has a bench run that
   fails (`make review-runs`, row `review-runs`). The line period's 2-clock
-  window has no margin left under the 0.5% down-spread (R19). A trial fix
-  for R17 broke two bench runs and was not kept (record *Second review of
+  window has no margin left under the 0.5% down-spread (R19). Two trial fixes
+  for R17 broke two and four of the twelve bench runs and were not kept (record *Second review of
   the later changes*).
 * **Scan enable timing.** No sign-off mode times changes of `scan_en`; it
   settles about 11 ns after the port at the slow corner.
