@@ -147,14 +147,15 @@ fi
 # Clock report
 fails no_clock clock_report "has no source" FLAT_SDC_FUNC=$cases/clock_report/no_clock.func.sdc
 # A thousand times the resistance and capacitance of the net behind a
-# clock's port buffer delays all its sinks alike, so only insertion misses.
+# clock's port buffer puts insertion far over its limit. The core clock's net
+# reaches its loads at different distances, so its skew misses too.
 # Five hundred times the resistance of one leaf net of the partition's lane 1
 # tree delays its flops by about 0.7 ns, over the skew limit of each
 # partition's second lane clock but under its insertion limit.
 fails slow_lane_root clock_report "clock figures over their limits" FLAT_TOP_SPEF="$work/slow_lane_root.spef"
 clock_misses slow_lane_root "rxa_l1_clk insertion, latest sink"
 fails slow_core_root clock_report "clock figures over their limits" FLAT_TOP_SPEF="$work/slow_core_root.spef"
-clock_misses slow_core_root "core insertion, latest sink" "spread of config and core flops together"
+clock_misses slow_core_root "core insertion, latest sink" "core skew, flops and RAMs" "spread of config and core flops together"
 fails slow_lane_leaf clock_report "clock figures over their limits" FLAT_SEGMENT_SPEF="$work/slow_lane_leaf.spef"
 clock_misses slow_lane_leaf "rxa_l1_clk skew" "rxa_l3_clk skew" "rxb_l1_clk skew" "rxb_l3_clk skew"
 
