@@ -62,3 +62,18 @@ open, as the run showed::
 
 After the fix all 28 cases behave as expected (``make floorplan-cases``,
 28 s), and all 14 cases of ``make reports-cases`` do too (67 s).
+
+On the layouts with the scan enable tree
+----------------------------------------
+
+CI on commit d739256, the first on the layouts with the scan enable tree,
+failed at ``slow_core_root``: the check failed as it must, but also on a
+third figure that the case did not expect.
+
+.. code-block:: text
+
+   clock_report case slow_core_root: misses 'core insertion, latest sink;core skew, flops and RAMs;spread of config and core flops together;', expected 'core insertion, latest sink;spread of config and core flops together;'
+
+On these layouts the net behind the core clock's port buffer reaches its
+loads at different distances, so slowing it a thousandfold spreads them by
+16.6 ns. Since commit 7912868 the case expects the skew miss too.
