@@ -21,7 +21,8 @@ The figures come from the release run, `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of commit d739256, which built
 both levels from the RTL in 2,746 s and gave SIGNOFF PASS at both (record
 *Release run from a clean checkout*). Later commits change only documents
-and records. `runs/` has the table of runs and a record of each.
+and records, apart from the expectation of one bad case of the clock
+report. `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -180,8 +181,11 @@ command's lock, design, bench, mutants and coverage checks at both levels,
 the flow through detailed routing at both levels, the route gate against
 `signoff/pending`, the layout and floorplan checks, `signoff run --early` on
 each placed level, the equivalence check of the routed netlists, and the
-project's simulation runs, flat reports and bad cases. `.ci/run` passed on
-a fresh clone of commit 8677af5 with an empty HOME in 1,142 s on 8 threads.
+project's simulation runs, flat reports and bad cases. `.ci/run` passed on a fresh clone of commit 7912868 with an empty HOME in
+1,323 s on 8 threads, and its netlists equal those of the release run, bit
+for bit. The run before it, on d739256, failed at one of the clock report's
+bad cases, whose expectation the new layouts had changed (record *Bad cases
+of the clock report and the floorplan check*).
 
 `make` builds every level to GDS with the partition's views and the
 pictures, `make handoff` collects the hand-off views (GDS, LEF, Liberty by
