@@ -293,3 +293,19 @@ command's DRC alone on that GDS without the release bars, on 4 cores, in
 
    PASS  drc          3 of 3 items passed, 1178 s
    deck: ran 862 KLayout rules, density
+
+Full deck on the layouts with the scan enable tree
+--------------------------------------------------
+
+The release run on commit d739256 built new layouts (record *Scan shift on
+the final netlists*, section *Scan enable network*) and filled them through
+``make fill``. We ran the sign-off command's DRC alone, without the release
+bars, on both levels of that run's build, on 4 cores:
+
+.. code-block:: text
+
+   mso_segment  PASS  drc  3 of 3 items passed, 432 s    deck: ran 862 KLayout rules
+   mso_top      PASS  drc  3 of 3 items passed, 1250 s   deck: ran 862 KLayout rules, density
+
+The partition's run does not judge density, which the top's run covers.
+No whole sign-off run without the release bars has read these GDS files.

@@ -48,7 +48,7 @@ report. `runs/` has the table of runs and a record of each.
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.107% | 0.188% | sign-off `ir` |
 | Power on the workload, typical corner | | 33.00 mW | 178.3 mW with the partitions | sign-off `power` |
-| DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc`, `lvs` |
+| DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc` (590 rules in the release run, 862 alone), `lvs` |
 | Cells, buffers and ties aside | about 23,000 and 22,000 | 15,482 | 11,935 | sign-off `size` |
 
 The block holds 73,863 cells, buffers and ties aside (four partitions and
@@ -140,11 +140,10 @@ Open:
   extraction at every corner, and the top's global route leaves congestion
   at the north pins that the detailed router clears.
 * **Metal fill** comes from our own script (`make fill`), since the kit's
-  fills nothing outside a seal ring. The sign-off DRC with all 862 rules
-  passed on the Activ-filled top of the release run on c50ad93. The later
-  layouts' filled GDS was read only under the release bars (590 rules), and
-  no whole run without them has read an Activ-filled GDS (record *Metal density of the final
-  GDS*).
+  fills nothing outside a seal ring. The sign-off DRC alone, with all 862
+  rules and density at the top, passed on both levels of the release run on
+  d739256, but no whole run without the release bars has read those GDS
+  files (record *Metal density of the final GDS*).
 * **Process.** The reference model and the top-level bench were committed
   after the RTL, not before it, and the turned RAMs' pin access was first
   tested by the full top route, with no one-cluster trial ahead of it.
