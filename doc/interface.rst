@@ -224,9 +224,12 @@ later line period adds one, whether its line arrives whole, damaged or not at
 all. After alignment is lost, line numbering goes on, and lines are
 delivered again from the first active VB-ID after realignment. After a lane reset the descramblers start
 from their seed while the source's scrambler runs on, so data symbols are
-meaningless until the next SR: no line is delivered until an SR and then a
-blanking VB-ID have been seen, and no attribute set is stored before that
-SR.
+meaningless until the next SR. Each lane's descrambler notes the first SR it
+takes after the reset, and lane 1's note travels through the deskew with its
+symbols. No line is delivered until lane 0 has taken an SR and lane 1's note
+is set, and a blanking VB-ID has been seen after that. No attribute set is
+stored before then. A reset released between the SRs of the two lanes
+therefore delivers nothing until the next SR.
 
 The segment measures every BS-to-BS time in lane clocks. When two
 consecutive times agree within 2 clocks, the later one becomes the line
@@ -237,7 +240,12 @@ counted. When no BS or SR arrives within 2 lane
 clocks of the expected time, it counts a missed line period: the line number
 still advances, and that line delivers nothing. A BS that arrives later, within
 half a period, is taken as the late start of the missed period and only moves
-the expected time. A line whose VB-ID, BE or data is damaged delivers a short
+the expected time. While line framing is held, a BS or SR that arrives more
+than 8 lane clocks before the expected time is taken as a damaged symbol. It
+ends the line short, and it neither counts a line period nor moves the
+expected time or the period measurement. A false BS within the last 8 clocks
+of a line is taken as a line start, and the two lines after the damaged one
+are then lost as well (shown blank) while the numbering recovers. A line whose VB-ID, BE or data is damaged delivers a short
 line, or none, and its number is still counted. Either way the next line keeps
 its right number, so one damaged line stays one damaged line.
 

@@ -7,7 +7,8 @@ module lane_descrambler (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [39:0] symbols_in,
-  output logic [39:0] symbols_out
+  output logic [39:0] symbols_out,
+  output logic        in_step
 );
 
   localparam logic [15:0] SEED = 16'hFFFF;
@@ -63,6 +64,7 @@ module lane_descrambler (
   logic [15:0] state_next;
   logic [31:0] key;
   logic [39:0] symbols_next;
+  logic        reloaded;
 
   // Keys and next state from the state
   always_comb begin
@@ -72,7 +74,6 @@ module lane_descrambler (
 
   // SR placement and the data XOR
   always_comb begin
-    logic       reloaded;
     logic [1:0] distance;
     reloaded = 1'b0;
     distance = 2'd0;
@@ -100,9 +101,11 @@ module lane_descrambler (
     if (!rst_n) begin
       state <= SEED;
       symbols_out <= '0;
+      in_step <= 1'b0;
     end else begin
       state <= state_next;
       symbols_out <= symbols_next;
+      in_step <= in_step || reloaded;
     end
   end
 

@@ -13,8 +13,10 @@ module lane_deskew (
   input  logic        test_mode,
   input  logic [39:0] lane0_symbols_in,
   input  logic [39:0] lane1_symbols_in,
+  input  logic        lane1_in_step_in,
   output logic [39:0] lane0_symbols,
   output logic [39:0] lane1_symbols,
+  output logic        lane1_in_step,
   output logic        aligned,
   output logic [4:0]  skew
 );
@@ -57,10 +59,11 @@ module lane_deskew (
 
   logic               lane1_empty;
   logic               lane1_reading;
-  logic [39:0]        lane1_fifo_data;
+  logic [40:0]        lane1_fifo_data;
   logic [39:0]        lane0_raw [MATCH+1];
   logic [39:0]        lane0_shifted [WORD_TAPS];
   logic [39:0]        lane1_words [WORD_TAPS];
+  logic [WORD_TAPS-1:0] lane1_steps;
   logic [79:0]        lane0_pair;
   logic [3:0]         lane0_raw_starts;
   logic [3:0]         lane1_raw_starts;
@@ -82,14 +85,14 @@ module lane_deskew (
   // Lane 1 into lane 0's clock
   mixed_clock_fifo #(
     .DEPTH(FIFO_DEPTH),
-    .WIDTH(40)
+    .WIDTH(41)
   ) u_lane1_fifo (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .write_clk   (lane1_clk),
     .write_rst_n (lane1_rst_n),
     .write_enable(1'b1),
-    .write_data  (lane1_symbols_in),
+    .write_data  ({lane1_in_step_in, lane1_symbols_in}),
     .write_full  (),
     .write_ready (),
     .read_clk    (lane0_clk),
@@ -112,13 +115,16 @@ module lane_deskew (
       lane0_raw <= '{default: '0};
       lane0_shifted <= '{default: '0};
       lane1_words <= '{default: EMPTY_WORD};
+      lane1_steps <= '0;
     end else begin
       lane0_raw[0] <= lane0_symbols_in;
       for (int i = 1; i <= MATCH; i++) lane0_raw[i] <= lane0_raw[i-1];
       lane0_shifted[0] <= lane0_pair[40-10*lane0_symbol_delay+:40];
       for (int i = 1; i < WORD_TAPS; i++) lane0_shifted[i] <= lane0_shifted[i-1];
-      lane1_words[0] <= (lane1_reading && !lane1_empty) ? lane1_fifo_data : EMPTY_WORD;
+      lane1_words[0] <= (lane1_reading && !lane1_empty) ? lane1_fifo_data[39:0] : EMPTY_WORD;
+      lane1_steps[0] <= lane1_reading && !lane1_empty && lane1_fifo_data[40];
       for (int i = 1; i < WORD_TAPS; i++) lane1_words[i] <= lane1_words[i-1];
+      lane1_steps[WORD_TAPS-1:1] <= lane1_steps[WORD_TAPS-2:0];
     end
   end
 
@@ -129,9 +135,11 @@ module lane_deskew (
     if (!lane0_rst_n) begin
       lane0_symbols <= '0;
       lane1_symbols <= EMPTY_WORD;
+      lane1_in_step <= 1'b0;
     end else begin
       lane0_symbols <= lane0_shifted[lane0_word_delay];
       lane1_symbols <= lane1_words[lane1_word_delay];
+      lane1_in_step <= lane1_steps[lane1_word_delay];
     end
   end
 

@@ -48,8 +48,10 @@ module mso_segment (
   logic [2:0]            lane1_disparity_errors;
   logic [39:0]           lane0_descrambled;
   logic [39:0]           lane1_descrambled;
+  logic                  lane1_in_step;
   logic [39:0]           lane0_aligned;
   logic [39:0]           lane1_aligned;
+  logic                  lane1_aligned_in_step;
   logic                  aligned;
   logic [4:0]            skew;
   logic [2:0]            byte_count;
@@ -146,14 +148,16 @@ module mso_segment (
     .clk        (lane0_clock),
     .rst_n      (lane0_reset_n),
     .symbols_in (lane0_decoded),
-    .symbols_out(lane0_descrambled)
+    .symbols_out(lane0_descrambled),
+    .in_step    ()
   );
 
   lane_descrambler u_lane1_descrambler (
     .clk        (lane1_clock),
     .rst_n      (lane1_reset_n),
     .symbols_in (lane1_decoded),
-    .symbols_out(lane1_descrambled)
+    .symbols_out(lane1_descrambled),
+    .in_step    (lane1_in_step)
   );
 
   // Deskew, framing and unpacking in lane 0's clock
@@ -166,8 +170,10 @@ module mso_segment (
     .test_mode       (test_mode),
     .lane0_symbols_in(lane0_descrambled),
     .lane1_symbols_in(lane1_descrambled),
+    .lane1_in_step_in(lane1_in_step),
     .lane0_symbols   (lane0_aligned),
     .lane1_symbols   (lane1_aligned),
+    .lane1_in_step   (lane1_aligned_in_step),
     .aligned         (aligned),
     .skew            (skew)
   );
@@ -179,6 +185,7 @@ module mso_segment (
     .aligned       (aligned),
     .lane0_symbols (lane0_aligned),
     .lane1_symbols (lane1_aligned),
+    .lane1_in_step (lane1_aligned_in_step),
     .byte_count    (byte_count),
     .lane0_bytes   (lane0_bytes),
     .lane1_bytes   (lane1_bytes),

@@ -12,6 +12,7 @@ module stream_parser (
   input  logic                          aligned,
   input  logic [39:0]                   lane0_symbols,
   input  logic [39:0]                   lane1_symbols,
+  input  logic                          lane1_in_step,
 
   // Active bytes, the earliest in bits 7:0
   output logic [2:0]                    byte_count,
@@ -38,6 +39,7 @@ module stream_parser (
   localparam int LINE_BYTES = mso_pkg::PAIRS_PER_LINE * mso_pkg::PIXEL_BITS / 8;
   localparam int ATTRIBUTE_BYTES = 14;
   localparam logic [11:0] PERIOD_LIMIT = 12'hFFF;
+  localparam logic signed [12:0] EARLY_LIMIT = 13'sd8;
 
   typedef enum logic [1:0] {
     NUMBER_HOLD,
@@ -61,6 +63,7 @@ module stream_parser (
   logic [31:0] lane0_word;
   logic [31:0] lane1_word;
   logic        aligned_word;
+  logic        lane1_step_word;
 
   // Line state
   logic [1:0]                    header_position;
@@ -75,8 +78,9 @@ module stream_parser (
   logic                          parity_next;
   logic [mso_pkg::LINE_BITS-1:0] line_count;
   logic                          count_valid;
+  logic                          lane0_seeded;
+  logic                          lane0_seeded_next;
   logic                          descrambled;
-  logic                          descrambled_next;
   number_step_t                  number_step;
 
   // Attribute state
@@ -99,6 +103,7 @@ module stream_parser (
 
   // Line period
   logic                          start_word;
+  logic                          false_start;
   logic [3:0]                    line_starts;
   logic                          late_window;
   logic                          miss_due;
@@ -156,6 +161,7 @@ module stream_parser (
       lane0_word <= '0;
       lane1_word <= '0;
       aligned_word <= 1'b0;
+      lane1_step_word <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         logic [9:0] symbol0;
@@ -178,6 +184,7 @@ module stream_parser (
         lane1_word[8*i+:8] <= symbol1[7:0];
       end
       aligned_word <= aligned;
+      lane1_step_word <= lane1_in_step;
     end
   end
 
@@ -202,11 +209,15 @@ module stream_parser (
     keep_next = '0;
     header_next = 1'b0;
     header_parity_next = parity;
-    descrambled_next = descrambled;
+    lane0_seeded_next = lane0_seeded;
+    descrambled = lane0_seeded && lane1_step_word;
     for (int i = 0; i < 4; i++) begin
       // The descramblers restart from their seed at a lane reset, so data
-      // symbols mean nothing until the source's next SR
-      if (is_sr[i]) descrambled_next = 1'b1;
+      // symbols mean nothing until an SR has reached both of them. Lane 1's
+      // can come before the reset's release while lane 0's comes after, and
+      // it can lag lane 0's by a few symbols before the deskew has aligned.
+      if (is_sr[i]) lane0_seeded_next = 1'b1;
+      descrambled = lane0_seeded_next && lane1_step_word;
       if (line_starts[i]) begin
         header_position_next = 2'd1;
         open = 1'b0;
@@ -223,11 +234,12 @@ module stream_parser (
         if (header_position_next == 2'd1) begin
           open = vbid_active[i] && aligned_word && count_valid;
           parity_next = vbid_parity[i];
-          if (vbid_blank[i] && descrambled_next) number_step = NUMBER_BLANK;
+          if (vbid_blank[i] && descrambled) number_step = NUMBER_BLANK;
         end
         header_position_next = header_position_next + 2'd1;
       end else begin
-        // Active region
+        // Active region, which a false start ends short
+        if (false_start && is_start[i]) open = 1'b0;
         keep_next[i] = is_data[i] && open && active_next && !filling;
         if (is_be[i] && open) begin
           if (!active_next) begin
@@ -252,7 +264,7 @@ module stream_parser (
             end
             collected = collected + 4'd1;
           end else begin
-            attribute_done = is_se[i] && collected == 4'd15 && descrambled_next;
+            attribute_done = is_se[i] && collected == 4'd15 && descrambled;
             collecting = 1'b0;
           end
         end
@@ -284,7 +296,7 @@ module stream_parser (
       parity <= 1'b0;
       line_count <= '0;
       count_valid <= 1'b0;
-      descrambled <= 1'b0;
+      lane0_seeded <= 1'b0;
       ss_seen <= 1'b0;
       attribute_open <= 1'b0;
       attribute_count <= '0;
@@ -311,7 +323,7 @@ module stream_parser (
         default: ;
       endcase
       if (number_step == NUMBER_BLANK) count_valid <= 1'b1;
-      descrambled <= descrambled_next;
+      lane0_seeded <= lane0_seeded_next;
       ss_seen <= ss_seen_next;
       attribute_open <= attribute_open_next;
       attribute_count <= attribute_count_next;
@@ -395,8 +407,12 @@ module stream_parser (
   // A start in the clock of a miss, or in the half period after it, is the
   // late start of the missed line period. It only moves the expected time,
   // because that line was already counted and delivers nothing.
-  assign start_word = |is_start;
-  assign line_starts = (late_window || missed) ? 4'b0000 : is_start;
+  // Once framing is locked, a start more than EARLY_LIMIT clocks early is a
+  // corrupted symbol. It ends the line short, but it neither counts a line
+  // nor moves the expected time, so the later lines keep their numbers.
+  assign false_start = framing_locked && armed && !late_window && countdown > EARLY_LIMIT;
+  assign start_word = |is_start && !false_start;
+  assign line_starts = (late_window || missed || false_start) ? 4'b0000 : is_start;
   assign on_time = armed && countdown >= -13'sd2 && countdown <= 13'sd2;
   assign missed = armed && miss_due;
   assign measure_difference = $signed({1'b0, measured}) - $signed({1'b0, last_measured});

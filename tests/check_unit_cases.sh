@@ -84,6 +84,16 @@ mutant_case capture_every_clock rate_recovery.sv \
   "s/^  assign capture = request_synced \&\& !acknowledge;\$/  assign capture = request_synced;/" \
   rate_recovery_tb "core copy loaded in two clocks of one request"
 
+# Descrambler's in-step flag follows each SR instead of holding from the first
+mutant_case step_not_held lane_descrambler.sv \
+  "s/^      in_step <= in_step || reloaded;\$/      in_step <= reloaded;/" \
+  lane_descrambler_tb "in_step 0, want 1"
+
+# Deskew's lane 1 flag taken from the first tap whatever the word delay
+mutant_case step_off_word lane_deskew.sv \
+  "s/^      lane1_in_step <= lane1_steps\[lane1_word_delay\];\$/      lane1_in_step <= lane1_steps[0];/" \
+  lane_deskew_tb "in-step flag off its word"
+
 # A copy cut off after its first 40 lines does not compile
 mkdir -p "$cases/broken"
 head -n 40 rtl/line_reader.sv > "$cases/broken/line_reader.sv"

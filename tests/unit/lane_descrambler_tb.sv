@@ -1,5 +1,6 @@
 // Unit test of lane_descrambler against a serial scrambler as the interface states
-// it, with SRs, other control symbols and error symbols in every position
+// it, with SRs, other control symbols and error symbols in every position,
+// and its in_step flag from the word of the first SR after a reset
 `timescale 1ns / 1ps
 
 module lane_descrambler_tb;
@@ -8,12 +9,14 @@ module lane_descrambler_tb;
   logic        rst_n = 1'b0;
   logic [39:0] symbols_in = '0;
   logic [39:0] symbols_out;
+  logic        in_step;
 
   lane_descrambler dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .symbols_in (symbols_in),
-    .symbols_out(symbols_out)
+    .symbols_out(symbols_out),
+    .in_step    (in_step)
   );
 
   always #3.7035 clk = ~clk;
@@ -36,6 +39,7 @@ module lane_descrambler_tb;
 
   logic [39:0] expected [$];
   bit          compare [$];
+  bit          stepped [$];
   int          errors = 0;
   int          checked = 0;
   int          reloads = 0;
@@ -67,12 +71,18 @@ module lane_descrambler_tb;
     // A word is compared from the one after the first SR on
     expected.push_back(plain);
     compare.push_back(valid);
+    stepped.push_back(synchronized);
     symbols_in = line;
     @(posedge clk);
     #1;
     if (expected.size() >= 1) begin
       logic [39:0] want = expected.pop_front();
       bit          check = compare.pop_front();
+      bit          step = stepped.pop_front();
+      if (in_step !== step) begin
+        errors++;
+        if (errors < 10) $display("in_step %b, want %b", in_step, step);
+      end
       if (check) begin
         checked++;
         if (symbols_out !== want) begin
@@ -87,6 +97,7 @@ module lane_descrambler_tb;
     rst_n = 1'b0;
     expected.delete();
     compare.delete();
+    stepped.delete();
     synchronized = 1'b0;
     scrambler = 16'($urandom());
     @(posedge clk);

@@ -1,6 +1,7 @@
 // Unit test of lane_deskew: every skew within 16 symbols either way at several
 // lane 1 clock phases, alignment checked on every output word, the reported
-// skew, a skew change while aligned, and a lane reset in mid-traffic
+// skew, lane 1's in-step flag kept with its word, a skew change while
+// aligned, and a lane reset in mid-traffic
 `timescale 1ns / 1ps
 
 module lane_deskew_tb;
@@ -14,6 +15,8 @@ module lane_deskew_tb;
   logic        lane_rst_n = 1'b0;
   logic [39:0] lane0_symbols_in = '0;
   logic [39:0] lane1_symbols_in = '0;
+  logic        lane1_in_step_in = 1'b0;
+  logic        lane1_in_step;
   logic [39:0] lane0_symbols;
   logic [39:0] lane1_symbols;
   logic        aligned;
@@ -28,8 +31,10 @@ module lane_deskew_tb;
     .test_mode       (1'b0),
     .lane0_symbols_in(lane0_symbols_in),
     .lane1_symbols_in(lane1_symbols_in),
+    .lane1_in_step_in(lane1_in_step_in),
     .lane0_symbols   (lane0_symbols),
     .lane1_symbols   (lane1_symbols),
+    .lane1_in_step   (lane1_in_step),
     .aligned         (aligned),
     .skew            (skew)
   );
@@ -75,9 +80,11 @@ module lane_deskew_tb;
     lane0_word <= lane0_word + 1;
   end
 
-  // Lane 1's symbol j carries stream position j - lane1_skew
+  // Lane 1's symbol j carries stream position j - lane1_skew, and its flag
+  // bit 2 of the word's first position
   always @(posedge lane1_clk) begin
     lane1_symbols_in <= #0.3 word(4 * lane1_word - lane1_skew, 1);
+    lane1_in_step_in <= #0.3 ((4 * lane1_word - lane1_skew + 1000 * LINE_SYMBOLS) >> 2) & 1;
     lane1_word <= lane1_word + 1;
   end
 
@@ -85,6 +92,7 @@ module lane_deskew_tb;
   int errors = 0;
   int checked = 0;
   int mismatches = 0;
+  int flag_mismatches = 0;
 
   always @(posedge lane0_clk) begin
     if (aligned) begin
@@ -94,6 +102,14 @@ module lane_deskew_tb;
         expected = lane0_symbols[10*i+:10];
         if (!expected[8]) expected[7:0] = expected[7:0] ^ 8'hA5;
         if (lane1_symbols[10*i+:10] !== expected) mismatches++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic [7:0] first;
+        if (!lane1_symbols[10*i+8]) begin
+          first = (lane1_symbols[10*i+:8] ^ 8'hA5) - 8'(i);
+          if (lane1_in_step !== first[2]) flag_mismatches++;
+          break;
+        end
       end
     end
   end
@@ -113,12 +129,17 @@ module lane_deskew_tb;
   task automatic expect_alignment(input string name, input int expected_skew, input int slack);
     int measured;
     mismatches = 0;
+    flag_mismatches = 0;
     checked = 0;
     lines(4);
     measured = int'($signed(skew));
     if (!aligned || checked < 2 * LINE_SYMBOLS / 4 || mismatches != 0) begin
       $display("ERROR: %s: aligned %0d, %0d words checked, %0d symbols mismatched", name, aligned, checked,
                mismatches);
+      errors++;
+    end
+    if (flag_mismatches != 0) begin
+      $display("ERROR: %s: lane 1 in-step flag off its word %0d times", name, flag_mismatches);
       errors++;
     end
     if (measured < expected_skew - slack || measured > expected_skew) begin

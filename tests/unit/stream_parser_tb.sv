@@ -19,6 +19,7 @@ module stream_parser_tb;
   logic [39:0] decoded1;
   logic [39:0] plain0;
   logic [39:0] plain1;
+  logic        lane1_in_step;
   logic [2:0]  byte_count;
   logic [31:0] lane0_bytes;
   logic [31:0] lane1_bytes;
@@ -57,14 +58,16 @@ module stream_parser_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .symbols_in (decoded0),
-    .symbols_out(plain0)
+    .symbols_out(plain0),
+    .in_step    ()
   );
 
   lane_descrambler u_descrambler1 (
     .clk        (clk),
     .rst_n      (rst_n),
     .symbols_in (decoded1),
-    .symbols_out(plain1)
+    .symbols_out(plain1),
+    .in_step    (lane1_in_step)
   );
 
   stream_parser dut (
@@ -74,6 +77,7 @@ module stream_parser_tb;
     .aligned       (aligned),
     .lane0_symbols (plain0),
     .lane1_symbols (plain1),
+    .lane1_in_step (lane1_in_step),
     .byte_count    (byte_count),
     .lane0_bytes   (lane0_bytes),
     .lane1_bytes   (lane1_bytes),
