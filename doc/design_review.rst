@@ -9,8 +9,8 @@ a probe run of the bench after the RTL freeze. R16 to R23 come from a
 second review of the changes of R11 to R15, made with only the requirements
 and the specification in hand, whose cases were then run against the RTL
 (record *Second review of the later changes*). R16 to R18 are faults of the
-RTL that are still open, and R19 to R23 were gaps in the specification's
-text, which now states what the RTL does.
+RTL, of which R16 is fixed and R17 and R18 are still open, and R19 to R23
+were gaps in the specification's text, which now states what the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +99,8 @@ text, which now states what the RTL does.
    * - R16
      - One line lost in the lagging segment, in the crossing run's set-up (segments two lines apart, lane 1 sixteen symbols late, 5 clocks of blanking) at a ``LOCK_DELAY`` of 12. The lagging segment becomes ready for the lost line only when the next line's header claims a RAM, one blanking later, which uses up the ownership margin, and the leading segment's line n+4 overflows. One damaged line becomes two.
      - medium
-     - None yet. A segment could become ready for a skipped line at the missed or short line's end, or the cap on ``LOCK_DELAY`` could be lowered and the margin restated.
-     - Bench run ``review_skipped_line`` (``make review-runs``): fails on the RTL (``OVERFLOW_COUNT`` 01000000 and a second blank line). Open.
+     - Each segment now marks the end of every counted line period in its entries (``pix_line_end``), also when the line came short or not at all, and the aligner takes the mark as readiness for that line while no complete line is at the head of the segment's queue. The mark is judged in the clock it arrives, so panel line n starts at the same clock as after a whole line. The cap on ``LOCK_DELAY`` stays at 12.
+     - Bench run ``review_skipped_line`` (``make review-runs``): passes, and the twelve sign-off runs pass. In probes on a scratch copy of the bench, line 0, 3 or 7 lost by its BE or its BS in segment 0, 1 or 3, and a line lost to an elastic overflow in segment 0, all passed, and with a line lost the leading segment could be as far ahead as with none (2 clocks at a ``LOCK_DELAY`` of 12, 6 at 8). The sign-off runs lose no line at the margin, so three mutants of the mark survive them at the partition level. Fixed.
    * - R17
      - A link reset released after lane 1's SR but before lane 0's (lane 1 up to 16 symbols early). The parser takes the SR from lane 0 alone, so it delivers lines while lane 1's descrambler still runs from its seed, and every odd pixel is wrong for up to 512 lines, shown in locked mode with no error.
      - high
@@ -119,8 +119,8 @@ text, which now states what the RTL does.
    * - R20
      - A lost last active line with 7 vertical blanking lines: the segment is ready for it only at the next frame's line 0 header, about (V+1) lines later, past the default ``LINE_TIMEOUT`` of 4,000 clocks, so the panel gives up the source.
      - medium
-     - The interface now gives the bound (V+1 line periods plus the horizontal blanking) and says that the reset value covers up to six blanking lines. Software must raise ``LINE_TIMEOUT`` for a longer vertical blanking.
-     - Probe run of the second review: with V = 3 a ``LINE_TIMEOUT`` of 2,000 timed out and 2,002 did not. Not kept as a test.
+     - The interface now gives the bound (V+1 line periods plus the horizontal blanking) and says that the reset value covers up to six blanking lines. Software must raise ``LINE_TIMEOUT`` for a longer vertical blanking. Since the fix of R16 the segment is ready for a lost last line at its end, and the bound holds only when the segment gives no end for that line either.
+     - Probe run of the second review: with V = 3 a ``LINE_TIMEOUT`` of 2,000 timed out and 2,002 did not. After the fix of R16, a probe that lost the last line in the crossing run's set-up passed at 2,000, where the RTL before it timed out. Not kept as a test.
    * - R21
      - A core reset while a write response is already valid and the master holds ``bready`` low: "an access under way ends with SLVERR" would change a valid response, which AXI forbids.
      - low

@@ -283,29 +283,32 @@ In locked mode the panel follows the source. Panel line P of the current
 frame starts when all three of these hold:
 
 * every enabled segment is ready for line P: it holds line P complete, or
-  the header of a later line has already claimed a RAM (so line P is lost in
-  that segment);
+  line P or a later line has ended in that segment without line P arriving
+  whole, or the header of a later line has already claimed a RAM (in both
+  cases line P is lost in that segment);
 * ``LOCK_DELAY`` clocks (0 to 12, default 8) have passed since the last
   segment became ready;
 * at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
   passed since the previous line start.
 
 A segment that is disabled (``CTRL.SEG_ENABLE``), or that is ready for line
-P only because it has already delivered a later line, is shown blank on its
-port for that line: ``so_de`` is high for the usual 480 clocks and every pair
-is 0. After line VACTIVE-1 the panel waits in the same way for line 0 of the
+P without holding it complete, is shown blank on its port for that line:
+``so_de`` is high for the usual 480 clocks and every pair is 0. After line
+VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
 If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
 previous start, the panel gives up the source. A start exactly
 ``LINE_TIMEOUT`` clocks after the previous one is in time, and a start wins
 over a time-out in the same clock. In mid-frame a value below
-``MIN_LINE_PERIOD`` acts as ``MIN_LINE_PERIOD``. A segment that loses the
-last active line is ready for it only at the next frame's line 0 header, so
-a lost last line keeps locked mode only while ``LINE_TIMEOUT`` exceeds V+1
-source line periods plus the source's horizontal blanking, V being the
-source's vertical blanking lines. The reset value covers up to six blanking
-lines of 500 clocks. While it waits for line 0 of
+``MIN_LINE_PERIOD`` acts as ``MIN_LINE_PERIOD``. A segment that loses a line
+is ready for it at the line's end, the last active line included. Only if
+the segment gives no end for the last active line either, as when its lanes
+are out of alignment at the next BS, is it ready for that line at the next
+frame's line 0 header. Locked mode then holds only while ``LINE_TIMEOUT``
+exceeds V+1 source line periods plus the source's horizontal blanking, V
+being the source's vertical blanking lines. The reset value covers up to six
+blanking lines of 500 clocks. While it waits for line 0 of
 the next frame, the source's vertical blanking comes first, so the time-out
 then counts from the end of a free-run vertical blanking timed from the last
 line start. It finishes the current frame
@@ -653,10 +656,14 @@ register, and every core-side input goes straight into one.
      - out
      - core
      - the header is that of line 0
+   * - ``pix_line_end``
+     - out
+     - core
+     - the line that ``pix_pair`` names has ended, with ``pix_valid`` low in this clock
    * - ``pix_pair[59:0]``
      - out
      - core
-     - a pair (lane 0 pixel in 29:0, lane 1 pixel in 59:30), or in a header the line number in 11:0 and the frame parity in 12, other bits 0
+     - a pair (lane 0 pixel in 29:0, lane 1 pixel in 59:30), or in a header or a line end the line number in 11:0 and the frame parity in 12, other bits 0
    * - ``ctl_enable``
      - in
      - core
@@ -693,3 +700,13 @@ register, and every core-side input goes straight into one.
 A segment delivers each active line as one header entry followed by its 480
 pair entries, at most one entry a clock. Entries of one line can have gaps
 between them but never interleave with another line's.
+
+The segment also marks the end of each active line period on
+``pix_line_end``, whether the line arrived whole, short or not at all. The
+end of line L is the next counted BS or SR, and its mark follows line L's
+last pair and comes before the next header. A missed line period gives no
+mark, nor does a BS while the lanes are out of alignment, so the line before
+it ends only at a later mark or header. A mark that would come in the clock
+of the next line's header is left out, since that header tells the top as
+much. Like entries, marks are delivered only while ``ctl_enable`` is high
+and from the first header after it rose.

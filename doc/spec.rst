@@ -67,10 +67,10 @@ with transfer units of 64 symbols, even pixels on lane 0 and odd ones on lane
      - mixed-clock FIFO of lane 1's symbols into lane 0's clock, a matching delay on lane 0, then both lanes aligned on BS to the symbol, for up to 16 symbols of skew either way at any phase
    * - ``stream_parser``
      - lane 0
-     - BS, SR and BE framing, line numbers with a flywheel on the line period, main stream attributes, fill removal
+     - BS, SR and BE framing, line numbers with a flywheel on the line period, line ends, main stream attributes, fill removal
    * - ``pixel_unpacker``
      - lane 0
-     - 30-bit pixels from each lane's bytes, a header entry and 480 pair entries a line, at most one entry a clock through a skid queue of at least 4 entries
+     - 30-bit pixels from each lane's bytes, a header entry, 480 pair entries and a line-end mark a line, at most one entry a clock through a skid queue of at least 4 entries
    * - ``rate_recovery``
      - lane 0
      - pair rate 2·Mvid/Nvid a lane clock by an iterative divider, carried into core by handshake
@@ -89,7 +89,10 @@ entry a clock, and its read side gives one entry a core clock.
 A line travels as a header entry, which carries the line number and the frame
 parity, and 480 pair entries. Carrying the number with the line lets the top
 match lines across segments after a line is lost, so that one damaged line
-stays one damaged line.
+stays one damaged line. At the next counted BS or SR the segment also marks
+the line's end, with the same number and parity, even when the line came
+short or not at all. The top then knows at once that a lost line will not
+come, and need not wait for the next header.
 
 Top
 ~~~
@@ -157,6 +160,17 @@ which keeps 2 clocks in hand at the worst phase and about 6 at the default of
 ahead at that setting). A fixed 500-clock panel line would lose this margin
 at a rate of 0.15 clocks a line for a source 300 ppm off, which is why locked
 lines follow the source.
+
+A line that the lagging segment loses has no last pair to time from. The
+segment marks the line's end instead, a clock or two behind where the last
+pair would have come, and the aligner judges the mark a stage sooner than a
+completed line, so panel line n starts at the same clock as it would have
+after a whole line. Waiting for the header of line n+1, one blanking later,
+cost more than the 2 clocks in hand, and the leading segment overflowed at a
+``LOCK_DELAY`` of 12 (review row R16). We probed the crossing set-up with
+line 3 of a frame lost in the lagging segment. The leading segment could
+still be 2 clocks further ahead at a ``LOCK_DELAY`` of 12 and 6 at 8 without
+an overflow, the same as with no line lost.
 
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

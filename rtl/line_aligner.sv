@@ -1,6 +1,7 @@
 // Line alignment and the panel's mode. The held RAMs of each segment form a
 // queue in claim order (one being read, complete lines, one being written),
-// and the first line not being read is judged against the panel line awaited.
+// and the first line not being read is judged against the panel line awaited,
+// as is the last line end that the segment marked.
 // A locked line starts once every enabled segment is ready, LOCK_DELAY has
 // passed and MIN_LINE_PERIOD is met, LINE_TIMEOUT falls back to free-run, and
 // acquiring waits one silent free-run frame plus LINE_TIMEOUT for line 0.
@@ -21,10 +22,11 @@ module line_aligner (
   input  logic [3:0]                                 segment_enable,
   input  logic [3:0]                                 segment_locked,
 
-  // Segment entries, for the line period
+  // Segment entries, for the line period and the line ends
   input  logic [3:0]                                 entry_valid,
   input  logic [3:0]                                 entry_header,
   input  logic [3:0]                                 entry_first,
+  input  logic [3:0]                                 entry_end,
   input  logic [3:0][mso_pkg::LINE_BITS-1:0]         entry_line,
   input  logic [3:0]                                 entry_parity,
 
@@ -99,6 +101,17 @@ module line_aligner (
   logic [3:0]               flag_parity;
   logic [3:0][1:0]          flag_ram;
   logic [3:0]               quiet;
+
+  // Last line end of each segment
+  logic [3:0]               ended_valid;
+  logic [3:0][LB-1:0]       ended_line;
+  logic [3:0]               ended_parity;
+  logic [3:0]               ended_beyond;
+  logic [3:0]               mark_valid;
+  logic [3:0][LB-1:0]       mark_line;
+  logic [3:0]               mark_parity;
+  logic [3:0]               mark_reached;
+  logic [3:0]               flag_ended;
 
   // Readiness
   logic [3:0]               ready_now;
@@ -266,8 +279,49 @@ module line_aligner (
     end
   end
 
+  // Line ends. A segment marks the end of each line period in its entries,
+  // so that a line it lost, in part or whole, is ready at its end and not
+  // only when a later header claims a RAM, a blanking later. The mark counts
+  // only in locked mode and up to the line start that passes it, since a
+  // stale one would read as a later line once the frame parity turns over.
+  // A new mark is judged in the clock it arrives, a stage sooner than a
+  // completed line, because it trails the line's last pair.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (ended_parity[s] == target_parity) ended_beyond[s] = ended_valid[s] & (ended_line[s] > target_line);
+      else ended_beyond[s] = ended_valid[s] & (ended_line[s] < target_line);
+
+      mark_valid[s] = (mode == LOCKED) & (entry_end[s] | ended_valid[s]);
+      mark_line[s] = entry_end[s] ? entry_line[s] : ended_line[s];
+      mark_parity[s] = entry_end[s] ? entry_parity[s] : ended_parity[s];
+      if (mark_parity[s] == target_parity) mark_reached[s] = mark_valid[s] & (mark_line[s] >= target_line);
+      else mark_reached[s] = mark_valid[s] & (mark_line[s] < target_line);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_valid <= '0;
+      ended_line <= '0;
+      ended_parity <= '0;
+      flag_ended <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (mode != LOCKED) ended_valid[s] <= 1'b0;
+        else if (entry_end[s]) begin
+          ended_valid[s] <= 1'b1;
+          ended_line[s] <= entry_line[s];
+          ended_parity[s] <= entry_parity[s];
+        end else if (locked_start) ended_valid[s] <= ended_beyond[s];
+        flag_ended[s] <= mark_reached[s];
+      end
+    end
+  end
+
   // The judgement is a clock behind the queue, so it is not trusted in the
-  // clock after the segment's queue or the awaited line changed.
+  // clock after the segment's queue or the awaited line changed. A new line
+  // end needs no such clock, since a line's completion, which it may follow
+  // closely, holds the judgement off by itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) quiet <= '0;
     else begin
@@ -277,10 +331,12 @@ module line_aligner (
     end
   end
 
-  // Readiness, held until the line starts
+  // Readiness, held until the line starts. A line end makes a segment ready
+  // only while no complete line is at the head, because a passed line
+  // waiting there to be freed could hide the awaited one behind it.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (mode == LOCKED) ready_now[s] = quiet[s] & (flag_target[s] | flag_later[s]);
+      if (mode == LOCKED) ready_now[s] = quiet[s] & (flag_target[s] | flag_later[s] | (flag_ended[s] & ~flag_complete[s]));
       else ready_now[s] = quiet[s] & (mode == ACQUIRE) & flag_head[s] & flag_complete[s] & flag_first[s];
     end
   end

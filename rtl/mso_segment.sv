@@ -15,6 +15,7 @@ module mso_segment (
   output logic [mso_pkg::PAIR_BITS-1:0]         pix_pair,
   output logic                                  pix_line_start,
   output logic                                  pix_frame_start,
+  output logic                                  pix_line_end,
 
   // Control and status
   input  logic                                  ctl_enable,
@@ -60,6 +61,9 @@ module mso_segment (
   logic                  line_start;
   logic [LINE_BITS-1:0]  line_number;
   logic                  frame_parity;
+  logic                  line_end;
+  logic [LINE_BITS-1:0]  end_number;
+  logic                  end_parity;
   logic                  msa_valid;
   logic                  msa_update;
   logic [23:0]           mvid;
@@ -192,6 +196,9 @@ module mso_segment (
     .line_start    (line_start),
     .line_number   (line_number),
     .frame_parity  (frame_parity),
+    .line_end      (line_end),
+    .end_number    (end_number),
+    .end_parity    (end_parity),
     .msa_valid     (msa_valid),
     .msa_update    (msa_update),
     .mvid          (mvid),
@@ -212,6 +219,9 @@ module mso_segment (
     .line_start  (line_start),
     .line_number (line_number),
     .frame_parity(frame_parity),
+    .line_end    (line_end),
+    .end_number  (end_number),
+    .end_parity  (end_parity),
     .accept      (accept),
     .fifo_full   (fifo_full),
     .entry_valid (entry_valid),
@@ -258,6 +268,7 @@ module mso_segment (
     .pix_pair       (pix_pair),
     .pix_line_start (pix_line_start),
     .pix_frame_start(pix_frame_start),
+    .pix_line_end   (pix_line_end),
     .overflow_event (overflow_event)
   );
 

@@ -122,6 +122,7 @@ module mso_top (
   logic [3:0][PB-1:0]  seg_pix_pair;
   logic [3:0]          seg_pix_line_start;
   logic [3:0]          seg_pix_frame_start;
+  logic [3:0]          seg_pix_line_end;
   logic [3:0]          seg_locked;
   logic [3:0]          seg_error;
   logic [3:0][31:0]    seg_status_data;
@@ -141,6 +142,7 @@ module mso_top (
     .pix_pair       (seg_pix_pair[0]),
     .pix_line_start (seg_pix_line_start[0]),
     .pix_frame_start(seg_pix_frame_start[0]),
+    .pix_line_end   (seg_pix_line_end[0]),
     .ctl_enable     (ctl_enable[0]),
     .ctl_error_clear(ctl_error_clear),
     .ctl_status_addr(ctl_status_addr),
@@ -166,6 +168,7 @@ module mso_top (
     .pix_pair       (seg_pix_pair[1]),
     .pix_line_start (seg_pix_line_start[1]),
     .pix_frame_start(seg_pix_frame_start[1]),
+    .pix_line_end   (seg_pix_line_end[1]),
     .ctl_enable     (ctl_enable[1]),
     .ctl_error_clear(ctl_error_clear),
     .ctl_status_addr(ctl_status_addr),
@@ -191,6 +194,7 @@ module mso_top (
     .pix_pair       (seg_pix_pair[2]),
     .pix_line_start (seg_pix_line_start[2]),
     .pix_frame_start(seg_pix_frame_start[2]),
+    .pix_line_end   (seg_pix_line_end[2]),
     .ctl_enable     (ctl_enable[2]),
     .ctl_error_clear(ctl_error_clear),
     .ctl_status_addr(ctl_status_addr),
@@ -216,6 +220,7 @@ module mso_top (
     .pix_pair       (seg_pix_pair[3]),
     .pix_line_start (seg_pix_line_start[3]),
     .pix_frame_start(seg_pix_frame_start[3]),
+    .pix_line_end   (seg_pix_line_end[3]),
     .ctl_enable     (ctl_enable[3]),
     .ctl_error_clear(ctl_error_clear),
     .ctl_status_addr(ctl_status_addr),
@@ -236,6 +241,7 @@ module mso_top (
   logic [3:0]          entry_valid;
   logic [3:0]          entry_header;
   logic [3:0]          entry_first;
+  logic [3:0]          entry_end;
   logic [3:0][PB-1:0]  entry_pair;
   logic [3:0]          segment_locked;
   logic [3:0]          segment_error;
@@ -246,6 +252,7 @@ module mso_top (
       entry_valid <= '0;
       entry_header <= '0;
       entry_first <= '0;
+      entry_end <= '0;
       entry_pair <= '0;
       segment_locked <= '0;
       segment_error <= '0;
@@ -254,6 +261,7 @@ module mso_top (
       entry_valid <= seg_pix_valid;
       entry_header <= seg_pix_line_start;
       entry_first <= seg_pix_frame_start;
+      entry_end <= seg_pix_line_end;
       entry_pair <= seg_pix_pair;
       segment_locked <= seg_locked;
       segment_error <= seg_error;
@@ -440,6 +448,7 @@ module mso_top (
     .entry_valid       (entry_valid),
     .entry_header      (entry_header),
     .entry_first       (entry_first),
+    .entry_end         (entry_end),
     .entry_line        (entry_line),
     .entry_parity      (entry_parity),
     .line_header       (line_header),

@@ -1,6 +1,7 @@
 // Entries of the unpacker from lane 0's clock into the core clock. The core
 // side reads one entry a clock whenever the FIFO holds one and delivers it
-// while enabled, starting only at a line header. An overflow of the unpacker
+// while enabled, starting only at a line header. A line-end mark is delivered
+// on pix_line_end, with pix_valid low. An overflow of the unpacker
 // crosses as a toggle, flipped at most once every four lane clocks so that the
 // core side sees every flip. Both ends of the toggle reset with either side.
 module pixel_elastic_buffer (
@@ -24,6 +25,7 @@ module pixel_elastic_buffer (
   output logic [mso_pkg::PAIR_BITS-1:0] pix_pair,
   output logic                          pix_line_start,
   output logic                          pix_frame_start,
+  output logic                          pix_line_end,
   output logic                          overflow_event
 );
 
@@ -34,6 +36,8 @@ module pixel_elastic_buffer (
 
   logic                 empty;
   logic [PAIR_BITS+1:0] head;
+  logic                 head_header;
+  logic                 head_end;
   logic                 enable;
   logic                 delivering;
   logic                 deliver;
@@ -63,6 +67,13 @@ module pixel_elastic_buffer (
     .read_empty  (empty)
   );
 
+  // Entry kinds
+  // A pair has neither flag, a header the line-start flag (and the
+  // frame-start flag for line 0), and a line-end mark the frame-start flag
+  // alone.
+  assign head_header = head[LINE_START_BIT];
+  assign head_end = head[FRAME_START_BIT] && !head[LINE_START_BIT];
+
   // Delivery, opened and closed at line headers
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -71,22 +82,24 @@ module pixel_elastic_buffer (
     end else begin
       enable <= ctl_enable;
       if (!enable) delivering <= 1'b0;
-      else if (!empty && head[LINE_START_BIT]) delivering <= 1'b1;
+      else if (!empty && head_header) delivering <= 1'b1;
     end
   end
 
-  assign deliver = !empty && enable && (delivering || head[LINE_START_BIT]);
+  assign deliver = !empty && enable && (delivering || head_header);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pix_valid <= 1'b0;
       pix_line_start <= 1'b0;
       pix_frame_start <= 1'b0;
+      pix_line_end <= 1'b0;
       pix_pair <= '0;
     end else begin
-      pix_valid <= deliver;
-      pix_line_start <= deliver && head[LINE_START_BIT];
-      pix_frame_start <= deliver && head[FRAME_START_BIT];
+      pix_valid <= deliver && !head_end;
+      pix_line_start <= deliver && head_header;
+      pix_frame_start <= deliver && head_header && head[FRAME_START_BIT];
+      pix_line_end <= deliver && head_end;
       if (deliver) pix_pair <= head[PAIR_BITS-1:0];
     end
   end

@@ -2,9 +2,9 @@
 // into a ring of 15 bytes, which holds four 30-bit pixels MSB first at fixed
 // places, and a pixel is read straight out of the ring in the clock after its
 // last byte arrived. Both lanes share the ring position, so their pixels
-// complete together and form a pair. Headers and pairs wait in a short skid
-// queue for the elastic buffer, and a line that loses an entry there, or that
-// began while accept was low, is dropped up to the next header.
+// complete together and form a pair. Headers, pairs and line-end marks wait
+// in a short skid queue for the elastic buffer, and a line that loses an entry
+// there, or that began while accept was low, is dropped up to the next header.
 module pixel_unpacker (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -16,6 +16,9 @@ module pixel_unpacker (
   input  logic                          line_start,
   input  logic [mso_pkg::LINE_BITS-1:0] line_number,
   input  logic                          frame_parity,
+  input  logic                          line_end,
+  input  logic [mso_pkg::LINE_BITS-1:0] end_number,
+  input  logic                          end_parity,
 
   // Elastic buffer write side
   input  logic                          accept,
@@ -49,6 +52,8 @@ module pixel_unpacker (
   logic                          header_pending;
   logic [mso_pkg::LINE_BITS-1:0] header_number;
   logic                          header_parity;
+  logic                          end_waiting;
+  logic                          end_pending;
 
   // Pairs
   logic [RING_BITS-1:0]          stream0;
@@ -56,6 +61,7 @@ module pixel_unpacker (
   logic [mso_pkg::PAIR_BITS-1:0] pair_first;
   logic [mso_pkg::PAIR_BITS-1:0] pair_second;
   logic [ENTRY_BITS-1:0]         header_entry;
+  logic [ENTRY_BITS-1:0]         end_entry;
   logic [ENTRY_BITS-1:0]         entry_first;
   logic [ENTRY_BITS-1:0]         entry_second;
 
@@ -65,6 +71,7 @@ module pixel_unpacker (
   logic [1:0]                    read_pointer;
   logic [2:0]                    held;
   logic                          discard;
+  logic                          end_wanted;
   logic                          read;
   logic                          room_one;
   logic                          room_two;
@@ -129,6 +136,8 @@ module pixel_unpacker (
       header_pending <= 1'b0;
       header_number <= '0;
       header_parity <= 1'b0;
+      end_waiting <= 1'b0;
+      end_pending <= 1'b0;
       for (int b = 0; b < RING_BYTES; b++) begin
         ring0[b] <= '0;
         ring1[b] <= '0;
@@ -140,6 +149,8 @@ module pixel_unpacker (
       header_pending <= line_start;
       header_number <= line_number;
       header_parity <= frame_parity;
+      end_waiting <= line_end;
+      end_pending <= end_waiting && !end_wanted;
       for (int b = 0; b < RING_BYTES; b++) begin
         if (ring_write[b]) begin
           ring0[b] <= ring0_data[b];
@@ -168,14 +179,21 @@ module pixel_unpacker (
   // The parser passes at most three bytes with a header, so a header and a
   // completed pixel never come in the same clock
   assign header_entry = {header_number == '0, 1'b1, HEADER_ZEROS'(0), header_parity, header_number};
-  assign entry_first = header_pending ? header_entry : {2'b00, pair_first};
+
+  // A line-end mark carries the frame-start flag alone, a code that no header
+  // or pair uses. A pixel that the last bytes of its line complete comes in
+  // the mark's clock, so the mark then waits a clock to stay behind it. It
+  // gives way to a header, whose later number tells the top as much.
+  assign end_entry = {1'b1, 1'b0, HEADER_ZEROS'(0), end_parity, end_number};
+  assign end_wanted = (end_waiting || end_pending) && !header_pending && first == 4'd0;
+  assign entry_first = header_pending ? header_entry : (end_wanted ? end_entry : {2'b00, pair_first});
   assign entry_second = {2'b00, pair_second};
 
   // Queue space, counting this clock's read
   assign read = accept && held != 3'd0 && !fifo_full;
   assign room_one = held < 3'(SKID_ENTRIES) || read;
   assign room_two = held < 3'(SKID_ENTRIES - 1) || (held < 3'(SKID_ENTRIES) && read);
-  assign want_first = header_pending || (first != 4'd0 && !discard);
+  assign want_first = header_pending || end_wanted || (first != 4'd0 && !discard);
   assign want_second = second && !discard;
   assign write_first = accept && want_first && room_one;
   assign write_second = accept && want_second && room_two;

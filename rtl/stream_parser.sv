@@ -24,6 +24,12 @@ module stream_parser (
   output logic [mso_pkg::LINE_BITS-1:0] line_number,
   output logic                          frame_parity,
 
+  // End of the line before a counted line start, beside the bytes of the
+  // same clock
+  output logic                          line_end,
+  output logic [mso_pkg::LINE_BITS-1:0] end_number,
+  output logic                          end_parity,
+
   // Attributes and framing
   output logic                          msa_valid,
   output logic                          msa_update,
@@ -82,6 +88,8 @@ module stream_parser (
   logic                          lane0_seeded_next;
   logic                          descrambled;
   number_step_t                  number_step;
+  logic                          line_ending_next;
+  logic                          line_ending;
 
   // Attribute state
   logic                          ss_seen;
@@ -200,6 +208,7 @@ module stream_parser (
     filling = in_fill;
     parity_next = parity;
     number_step = NUMBER_HOLD;
+    line_ending_next = 1'b0;
     ss_seen_next = ss_seen;
     collecting = attribute_open;
     collected = attribute_count;
@@ -226,6 +235,7 @@ module stream_parser (
         ss_seen_next = 1'b0;
         collecting = 1'b0;
         number_step = NUMBER_NEXT;
+        line_ending_next = 1'b1;
       end else if (header_position_next != 2'd0) begin
         // VB-ID, Mvid and Maud
         // A line opens only once a blanking VB-ID after an SR has set the
@@ -338,6 +348,28 @@ module stream_parser (
       header_parity <= header_parity_next;
       lane0_kept <= lane0_word;
       lane1_kept <= lane1_word;
+    end
+  end
+
+  // Line ends
+  // A counted line start ends the line before it, which may have come short
+  // or not at all. The end is marked two clocks on, beside that line's last
+  // bytes, and only for an active line number while the lanes are aligned.
+  // A missed line period marks no end, so that the top still times out on a
+  // segment whose link has stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_ending <= 1'b0;
+      line_end <= 1'b0;
+      end_number <= '0;
+      end_parity <= 1'b0;
+    end else begin
+      line_ending <= line_ending_next && aligned_word && count_valid && line_count != '1;
+      line_end <= line_ending;
+      if (line_ending_next) begin
+        end_number <= line_count;
+        end_parity <= parity;
+      end
     end
   end
 

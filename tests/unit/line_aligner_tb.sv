@@ -65,7 +65,7 @@ module line_aligner_tb;
     .vactive(12'(VACTIVE)), .lock_delay(lock_delay), .min_line_period(min_line_period),
     .line_timeout(line_timeout), .freerun_request(freerun_request),
     .segment_enable(segment_enable), .segment_locked(segment_locked),
-    .entry_valid(entry_valid), .entry_header(entry_header), .entry_first(entry_first),
+    .entry_valid(entry_valid), .entry_header(entry_header), .entry_first(entry_first), .entry_end(4'b0000),
     .entry_line(entry_line), .entry_parity(entry_parity),
     .line_header(line_header), .line_claim(line_claim), .line_complete(line_complete),
     .header_line(header_line), .header_parity(header_parity),
