@@ -8,9 +8,10 @@ design work started, R11 to R14 in a later reading of the plan, and R15 in
 a probe run of the bench after the RTL freeze. R16 to R23 come from a
 second review of the changes of R11 to R15, made with only the requirements
 and the specification in hand, whose cases were then run against the RTL
-(record *Second review of the later changes*). R16 to R18 are faults of the
-RTL, of which R16 is fixed and R17 and R18 are still open, and R19 to R23
-were gaps in the specification's text, which now states what the RTL does.
+(record *Second review of the later changes*). R16 to R18 were faults of
+the RTL, fixed after that review (record *Fixes of the second review's
+faults*), and R19 to R23 were gaps in the specification's text, which now
+states what the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +101,17 @@ were gaps in the specification's text, which now states what the RTL does.
      - One line lost in the lagging segment, in the crossing run's set-up (segments two lines apart, lane 1 sixteen symbols late, 5 clocks of blanking) at a ``LOCK_DELAY`` of 12. The lagging segment becomes ready for the lost line only when the next line's header claims a RAM, one blanking later, which uses up the ownership margin, and the leading segment's line n+4 overflows. One damaged line becomes two.
      - medium
      - Each segment now marks the end of every counted line period in its entries (``pix_line_end``), also when the line came short or not at all, and the aligner takes the mark as readiness for that line while no complete line is at the head of the segment's queue. The mark is judged in the clock it arrives, so panel line n starts at the same clock as after a whole line. The cap on ``LOCK_DELAY`` stays at 12.
-     - Bench run ``review_skipped_line`` (``make review-runs``): passes, and the twelve sign-off runs pass. In probes on a scratch copy of the bench, line 0, 3 or 7 lost by its BE or its BS in segment 0, 1 or 3, and a line lost to an elastic overflow in segment 0, all passed, and with a line lost the leading segment could be as far ahead as with none (2 clocks at a ``LOCK_DELAY`` of 12, 6 at 8). The sign-off runs lose no line at the margin, so three mutants of the mark survive them at the partition level. Fixed.
+     - Bench run ``review_skipped_line`` (``make review-runs``): passes, and the twelve sign-off runs pass. In probes on a scratch copy of the bench, line 0, 3 or 7 lost by its BE or its BS in segment 0, 1 or 3, and a line lost to an elastic overflow in segment 0, all passed, and with a line lost the leading segment could be as far ahead as with none (2 clocks at a ``LOCK_DELAY`` of 12, 6 at 8). The ``crossing`` run now also loses line 3 of a frame in the lagging segment at the capped ``LOCK_DELAY`` and checks the two frames, and it fails when the aligner ignores the marks. Fixed.
    * - R17
      - A link reset released after lane 1's SR but before lane 0's (lane 1 up to 16 symbols early). The parser takes the SR from lane 0 alone, so it delivers lines while lane 1's descrambler still runs from its seed, and every odd pixel is wrong for up to 512 lines, shown in locked mode with no error.
      - high
-     - None yet. The parser should take the descramblers as in step only after an SR on both deskewed lanes. Requiring the SR at the same symbol of both lanes broke the ``reset_lanes`` and ``test_mode`` runs in a trial, and taking it only while the deskew is aligned broke those and ``workload`` and ``crossing``, so the change needs more work.
-     - Bench run ``review_lane1_sr`` (``make review-runs``): fails on the RTL (odd pixels wrong). Open.
+     - Each lane's descrambler notes the first SR that it takes after a reset, and lane 1's note crosses the deskew FIFO with its symbols. The parser delivers lines only once lane 0 has taken an SR and lane 1's note is set. Requiring both SRs in one deskewed word had failed, since the first SR after a reset can come before the deskew has aligned the lanes.
+     - Bench run ``review_lane1_sr`` (``make review-runs``): passes, as do the twelve sign-off runs. The unit benches of the descrambler and the deskew check the note. Fixed.
    * - R18
      - A false BS in the active region of a line. It counts as a line start, the line ends short and the count advances, so the later lines of the frame are numbered one high and shown one line late, and one line is dropped.
      - medium
-     - None yet. A BS off the expected time in the active region should not advance the line count.
-     - Bench run ``review_false_bs`` (``make review-runs``): fails on the RTL (source lines 3 to 7 shown one line late). Open.
+     - Once line framing is held, a BS or SR more than 8 lane clocks before its expected time ends the line short and is otherwise ignored. It counts no line and leaves the expected time and the period measurement alone. A false BS within the last 8 clocks of a line still costs the two lines after it.
+     - Bench run ``review_false_bs`` (``make review-runs``): passes, and with the false BS at symbols 12 to 2,040 of the line (8 clocks early) in probes. At 2,044 lines 3 and 4 are shown blank as well. Fixed.
    * - R19
      - Under the 0.5% down-spread the line period swings by 2.6 lane clocks, more than the 2-clock window, so a period learned once would make lines count as missed.
      - low

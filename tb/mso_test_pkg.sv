@@ -725,6 +725,10 @@ package mso_test_pkg;
         $display("NOTE: segment %0d lane 1 %0d symbols late, STATE deskew field %0d", s, lane1_skew[s],
                  $signed(data[12:8]));
       end
+
+      // A line lost in the lagging segment at the capped LOCK_DELAY
+      if (lock_delay >= 12)
+        lose_lagging_line();
     endtask
 
     // Source lines 2 % longer than the panel's free-run lines
@@ -837,9 +841,11 @@ package mso_test_pkg;
       for (int i = 0; i < 2; i++)
         inject(1, frame, 2, 20 + 10 * i, 1, INJECT_DISPARITY_ERROR);
 
-      // Errors on lane 1 of segment 0
+      // Errors on lane 1 of segment 0, and a false BS in the middle of its
+      // line 2, which must lose that line alone
       for (int i = 0; i < 2; i++)
         inject(0, frame, 2, 30 + 10 * i, 1, INJECT_CODE_ERROR);
+      inject(0, frame, VBLANK_LINES + 2, 1000, 0, INJECT_FALSE_BS);
 
       // Lost BE on line 2 of segment 2, dropped BS on line 1 of segment 3
       inject(2, frame, VBLANK_LINES + 2, BE_POSITION, 0, INJECT_CODE_ERROR);
@@ -1426,8 +1432,10 @@ package mso_test_pkg;
       reg_check(REG_STATUS, 32'h0000_0800, 32'h0000_0F00, "STATUS.SEG_ERROR after the full-rate lines");
       check_irq(32'h0000_0008, 32'h0000_000A, "IRQ_STATUS after the full-rate lines");
 
-      // A short reset of link A just after an SR
+      // A short reset of link A just after an SR, and one released between
+      // the SRs of its lanes
       lane_reset_after_sr();
+      release_between_srs();
     endtask
 
     //--------------------------------------------------------------------------
@@ -1748,8 +1756,6 @@ package mso_test_pkg;
     // line 3 of a frame lost in the lagging segment 0
     task automatic run_review_skipped_line();
       int lock_delay;
-      int frame;
-      logic [31:0] data;
       if (!$value$plusargs("lock_delay=%d", lock_delay))
         lock_delay = 12;
       crossing_sources(0);
@@ -1757,8 +1763,14 @@ package mso_test_pkg;
       reg_write(REG_LOCK_DELAY, lock_delay);
       commit_timing();
       wait_locked_frames(1);
+      lose_lagging_line();
+    endtask
 
-      // Lost line
+    // Line 3 of the next frame lost in segment 0, the lagging one, by its BE.
+    // Every other line of that frame and the next must be shown as sent.
+    task automatic lose_lagging_line();
+      int frame;
+      logic [31:0] data;
       wait_line(1);
       frame = source_frame_at(0, $realtime) + 1;
       if (!$test$plusargs("trigger_off"))
@@ -1766,8 +1778,6 @@ package mso_test_pkg;
       while (source_frame_at(0, $realtime) <= frame + 1)
         wait_line_start();
       wait_line(3);
-
-      // One damaged line stays one damaged line
       reg_read(REG_OVERFLOW_COUNT, data);
       if (data != 32'd0)
         fail($sformatf("OVERFLOW_COUNT %08h after one line lost in segment 0: one damaged line must stay one damaged line",
@@ -1779,17 +1789,21 @@ package mso_test_pkg;
     // symbols early, so that only lane 0's descrambler takes the SR. The next
     // frame carries none.
     task automatic run_review_lane1_sr();
+      default_sources(3);
+      lane1_skew[0] = -16;
+      lane1_skew[1] = -16;
+      bring_up(3, 4, 2600);
+      wait_locked_frames(1);
+      release_between_srs();
+    endtask
+
+    task automatic release_between_srs();
       real offset;
       real sync_ns;
       real release_ns;
       real end_ns;
       int frame;
       int checked [2];
-      default_sources(3);
-      lane1_skew[0] = -16;
-      lane1_skew[1] = -16;
-      bring_up(3, 4, 2600);
-      wait_locked_frames(1);
 
       // With the release after lane 0's SR neither lane takes it
       if (!$value$plusargs("release_offset=%f", offset))
@@ -1801,9 +1815,11 @@ package mso_test_pkg;
       for (int s = 0; s < 2; s++)
         inject(s, frame + 1, 0, -1, 0, INJECT_NO_SR);
 
-      // Reset
+      // Reset, with lane 1 moved 16 symbols early while it lasts
       #(sync_ns - 500.0 - $realtime);
       set_link_reset(0, 0);
+      lane1_skew[0] = -16;
+      lane1_skew[1] = -16;
       release_ns = sync_ns + offset;
       #(release_ns - $realtime);
       set_link_reset(0, 1);
@@ -1812,8 +1828,10 @@ package mso_test_pkg;
         $display("NOTE: link A released at %0.1f ns, lane 0 of segment 0 took the SR of source frame %0d at %0.1f ns",
                  release_ns, frame, scrambler_reset_log[0][frame].lane0_time_ns);
 
-      // Every line shown on link A's ports blank or as sent
-      checked = '{-1, -1};
+      // Every line shown on link A's ports from now on blank or as sent
+      for (int s = 0; s < 2; s++)
+        if (!shown_lines[s].last(checked[s]))
+          checked[s] = -1;
       end_ns = line_start_ns(0, frame + 2, 0);
       while ($realtime < end_ns) begin
         wait_clocks(10);
