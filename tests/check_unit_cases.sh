@@ -94,6 +94,18 @@ mutant_case step_off_word lane_deskew.sv \
   "s/^      lane1_in_step <= lane1_steps\[lane1_word_delay\];\$/      lane1_in_step <= lane1_steps[0];/" \
   lane_deskew_tb "in-step flag off its word"
 
+# Parser takes lane 1 as in step for a VB-ID in the last symbol of a word
+# (partition mutant 22)
+mutant_case lane1_step_last stream_parser.sv \
+  "s/^      descrambled = lane0_seeded_next \&\& lane1_step_word;\$/      descrambled = lane0_seeded_next \&\& (lane1_step_word || i == 3);/" \
+  stream_parser_tb "lane 1 held:"
+
+# A false BS in the first symbol of a word does not end the line (top
+# mutant 30)
+mutant_case false_bs_first stream_parser.sv \
+  "s/^        if (false_start \&\& is_start\[i\]) open = 1'b0;\$/        if (false_start \&\& is_start[i] \&\& i != 0) open = 1'b0;/" \
+  stream_parser_tb "false BS: line"
+
 # A copy cut off after its first 40 lines does not compile
 mkdir -p "$cases/broken"
 head -n 40 rtl/line_reader.sv > "$cases/broken/line_reader.sv"

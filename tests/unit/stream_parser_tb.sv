@@ -1,6 +1,7 @@
 // Unit test of stream_parser, fed through two lane_decoders and two
 // lane_descramblers from a source of framed, scrambled and encoded lines,
-// for headers, line numbers, bytes, attributes and framing lock, with faults
+// for headers, line numbers, bytes, attributes and framing lock, with faults,
+// false BS symbols and lane 1 out of step after a reset
 `timescale 1ns / 1ps
 
 module stream_parser_tb;
@@ -20,6 +21,7 @@ module stream_parser_tb;
   logic [39:0] plain0;
   logic [39:0] plain1;
   logic        lane1_in_step;
+  logic        lane1_held = 1'b0;
   logic [2:0]  byte_count;
   logic [31:0] lane0_bytes;
   logic [31:0] lane1_bytes;
@@ -77,7 +79,7 @@ module stream_parser_tb;
     .aligned       (aligned),
     .lane0_symbols (plain0),
     .lane1_symbols (plain1),
-    .lane1_in_step (lane1_in_step),
+    .lane1_in_step (lane1_in_step && !lane1_held),
     .byte_count    (byte_count),
     .lane0_bytes   (lane0_bytes),
     .lane1_bytes   (lane1_bytes),
@@ -187,7 +189,7 @@ module stream_parser_tb;
 
   // Line period builder
   typedef enum {FAULT_NONE, FAULT_BS, FAULT_LATE, FAULT_VBID, FAULT_BE, FAULT_ALIGN, FAULT_SHORT, FAULT_DATA, FAULT_MSA,
-                FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL} fault_t;
+                FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL, FAULT_FALSE_BS} fault_t;
 
   logic [9:0] build0 [$];
   logic [9:0] build1 [$];
@@ -206,6 +208,9 @@ module stream_parser_tb;
   endfunction
 
   int frame_parity_bit = 0;
+  int pushed = 0;
+  int false_position = 0;
+  int false_positions [4] = '{0, 0, 0, 0};
   int active_index = 0;
   logic [7:0] attributes [15];
   logic [7:0] committed [15];
@@ -219,6 +224,7 @@ module stream_parser_tb;
     int position;
     int sent;
     int limit;
+    int kept;
     bit delivered;
     delivered = fault != FAULT_BS && fault != FAULT_LATE && fault != FAULT_VBID && fault != FAULT_BE
               && fault != FAULT_ALIGN;
@@ -254,6 +260,7 @@ module stream_parser_tb;
       put_blank(gap < 0 ? $urandom_range(0, 9) : gap);
       put_control(8'hFB, fault == FAULT_BE);
       limit = (fault == FAULT_SHORT) ? $urandom_range(1, LINE_BYTES - 1) : LINE_BYTES;
+      kept = limit;
       if (delivered) begin
         expected_number.push_back(active_index);
         expected_parity.push_back(1'(frame_parity_bit));
@@ -272,8 +279,18 @@ module stream_parser_tb;
           b0 = byte'($urandom());
           b1 = byte'($urandom());
           corrupt = fault == FAULT_DATA && $urandom_range(0, 99) == 0;
+
+          // A false BS in place of a data byte, at the word position asked
+          // for, ends the line short
+          if (fault == FAULT_FALSE_BS && kept == limit && sent >= 600
+              && (pushed + build0.size()) % 4 == false_position) begin
+            put_control(8'hBC, 1'b0);
+            false_positions[false_position]++;
+            kept = sent;
+            expected_length[$] = kept;
+          end
           put({corrupt, 1'b0, b0}, {1'b0, 1'b0, b1});
-          if (delivered) begin
+          if (delivered && sent < kept) begin
             expected0.push_back(corrupt ? 8'h00 : b0);
             expected1.push_back(b1);
           end
@@ -302,6 +319,7 @@ module stream_parser_tb;
       source0.push_back(build0[i]);
       source1.push_back(build1[i]);
     end
+    pushed += build0.size();
   endtask
 
   task automatic new_attributes();
@@ -589,6 +607,57 @@ module stream_parser_tb;
     wait_sent();
     check_attributes("aligned");
     compare_lines("aligned");
+
+    // A false BS in an active line at each word position, which ends that
+    // line short and leaves the count and the framing lock alone
+    unlocked_clocks = 0;
+    for (int w = 0; w < 4; w++) begin
+      false_position = w;
+      build_frame(FAULT_FALSE_BS, BLANK_LINES + 1 + w % ACTIVE_LINES, 1'b0);
+    end
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("false BS");
+    compare_lines("false BS");
+    foreach (false_positions[w]) begin
+      if (false_positions[w] != 1) begin
+        errors++;
+        $display("false BS: %0d at word position %0d, expected 1", false_positions[w], w);
+      end
+    end
+    if (unlocked_clocks != 0) begin
+      errors++;
+      $display("framing lock lost on false BS symbols");
+    end
+
+    // Lane 1 out of step after a reset. Lane 0 takes every SR, and with SRs
+    // on every line the blanking VB-IDs come at every word position, but no
+    // line and no attribute set may be taken until lane 1 is in step.
+    rst_n = 1'b0;
+    lane1_held = 1'b1;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    updates_seen = 0;
+    clear_lines();
+    build_frame(FAULT_NONE, -1, 1'b1);
+    build_line(1'b1, 1'b1, 1'b0, FAULT_NONE);
+    build_frame(FAULT_NONE, -1, 1'b1);
+    wait_sent();
+    if (collected_number.size() != 0 || updates_seen != 0) begin
+      errors++;
+      $display("lane 1 held: %0d lines delivered and %0d attribute updates, expected none", collected_number.size(),
+               updates_seen);
+    end
+    clear_lines();
+    lane1_held = 1'b0;
+    updates_seen = 0;
+    updates_expected = 0;
+    attributes_pending = 1'b0;
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("lane 1 in step");
+    compare_lines("lane 1 in step");
 
     // Lane reset in mid-line, after which nothing comes before the next blanking
     build_frame(FAULT_NONE, -1, 1'b1);
