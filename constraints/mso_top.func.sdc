@@ -54,6 +54,17 @@ set_input_delay {*}$config -max 7.7 [get_ports axi_* -filter "direction == input
 set_output_delay {*}$config -min 0.0 [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$config -max 7.7 [get_ports axi_* -filter "direction == output"]
 
+# Register reads
+# The front end holds an access's address and read flag from the clock of its
+# request toggle until the answer, and the register file loads the answer
+# seven core clocks after that toggle. We give the read mux four of them and
+# keep three in hand. An assertion in the register file checks that both stay
+# put while the access is in flight.
+set requests [get_cells {u_axi_slave.request_address* u_axi_slave.request_write$*}]
+set answers [get_cells {u_register_file.answer_read_data* u_register_file.answer_error*}]
+set_multicycle_path -setup 4 -from $requests -to $answers
+set_multicycle_path -hold 3 -from $requests -to $answers
+
 # Resets
 # Every reset is asynchronous and reaches only reset synchronizers, ours and
 # the partitions'. We bound each at the specification's 6.0 ns and drop its

@@ -14,10 +14,14 @@ check, is in the interface document (*Yamdrok-MSO interface*). This document
 explains how the block is built and derives its main sizes and margins.
 
 The RTL was frozen at commit f5d1a44. A later RTL change needs a reason from a report, a review or a
-failing test, and its run record gives that reason. There has been one: at
+failing test, and its run record gives that reason. There have been two. At
 commit 89ed052 the stream parser waits for an SR after a lane reset before it
 delivers lines or stores attributes (record *Lines after a lane reset in
-mid-frame*).
+mid-frame*). At commits f763d4c and a0001a0 the three faults of the second
+review were fixed: the parser waits for an SR on both lanes after a reset,
+ignores an early BS once framed, and each segment marks its line ends for the
+aligner on the partition port ``pix_line_end`` (record *Fixes of the second
+review's faults*).
 
 Levels
 ------
@@ -355,7 +359,14 @@ and its delay (limit 6.0 ns).
 Core and config are one synchronous pair, but no logic knows which core edge
 is also a config edge. The AXI front end therefore hands each access to the
 register file as a toggle that the core side sees exactly once, and the
-answer returns the same way.
+answer returns the same way. The front end holds the access's address, data
+and strobes from the toggle until the answer returns. The register file sees
+the toggle two clocks later through its synchronizer and loads the answer
+seven core clocks after the toggle, so the paths from the held address to
+the answer registers are constrained with a multicycle of four core clocks,
+which leaves three in hand. An assertion in the register file checks that the
+address and the read flag stay put while an access is in flight. The writes
+keep their single-cycle timing.
 
 Floorplan
 ---------

@@ -122,6 +122,22 @@ module register_file (
     end
   end
 
+`ifndef SYNTHESIS
+  // The read answer is timed in four core clocks from the front end's request
+  // registers, which holds only while the address and the read flag stay put
+  // from the request toggle until the answer toggles back.
+  logic [12:0] request_before;
+  logic        flight_before;
+
+  always @(posedge clk) begin
+    if (handshake_rst_n && flight_before && (request_toggle ^ answer_toggle)) begin
+      assert ({request_write, request_address} == request_before);
+    end
+    request_before <= {request_write, request_address};
+    flight_before <= handshake_rst_n && (request_toggle ^ answer_toggle);
+  end
+`endif
+
   // Write decode
   logic write_access;
   logic write_ctrl;

@@ -44,6 +44,24 @@ else
   expect attribute_byte workload fail "$cases/attribute_byte/stream_parser.sv"
 fi
 
+# Front end that takes the read address in every clock, so the address
+# moves while an access is in flight: the register file's assertion must
+# fire, at its own line
+mkdir -p "$cases/moving_address"
+sed 's/^    end else if (read_accept) begin$/    end else begin/' rtl/axi_slave.sv > "$cases/moving_address/axi_slave.sv"
+line=$(grep -n 'assert ({request_write, request_address} == request_before);' rtl/register_file.sv | cut -d: -f1)
+if cmp -s rtl/axi_slave.sv "$cases/moving_address/axi_slave.sv" || [ -z "$line" ]; then
+  count=$((count + 1))
+  echo "bench case moving_address: the line to change or the assertion was not found"
+  status=1
+else
+  expect moving_address axi_races fail "$cases/moving_address/axi_slave.sv"
+  if ! grep -q "register_file.sv:$line" "$cases/moving_address/run/axi_races.log"; then
+    echo "bench case moving_address: the assertion at rtl/register_file.sv:$line did not fire"
+    status=1
+  fi
+fi
+
 # Copy cut off after its first 40 lines, which does not compile
 mkdir -p "$cases/broken"
 head -n 40 rtl/line_reader.sv > "$cases/broken/line_reader.sv"
