@@ -11,12 +11,21 @@ open_stage 2_floorplan
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
 # First placement, which orders the scan chains
-# The scan enable stays unbuffered until its own tree is built, or the
-# placer's repair would chain buffers along it.
-set scan_enable [get_nets [[port_net scan_en] getName]]
-set_dont_touch $scan_enable
+# The scan enable, and at the top the reset nets, stay unbuffered until
+# their own trees are built, or the placer's repair would chain buffers
+# along them.
+set held [list [[port_net scan_en] getName]]
+set resets {}
+if {[info exists place(reset_tree_minimum)]} {
+  set resets [reset_nets $place(reset_tree_minimum)]
+  foreach net $resets {
+    lappend held [$net getName]
+  }
+}
+set held [get_nets $held]
+set_dont_touch $held
 global_placement -timing_driven -density $place(density)
-unset_dont_touch $scan_enable
+unset_dont_touch $held
 
 set scan_ins {}
 set scan_outs {}
@@ -31,6 +40,11 @@ stitch_scan_chains $chains $scan_ins $scan_outs [report_file scan_chains.txt]
 # A buffer at every port that switches, and the scan enable's tree
 buffer_all_ports
 build_scan_enable_tree scan_en $scan(enable_fanout) $scan(enable_leaf_cell) $scan(enable_upper_cell)
+set index 0
+foreach net $resets {
+  build_buffer_tree $net reset_$index $place(reset_fanout) $place(reset_leaf_cell) $place(reset_upper_cell)
+  incr index
+}
 connect_supplies
 
 # Placement with the chains, then repair

@@ -293,9 +293,6 @@ proc split_loads {loads fanout} {
 }
 
 proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
-  set db [ord::get_db]
-  set block [db_block]
-
   # Root: the port's buffer, when buffer_ports gave it one
   set root [port_net $port]
   set drivers {}
@@ -308,6 +305,31 @@ proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
     set root [[lindex $drivers 0] findITerm X]
     set root [$root getNet]
   }
+  build_buffer_tree $root scan_enable $fanout $leaf_cell $upper_cell
+}
+
+# Nets that drive the reset pins of more than $minimum registers
+proc reset_nets {minimum} {
+  set found {}
+  foreach net [[db_block] getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        incr count
+      }
+    }
+    if {$count > $minimum} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# A tree of buffers from a net to all its loads, at most $fanout a buffer,
+# each buffer at the middle of its group
+proc build_buffer_tree {root prefix fanout leaf_cell upper_cell} {
+  set db [ord::get_db]
+  set block [db_block]
 
   set loads {}
   foreach iterm [$root getITerms] {
@@ -327,9 +349,9 @@ proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
     set next {}
     set index 0
     foreach group [split_loads $loads $fanout] {
-      set name scan_enable_tree_${level}_$index
+      set name ${prefix}_tree_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
+      set net [odb::dbNet_create $block ${prefix}_net_${level}_$index]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
@@ -362,5 +384,5 @@ proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
   foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }
-  puts "scan: $port tree of $added buffers in $level levels below [$root getName]"
+  puts "tree: $prefix tree of $added buffers in $level levels below [$root getName]"
 }

@@ -1,6 +1,44 @@
 # Routed-database repair of the top, on extracted wires
 
 repair_routed_limits $eco(slew_margin)
+
+# Clock nets over the slew limit
+# Repair leaves clock nets alone, so a tree buffer whose sinks see too slow
+# an edge is sized up a step at a time, and the changed cells are legalized
+# and routed again.
+global_route -start_incremental
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized 0
+  foreach inst [[db_block] getInsts] {
+    set step [lsearch -exact $eco(clock_buffers) [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $eco(clock_buffers)] - 1} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink [$iterm getInst]
+        set pin [get_pins "[get_full_name [sta::db_inst_to_sta $sink]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $eco(clock_slew)} {
+      replace_cell [sta::db_inst_to_sta $inst] [lindex $eco(clock_buffers) [expr {$step + 1}]]
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffers sized up"
+  if {$resized == 0} {
+    break
+  }
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -top_routing_layer [lindex [split $place(signal_layers) -] end]
 repair_routed_timing -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
   -extract_args [list -ext_model_file $::platform/IHP_rcx_patterns.rules] \
   -design_args [list -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)]

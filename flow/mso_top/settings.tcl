@@ -47,6 +47,15 @@ set place(clock_layers) Metal2-Metal5
 set place(setup_margin) 0.0
 set place(slew_margin) 20
 
+# Reset trees at placement
+# The core reset reaches about 4,000 registers. Repair once strung it into a
+# chain of 40 buffers that missed recovery by 1.9 ns, so it gets a tree like
+# the scan enable's, strong above the leaves.
+set place(reset_tree_minimum) 500
+set place(reset_fanout) 8
+set place(reset_leaf_cell) sg13g2_buf_4
+set place(reset_upper_cell) sg13g2_buf_16
+
 # Clock trees
 set clock(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock(cluster_size) 8
@@ -70,6 +79,12 @@ set route(slew_margin) 20
 set route(hold_margin) 0.1
 
 # Routed-database repair
-set eco(setup_margin) 0.15
+# Sign-off's slow corner read 0.29 ns less slack than the flow on the config
+# to core paths of b232ca6, so the setup margin covers that gap. The clock
+# slew limit applies at the sinks at the slow corner, where the flow's 0.24 ns
+# was 0.21 ns at the typical corner in sign-off, against its 0.15 ns.
+set eco(setup_margin) 0.3
 set eco(slew_margin) 15
 set eco(hold_margin) 0.1
+set eco(clock_slew) 0.15
+set eco(clock_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
