@@ -214,3 +214,26 @@ clock, test mode, or a header in one given clock to show at the ports come
 from reading the RTL, and no top-level run tried those stimuli. The check
 for 98 reads the capture enable inside the unit, not a port, and no run
 drove ``scan_en`` in the middle of a transfer.
+
+The draw on commit db480ab
+--------------------------
+
+The RTL changes for the second review's faults moved the numbers of the
+draw. On the layouts of commit db480ab the partition's survivors are 8, 20,
+22 and 97 and the top's 11, 13, 30 and 95. Partition mutants 8, 20 and 97
+are the mutants 6, 18 and 98 above, and the former 29 is not among the
+survivors. Two are new, and both act on one symbol position of the
+stream parser's four-symbol word, which the twelve runs do not reach:
+
+* partition mutant 22 takes lane 1's descrambler as in step for a VB-ID in
+  the last symbol of a word;
+* top mutant 30, in segment 2 alone, lets a false BS in the first symbol of
+  a word leave the line open.
+
+The parser's unit bench now sends a false BS at each of the four positions
+and holds lane 1 out of step across blanking VB-IDs at every position, and
+two bad cases (``lane1_step_last`` and ``false_bs_first``) carry these two
+mutants and fail. The same change at each of the other three positions also
+failed the unit bench when tried by hand (record *Fixes of the second
+review's faults*).
+

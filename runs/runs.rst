@@ -402,6 +402,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - review_fixes
+     - db480ab
+     - both
+     - fixes of R16 to R18, the top's register read multicycle, reset tree and clock slew ECO; sign-off record runs
+     - +0.390 (top), +1.633 (partition)
+     - 0
+     - +0.069 (top), +0.057 (partition)
+     - -
+     - 0
+     - 3.779 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -422,4 +432,6 @@ in make and CI* and *Bench in the project's simulator*. *Placed timing of the
 final layouts* gives both levels' placed timing and pictures, *Bad cases of
 the clock report and the floorplan check* the newer bad cases, and *Layout
 check of the routed levels* the macro, supply and routing check, and *Second
-review of the later changes* the review of rows R16 to R23.
+review of the later changes* the review of rows R16 to R23, and *Fixes of the
+second review's faults* the fixes of R16 to R18 and the layout changes that
+their sign-off runs called for.

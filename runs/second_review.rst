@@ -101,13 +101,14 @@ Tests
 
 The three faults have bench runs of their own, ``review_skipped_line``,
 ``review_lane1_sr`` and ``review_false_bs``, which check the
-specification's rules and fail on the RTL. They are not among the twelve
-runs that the sign-off command runs. ``make review-runs`` runs them, and
-``signoff/pending`` lists the target as open, so ``make signoff`` reports it
-as open and not as a failure.
+specification's rules and failed on the RTL of this review. They are not
+among the twelve runs that the sign-off command runs, and ``make
+review-runs`` runs them. All three faults were fixed later and the runs now
+pass (record *Fixes of the second review's faults*).
 
 Not checked
 -----------
 
 R19 to R21 and R23 were settled by reading the RTL and by probes that are not
-kept as tests. No fix for R16 to R18 was tried beyond the trial above.
+kept as tests. Within this review no fix for R16 to R18 was tried beyond the
+trials above.

@@ -49,18 +49,20 @@ mutant_case parity_stuck line_reader.sv \
   line_reader_tb "0 parity errors, expected 1"
 
 # Write side's reset synchronizer of a FIFO keeps its first stage through a
-# reset (partition mutant 6). The copy changes both reset synchronizers of the
+# reset (partition mutant 8, 6 in an earlier draw). The copy changes both reset synchronizers of the
 # unit bench, and only the write side's changes the clock that the check counts.
 mutant_case write_reset_early reset_synchronizer.sv \
   "/^      sync_meta <= 1'b0;\$/d" \
   mixed_clock_fifo_tb "write_ready rose 3 write clocks after the release"
 
-# Last tap of the deskew's lane 0 delay line never reset (partition mutant 18)
+# Last tap of the deskew's lane 0 delay line never reset (partition mutant 20,
+# 18 in an earlier draw)
 mutant_case deskew_tap_kept lane_deskew.sv \
   "s/^      lane0_raw <= '{default: '0};\$/      for (int i = 0; i < MATCH; i++) lane0_raw[i] <= '0;/" \
   lane_deskew_tb "reset between clock edges: aligned 0"
 
-# Unpacker's skid queue write pointer never reset (partition mutant 29)
+# Unpacker's skid queue write pointer never reset (partition mutant 29 in an
+# earlier draw)
 mutant_case unpacker_pointer_kept pixel_unpacker.sv \
   "/^      write_pointer <= '0;\$/d" \
   pixel_unpacker_tb "reset with accept high: 0 complete lines, expected 1"
@@ -79,7 +81,7 @@ mutant_case ready_kept synchronizer.sv \
   mixed_clock_fifo_tb "write side open in the clock of its own reset"
 
 # Core copy captured in every clock of the request, not only the first
-# (partition mutant 98)
+# (partition mutant 97, 98 in an earlier draw)
 mutant_case capture_every_clock rate_recovery.sv \
   "s/^  assign capture = request_synced \&\& !acknowledge;\$/  assign capture = request_synced;/" \
   rate_recovery_tb "core copy loaded in two clocks of one request"
