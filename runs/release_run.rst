@@ -185,3 +185,66 @@ What failed or went unchecked
   bench did not change between 8268c6f and c50ad93, and the run on
   c50ad93, alone on the machine, gave 30.1 s and 31.5 s.
 * The kit's extra DRC rules were not run here, as above.
+
+The run on 81c1861
+------------------
+
+After the fixes of the second review's faults and the top's layout changes
+(record *Fixes of the second review's faults*) the release run ran on commit
+81c1861 and ended with exit status 0 after 3,519 s. It shared the machine
+with the CI run for its last 30 minutes. Its final netlists are the same,
+bit for bit, as those of the record runs on db480ab (SHA-1 9ebdabe51a4e and
+2e0e3517d355).
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS mso_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist failed, open in signoff/pending
+   signoff: flat-reports passed
+   signoff: review-runs passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, slow corner
+     - +1.633 ns
+     - +0.390 ns
+   * - hold slack, every mode and corner
+     - +0.057 ns
+     - +0.069 ns
+   * - line and branch coverage
+     - 99.5%, 98.3%
+     - 99.4%, 98.3%
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - power on the workload, typical corner
+     - 32.75 mW
+     - 179.3 mW with the partitions
+   * - static drop, VDD
+     - 0.098%
+     - 0.156%
+   * - cells, buffers and ties aside
+     - 15,601
+     - 12,628 (75,032 for the block)
+   * - the bench's twelve runs on the RTL, sum of the runs' wall times
+     - 34.7 s
+     - 31.9 s
+
+The own checks gave: flat setup +0.390 ns and hold +0.069 ns, the worst over
+the three modes and both corners; core insertion at most 2.467 ns with
+0.647 ns of skew across flops and RAMs (0.212 ns among flops alone), the RAM
+clocks 0.377 to 0.497 ns early; lane insertion at most 2.105 ns with
+0.138 ns of skew; Gray buses at most 0.381 ns of spread and 0.745 ns of
+delay. The scan shift passed all 20 chains, the equivalence check proved
+both final netlists equal to the RTL, and the three review runs passed.
+
+Not checked in this run: the kit's extra DRC rules (skipped under the
+release bars as above), and the bench times on an idle machine.
