@@ -276,7 +276,7 @@ layout-cases: route
 # lists it under its target's name. The flat reports read the sign-off
 # runs' extraction of each corner.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports review-runs
+OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist flat-reports review-runs antenna-strict
 
 # The release run passes SIGNOFF_FLAGS=--release, under which an open item
 # of the sign-off command fails the run
@@ -317,6 +317,7 @@ ci:
 	$(MAKE) scan-sim scan-cases
 	$(MAKE) flat-reports reports-cases
 	sh tests/check_route_cases.sh
+	$(MAKE) antenna-cases
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -327,3 +328,4 @@ include tools/equiv.mk
 include tests/sim.mk
 include tests/scan/scan.mk
 include scripts/reports.mk
+include scripts/antenna.mk

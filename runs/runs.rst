@@ -413,6 +413,17 @@ markers, and area the die. A dash is a figure that the run does not give.
      - 0
      - 3.779 x 1.686
 
+   * - antenna_strict
+     - db480ab
+     - both
+     - filled GDS, stricter antenna deck: no finding
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
 full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
@@ -434,4 +445,5 @@ the clock report and the floorplan check* the newer bad cases, and *Layout
 check of the routed levels* the macro, supply and routing check, and *Second
 review of the later changes* the review of rows R16 to R23, and *Fixes of the
 second review's faults* the fixes of R16 to R18 and the layout changes that
-their sign-off runs called for.
+their sign-off runs called for. *Stricter antenna check of the filled GDS*
+gives the antenna run on the merged GDS of both levels and its bad cases.

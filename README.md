@@ -48,6 +48,7 @@ those of commit db480ab; later commits change only documents and records.
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.098% | 0.156% | sign-off `ir` |
 | Power on the workload, typical corner | | 32.75 mW | 179.3 mW with the partitions | sign-off `power` |
+| Antenna ratios of the merged GDS, stricter deck | no finding | none | none, partitions and RAMs included | `make antenna-strict` on the layouts of db480ab (record *Stricter antenna check of the filled GDS*) |
 | DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc`, `lvs` |
 | Cells, buffers and ties aside | about 23,000 and 22,000 | 15,601 | 12,628 | sign-off `size` |
 
@@ -90,8 +91,8 @@ Closed:
 * the flow from synthesis to filled GDS at both levels, and the hand-off
   views, with buffer trees for `scan_en` and, at the top, the core reset
 * every check of the sign-off command at both levels
-* the project's flat timing, clock, Gray-bus, scan shift, layout and RTL
-  four-state checks, and the floorplan check except the top's utilization,
+* the project's flat timing, clock, Gray-bus, scan shift, layout, antenna
+  and RTL four-state checks, and the floorplan check except the top's utilization,
   each with bad cases that it must fail on
 * the unit testbenches (`make unit`), which catch every mutant that survives
   the top-level bench
