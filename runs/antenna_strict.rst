@@ -63,3 +63,7 @@ case that the stricter check exists for. In the changed deck the Metal1
 ratio built up before the diode joins stays in the sums of the higher
 steps, so ``diode_m2`` also fails at Metal2 and above; the check is the
 more conservative for it.
+
+The release run on commit 1f53698 ran the check among the own checks of
+``make signoff``, on the GDS that it built from a clean checkout, with the
+same result at both levels (record *Release run from a clean checkout*).

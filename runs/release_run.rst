@@ -248,3 +248,33 @@ both final netlists equal to the RTL, and the three review runs passed.
 
 Not checked in this run: the kit's extra DRC rules (skipped under the
 release bars as above), and the bench times on an idle machine.
+
+The run on 1f53698
+------------------
+
+With the stricter antenna check among the own checks (record *Stricter
+antenna check of the filled GDS*), the release run ran on commit 1f53698 and
+ended with exit status 0 after 4,059 s, of which the antenna check took
+about 15 minutes. It shared the machine with the CI run of the same commit
+(1,561 s, passed) for its first 26 minutes. Its final netlists are again
+those of db480ab bit for bit (SHA-1 9ebdabe51a4e and 2e0e3517d355), and
+every sign-off figure of the table above came out the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS mso_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist failed, open in signoff/pending
+   signoff: flat-reports passed
+   signoff: review-runs passed
+   antenna-strict: mso_segment: 31 rules read, 0 findings
+   antenna-strict: mso_top: 31 rules read, 0 findings
+   signoff: antenna-strict passed
+
+The bench's twelve runs took 35.8 s and 36.7 s of wall time summed over the
+runs (partition and top), on the shared machine. The own checks' figures
+(flat timing, clock trees, Gray buses) equal those of the run on 81c1861.
+Not checked in this run: the kit's extra DRC rules, as above.

@@ -18,10 +18,14 @@ the layout of commit db480ab, which the release run rebuilt bit for bit.
 ## Targets and results
 
 The figures come from the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 81c1861, which built
-both levels from the RTL in 3,519 s and gave SIGNOFF PASS at both (record
-*Release run from a clean checkout*). The RTL, constraints and flow are
-those of commit db480ab; later commits change only documents and records.
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 1f53698, which built
+both levels from the RTL in 4,059 s and gave SIGNOFF PASS at both (record
+*Release run from a clean checkout*, section *The run on 1f53698*). The
+RTL, constraints and flow are those of commit db480ab; later commits add
+the stricter antenna check and change documents and records, and the
+release run rebuilt db480ab's final netlists bit for bit. CI passed on
+1f53698 in 1,561 s. The bench times are from the release run on 81c1861,
+on a less loaded machine (35.8 s and 36.7 s on 1f53698, beside CI).
 `runs/` has the table of runs and a record of each.
 
 | Target | Limit | Partition | Top | Run |
@@ -48,7 +52,7 @@ those of commit db480ab; later commits change only documents and records.
 | Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
 | Static IR drop | 1.0%, 2.0% | 0.098% | 0.156% | sign-off `ir` |
 | Power on the workload, typical corner | | 32.75 mW | 179.3 mW with the partitions | sign-off `power` |
-| Antenna ratios of the merged GDS, stricter deck | no finding | none | none, partitions and RAMs included | `make antenna-strict` on the layouts of db480ab (record *Stricter antenna check of the filled GDS*) |
+| Antenna ratios of the merged GDS, stricter deck | no finding | none | none, partitions and RAMs included | `make antenna-strict` |
 | DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc`, `lvs` |
 | Cells, buffers and ties aside | about 23,000 and 22,000 | 15,601 | 12,628 | sign-off `size` |
 
@@ -59,8 +63,8 @@ and `make flat-timing` cover.
 
 ## What is closed and what is open
 
-Both levels pass the sign-off command in the release run on 81c1861, as they
-did in the release runs of be6c97b, 8268c6f, bc55752, c50ad93 and d739256.
+Both levels pass the sign-off command in the release run on 1f53698, as they
+did in the release runs of 81c1861, be6c97b, 8268c6f, bc55752, c50ad93 and d739256.
 The design is not yet signed off as a whole, because `make signoff` also
 runs the project's own checks, and the four-state reset check on the
 netlists fails.
@@ -183,11 +187,10 @@ command's lock, design, bench, mutants and coverage checks at both levels,
 the flow through detailed routing at both levels, the route gate against
 `signoff/pending`, the layout and floorplan checks, `signoff run --early` on
 each placed level, the equivalence check of the routed netlists, and the
-project's simulation runs, flat reports and bad cases. `.ci/run` passed on
-a fresh clone of commit 12e1c5b with an empty HOME in 1,563 s on 8 threads,
-sharing the machine with the release run. The run before it, on 81c1861,
-failed at one of the clock report's bad cases, whose skew miss the new
-layouts had removed; that case now leaves the skew out of its comparison.
+project's simulation runs, flat reports and bad cases, the antenna check's
+bad cases included. `.ci/run` passed on a fresh clone of commit 1f53698 with
+an empty HOME in 1,561 s on 8 threads, sharing the machine with the release
+run.
 
 `make` builds every level to GDS with the partition's views and the
 pictures, `make handoff` collects the hand-off views (GDS, LEF, Liberty by
