@@ -1,10 +1,4 @@
-"""Counts the findings of an antenna deck's report database by rule.
-
-Usage: antenna_report.py REPORT.lyrdb TOPCELL
-The last line is 'antenna-strict: TOPCELL: PASS' only when the report is for
-TOPCELL, holds every rule family of the deck (Ant.a to Ant.i, with the metal
-and via steps of Ant.b and Ant.d) and no finding under any of them.
-"""
+"""Findings of an antenna deck's report by rule; fails on any, or on a partial report"""
 import re
 import sys
 import xml.etree.ElementTree as ET

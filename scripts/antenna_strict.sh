@@ -1,18 +1,6 @@
 #!/bin/sh
-# Stricter antenna check of one level's GDS.
-#
-# The kit's antenna deck takes a gate as protected when a diode lies anywhere
-# on its finished net, so a gate whose diode only a higher metal joins passes
-# at the lower metals too, where the charge builds up first. This check runs
-# the same deck with one change, made at run time into the output folder: a
-# diode protects a gate only at the steps whose layers already join them, and
-# the ratio limit without a diode then holds at every step before that. A
-# partition's abstract carries no antenna areas, so this is the check that
-# sees the gates and diodes on both sides of a partition's edge.
-#
+# Antenna check of a GDS with the kit's deck, a diode counting only from the layer that joins it
 # Usage: antenna_strict.sh GDS TOPCELL OUTDIR
-# Fails when the deck is missing or no longer takes the change, when the run
-# or its report can't be read, or when any rule of the deck is broken.
 set -u
 gds=$1
 top=$2
@@ -32,9 +20,9 @@ mkdir -p "$out" || fail "can't write $out"
 gds=$(realpath "$gds")
 out=$(realpath "$out")
 
-# Three changes: the diode flag is never set, each step's ratio counts only
-# where no diode has joined the gate by that step, and the deck's own folder
-# is named, since the changed copy lies elsewhere
+# The kit's deck counts a diode anywhere on the finished net, so a diode that
+# only a higher metal joins would clear the lower metals too. The copy drops
+# the diode flag and zeroes a step's ratio only once a diode is joined.
 strict=$out/strict.drc
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \

@@ -1,8 +1,5 @@
 #!/bin/sh
-# Cases that the stricter antenna check must judge rightly: a gate on a large
-# plate without a diode and one whose diode only Metal2 joins must fail, the
-# same gate with its diode on Metal1 must pass, and a missing GDS or a
-# missing deck must fail.
+# Bad and good cases of the stricter antenna check
 set -u
 out=${BUILD:-build}/antenna_cases
 kit_root=${PDK_ROOT:-/opt/pdk}

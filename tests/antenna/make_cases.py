@@ -1,17 +1,4 @@
-"""Small layouts for the stricter antenna check, each an inverter whose input
-carries a Metal1 plate of about 2,600 um2 (a ratio near 11,000 against
-the gate of 0.24 um2, over the limit of 200 without a diode and under the
-20,000 allowed with one):
-
-  no_diode.gds     no diode on the net: the check must fail
-  diode_m1.gds     a diode cell joined on Metal1: the check must pass
-  diode_m2.gds     the same diode joined only through Via1 and Metal2: the
-                   kit's own deck passes it, the stricter check must fail
-
-Usage: python make_cases.py KIT_CELLS.gds OUTDIR
-The kit's cells are read from its GDS at run time; the cases are written into
-the build folder only.
-"""
+"""Small layouts for the antenna check's bad cases, from the kit's cells"""
 import os
 import sys
 
@@ -22,6 +9,8 @@ VIA1 = (19, 0)
 METAL2 = (10, 0)
 
 
+# An inverter whose input carries about 2,600 um2 of Metal1, a ratio near
+# 11,000: over the limit of 200 without a diode, under 20,000 with one
 def case(kit, name, diode, out):
     layout = db.Layout()
     layout.read(kit)
