@@ -24,7 +24,7 @@ both levels from the RTL in 4,059 s and gave SIGNOFF PASS at both (record
 RTL, constraints and flow are those of commit db480ab; later commits add
 the stricter antenna check and change documents and records, and the
 release run rebuilt db480ab's final netlists bit for bit. CI passed on
-1f53698 in 1,561 s. The bench times are from the release run on 81c1861,
+1f53698 in 1,561 s and on 042c9f5 in 1,659 s. The bench times are from the release run on 81c1861,
 on a less loaded machine (35.8 s and 36.7 s on 1f53698, beside CI).
 `runs/` has the table of runs and a record of each.
 
@@ -190,7 +190,7 @@ each placed level, the equivalence check of the routed netlists, and the
 project's simulation runs, flat reports and bad cases, the antenna check's
 bad cases included. `.ci/run` passed on a fresh clone of commit 1f53698 with
 an empty HOME in 1,561 s on 8 threads, sharing the machine with the release
-run.
+run, and on 042c9f5 in 1,659 s.
 
 `make` builds every level to GDS with the partition's views and the
 pictures, `make handoff` collects the hand-off views (GDS, LEF, Liberty by
