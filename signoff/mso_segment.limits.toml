@@ -30,3 +30,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at the specification's 68% utilization, from the cell area placed
+# on the frozen RTL (about 496,000 um2 on a 699,950 um2 core) and the margin ring
+[[goal]]
+figure = "die_area_um2"
+max = 753000

@@ -81,3 +81,12 @@ min = 960
 [[goal]]
 figure = "bench_line_start_latency"
 max = 8
+
+# Outline at the specification's utilization, 68% in the partitions and 62%
+# at the top, from the cell areas placed on the frozen RTL: the 16 SRAM
+# footprints (2,401,600 um2), four partitions at their own outline goal
+# (753,000 um2 each), the top's 441,900 um2 of cells over 712,700 um2 of
+# free core, and the margin ring
+[[goal]]
+figure = "die_area_um2"
+max = 6245000
