@@ -466,3 +466,11 @@ the corrected planned size is about 74,000 cells: 15,500 in each partition
 and 12,000 at the top, with the 16 SRAMs (record *Sizing run: ELASTIC_ENTRIES*). Throughput at 6 and at 30 entries
 is shown by the project's own simulation builds at those depths (record
 *Four-state reset check and elastic-buffer depths*).
+
+The ``cells`` entry of each level's sign-off limits is a ceiling, not the
+estimate: it is twice the level's estimate (46,000 for the partition and
+44,000 for the top against 23,000 and 22,000), because synthesis settings
+alone can move a count by half. The sign-off's size check allows the
+synthesized count up to 1.5 times that ceiling. The counts of each build
+are compared with the estimates in the sizing record (*Sizing run:
+ELASTIC_ENTRIES*).
