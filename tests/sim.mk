@@ -18,14 +18,27 @@ endef
 
 .PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim review-runs
 
-# Control outputs known after reset, and the check's own bad cases
+# Control outputs known after reset on the RTL, with the sources' stream on
+# the lanes and with unknown lanes, and the check's own bad cases
 xcheck:
-	$(call sim_report,tests/xcheck/run_xcheck.sh rtl $(SIM_OUT)/xcheck/rtl,xcheck.log,1)
-	$(call sim_report,sh tests/check_xcheck_cases.sh,xcheck_cases.log,3)
+	$(call sim_report,tests/xcheck/run_xcheck.sh rtl stream $(SIM_OUT)/xcheck/rtl,xcheck.log,1)
+	$(call sim_report,tests/xcheck/run_xcheck.sh rtl unknown $(SIM_OUT)/xcheck/rtl_unknown_lanes,xcheck_unknown_lanes.log,1)
+	$(call sim_report,sh tests/check_xcheck_cases.sh,xcheck_cases.log,7)
+
+.PHONY: xcheck-netlist-unknown-lanes xcheck-netlist-cases
 
 # The same check on the final netlists with the kit's cell models
 xcheck-netlist: $(foreach level,$(LEVELS),$(call final_out,$(level)))
-	$(call sim_report,tests/xcheck/run_xcheck.sh netlist $(SIM_OUT)/xcheck/netlist,xcheck_netlist.log,1)
+	$(call sim_report,tests/xcheck/run_xcheck.sh netlist stream $(SIM_OUT)/xcheck/netlist,xcheck_netlist.log,1)
+
+# The netlists with the lane data unknown for the whole run, which fails
+# because lock follows the lane data
+xcheck-netlist-unknown-lanes: $(foreach level,$(LEVELS),$(call final_out,$(level)))
+	$(call sim_report,tests/xcheck/run_xcheck.sh netlist unknown $(SIM_OUT)/xcheck/netlist_unknown_lanes,xcheck_netlist_unknown_lanes.log,1)
+
+# A partition netlist whose framing lock flop has no reset, which the netlist check must fail on
+xcheck-netlist-cases: $(foreach level,$(LEVELS),$(call final_out,$(level)))
+	$(call sim_report,sh tests/check_xcheck_cases.sh netlist,xcheck_netlist_cases.log,1)
 
 # Workload and crossing runs at 6 and 30 elastic-buffer entries
 sim-entries:

@@ -1,6 +1,18 @@
-// Four-state check of mso_top's control outputs after reset, with no lane source
+// Four-state check of mso_top's control outputs after reset, with unknown lanes or the sources' stream
 `timescale 1ns/1ps
-module mso_xcheck_tb;
+module mso_xcheck_tb #(
+  // 1: the lanes carry the segment sources' stream, 0: they stay unknown (or 0 with +lanes_zero)
+  parameter bit LANE_STREAM = 1'b0
+);
+  import mso_model_pkg::REG_CTRL;
+  import mso_model_pkg::REG_STATUS;
+  import mso_model_pkg::REG_IRQ_STATUS;
+  import mso_model_pkg::REG_IRQ_ENABLE;
+  import mso_model_pkg::REG_FR_FRAME_LINES;
+  import mso_model_pkg::REG_VACTIVE;
+  import mso_model_pkg::REG_LINE_TIMEOUT;
+  import mso_model_pkg::CTRL_FREERUN;
+  import mso_model_pkg::CTRL_COMMIT;
 
   localparam real CORE_PERIOD = 7.692;
   localparam real LANE_PERIOD = 7.407;
@@ -9,10 +21,21 @@ module mso_xcheck_tb;
   localparam int TAIL_CLOCKS = 200;
   localparam int AXI_TIMEOUT = 64;
   localparam int REPORT_LIMIT = 20;
-  localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h010;
   localparam logic [31:0] IRQ_ENABLE_VALUE = 32'h0000_007F;
 
-  // Every input starts unknown. Those that the bench never drives stay so.
+  // Panel and source of the stream run, as in the top-level bench's workload
+  localparam int STREAM_VACTIVE = 4;
+  localparam int STREAM_FR_FRAME_LINES = 5;
+  localparam int STREAM_LINE_TIMEOUT = 2600;
+  localparam int STREAM_LOCKED_FRAMES = 2;
+  localparam int FRAME_START_LIMIT = 4000;
+  localparam int LOCK_LIMIT = 10000;
+  localparam int LOCKED_LINE_LIMIT = 6000;
+  localparam int LINE_END_CLOCKS = 600;
+  localparam logic [31:0] SEGMENTS_ENABLED = 32'h0000_00F0;
+
+  // Every input starts unknown. With unknown lanes, those that the bench never
+  // drives stay so (lane data, scan_in, idle AXI address and data).
   logic core_clk;
   logic cfg_clk;
   logic core_rst_n;
@@ -129,14 +152,6 @@ module mso_xcheck_tb;
     test_mode = 1'b0;
   end
 
-  // With +lanes_zero the lane data is held at 0 instead. A netlist run that
-  // fails only with unknown lanes thus shows that the unknowns come from the
-  // lanes and not from the netlist's reset or clock gating.
-  initial
-    if ($test$plusargs("lanes_zero"))
-      for (int i = 0; i < 8; i++)
-        lane_data[i] = '0;
-
   // Core and configuration clocks, rising edges together
   initial begin
     core_clk = 1'b0;
@@ -151,16 +166,70 @@ module mso_xcheck_tb;
     end
   end
 
-  // Lane clocks, each at its own phase
-  for (genvar i = 0; i < 8; i++) begin : g_lane_clock
+  if (LANE_STREAM) begin : g_stream
+    // Segment s takes lanes 2(s mod 2) and 2(s mod 2)+1 of its link, and its
+    // source drives their clocks too
+    for (genvar s = 0; s < 4; s++) begin : g_source
+      mso_segment_source #(.SEGMENT(s)) u_source (
+        .lane0_clk  (lane_clk[2 * s]),
+        .lane1_clk  (lane_clk[2 * s + 1]),
+        .lane0_data (lane_data[2 * s]),
+        .lane1_data (lane_data[2 * s + 1])
+      );
+    end
+
+    // Source settings of the workload: nominal lane clocks, small lane skews,
+    // lane 1 wandering 1.5 ns, source lines of 519 lane clocks. Line 0 of a
+    // frame reaches the pins 150 clocks after the first chance to acquire.
     initial begin
-      lane_clk[i] = 1'b0;
-      #(0.83 * real'(i) + 0.3);
-      forever begin
-        lane_clk[i] = 1'b1;
-        #(LANE_PERIOD / 2.0);
+      real lane1_phases [4];
+      int lane1_skews [4];
+      real release_ns;
+      real acquisition_ns;
+      lane1_phases = '{1.7, 5.9, 3.3, 0.9};
+      lane1_skews = '{-6, 3, 8, -1};
+      for (int s = 0; s < 4; s++) begin
+        mso_tb_pkg::lane_period_ns[s] = LANE_PERIOD;
+        mso_tb_pkg::lane0_phase_ns[s] = 0.3;
+        mso_tb_pkg::lane1_phase_ns[s] = lane1_phases[s];
+        mso_tb_pkg::lane1_skew[s] = lane1_skews[s];
+        mso_tb_pkg::lane1_wander_ns[s] = 1.5;
+        mso_tb_pkg::segment_lead_ns[s] = 0.0;
+        mso_tb_pkg::source_stop_ns[s] = 0.0;
+      end
+      mso_tb_pkg::line_period_ns = 519.0 * LANE_PERIOD;
+      mso_tb_pkg::source_vactive = STREAM_VACTIVE;
+      for (int s = 0; s < 4; s++)
+        mso_tb_pkg::mvid[s] = mso_tb_pkg::source_mvid(s);
+      mso_tb_pkg::link_quiet[0] = 1'b0;
+      mso_tb_pkg::link_quiet[1] = 1'b0;
+      release_ns = real'(2 * RESET_CFG_CYCLES) * CORE_PERIOD;
+      acquisition_ns = release_ns + real'(3000 + STREAM_FR_FRAME_LINES * 500) * CORE_PERIOD;
+      mso_tb_pkg::source_origin_ns = acquisition_ns + 150.0 * CORE_PERIOD
+                                     - real'(2 * mso_tb_pkg::vtotal() + mso_tb_pkg::VBLANK_LINES)
+                                       * mso_tb_pkg::line_period_ns;
+      mso_tb_pkg::sources_configured = 1'b1;
+    end
+  end else begin : g_unknown
+    // With +lanes_zero the lane data is held at 0 instead. A netlist run that
+    // fails only with unknown lanes thus shows that the unknowns come from the
+    // lanes and not from the netlist's reset or clock gating.
+    initial
+      if ($test$plusargs("lanes_zero"))
+        for (int i = 0; i < 8; i++)
+          lane_data[i] = '0;
+
+    // Lane clocks, each at its own phase
+    for (genvar i = 0; i < 8; i++) begin : g_lane_clock
+      initial begin
         lane_clk[i] = 1'b0;
-        #(LANE_PERIOD / 2.0);
+        #(0.83 * real'(i) + 0.3);
+        forever begin
+          lane_clk[i] = 1'b1;
+          #(LANE_PERIOD / 2.0);
+          lane_clk[i] = 1'b0;
+          #(LANE_PERIOD / 2.0);
+        end
       end
     end
   end
@@ -172,8 +241,16 @@ module mso_xcheck_tb;
   int line_strobes [4];
   int enabled_clocks [4];
   int unknown_data_clocks [4];
+  int locked_line_strobes [4];
+  int locked_enabled_clocks [4];
+  int locked_unknown_data_clocks [4];
+  int locked_frame_strobes;
   int irq_clocks;
   bit checking;
+  bit freerun_seen;
+  bit panel_locked;
+  real all_locked_at;
+  real panel_locked_at;
 
   function automatic void fail(string message);
     error_count++;
@@ -221,7 +298,17 @@ module mso_xcheck_tb;
           enabled_clocks[s]++;
         if ($isunknown(so_data[s]))
           unknown_data_clocks[s]++;
+        if (panel_locked) begin
+          if (so_ls[s] === 1'b1)
+            locked_line_strobes[s]++;
+          if (so_de[s] === 1'b1)
+            locked_enabled_clocks[s]++;
+          if (so_de[s] === 1'b1 && $isunknown(so_data[s]))
+            locked_unknown_data_clocks[s]++;
+        end
       end
+      if (panel_locked && so_fs[0] === 1'b1)
+        locked_frame_strobes++;
       checked_clocks++;
     end
   end
@@ -242,8 +329,24 @@ module mso_xcheck_tb;
       expect_known("sts_irq", sts_irq);
       if (sts_irq === 1'b1)
         irq_clocks++;
+      if (sts_locked === 4'hF && all_locked_at == 0.0)
+        all_locked_at = $realtime;
+      // sts_freerun resets low and rises a few clocks after the release, so
+      // locked mode counts from its first fall after that
+      if (sts_freerun === 1'b1)
+        freerun_seen = 1'b1;
+      else if (sts_freerun === 1'b0 && freerun_seen && !panel_locked) begin
+        panel_locked = 1'b1;
+        panel_locked_at = $realtime;
+      end
     end
   end
+
+  // Idle AXI address and data: unknown with unknown lanes, as before; known
+  // in the stream run, where every input other than the lanes is legal
+  function automatic logic [31:0] idle_value();
+    return LANE_STREAM ? '0 : 'x;
+  endfunction
 
   // AXI master. Its outputs change 1 ns after a configuration clock edge,
   // and what it reads then is what the next edge takes.
@@ -269,9 +372,9 @@ module mso_xcheck_tb;
     cycles++;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
-    axi_awaddr = 'x;
-    axi_wdata = 'x;
-    axi_wstrb = 'x;
+    axi_awaddr = 12'(idle_value());
+    axi_wdata = idle_value();
+    axi_wstrb = 4'(idle_value());
 
     while (axi_bvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
       cfg_step();
@@ -299,7 +402,7 @@ module mso_xcheck_tb;
     cfg_step();
     cycles++;
     axi_arvalid = 1'b0;
-    axi_araddr = 'x;
+    axi_araddr = 12'(idle_value());
 
     while (axi_rvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
       cfg_step();
@@ -314,19 +417,106 @@ module mso_xcheck_tb;
     cfg_step();
   endtask
 
-  // Run
-  initial begin
+  // A read whose response and data must be known, OKAY and match under a mask
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
     logic [31:0] read_data;
     logic [1:0] read_response;
+    axi_read(address, read_data, read_response);
+    if ($isunknown(read_response) || $isunknown(read_data))
+      fail($sformatf("read of %s answered %b with data %h", name, read_response, read_data));
+    else if (read_response != 2'b00 || (read_data & mask) != (expected & mask))
+      fail($sformatf("read of %s answered %b with %h, expected OKAY with %h under %h", name, read_response,
+                     read_data, expected, mask));
+    else
+      $display("NOTE: %s read as %h", name, read_data);
+  endtask
+
+  // Waits for a frame strobe on port 0, at most a number of core clocks
+  task automatic wait_frame_start(int limit, string name);
+    int clocks;
+    clocks = 0;
+    do begin
+      @(posedge core_clk);
+      clocks++;
+    end while (so_fs[0] !== 1'b1 && clocks < limit);
+    if (so_fs[0] !== 1'b1)
+      fail($sformatf("no frame start within %0d clocks %s", limit, name));
+  endtask
+
+  // Unknown lanes: one register access after a fixed window
+  task automatic run_unknown_lanes();
+    repeat (CHECK_CLOCKS) @(posedge core_clk);
+
+    // Enabling every event makes sts_irq follow the pending events for the
+    // rest of the run
+    axi_write(REG_IRQ_ENABLE, IRQ_ENABLE_VALUE);
+    read_expect(REG_IRQ_ENABLE, IRQ_ENABLE_VALUE, 32'hFFFF_FFFF, "IRQ_ENABLE");
+
+    repeat (TAIL_CLOCKS) @(posedge core_clk);
+  endtask
+
+  // Stream: small frames committed before the first frame start, as the
+  // workload programs them, then acquisition at the end of the first
+  // free-run frame and locked frames with register accesses in them
+  task automatic run_stream();
+    int clocks;
+    axi_write(REG_VACTIVE, STREAM_VACTIVE);
+    axi_write(REG_FR_FRAME_LINES, STREAM_FR_FRAME_LINES);
+    axi_write(REG_LINE_TIMEOUT, STREAM_LINE_TIMEOUT);
+    axi_write(REG_IRQ_ENABLE, IRQ_ENABLE_VALUE);
+    axi_write(REG_CTRL, SEGMENTS_ENABLED | CTRL_FREERUN | CTRL_COMMIT);
+    wait_frame_start(FRAME_START_LIMIT, "after the release");
+    $display("NOTE: first frame start at %0.3f ns", $realtime);
+    repeat (20) @(posedge core_clk);
+    axi_write(REG_CTRL, SEGMENTS_ENABLED);
+
+    clocks = 0;
+    while (!panel_locked && clocks < LOCK_LIMIT) begin
+      @(posedge core_clk);
+      clocks++;
+    end
+    if (!panel_locked) begin
+      fail($sformatf("the panel did not acquire the source within %0d clocks", LOCK_LIMIT));
+      return;
+    end
+    $display("NOTE: panel locked at %0.3f ns", $realtime);
+
+    // Registers in locked traffic
+    wait_frame_start(LOCKED_LINE_LIMIT, "in locked mode");
+    repeat (20) @(posedge core_clk);
+    read_expect(REG_STATUS, 32'h0000_00F0, 32'h0000_00F3, "STATUS");
+    axi_write(REG_IRQ_STATUS, 32'h0000_007F);
+    read_expect(REG_IRQ_ENABLE, IRQ_ENABLE_VALUE, 32'hFFFF_FFFF, "IRQ_ENABLE");
+
+    // The last frame's lines, and the end of the last one
+    clocks = 0;
+    while (locked_line_strobes[0] < STREAM_LOCKED_FRAMES * STREAM_VACTIVE
+           && clocks < STREAM_LOCKED_FRAMES * 2 * LOCKED_LINE_LIMIT) begin
+      @(posedge core_clk);
+      clocks++;
+    end
+    repeat (LINE_END_CLOCKS) @(posedge core_clk);
+  endtask
+
+  // Run
+  initial begin
     error_count = 0;
     checked_clocks = 0;
     irq_clocks = 0;
+    locked_frame_strobes = 0;
     checking = 1'b0;
+    freerun_seen = 1'b0;
+    panel_locked = 1'b0;
+    all_locked_at = 0.0;
+    panel_locked_at = 0.0;
     for (int s = 0; s < 4; s++) begin
       frame_strobes[s] = 0;
       line_strobes[s] = 0;
       enabled_clocks[s] = 0;
       unknown_data_clocks[s] = 0;
+      locked_line_strobes[s] = 0;
+      locked_enabled_clocks[s] = 0;
+      locked_unknown_data_clocks[s] = 0;
     end
 
     // Resets fall together before the first clock edge, so that the reset
@@ -343,6 +533,13 @@ module mso_xcheck_tb;
     axi_arvalid = 1'b0;
     axi_bready = 1'b1;
     axi_rready = 1'b1;
+    if (LANE_STREAM) begin
+      axi_awaddr = '0;
+      axi_wdata = '0;
+      axi_wstrb = '0;
+      axi_araddr = '0;
+      scan_in = '0;
+    end
 
     // Eight configuration clocks hold about fifteen core and lane clocks
     repeat (RESET_CFG_CYCLES) @(posedge cfg_clk);
@@ -355,21 +552,10 @@ module mso_xcheck_tb;
     checking = 1'b1;
     $display("NOTE: resets released at %0.3f ns", $realtime);
 
-    repeat (CHECK_CLOCKS) @(posedge core_clk);
-
-    // One register access with the lanes still unknown. Enabling every
-    // event makes sts_irq follow the pending events for the rest of the run.
-    axi_write(IRQ_ENABLE_ADDRESS, IRQ_ENABLE_VALUE);
-    axi_read(IRQ_ENABLE_ADDRESS, read_data, read_response);
-    if ($isunknown(read_response) || $isunknown(read_data))
-      fail($sformatf("read of IRQ_ENABLE answered %b with data %h", read_response, read_data));
-    else if (read_response != 2'b00 || read_data != IRQ_ENABLE_VALUE)
-      fail($sformatf("read of IRQ_ENABLE answered %b with %h, expected OKAY with %h", read_response, read_data,
-                     IRQ_ENABLE_VALUE));
+    if (LANE_STREAM)
+      run_stream();
     else
-      $display("NOTE: IRQ_ENABLE written and read back as %h", read_data);
-
-    repeat (TAIL_CLOCKS) @(posedge core_clk);
+      run_unknown_lanes();
     checking = 1'b0;
 
     // The window must hold a frame start and lines, or it showed little
@@ -379,6 +565,25 @@ module mso_xcheck_tb;
       if (frame_strobes[s] == 0 || line_strobes[s] < 2)
         fail($sformatf("port %0d gave no frame start and lines in the window", s));
     end
+
+    // The stream run must lock every segment and show the source's lines
+    if (LANE_STREAM) begin
+      if (all_locked_at == 0.0)
+        fail("sts_locked never reached 1111");
+      else
+        $display("NOTE: sts_locked 1111 from %0.3f ns", all_locked_at);
+      $display("NOTE: locked mode from %0.3f ns, %0d locked frame strobes", panel_locked_at, locked_frame_strobes);
+      if (locked_frame_strobes < STREAM_LOCKED_FRAMES)
+        fail($sformatf("%0d locked frame strobes, expected at least %0d", locked_frame_strobes, STREAM_LOCKED_FRAMES));
+      for (int s = 0; s < 4; s++) begin
+        $display("NOTE: port %0d locked: %0d line strobes, %0d clocks with so_de, %0d of them with so_data unknown",
+                 s, locked_line_strobes[s], locked_enabled_clocks[s], locked_unknown_data_clocks[s]);
+        if (locked_line_strobes[s] < STREAM_LOCKED_FRAMES * STREAM_VACTIVE
+            || locked_enabled_clocks[s] < 480 * STREAM_LOCKED_FRAMES * STREAM_VACTIVE)
+          fail($sformatf("port %0d showed too few locked lines", s));
+      end
+    end
+
     foreach (unknown_clocks[name])
       $display("NOTE: %s unknown in %0d clocks from %0.3f ns on", name, unknown_clocks[name], first_unknown[name]);
     $display("NOTE: %0d core clocks checked, sts_irq high in %0d", checked_clocks, irq_clocks);
