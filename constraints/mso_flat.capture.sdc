@@ -1,4 +1,4 @@
-# Flat design, scan capture: one scan_clk pulse with scan_en low
+# Flat design, scan capture, with the changes of scan_en timed
 
 # Clock
 # test_mode selects scan_clk at every clock root, the top's two muxes and the
@@ -8,11 +8,11 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# Capture cycle
+# Test mode
 # test_mode keeps the muxes on scan_clk and bypasses the reset synchronizers.
-# scan_en low puts every register and clock gate on its functional input.
+# scan_en carries no case analysis here, so that its changes into the scan
+# enable pins of every flop and clock gate are timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Resets held inactive
 # With the reset synchronizers bypassed, a reset port reaches its registers
@@ -37,3 +37,12 @@ set_input_delay {*}$test -min 0.0 [all_inputs -no_clocks]
 set_input_delay {*}$test -max 10.0 [all_inputs -no_clocks]
 set_output_delay {*}$test -min 0.0 [all_outputs]
 set_output_delay {*}$test -max 10.0 [all_outputs]
+
+# Scan enable
+# The tester changes scan_en with the other inputs, 0 to 10 ns after a rising
+# edge, while scan_clk is still high. The falling-edge scanout registers at
+# the head of chain 16 take the new value at the fall of the same pulse, 20 ns
+# after the rise, and every other register at the next rise, which are the
+# timer's default checks.
+set_input_delay {*}$test -min 0.0 [get_ports scan_en]
+set_input_delay {*}$test -max 10.0 [get_ports scan_en]

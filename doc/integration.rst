@@ -195,14 +195,21 @@ final netlists.
 The capture cycle (``test_mode`` high, ``scan_en`` low) is timed only flat,
 by ``make flat-timing``, and not by either sign-off mode.
 
-``scan_en`` is constant in both sign-off modes, so no sign-off check times
-its changes. The placement stage gives it a buffer tree of fanout eight, 14
-levels deep at the top and 12 in each partition once repair has sized its
-leaves. At the slow corner a change reaches the last scan enable pin about
-11 ns after the port (5.8 ns to a partition's pin and 4.8 ns inside it), so
-the test program must change ``scan_en`` at least one ``scan_clk`` period
-ahead of the next active edge (run record *Scan shift on the final
-netlists*, section *Scan enable network*).
+``scan_en`` is constant in both sign-off modes, and its changes are timed
+flat in the capture analysis of ``make flat-timing``. The tester may change
+it, like every other input in test, 0 to 10 ns after a rising edge of
+``scan_clk``, counted from the mean clock arrival at the registers (2.21 ns
+after the edge at the pin at the slow corner and 0.90 ns at the fast one).
+The falling-edge scanout registers take the new value at the falling edge
+of the same pulse and every other register at the next rising edge, so a
+capture cycle with ``scan_en`` low runs from a falling edge to the rising
+edge after it. The placement stage gives ``scan_en`` a buffer tree of fanout
+eight, 14 levels deep at the top and 12 in each partition once repair has
+sized its leaves. At the slow corner a change settles at the last of the
+25,863 scan enable pins 13.2 ns after the port, with the 5% derate. That
+leaves 0.98 ns of setup slack at the falling-edge registers, 20 ns after
+the edge, and 15.6 ns at the partitions' registers (run record *Scan enable
+in the flat capture analysis*).
 
 SRAMs
 -----

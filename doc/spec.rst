@@ -269,11 +269,76 @@ The start delay in clocks 1 and 2 sets the figure of 7. The limit is 8.
 Lane input hold window
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Lane data changes 2.0 ns after its clock edge at the pin. With a data path of
-about 0.5 ns to the capture register, hold at the slow corner holds while the
-lane clock's insertion delay stays below about 2.4 ns, against its limit of
-2.7 ns. The lane trees are planned at 1.2 to 2.0 ns, and the capture
-registers sit in the first rows above the south edge.
+Lane data changes 2.0 to 3.0 ns after its clock edge at the pin, and each
+lane decoder's ``capture`` registers sit in the first rows above the south
+edge. The data takes a time d from the pin to the register's D input, and
+the lane clock reaches the register after the insertion delay L of its tree.
+With the lane clocks' period and uncertainties, the two checks are:
+
+.. code-block:: text
+
+   hold:   2.0 + d_min                   >=  L_late + t_hold + 0.05
+   setup:  3.0 + d_max + t_setup + 0.22  <=  7.407 + L_early
+
+The clock report gives each sink's arrival midway between early and late,
+and the 5% derates put the late arrival 5% above that and the early one 5%
+below. The data path is taken early for hold and late for setup. The trees
+were planned at 1.2 to 2.0 ns at the slow corner and were built longer. In
+the release run on 1f53698 the lane 0 trees reach 1.88 to 2.11 ns at that
+corner and the lane 1 trees 1.38 to 1.63 ns, over all four partitions. Each
+margin below pairs the latest sink with the shortest data path for hold, and
+the earliest sink with the longest path for setup. The flat functional run
+on the same layouts gives the worst slack of the lane data inputs beside it
+(times in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, clock
+     - Insertion L
+     - Data path d
+     - t_hold, t_setup
+     - Hold margin, flat slack
+     - Setup margin, flat slack
+   * - slow, lane 0
+     - 1.876 to 2.105
+     - 0.379 to 3.135
+     - -0.205, 0.350
+     - 0.324, 0.478
+     - 2.484, 2.626
+   * - slow, lane 1
+     - 1.381 to 1.627
+     - 0.277 to 3.472
+     - -0.207, 0.358
+     - 0.725, 0.964
+     - 1.669, 1.889
+   * - fast, lane 0
+     - 0.779 to 0.864
+     - 0.159 to 1.238
+     - -0.087, 0.136
+     - 1.289, 1.327
+     - 3.553, 3.619
+   * - fast, lane 1
+     - 0.559 to 0.705
+     - 0.116 to 1.347
+     - -0.087, 0.138
+     - 1.413, 1.523
+     - 3.233, 3.348
+
+For lane 0 at the slow corner, the latest sink at 2.105 ns arrives 2.210 ns
+late, so hold keeps 2.0 + 0.379 - 2.210 - 0.05 + 0.205 = 0.324 ns. The
+earliest sink at 1.876 ns arrives 1.782 ns early, so setup keeps
+7.407 + 1.782 - 0.22 - 0.350 - 3.0 - 3.135 = 2.484 ns. Every flat slack is at
+least its margin, since on the layout the latest sink and the shortest path
+belong to different registers.
+
+The slow corner binds hold, because the input delay stays 2.0 ns while the
+trees are more than twice as long there. Hold holds while a lane 0 tree
+stays below 2.41 ns and a lane 1 tree below 2.32 ns, both under the 2.7 ns
+limit on lane insertion, so this window and not that limit bounds the lane
+trees. Setup sets no lower bound and would hold with no tree at all. The
+longest data paths are long because the layout's hold repair put delay
+cells on some of them.
 
 Clocks and modes
 ----------------

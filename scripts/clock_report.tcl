@@ -14,7 +14,9 @@ set ram_early_plan 0.4
 set flop_spread_target 0.4
 set lane_insertion_limit 2.7
 set lane_skew_limit 0.5
-set lane_plan {1.2 2.0}
+# Latest lane sinks at the slow corner that keep lane input hold, from the
+# specification's lane input hold window: a partition's lane 0 and lane 1
+set lane_hold_ceiling {2.41 2.32}
 
 # Instance of a pin: the partition it lies in, or the top
 proc level_of {pin} {
@@ -195,13 +197,15 @@ if {$corner ne ""} {
   check "spread of config and core flops together" $width $core_skew_limit
 
   # Lane trees
-  puts $section "\nLane trees, planned [lindex $lane_plan 0] to [lindex $lane_plan 1] ns at the slow corner"
+  puts $section "\nLane trees, with the hold window's ceiling at the slow corner"
   foreach name [lsort $lanes] {
     lassign [spread [lmap sink $sinks($name) {lindex $sink 3}]] count low mean high width
     check "$name insertion, latest sink" $high $lane_insertion_limit
     check "$name skew" $width $lane_skew_limit
-    if {$corner eq "slow" && ($low < [lindex $lane_plan 0] || $high > [lindex $lane_plan 1])} {
-      puts $section [format "  %-44s %8.3f to %.3f, outside the plan" "$name insertion" $low $high]
+    set ceiling [lindex $lane_hold_ceiling [regexp {_l[13]_} $name]]
+    if {$corner eq "slow"} {
+      puts $section [format "  %-44s %8.3f to %.3f, hold window ceiling %.2f%s" "$name insertion" $low $high $ceiling \
+        [expr {$high > $ceiling ? ", above it" : ""}]]
     }
   }
 

@@ -64,6 +64,72 @@ if {$corner ne ""} {
       puts $rows [list $mode $corner boundary $check [tcl::mathfunc::min {*}$worst]]
     }
 
+    # Scan enable into every scan enable pin
+    # The kit's scan flops and clock gates name the pin SCE. Each pin must be
+    # reached by a timed path from the port, for setup and for hold alike.
+    if {$mode eq "capture"} {
+      set port [get_ports scan_en]
+      set enables [get_pins -hierarchical */SCE]
+      if {![llength $enables]} {
+        fail "$mode $corner: no scan enable pin"
+      }
+      foreach check {setup hold} {
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        set paths [find_timing_paths -from $port -to $enables -path_delay $delay \
+          -group_path_count [expr {[llength $enables] + 1}] -endpoint_path_count 1]
+        if {![llength $paths]} {
+          fail "$mode $corner: no timed $check path from scan_en"
+        }
+        set reached {}
+        set worst ""
+        set extreme ""
+        foreach path $paths {
+          dict set reached [get_full_name [get_property $path endpoint]] 1
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+          set arrival [get_property $path arrival]
+          if {$extreme eq "" || ($check eq "setup" ? $arrival > $extreme : $arrival < $extreme)} {
+            set extreme $arrival
+            set extreme_pin [get_property $path endpoint]
+          }
+        }
+        foreach pin $enables {
+          if {![dict exists $reached [get_full_name $pin]]} {
+            fail "$mode $corner: scan_en reaches [dict size $reached] of [llength $enables]\
+              scan enable pins for $check, first missing [get_full_name $pin]"
+          }
+        }
+
+        # Settling time from the port to the latest pin, or the earliest for hold
+        # The points of a path from a long list can come back unreadable, so
+        # the path to that pin is found again on its own.
+        set extreme_path [find_timing_paths -from $port -to $extreme_pin -path_delay $delay]
+        set extreme [get_property $extreme_path arrival]
+        set start ""
+        foreach point [get_property $extreme_path points] {
+          if {[get_full_name [get_property $point pin]] eq "scan_en"} {
+            set start [get_property $point arrival]
+            break
+          }
+        }
+        if {$start eq ""} {
+          fail "$mode $corner: the $check path from scan_en does not pass its port"
+        }
+        set settle [expr {$extreme - $start}]
+        puts $rows [list $mode $corner scan_en $check $worst [dict size $reached] $settle \
+          [get_full_name $extreme_pin]]
+        puts "$::report: $mode $corner scan_en $check worst [format %.3f $worst] ns,\
+          [dict size $reached] pins, port to [expr {$check eq "setup" ? "latest" : "earliest"}] [format %.3f $settle] ns"
+      }
+      set enable_paths $folder/flat_timing.$mode.$corner.scan_en.txt
+      report_checks -from $port -path_delay max -group_path_count 3 \
+        -fields {slew capacitance fanout} -format full_clock_expanded > $enable_paths
+      report_checks -from $port -path_delay min -group_path_count 3 \
+        -fields {slew capacitance fanout} -format full_clock_expanded >> $enable_paths
+    }
+
     # Worst paths of each clock
     set paths $folder/flat_timing.$mode.$corner.paths.txt
     report_checks -path_delay max -group_path_count 3 -sort_by_slack \
@@ -93,7 +159,8 @@ if {$corner ne ""} {
   exit 0
 }
 
-# Known misses, one row a key: flat:MODE:CORNER:setup or hold
+# Known misses, one row a key: flat:MODE:CORNER:setup or hold, and
+# flat:capture:CORNER:scan_en_setup or scan_en_hold
 set listed {}
 set known [open [input_file FLAT_KNOWN_MISSES]]
 foreach line [split [read $known] \n] {
@@ -121,6 +188,7 @@ proc is_listed {key} {
 set table {}
 set unconstrained {}
 set boundary {}
+set enable {}
 foreach corner [setting FLAT_CORNERS "slow fast"] {
   set rows $folder/flat_timing.$corner.rows
   if {![file readable $rows]} {
@@ -134,6 +202,9 @@ foreach corner [setting FLAT_CORNERS "slow fast"] {
     lassign $line mode row_corner check
     if {$check eq "unconstrained"} {
       dict set unconstrained $mode $corner [lindex $line 3]
+    } elseif {$check eq "scan_en" && [llength $line] == 8 && [lindex $line 3] in {setup hold}
+        && [string is double -strict [lindex $line 4]]} {
+      dict set enable $mode $corner [lindex $line 3] [lrange $line 4 7]
     } elseif {$check eq "boundary" && [llength $line] == 5} {
       dict set boundary $mode $corner [lindex $line 3] [lindex $line 4]
     } elseif {[llength $line] == 6 && $check in {setup hold} && [string is double -strict [lindex $line 3]]} {
@@ -152,7 +223,7 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SEGMENT_NETLIST FLAT_SEGMENT_S
 }
 puts $summary ""
 puts $summary [format "%-8s %-6s %-6s %9s %11s %8s  %s" mode corner check wns_ns tns_ns failing status]
-set misses 0
+set misses {}
 foreach mode $modes {
   foreach corner [setting FLAT_CORNERS "slow fast"] {
     foreach check {setup hold} {
@@ -170,7 +241,7 @@ foreach mode $modes {
         set status "known miss"
       } else {
         set status miss
-        incr misses
+        lappend misses $key
       }
       puts $summary [format "%-8s %-6s %-6s %9.3f %11.3f %8d  %s" \
         $mode $corner $check $worst $total $failing $status]
@@ -186,12 +257,38 @@ foreach mode $modes {
       [dict get $unconstrained $mode $corner]]
   }
 }
+
+# Scan enable, only where the capture mode ran
+if {"capture" in $modes} {
+  puts $summary "\nScan enable from its port to every scan enable pin, capture mode"
+  puts $summary [format "%-6s %-6s %9s %6s %10s  %-8s  %s" corner check slack_ns pins settle_ns status settled_at]
+  foreach corner [setting FLAT_CORNERS "slow fast"] {
+    foreach check {setup hold} {
+      if {![dict exists $enable capture $corner $check]} {
+        fail "no scan enable $check figures for capture at $corner"
+      }
+      lassign [dict get $enable capture $corner $check] worst pins settle endpoint
+      set key flat:capture:$corner:scan_en_$check
+      if {$worst >= 0} {
+        set status met
+      } elseif {[is_listed $key]} {
+        set status "known miss"
+      } else {
+        set status miss
+        lappend misses $key
+      }
+      puts $summary [format "%-6s %-6s %9.3f %6d %10.3f  %-8s  %s" \
+        $corner $check $worst $pins $settle $status $endpoint]
+    }
+  }
+  puts $summary "Settling runs from the port to the latest pin for setup and to the earliest for hold."
+}
 close $summary
 
 set file [open $folder/flat_timing.rpt]
 puts -nonewline [read $file]
 close $file
-if {$misses} {
-  fail "$misses negative slacks that the known misses do not name"
+if {[llength $misses]} {
+  fail "[llength $misses] negative slacks that the known misses do not name: [join $misses {, }]"
 }
 puts "$::report: PASS"

@@ -145,6 +145,14 @@ else
   status=1
 fi
 
+# Scan enable in the capture mode
+fails scan_en_late flat_timing "do not name: .*scan_en_setup" FLAT_MODES=capture \
+  FLAT_SDC_CAPTURE=$cases/flat_timing/scan_en_late.capture.sdc
+fails scan_en_early flat_timing "do not name: .*scan_en_hold" FLAT_MODES=capture \
+  FLAT_SDC_CAPTURE=$cases/flat_timing/scan_en_early.capture.sdc
+fails scan_en_held flat_timing "no timed setup path from scan_en" FLAT_MODES=capture \
+  FLAT_SDC_CAPTURE=$cases/flat_timing/scan_en_held.capture.sdc
+
 # Clock report
 fails no_clock clock_report "has no source" FLAT_SDC_FUNC=$cases/clock_report/no_clock.func.sdc
 # A thousand times the resistance and capacitance of the net behind a
