@@ -10,3 +10,6 @@ synth_run = $(SYNTH) --run-record $(dir $(1))run_record.json tools/synth.tcl > $
 
 # Layout step: $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Procs for the layout tool's own steps, which the layout scripts source
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
