@@ -119,7 +119,7 @@ SEGMENT_GDS := $(BUILD)/mso_segment/6_final.gds
 SEGMENT_LIBS := $(if $(findstring /views/,$(SEGMENT_LEF)),$(patsubst %/,%,$(dir $(SEGMENT_LEF))))
 SEGMENT_VIEWS := $(SEGMENT_LEF) $(if $(SEGMENT_LIBS),$(foreach corner,slow typ fast,$(SEGMENT_LIBS)/mso_segment_$(corner).lib) $(SEGMENT_GDS))
 level_inputs = $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/settings.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
-  $(RAM_LIBS) tools/tools.mk $(if $(filter mso_top,$(1)),$(SEGMENT_VIEWS))
+  $(RAM_LIBS) tools/tools.mk $(LAYOUT_HOOKS) $(if $(filter mso_top,$(1)),$(SEGMENT_VIEWS))
 
 define layout_rules
 $(BUILD)/$(1)/floorplan.stamp: $(call synth_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/floorplan.tcl FORCE

@@ -32,6 +32,5 @@ foreach net {VDD VSS} {
 
 save_stage 6_final
 write_verilog $::build/6_final.v
-write_gds -tech $::platform/sg13g2.lyt -cells [concat $::platform/gds/sg13g2_stdcell.gds \
-  $::platform/gds/$::sram.gds $::block_gds] \
-  -allow_empty {RM_IHPSG13_1P_BITKIT_.*} $::build/6_final.gds
+layout_write_gds $::platform/sg13g2.lyt [concat $::platform/gds/sg13g2_stdcell.gds \
+  $::platform/gds/$::sram.gds $::block_gds] {RM_IHPSG13_1P_BITKIT_.*} $::build/6_final.gds

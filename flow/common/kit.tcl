@@ -1,6 +1,7 @@
 # Kit views, corners and wire values shared by every stage
 
 set ::platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 set ::sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Corner libraries: slow with max RC, fast with min RC, typical for power.
@@ -58,7 +59,7 @@ proc set_kit_rc {} {
   dict for {layer ohms} [kit_cut_resistances] {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  set_extraction_rules_file $::platform/IHP_rcx_patterns.rules
+  layout_extraction_rules $::platform/IHP_rcx_patterns.rules
 }
 
 # Cells that repair and tree building may not use
