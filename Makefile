@@ -154,6 +154,19 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(BUILD)/mso_segment/2_floorplan.lef: $(call floorplan_out,mso_segment)
 $(SEGMENT_GDS): $(call final_out,mso_segment)
 
+# Parasitics of each corner for the timing views, extracted in OpenROAD as
+# the sign-off extracts them
+corner_spefs = $(foreach corner,slow typ fast,$(BUILD)/$(1)/6_final_$(corner).spef)
+define corner_spef_rules
+$(call corner_spefs,$(1)) &: $(call final_out,$(1)) flow/extract.tcl
+	@echo "$(1): extraction of each corner"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=$(call sdc_func,$(1)) SDC_SHIFT=$(call sdc_shift,$(1)) \
+	  SEGMENT_LEF=$(SEGMENT_LEF) SEGMENT_LIBS=$(SEGMENT_LIBS) SEGMENT_GDS=$(SEGMENT_GDS) \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/$(1)/logs/6_extract.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/6_extract.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call corner_spef_rules,$(level))))
+
 # Timing views of a level, one corner and one mode a session
 define view_steps
 	$(call layout_step,$(1),7_views_slow,flow/views.tcl,slow,func)
@@ -166,7 +179,7 @@ endef
 
 # Partition views for the top, which is timed with the functional views in
 # its func mode and with the shift views in its shift mode
-$(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call level_inputs,mso_segment) flow/views.tcl FORCE
+$(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call corner_spefs,mso_segment) $(call level_inputs,mso_segment) flow/views.tcl FORCE
 	$(stamp)
 $(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
 	$(call view_steps,mso_segment)
@@ -174,7 +187,7 @@ $(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).
   $(BUILD)/mso_segment/views/mso_segment.lef
 
 # The top's own views for chip integration, also one corner and mode a session
-TOP_VIEW_INPUTS := $(call final_out,mso_top) $(call level_inputs,mso_top) flow/views.tcl \
+TOP_VIEW_INPUTS := $(call final_out,mso_top) $(call corner_spefs,mso_top) $(call level_inputs,mso_top) flow/views.tcl \
   $(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib)
 $(BUILD)/mso_top/views.stamp: $(TOP_VIEW_INPUTS) FORCE
 	$(stamp)

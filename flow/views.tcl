@@ -48,7 +48,7 @@ close $constraints
 set ::clock_tree_built 1
 read_sdc $::build/views/${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::build/6_final.spef
+read_spef $::build/6_final_$corner.spef
 
 write_timing_model -corner $corner -library_name $view $::build/views/$view.lib
 
