@@ -33,6 +33,12 @@ module mso_segment_source #(
   int extra_be_position;
   int position;
 
+  // Fill taken out of the active region under spread
+  int fill_units;
+  int fill_removed;
+  int fill_shares;
+  int fill_index;
+
   // Active region
   int unit;
   int unit_position;
@@ -50,8 +56,77 @@ module mso_segment_source #(
   bit line_silent;
   lane_symbol_t lane_queue [2][$];
 
+  function automatic longint unspread_first_symbol(int line);
+    return longint'(real'(line) * line_period_ns / symbol_period_ns(SEGMENT));
+  endfunction
+
+  // Line periods keep their place in the source's own time, so under spread
+  // a line holds fewer lane symbols while the clock is slow
   function automatic longint line_first_symbol(int line);
-    return longint'(real'(line) * symbols_per_line(SEGMENT));
+    real offset_ns;
+    if (spread_fraction[SEGMENT] == 0.0)
+      return unspread_first_symbol(line);
+    offset_ns = real'(line) * line_period_ns;
+    return longint'((clock_time_ns(SEGMENT, source_origin_ns - segment_lead_ns[SEGMENT] + offset_ns)
+                     - (source_origin_ns - segment_lead_ns[SEGMENT])) / symbol_period_ns(SEGMENT));
+  endfunction
+
+  // The source's transfer units follow the link rate, as a source that fills
+  // from its pixel buffer does. A line that is short by some symbols sends as
+  // many fewer fill symbols before its last data symbol, so that the active
+  // region ends where it would without spread and the horizontal blanking
+  // keeps its length. The full units share the change evenly, but for those
+  // of 64 data symbols, and the last unit ends after its last data symbol.
+  function automatic void plan_fill(int shortfall);
+    int data;
+    int last_position;
+    int last_unit_data;
+    int pattern_data;
+    fill_units = 0;
+    fill_removed = 0;
+    fill_shares = 0;
+    fill_index = 0;
+    if (shortfall <= 0)
+      return;
+
+    // Last data symbol without spread
+    data = 0;
+    for (int u = 0; data < BYTES_PER_LANE; u++) begin
+      if (data + transfer_unit_data(frame, SEGMENT, active_line, u) >= BYTES_PER_LANE)
+        last_position = be_position + u * TRANSFER_UNIT + BYTES_PER_LANE - data;
+      data += transfer_unit_data(frame, SEGMENT, active_line, u);
+    end
+
+    // Full units before the new last one, and the data they must carry
+    last_position -= shortfall;
+    fill_units = (last_position - be_position - 1) / TRANSFER_UNIT;
+    last_unit_data = last_position - be_position - fill_units * TRANSFER_UNIT;
+    pattern_data = 0;
+    for (int u = 0; u < fill_units; u++) begin
+      pattern_data += transfer_unit_data(frame, SEGMENT, active_line, u);
+      if (transfer_unit_data(frame, SEGMENT, active_line, u) < TRANSFER_UNIT)
+        fill_shares++;
+    end
+    fill_removed = BYTES_PER_LANE - last_unit_data - pattern_data;
+  endfunction
+
+  // Data symbols of a unit once its share of the removed fill is added. A
+  // unit keeps FS and FE, so it carries 62 data symbols at most.
+  function automatic int spread_unit_data(int pattern);
+    int data;
+    if (fill_units == 0)
+      return pattern;
+    if (unit == fill_units)
+      return TRANSFER_UNIT;
+    if (unit > fill_units || pattern == TRANSFER_UNIT)
+      return pattern;
+    data = pattern + fill_removed * (fill_index + 1) / fill_shares - fill_removed * fill_index / fill_shares;
+    fill_index++;
+    if (data > TRANSFER_UNIT - 2)
+      data = TRANSFER_UNIT - 2;
+    if (data < 1)
+      data = 1;
+    return data;
   endfunction
 
   function automatic void scan_line_injections();
@@ -65,6 +140,10 @@ module mso_segment_source #(
   function automatic void start_line(int line);
     line_record_t record;
     bit after_late_line;
+    int unspread_length;
+    if (line_active && bytes_sent < BYTES_PER_LANE)
+      fail($sformatf("source segment %0d: line %0d of frame %0d ended after %0d of its %0d bytes", SEGMENT,
+                     active_line, frame, bytes_sent, BYTES_PER_LANE));
     after_late_line = line_full_rate && be_position != BE_POSITION;
     line_global = line;
     line_length = int'(line_first_symbol(line + 1) - line_first_symbol(line));
@@ -101,9 +180,19 @@ module mso_segment_source #(
       if (line_injections[i].kind == INJECT_EXTRA_BE && line_active)
         extra_be_position = line_injections[i].position;
     end
+
+    // Line length under spread
+    unspread_length = int'(unspread_first_symbol(line + 1) - unspread_first_symbol(line));
+    if (line_symbols_least[SEGMENT] == 0 || line_length < line_symbols_least[SEGMENT])
+      line_symbols_least[SEGMENT] = line_length;
+    if (line_length > line_symbols_most[SEGMENT])
+      line_symbols_most[SEGMENT] = line_length;
+    if (line_active && !line_dense && !line_full_rate && be_position == BE_POSITION)
+      plan_fill(unspread_length - line_length);
+    else
+      plan_fill(0);
+
     if (line_active) begin
-      if (line_length < BE_POSITION + 2 + 32 * TRANSFER_UNIT + 8)
-        $display("ERROR: source line of %0d symbols is too short for 1800 bytes", line_length);
       record.start_time = 0.0;
       record.end_time = 0.0;
       record.end_lanes = 0;
@@ -187,7 +276,7 @@ module mso_segment_source #(
           else if (line_full_rate)
             unit_data = FULL_RATE_UNIT_DATA;
           else
-            unit_data = transfer_unit_data(frame, SEGMENT, active_line, unit);
+            unit_data = spread_unit_data(transfer_unit_data(frame, SEGMENT, active_line, unit));
           if (unit_data > BYTES_PER_LANE - bytes_sent)
             unit_data = BYTES_PER_LANE - bytes_sent;
         end
@@ -275,7 +364,9 @@ module mso_segment_source #(
             INJECT_CODE_ERROR: code_error[line_injections[i].lane] = 1;
             default: disparity_error[line_injections[i].lane] = 1;
           endcase
-          if (position == 0 || position >= BE_POSITION)
+          // A symbol after the line's last data byte is blanking, and the
+          // line is already whole
+          if (position == 0 || (position >= BE_POSITION && (pixel_data || bytes_sent < BYTES_PER_LANE)))
             mark_damaged();
         end
       end
@@ -419,6 +510,7 @@ module mso_segment_source #(
 
   // Clock edges come from absolute times, so that 300 ppm offsets hold on
   // average, and lane 1 may wander in phase against lane 0 as a slow sine.
+  // Spread moves both lanes of the segment alike, as one link's clocks.
   // The lane's data changes on the falling edge, half a period from the
   // capture, in the same process as the clock, so that it takes no time step
   // or wake-up of its own.
@@ -433,13 +525,13 @@ module mso_segment_source #(
     amplitude = (lane == 1) ? lane1_wander_ns[SEGMENT] : 0.0;
     edge_count = 0;
     wander = 0.0;
-    #(first_edge - $realtime);
+    #(edge_time_ns(SEGMENT, first_edge) - $realtime);
     forever begin
       if (lane == 0)
         lane0_clk = 1;
       else
         lane1_clk = 1;
-      #(first_edge + wander + (real'(edge_count) + 0.5) * period - $realtime);
+      #(edge_time_ns(SEGMENT, first_edge + wander + (real'(edge_count) + 0.5) * period) - $realtime);
       if (lane == 0) begin
         lane0_clk = 0;
         lane0_data = next_word(0, $realtime);
@@ -450,7 +542,7 @@ module mso_segment_source #(
       edge_count++;
       if (amplitude != 0.0)
         wander = amplitude * $sin(2.0 * 3.14159265 * real'(edge_count) / real'(WANDER_CLOCKS));
-      #(first_edge + wander + real'(edge_count) * period - $realtime);
+      #(edge_time_ns(SEGMENT, first_edge + wander + real'(edge_count) * period) - $realtime);
     end
   endtask
 

@@ -180,12 +180,14 @@ module mso_tb;
   logic [3:0] locked_last;
   logic irq_last;
   logic [15:0] trim_last;
+  bit locked_departed;
 
   initial begin
     lock_changed = 0;
     locked_last = 4'd0;
     locked_watch_mask = 4'd0;
     locked_watch_value = 4'd0;
+    locked_departed = 0;
     irq_last = 0;
     trim_last = 16'h8000;
   end
@@ -198,9 +200,15 @@ module mso_tb;
       lock_changed = 1;
       locked_last = bus.sts_locked;
     end
-    if ((bus.sts_locked & locked_watch_mask) != (locked_watch_value & locked_watch_mask))
-      fail($sformatf("sts_locked %04b, expected %04b under mask %04b", bus.sts_locked, locked_watch_value,
-                     locked_watch_mask));
+    // Each departure from the watched value fails once
+    if ((bus.sts_locked & locked_watch_mask) != (locked_watch_value & locked_watch_mask)) begin
+      if (!locked_departed)
+        fail($sformatf("sts_locked %04b, expected %04b under mask %04b", bus.sts_locked, locked_watch_value,
+                       locked_watch_mask));
+      locked_departed = 1;
+    end else begin
+      locked_departed = 0;
+    end
   end
 
   // Edges of sts_irq and sts_pll_trim, and frame strobes, by core clock
@@ -278,6 +286,7 @@ module mso_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
     limit_us = 1000.0;
 
     // Test mode from the start, on the 25 MHz scan clock

@@ -82,6 +82,9 @@ package mso_tb_pkg;
   real lane0_phase_ns [SEGMENTS];
   real lane1_phase_ns [SEGMENTS];
   real lane1_wander_ns [SEGMENTS];
+  real spread_fraction [SEGMENTS];
+  real spread_khz [SEGMENTS];
+  real spread_phase [SEGMENTS];
   int lane1_skew [SEGMENTS];
   real segment_lead_ns [SEGMENTS];
   real line_period_ns;
@@ -99,6 +102,8 @@ package mso_tb_pkg;
   line_record_t line_log [SEGMENTS][int];
   frame_record_t scrambler_reset_log [SEGMENTS][int];
   int msa_mvid [SEGMENTS][int];
+  int line_symbols_least [SEGMENTS];
+  int line_symbols_most [SEGMENTS];
   int code_errors_sent [SEGMENTS][2];
   int disparity_errors_sent [SEGMENTS][2];
   int extra_be_sent [SEGMENTS];
@@ -225,8 +230,56 @@ package mso_tb_pkg;
     return lane_period_ns[segment] / 4.0;
   endfunction
 
+  // Lane symbols in a line period, on average over the spread
   function automatic real symbols_per_line(int segment);
-    return line_period_ns / symbol_period_ns(segment);
+    return line_period_ns / symbol_period_ns(segment) * (1.0 - 0.5 * spread_fraction[segment]);
+  endfunction
+
+  // Triangular down-spread
+  // A spread lane clock runs at the nominal rate at the top of the triangle
+  // and at (1 - spread) of it at the bottom. Its phase is kept as clock time,
+  // the time at which an unspread clock would reach the same phase, so that
+  // edges and symbols are placed in clock time as without spread.
+  function automatic real triangle_integral(real cycles);
+    real whole;
+    real part;
+    whole = $floor(cycles);
+    part = cycles - whole;
+    return 0.5 * whole + ((part < 0.5) ? part * part : 2.0 * part - part * part - 0.5);
+  endfunction
+
+  function automatic real triangle(real cycles);
+    real part;
+    part = cycles - $floor(cycles);
+    return (part < 0.5) ? 2.0 * part : 2.0 - 2.0 * part;
+  endfunction
+
+  function automatic real clock_time_ns(int segment, real time_ns);
+    real rate;
+    if (spread_fraction[segment] == 0.0)
+      return time_ns;
+    rate = spread_khz[segment] * 1.0e-6;
+    return time_ns - spread_fraction[segment] / rate
+                     * (triangle_integral(rate * time_ns + spread_phase[segment])
+                        - triangle_integral(spread_phase[segment]));
+  endfunction
+
+  // Newton steps on clock time, whose slope stays within the spread of 1
+  function automatic real edge_time_ns(int segment, real clock_ns);
+    real time_ns;
+    real error;
+    real rate;
+    if (spread_fraction[segment] == 0.0)
+      return clock_ns;
+    rate = spread_khz[segment] * 1.0e-6;
+    time_ns = clock_ns / (1.0 - 0.5 * spread_fraction[segment]);
+    for (int i = 0; i < 20; i++) begin
+      error = clock_time_ns(segment, time_ns) - clock_ns;
+      time_ns -= error / (1.0 - spread_fraction[segment] * triangle(rate * time_ns + spread_phase[segment]));
+      if (error < 1.0e-6 && error > -1.0e-6)
+        break;
+    end
+    return time_ns;
   endfunction
 
   // Mvid that a source with this segment's link clock would send
@@ -249,6 +302,8 @@ package mso_tb_pkg;
       enable_value[s].delete();
       source_stop_ns[s] = 0.0;
       extra_be_sent[s] = 0;
+      line_symbols_least[s] = 0;
+      line_symbols_most[s] = 0;
       for (int l = 0; l < 2; l++) begin
         code_errors_sent[s][l] = 0;
         disparity_errors_sent[s][l] = 0;

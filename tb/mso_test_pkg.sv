@@ -68,6 +68,8 @@ package mso_test_pkg;
         "review_skipped_line": run_review_skipped_line();
         "review_lane1_sr": run_review_lane1_sr();
         "review_false_bs": run_review_false_bs();
+        "review_late_false_bs": run_review_late_false_bs();
+        "review_vbid_code_error": run_review_vbid_code_error();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -327,6 +329,9 @@ package mso_test_pkg;
         lane1_skew[s] = skews[s];
         lane1_wander_ns[s] = 1.5;
         segment_lead_ns[s] = 0.0;
+        spread_fraction[s] = 0.0;
+        spread_khz[s] = 0.0;
+        spread_phase[s] = 0.0;
       end
       line_period_ns = 519.0 * 7.407;
       source_vactive = vactive;
@@ -678,11 +683,30 @@ package mso_test_pkg;
                        added, expected));
     endtask
 
-    // Segment clocks 300 ppm apart, lane 1 16 symbols early or late at both
-    // phase extremes, segments two lines apart, line starts at the latest
+    // Segment clocks 300 ppm apart and spread, lane 1 16 symbols early or
+    // late at both phase extremes, segments two lines apart, line starts at
+    // the latest
     task automatic crossing_sources(int lead_clocks);
+      real spread_percent;
+      real rates [SEGMENTS];
+      real phases [SEGMENTS];
+      int seed;
+      rates = '{30.0, 33.0, 31.1, 32.3};
+      phases = '{0.0, 0.55, 0.3, 0.8};
+      if (!$value$plusargs("spread_pct=%f", spread_percent))
+        spread_percent = 0.5;
+
+      // Other rates and phases for probes, from a seed
+      if ($value$plusargs("spread_seed=%d", seed))
+        for (int s = 0; s < SEGMENTS; s++) begin
+          rates[s] = 30.0 + 3.0 * real'(mix32(32'(seed * 8 + 2 * s)) % 1001) / 1000.0;
+          phases[s] = real'(mix32(32'(seed * 8 + 2 * s + 1)) % 1000) / 1000.0;
+        end
       default_sources(8);
       for (int s = 0; s < SEGMENTS; s++) begin
+        spread_fraction[s] = spread_percent / 100.0;
+        spread_khz[s] = rates[s];
+        spread_phase[s] = phases[s];
         lane_period_ns[s] = 7.407 * (1.0 + 300.0e-6 * real'(s));
         lane1_skew[s] = (s < 2) ? 16 : -16;
         lane1_phase_ns[s] = (s % 2 == 0) ? 0.05 : lane_period_ns[s] - 0.05;
@@ -708,6 +732,8 @@ package mso_test_pkg;
       reg_write(REG_LOCK_DELAY, lock_delay);
       commit_timing();
       wait_locked_frames(1);
+      locked_watch_mask = 4'hF;
+      locked_watch_value = 4'hF;
       for (int s = 0; s < SEGMENTS; s++)
         check_counts(s, 1);
       for (int frame = 0; frame < 2; frame++) begin
@@ -729,6 +755,11 @@ package mso_test_pkg;
       // A line lost in the lagging segment at the capped LOCK_DELAY
       if (lock_delay >= 12)
         lose_lagging_line();
+
+      for (int s = 0; s < SEGMENTS; s++)
+        $display("NOTE: segment %0d BS to BS %0.2f to %0.2f lane clocks, %0.2f%% spread at %0.1f kHz, %0d lines blank", s,
+                 real'(line_symbols_least[s]) / 4.0, real'(line_symbols_most[s]) / 4.0, 100.0 * spread_fraction[s],
+                 spread_khz[s], unexpected_blanks[s]);
     endtask
 
     // Source lines 2 % longer than the panel's free-run lines
@@ -1857,13 +1888,28 @@ package mso_test_pkg;
 
     // A false BS in the active region of line 2 of a frame in segment 0
     task automatic run_review_false_bs();
-      int frame;
       int position;
-      default_sources(8);
-      bring_up(8, 9, 2600);
-      wait_locked_frames(1);
       if (!$value$plusargs("position=%d", position))
         position = 1000;
+      default_sources(8);
+      false_bs_case(position);
+    endtask
+
+    // The same, 4 lane clocks before the line's next BS
+    task automatic run_review_late_false_bs();
+      int clocks;
+      if (!$value$plusargs("clocks_early=%d", clocks))
+        clocks = 4;
+      default_sources(8);
+      false_bs_case(int'(line_period_ns / symbol_period_ns(0)) - 4 * clocks);
+    endtask
+
+    task automatic false_bs_case(int position);
+      int frame;
+      bring_up(8, 9, 2600);
+      wait_locked_frames(1);
+      $display("NOTE: false BS at symbol %0d of line 2, %0.2f lane clocks before the next BS", position,
+               (line_period_ns / symbol_period_ns(0) - real'(position)) / 4.0);
 
       // False BS
       wait_line(0);
@@ -1876,6 +1922,33 @@ package mso_test_pkg;
 
       // One damaged line stays one damaged line
       check_frames_shown(frame, frame, 0, frame, 2, "after a false BS in line 2 of segment 0");
+    endtask
+
+    // A code error on lane 0 of segment 0 turns the VB-ID of the last
+    // blanking line before line 0 into an active one, since an errored
+    // symbol is taken as 0x00. No active line may be lost for it.
+    task automatic run_review_vbid_code_error();
+      int frame;
+      int vline;
+      if (!$value$plusargs("vline=%d", vline))
+        vline = VBLANK_LINES - 1;
+      default_sources(8);
+      bring_up(8, 9, 2600);
+      wait_locked_frames(1);
+
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      if (!$test$plusargs("trigger_off"))
+        inject(0, frame, vline, 1, 0, INJECT_CODE_ERROR);
+      while (source_frame_at(0, $realtime) <= frame + 1)
+        wait_line_start();
+      wait_line(2);
+      if (code_errors_sent[0][0] != ($test$plusargs("trigger_off") ? 0 : 1))
+        fail($sformatf("the source sent %0d code errors on lane 0 of segment 0", code_errors_sent[0][0]));
+
+      // Every line of that frame and the next as sent
+      check_frames_shown(frame, frame + 1, -1, -1, -1,
+                         $sformatf("after a code error in the VB-ID of blanking line %0d of segment 0", vline));
     endtask
 
     //--------------------------------------------------------------------------

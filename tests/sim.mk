@@ -60,4 +60,4 @@ bench-sim:
 
 # Runs of the second review's open faults, which fail on the RTL
 review-runs:
-	$(call sim_report,env TESTS="review_skipped_line review_lane1_sr review_false_bs" tests/bench/run_bench.sh $(SIM_OUT)/review,review_runs.log,12)
+	$(call sim_report,env TESTS="review_skipped_line review_lane1_sr review_false_bs review_late_false_bs review_vbid_code_error" tests/bench/run_bench.sh $(SIM_OUT)/review,review_runs.log,24)
