@@ -165,6 +165,11 @@ the gap on paths within 1.0 ns of zero slack reaches 0.414 ns, so the present
 0.3 ns does not cover the worst wire-heavy path, and a margin of 0.42 ns would
 be needed for that reading.
 
+The ECO stays on the nominal extraction, since its repair takes one model,
+so the top's setup margin is now 0.42 ns. The hold margin stays 0.1 ns,
+because the measured hold gap is 66 ps on the nominal file. The partition
+keeps 0.1 ns, with more than 1.6 ns of setup slack at sign-off.
+
 What was not checked
 --------------------
 

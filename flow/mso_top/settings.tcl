@@ -79,11 +79,13 @@ set route(slew_margin) 20
 set route(hold_margin) 0.1
 
 # Routed-database repair
-# Sign-off's slow corner read 0.29 ns less slack than the flow on the config
-# to core paths of b232ca6, so the setup margin covers that gap. The clock
+# The repair extracts the wires itself at the kit's nominal capacitance,
+# while sign-off's slow corner takes 12% more. On the release layout of
+# 1f53698 the flow read up to 0.414 ns more setup slack than sign-off on
+# paths within 1 ns of zero, so the setup margin covers that gap. The clock
 # slew limit applies at the sinks at the slow corner, where the flow's 0.24 ns
 # was 0.21 ns at the typical corner in sign-off, against its 0.15 ns.
-set eco(setup_margin) 0.3
+set eco(setup_margin) 0.42
 set eco(slew_margin) 15
 set eco(hold_margin) 0.1
 set eco(clock_slew) 0.15
