@@ -195,16 +195,17 @@ $(BUILD)/mso_top/views/mso_top.lef: $(BUILD)/mso_top/views.stamp
 	$(call view_steps,mso_top)
 
 # Hand-off views of both levels: GDS, abstract, Liberty by mode and corner,
-# netlist, parasitics and constraints
+# netlist, parasitics by corner and constraints by mode and corner
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_top.lef fill
+handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_top.lef fill handoff-sdc \
+  $(foreach level,$(LEVELS),$(call corner_spefs,$(level)))
 	@for level in $(LEVELS); do \
 	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
 	  cp $(BUILD)/$$level/6_filled.gds $$out/$$level.gds; \
 	  cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
 	  cp $(BUILD)/$$level/6_final.v $$out/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $$out/$$level.spef; \
-	  for mode in func shift; do cp $(CONSTRAINTS)/$$level.$$mode.sdc $$out/; done; \
+	  for corner in slow typ fast; do cp $(BUILD)/$$level/6_final_$$corner.spef $$out/$${level}_$$corner.spef; done; \
+	  cp $(call handoff_sdc_files,$$level) $$out/; \
 	  for corner in slow typ fast; do \
 	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/$${level}_func_$$corner.lib; \
 	    cp $(BUILD)/$$level/views/$${level}_shift_$$corner.lib $$out/$${level}_shift_$$corner.lib; \
@@ -212,6 +213,7 @@ handoff: $(BUILD)/mso_segment/views/mso_segment.lef $(BUILD)/mso_top/views/mso_t
 	  (cd $$out && sha1sum * > SHA1SUMS); \
 	  echo "$$level: hand-off views in $$out"; \
 	done
+	@$(MAKE) --no-print-directory handoff-check
 
 # Metal fill of both levels' GDS, which the sign-off reads: the partition
 # fills Metal1 to Metal4, the top every metal outside the partitions' and
@@ -343,3 +345,4 @@ include tests/sim.mk
 include tests/scan/scan.mk
 include scripts/reports.mk
 include scripts/antenna.mk
+include scripts/handoff.mk

@@ -16,7 +16,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls held off
 # Both pins are low in functional use. test_mode sets the clock muxes to the
-# functional clocks and puts the reset synchronizers in circuit.
+# functional clocks and puts the reset synchronizers in circuit. scan_clk
+# then reaches no register, so it has no clock in this mode.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
