@@ -45,10 +45,12 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
+# The constraints' port budgets count from clock arrivals with the wires
+# read, as at sign-off
+read_spef $::build/6_final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::build/views/${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::build/6_final_$corner.spef
 
 write_timing_model -corner $corner -library_name $view $::build/views/$view.lib
 
