@@ -19,7 +19,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
-.PHONY: all synth floorplan place cts route final views handoff fill images counts check-floorplan floorplan-cases check-layout layout-cases signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final views handoff fill images counts counts-placed check-floorplan floorplan-cases check-layout layout-cases signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views fill
@@ -258,9 +258,13 @@ runs/images/%_place.png: $(BUILD)/%/images/3_place.png
 	@mkdir -p runs/images
 	convert $< -resize 800x800 -colors 64 $@
 
-# Cell counts of the synthesized netlists
+# Cell counts of the synthesized netlists, and the cells placed in the
+# final layouts
 counts: synth
 	@for level in $(LEVELS); do tclsh flow/cell_counts.tcl $(BUILD)/$$level/1_synth.v; done
+
+counts-placed: final
+	@for level in $(LEVELS); do tclsh flow/cell_counts.tcl $(BUILD)/$$level/6_final.v; done
 
 # Floorplan and scan targets on each level's placed layout
 check-floorplan: place

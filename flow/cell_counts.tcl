@@ -3,6 +3,9 @@
 set netlist [lindex $argv 0]
 set design [file rootname [file tail [file dirname $netlist]]]
 set classes {
+  fillers sg13g2_fill_*
+  decaps sg13g2_decap_*
+  diodes sg13g2_antenna*
   buffers sg13g2_buf_*
   ties sg13g2_tie*
   inverters sg13g2_inv_*
@@ -19,7 +22,7 @@ set count(logic) 0
 
 set file [open $netlist]
 while {[gets $file line] >= 0} {
-  if {![regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master]} {
+  if {![regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> master]} {
     continue
   }
   set class logic
@@ -37,9 +40,16 @@ set total 0
 foreach class [array names count] {
   incr total $count($class)
 }
-set counted [expr {$total - $count(buffers) - $count(ties) - $count(srams) - $count(partitions)}]
+# Placed cells are the standard cells of a layout, fillers, decaps and
+# antenna diodes aside
+set physical [expr {$count(fillers) + $count(decaps) + $count(diodes)}]
+set placed [expr {$total - $physical - $count(srams) - $count(partitions)}]
+set counted [expr {$placed - $count(buffers) - $count(ties)}]
 puts [format "%-12s cells %6d  without buffers and ties %6d  buffers %5d  ties %5d" \
-  $design $total $counted $count(buffers) $count(ties)]
+  $design $placed $counted $count(buffers) $count(ties)]
+if {$physical} {
+  puts [format "%-12s fillers %d  decaps %d  antenna diodes %d" "" $count(fillers) $count(decaps) $count(diodes)]
+}
 puts [format "%-12s flops %6d  latches %d  clock gates %d  inverters %d  logic %d  SRAMs %d  partitions %d" \
   "" $count(flops) $count(latches) $count(clock_gates) $count(inverters) $count(logic) \
   $count(srams) $count(partitions)]
