@@ -110,13 +110,13 @@ states what the RTL does.
    * - R18
      - A false BS in the active region of a line. It counts as a line start, the line ends short and the count advances, so the later lines of the frame are numbered one high and shown one line late, and one line is dropped.
      - medium
-     - Once line framing is held, a BS or SR more than 8 lane clocks before its expected time ends the line short and is otherwise ignored. It counts no line and leaves the expected time and the period measurement alone. A false BS within the last 8 clocks of a line still costs the two lines after it.
-     - Bench run ``review_false_bs`` (``make review-runs``): passes, and with the false BS at symbols 12 to 2,040 of the line (8 clocks early) in probes. At 2,044 lines 3 and 4 are shown blank as well. Fixed.
+     - Once line framing is held, a BS or SR more than 8 lane clocks before its expected time ends the line short and is otherwise ignored. It counts no line and leaves the expected time and the period measurement alone. A BS or SR from 8 clocks before the expected time to 2 after it starts a line at once, but only the first counts the line. A later one starts the line again under the same number, and the timing takes the last one once the window has passed. Before, a false BS within the last 8 clocks of a line was taken as the start, the real BS then counted as a false one and the next as a miss, and its data could read as a blanking VB-ID and renumber the frame from 0.
+     - Bench runs ``review_false_bs`` and ``review_late_false_bs`` (``make review-runs``): pass, and ``review_late_false_bs`` fails on the RTL before the change (lines 3 to 7 of the frame wrong or blank with the false BS 4 clocks early, line 3 blank at 1 clock). In probes it passed with the false BS 1 to 9 clocks early. The parser's unit testbench puts a false BS 3 to 29 symbols ahead of the BS that ends the last blanking line or an active line, in twelve frames: all 65 lines come with their numbers and bytes, and every line end names the line just delivered. On the RTL before, 49 lines came, most of them misnumbered. The twelve sign-off runs pass. Fixed.
    * - R19
      - Under the 0.5% down-spread the line period swings by 2.6 lane clocks, more than the 2-clock window, so a period learned once would make lines count as missed.
      - low
-     - None needed. The RTL relearns the period whenever two consecutive BS-to-BS times agree, and the interface now says so. In a probe with 0.5% triangular spread at 30 to 33 kHz, 28 cases of 2,000 lines each, no line was missed. The worst error equalled the 2-clock window, so no margin is left, and a 0.75% spread made 62 lines count as missed.
-     - Probe run of the second review (not kept as a test). The window has no margin: open as a risk.
+     - The period was learned in whole clocks and applied one line late, so the error reached two line-to-line changes plus 1.5 clocks of rounding, the whole window. The parser now measures each BS-to-BS time to the symbol and, once line framing is held, expects the next BS one such time after each BS on time. At 0.5% and 33 kHz a BS then lands within 1 clock of its expected time, and the window holds up to about 1.1% of spread (specification, *Line period under spread*).
+     - The parser's unit testbench drives BS-to-BS times of 0.5% triangular spread at 30 and 33 kHz, four phases each: no miss and a worst error of 1 clock (2 clocks on the RTL before). At 1.0% the worst error is 2 clocks with no miss, where the RTL before missed 5 periods in each case, and at 2.0% periods are missed, as they must be. The ``crossing`` run, with 0.5% spread on every lane clock, passes. In probes with other modulation rates and phases it passed at 0.5% for seeds 0 to 8 but seed 6, which fails the same way on the RTL before the change (a blank line and an overflow in segment 3), at 1.0% for seeds 0 to 3 and at 1.25%, and failed at 1.5%. The RTL before failed it at 0.75% and 1.0%. Fixed. Open: a BS lost under spread can cost the next line too, in 1 of 128 probe cases at 0.5% and 33 kHz (18 before).
    * - R20
      - A lost last active line with 7 vertical blanking lines: the segment is ready for it only at the next frame's line 0 header, about (V+1) lines later, past the default ``LINE_TIMEOUT`` of 4,000 clocks, so the panel gives up the source.
      - medium

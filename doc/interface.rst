@@ -218,10 +218,15 @@ fifteen bytes, alike and without errors.
 Line numbers
 ~~~~~~~~~~~~
 
-A segment numbers the active lines of each frame from 0. A blanking VB-ID
-(bit 3 set) sets the count so that the next line period is line 0, and every
-later line period adds one, whether its line arrives whole, damaged or not at
-all. After alignment is lost, line numbering goes on, and lines are
+A segment numbers the active lines of each frame from 0. A line period
+with a blanking VB-ID (bit 0 or bit 3 set) makes the next line period line 0,
+and every other line period adds one, whether its line arrives whole, damaged
+or not at all. A VB-ID with a code or disparity error counts as blanking
+unless a BE follows in the same line period, and so does a control symbol
+other than BS or SR in its place. An errored VB-ID in the vertical
+blanking therefore costs no active line, and an active line with an errored
+VB-ID delivers nothing but keeps its number. An errored VB-ID leaves the
+frame parity as it was. After alignment is lost, line numbering goes on, and lines are
 delivered again from the first active VB-ID after realignment. After a lane reset the descramblers start
 from their seed while the source's scrambler runs on, so data symbols are
 meaningless until the next SR. Each lane's descrambler notes the first SR it
@@ -231,23 +236,38 @@ is set, and a blanking VB-ID has been seen after that. No attribute set is
 stored before then. A reset released between the SRs of the two lanes
 therefore delivers nothing until the next SR.
 
-The segment measures every BS-to-BS time in lane clocks. When two
-consecutive times agree within 2 clocks, the later one becomes the line
-period, so the period follows a spread lane clock. Each BS or SR sets the
-expected time of the next one a line period after itself. Until the period
-is known (from the fourth BS after a lane reset), no missed period is
-counted. When no BS or SR arrives within 2 lane
-clocks of the expected time, it counts a missed line period: the line number
-still advances, and that line delivers nothing. A BS that arrives later, within
-half a period, is taken as the late start of the missed period and only moves
-the expected time. While line framing is held, a BS or SR that arrives more
-than 8 lane clocks before the expected time is taken as a damaged symbol. It
-ends the line short, and it neither counts a line period nor moves the
-expected time or the period measurement. A false BS within the last 8 clocks
-of a line is taken as a line start, and the two lines after the damaged one
-are then lost as well (shown blank) while the numbering recovers. A line whose VB-ID, BE or data is damaged delivers a short
-line, or none, and its number is still counted. Either way the next line keeps
-its right number, so one damaged line stays one damaged line.
+The segment measures every BS-to-BS time to the symbol, from the places of
+the two BS or SR in their lane words. When two consecutive times agree within
+8 symbols, the later one becomes the line period. Until the period is known
+(from the fourth BS after a lane reset), no missed period is counted. A BS or
+SR is on time when it arrives within 2 lane clocks of its expected time.
+Every BS or SR on time makes its own BS-to-BS time the line period, unless a
+missed period lies between it and the BS or SR before, so the period follows
+a spread lane clock from line to line. The next BS or SR is expected one line
+period after the last one taken, or after the expected time of a missed
+period. Before line framing is held, each one taken puts the next one its
+own BS-to-BS time after itself instead, whether or not it came on time,
+unless a missed period lies between it and the one before. When no BS or SR
+arrives within 2 lane clocks of the expected time, it counts a missed line
+period: the line number still advances, and that line delivers nothing. A BS
+that arrives later, within half a period, is taken as the late start of the
+missed period and only moves the expected time.
+
+While line framing is held, a BS or SR that arrives more than 8 lane clocks
+before the expected time is taken as a damaged symbol. It ends the line
+short, and it neither counts a line period nor moves the expected time or the
+period measurement. One that arrives from 8 lane clocks before the expected
+time to 2 after it starts a line at once. The first in that span counts the
+line period and ends the line before. Each later one starts the line again
+under the same number, and the last one is the start taken for the timing. A
+false BS within the last 8 clocks of a line therefore costs only that line,
+and only when the line had not yet delivered its 1,800 bytes. When one came
+in that span, a further one in the next lane clock is ignored like an early
+one, and no missed period is counted.
+
+A line whose VB-ID, BE or data is damaged delivers a short line, or none, and
+its number is still counted. Either way the next line keeps its right number,
+so one damaged line stays one damaged line.
 
 Lock
 ~~~~

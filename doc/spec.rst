@@ -176,6 +176,35 @@ line 3 of a frame lost in the lagging segment. The leading segment could
 still be 2 clocks further ahead at a ``LOCK_DELAY`` of 12 and 6 at 8 without
 an overflow, the same as with no line lost.
 
+Line period under spread
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source times its lines in its own pixel clock, about 3.85 us a line,
+while the segment counts the time from one BS to the next in lane clocks,
+which carry the 0.5% triangular down-spread at 30 to 33 kHz. A line is 519
+lane clocks (2,077 symbols) at 135 MHz. The lane clock falls by 0.5% over
+half a modulation cycle, 15.2 us at 33 kHz, so the BS-to-BS time swings by
+2.6 clocks, and from one line to the next it changes by at most 519 x 0.005
+x 3.85 / 15.2 = 0.66 clocks, or 2.6 symbols.
+
+The parser measures each BS-to-BS time to the symbol, from where the two BS
+fall in their words, and once line framing is held it expects the next BS
+one such time after a BS that came on time. The expected time is then off
+by one line-to-line change plus less than 2 symbols, since the source sends
+every BS on a whole symbol. That is 4 symbols at most, so a BS lands within
+1 lane clock of its expected clock against the window of 2 (review row
+R19). A BS 8 symbols from its expected time is still within 2 clocks, so the
+window holds for changes of up to 6 symbols a line: about 1.1% of spread at
+33 kHz, or 0.5% up to 75 kHz. A period in whole clocks, learned one line
+late as before, was off by two line-to-line changes plus up to 1.5 clocks
+from the BS places in their words, and used up the whole window at 0.5%.
+
+After a lost BS the next is expected two periods on, with the period of the
+line before, so the error grows to three line-to-line changes (2.0 clocks)
+plus rounding. At the worst phase of the spread the next BS can then come 3
+clocks late, which costs that line too and drops line framing. A probe at
+0.5% and 33 kHz saw this for 1 of 128 lost BS, against 18 before the change.
+
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

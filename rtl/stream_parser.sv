@@ -3,8 +3,8 @@
 // in one clock (line period, VB-ID, main stream attributes, BE and the fill of
 // each transfer unit), and its verdict applies to both lanes. The next stage
 // holds each line to its 1,800 bytes and packs the kept bytes of each lane to
-// the low byte positions. The line period is learned from consecutive BS
-// symbols, and a BS more than 2 clocks late counts as a missed line period.
+// the low byte positions. The line period is tracked to the symbol from one BS
+// to the next, and a BS more than 2 clocks late counts as a missed line period.
 module stream_parser (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -50,7 +50,7 @@ module stream_parser (
   typedef enum logic [1:0] {
     NUMBER_HOLD,
     NUMBER_NEXT,
-    NUMBER_BLANK
+    NUMBER_FIRST
   } number_step_t;
 
   // Classified symbols
@@ -84,6 +84,11 @@ module stream_parser (
   logic                          parity_next;
   logic [mso_pkg::LINE_BITS-1:0] line_count;
   logic                          count_valid;
+  logic                          count_valid_next;
+  logic                          line_blank;
+  logic                          line_blank_next;
+  logic                          vbid_damaged;
+  logic                          vbid_damaged_next;
   logic                          lane0_seeded;
   logic                          lane0_seeded_next;
   logic                          descrambled;
@@ -110,28 +115,49 @@ module stream_parser (
   logic                          attribute_clk;
 
   // Line period
+  logic                          framed;
   logic                          start_word;
   logic                          false_start;
+  logic                          window_start;
+  logic                          take;
   logic [3:0]                    line_starts;
+  logic [1:0]                    start_index;
   logic                          late_window;
   logic                          miss_due;
-  logic [11:0]                   half_period;
   logic [11:0]                   since_start;
   logic                          start_seen;
   logic                          measure_pending;
-  logic [11:0]                   measured;
-  logic [11:0]                   last_measured;
+  logic                          measure_on_time;
+  logic [13:0]                   measured;
+  logic [13:0]                   last_measured;
   logic                          last_valid;
-  logic signed [12:0]            measure_difference;
+  logic signed [14:0]            measure_difference;
   logic                          period_valid;
   logic                          armed;
-  logic signed [12:0]            reload_start;
-  logic signed [12:0]            reload_miss;
+  logic [13:0]                   period;
+  logic [1:0]                    phase;
+  logic [1:0]                    previous_index;
   logic signed [12:0]            countdown;
   logic                          on_time;
   logic                          missed;
   logic                          previous_on_time;
   logic                          previous_missed;
+  logic                          candidate_valid;
+  logic [3:0]                    candidate_wait;
+  logic [1:0]                    candidate_index;
+  logic                          candidate_on_time;
+  logic                          timed_start;
+  logic [3:0]                    timed_wait;
+  logic [1:0]                    timed_index;
+  logic                          timed_on_time;
+  logic                          timed_tracked;
+  logic [11:0]                   timed_since;
+  logic [13:0]                   timed_length;
+  logic signed [3:0]             index_step;
+  logic signed [12:0]            track_reload;
+  logic [1:0]                    phase_tracked;
+  logic signed [14:0]            period_offset;
+  logic signed [14:0]            period_sum;
 
   // Kept bytes
   logic [3:0]                    keep_next;
@@ -202,6 +228,7 @@ module stream_parser (
     logic       filling;
     logic       collecting;
     logic [3:0] collected;
+    logic       counted;
     header_position_next = header_position;
     open = line_open && aligned_word;
     active_next = active;
@@ -220,6 +247,10 @@ module stream_parser (
     header_parity_next = parity;
     lane0_seeded_next = lane0_seeded;
     descrambled = lane0_seeded && lane1_step_word;
+    count_valid_next = count_valid;
+    line_blank_next = line_blank;
+    vbid_damaged_next = vbid_damaged;
+    counted = candidate_valid;
     for (int i = 0; i < 4; i++) begin
       // The descramblers restart from their seed at a lane reset, so data
       // symbols mean nothing until an SR has reached both of them. Lane 1's
@@ -227,30 +258,42 @@ module stream_parser (
       // it can lag lane 0's by a few symbols before the deskew has aligned.
       if (is_sr[i]) lane0_seeded_next = 1'b1;
       descrambled = lane0_seeded_next && lane1_step_word;
+      // Count and end of the line before
+      // A blanking line, or one whose VB-ID was lost and that had no BE,
+      // makes the next line number 0 and gets no end. Only a blanking VB-ID
+      // after an SR sets the count valid. A start that follows the counted
+      // one in the same window only begins the line again.
       if (line_starts[i]) begin
+        if (!counted) begin
+          number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
+          line_ending_next = !line_blank_next && !vbid_damaged_next;
+          if (line_blank_next) count_valid_next = 1'b1;
+          counted = 1'b1;
+        end
         header_position_next = 2'd1;
         open = 1'b0;
         active_next = 1'b0;
         filling = 1'b0;
         ss_seen_next = 1'b0;
         collecting = 1'b0;
-        number_step = NUMBER_NEXT;
-        line_ending_next = 1'b1;
+        line_blank_next = 1'b0;
+        vbid_damaged_next = 1'b0;
       end else if (header_position_next != 2'd0) begin
         // VB-ID, Mvid and Maud
-        // A line opens only once a blanking VB-ID after an SR has set the
-        // line count since reset, and a blanking line makes the next line
-        // number 0.
+        // A line opens only once the line count is valid. An errored VB-ID
+        // leaves the frame parity as it was.
         if (header_position_next == 2'd1) begin
-          open = vbid_active[i] && aligned_word && count_valid;
-          parity_next = vbid_parity[i];
-          if (vbid_blank[i] && descrambled) number_step = NUMBER_BLANK;
+          open = vbid_active[i] && aligned_word && count_valid_next;
+          if (vbid_active[i] || vbid_blank[i]) parity_next = vbid_parity[i];
+          line_blank_next = vbid_blank[i] && descrambled;
+          vbid_damaged_next = !vbid_active[i] && !vbid_blank[i];
         end
         header_position_next = header_position_next + 2'd1;
       end else begin
         // Active region, which a false start ends short
         if (false_start && is_start[i]) open = 1'b0;
         keep_next[i] = is_data[i] && open && active_next && !filling;
+        if (is_be[i]) vbid_damaged_next = 1'b0;
         if (is_be[i] && open) begin
           if (!active_next) begin
             header_next = 1'b1;
@@ -288,7 +331,10 @@ module stream_parser (
       open = 1'b0;
       active_next = 1'b0;
       filling = 1'b0;
-      number_step = NUMBER_NEXT;
+      number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
+      if (line_blank_next) count_valid_next = 1'b1;
+      line_blank_next = 1'b0;
+      vbid_damaged_next = 1'b0;
     end
 
     line_open_next = open;
@@ -306,6 +352,8 @@ module stream_parser (
       parity <= 1'b0;
       line_count <= '0;
       count_valid <= 1'b0;
+      line_blank <= 1'b0;
+      vbid_damaged <= 1'b0;
       lane0_seeded <= 1'b0;
       ss_seen <= 1'b0;
       attribute_open <= 1'b0;
@@ -329,10 +377,12 @@ module stream_parser (
       parity <= parity_next;
       case (number_step)
         NUMBER_NEXT: line_count <= line_count + 1'b1;
-        NUMBER_BLANK: line_count <= '1;
+        NUMBER_FIRST: line_count <= '0;
         default: ;
       endcase
-      if (number_step == NUMBER_BLANK) count_valid <= 1'b1;
+      count_valid <= count_valid_next;
+      line_blank <= line_blank_next;
+      vbid_damaged <= vbid_damaged_next;
       lane0_seeded <= lane0_seeded_next;
       ss_seen <= ss_seen_next;
       attribute_open <= attribute_open_next;
@@ -354,7 +404,7 @@ module stream_parser (
   // Line ends
   // A counted line start ends the line before it, which may have come short
   // or not at all. The end is marked two clocks on, beside that line's last
-  // bytes, and only for an active line number while the lanes are aligned.
+  // bytes, and only for an active line while the lanes are aligned.
   // A missed line period marks no end, so that the top still times out on a
   // segment whose link has stopped.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -364,7 +414,7 @@ module stream_parser (
       end_number <= '0;
       end_parity <= 1'b0;
     end else begin
-      line_ending <= line_ending_next && aligned_word && count_valid && line_count != '1;
+      line_ending <= line_ending_next && aligned_word && count_valid;
       line_end <= line_ending;
       if (line_ending_next) begin
         end_number <= line_count;
@@ -435,77 +485,161 @@ module stream_parser (
     end
   end
 
-  // Line period in clocks between start words, learned from two that agree
+  // Line period and the expected start
+  // The period is kept in symbols, measured between the starts' own places
+  // in their words, so that the expected time follows a spread lane clock to
+  // the symbol rather than to the clock. Every start on time sets the period,
+  // unless a miss came between it and the start before. The next start is
+  // expected one just-measured period later after a start on time once
+  // framing is locked, and after every start before that. After any other
+  // start, and after a miss, the period in force is used. Two
+  // consecutive periods that agree within 8 symbols also set it, which is how
+  // it is first learned.
+  //
   // A start in the clock of a miss, or in the half period after it, is the
   // late start of the missed line period. It only moves the expected time,
   // because that line was already counted and delivers nothing.
+  //
   // Once framing is locked, a start more than EARLY_LIMIT clocks early is a
   // corrupted symbol. It ends the line short, but it neither counts a line
-  // nor moves the expected time, so the later lines keep their numbers.
-  assign false_start = framing_locked && armed && !late_window && countdown > EARLY_LIMIT;
-  assign start_word = |is_start && !false_start;
+  // nor moves the expected time, so the later lines keep their numbers. A
+  // start from EARLY_LIMIT clocks before the expected time to 2 clocks after
+  // it begins a line at once, but the timing waits until the window has
+  // passed and takes the last such start. So a false BS just ahead of the
+  // real one costs no line: the real one begins the line again under the
+  // same number.
+  always_comb begin
+    start_index = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (is_start[i]) start_index = 2'(i);
+    end
+  end
+
+  assign framed = framing_locked && armed && !late_window;
+  assign take = miss_due && candidate_valid;
+  assign missed = armed && miss_due && !candidate_valid;
+  assign false_start = framed && (countdown > EARLY_LIMIT || take);
+  assign window_start = |is_start && framed && countdown >= -13'sd2 && countdown <= EARLY_LIMIT;
+  assign start_word = |is_start && !(framed && (take || countdown >= -13'sd2));
   assign line_starts = (late_window || missed || false_start) ? 4'b0000 : is_start;
   assign on_time = armed && countdown >= -13'sd2 && countdown <= 13'sd2;
-  assign missed = armed && miss_due;
   assign measure_difference = $signed({1'b0, measured}) - $signed({1'b0, last_measured});
+
+  // Start taken by the timing, now or at the end of the window
+  assign timed_start = start_word || take;
+  assign timed_wait = take ? candidate_wait : 4'd0;
+  assign timed_index = take ? candidate_index : start_index;
+  assign timed_on_time = take ? candidate_on_time : on_time;
+  assign timed_tracked = (!take || candidate_on_time) && !missed && !previous_missed;
+  assign timed_since = since_start - 12'(timed_wait);
+  assign index_step = $signed({2'b00, timed_index}) - $signed({2'b00, previous_index});
+  assign timed_length = {timed_since, 2'b00} + 14'(index_step);
+
+  // Reloads
+  // Both are a single adder on a small offset: the tracked one adds to the
+  // clocks since the previous start, the other to the period in symbols. The
+  // choice between them comes from registers alone, so that no compare on
+  // the countdown stands ahead of an adder: a take uses the tracked one when
+  // it was on time, and any other start unless it is the late start of a
+  // miss. Once framed, every start but a late one comes as a take.
+  always_comb begin
+    logic signed [3:0] twice;
+    logic signed [6:0] offset;
+    twice = $signed({2'b00, timed_index}) + index_step;
+    offset = 7'(twice >>> 2) - 7'sd1 - $signed({2'b00, timed_wait, 1'b0});
+    track_reload = $signed({1'b0, since_start}) + 13'(offset);
+    phase_tracked = twice[1:0];
+  end
+
+  assign period_offset = (take || |is_start)
+                         ? $signed({13'b0, timed_index}) - 15'sd4 - $signed({9'b0, timed_wait, 2'b00})
+                         : $signed({13'b0, phase}) - 15'sd16;
+  assign period_sum = $signed({1'b0, period}) + period_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_start <= '0;
       start_seen <= 1'b0;
       measure_pending <= 1'b0;
+      measure_on_time <= 1'b0;
       measured <= '0;
       last_measured <= '0;
       last_valid <= 1'b0;
       period_valid <= 1'b0;
+      period <= '0;
+      previous_index <= '0;
       armed <= 1'b0;
-      reload_start <= '0;
-      reload_miss <= '0;
-      half_period <= '0;
+      phase <= '0;
       countdown <= '0;
       miss_due <= 1'b0;
       late_window <= 1'b0;
+      candidate_valid <= 1'b0;
+      candidate_wait <= '0;
+      candidate_index <= '0;
+      candidate_on_time <= 1'b0;
       previous_on_time <= 1'b0;
       previous_missed <= 1'b0;
       framing_locked <= 1'b0;
     end else begin
       // Measure
-      if (start_word) since_start <= 12'd1;
+      if (timed_start) since_start <= 12'(timed_wait) + 12'd1;
       else if (since_start != PERIOD_LIMIT) since_start <= since_start + 12'd1;
-      start_seen <= start_seen || start_word;
-      measure_pending <= start_word && start_seen && since_start != PERIOD_LIMIT;
-      if (start_word) measured <= since_start;
+      start_seen <= start_seen || timed_start;
+      measure_pending <= timed_start && start_seen && since_start != PERIOD_LIMIT;
+      if (timed_start) begin
+        measured <= timed_length;
+        measure_on_time <= timed_on_time && !previous_missed;
+        previous_index <= timed_index;
+      end
 
-      // Learn
+      // Track
       if (measure_pending) begin
-        if (last_valid && measure_difference >= -13'sd2 && measure_difference <= 13'sd2) begin
+        if (last_valid && measure_difference >= -15'sd8 && measure_difference <= 15'sd8) begin
           period_valid <= 1'b1;
-          reload_start <= $signed({1'b0, measured}) - 13'sd1;
-          reload_miss <= $signed({1'b0, measured}) - 13'sd4;
-          half_period <= {1'b0, measured[11:1]};
+          period <= measured;
         end
+        if (measure_on_time) period <= measured;
         last_measured <= measured;
         last_valid <= 1'b1;
       end
 
+      // Window
+      // The take comes in the clock that would have counted a miss, 3 clocks
+      // after the expected time
+      if (window_start) begin
+        candidate_valid <= 1'b1;
+        candidate_wait <= countdown[3:0] + 4'd3;
+        candidate_index <= start_index;
+        candidate_on_time <= on_time;
+      end else if (take) begin
+        candidate_valid <= 1'b0;
+      end
+
       // Expected start
-      if (start_word) begin
+      if (timed_start) begin
         armed <= period_valid;
-        countdown <= reload_start;
+        if (timed_tracked) begin
+          countdown <= track_reload;
+          phase <= phase_tracked;
+        end else begin
+          countdown <= period_sum[14:2];
+          phase <= period_sum[1:0];
+        end
       end else if (missed) begin
-        countdown <= reload_miss;
+        countdown <= period_sum[14:2];
+        phase <= period_sum[1:0];
       end else begin
         countdown <= countdown - 13'sd1;
       end
       miss_due <= !start_word && !missed && countdown == -13'sd2;
-      if (start_word || countdown == $signed({1'b0, half_period})) late_window <= 1'b0;
+      if (timed_start || countdown == $signed({2'b00, period[13:3]})) late_window <= 1'b0;
       else if (missed) late_window <= 1'b1;
 
       // Lock after two starts on time in a row, lost after two misses in a row
-      if (start_word || missed) begin
-        previous_on_time <= start_word && on_time;
+      if (timed_start || missed) begin
+        previous_on_time <= timed_start && timed_on_time;
         previous_missed <= missed;
-        if (start_word && on_time && previous_on_time) framing_locked <= 1'b1;
+        if (timed_start && timed_on_time && previous_on_time) framing_locked <= 1'b1;
         if (missed && previous_missed) framing_locked <= 1'b0;
       end
     end

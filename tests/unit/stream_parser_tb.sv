@@ -1,7 +1,8 @@
 // Unit test of stream_parser, fed through two lane_decoders and two
 // lane_descramblers from a source of framed, scrambled and encoded lines,
-// for headers, line numbers, bytes, attributes and framing lock, with faults,
-// false BS symbols and lane 1 out of step after a reset
+// for headers, line numbers, line ends, bytes, attributes and framing lock,
+// with faults, false BS symbols, lane 1 out of step after a reset and line
+// periods under spread
 `timescale 1ns / 1ps
 
 module stream_parser_tb;
@@ -28,6 +29,9 @@ module stream_parser_tb;
   logic        line_start;
   logic [11:0] line_number;
   logic        frame_parity;
+  logic        line_end;
+  logic [11:0] end_number;
+  logic        end_parity;
   logic        msa_valid;
   logic        msa_update;
   logic [23:0] mvid;
@@ -86,6 +90,9 @@ module stream_parser_tb;
     .line_start    (line_start),
     .line_number   (line_number),
     .frame_parity  (frame_parity),
+    .line_end      (line_end),
+    .end_number    (end_number),
+    .end_parity    (end_parity),
     .msa_valid     (msa_valid),
     .msa_update    (msa_update),
     .mvid          (mvid),
@@ -189,7 +196,8 @@ module stream_parser_tb;
 
   // Line period builder
   typedef enum {FAULT_NONE, FAULT_BS, FAULT_LATE, FAULT_VBID, FAULT_BE, FAULT_ALIGN, FAULT_SHORT, FAULT_DATA, FAULT_MSA,
-                FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL, FAULT_FALSE_BS} fault_t;
+                FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL, FAULT_FALSE_BS,
+                FAULT_LATE_FALSE_BS, FAULT_EARLY} fault_t;
 
   logic [9:0] build0 [$];
   logic [9:0] build1 [$];
@@ -211,6 +219,8 @@ module stream_parser_tb;
   int pushed = 0;
   int false_position = 0;
   int false_positions [4] = '{0, 0, 0, 0};
+  int late_false_symbols = 0;
+  int early_symbols = 0;
   int active_index = 0;
   logic [7:0] attributes [15];
   logic [7:0] committed [15];
@@ -218,9 +228,11 @@ module stream_parser_tb;
   bit attributes_pending = 1'b0;
 
   // A line of PERIOD symbols and EXTRA blank symbols after it, with GAP
-  // symbols of blanking ahead of BE (random when negative)
+  // symbols of blanking ahead of BE (random when negative). Transfer units
+  // carry 64 data symbols or UNIT_LEAST to 62.
   task automatic build_line(input bit blank, input bit start_sr, input bit with_msa, input fault_t fault,
-                            input int extra = 0, input int gap = -1, input int period = LINE_SYMBOLS);
+                            input int extra = 0, input int gap = -1, input int period = LINE_SYMBOLS,
+                            input int unit_least = 52);
     int position;
     int sent;
     int limit;
@@ -250,7 +262,7 @@ module stream_parser_tb;
           if (fault == FAULT_MSA_LONG && i == 11) put({2'b00, attributes[i]}, {2'b00, attributes[i]});
         end
         put_control(8'hFD, 1'b0);
-        if (fault == FAULT_NONE) begin
+        if (fault == FAULT_NONE || fault == FAULT_VBID) begin
           updates_expected++;
           attributes_pending = 1'b1;
           committed = attributes;
@@ -270,7 +282,7 @@ module stream_parser_tb;
       sent = 0;
       while (sent < limit) begin
         int data;
-        data = ($urandom_range(0, 3) == 0) ? 64 : $urandom_range(52, 62);
+        data = ($urandom_range(0, 3) == 0) ? 64 : $urandom_range(unit_least, 62);
         if (data > limit - sent) data = limit - sent;
         for (int i = 0; i < data; i++) begin
           byte b0;
@@ -306,11 +318,16 @@ module stream_parser_tb;
       active_index++;
     end
 
-    // Rest of the period, fill after a short line and else blanking
+    // Rest of the period, fill after a short line and else blanking, which
+    // may hold a false BS LATE_FALSE_SYMBOLS ahead of the next line
     position = build0.size();
     if (position > period) $fatal(1, "line of %0d symbols does not fit", position);
     if (fault == FAULT_SHORT) begin
       for (int i = position; i < period; i++) put({2'b00, 8'h00}, {2'b00, 8'h00});
+    end else if (fault == FAULT_LATE_FALSE_BS) begin
+      put_blank(period - position - late_false_symbols);
+      put_control(8'hBC, 1'b0);
+      put_blank(late_false_symbols - 1);
     end else begin
       put_blank(period - position);
     end
@@ -327,9 +344,48 @@ module stream_parser_tb;
     attributes[14] = 8'h00;
   endtask
 
+  // Line lengths under a triangular down-spread of the lane clock
+  // The source's line time is fixed in its own pixel time, so a line holds
+  // the symbols that the spread clock sends in that time, and each BS goes
+  // out at the first symbol at or after its line's start.
+  localparam real SYMBOL_RATE = 540.0e6;
+  localparam real LINE_TIME = 1.0 / (120.0 * 2166.0);
+
+  bit  spread_on = 1'b0;
+  real spread = 0.0;
+  real spread_rate = 30.0e3;
+  real spread_phase = 0.0;
+  int  spread_line = 0;
+
+  // Time integral of a triangle from 0 to 1 and back over one cycle
+  function automatic real triangle_area(input real cycles);
+    real whole;
+    real part;
+    whole = $floor(cycles);
+    part = cycles - whole;
+    return 0.5 * whole + ((part < 0.5) ? part * part : 2.0 * part - part * part - 0.5);
+  endfunction
+
+  function automatic longint symbols_sent(input int line);
+    real seconds;
+    real lost;
+    seconds = line * LINE_TIME;
+    lost = spread * (triangle_area(spread_rate * seconds + spread_phase) - triangle_area(spread_phase)) / spread_rate;
+    return longint'($ceil(SYMBOL_RATE * (seconds - lost)));
+  endfunction
+
+  function automatic int line_period();
+    int period;
+    if (!spread_on) return LINE_SYMBOLS;
+    period = int'(symbols_sent(spread_line + 1) - symbols_sent(spread_line));
+    spread_line++;
+    return period;
+  endfunction
+
   // One frame of blanking lines, one of them with the attributes, and active
-  // lines. A late line comes 4 clocks after its time, and a misaligned one
-  // starts with an SR. With NEW_PARITY the parity changes at the first active line,
+  // lines. A late line comes 4 clocks after its time, an early one
+  // EARLY_SYMBOLS before it, with the later lines on its new time, and a
+  // misaligned one starts with an SR. With NEW_PARITY the parity changes at the first active line,
   // which follows SHIFT more symbols of blanking and has its BE right after
   // Maud.
   task automatic build_frame(input fault_t fault, input int fault_line, input bit sr_every_line,
@@ -347,7 +403,9 @@ module stream_parser_tb;
       if (new_parity && l == BLANK_LINES - 1) extra = shift;
       if (new_parity && l == BLANK_LINES) frame_parity_bit ^= 1;
       build_line(blank, sr_every_line || l == 0 || line_fault == FAULT_ALIGN, l == 1, line_fault, extra,
-                 (new_parity && l == BLANK_LINES) ? 0 : -1);
+                 (new_parity && l == BLANK_LINES) ? 0 : -1,
+                 line_period() - ((fault == FAULT_EARLY && l == fault_line - 1) ? early_symbols : 0),
+                 spread_on ? 60 : 52);
     end
   endtask
 
@@ -358,7 +416,7 @@ module stream_parser_tb;
     logic [39:0] word0;
     logic [39:0] word1;
     if (source0.size() < 4) begin
-      build_line(1'b1, 1'b0, 1'b0, FAULT_NONE);
+      build_line(1'b1, 1'b0, 1'b0, FAULT_NONE, 0, -1, line_period());
       idle = 1'b1;
     end
     for (int i = 0; i < 4; i++) begin
@@ -498,6 +556,59 @@ module stream_parser_tb;
     end
   end
 
+  // Line ends in the steps that lose no line: each must name the line whose
+  // header came last, and each header but the first must follow the end of
+  // the line before
+  bit check_ends = 1'b0;
+  int last_number = -1;
+  bit last_parity = 1'b0;
+  bit ended = 1'b0;
+  bit header_seen = 1'b0;
+  int stray_ends = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && line_end && check_ends) begin
+      if (ended || int'(end_number) != last_number || end_parity != last_parity) begin
+        stray_ends++;
+        $display("end of line %0d parity %0d after the header of line %0d parity %0d%s", end_number, end_parity,
+                 last_number, last_parity, ended ? ", which had ended" : "");
+      end
+      ended = 1'b1;
+    end
+    if (rst_n && line_start) begin
+      if (check_ends && header_seen && !ended) begin
+        stray_ends++;
+        $display("header of line %0d parity %0d with no end of line %0d parity %0d before it", line_number,
+                 frame_parity, last_number, last_parity);
+      end
+      header_seen = check_ends;
+      last_number = int'(line_number);
+      last_parity = frame_parity;
+      ended = 1'b0;
+    end
+  end
+
+  task automatic check_stray_ends(input string step);
+    if (stray_ends != 0) begin
+      errors++;
+      $display("%s: %0d line ends out of place or missing", step, stray_ends);
+    end
+    stray_ends = 0;
+  endtask
+
+  // Missed line periods, and the worst distance in clocks of a start from
+  // its expected time
+  int misses = 0;
+  int worst_error = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.missed) misses++;
+    if (rst_n && dut.armed && |dut.is_start) begin
+      if (dut.countdown > worst_error) worst_error = dut.countdown;
+      if (-dut.countdown > worst_error) worst_error = -dut.countdown;
+    end
+  end
+
   // Framing lock over a stretch of time
   int locked_clocks = 0;
   int unlocked_clocks = 0;
@@ -506,6 +617,54 @@ module stream_parser_tb;
     if (framing_locked) locked_clocks++;
     else unlocked_clocks++;
   end
+
+  // Six frames at one spread after a lane reset, the last four checked. A
+  // missed period loses its line, so lines are compared only where none
+  // may be missed. ERROR_LIMIT bounds the distance of a start from its
+  // expected time.
+  task automatic spread_case(input real fraction, input real rate, input real phase, input bit misses_expected,
+                             input int error_limit);
+    string step;
+    step = $sformatf("spread %.1f%% at %0.0f kHz from phase %.2f", 100.0 * fraction, rate / 1.0e3, phase);
+    wait_sent();
+    spread_on = 1'b1;
+    spread = fraction;
+    spread_rate = rate;
+    spread_phase = phase;
+    spread_line = 0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    build_frame(FAULT_NONE, -1, 1'b1);
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    clear_lines();
+    misses = 0;
+    worst_error = 0;
+    unlocked_clocks = 0;
+    stray_ends = 0;
+    check_ends = !misses_expected;
+    repeat (4) build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_ends = 1'b0;
+    $display("%s: %0d periods missed, worst error %0d clocks", step, misses, worst_error);
+    if (misses_expected) begin
+      if (misses == 0) begin
+        errors++;
+        $display("%s: no period missed, expected some", step);
+      end
+      clear_lines();
+    end else begin
+      if (misses != 0 || unlocked_clocks != 0 || worst_error > error_limit) begin
+        errors++;
+        $display("%s: %0d periods missed, framing unlocked for %0d clocks, a start %0d clocks off, expected at most %0d",
+                 step, misses, unlocked_clocks, worst_error, error_limit);
+      end
+      compare_lines(step);
+      check_stray_ends(step);
+    end
+  endtask
 
   initial begin
     repeat (3) @(posedge clk);
@@ -630,6 +789,51 @@ module stream_parser_tb;
       $display("framing lock lost on false BS symbols");
     end
 
+    // A false BS in the last 8 clocks of a line, in the window or ahead of
+    // it, at the end of the last blanking line and of each active line.
+    // Each line is whole by then, so every line must come with its number.
+    check_ends = 1'b1;
+    stray_ends = 0;
+    for (int k = 0; k < 12; k++) begin
+      late_false_symbols = 3 + 5 * (k % 6) + k / 6;
+      build_frame(FAULT_LATE_FALSE_BS, BLANK_LINES - 1 + k % (ACTIVE_LINES + 1), 1'b0);
+    end
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("late false BS");
+    compare_lines("late false BS");
+    check_stray_ends("late false BS");
+    if (unlocked_clocks != 0) begin
+      errors++;
+      $display("framing lock lost on late false BS symbols");
+    end
+
+    // A source whose line starts move 3 to 8 clocks earlier, which costs no
+    // line and keeps the lock
+    for (int k = 0; k < 6; k++) begin
+      early_symbols = 12 + 4 * k - k % 4;
+      build_frame(FAULT_EARLY, BLANK_LINES + k % ACTIVE_LINES, 1'b0);
+    end
+    misses = 0;
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    compare_lines("early lines");
+    check_stray_ends("early lines");
+    if (unlocked_clocks != 0 || misses != 0) begin
+      errors++;
+      $display("early lines: %0d periods missed, framing unlocked for %0d clocks", misses, unlocked_clocks);
+    end
+
+    // A code error on the VB-ID of each blanking line in turn, which costs
+    // no active line
+    for (int l = 0; l < BLANK_LINES; l++) build_frame(FAULT_VBID, l, 1'b0);
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("blanking VB-ID");
+    compare_lines("blanking VB-ID");
+    check_stray_ends("blanking VB-ID");
+    check_ends = 1'b0;
+
     // Lane 1 out of step after a reset. Lane 0 takes every SR, and with SRs
     // on every line the blanking VB-IDs come at every word position, but no
     // line and no attribute set may be taken until lane 1 is in step.
@@ -674,6 +878,23 @@ module stream_parser_tb;
     wait_sent();
     check_attributes("reset");
     compare_lines("reset");
+
+    // Line periods under a triangular down-spread, at the specified 0.5% and
+    // at 1.0% at several phases of the modulation, with no period missed and
+    // each start within 1 clock of its expected time at 0.5%. At 2.0%
+    // periods must be missed, which shows that the case can fail.
+    spread_case(0.005, 30.0e3, 0.0, 1'b0, 1);
+    spread_case(0.005, 30.0e3, 0.25, 1'b0, 1);
+    spread_case(0.005, 30.0e3, 0.5, 1'b0, 1);
+    spread_case(0.005, 30.0e3, 0.75, 1'b0, 1);
+    spread_case(0.005, 33.0e3, 0.0, 1'b0, 1);
+    spread_case(0.005, 33.0e3, 0.25, 1'b0, 1);
+    spread_case(0.005, 33.0e3, 0.5, 1'b0, 1);
+    spread_case(0.005, 33.0e3, 0.75, 1'b0, 1);
+    spread_case(0.010, 33.0e3, 0.1, 1'b0, 2);
+    spread_case(0.010, 33.0e3, 0.6, 1'b0, 2);
+    spread_case(0.020, 33.0e3, 0.3, 1'b1, 0);
+    spread_on = 1'b0;
 
     $display("attribute updates %0d", updates_seen);
     if (errors == 0) $display("PASS");
