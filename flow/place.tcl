@@ -23,6 +23,22 @@ if {[info exists place(reset_tree_minimum)]} {
   }
 }
 set held [get_nets $held]
+
+# Rows under the top's partitions hold only the lane ports' buffers
+# Logic that the placer puts there sends its wires along the narrow strip
+# under the partitions, which then runs out of tracks after repair. The rows
+# are closed while the placer runs, and each lane port's buffer is then set
+# below its pin.
+set lane_rows {}
+set blockages {}
+foreach row [[db_block] getRows] {
+  if {[string match ROW_SOUTH_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend lane_rows $row
+    lappend blockages [odb::dbBlockage_create [db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 set_dont_touch $held
 global_placement -timing_driven -density $place(density)
 unset_dont_touch $held
@@ -49,6 +65,29 @@ connect_supplies
 
 # Placement with the chains, then repair
 global_placement -incremental -timing_driven -density $place(density)
+
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+if {[llength $lane_rows]} {
+  set row_y [tcl::mathfunc::min {*}[lmap row $lane_rows { [$row getBBox] yMin }]]
+  set moved 0
+  foreach bterm [[db_block] getBTerms] {
+    if {![string match rx* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin_x [[$bterm getBBox] xCenter]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $row_y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved lane port buffers set below their pins"
+}
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(slew_margin)
 repair_timing -setup -setup_margin $place(setup_margin)
