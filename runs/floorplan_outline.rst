@@ -122,6 +122,51 @@ partition channels, which the router cannot close. The die area goal would
 need about 125,000 um2 less, roughly 74 um of width or 33 um of height, and
 no trial found either without losing the global route.
 
+Routing the top with the new stream parser
+------------------------------------------
+
+The stream parser of a691d98 grew the partition by two sites (439.20 um
+wide), and the top, with the released floorplan and flow, no longer routed.
+The placer had put top flops that capture the partitions' outputs
+(``entry_pair``, ``segment_status_data``) and the RAMs' write registers in
+the three rows under the partitions, which are there for the lane ports'
+buffers. Their wires ran along the strip under the partitions, 112 of their
+pins were over the slew limit after the clock trees, and the repair after the
+global route overflowed the strip. Two changes that touch the symptom failed
+the same way, and closing the rows to the placer fixed it: the rows are now
+blocked while the placer runs, and each lane port's buffer is then set below
+its pin (``flow/place.tcl``). The blockage of attempt 8 covered only the
+first placement, so the incremental one filled the rows again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top of a691d98
+     - Slew misses after clock trees
+     - Global route, first pass
+     - After repair
+     - Detailed route
+   * - released flow
+     - not kept
+     - 7% above 115%, worst 140%
+     - 614 setup endpoints to repair, fails with 150%
+     - not run
+   * - clock-tree repair with 0.5 ns setup margin
+     - 112
+     - 6%, 143%
+     - fails with 160% under the partitions
+     - not run
+   * - placement density 0.60
+     - not kept
+     - 6%, 144%
+     - fails with 168% under the partitions
+     - not run
+   * - lane rows closed to the placer (committed)
+     - 0
+     - 6%, 136%
+     - 5%, 131%
+     - 0 violations
+
 Not tried: more routing layers (the limits cap signal routing at Metal5), a
 different arrangement of the RAM clusters (the plan fixes them), and
 partitions that route their own east-going buses.
