@@ -11,7 +11,11 @@ and the specification in hand, whose cases were then run against the RTL
 (record *Second review of the later changes*). R16 to R18 were faults of
 the RTL, fixed after that review (record *Fixes of the second review's
 faults*), and R19 to R23 were gaps in the specification's text, which now
-states what the RTL does.
+states what the RTL does. Runs added later found more in two of them: the
+line period of R19 had no margin under the down-spread, and a false BS
+within the last 8 clocks of a line (R18) or a code error on a blanking
+VB-ID cost more than the damaged line. The stream parser of commit a691d98
+fixes all three.
 
 .. list-table::
    :header-rows: 1
