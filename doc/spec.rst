@@ -465,7 +465,7 @@ keep their single-cycle timing.
 Floorplan
 ---------
 
-The die is about 3.7 mm by 1.7 mm with its long south edge on the strip.
+The die is about 3.8 mm by 1.7 mm with its long south edge on the strip.
 
 .. code-block:: text
 
@@ -479,7 +479,7 @@ The die is about 3.7 mm by 1.7 mm with its long south edge on the strip.
    south:  A0 A1    A2 A3    B0 B1    B2 B3       so0       so1       so2       so3
 
 The partitions form a row along the south edge of the west half, each over
-its own lane pins, 0.436 mm by 1.650 mm, with channels of at most 40 um.
+its own lane pins, 0.439 mm by 1.650 mm, with channels of at most 40 um.
 Inside a partition the lane units sit along the south edge, so that the lane
 trees stay small, the elastic buffer sits in the middle, and the core side at
 the north end. Its core-side pins are on its east edge at one height for all
@@ -498,7 +498,7 @@ pins. The vertical channel between the partitions and the clusters holds the
 timing generator, the aligner, the register file and the AXI front end below
 their north pins, and carries the core clock trunk.
 
-These widths leave the top at about 45% utilization rather than 62%,
+These widths leave the top at about 46% utilization rather than 62%,
 because the top holds about 11,900 cells, buffers and ties aside, where
 the plan expected 22,000, and
 the die cannot shrink below the RAMs and partitions. A cluster's logic takes
@@ -511,6 +511,22 @@ and leave partition 0's outputs over their load limit. The first trial
 missed setup, and two builds did not finish routing: one with 64.32 um
 cluster channels stopped with router markers, and one with 67.2 um cluster
 channels and rows between the partitions failed the global route.
+
+The sign-off limits set a goal of 6,245,000 um2 of die area for the top,
+the outline at 62% utilization. Nine later attempts of five kinds
+(partitions shaped to the RAM stacks' height, channels sized from their
+cells, output registers moved into the channels' south ends, trimmed strips
+and a smaller margin ring) reached 6,139,800 to 6,310,300 um2, but none
+passed the global route (record *Floorplan attempts: the top's outline
+against its die-area goal*). The top routes vertically only in its
+channels, the cluster channels have no vertical tracks to spare, and a
+shorter die overflows the strip under the partitions, which carries part of
+the west-to-east traffic. The floorplan above therefore stays, about 2%
+over the goal.
+
+The three rows under each partition hold only the lane ports' buffers. The
+placer keeps logic out of them, because wires from logic placed there once
+ran along that strip and overflowed it.
 
 South pins follow the strip, west to east: link A lanes 0 to 3, link B lanes
 0 to 3, then scanout ports 0 to 3. Each lane's clock pin sits in the middle of
