@@ -198,10 +198,12 @@ close $report
 # Config tree
 # Buffers behind the config clock mux bring its registers to the core tree's
 # mean insertion, so that the handshake registers of both clocks stay in
-# skew. Behind the mux they serve the shift clock as well.
+# skew. Behind the mux they serve the shift clock as well. The mean here is
+# the top's own core registers'; the partitions' registers, four fifths of
+# the block's, sit earlier, so the config tree aims an offset below it.
 set root_net [[mux_output_net cfg_clk] getName]
 set added 0
-while {[mean_insertion core_clk] - [mean_insertion cfg_clk] > $clock(balance_tolerance)} {
+while {[mean_insertion core_clk] - [mean_insertion cfg_clk] - $clock(balance_offset) > $clock(balance_tolerance)} {
   if {$added >= $clock(balance_limit)} {
     error "clock: the config tree is still [mean_insertion cfg_clk] ns against [mean_insertion core_clk] ns"
   }
