@@ -278,3 +278,61 @@ The bench's twelve runs took 35.8 s and 36.7 s of wall time summed over the
 runs (partition and top), on the shared machine. The own checks' figures
 (flat timing, clock trees, Gray buses) equal those of the run on 81c1861.
 Not checked in this run: the kit's extra DRC rules, as above.
+
+The run on a884237
+------------------
+
+This run was the first after the parser change of a691d98, the timing views
+of each corner, the hand-off constraints and the closed lane-buffer rows. It
+ran without ``--release``, since the top's die-area goal is listed as open,
+and it shared the machine with CI for about 30 minutes. It stopped after
+the top's sign-off run, 3,816 s from the start, so the project's own checks
+did not run.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL mso_top (not signed off): 27 passed; failed: clocks, record; open: goals; not applicable: lock, frozen, rebuilt, faults
+   fail port_skew/shift/slow_1p08V_125C_rcmax/scan_clk: 1.2952 ns (at most 1.2), u_axi_slave.axi_bresp[0]$_DFFE_PP0P_/CLK at 3.94, mean 2.645; 70 of 350 port registers over
+   fail excepted_endpoints: 210, recorded as 186 (within 0.02)
+   fail wire_length_um: 4.0083e+06, recorded as 3.8302e+06 (within 7.66e+04)
+   die_area_um2 fail 6.3775e+06 (at most 6.245e+06)
+
+The port skew came from the config tree. The clock stage balances it to the
+mean insertion of the top's own core registers, which the new placement made
+about 0.7 ns later than before, while the partitions' registers, four fifths
+of the block's, sit earlier. CI on the same commit failed on the same cause
+in the flat clock report (spread of config and core registers 1.200 ns
+against 0.8 ns). Commit bdfb6c0 aims the config tree 0.6 ns below the top's
+core mean. On its rebuilt top the sign-off's ``parasitics``, ``slack`` and
+``clocks`` checks pass (setup +0.602 ns, hold +0.054 ns) and the flat clock
+report gives a spread of 0.469 ns. The record check failed because the
+layout had changed; it needs a record run of the rebuilt top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, hold slack (ns)
+     - +1.606, +0.071
+     - +0.499, +0.070
+   * - Coverage, lines and branches
+     - 99.4%, 97.4%
+     - 99.4%, 97.8%
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 27 of 30, 16 of 20
+   * - Bench, summed wall time
+     - 39.8 s
+     - 41.3 s
+   * - Power, IR drop
+     - 33.37 mW, 0.090%
+     - 181.9 mW, 0.225%
+   * - Die (um)
+     - 439.20 x 1650.00
+     - 3782.88 x 1685.88
+   * - Cells, buffers and ties aside
+     - 15,735
+     - 12,628

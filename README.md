@@ -13,147 +13,142 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of commit db480ab, which the release run rebuilt bit for bit.
+the layout of commit db480ab; the layout of the present head differs from it
+in detail, not in arrangement.
 
-## Targets and results
+## State of this head
 
-The figures come from the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 1f53698, which built
-both levels from the RTL in 4,059 s and gave SIGNOFF PASS at both (record
-*Release run from a clean checkout*, section *The run on 1f53698*). The
-RTL, constraints and flow are those of commit db480ab; later commits add
-the stricter antenna check and change documents and records, and the
-release run rebuilt db480ab's final netlists bit for bit. CI passed on
-1f53698 in 1,561 s and on 042c9f5 in 1,659 s. The bench times are from the release run on 81c1861,
-on a less loaded machine (35.8 s and 36.7 s on 1f53698, beside CI).
-`runs/` has the table of runs and a record of each.
+The figures below come from the release run of commit a884237, `make
+signoff` on a clean checkout with an empty HOME (record *Release run from a
+clean checkout*, section *The run on a884237*). The partition passed the
+sign-off command. The top failed two of its checks, and `make` stopped
+before the project's own checks:
+
+* `clocks`: the shift-mode skew of the port registers was 1.295 ns against
+  1.2 ns, because the config tree had been balanced to the top's own core
+  registers, which sit later than the partitions'. Commit bdfb6c0 aims the
+  config tree 0.6 ns below them. On the rebuilt layout the sign-off's
+  `clocks`, `slack` and `parasitics` checks pass (setup +0.602 ns, hold
+  +0.054 ns), and the flat spread of config and core registers is 0.469 ns
+  against 0.8 ns (it was 1.200 ns, which also failed CI on a884237).
+* `record`: the wire length and the count of excepted endpoints moved by more
+  than the recorded tolerance, since the layout changed. A record run of the
+  rebuilt top is needed before the next release run.
+
+The die-area goal of the top is open and listed (below). No release run has
+been made of bdfb6c0 or later, and no release is tagged yet. CI passed on
+1862408 in 1,467 s and failed on a884237 at the flat reports for the reason
+above.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 34.7 s | pass in 31.9 s | sign-off `bench` |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (clocks, record), goals open | whole `signoff run` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 39.8 s | pass in 41.3 s | sign-off `bench`, machine shared with CI |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.633 ns | +0.390 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.057 ns | +0.069 ns | sign-off `slack` |
-| Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` |
-| Line and branch coverage | at least 90% | 99.5%, 98.3% | 99.4%, 98.3% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
-| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.467 ns, 0.647 ns across both levels | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.105 ns, 0.138 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.381 ns, 0.745 ns | | `make gray-report` |
-| Flat setup and hold, three modes, both corners | at least 0 | +0.390 ns, +0.069 ns | | `make flat-timing` |
-| Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
-| Control outputs known after reset | none unknown | RTL pass, netlists fail (open) | | `make xcheck`, `xcheck-netlist` |
-| Die outline (um) | about 2:1 | 438.24 x 1650.00 | 3778.56 x 1685.88 | final DEF |
-| Core outline (um) | | 428.64 x 1632.96 | 3759.36 x 1663.20 (6.253 mm2) | final DEF |
-| Utilization at placement | 68%, 62% | 70.9% | 46.1% (open) | `check_floorplan` |
-| Partition channels | at most 40 um | | 20.2 um | `check_floorplan` |
-| Static IR drop | 1.0%, 2.0% | 0.098% | 0.156% | sign-off `ir` |
-| Power on the workload, typical corner | | 32.75 mW | 179.3 mW with the partitions | sign-off `power` |
-| Antenna ratios of the merged GDS, stricter deck | no finding | none | none, partitions and RAMs included | `make antenna-strict` |
-| DRC and LVS of the filled GDS | clean | clean, density judged at the top | clean, with density | sign-off `drc`, `lvs` |
-| Cells, buffers and ties aside | about 23,000 and 22,000 | 15,601 | 12,628 | sign-off `size` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.606 ns | +0.499 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.070 ns | sign-off `slack` |
+| Equivalence of the routed netlists to the RTL | proved | proved | proved | sign-off `equiv` and `rtl` |
+| Line and branch coverage | at least 90% | 99.4%, 97.4% | 99.4%, 97.8% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
+| Static IR drop | 1.0%, 2.0% | 0.090% | 0.225% | sign-off `ir` |
+| Power on the workload, typical corner | | 33.37 mW | 181.9 mW with the partitions | sign-off `power` |
+| Die outline (um) | about 2:1 | 439.20 x 1650.00 | 3782.88 x 1685.88 | final DEF |
+| Die area | 753,000 and 6,245,000 um2 | 724,680 um2 | 6,377,482 um2 (open) | sign-off `goals` |
+| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 15,735 | 12,628 | sign-off `size` |
+| DRC and LVS of the filled GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 
-The block holds 75,032 cells, buffers and ties aside (four partitions and
-the top). The top is timed with the partition's timing views, so its slack
-leaves out paths inside the partitions, which the partition's own figures
-and `make flat-timing` cover.
+The block holds 75,568 cells of logic, buffers and ties aside (four
+partitions and the top). The top is timed with the partition's timing views,
+so its slack leaves out paths inside the partitions, which the partition's
+own figures and `make flat-timing` cover. The placed cell counts, which the
+requirements' size item counts, come from `make counts-placed` and are
+given with the next release run.
 
 ## What is closed and what is open
 
-Both levels pass the sign-off command in the release run on 1f53698, as they
-did in the release runs of 81c1861, be6c97b, 8268c6f, bc55752, c50ad93 and d739256.
-The design is not yet signed off as a whole, because `make signoff` also
-runs the project's own checks, and the four-state reset check on the
-netlists fails.
-
-The RTL was frozen at commit f5d1a44. Two changes have followed, each from a
-failing run: since commit 89ed052 the stream parser delivers no line after a
-lane reset until the source's next SR (record *Lines after a lane reset in
-mid-frame*), and since commits f763d4c and a0001a0 the three faults of the
-second review are fixed (record *Fixes of the second review's faults*).
-Commit f9c3254 added an assertion to the register file, which synthesis does
-not read. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit f5d1a44. Three changes have followed, each from
+a failing run: since commit 89ed052 the stream parser delivers no line after
+a lane reset until the source's next SR (record *Lines after a lane reset in
+mid-frame*); since commits f763d4c and a0001a0 the three faults of the
+second review are fixed (record *Fixes of the second review's faults*); and
+since commit a691d98 the parser tracks the line period to the symbol, takes
+the last line start in its window and counts a damaged blanking VB-ID as
+blanking (review rows R18 and R19).
 
 Closed:
 
 * the specification, interface, review table and integration notes
-* the full RTL at 30 elastic-buffer entries, the reference model and the
-  testbench, which also runs in full in the project's simulator (`make
-  bench-sim`)
-* the second review's faults R16 to R18: a line lost in the lagging segment
-  no longer makes the leading one overflow, no line is delivered before both
-  lanes' descramblers have taken an SR, and a false BS in the active region
-  no longer shifts the frame. Their review runs pass (`make review-runs`),
-  and each case is also part of one of the twelve sign-off runs
-* the constraints of both levels in both modes, with the register reads
-  timed as a four-clock multicycle that an assertion in the register file
-  checks
-* the flow from synthesis to filled GDS at both levels, and the hand-off
-  views, with buffer trees for `scan_en` and, at the top, the core reset
-* every check of the sign-off command at both levels
-* the project's flat timing, clock, Gray-bus, scan shift, layout, antenna
-  and RTL four-state checks, and the floorplan check except the top's utilization,
-  each with bad cases that it must fail on
-* the unit testbenches (`make unit`), which catch every mutant that survives
-  the top-level bench
+* the full RTL, the reference model and the testbench, which also runs in
+  full in the project's simulator (`make bench-sim`); the crossing run
+  carries 0.5% triangular down-spread at 30 to 33 kHz on every lane clock
+* the line period under that spread: the worst tracking error is 1 lane
+  clock against the 2-clock window, and the window holds to about 1.1%
+  spread (specification, *Line period under spread*)
+* a false BS within a line's last 8 lane clocks, and a code error on a
+  blanking VB-ID, now cost the damaged line alone (`make review-runs`)
+* the four-state reset check on both final netlists with the segment
+  sources' stream on the lanes (`make xcheck-netlist`, in CI); lock is
+  reached and lines are shown, and no control output is unknown after reset
+* the constraints of both levels in both modes, and stand-alone hand-off
+  constraints of each level, mode and corner, read back by `make handoff`
+  with the hand-off views (record *Hand-off constraints*)
+* timing views of each corner from that corner's own extraction, which agree
+  with flat timing within 4 ps at the top's ports (record *Timing views by
+  corner*), and the top's ECO margin set from the measured gap between the
+  flow's extraction and the sign-off's (record *Parasitics of the flow
+  against the sign-off's*)
+* `scan_en` timed flat in the capture analysis at both corners (record
+  *Scan enable in the flat capture analysis*), and the lane input hold
+  window derived again from the built lane trees
+* the `cells` limit, a ceiling at twice each level's estimate by the
+  specification's size section, with the counts compared with the estimates
+  in the sizing record
+* the project's flat timing, clock, Gray-bus, scan shift, layout, antenna,
+  floorplan and four-state checks, each with bad cases that it must fail on
 
 Open:
 
-* **Top utilization**, 46.1% at placement against 62%. The top holds about
-  12,600 cells where the plan expected 22,000, and the RAM clusters and
-  partitions fix the outline. Three trials with narrower channels reached
-  53% to 57% but failed on the RAMs' well spacing, a load limit, setup or
-  the global route (record *Floorplan trial: narrower cluster channels*).
-  The corrected planned size of the block is about 75,000 cells (record
-  *Sizing run: ELASTIC_ENTRIES*).
-* **Cell limits.** The locked limits plan 46,000 and 44,000 cells for the
-  partition and the top, twice the 23,000 and 22,000 of the requirements'
-  size item, and the sign-off size check allows up to 69,000 and 66,000
-  (row `limits/cells`).
-* **Four-state reset check on the netlists.** With the lane data unknown for
-  the whole run, `sts_locked` becomes unknown, and the scanout strobes follow
-  at the end of the first free-run frame. Lock depends on what the lanes
-  carry, and the RTL's decoder hides the unknown by taking its default. The
-  check passes on the RTL (record *Four-state reset check and elastic-buffer
-  depths*).
-* **Mutants.** Eight of the sign-off draws survive the top-level bench,
-  within the mutant bars: partition mutants 8, 20, 22 and 97 and top
-  mutants 11, 13, 30 and 95, of which 22 and 30 act on one symbol position
-  of the parser's word. Their unit checks do not count in the sign-off
-  figures (records *Surviving mutants and their tests* and *Fixes of the
-  second review's faults*). The top-level bench corrupts no RAM word, so the
-  line reader's parity check is tested only by its unit bench.
-* **Second review risks.** The line period's 2-clock window has no margin
-  left under the 0.5% down-spread (R19). A false BS within the last 8 lane
-  clocks of a line still costs the two lines after it, and a code error that
-  turns a blanking VB-ID into an active one can make a segment show line 0
-  blank; no run has that case.
-* **Scan enable timing.** No sign-off mode times changes of `scan_en`; it
-  settles about 11 ns after the port at the slow corner.
-* **Lane clock trees** of the lane 0 clocks reach 1.88 to 2.11 ns at the
-  slow corner, within the 2.7 ns limit but up to 0.11 ns above the planned
-  1.2 to 2.0 ns.
-* **`LOCK_DELAY`** is capped at 12 clocks, below the planned 16, to keep two
-  lines of skew with reduced blanking (record *Crossing run: overflow at the
-  longest lock delay*).
-* **Placed top.** The placement report shows recovery misses of up to
-  4.0 ns on the test-mode reset bypass, which the clock tree stage's repair
-  fixes.
+* **Top sign-off.** `clocks` and `record` failed in the release run on
+  a884237, as above. The clock fix is in bdfb6c0 and checked on the rebuilt
+  layout by the sign-off's own `clocks` and `slack` checks; the whole run,
+  the record run and CI on it are still to come.
+* **Die area of the top**, 6,377,482 um2 against the goal of 6,245,000 um2,
+  2.1% over (row `mso_top:goals:die_area_um2`). Nine floorplan attempts of
+  five kinds reached the goal's area at placement, but none passed the
+  global route (record *Floorplan attempts: the top's outline against its
+  die-area goal*).
+* **Top utilization**, 46% at placement against 62% (row
+  `floorplan/mso_top/utilization`). The one attempt that reached 62% failed
+  the global route.
+* **Four-state check with unknown lanes.** `make
+  xcheck-netlist-unknown-lanes`, the netlists with the lane data unknown for
+  the whole run, fails because lock follows the lane data, as the
+  specification says it must (row `xcheck-netlist-unknown-lanes`). It stays
+  in as a listed miss; `make xcheck-netlist` is the reset check. That check
+  covers the power-up reset alone, and it showed that `sts_freerun` resets
+  low for three core clocks while `STATUS.FREERUN_ACTIVE` resets high.
+* **Mutants.** Six draws survive in the partition and seven at the top,
+  within the bars
+  (partition 8, 22, 23, 25, 98, 102; top 11, 13, 29, 95, 97, 101, 108). The
+  parser survivors fail the parser's unit bench, which the sign-off figures
+  do not count. The top-level bench corrupts no RAM word, so the line
+  reader's parity check is tested only by its unit bench.
+* **Spread margins.** A BS lost under spread can cost the next line as well
+  (about 1 in 128 in unit runs), and with `LOCK_DELAY` at 12 two of 32
+  other spread draws of the crossing run overflowed one line of segment 3
+  (they passed at 11).
 * **Layout flow limits.** The top's flow times its shift mode with the
-  partition's functional views, the partition's views come from one
-  extraction at every corner, and the flow's extraction read up to 0.43 ns
-  more slack than sign-off's on long wires at the top, which the top's ECO
-  covers with a 0.3 ns margin.
+  partition's functional views; its ECO takes the partitions 20% earlier
+  for hold to cover that. The ECO repairs on the nominal extraction with a
+  0.42 ns setup margin for the measured gap. The lane 0 trees reach 2.13 ns
+  at the slow corner, under the 2.41 ns that the lane input window allows.
+* **Bench time.** The top's sign-off bench took 41.3 s in the release run,
+  on a machine shared with CI, against a target of 40 s (38.0 s alone).
 * **Metal fill** comes from our own script (`make fill`), since the kit's
   fills nothing outside a seal ring (record *Metal density of the final
   GDS*).
-* **Process.** The reference model and the top-level bench were committed
-  after the RTL, not before it, and the turned RAMs' pin access was first
-  tested by the full top route, with no one-cluster trial ahead of it.
 
 ## Repository
 
@@ -161,10 +156,10 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `mso_pkg.sv` holds the sizing parameter |
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model |
-| `tests/` | unit testbenches, the four-state, scan, depth and bench runners, and the bad cases of every own check (`tests/cases/`) |
+| `tests/` | unit testbenches, the four-state, scan, depth and bench runners, and the bad cases of every own check |
 | `constraints/` | SDC of each level and mode (`func`, `shift`) and of the flat runs |
 | `flow/` | the layout flow: a Tcl library with setup, floorplan, clock and ECO files per level |
-| `scripts/` | the project's own checks and reports |
+| `scripts/` | the project's own checks, reports and the hand-off constraints |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | the design descriptions that the sign-off command reads |
@@ -186,16 +181,18 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, mutants and coverage checks at both levels,
 the flow through detailed routing at both levels, the route gate against
 `signoff/pending`, the layout and floorplan checks, `signoff run --early` on
-each placed level, the equivalence check of the routed netlists, and the
-project's simulation runs, flat reports and bad cases, the antenna check's
-bad cases included. `.ci/run` passed on a fresh clone of commit 1f53698 with
-an empty HOME in 1,561 s on 8 threads, sharing the machine with the release
-run, and on 042c9f5 in 1,659 s.
+each placed level, the equivalence check of the routed netlists, the
+four-state reset check on the final netlists, and the project's simulation
+runs, flat reports and bad cases.
 
 `make` builds every level to GDS with the partition's views and the
-pictures, `make handoff` collects the hand-off views (GDS, LEF, Liberty by
-mode and corner, netlist, SPEF, SDC) under `build/handoff/`, and `make
-signoff` runs the whole sign-off of the partition and then the top and the
-project's own checks on the same layouts. A check that fails while
-`signoff/pending` lists it is reported as open. `build/` may be a link to a
-folder outside the checkout; every result is rebuilt from committed files.
+pictures. `make handoff` collects the hand-off views under `build/handoff/`:
+GDS, LEF, netlist, parasitics of each corner, Liberty by mode and corner, and
+for each mode and corner a stand-alone SDC whose port budgets are resolved
+from the committed constraints; it reads each SDC back with the hand-off
+views and the kit and fails on any error, unmatched name or unconstrained
+port (`make handoff-cases` shows it failing). `make signoff` runs the whole
+sign-off of the partition and then the top and the project's own checks on
+the same layouts. A check that fails while `signoff/pending` lists it is
+reported as open. `build/` may be a link to a folder outside the checkout;
+every result is rebuilt from committed files.
