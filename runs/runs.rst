@@ -424,6 +424,67 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
 
+   * - floorplan_outline
+     - 47316f9
+     - top
+     - nine floorplan attempts against the die-area goal, each to the global route: none passes
+     - -
+     - -
+     - -
+     - 6% to 12% above 115% (all failed)
+     - -
+     - 3.704 to 3.894 x 1.603 to 1.686
+   * - xcheck_netlist
+     - 1f53698
+     - both
+     - four-state reset check on the final netlists with the sources' stream: pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - scan_enable
+     - 1f53698
+     - both, flat
+     - ``scan_en`` in the flat capture analysis: setup 0.984, hold 0.355 at worst
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - views_by_corner, parasitic_correlation
+     - 1f53698
+     - both
+     - views from each corner's extraction, port arcs within 4 ps of flat; flow against sign-off gap 0.414 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - handoff_constraints
+     - 1f53698
+     - both
+     - stand-alone constraints of 12 level, mode and corner sets: agree with sign-off within 0.05 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release a884237
+     - a691d98
+     - both
+     - whole sign-off: partition PASS, top FAIL (clocks, record), die-area goal open
+     - +0.499 (top), +1.606 (partition)
+     - 0
+     - +0.070 (top), +0.071 (partition)
+     - -
+     - 0
+     - 3.783 x 1.686
+
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
 full flow at the frozen plan*, *Sign-off trial on the first routed layouts*,
@@ -447,3 +508,9 @@ review of the later changes* the review of rows R16 to R23, and *Fixes of the
 second review's faults* the fixes of R16 to R18 and the layout changes that
 their sign-off runs called for. *Stricter antenna check of the filled GDS*
 gives the antenna run on the merged GDS of both levels and its bad cases.
+*Floorplan attempts: the top's outline against its die-area goal* gives the
+floorplan attempts, *Four-state reset check with the sources' stream* the
+netlist reset check, *Scan enable in the flat capture analysis* the timing
+of ``scan_en``, *Timing views by corner* and *Parasitics of the flow against
+the sign-off's* the views and the correlation of extractions, and
+*Hand-off constraints* the stand-alone constraints.
