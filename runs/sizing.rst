@@ -42,3 +42,37 @@ the top, with the 16 SRAMs. No logic was added to reach the old figure.
 The 24-entry counts come from the flow's synthesis before the change, the 6-
 and 30-entry counts from separate runs of the same synthesis script on copies
 of the RTL with the package edited, in the same session.
+
+Counts of the release build
+---------------------------
+
+The sign-off's ``cells`` limit of each level is a ceiling at twice its
+estimate (specification, *Sizing parameter*), so the comparison with the
+estimates stands here. The counts below come from the build of commit
+708944c that the release run judged: logic from the synthesized netlists
+(``make counts``), placed cells from the final netlists (``make
+counts-placed``, fillers and antenna diodes aside, buffers, ties and clock
+trees counted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate, logic
+     - Logic, buffers and ties aside
+     - Placed
+   * - partition
+     - 23,000 (corrected 15,500)
+     - 15,735
+     - 21,570
+   * - top
+     - 22,000 (corrected 12,000)
+     - 12,628
+     - 24,126
+   * - block (4 partitions and the top)
+     - 114,000 (corrected 74,000)
+     - 75,568
+     - 110,406
+
+The top's placed count holds 3,314 tie cells and 6,559 buffers, the
+partition's 2 and 4,686.
