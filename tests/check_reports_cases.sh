@@ -116,7 +116,7 @@ if ! awk -v net="$lane_root" -v resistance=1000 -v capacitance=1000 -f $scale "$
       > "$work/slow_lane_root.spef" \
     || ! awk -v net="$core_root" -v resistance=1000 -v capacitance=1000 -f $scale "$FLAT_TOP_SPEF" \
       > "$work/slow_core_root.spef" \
-    || ! awk -v net="$lane_leaf" -v resistance=500 -f $scale "$FLAT_SEGMENT_SPEF" \
+    || ! awk -v net="$lane_leaf" -v resistance=2000 -f $scale "$FLAT_SEGMENT_SPEF" \
       > "$work/slow_lane_leaf.spef"; then
   echo "check_reports_cases: the slow clock nets could not be made"
   exit 1
@@ -169,7 +169,8 @@ optional="core skew, flops and RAMs"
 clock_misses slow_core_root "core insertion, latest sink" "spread of config and core flops together"
 optional=""
 fails slow_lane_leaf clock_report "clock figures over their limits" FLAT_SEGMENT_SPEF="$work/slow_lane_leaf.spef"
-clock_misses slow_lane_leaf "rxa_l1_clk skew" "rxa_l3_clk skew" "rxb_l1_clk skew" "rxb_l3_clk skew"
+clock_misses slow_lane_leaf "rxa_l1_clk insertion, latest sink" "rxa_l1_clk skew" "rxa_l3_clk insertion, latest sink" "rxa_l3_clk skew" \
+  "rxb_l1_clk insertion, latest sink" "rxb_l1_clk skew" "rxb_l3_clk insertion, latest sink" "rxb_l3_clk skew"
 
 # Gray report
 # The delay cells' nets are in no SPEF, four in each partition, so the limit
