@@ -336,3 +336,119 @@ layout had changed; it needs a record run of the rebuilt top.
    * - Cells, buffers and ties aside
      - 15,735
      - 12,628
+
+Release 1.0
+-----------
+
+Release 1.0 carries the RTL, constraints and flow of commit 708944c. The
+release run cloned 708944c into an empty folder, built both levels and the
+hand-off views with ``make all handoff check-floorplan`` (1,197 s, 8
+threads, empty HOME), and then, in the same checkout brought to 82f2a88,
+ran ``make signoff``. The commits between change only ``signoff/pending``
+and a record, so no stage was rebuilt. A record run of the top made from
+this build before the sign-off lacked the partition's report (its power
+read 48.2 mW and its levels check failed), so its figures were not kept,
+and the top's recorded figures stay open. The run shared the machine with
+CI.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN mso_top (not signed off): 28 passed; open: goals, record; not applicable: lock, frozen, rebuilt, faults
+   die_area_um2 fail 6.3775e+06 (at most 6.245e+06)
+   excepted_endpoints fail 206, recorded as 186 (within 0.02)
+   setup_slack_ns fail 0.6024, recorded as 0.38992 (within 0.154)
+   wire_length_um fail 4.0744e+06, recorded as 3.8302e+06 (within 7.66e+04)
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist passed
+   signoff: xcheck-netlist-unknown-lanes failed, open in signoff/pending
+   signoff: xcheck-netlist-cases passed
+   signoff: flat-reports passed
+   signoff: review-runs passed
+   capture  slow   setup     -0.608      -0.608        1  known miss
+
+The flat reports pass with the capture-mode setup of ``scan_en`` listed as
+a known miss. The final netlists have SHA-1 c2c9ff944ed0 (partition) and
+716ba9545781 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, hold slack (ns)
+     - +1.606, +0.071
+     - +0.602, +0.054
+   * - Coverage, lines and branches
+     - 99.4%, 97.4%
+     - 99.4%, 97.8%
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 27 of 30, 16 of 20
+   * - Bench, summed wall time
+     - 41.8 s
+     - 32.6 s
+   * - Power, IR drop
+     - 33.37 mW, 0.090%
+     - 181.7 mW, 0.219%
+   * - Die (um)
+     - 439.20 x 1650.00
+     - 3782.88 x 1685.88
+   * - Cells, logic and placed
+     - 15,735 and 21,570
+     - 12,628 and 24,126
+
+Flat reports: setup +0.604 ns and hold +0.044 ns over the functional and
+shift modes at both corners; core insertion 2.806 ns with 0.616 ns of skew;
+config and core registers within 0.395 ns; lane insertion 2.199 ns with
+0.118 ns of skew; Gray buses within 0.578 ns of spread and 1.084 ns of
+delay.
+
+The hand-off views of ``build/handoff/`` and the first 12 digits of their
+SHA-1 follow. ``make handoff`` read each of the 12 constraint files back
+with the hand-off views and passed.
+
+.. code-block:: text
+
+   ed61ca310084  mso_segment/mso_segment.func.fast.sdc
+   e035aff98c5c  mso_segment/mso_segment.func.slow.sdc
+   3a60219dd1f0  mso_segment/mso_segment.func.typ.sdc
+   0a6a828fb101  mso_segment/mso_segment.gds
+   b0a3fc40ef86  mso_segment/mso_segment.lef
+   896db323f0d8  mso_segment/mso_segment.shift.fast.sdc
+   25fc3bf25017  mso_segment/mso_segment.shift.slow.sdc
+   a0b04ec50c7c  mso_segment/mso_segment.shift.typ.sdc
+   c2c9ff944ed0  mso_segment/mso_segment.v
+   997f86f02c8d  mso_segment/mso_segment_fast.spef
+   fec515670d6d  mso_segment/mso_segment_func_fast.lib
+   07ed377bd6c3  mso_segment/mso_segment_func_slow.lib
+   534e834aeeb8  mso_segment/mso_segment_func_typ.lib
+   abfd916075fd  mso_segment/mso_segment_shift_fast.lib
+   24d9d72b347e  mso_segment/mso_segment_shift_slow.lib
+   b0f0374ffe31  mso_segment/mso_segment_shift_typ.lib
+   f22fefe7fc5c  mso_segment/mso_segment_slow.spef
+   c54974c669c1  mso_segment/mso_segment_typ.spef
+   6a71f866b65f  mso_top/mso_top.func.fast.sdc
+   d3ed59e1ab1c  mso_top/mso_top.func.slow.sdc
+   03186ac268d9  mso_top/mso_top.func.typ.sdc
+   cabcb6b2b683  mso_top/mso_top.gds
+   1a7a6c11d91a  mso_top/mso_top.lef
+   83fc48a59cc6  mso_top/mso_top.shift.fast.sdc
+   536171b692aa  mso_top/mso_top.shift.slow.sdc
+   81b11bc6b75e  mso_top/mso_top.shift.typ.sdc
+   716ba9545781  mso_top/mso_top.v
+   be0c31e64bcc  mso_top/mso_top_fast.spef
+   3028172affa0  mso_top/mso_top_func_fast.lib
+   d884668c08cd  mso_top/mso_top_func_slow.lib
+   d0e6f48cd08d  mso_top/mso_top_func_typ.lib
+   84e7fd7fe16f  mso_top/mso_top_shift_fast.lib
+   783ca76049b7  mso_top/mso_top_shift_slow.lib
+   b66539c77b5e  mso_top/mso_top_shift_typ.lib
+   ccd6e0a615e0  mso_top/mso_top_slow.spef
+   27da2aff146d  mso_top/mso_top_typ.spef
+
+The stricter antenna check of the partition read 31 rules and found
+nothing; the top's result and the run's end follow below when they came.

@@ -16,55 +16,64 @@ The picture is the routed top from `make doc/images/mso_top.png`, made from
 the layout of commit db480ab; the layout of the present head differs from it
 in detail, not in arrangement.
 
-## State of this head
+## Release 1.0
 
-The figures below come from the release run of commit a884237, `make
-signoff` on a clean checkout with an empty HOME (record *Release run from a
-clean checkout*, section *The run on a884237*). The partition passed the
-sign-off command. The top failed two of its checks, and `make` stopped
-before the project's own checks:
+Release 1.0 is the last commit on main, with the RTL, constraints and flow of
+commit 708944c. Its figures come from the release run, `make signoff` on a
+clean checkout of 708944c with an empty HOME, which built both levels and
+the hand-off views; before the sign-off runs the checkout was brought to
+82f2a88, whose changes touch only `signoff/pending` and a record (record
+*Release run from a clean checkout*, section *Release 1.0*). The run ended
+with every own check passed or listed:
 
-* `clocks`: the shift-mode skew of the port registers was 1.295 ns against
-  1.2 ns, because the config tree had been balanced to the top's own core
-  registers, which sit later than the partitions'. Commit bdfb6c0 aims the
-  config tree 0.6 ns below them. On the rebuilt layout the sign-off's
-  `clocks`, `slack` and `parasitics` checks pass (setup +0.602 ns, hold
-  +0.054 ns), and the flat spread of config and core registers is 0.469 ns
-  against 0.8 ns (it was 1.200 ns, which also failed CI on a884237).
-* `record`: the wire length and the count of excepted endpoints moved by more
-  than the recorded tolerance, since the layout changed. A record run of the
-  rebuilt top is needed before the next release run.
+* `mso_segment`: **SIGNOFF PASS**.
+* `mso_top`: **SIGNOFF OPEN**, not signed off. Every check passed but the
+  die-area goal and the recorded figures, both listed in `signoff/pending`
+  with their cause.
+* own checks: equivalence, scan shift, four-state reset check (RTL and
+  netlists), the netlist check's bad cases, flat reports, review runs and
+  the stricter antenna check passed; the four-state run with unknown lanes
+  and the capture-mode setup of `scan_en` failed and are listed.
 
-The die-area goal of the top is open and listed (below). No release run has
-been made of bdfb6c0 or later, and no release is tagged yet. CI passed on
-1862408 in 1,467 s and failed on a884237 at the flat reports for the reason
-above.
+CI (`.ci/run` on a fresh clone with an empty HOME) passed on 1862408; on
+c172039 it is given in the release record.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (clocks, record), goals open | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 39.8 s | pass in 41.3 s | sign-off `bench`, machine shared with CI |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (die area, record) | whole `signoff run` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 41.8 s | pass in 32.6 s | sign-off `bench`, machine shared with CI |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.606 ns | +0.499 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.070 ns | sign-off `slack` |
-| Equivalence of the routed netlists to the RTL | proved | proved | proved | sign-off `equiv` and `rtl` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.606 ns | +0.602 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.054 ns | sign-off `slack` |
+| Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` |
 | Line and branch coverage | at least 90% | 99.4%, 97.4% | 99.4%, 97.8% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
-| Static IR drop | 1.0%, 2.0% | 0.090% | 0.225% | sign-off `ir` |
-| Power on the workload, typical corner | | 33.37 mW | 181.9 mW with the partitions | sign-off `power` |
+| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.806 ns, 0.616 ns across both levels | | `make clock-report` |
+| Config and core registers together | spread 0.8 ns | 0.395 ns | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.199 ns, 0.118 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.578 ns, 1.084 ns | | `make gray-report` |
+| Flat setup and hold, func and shift, both corners | at least 0 | +0.604 ns, +0.044 ns | | `make flat-timing` |
+| Flat capture, `scan_en` at the slow corner | at least 0 | -0.608 ns (listed) | | `make flat-timing` |
+| Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
+| Control outputs known after reset, lanes carrying the stream | none unknown | pass | pass | `make xcheck`, `xcheck-netlist` |
+| Static IR drop | 1.0%, 2.0% | 0.090% | 0.219% | sign-off `ir` |
+| Power on the workload, typical corner | | 33.37 mW | 181.7 mW with the partitions | sign-off `power` |
 | Die outline (um) | about 2:1 | 439.20 x 1650.00 | 3782.88 x 1685.88 | final DEF |
-| Die area | 753,000 and 6,245,000 um2 | 724,680 um2 | 6,377,482 um2 (open) | sign-off `goals` |
+| Die area | 753,000 and 6,245,000 um2 | 724,680 um2 | 6,377,482 um2 (listed) | sign-off `goals` |
+| Utilization at placement | 68%, 62% | 71% | 46% (listed) | `check_floorplan` |
 | Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 15,735 | 12,628 | sign-off `size` |
+| Cells placed, fillers and diodes aside | | 21,570 | 24,126 | `make counts-placed` |
+| Antenna ratios of the merged GDS, stricter deck | no finding | none | none | `make antenna-strict` |
 | DRC and LVS of the filled GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 
 The block holds 75,568 cells of logic, buffers and ties aside (four
 partitions and the top). The top is timed with the partition's timing views,
 so its slack leaves out paths inside the partitions, which the partition's
-own figures and `make flat-timing` cover. The placed cell counts, which the
-requirements' size item counts, come from `make counts-placed` and are
-given with the next release run.
+own figures and `make flat-timing` cover. Placed, the block holds 110,406
+standard cells (4 x 21,570 + 24,126) and the 16 SRAMs (record *Sizing run:
+ELASTIC_ENTRIES*, section *Counts of the release build*).
 
 ## What is closed and what is open
 
@@ -89,8 +98,9 @@ Closed:
 * a false BS within a line's last 8 lane clocks, and a code error on a
   blanking VB-ID, now cost the damaged line alone (`make review-runs`)
 * the four-state reset check on both final netlists with the segment
-  sources' stream on the lanes (`make xcheck-netlist`, in CI); lock is
-  reached and lines are shown, and no control output is unknown after reset
+  sources' stream on the lanes (`make xcheck-netlist`, in CI and in `make
+  signoff`); lock is reached and lines are shown, and no control output is
+  unknown after reset
 * the constraints of both levels in both modes, and stand-alone hand-off
   constraints of each level, mode and corner, read back by `make handoff`
   with the hand-off views (record *Hand-off constraints*)
@@ -100,8 +110,9 @@ Closed:
   flow's extraction and the sign-off's (record *Parasitics of the flow
   against the sign-off's*)
 * `scan_en` timed flat in the capture analysis at both corners (record
-  *Scan enable in the flat capture analysis*), and the lane input hold
-  window derived again from the built lane trees
+  *Scan enable in the flat capture analysis*), though it now misses at the
+  slow corner (open, below), and the lane input hold window derived again
+  from the built lane trees (lane 0 at 2.199 ns, under its 2.41 ns ceiling)
 * the `cells` limit, a ceiling at twice each level's estimate by the
   specification's size section, with the counts compared with the estimates
   in the sizing record
@@ -110,10 +121,11 @@ Closed:
 
 Open:
 
-* **Top sign-off.** `clocks` and `record` failed in the release run on
-  a884237, as above. The clock fix is in bdfb6c0 and checked on the rebuilt
-  layout by the sign-off's own `clocks` and `slack` checks; the whole run,
-  the record run and CI on it are still to come.
+* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.0 is
+  not signed off at the top. Beside the die area, its recorded figures moved
+  with the new layout (wire length, excepted endpoints and setup slack), and
+  the record run that would renew them needs the partition's report in the
+  same build, which the one made here lacked (row `mso_top:record`).
 * **Die area of the top**, 6,377,482 um2 against the goal of 6,245,000 um2,
   2.1% over (row `mso_top:goals:die_area_um2`). Nine floorplan attempts of
   five kinds reached the goal's area at placement, but none passed the
@@ -141,11 +153,19 @@ Open:
   (they passed at 11).
 * **Layout flow limits.** The top's flow times its shift mode with the
   partition's functional views; its ECO takes the partitions 20% earlier
-  for hold to cover that. The ECO repairs on the nominal extraction with a
-  0.42 ns setup margin for the measured gap. The lane 0 trees reach 2.13 ns
-  at the slow corner, under the 2.41 ns that the lane input window allows.
-* **Bench time.** The top's sign-off bench took 41.3 s in the release run,
-  on a machine shared with CI, against a target of 40 s (38.0 s alone).
+  for hold to cover that, and the config tree aims 0.6 ns below the top's
+  own core registers, whose mean the clock stage sees later than the flat
+  timing does. The ECO repairs on the nominal extraction with a 0.42 ns
+  setup margin for the measured gap.
+* **Scan enable in capture.** `scan_en` settles 17.6 ns after its port at
+  the slow corner, in a partition's scan enable tree that grew with the new
+  parser, and misses setup at the falling-edge scanout registers by
+  0.608 ns (rows `flat:capture:slow:*`). Until the tree is rebuilt, the
+  tester must keep `scan_clk` high for 20.7 ns or more, or change `scan_en`
+  earlier (integration notes, *Test*).
+* **Bench time.** The partition's sign-off bench took 41.8 s in the release
+  run, on a machine shared with CI, against a target of 40 s (the top's
+  32.6 s, and both about 38 s alone).
 * **Metal fill** comes from our own script (`make fill`), since the kit's
   fills nothing outside a seal ring (record *Metal density of the final
   GDS*).
