@@ -450,5 +450,11 @@ with the hand-off views and passed.
    ccd6e0a615e0  mso_top/mso_top_slow.spef
    27da2aff146d  mso_top/mso_top_typ.spef
 
-The stricter antenna check of the partition read 31 rules and found
-nothing; the top's result and the run's end follow below when they came.
+The stricter antenna check read 31 rules on each level's merged GDS and
+found nothing (``signoff: antenna-strict passed``). ``make signoff`` ended
+with exit status 0 after 4,262 s. The run was made without ``--release``,
+because the top's die-area goal and recorded figures are listed as open and
+the release bars allow nothing open; under them the top would fail. Not
+checked in this run: the kit's extra DRC rules beyond the sign-off decks,
+the shift and typical views against flat timing, and a reset in mid-run in
+the four-state check.
