@@ -458,3 +458,9 @@ the release bars allow nothing open; under them the top would fail. Not
 checked in this run: the kit's extra DRC rules beyond the sign-off decks,
 the shift and typical views against flat timing, and a reset in mid-run in
 the four-state check.
+
+CI passed on c172039 in 1,851 s (``.ci/run`` on a fresh clone with an empty
+HOME, sharing the machine with the release run). That commit adds to
+708944c only the listed rows and a stronger slowed lane leaf in the clock
+report's bad cases, whose old one no longer failed on the new partition's
+short leaf net.

@@ -35,8 +35,10 @@ with every own check passed or listed:
   the stricter antenna check passed; the four-state run with unknown lanes
   and the capture-mode setup of `scan_en` failed and are listed.
 
-CI (`.ci/run` on a fresh clone with an empty HOME) passed on 1862408; on
-c172039 it is given in the release record.
+The release run ended with exit status 0 after 4,262 s. CI (`.ci/run` on
+a fresh clone with an empty HOME) passed on c172039 in 1,851 s, sharing the
+machine with the release run; later commits change only documents and
+records.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
