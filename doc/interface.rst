@@ -179,14 +179,17 @@ period on each lane is:
 
 #. BS or SR.
 #. VB-ID, one data symbol: bit 0 is high in vertical blanking, bit 1 is the
-   frame parity (it changes at each frame), bit 3 is high when there is no
-   video stream. The other bits are 0.
+   frame parity (it changes at each frame, and the four sources carry the
+   same value in the same frame), bit 3 is high when there is no video
+   stream. The other bits are 0.
 #. Mvid[7:0], then Maud (0x00), each one data symbol. The receiver takes Mvid
    from the attributes only.
 #. Blanking, made of data symbols that carry nothing. In one line period of
    each vertical blanking the blanking holds the main stream attributes
    (below).
 #. On an active line (VB-ID bit 0 low) a BE, then the active region.
+
+Every line period, blanking lines included, has the length of an active one.
 
 The active region of a line holds exactly 1,800 data bytes on each lane,
 after fill is removed: 480 pixels of 30 bits. It is sent in transfer units of
@@ -198,8 +201,18 @@ are blanking and are ignored until the next BS. A BS that arrives before the
 1,800th byte ends the line short. A line has one header: a further BE in
 the active region, outside fill, starts no new line and carries no byte, so
 the byte count runs on. A source never sends BE inside fill, and what the
-segment does with one there is not defined. Inside the active region an errored symbol
-counts as one byte of 0x00, so the byte count stays in step.
+segment does with one there is not defined. Inside the active region an
+errored data symbol counts as one byte of 0x00, so the line is delivered
+whole with that byte as 0x00. An errored FS or FE leaves the rest of that
+line undefined.
+
+Averaged over the active region, a source sends at most one pair a core
+clock (at 135 MHz, at most 57 data symbols a transfer unit), because a
+segment passes on one pair a core clock and a faster source overflows its
+elastic buffer. A source also keeps at least 5 core clocks from a line's
+last active data symbol to the next line's first, since with less a leading
+segment can overflow its line RAMs (specification, *RAM ownership and
+skew*).
 
 A 30-bit pixel is {R, G, B}, R in bits 29:20 and B in bits 9:0, in the
 segment's entries and at the scanout pins alike. Pixels are packed into each
@@ -265,7 +278,7 @@ and only when the line had not yet delivered its 1,800 bytes. When one came
 in that span, a further one in the next lane clock is ignored like an early
 one, and no missed period is counted.
 
-A line whose VB-ID, BE or data is damaged delivers a short line, or none, and
+A line whose VB-ID or BE is damaged delivers a short line, or none, and
 its number is still counted. Either way the next line keeps its right number,
 so one damaged line stays one damaged line.
 

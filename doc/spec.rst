@@ -88,7 +88,8 @@ with transfer units of 64 symbols, even pixels on lane 0 and odd ones on lane
 The link cannot be stalled. The unpacker's peak output is 64 bits a lane
 clock, about 1.07 pairs, and the average at the nominal rate of 124.8 M pairs/s
 is 0.92 pairs a 135 MHz lane clock. The elastic buffer's write side takes one
-entry a clock, and its read side gives one entry a core clock.
+entry a clock, and its read side gives one entry a core clock, which bounds
+a source's average pixel rate (the interface, *Line period*).
 
 A line travels as a header entry, which carries the line number and the frame
 parity, and 480 pair entries. Carrying the number with the line lets the top
