@@ -344,10 +344,11 @@ being the source's vertical blanking lines. The reset value covers up to six
 blanking lines of 500 clocks. While it waits for line 0 of
 the next frame, the source's vertical blanking comes first, so the time-out
 then counts from the end of a free-run vertical blanking timed from the last
-line start. It finishes the current frame
-with blank lines, the first exactly ``LINE_TIMEOUT`` clocks after the last
-start and the rest every ``FR_LINE_PERIOD`` clocks, runs the free-run
-vertical blanking, and goes on in free-run mode. Complete lines held in the
+line start, (``FR_FRAME_LINES`` - VACTIVE + 1) x ``FR_LINE_PERIOD`` clocks
+after it (3,500 at the reset values). It finishes the current frame with
+blank lines, the first exactly ``LINE_TIMEOUT`` clocks after the last start
+and the rest every ``FR_LINE_PERIOD`` clocks, runs the free-run vertical
+blanking, and goes on in free-run mode. Complete lines held in the
 RAMs are then freed, and an incomplete one is freed when it completes or
 when the next header arrives. A time-out while the panel holds for line 0
 starts a pattern frame at once, with ``so_fs``. ``IRQ_STATUS.LINE_TIMEOUT`` and
@@ -367,30 +368,36 @@ active line l has R = c[9:0], G = l[9:0] and B = c[9:0] XOR l[9:0]. A disabled
 segment shows the pattern too.
 
 The block leaves reset in free-run mode and begins with the free-run vertical
-blanking, so the first frame start comes ``FR_FRAME_LINES`` minus VACTIVE line
-periods after ``core_rst_n`` is released, plus the reset synchronizer's
-clocks (3,004 clocks at the reset values). Software can change and
-commit the timing registers before it.
+blanking at the reset values, ``FR_FRAME_LINES`` minus VACTIVE line periods.
+The first ``so_ls`` and ``so_fs`` are therefore sampled high at the 3,004th
+rising edge of ``core_clk`` after ``core_rst_n`` is released, which is 3,000
+clocks of blanking and four of reset synchronizer and output registers. If
+every enabled segment is locked when that blanking ends, the panel acquires
+the source there instead, as at the end of any free-run frame. Software can
+change and commit the timing registers before then, and they take effect at
+the first frame start.
 
 Changes between modes
 ~~~~~~~~~~~~~~~~~~~~~
 
 Modes change only between frames, except at a line time-out, where the
 panel changes to free-run timing at once and shows the rest of the frame as
-blank lines. With ``CTRL.FREERUN`` set, the panel goes
-to free-run after the last active line of the current locked frame. At the
+blank lines. With ``CTRL.FREERUN`` set, the panel goes to free-run at the end
+of the last active line's period in the current locked frame, or at once if
+it is set while the panel holds for line 0. The pattern frame then starts
+where the free-run vertical blanking timed from the last line start ends
+(*Locked timing* gives the time), or at once if that time has passed. At the
 end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
 segment is locked, the panel acquires the source: it waits, as in locked
 mode, until every enabled segment holds line 0 of a frame, and starts that
 line in locked mode. Acquisition waits for one silent free-run frame (free-run
-timing without strobes) and then ``LINE_TIMEOUT`` clocks more; if line 0 has
-not started by then, the panel runs another free-run frame. A failed
-acquisition does not set ``IRQ_STATUS.LINE_TIMEOUT``. Acquisition needs at
-least one enabled segment. While it acquires, ``sts_freerun`` stays high and
-no strobes are sent. With ``CTRL.FREERUN`` set, the change to free-run comes
-at the end of the last active line's period. Every change of mode sets
-``IRQ_STATUS.MODE_CHANGE``. In locked mode with no segment enabled, blank
-lines start every ``MIN_LINE_PERIOD`` clocks.
+timing without strobes) and then ``LINE_TIMEOUT`` clocks more. If line 0 has
+not started by then, the panel runs another free-run frame, which starts at
+the end of that window. A failed acquisition does not set
+``IRQ_STATUS.LINE_TIMEOUT``. Acquisition needs at least one enabled segment.
+While it acquires, ``sts_freerun`` stays high and no strobes are sent. Every
+change of mode sets ``IRQ_STATUS.MODE_CHANGE``. In locked mode with no
+segment enabled, blank lines start every ``MIN_LINE_PERIOD`` clocks.
 
 Line memory and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~
