@@ -436,9 +436,11 @@ The AXI4-Lite port takes one access at a time. A write needs both its address
 and its data; ``axi_awready`` and ``axi_wready`` are raised together, once
 both valids are high. If a read address and a write are both waiting when the
 port is idle, the write goes first. An access completes in at most 16
-``cfg_clk`` cycles when no reset intervenes. Responses are OKAY (0) or SLVERR
-(2). An address outside the map, or not a multiple of 4, answers SLVERR; its
-write does nothing and its read returns 0. Byte strobes are honoured for the
+``cfg_clk`` cycles when no reset intervenes, counted from the first edge at
+which the port is idle and the access's valids are high to the edge at which
+its response is valid. Responses are OKAY (0) or SLVERR (2). An address
+outside the map, or not a multiple of 4, answers SLVERR; its write does
+nothing and its read returns 0. Byte strobes are honoured for the
 read-write registers, for the write-one-to-clear bits of ``IRQ_STATUS``, and
 for the command bits of ``CTRL`` (COMMIT and ERROR_CLEAR are in byte 1). Data
 bits that no register holds are ignored. A read-only register ignores writes
@@ -545,7 +547,7 @@ for the next one.
    * - 0x100 + 0x40s + 4k
      - ``SEGs_STATUSk``
      - RO
-     -
+     - see *Resets*
      - status word k (0 to 15) of segment s, below
 
 ``IRQ_STATUS`` bits are sticky. Hardware sets a bit on its event, and writing
@@ -567,7 +569,7 @@ Segment status words
      - Fields
    * - 0
      - ``STATE``
-     - [0] LOCKED, [1] ALIGNED, [2] MSA_VALID, [3] ERROR (sticky), [4] ELASTIC_OVERFLOW (sticky), [12:8] deskew of lane 1 against lane 0 in symbols, two's complement, clamped to -16 to +15; since lane 1's clock phase is unknown, the value lies between the true skew less 4 and the true skew
+     - [0] LOCKED, [1] ALIGNED, [2] MSA_VALID, [3] ERROR (sticky), [4] ELASTIC_OVERFLOW (sticky), [12:8] deskew, the delay of lane 1's symbols at the pins behind lane 0's in symbol times (a quarter of a lane clock), positive when lane 1 is later, two's complement, clamped to -16 to +15. Since lane 1's clock phase is unknown, the field lies between that delay less 4 and the delay itself.
    * - 1
      - ``MVID``
      - [23:0] Mvid of the last attributes received
@@ -618,11 +620,11 @@ Each reset may be asserted alone, at any time.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access whose response is not yet valid ends with SLVERR at the next ``cfg_clk`` edge, with read data 0, and the AXI port takes no new access until the core side has left reset. A response that is already valid stays unchanged until the master takes it.
+     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included. Every segment status word reads 0 after it. The LOCKED, ALIGNED and MSA_VALID bits of ``STATE`` follow the lanes again a few clocks after the release, and its deskew field a few lane clocks later if the lanes are aligned. The attribute words (``MVID``, ``NVID``, ``RATE``, ``MSA_TOTAL`` and ``MSA_ACTIVE``) stay 0 until the next attribute set arrives, and the colour CRCs until the second line 0 header after the release. The error counters and ``COUNTS`` count from 0. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. An AXI access whose response is not yet valid ends with SLVERR at the next ``cfg_clk`` edge, with read data 0, and the AXI port takes no new access until the core side has left reset. A response that is already valid stays unchanged until the master takes it.
    * - ``cfg_rst_n``
      - The AXI front end returns to idle and its ready signals stay low until both the configuration and the core side have left reset. An access under way is abandoned: no response is given for it, and a write that the core side had not yet performed is not performed. No core register changes, and no access is made that a master did not request.
    * - ``rxa_rst_n``, ``rxb_rst_n``
-     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. ``STATE.LOCKED``, ``STATE.ALIGNED`` and ``STATE.MSA_VALID`` fall with the reset, while the deskew field, Mvid, Nvid, the rate and the attribute words keep their last values until new ones arrive. The word that arrives in the lane clock of the release is lost. The other link, the top and the registers go on.
+     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. ``STATE.LOCKED``, ``STATE.ALIGNED`` and ``STATE.MSA_VALID`` fall with the reset. The error counters, ERROR and ELASTIC_OVERFLOW keep their values, and the deskew field and the attribute words keep their last values until new ones arrive. The words of the first two lane clocks after the release are lost. The other link, the top and the registers go on.
 
 No port accepts a transfer while the logic behind it is in reset.
 
