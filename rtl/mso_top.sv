@@ -390,7 +390,7 @@ module mso_top (
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sts_locked <= '0;
-      sts_freerun <= 1'b0;
+      sts_freerun <= 1'b1;
       sts_irq <= 1'b0;
       sts_pll_trim <= 16'h8000;
     end else begin

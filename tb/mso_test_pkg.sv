@@ -1165,6 +1165,15 @@ package mso_test_pkg;
         @(negedge bus.core_clk);
         set_core_reset(0);
         parity_mark = reset_mark;
+
+        // sts_freerun shows STATUS.FREERUN_ACTIVE, which resets to 1
+        fork
+          repeat (9) begin
+            @(negedge bus.core_clk);
+            if (bus.sts_freerun !== 1'b1)
+              fail($sformatf("sts_freerun %b around a core reset", bus.sts_freerun));
+          end
+        join_none
         wait_clocks(5);
         #(1.3);
         set_core_reset(1);

@@ -331,8 +331,8 @@ module mso_xcheck_tb #(
         irq_clocks++;
       if (sts_locked === 4'hF && all_locked_at == 0.0)
         all_locked_at = $realtime;
-      // sts_freerun resets low and rises a few clocks after the release, so
-      // locked mode counts from its first fall after that
+      // Locked mode counts from the first fall of sts_freerun after it was
+      // seen high
       if (sts_freerun === 1'b1)
         freerun_seen = 1'b1;
       else if (sts_freerun === 1'b0 && freerun_seen && !panel_locked) begin
