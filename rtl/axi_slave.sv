@@ -3,7 +3,9 @@
 // and strobes in the request registers and hands it to the core register file
 // by changing request_toggle. The answer returns as a change of answer_toggle.
 // A core reset clears the handshake on this side too and ends an access that
-// is waiting for its answer with SLVERR.
+// is waiting for its answer with SLVERR. The core reset reaches the readies,
+// the pending flag and the responses only through their inputs, so that they
+// change at clock edges, as the master sees them.
 module axi_slave (
   input  logic         clk,
   input  logic         rst_n,
@@ -82,15 +84,22 @@ module axi_slave (
   assign idle = !(write_accept | read_accept | pending | axi_bvalid | axi_rvalid);
   assign write_waiting = axi_awvalid & axi_wvalid;
 
-  // The readies also clear on a core reset, so no transfer is taken while
-  // the register file is in reset.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // A ready is raised only while the core side is out of reset. One raised
+  // before a core reset is still taken at the next edge, because the master
+  // sees it through the output path, and that access ends with SLVERR.
+  logic write_raise;
+  logic read_raise;
+
+  assign write_raise = idle & write_waiting & core_rst_cfg_n;
+  assign read_raise = idle & axi_arvalid & !write_waiting & core_rst_cfg_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_accept <= 1'b0;
       read_accept <= 1'b0;
     end else begin
-      write_accept <= idle & write_waiting;
-      read_accept <= idle & axi_arvalid & !write_waiting;
+      write_accept <= write_raise;
+      read_accept <= read_raise;
     end
   end
 
@@ -98,9 +107,16 @@ module axi_slave (
   assign axi_wready = write_accept;
   assign axi_arready = read_accept;
 
-  // Request, held until the next access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Request, held until the next access. The register file may perform a
+  // write from it in the core clock in which the configuration reset
+  // arrives, so it is cleared only at the second edge after this side sees
+  // that reset, once the register file has dropped the access.
+  logic running;
+
+  always_ff @(posedge clk) running <= rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
       request_write <= 1'b0;
       request_address <= 12'd0;
       request_write_data <= 32'd0;
@@ -116,9 +132,19 @@ module axi_slave (
     end
   end
 
+  // Request live from the raise of its ready, cleared by a core reset of any
+  // length. An access whose request is cleared before its transfer is not
+  // handed over.
+  logic request_live;
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) request_live <= 1'b0;
+    else if (write_raise | read_raise) request_live <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) request_toggle <= 1'b0;
-    else request_toggle <= request_toggle ^ (write_accept | read_accept);
+    else request_toggle <= request_toggle ^ ((write_accept | read_accept) & request_live);
   end
 
   // Waiting for the answer
@@ -130,16 +156,17 @@ module axi_slave (
     else if (axi_bvalid | axi_rvalid) pending <= 1'b0;
   end
 
-  // A core reset of any length clears this flag with the handshake, which
-  // ends the waiting access with SLVERR.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) request_in_core <= 1'b0;
-    else if (write_accept | read_accept) request_in_core <= 1'b1;
+  // The response registers take the live flag through this register alone,
+  // so that they all see a core reset at the same edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) request_in_core <= 1'b0;
+    else request_in_core <= request_live;
   end
 
-  // Response. A core reset clears the answer path at any moment, so only the
-  // valid register decides on it and pending follows that register a clock
-  // later. Two registers deciding together could disagree and lose the access.
+  // Response. A core reset clears the answer synchronizer at any moment, so
+  // only the valid register decides on it and pending follows that register a
+  // clock later. Two registers deciding together could disagree and lose the
+  // access.
   logic respond;
   logic respond_error;
 
@@ -168,7 +195,7 @@ module axi_slave (
     end else if (respond & !request_write) begin
       axi_rvalid <= 1'b1;
       axi_rresp <= {respond_error, 1'b0};
-      axi_rdata <= answer_read_data;
+      axi_rdata <= request_in_core ? answer_read_data : 32'd0;
     end
   end
 

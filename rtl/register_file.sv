@@ -364,9 +364,10 @@ module register_file (
     endcase
   end
 
-  // Answer, held until the next access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Answer, held until the next access. The front end may be taking it when a
+  // core reset arrives, so only the configuration reset clears it.
+  always_ff @(posedge clk or negedge cfg_rst_core_n) begin
+    if (!cfg_rst_core_n) begin
       answer_read_data <= 32'd0;
       answer_error <= 1'b0;
     end else if (answer_due) begin

@@ -287,8 +287,12 @@ module register_file_tb;
     if (axi_arvalid && axi_arready) read_handshakes++;
   end
 
-  // Bus rules: readies only out of reset, one access at a time, stable responses
+  // Bus rules: readies only out of reset, one access at a time, stable responses.
+  // A ready is raised at the edge before its transfer, so the rule applies to
+  // the state at that edge: a ready raised before a core reset is still taken
+  // at the edge after it. A configuration reset clears the readies at once.
   int quiet_edges = 0;
+  int quiet_before = 0;
   logic bvalid_held = 1'b0;
   logic rvalid_held = 1'b0;
   logic [1:0] bresp_held;
@@ -304,9 +308,10 @@ module register_file_tb;
     cfg_reset_since = !cfg_rst_n || cfg_resets != cfg_resets_seen;
     if (cfg_rst_n && core_rst_n) quiet_edges++;
     cfg_resets_seen = cfg_resets;
-    if ((axi_awready || axi_arready) && quiet_edges <= (test_mode ? 1 : 3)) begin
+    if ((axi_awready || axi_arready) && (quiet_before <= (test_mode ? 0 : 2) || cfg_reset_since)) begin
       fail("ready raised before both sides left reset");
     end
+    quiet_before = quiet_edges;
     if (axi_awready !== axi_wready) fail("awready and wready differ");
     if (axi_awready && axi_arready) fail("two accesses accepted at once");
     if (axi_awready && !(axi_awvalid && axi_wvalid)) fail("write accepted without both valids");
