@@ -430,7 +430,18 @@ reset is carried to the other side through a reset synchronizer, and neither
 side accepts a transfer until both have left reset. Either of ``core_rst_n``
 and ``cfg_rst_n`` clears the toggles and their remembered copies on both sides
 of the AXI handshake, so that a reset of one side alone neither loses nor
-invents an access.
+invents an access. The two sides clear a little apart, which the toggles'
+synchronizers absorb.
+
+The registers that the master or the other side reads change only at edges of
+their own clock, or with their reader's own reset. So the front end's readies,
+pending flag and responses take the core reset through their inputs. No ready
+is raised while the core reset is seen, and a ready that the master already
+sees is still taken and answered with SLVERR. The held request is cleared at
+the second ``cfg_clk`` edge after ``cfg_rst_n`` reaches the front end. By then
+more than a core clock has passed since the register file, reset within the
+6.0 ns bound of the reset paths, dropped the access, so a write is performed
+whole or not at all. The held answer is cleared by ``cfg_rst_n`` alone.
 
 Every crossing is one of these:
 

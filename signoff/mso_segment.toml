@@ -88,7 +88,7 @@ reason = "lockup latches (sg13g2_dllrq_1) hold the shifted bit for half a cycle 
 scheme = "reset"
 from = ["lane_rst_n", "core_rst_n", "u_lane0_reset.sync_out", "u_lane1_reset.sync_out", "u_core_reset.sync_out"]
 modes = ["func"]
-reason = "outside resets, and each domain's released reset carried to the other side of a FIFO or handshake; all are released through a reset synchronizer of the receiving domain"
+reason = "outside resets, and each domain's reset carried to the other side of a FIFO or handshake; in the receiving domain each asserts at once, through the same reset synchronizer that releases it at an edge of that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -94,7 +94,7 @@ reason = "outside resets into the partitions, whose own configuration follows ea
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "outside resets into reset synchronizers, which assert at once and release at an edge of their own clock. The AXI handshake toggles of both sides clear together, and a register that the master or the other domain reads changes on a reset only at an edge of its own clock, or with its reader's own reset, as the unit bench of the AXI front end shows with delays on the reset paths"
 
 [[crossing]]
 scheme = "other"
