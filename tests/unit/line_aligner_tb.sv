@@ -1,11 +1,13 @@
 `timescale 1ns/1ps
 // Line aligner with its timing generator, four writers and four readers:
 // acquisition, line start latency, MIN_LINE_PERIOD, lost lines, overflow,
-// the time-out, forced free-run and the line period measure
+// the time-out, forced free-run, the line period measure and acquisition
+// between the segments' line 0 ends
 module line_aligner_tb;
 
-  localparam int VACTIVE = 10;
-  localparam int VTOTAL = 14;
+  int vactive = 10;
+  int vtotal = 14;
+  int free_run_lines = 14;
 
   int errors = 0;
 
@@ -52,6 +54,7 @@ module line_aligner_tb;
   logic              freerun_active;
   logic              acquiring;
   logic [21:0]       line_period;
+  logic [12:0]       ram_line [4][4];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -62,7 +65,7 @@ module line_aligner_tb;
 
   line_aligner dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
-    .vactive(12'(VACTIVE)), .lock_delay(lock_delay), .min_line_period(min_line_period),
+    .vactive(12'(vactive)), .lock_delay(lock_delay), .min_line_period(min_line_period),
     .line_timeout(line_timeout), .freerun_request(freerun_request),
     .segment_enable(segment_enable), .segment_locked(segment_locked),
     .entry_valid(entry_valid), .entry_header(entry_header), .entry_first(entry_first), .entry_end(4'b0000),
@@ -80,7 +83,7 @@ module line_aligner_tb;
 
   timing_generator u_timing (
     .clk(clk), .rst_n(rst_n),
-    .vactive(12'(VACTIVE)), .fr_line_period(12'd500), .fr_frame_lines(12'(VTOTAL)),
+    .vactive(12'(vactive)), .fr_line_period(12'd500), .fr_frame_lines(12'(free_run_lines)),
     .free_running(free_running), .silent(silent), .frame_hold(frame_hold),
     .start_command(start_command), .start_line(start_line), .start_pattern(start_pattern),
     .blanking(blanking), .holding(holding), .frame_due(frame_due),
@@ -125,6 +128,11 @@ module line_aligner_tb;
         $display("ERROR: segment %0d writes and reads RAM %0d", s, write_ram);
       end
     end
+
+    // Line that each RAM holds, as its header named it
+    always @(posedge clk) begin
+      if (line_header[s]) ram_line[s][write_ram] = {header_parity[s], header_line[s]};
+    end
   end
 
   always #5 clk = ~clk;
@@ -136,7 +144,10 @@ module line_aligner_tb;
   int skew [4] = '{0, 0, 0, 0};
   int drop_segment = -1;
   int drop_line = -1;
+  int drop_frame = -1;
   longint stop_at = 0;
+  longint pause_from = 0;
+  longint pause_to = 0;
   longint source_start = 20;
 
   // Observations
@@ -150,6 +161,12 @@ module line_aligner_tb;
   int timeouts = 0;
   longint timeout_at = 0;
   longint delay_seen [$];
+  longint frame_start_at [$];
+  longint acquire_at [$];
+  longint first_done_at [4][$];
+  int start_parity [$];
+  int wrong_lines = 0;
+  bit was_acquiring = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) cycle <= cycle + 1;
@@ -157,6 +174,7 @@ module line_aligner_tb;
       if (line_complete[s]) begin
         complete_at[s] = cycle;
         last_complete = cycle;
+        if (header_line[s] == '0) first_done_at[s].push_back(cycle);
       end
       if (line_overflow[s]) overflows++;
     end
@@ -167,7 +185,11 @@ module line_aligner_tb;
       start_at.push_back(cycle);
       start_number.push_back(int'(u_timing.line_number));
       start_show.push_back(read_show);
+      check_shown();
     end
+    if (frame_start) frame_start_at.push_back(cycle);
+    if (acquiring && !was_acquiring) acquire_at.push_back(cycle);
+    was_acquiring = acquiring;
     if (mode_change) mode_changes++;
     if (line_timeout_event) begin
       timeouts++;
@@ -180,6 +202,7 @@ module line_aligner_tb;
   int source_line [4];
   bit source_parity [4];
   int source_phase [4];
+  int source_frame [4];
   bit source_running [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_source
@@ -188,8 +211,9 @@ module line_aligner_tb;
       entry_header[s] = 1'b0;
       entry_first[s] = 1'b0;
       if (rst_n && !source_running[s] && cycle == source_start + skew[s]) source_running[s] = 1'b1;
-      if (source_running[s] && (stop_at == 0 || cycle < stop_at)) begin
-        if (source_line[s] < VACTIVE && !(s == drop_segment && source_line[s] == drop_line)) begin
+      if (source_running[s]) begin
+        if ((stop_at == 0 || cycle < stop_at) && !(cycle >= pause_from && cycle < pause_to) && source_line[s] < vactive
+            && !(s == drop_segment && source_line[s] == drop_line && (drop_frame < 0 || source_frame[s] == drop_frame))) begin
           if (source_phase[s] == 5) begin
             entry_valid[s] = 1'b1;
             entry_header[s] = 1'b1;
@@ -204,9 +228,10 @@ module line_aligner_tb;
         if (source_phase[s] == period) begin
           source_phase[s] = 0;
           source_line[s] = source_line[s] + 1;
-          if (source_line[s] == VTOTAL) begin
+          if (source_line[s] == vtotal) begin
             source_line[s] = 0;
             source_parity[s] = ~source_parity[s];
+            source_frame[s] = source_frame[s] + 1;
           end
         end
       end
@@ -226,8 +251,13 @@ module line_aligner_tb;
     start_at.delete();
     start_number.delete();
     start_show.delete();
+    start_parity.delete();
     delay_seen.delete();
+    frame_start_at.delete();
+    acquire_at.delete();
+    for (int s = 0; s < 4; s++) first_done_at[s].delete();
     overflows = 0;
+    wrong_lines = 0;
     mode_changes = 0;
     timeouts = 0;
     repeat (3) @(negedge clk);
@@ -236,9 +266,69 @@ module line_aligner_tb;
       source_line[s] = 0;
       source_parity[s] = 1'b0;
       source_phase[s] = 0;
+      source_frame[s] = 0;
       source_running[s] = 1'b0;
     end
     rst_n = 1'b1;
+  endtask
+
+  // Every segment shown at a line start holds that panel line, and all of
+  // them hold it from one frame. The frame parity shown is kept, 2 if none.
+  task automatic check_shown();
+    logic [12:0] held;
+    int parity = 2;
+    for (int s = 0; s < 4; s++) begin
+      if (read_show[s]) begin
+        held = ram_line[s][read_ram[s]];
+        if (int'(held[11:0]) != int'(u_timing.line_number) || (parity != 2 && int'(held[12]) != parity)) begin
+          wrong_lines++;
+          errors++;
+          $display("ERROR: at cycle %0d panel line %0d shows line %0d of parity %0d in segment %0d, the first segment shown holds parity %0d",
+                   cycle, u_timing.line_number, held[11:0], held[12], s, parity);
+        end
+        if (parity == 2) parity = int'(held[12]);
+      end
+    end
+    start_parity.push_back(parity);
+  endtask
+
+  // First start at or after cycle from of panel line number, or -1
+  function automatic int start_after(longint from, int number);
+    for (int i = 0; i < start_at.size(); i++) begin
+      if (start_at[i] >= from && start_number[i] == number) return i;
+    end
+    return -1;
+  endfunction
+
+  // First line 0 completion of segment s at or after cycle from, or -1
+  function automatic longint done_after(int s, longint from);
+    foreach (first_done_at[s][i]) if (first_done_at[s][i] >= from) return first_done_at[s][i];
+    return -1;
+  endfunction
+
+  // Checks that acquisition began after segment 2 completed a line 0 and
+  // before segments 0, 1 and 3 completed theirs, then that the first locked
+  // frame shows one frame on every port without an overflow
+  task automatic expect_split_acquisition(string what, longint acquired);
+    longint early;
+    longint late;
+    int line0;
+    early = done_after(2, acquired - 100);
+    late = done_after(0, acquired - 100);
+    if (acquired < 0 || early < 0 || late < 0 || early >= acquired - 1 || late < acquired) begin
+      errors++;
+      $display("ERROR: %s: acquisition at %0d is not between the line 0 ends %0d and %0d", what, acquired, early, late);
+    end
+    line0 = start_after(acquired, 0);
+    if (line0 < 0 || start_show[line0] == '0) begin
+      errors++;
+      $display("ERROR: %s: never locked", what);
+    end else begin
+      for (int i = line0; i < line0 + 2 * vactive && i < start_at.size(); i++) begin
+        expect_equal({what, ": segments shown"}, start_show[i], 15);
+      end
+    end
+    expect_equal({what, ": overflows"}, overflows, 0);
   endtask
 
   // Index of the first start of a locked frame, or -1
@@ -250,6 +340,8 @@ module line_aligner_tb;
   endfunction
 
   int first;
+  longint frame_end;
+  longint acquired;
 
   initial begin
     // Acquisition in the silent frame, then locked lines that start exactly
@@ -262,12 +354,12 @@ module line_aligner_tb;
       errors++;
       $display("ERROR: never locked");
     end else begin
-      for (int i = first; i < first + VACTIVE; i++) begin
+      for (int i = first; i < first + vactive; i++) begin
         expect_equal("line number", start_number[i], i - first);
         expect_equal("segments shown", start_show[i], 15);
       end
     end
-    if (delay_seen.size() < 2 * VACTIVE) begin
+    if (delay_seen.size() < 2 * vactive) begin
       errors++;
       $display("ERROR: only %0d locked starts", delay_seen.size());
     end
@@ -288,7 +380,7 @@ module line_aligner_tb;
       errors++;
       $display("ERROR: never locked at the shortest period");
     end
-    for (int i = first + 1; i < first + VACTIVE; i++) expect_equal("line spacing", start_at[i] - start_at[i - 1], 495);
+    for (int i = first + 1; i < first + vactive; i++) expect_equal("line spacing", start_at[i] - start_at[i - 1], 495);
     foreach (delay_seen[i]) if (delay_seen[i] < 3) expect_equal("clocks from the last complete line to the start command", delay_seen[i], 3);
     period = 500;
     min_line_period = 12'd490;
@@ -308,12 +400,12 @@ module line_aligner_tb;
     restart();
     line_timeout = 16'd4000;
     drop_segment = 1;
-    drop_line = VACTIVE - 1;
+    drop_line = vactive - 1;
     repeat (20000) @(negedge clk);
     first = first_locked();
-    expect_equal("segments shown for the lost last line", start_show[first + VACTIVE - 1], 4'b1101);
-    expect_equal("next frame's first line", start_number[first + VACTIVE], 0);
-    expect_equal("segments shown for the next frame's first line", start_show[first + VACTIVE], 15);
+    expect_equal("segments shown for the lost last line", start_show[first + vactive - 1], 4'b1101);
+    expect_equal("next frame's first line", start_number[first + vactive], 0);
+    expect_equal("segments shown for the next frame's first line", start_show[first + vactive], 15);
     expect_equal("time-outs with a lost last line", timeouts, 0);
     line_timeout = 16'd2000;
     drop_segment = -1;
@@ -367,6 +459,97 @@ module line_aligner_tb;
       $display("ERROR: not locked again");
     end
     expect_equal("mode changes", mode_changes, 3);
+
+    // Acquisition begins at the end of a free-run frame in the 20 clocks
+    // between segment 2's completion of line 0 and the others'. Free-run
+    // freed segment 2's line 0, so the frame after must be the one shown.
+    // A first run finds the free-run frame's phase and the line 0 completion
+    // time, and the second places the sources from them.
+    vactive = 2;
+    vtotal = 3;
+    free_run_lines = 3;
+    skew = '{20, 20, 0, 20};
+    freerun_request = 1'b1;
+    source_start = 20;
+    restart();
+    repeat (4000) @(negedge clk);
+    frame_end = frame_start_at[0] + 3 * 1500;
+    source_start = frame_end - 10 - (first_done_at[2][0] - 20) - 2 * 1500;
+    restart();
+    while (cycle < frame_end - 700) @(negedge clk);
+    freerun_request = 1'b0;
+    repeat (8000) @(negedge clk);
+    expect_split_acquisition("acquisition after free-run", acquire_at.size() > 0 ? acquire_at[0] : -1);
+
+    // The same after a line time-out. The sources stop in line 1 of frame 4
+    // and come back at the start of frame 6, and a first run gives the time
+    // of acquisition, which LINE_TIMEOUT then moves clock for clock.
+    source_start = 200;
+    pause_from = 200 + 4 * 1500 + 700;
+    pause_to = 200 + 6 * 1500;
+    restart();
+    repeat (16000) @(negedge clk);
+    acquired = -1;
+    foreach (acquire_at[i]) if (acquired < 0 && acquire_at[i] > pause_from) acquired = acquire_at[i];
+    if (acquired < 0) begin
+      errors++;
+      $display("ERROR: no acquisition after the time-out");
+    end else begin
+      line_timeout = 16'(int'(line_timeout) + int'(done_after(2, acquired - 10) + 10 - acquired));
+      restart();
+      repeat (18000) @(negedge clk);
+      acquired = -1;
+      foreach (acquire_at[i]) if (acquired < 0 && acquire_at[i] > pause_from) acquired = acquire_at[i];
+      expect_equal("time-outs before acquisition", timeouts, 1);
+      expect_split_acquisition("acquisition after a time-out", acquired);
+    end
+    line_timeout = 16'd2000;
+    pause_from = 0;
+    pause_to = 0;
+
+    // With more than a line of skew in a frame of two lines, parity no
+    // longer tells the segments' frames apart. Acquisition may then fail,
+    // but it never shows line 0 of two frames at once.
+    vactive = 1;
+    vtotal = 2;
+    free_run_lines = 2;
+    skew = '{600, 600, 0, 600};
+    freerun_request = 1'b1;
+    source_start = 20;
+    restart();
+    repeat (3000) @(negedge clk);
+    frame_end = frame_start_at[0] + 3 * 1000;
+    source_start = frame_end - 10 - (first_done_at[2][0] - 20) - 2 * 1000;
+    restart();
+    while (cycle < frame_end - 300) @(negedge clk);
+    freerun_request = 1'b0;
+    repeat (8000) @(negedge clk);
+    expect_equal("starts that show lines of two frames at 600 clocks of skew", wrong_lines, 0);
+
+    // Line 0 lost in one segment while acquiring: the others' line 0 of that
+    // frame can no longer be shown and must not wait for the next frame's
+    vactive = 10;
+    vtotal = 14;
+    free_run_lines = 14;
+    skew = '{0, 40, 80, 120};
+    source_start = 2300;
+    drop_segment = 1;
+    drop_line = 0;
+    drop_frame = 0;
+    restart();
+    repeat (16000) @(negedge clk);
+    first = first_locked();
+    if (first < 0) begin
+      errors++;
+      $display("ERROR: never locked with line 0 lost");
+    end else begin
+      expect_equal("frame acquired with line 0 lost", start_parity[first], 1);
+      for (int i = first; i < first + vactive; i++) expect_equal("segments shown with line 0 lost", start_show[i], 15);
+    end
+    expect_equal("overflows with line 0 lost", overflows, 0);
+    drop_segment = -1;
+    drop_line = -1;
+    drop_frame = -1;
 
     if (errors == 0) $display("PASS");
     else $display("FAIL");
