@@ -100,7 +100,14 @@ module line_aligner (
   logic [3:0]               flag_first;
   logic [3:0]               flag_parity;
   logic [3:0][1:0]          flag_ram;
+  logic [3:0]               flag_stale;
   logic [3:0]               quiet;
+  logic [3:0]               header_seen;
+
+  // Line 0 that can no longer be acquired
+  logic [3:0]               first_gone;
+  logic [3:0]               gone_parity;
+  logic [1:0]               frame_gone;
 
   // Last line end of each segment
   logic [3:0]               ended_valid;
@@ -120,6 +127,9 @@ module line_aligner (
   logic [3:0]               ready_show;
   logic [3:0]               ready_parity;
   logic [3:0][1:0]          ready_ram;
+  logic [3:0]               frame_parity;
+  logic [3:0]               next_parity;
+  logic                     frames_agree;
   logic                     all_ready;
   logic [4:0]               delay_count;
   logic [4:0]               delay_limit;
@@ -182,14 +192,15 @@ module line_aligner (
   end
 
   // Frees: a finished read, any complete line while free-running or
-  // disabled, and a line the panel has passed
+  // disabled, a line the panel has passed, and while acquiring a line 0
+  // that can no longer start
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       free_read[s] = reading[s] & read_done[s];
       free_any[s] = ~reading[s] & (count[s] != '0) & complete[s][head[s]] & (~segment_enable[s] | (mode == FREERUN));
       free_checked[s] = quiet[s] & flag_head[s] & segment_enable[s]
                         & (((mode == LOCKED) & flag_complete[s] & ~flag_target[s] & ~flag_later[s])
-                           | ((mode == ACQUIRE) & flag_complete[s] & ~flag_first[s]));
+                           | ((mode == ACQUIRE) & flag_complete[s] & (~flag_first[s] | (flag_stale[s] & ~ready[s]))));
       free[s] = free_read[s] | free_any[s] | free_checked[s];
     end
   end
@@ -244,6 +255,12 @@ module line_aligner (
     end
   end
 
+  // A header since the segment was enabled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) header_seen <= '0;
+    else header_seen <= segment_enable & (header_seen | line_header);
+  end
+
   // Candidate: the first held line that is not being read
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -265,6 +282,9 @@ module line_aligner (
       flag_first <= '0;
       flag_parity <= '0;
       flag_ram <= '0;
+      flag_stale <= '0;
+      first_gone <= '0;
+      gone_parity <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         flag_head[s] <= ~reading[s];
@@ -275,7 +295,21 @@ module line_aligner (
         flag_first[s] <= (cand_line[s] == '0);
         flag_parity[s] <= cand_parity[s];
         flag_ram[s] <= candidate[s];
+        flag_stale[s] <= (cand_line[s] == '0) & frame_gone[cand_parity[s]];
+        first_gone[s] <= header_seen[s] & (~cand_valid[s] | ((cand_parity[s] == header_parity[s]) & (cand_line[s] != '0)));
+        gone_parity[s] <= header_parity[s];
       end
+    end
+  end
+
+  // Frames whose line 0 is lost to acquisition. A segment whose last header
+  // belongs to a frame, and that holds no line 0 of that frame, has passed
+  // it, freed in free-run or lost, so that line 0 is stale in every other
+  // segment (flag_stale).
+  always_comb begin
+    frame_gone = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (segment_enable[s] & quiet[s] & first_gone[s]) frame_gone[gone_parity[s]] = 1'b1;
     end
   end
 
@@ -337,7 +371,7 @@ module line_aligner (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       if (mode == LOCKED) ready_now[s] = quiet[s] & (flag_target[s] | flag_later[s] | (flag_ended[s] & ~flag_complete[s]));
-      else ready_now[s] = quiet[s] & (mode == ACQUIRE) & flag_head[s] & flag_complete[s] & flag_first[s];
+      else ready_now[s] = quiet[s] & (mode == ACQUIRE) & flag_head[s] & flag_complete[s] & flag_first[s] & ~flag_stale[s];
     end
   end
 
@@ -351,7 +385,7 @@ module line_aligner (
       ready_ram <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (locked_start | (mode == FREERUN) | ~segment_enable[s]) ready[s] <= 1'b0;
+        if (locked_start | (mode == FREERUN) | ~segment_enable[s] | ((mode == ACQUIRE) & quiet[s] & flag_stale[s])) ready[s] <= 1'b0;
         else if (ready_now[s] & ~ready[s]) begin
           ready[s] <= 1'b1;
           ready_show[s] <= (mode == ACQUIRE) | flag_target[s];
@@ -362,7 +396,25 @@ module line_aligner (
     end
   end
 
-  assign all_ready = (&(held_ready | ~segment_enable)) & ((mode == LOCKED) | ((mode == ACQUIRE) & (|segment_enable)));
+  // Acquisition starts only a line 0 that every enabled segment holds from
+  // the same frame. The agreement is registered from the candidates, off the
+  // start path. It holds for frame_parity in the next clock, because a
+  // segment can only become ready in a quiet clock, when its candidate has
+  // not changed since the clock before.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      frame_parity[s] = ready[s] ? ready_parity[s] : flag_parity[s];
+      next_parity[s] = ready[s] ? ready_parity[s] : cand_parity[s];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) frames_agree <= 1'b0;
+    else frames_agree <= (&(next_parity | ~segment_enable)) | (&(~next_parity | ~segment_enable));
+  end
+
+  assign all_ready = (&(held_ready | ~segment_enable))
+                     & ((mode == LOCKED) | ((mode == ACQUIRE) & (|segment_enable) & frames_agree));
 
   // Lock delay
   assign delay_limit = (lock_delay > LONGEST_DELAY) ? LONGEST_DELAY : lock_delay;
@@ -427,7 +479,7 @@ module line_aligner (
   always_comb begin
     acquire_parity = 1'b0;
     for (int s = 3; s >= 0; s--) begin
-      if (segment_enable[s]) acquire_parity = ready[s] ? ready_parity[s] : flag_parity[s];
+      if (segment_enable[s]) acquire_parity = frame_parity[s];
     end
   end
 
