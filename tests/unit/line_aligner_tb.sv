@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 // Line aligner with its timing generator, four writers and four readers:
 // acquisition, line start latency, MIN_LINE_PERIOD, lost lines, overflow,
-// the time-out, forced free-run, the line period measure and acquisition
-// between the segments' line 0 ends
+// the time-out, forced free-run, the line period measure, acquisition
+// between the segments' line 0 ends and a segment enabled in mid-frame
 module line_aligner_tb;
 
   int vactive = 10;
@@ -204,6 +204,14 @@ module line_aligner_tb;
   int source_phase [4];
   int source_frame [4];
   bit source_running [4];
+  bit delivering [4];
+  logic [3:0][3:0] enable_delay = '1;
+
+  // As in the segment, entries follow segment_enable four clocks late and
+  // start again only at a header
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) enable_delay[s] <= {enable_delay[s][2:0], segment_enable[s]};
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_source
     always @(negedge clk) begin
@@ -234,6 +242,13 @@ module line_aligner_tb;
             source_frame[s] = source_frame[s] + 1;
           end
         end
+      end
+      if (!enable_delay[s][3]) delivering[s] = 1'b0;
+      else if (entry_valid[s] && entry_header[s]) delivering[s] = 1'b1;
+      if (!delivering[s]) begin
+        entry_valid[s] = 1'b0;
+        entry_header[s] = 1'b0;
+        entry_first[s] = 1'b0;
       end
     end
   end
@@ -268,6 +283,7 @@ module line_aligner_tb;
       source_phase[s] = 0;
       source_frame[s] = 0;
       source_running[s] = 1'b0;
+      delivering[s] = 1'b0;
     end
     rst_n = 1'b1;
   endtask
@@ -290,6 +306,10 @@ module line_aligner_tb;
       end
     end
     start_parity.push_back(parity);
+  endtask
+
+  task automatic wait_for_source(int s, int frame, int line, int phase);
+    while (!(source_frame[s] == frame && source_line[s] == line && source_phase[s] == phase)) @(posedge clk);
   endtask
 
   // First start at or after cycle from of panel line number, or -1
@@ -342,6 +362,8 @@ module line_aligner_tb;
   int first;
   longint frame_end;
   longint acquired;
+  longint enabled_at;
+  int enable_offsets [3] = '{1, 10, 40};
 
   initial begin
     // Acquisition in the silent frame, then locked lines that start exactly
@@ -550,6 +572,37 @@ module line_aligner_tb;
     drop_segment = -1;
     drop_line = -1;
     drop_frame = -1;
+
+    // Segment 1 disabled in line 2 of frame 3, which cuts that line, and
+    // enabled again a few clocks after the header of line 3 of frame 4.
+    // Line 3 is blank on its port and line 4 on is shown.
+    vactive = 5;
+    vtotal = 7;
+    free_run_lines = 7;
+    skew = '{0, 0, 0, 0};
+    source_start = 20;
+    foreach (enable_offsets[k]) begin
+      restart();
+      wait_for_source(1, 3, 2, 100);
+      @(negedge clk);
+      segment_enable[1] = 1'b0;
+      wait_for_source(1, 4, 3, 6);
+      repeat (enable_offsets[k]) @(negedge clk);
+      segment_enable[1] = 1'b1;
+      enabled_at = cycle;
+      repeat (6000) @(negedge clk);
+      first = start_after(enabled_at, 3);
+      if (first < 0 || first + 6 >= start_at.size()) begin
+        errors++;
+        $display("ERROR: enabled %0d clocks after the header: too few lines after the enable", enable_offsets[k]);
+      end else begin
+        $display("enabled %0d clocks after the header: lines 3 to 4 shown %b %b", enable_offsets[k],
+                 start_show[first], start_show[first + 1]);
+        expect_equal("segments shown for the line whose header came before the enable", start_show[first], 4'b1101);
+        for (int i = first + 1; i <= first + 6; i++) expect_equal("segments shown after the enable", start_show[i], 15);
+      end
+      expect_equal("overflows after the enable", overflows, 0);
+    end
 
     if (errors == 0) $display("PASS");
     else $display("FAIL");
