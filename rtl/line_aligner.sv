@@ -261,11 +261,15 @@ module line_aligner (
     else header_seen <= segment_enable & (header_seen | line_header);
   end
 
-  // Candidate: the first held line that is not being read
+  // Candidate: the first held line that is not being read. A line cut off
+  // while the segment was disabled stays held until the segment's next
+  // header reuses its RAM. It is no candidate meanwhile, because the panel
+  // may have gone on by a frame or more and would take its old number for a
+  // later line.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      cand_valid[s] = (count[s] > {2'b0, reading[s]});
       cand_complete[s] = complete[s][candidate[s]];
+      cand_valid[s] = (count[s] > {2'b0, reading[s]}) & (cand_complete[s] | header_seen[s]);
       cand_line[s] = held_line[s][candidate[s]];
       cand_parity[s] = held_parity[s][candidate[s]];
     end
