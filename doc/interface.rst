@@ -317,6 +317,12 @@ P without holding it complete, is shown blank on its port for that line:
 VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
+A segment enabled again in mid-frame is ready for the awaited line at its
+first header after the enable, when that header belongs to a later line.
+A line whose header came before the enable is therefore blank on that
+port, and its start waits for the segment's next header, which can come up
+to a source line later.
+
 If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
 previous start, the panel gives up the source. A start exactly
 ``LINE_TIMEOUT`` clocks after the previous one is in time, and a start wins
@@ -368,8 +374,11 @@ blank lines. With ``CTRL.FREERUN`` set, the panel goes
 to free-run after the last active line of the current locked frame. At the
 end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
 segment is locked, the panel acquires the source: it waits, as in locked
-mode, until every enabled segment holds line 0 of a frame, and starts that
-line in locked mode. Acquisition waits for one silent free-run frame (free-run
+mode, until every enabled segment holds line 0 of one frame, and starts that
+line in locked mode. When an enabled segment has begun a frame without
+holding its line 0, because free-run freed that line or it was lost, the
+other segments free their line 0 of that frame, and acquisition takes the
+next frame's. Acquisition waits for one silent free-run frame (free-run
 timing without strobes) and then ``LINE_TIMEOUT`` clocks more; if line 0 has
 not started by then, the panel runs another free-run frame. A failed
 acquisition does not set ``IRQ_STATUS.LINE_TIMEOUT``. Acquisition needs at
