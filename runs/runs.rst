@@ -484,6 +484,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.783 x 1.686
+   * - aligner_fixes
+     - 43c156f
+     - top
+     - aligner unit bench and probes: acquisition of one frame's line 0, a segment enabled again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -513,4 +523,6 @@ floorplan attempts, *Four-state reset check with the sources' stream* the
 netlist reset check, *Scan enable in the flat capture analysis* the timing
 of ``scan_en``, *Timing views by corner* and *Parasitics of the flow against
 the sign-off's* the views and the correlation of extractions, and
-*Hand-off constraints* the stand-alone constraints.
+*Hand-off constraints* the stand-alone constraints. *Aligner: stale line 0
+in acquisition, and a segment enabled again* gives the aligner's two fixes
+and their unit bench runs.
