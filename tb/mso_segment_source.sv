@@ -149,8 +149,8 @@ module mso_segment_source #(
     line_length = int'(line_first_symbol(line + 1) - line_first_symbol(line));
     frame = line / vtotal();
     vline = line % vtotal();
-    line_active = (vline >= VBLANK_LINES);
-    active_line = vline - VBLANK_LINES;
+    line_active = (vline >= source_vblank);
+    active_line = vline - source_vblank;
     position = 0;
     unit = 0;
     unit_position = 0;
@@ -206,6 +206,14 @@ module mso_segment_source #(
       record.damaged = line_dense || (line_full_rate && after_late_line);
       line_log[SEGMENT][line_key(frame, active_line)] = record;
     end
+
+    // A late BS of a blanking line: the line period begins with blanking
+    // data and keeps its end, so the next BS is on time
+    foreach (line_injections[i])
+      if (line_injections[i].kind == INJECT_LATE_BS && !line_active) begin
+        position = -line_injections[i].position;
+        line_length -= line_injections[i].position;
+      end
   endfunction
 
   function automatic void mark_damaged();
@@ -223,6 +231,7 @@ module mso_segment_source #(
     bit pixel_data;
     bit code_error [2];
     bit disparity_error [2];
+    bit as_data [2];
     logic [23:0] step;
     logic [10:0] encoded;
     lane_symbol_t entry;
@@ -240,13 +249,17 @@ module mso_segment_source #(
     code_error[1] = 0;
     disparity_error[0] = 0;
     disparity_error[1] = 0;
+    as_data[0] = 0;
+    as_data[1] = 0;
 
     if (next_symbol >= 0) begin
       if (line_global < 0 || position == line_length)
         start_line(line_global + 1);
 
       // Symbol of the line period
-      if (position == 0) begin
+      if (position < 0) begin
+        // Blanking before a late BS
+      end else if (position == 0) begin
         control = 1;
         value[0] = (vline == 0 && !line_no_sr) ? SYMBOL_SR : SYMBOL_BS;
         if (vline == 0 && !line_no_sr) begin
@@ -315,7 +328,7 @@ module mso_segment_source #(
           unit_position = 0;
           unit++;
         end
-      end else if (vline == 0 && position >= MSA_POSITION && position < MSA_POSITION + 18) begin
+      end else if (vline == msa_vline && position >= MSA_POSITION && position < MSA_POSITION + 18) begin
         offset = position - MSA_POSITION;
         if (offset == 0)
           msa_mvid[SEGMENT][frame] = mvid[SEGMENT];
@@ -329,7 +342,7 @@ module mso_segment_source #(
           value[0] = msa_byte(offset - 2, msa_mvid[SEGMENT][frame], NVID, HTOTAL, vtotal(), COLUMNS_PER_SEGMENT,
                               source_vactive);
         end
-      end else if (vline == 1 && position >= SDP_POSITION && position < SDP_POSITION + SDP_COUNT * SDP_SPACING) begin
+      end else if (vline == 1 && !line_active && position >= SDP_POSITION && position < SDP_POSITION + SDP_COUNT * SDP_SPACING) begin
         // Secondary-data packets, each starting one symbol later in the word
         offset = (position - SDP_POSITION) % SDP_SPACING;
         packet = (position - SDP_POSITION) / SDP_SPACING;
@@ -352,7 +365,8 @@ module mso_segment_source #(
       if (injections[SEGMENT].size() != injections_scanned)
         scan_line_injections();
       foreach (line_injections[i]) begin
-        if (line_injections[i].position == position && line_injections[i].kind != INJECT_EXTRA_BE) begin
+        if (line_injections[i].position == position && line_injections[i].kind != INJECT_EXTRA_BE
+            && line_injections[i].kind != INJECT_LATE_BS) begin
           case (line_injections[i].kind)
             INJECT_DENSE_LINE, INJECT_NO_VIDEO, INJECT_FULL_RATE_LINE, INJECT_LATE_ACTIVE, INJECT_NO_SR: ;
             INJECT_DROP_CONTROL: drop = 1;
@@ -362,6 +376,7 @@ module mso_segment_source #(
               value[1] = SYMBOL_BS;
             end
             INJECT_CODE_ERROR: code_error[line_injections[i].lane] = 1;
+            INJECT_DATA_SYMBOL: as_data[line_injections[i].lane] = 1;
             default: disparity_error[line_injections[i].lane] = 1;
           endcase
           // A symbol after the line's last data byte is blanking, and the
@@ -388,10 +403,10 @@ module mso_segment_source #(
     end
 
     // Scrambling
+    step = scrambler_step(scrambler);
     if (control && value[0] == SYMBOL_SR) begin
       scrambler = 16'hFFFF;
     end else begin
-      step = scrambler_step(scrambler);
       scrambler = step[15:0];
       if (!control) begin
         value[0] = value[0] ^ step[23:16];
@@ -404,6 +419,11 @@ module mso_segment_source #(
       if (code_error[l]) begin
         entry.code = code_error_symbol(disparity[l]);
         code_errors_sent[SEGMENT][l]++;
+      end else if (as_data[l] && control) begin
+        // Blanking data in place of the control symbol, scrambled as data
+        encoded = code_table[0][disparity[l]][step[23:16]];
+        entry.code = encoded[9:0];
+        disparity[l] = encoded[10];
       end else if (disparity_error[l]) begin
         // A 6b block of 000111 ends positive and 111000 negative, so the
         // running disparity turns over

@@ -40,7 +40,9 @@ package mso_tb_pkg;
     INJECT_LATE_ACTIVE,
     INJECT_NO_SR,
     INJECT_EXTRA_BE,
-    INJECT_FALSE_BS
+    INJECT_FALSE_BS,
+    INJECT_DATA_SYMBOL,
+    INJECT_LATE_BS
   } inject_kind_t;
 
   typedef struct {
@@ -90,6 +92,8 @@ package mso_tb_pkg;
   real line_period_ns;
   real source_origin_ns;
   int source_vactive;
+  int source_vblank = VBLANK_LINES;
+  int msa_vline = 0;
   int mvid [SEGMENTS];
   bit sources_configured;
   bit link_quiet [2];
@@ -223,7 +227,7 @@ package mso_tb_pkg;
   endfunction
 
   function automatic int vtotal();
-    return source_vactive + VBLANK_LINES;
+    return source_vactive + source_vblank;
   endfunction
 
   function automatic real symbol_period_ns(int segment);
@@ -289,7 +293,7 @@ package mso_tb_pkg;
 
   // Start of active line 0 of a frame on a segment, at the pins
   function automatic real line_start_ns(int segment, int frame, int line);
-    return source_origin_ns - segment_lead_ns[segment] + real'(frame * vtotal() + VBLANK_LINES + line) * line_period_ns;
+    return source_origin_ns - segment_lead_ns[segment] + real'(frame * vtotal() + source_vblank + line) * line_period_ns;
   endfunction
 
   function automatic void clear_logs();
