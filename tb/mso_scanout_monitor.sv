@@ -119,6 +119,7 @@ module mso_scanout_monitor (
   function automatic void check_frame_gap();
     longint gap;
     longint expected;
+    longint silent;
     int period;
     if (previous_mode == MODE_UNKNOWN)
       return;
@@ -132,10 +133,12 @@ module mso_scanout_monitor (
       else if (gap != expected)
         fail($sformatf("free-run frame lasted %0d clocks, expected %0d", gap, expected));
     end else if (previous_mode == MODE_FREERUN && frame_mode == MODE_LOCKED) begin
+      // Acquisition waits for one silent free-run frame and LINE_TIMEOUT more
       expected = longint'(previous_timing.fr_frame_lines) * period;
-      if (gap < expected || gap > expected + previous_timing.line_timeout + 2)
+      silent = expected + previous_timing.line_timeout;
+      if (gap < expected || gap > expected + silent + 2)
         fail($sformatf("locked frame started %0d clocks after the free-run frame, outside %0d to %0d",
-                       gap, expected, expected + previous_timing.line_timeout));
+                       gap, expected, expected + silent));
     end else if (previous_mode == MODE_LOCKED && frame_mode == MODE_FREERUN) begin
       gap = frame_start_cycle - previous_last_line_cycle;
       expected = longint'(1 + previous_timing.fr_frame_lines - previous_timing.vactive) * period;
@@ -150,14 +153,19 @@ module mso_scanout_monitor (
       // may acquire the source at its end
       gap = frame_start_cycle - previous_last_line_cycle;
       expected = longint'(1 + previous_timing.fr_frame_lines - previous_timing.vactive) * period;
+      silent = longint'(previous_timing.fr_frame_lines) * period + previous_timing.line_timeout;
       $display("NOTE: locked frame starts %0d clocks after the last line of a frame that timed out", gap);
-      if (gap < expected || gap > expected + previous_timing.line_timeout + 2)
+      if (gap < expected || gap > expected + silent + 2)
         fail($sformatf("locked frame started %0d clocks after the last line of a timed-out frame, outside %0d to %0d",
-                       gap, expected, expected + previous_timing.line_timeout));
+                       gap, expected, expected + silent));
     end else begin
+      // Waiting for line 0, the time-out counts from the end of a free-run
+      // vertical blanking timed from the last line start
       gap = frame_start_cycle - previous_last_line_cycle;
-      if (gap > previous_timing.line_timeout + 2)
-        fail($sformatf("locked frame started %0d clocks after the last line, beyond LINE_TIMEOUT", gap));
+      expected = longint'(1 + previous_timing.fr_frame_lines - previous_timing.vactive) * period;
+      if (gap > expected + previous_timing.line_timeout + 2)
+        fail($sformatf("locked frame started %0d clocks after the last line, beyond the free-run blanking and LINE_TIMEOUT",
+                       gap));
     end
   endfunction
 
@@ -275,9 +283,9 @@ module mso_scanout_monitor (
     check_frame_gap();
   endfunction
 
-  function automatic bit shows_source_line(int segment, int line);
+  function automatic bit shows_source_line(int segment, int frame, int line);
     for (int k = 0; k < PAIRS_PER_LINE; k++)
-      if (pairs[segment][k] !== expected_pair(LINE_SOURCE, current_source_frame, segment, line, k))
+      if (pairs[segment][k] !== expected_pair(LINE_SOURCE, frame, segment, line, k))
         return 0;
     return 1;
   endfunction
@@ -290,6 +298,8 @@ module mso_scanout_monitor (
     shown.even_wrong = 0;
     shown.odd_wrong = 0;
     shown.source_line = -1;
+    shown.frame_offset = 0;
+    shown.start_cycle = line_start_cycle;
     if (blank) begin
       shown.outcome = SHOWN_BLANK;
     end else if (!source_shown) begin
@@ -304,11 +314,17 @@ module mso_scanout_monitor (
         shown.outcome = SHOWN_OTHER;
     end
 
-    // A neighbouring line of the frame in its place
+    // A neighbouring line of the frame, or the same line of the frame before or after, in its place
     if (shown.outcome == SHOWN_OTHER)
       for (int line = line_number - 2; line <= line_number + 2 && shown.source_line < 0; line++)
-        if (line >= 0 && line < source_vactive && line != line_number && shows_source_line(segment, line))
+        if (line >= 0 && line < source_vactive && line != line_number
+            && shows_source_line(segment, current_source_frame, line))
           shown.source_line = line;
+    for (int offset = -1; offset <= 1 && shown.outcome == SHOWN_OTHER && shown.source_line < 0; offset += 2)
+      if (shows_source_line(segment, current_source_frame + offset, line_number)) begin
+        shown.source_line = line_number;
+        shown.frame_offset = offset;
+      end
     shown_lines[segment][line_key(current_source_frame, line_number)] = shown;
   endfunction
 

@@ -77,6 +77,8 @@ package mso_tb_pkg;
     int even_wrong;
     int odd_wrong;
     int source_line;
+    int frame_offset;
+    longint start_cycle;
   } shown_line_t;
 
   // Source settings, fixed before the sources start
@@ -98,8 +100,9 @@ package mso_tb_pkg;
   bit sources_configured;
   bit link_quiet [2];
 
-  // Changes made while running
+  // Changes made while running, and lines that a port may show blank or as sent
   injection_t injections [SEGMENTS][$];
+  bit either_lines [SEGMENTS][int];
   real source_stop_ns [SEGMENTS];
 
   // What the sources sent
@@ -299,6 +302,7 @@ package mso_tb_pkg;
   function automatic void clear_logs();
     for (int s = 0; s < SEGMENTS; s++) begin
       injections[s].delete();
+      either_lines[s].delete();
       line_log[s].delete();
       scrambler_reset_log[s].delete();
       msa_mvid[s].delete();
@@ -356,6 +360,8 @@ package mso_tb_pkg;
     if (!line_log[segment].exists(line_key(frame, line)))
       return EXPECT_BLANK;
     record = line_log[segment][line_key(frame, line)];
+    if (either_lines[segment].exists(line_key(frame, line)))
+      return EXPECT_EITHER;
     if (record.end_lanes != 3 || record.damaged)
       return EXPECT_BLANK;
     if (!scrambler_reset_log[segment].exists(frame))
