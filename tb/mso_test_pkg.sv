@@ -70,6 +70,10 @@ package mso_test_pkg;
         "review_false_bs": run_review_false_bs();
         "review_late_false_bs": run_review_late_false_bs();
         "review_vbid_code_error": run_review_vbid_code_error();
+        "fix_acquisition_stale_line0": run_fix_acquisition_stale_line0();
+        "fix_lane_bs_lost": run_fix_lane_bs_lost();
+        "fix_last_blank_bs_lost": run_fix_last_blank_bs_lost();
+        "fix_mid_frame_enable": run_fix_mid_frame_enable();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -349,7 +353,7 @@ package mso_test_pkg;
           lead = segment_lead_ns[s];
       end
       acquisition_ns = reset_release_ns + real'(3000 + fr_frame_lines * 500) * core_period_ns;
-      source_origin_ns = acquisition_ns + 150.0 * core_period_ns - real'(2 * vtotal() + VBLANK_LINES) * line_period_ns + lead;
+      source_origin_ns = acquisition_ns + 150.0 * core_period_ns - real'(2 * vtotal() + source_vblank) * line_period_ns + lead;
       sources_configured = 1;
     endtask
 
@@ -1758,6 +1762,8 @@ package mso_test_pkg;
     function automatic string shown_text(shown_line_t shown);
       if (shown.outcome == SHOWN_BLANK)
         return "blank";
+      if (shown.source_line >= 0 && shown.frame_offset != 0)
+        return $sformatf("as line %0d of the source frame %s", shown.source_line, (shown.frame_offset < 0) ? "before" : "after");
       if (shown.source_line >= 0)
         return $sformatf("as source line %0d", shown.source_line);
       return $sformatf("with %0d even and %0d odd pixels wrong", shown.even_wrong, shown.odd_wrong);
@@ -1949,6 +1955,389 @@ package mso_test_pkg;
       // Every line of that frame and the next as sent
       check_frames_shown(frame, frame + 1, -1, -1, -1,
                          $sformatf("after a code error in the VB-ID of blanking line %0d of segment 0", vline));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Defect runs
+
+    // A locked line start may move by this much from one source line period
+    // after the one before. Whole and lost lines differ by a few clocks,
+    // while a line waited for at a later header or mark costs a whole period.
+    localparam int LINE_TIME_SLACK = 20;
+
+    // Line starts of some source frames at their source times: one line
+    // period apart in a frame, and the vertical blanking plus one between frames
+    function automatic void check_line_times(int first, int last, string cause);
+      longint previous;
+      longint start;
+      real expected;
+      int periods;
+      int key;
+      bit have_previous;
+      have_previous = 0;
+      previous = 0;
+      periods = 1;
+      for (int frame = first; frame <= last; frame++)
+        for (int line = 0; line < source_vactive; line++) begin
+          key = line_key(frame, line);
+          if (!shown_lines[0].exists(key)) begin
+            have_previous = 0;
+            continue;
+          end
+          start = shown_lines[0][key].start_cycle;
+          periods = (line == 0) ? source_vblank + 1 : 1;
+          expected = real'(periods) * line_period_ns / core_period_ns;
+          if (have_previous && (real'(start - previous) > expected + LINE_TIME_SLACK
+                                || real'(start - previous) < expected - LINE_TIME_SLACK))
+            fail($sformatf("line %0d of source frame %0d started %0d clocks after the line before, the source takes %0.1f %s: the panel must keep its line times",
+                           line, frame, start - previous, expected, cause));
+          previous = start;
+          have_previous = 1;
+        end
+    endfunction
+
+    task automatic check_no_overflow(string cause);
+      logic [31:0] data;
+      reg_read(REG_OVERFLOW_COUNT, data);
+      if (data != 32'd0)
+        fail($sformatf("OVERFLOW_COUNT %08h %s", data, cause));
+    endtask
+
+    // Wait until the panel has shown every line of a source frame
+    task automatic wait_frame_shown(int frame);
+      int waited;
+      waited = 0;
+      while (!shown_lines[0].exists(line_key(frame, source_vactive - 1))
+             && !(current_source_frame > frame && current_mode == MODE_LOCKED && current_line > 0)) begin
+        wait_line_start();
+        waited++;
+        if (waited > 4 * vtotal()) begin
+          fail($sformatf("source frame %0d never shown to its last line", frame));
+          return;
+        end
+      end
+      wait_clocks(LINE_START_LATENCY + PAIRS_PER_LINE + 10);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Acquisition after free-run and after a line time-out, with the free-run
+    // frame ending just as the latest segment's line 0 completes
+
+    // Latest time at which the last data symbol of line 0 of a source frame
+    // reaches the pins, from a frame already sent. Wander is off in this run,
+    // so the sources repeat exactly from frame to frame.
+    function automatic real line0_end_ns(int frame);
+      int known;
+      real latest;
+      known = 1000000;
+      for (int s = 0; s < SEGMENTS; s++)
+        if (newest_frame_started(s, $realtime) < known)
+          known = newest_frame_started(s, $realtime);
+      latest = 0.0;
+      for (int s = 0; s < SEGMENTS; s++)
+        if (line_log[s][line_key(known, 0)].end_time > latest)
+          latest = line_log[s][line_key(known, 0)].end_time;
+      return latest + real'((frame - known) * vtotal()) * line_period_ns;
+    endfunction
+
+    // Clocks from a line 0's last data symbol at the pins to the rising edge of a cycle
+    function automatic real clocks_after_line0(longint cycle, int frame);
+      return ((real'(cycle) + 0.5) * core_period_ns - line0_end_ns(frame)) / core_period_ns;
+    endfunction
+
+    // The first acquired frame and the one after it as sent on every port
+    task automatic check_acquired(string cause);
+      int frame;
+      wait_mode_decided();
+      if (current_mode != MODE_LOCKED) begin
+        fail($sformatf("the panel did not acquire the source %s", cause));
+        return;
+      end
+      frame = current_source_frame;
+      wait_frame_shown(frame + 1);
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int f = frame; f <= frame + 1; f++)
+          for (int line = 0; line < source_vactive; line++)
+            if (!shown_lines[s].exists(line_key(f, line)))
+              fail($sformatf("port %0d line %0d of source frame %0d not shown %s", s, line, f, cause));
+            else if (shown_lines[s][line_key(f, line)].outcome != SHOWN_SOURCE)
+              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: every port must show line 0 of one frame",
+                             s, line, f, shown_text(shown_lines[s][line_key(f, line)]), cause));
+      check_line_times(frame, frame + 1, cause);
+      check_no_overflow($sformatf("%s: a stale line must never hide a later one", cause));
+    endtask
+
+    // CTRL.FREERUN set in a locked frame, the next free-run frame timed to end
+    // the given number of clocks after the latest line 0 reaches the pins, and
+    // FREERUN cleared in that frame
+    task automatic acquire_after_freerun(real offset);
+      longint last_line;
+      longint frame_start;
+      longint frame_end;
+      longint length;
+      int frame;
+      int lines;
+      int period;
+      string cause;
+      wait_line(0);
+      reg_write(REG_CTRL, ctrl_value | CTRL_FREERUN);
+      wait_line(source_vactive - 1);
+      last_line = line_strobe_cycles[$];
+      frame_start = last_line + longint'(1 + timing_in_force.fr_frame_lines - timing_in_force.vactive)
+                                * effective_line_period(timing_in_force.fr_line_period);
+
+      // Frame end nearest the offset, for a frame length that some line count
+      // from 3 to 8 divides into periods of 490 or more
+      lines = 0;
+      frame = source_frame_at(0, $realtime);
+      while (lines == 0) begin
+        frame++;
+        frame_end = longint'($floor((line0_end_ns(frame) / core_period_ns) - 0.5 + offset + 0.5));
+        length = frame_end - frame_start;
+        for (int count = 3; count <= 8 && lines == 0; count++)
+          if (length % count == 0 && length / count >= 490 && length / count < 4096) begin
+            lines = count;
+            period = int'(length / count);
+          end
+      end
+      reg_write(REG_FR_FRAME_LINES, lines);
+      reg_write(REG_FR_LINE_PERIOD, period);
+      reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+      wait_frame_start();
+      if (frame_strobe_cycles[$] != frame_start)
+        fail($sformatf("free-run frame started at cycle %0d, the bench expected %0d", frame_strobe_cycles[$], frame_start));
+      reg_write(REG_CTRL, ctrl_value & ~CTRL_FREERUN);
+      cause = $sformatf("after free-run ending %0.2f clocks after line 0 of source frame %0d reached the pins",
+                        clocks_after_line0(frame_end, frame), frame);
+      $display("NOTE: free-run frame of %0d lines of %0d clocks ends at cycle %0d, %0.2f clocks after line 0 of source frame %0d",
+               lines, period, frame_end, clocks_after_line0(frame_end, frame), frame);
+      if ((clocks_after_line0(frame_end, frame) < 16.0 || clocks_after_line0(frame_end, frame) > 19.0)
+          && !$test$plusargs("trigger_off"))
+        fail("the bench missed the 16 to 19 clocks of the case");
+      wait_frame_start(2 * length + 8000);
+      check_acquired(cause);
+    endtask
+
+    // One segment's source silent for line 1 of a frame and the blanking line
+    // after it, so that the panel times out waiting for line 1. LINE_TIMEOUT
+    // 700 comes before the next header (about 1,000 clocks) and still covers
+    // a frame's blanking. The segment loses lock and locks again within the
+    // free-run blanking of two periods after the time-out, which ends the
+    // given number of clocks after line 0 of the frame two on reaches the pins.
+    task automatic acquire_after_timeout(int segment, real offset);
+      longint frame_clocks;
+      longint line0;
+      longint timeout_cycle;
+      longint frame_end;
+      int frame;
+      int period;
+      int timeouts_before;
+      string cause;
+      wait_line(0);
+      wait_mode_decided();
+      frame = current_source_frame + 1;
+      frame_clocks = longint'(real'(vtotal()) * line_period_ns / core_period_ns + 0.5);
+      line0 = line_strobe_cycles[$] + frame_clocks;
+      timeout_cycle = line0 + 700;
+      period = int'($floor((line0_end_ns(frame + 2) / core_period_ns - 0.5 + offset - real'(timeout_cycle)) / 2.0 + 0.5));
+      frame_end = timeout_cycle + 2 * longint'(period);
+      if (period < 490)
+        fail($sformatf("the bench chose a free-run line period of %0d clocks", period));
+      reg_write(REG_LINE_TIMEOUT, 700);
+      reg_write(REG_FR_FRAME_LINES, 3);
+      reg_write(REG_FR_LINE_PERIOD, period);
+      reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+      timeouts_before = timeouts_seen;
+      #(line_start_ns(segment, frame, 1) - 100.0 - $realtime);
+      source_stop_ns[segment] = $realtime;
+      wait_frame_start();
+      #(line_start_ns(segment, frame + 1, 0) - 100.0 - $realtime);
+      source_stop_ns[segment] = 0.0;
+      if (frame_strobe_cycles[$] != line0)
+        $display("NOTE: line 0 of source frame %0d started at cycle %0d, the bench expected %0d", frame,
+                 frame_strobe_cycles[$], line0);
+      frame_end += frame_strobe_cycles[$] - line0;
+      cause = $sformatf("after a line time-out and free-run blanking ending %0.2f clocks after line 0 of source frame %0d reached the pins",
+                        clocks_after_line0(frame_end, frame + 2), frame + 2);
+      $display("NOTE: time-out at cycle %0d, free-run blanking of 2 periods of %0d clocks ends at cycle %0d, %0.2f clocks after line 0 of source frame %0d",
+               frame_strobe_cycles[$] + 700, period, frame_end, clocks_after_line0(frame_end, frame + 2), frame + 2);
+      if ((clocks_after_line0(frame_end, frame + 2) < 16.0 || clocks_after_line0(frame_end, frame + 2) > 19.0)
+          && !$test$plusargs("trigger_off"))
+        fail("the bench missed the 16 to 19 clocks of the case");
+      wait_frame_start(20000);
+      if (timeouts_seen != timeouts_before + 1)
+        fail("no line time-out on the silent line");
+      check_acquired(cause);
+      reg_write(REG_LINE_TIMEOUT, 4000);
+      reg_write(REG_CTRL, ctrl_value | CTRL_COMMIT);
+    endtask
+
+    // With trigger_off every acquisition comes 25 clocks later, after the
+    // latest line 0 has completed in the top
+    task automatic run_fix_acquisition_stale_line0();
+      real leads [SEGMENTS];
+      real later;
+      later = $test$plusargs("trigger_off") ? 25.0 : 0.0;
+      default_sources(2);
+      source_vblank = 1;
+      leads = '{0.0, 30.0, 60.0, 15.0};
+      for (int s = 0; s < SEGMENTS; s++) begin
+        lane1_wander_ns[s] = 0.0;
+        segment_lead_ns[s] = leads[s] * core_period_ns;
+      end
+      bring_up(2, 3, 4000);
+      wait_locked_frames(1);
+      acquire_after_timeout(2, 17.5 + later);
+      wait_locked_frames(locked_frames + 2);
+      acquire_after_freerun(16.5 + later);
+      wait_locked_frames(locked_frames + 2);
+      acquire_after_freerun(17.5 + later);
+      wait_locked_frames(locked_frames + 2);
+      acquire_after_freerun(18.5 + later);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // The BS of active line 2 lost on one lane of one segment: lane 0 and lane
+    // 1 by a code error in segments 0 and 1, by a data symbol in segments 2
+    // and 3, two frames apart. At most that line is lost.
+
+    task automatic run_fix_lane_bs_lost();
+      int first;
+      int frame;
+      string cause;
+      default_sources(8);
+      msa_vline = 1;
+      bring_up(8, 11, 4000);
+      wait_locked_frames(1);
+      wait_line(1);
+      first = source_frame_at(0, $realtime) + 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        frame = first + 2 * s;
+        if (!$test$plusargs("trigger_off"))
+          inject(s, frame, source_vblank + 2, 0, s % 2, (s < 2) ? INJECT_CODE_ERROR : INJECT_DATA_SYMBOL);
+        either_lines[s][line_key(frame, 2)] = 1;
+      end
+      for (int s = 0; s < SEGMENTS; s++) begin
+        frame = first + 2 * s;
+        cause = $sformatf("after the BS of line 2 was replaced by %s on lane %0d of segment %0d",
+                          (s < 2) ? "a code error" : "a data symbol", s % 2, s);
+        wait_frame_shown(frame + 1);
+        check_frames_shown(frame, frame + 1, s, frame, 2, cause);
+        check_line_times(frame - 1, frame + 1, cause);
+        check_no_overflow(cause);
+        $display("NOTE: %s, line 2 shown %s, sts_locked %04b", cause,
+                 shown_lines[s].exists(line_key(frame, 2)) ? shown_text(shown_lines[s][line_key(frame, 2)]) : "not at all",
+                 bus.sts_locked);
+      end
+      if (code_errors_sent[0][0] + code_errors_sent[1][1] != ($test$plusargs("trigger_off") ? 0 : 2))
+        fail("the sources did not send the two code errors");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // The BS of the last blanking line before line 0 lost on both lanes of one
+    // segment: by a code error in segment 1, by a data symbol in segment 2,
+    // and 3 lane clocks late in segment 3, two frames apart. The frame after
+    // it must be shown whole.
+
+    task automatic run_fix_last_blank_bs_lost();
+      int first;
+      int frame;
+      int late;
+      string causes [SEGMENTS];
+      default_sources(8);
+      msa_vline = 1;
+      if (!$value$plusargs("late_symbols=%d", late))
+        late = 12;
+      bring_up(8, 11, 4000);
+      wait_locked_frames(1);
+      wait_line(1);
+      first = source_frame_at(0, $realtime) + 1;
+      if (!$test$plusargs("trigger_off")) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          inject(1, first, source_vblank - 1, 0, lane, INJECT_CODE_ERROR);
+          inject(2, first + 2, source_vblank - 1, 0, lane, INJECT_DATA_SYMBOL);
+        end
+        inject(3, first + 4, source_vblank - 1, late, 0, INJECT_LATE_BS);
+      end
+      causes[1] = "after a code error in the BS of the last blanking line on both lanes of segment 1";
+      causes[2] = "after a data symbol in the BS of the last blanking line on both lanes of segment 2";
+      causes[3] = $sformatf("after the BS of the last blanking line came %0.2f lane clocks late in segment 3",
+                            real'(late) / 4.0);
+      for (int s = 1; s < SEGMENTS; s++) begin
+        frame = first + 2 * (s - 1);
+        wait_frame_shown(frame);
+        check_frames_shown(frame, frame, -1, -1, -1, causes[s]);
+        check_line_times(frame - 1, frame, causes[s]);
+        check_no_overflow(causes[s]);
+      end
+      if (code_errors_sent[1][0] + code_errors_sent[1][1] != ($test$plusargs("trigger_off") ? 0 : 2))
+        fail("the source of segment 1 did not send its two code errors");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // A segment disabled in line 1 or 2 of a frame, cutting that line after
+    // its header, and enabled again in the next frame 42 to 48 clocks after
+    // its line 3's BS reaches the pins. Line 3's header reaches the top about
+    // 25 clocks after that BS, so line 3 is shown blank and every later line
+    // as sent.
+
+    task automatic disable_and_enable(int segment, int cut_line, int enable_clocks);
+      logic [31:0] bit_mask;
+      int frame;
+      real bs_ns;
+      real enabled_ns;
+      string cause;
+      bit_mask = 32'h10 << segment;
+      wait_line(0);
+      frame = source_frame_at(segment, $realtime) + 1;
+      #(line_start_ns(segment, frame, cut_line) + 250.0 * core_period_ns - $realtime);
+      reg_write(REG_CTRL, ctrl_value & ~bit_mask);
+
+      // The write is answered about 19 clocks after it starts
+      bs_ns = line_start_ns(segment, frame + 1, 3);
+      #(bs_ns + real'(enable_clocks - 19) * core_period_ns - $realtime);
+      reg_write(REG_CTRL, ctrl_value | bit_mask);
+      enabled_ns = enable_change_ns[segment][$];
+      line_log[segment][line_key(frame + 1, 3)].damaged = 1;
+      cause = $sformatf("after segment %0d was disabled in line %0d and enabled %0.1f clocks after the BS of line 3",
+                        segment, cut_line, (enabled_ns - bs_ns) / core_period_ns);
+      $display("NOTE: %s, line 2 started %0.1f clocks after that BS", cause,
+               (real'(line_strobe_cycles[$]) + 0.5 - bs_ns / core_period_ns));
+      if (enabled_ns < bs_ns + 10.0 * core_period_ns || enabled_ns > bs_ns + 50.0 * core_period_ns)
+        fail("the bench missed the 10 to 50 clocks of the case");
+      if (current_line != 2)
+        fail($sformatf("panel line %0d under way at the enable, the case needs line 2", current_line));
+
+      wait_frame_shown(frame + 2);
+      for (int line = 0; line < source_vactive; line++)
+        if (!shown_lines[segment].exists(line_key(frame + 1, line)))
+          fail($sformatf("port %0d line %0d of source frame %0d not shown %s", segment, line, frame + 1, cause));
+        else if (line <= 3 && shown_lines[segment][line_key(frame + 1, line)].outcome != SHOWN_BLANK)
+          fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: a line whose header came before the enable is blank",
+                         segment, line, frame + 1, shown_text(shown_lines[segment][line_key(frame + 1, line)]), cause));
+        else if (line > 3 && shown_lines[segment][line_key(frame + 1, line)].outcome != SHOWN_SOURCE)
+          fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: a line whose header came after the enable must be shown",
+                         segment, line, frame + 1, shown_text(shown_lines[segment][line_key(frame + 1, line)]), cause));
+      check_frames_shown(frame + 2, frame + 2, -1, -1, -1, cause);
+      check_line_times(frame, frame + 2, cause);
+      check_no_overflow(cause);
+    endtask
+
+    // Segment 2 lags the others by 12 clocks. In step, the others' line 3
+    // completes a few clocks after segment 2's line 4 header arrives, so
+    // the panel's line 3 cannot start before that header, and trigger_off
+    // runs the segments in step.
+    task automatic run_fix_mid_frame_enable();
+      default_sources(5);
+      source_vblank = 2;
+      msa_vline = 1;
+      if (!$test$plusargs("trigger_off"))
+        segment_lead_ns[2] = -12.0 * core_period_ns;
+      bring_up(5, 7, 4000);
+      wait_locked_frames(1);
+      disable_and_enable(2, 1, 42);
+      disable_and_enable(2, 2, 45);
+      disable_and_enable(2, 1, 48);
     endtask
 
     //--------------------------------------------------------------------------
