@@ -1760,6 +1760,8 @@ package mso_test_pkg;
     // Review cases
 
     function automatic string shown_text(shown_line_t shown);
+      if (shown.outcome == SHOWN_SOURCE)
+        return "as sent";
       if (shown.outcome == SHOWN_BLANK)
         return "blank";
       if (shown.source_line >= 0 && shown.frame_offset != 0)
