@@ -40,7 +40,9 @@ package mso_tb_pkg;
     INJECT_LATE_ACTIVE,
     INJECT_NO_SR,
     INJECT_EXTRA_BE,
-    INJECT_FALSE_BS
+    INJECT_FALSE_BS,
+    INJECT_DATA_SYMBOL,
+    INJECT_LATE_BS
   } inject_kind_t;
 
   typedef struct {
@@ -75,6 +77,8 @@ package mso_tb_pkg;
     int even_wrong;
     int odd_wrong;
     int source_line;
+    int frame_offset;
+    longint start_cycle;
   } shown_line_t;
 
   // Source settings, fixed before the sources start
@@ -90,12 +94,15 @@ package mso_tb_pkg;
   real line_period_ns;
   real source_origin_ns;
   int source_vactive;
+  int source_vblank = VBLANK_LINES;
+  int msa_vline = 0;
   int mvid [SEGMENTS];
   bit sources_configured;
   bit link_quiet [2];
 
-  // Changes made while running
+  // Changes made while running, and lines that a port may show blank or as sent
   injection_t injections [SEGMENTS][$];
+  bit either_lines [SEGMENTS][int];
   real source_stop_ns [SEGMENTS];
 
   // What the sources sent
@@ -223,7 +230,7 @@ package mso_tb_pkg;
   endfunction
 
   function automatic int vtotal();
-    return source_vactive + VBLANK_LINES;
+    return source_vactive + source_vblank;
   endfunction
 
   function automatic real symbol_period_ns(int segment);
@@ -289,12 +296,13 @@ package mso_tb_pkg;
 
   // Start of active line 0 of a frame on a segment, at the pins
   function automatic real line_start_ns(int segment, int frame, int line);
-    return source_origin_ns - segment_lead_ns[segment] + real'(frame * vtotal() + VBLANK_LINES + line) * line_period_ns;
+    return source_origin_ns - segment_lead_ns[segment] + real'(frame * vtotal() + source_vblank + line) * line_period_ns;
   endfunction
 
   function automatic void clear_logs();
     for (int s = 0; s < SEGMENTS; s++) begin
       injections[s].delete();
+      either_lines[s].delete();
       line_log[s].delete();
       scrambler_reset_log[s].delete();
       msa_mvid[s].delete();
@@ -352,6 +360,8 @@ package mso_tb_pkg;
     if (!line_log[segment].exists(line_key(frame, line)))
       return EXPECT_BLANK;
     record = line_log[segment][line_key(frame, line)];
+    if (either_lines[segment].exists(line_key(frame, line)))
+      return EXPECT_EITHER;
     if (record.end_lanes != 3 || record.damaged)
       return EXPECT_BLANK;
     if (!scrambler_reset_log[segment].exists(frame))
