@@ -276,8 +276,10 @@ Line framing is held when two BS in a row came on time, and dropped after two
 missed line periods in a row. A BS off time changes neither. A segment is
 locked while both lanes have found BS at the same symbol after deskew, its
 line framing is held, and it has received the main stream attributes since
-the first SR after its lane reset. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
-deskew that no longer matches, or on a lane reset.
+the first SR after its lane reset. The deskew is checked at every BS or SR
+on either lane, and a single one that is not at the same symbol on both
+lanes, as when one lane's BS is errored, leaves the lanes aligned. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
+deskew that no longer matches at two line starts in a row, or on a lane reset.
 
 Scanout
 -------

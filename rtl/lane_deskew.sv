@@ -2,8 +2,8 @@
 // waits in a delay line that matches the FIFO's usual latency. We then find BS
 // or SR on both streams and split the distance between them into whole words
 // and a remainder of 0 to 3 symbols. Lane 0 takes the remainder, and the words
-// go to the earlier lane. The outputs are checked at every line start, and a
-// mismatch starts a new measurement.
+// go to the earlier lane. The outputs are checked at every line start, and
+// two mismatches in a row start a new measurement.
 module lane_deskew (
   input  logic        lane0_clk,
   input  logic        lane0_rst_n,
@@ -72,6 +72,7 @@ module lane_deskew (
   logic [1:0]         lane0_position;
   logic [1:0]         lane1_position;
   state_t             state;
+  logic               mismatch_once;
   logic [2:0]         wait_count;
   logic [1:0]         first_position;
   logic signed [6:0]  elapsed;
@@ -187,6 +188,7 @@ module lane_deskew (
   always_ff @(posedge lane0_clk or negedge lane0_rst_n) begin
     if (!lane0_rst_n) begin
       state <= SEARCH;
+      mismatch_once <= 1'b0;
       wait_count <= '0;
       first_position <= '0;
       lane0_symbol_delay <= '0;
@@ -225,10 +227,20 @@ module lane_deskew (
           SETTLE: begin
             if (wait_count == 3'd7) state <= CHECK;
           end
+          // One line start that differs is taken as an errored symbol on
+          // one lane, since a skew that really moved differs again at the
+          // next line start
           default: begin
             if ((|lane0_out_starts) || (|lane1_out_starts)) begin
-              aligned <= (lane0_out_starts == lane1_out_starts);
-              if (lane0_out_starts != lane1_out_starts) state <= SEARCH;
+              if (lane0_out_starts == lane1_out_starts) begin
+                aligned <= 1'b1;
+                mismatch_once <= 1'b0;
+              end else if (aligned && !mismatch_once) begin
+                mismatch_once <= 1'b1;
+              end else begin
+                aligned <= 1'b0;
+                state <= SEARCH;
+              end
             end
           end
         endcase

@@ -1,7 +1,7 @@
 // Unit test of lane_deskew: every skew within 16 symbols either way at several
 // lane 1 clock phases, alignment checked on every output word, the reported
 // skew, lane 1's in-step flag kept with its word, a skew change while
-// aligned, and a lane reset in mid-traffic
+// aligned, a lane reset in mid-traffic, and a line start lost on one lane
 `timescale 1ns / 1ps
 
 module lane_deskew_tb;
@@ -52,9 +52,15 @@ module lane_deskew_tb;
 
   // Symbol p of the stream: a line start every LINE_SYMBOLS, else data that
   // names its own position, different on the two lanes
+  // A line start replaced on one lane by a code error or a data symbol
+  int lost_position = -1;
+  int lost_lane = 0;
+  bit lost_as_data = 1'b0;
+
   function automatic logic [9:0] symbol(input int p, input int lane);
     int offset;
     offset = p + 1000 * LINE_SYMBOLS;
+    if (p == lost_position && lane == lost_lane) return lost_as_data ? {2'b00, 8'h3C} : {2'b10, 8'h00};
     if (offset % LINE_SYMBOLS == 0) begin
       return ((offset / LINE_SYMBOLS) % SR_EVERY == 0) ? {2'b01, mso_pkg::SYM_SR} : {2'b01, mso_pkg::SYM_BS};
     end
@@ -122,6 +128,14 @@ module lane_deskew_tb;
     end
   end
 
+  // Clocks without alignment while it is watched
+  bit watch_aligned = 1'b0;
+  int unaligned_clocks = 0;
+
+  always @(posedge lane0_clk) begin
+    if (watch_aligned && !aligned) unaligned_clocks++;
+  end
+
   task automatic lines(input int count);
     repeat (count * LINE_SYMBOLS / 4) @(posedge lane0_clk);
   endtask
@@ -164,7 +178,8 @@ module lane_deskew_tb;
     for (int s = -19; s <= 16; s++) begin
       lane1_skew = s;
       if (s + 4.0 * phase_fraction > 16.0 || s + 4.0 * phase_fraction < -16.0) continue;
-      lines(2);
+      // A skew that moves is found at the second line start that differs
+      lines(3);
       clamped = (s > 15) ? 15 : (s < -16) ? -16 : s;
       // Near the edges of the lane 0 clock the FIFO may take one word more or less
       slack = (phase_fraction < 0.05 || phase_fraction > 0.95) ? 4 : 0;
@@ -205,6 +220,28 @@ module lane_deskew_tb;
       errors++;
     end
     expect_alignment("after a reset between clock edges", 12, slack);
+
+    // A line start lost on lane 0 or lane 1, by a code error or a data
+    // symbol, leaves the lanes aligned as they were
+    for (int k = 0; k < 4; k++) begin
+      int measured;
+      lost_lane = k % 2;
+      lost_as_data = k / 2;
+      lost_position = LINE_SYMBOLS * ((4 * lane0_word) / LINE_SYMBOLS + 2);
+      measured = int'($signed(skew));
+      unaligned_clocks = 0;
+      watch_aligned = 1'b1;
+      lines(4);
+      watch_aligned = 1'b0;
+      name = $sformatf("line start lost on lane %0d as %s", lost_lane, lost_as_data ? "data" : "a code error");
+      if (unaligned_clocks != 0 || int'($signed(skew)) != measured) begin
+        $display("ERROR: %s: alignment lost for %0d clocks, skew %0d, was %0d", name, unaligned_clocks,
+                 $signed(skew), measured);
+        errors++;
+      end
+      lost_position = -1;
+      expect_alignment(name, 12, slack);
+    end
 
     $display("phase %0.3f ns, %0d errors", lane1_phase, errors);
     if (errors == 0) $display("PASS");
