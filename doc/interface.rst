@@ -226,7 +226,10 @@ unless a BE follows in the same line period, and so does a control symbol
 other than BS or SR in its place. An errored VB-ID in the vertical
 blanking therefore costs no active line, and an active line with an errored
 VB-ID delivers nothing but keeps its number. An errored VB-ID leaves the
-frame parity as it was. After alignment is lost, line numbering goes on, and lines are
+frame parity as it was. A missed line period (below) has lost its VB-ID with
+its BS, so it counts as blanking in the same way unless a BE comes in it,
+from 8 lane clocks before its expected time on. A BS lost in the vertical
+blanking therefore costs no active line either. After alignment is lost, line numbering goes on, and lines are
 delivered again from the first active VB-ID after realignment. After a lane reset the descramblers start
 from their seed while the source's scrambler runs on, so data symbols are
 meaningless until the next SR. Each lane's descrambler notes the first SR it
@@ -249,7 +252,7 @@ period. Before line framing is held, each one taken puts the next one its
 own BS-to-BS time after itself instead, whether or not it came on time,
 unless a missed period lies between it and the one before. When no BS or SR
 arrives within 2 lane clocks of the expected time, it counts a missed line
-period: the line number still advances, and that line delivers nothing. A BS
+period, which is numbered like any other line period and delivers nothing. A BS
 that arrives later, within half a period, is taken as the late start of the
 missed period and only moves the expected time.
 
@@ -725,10 +728,10 @@ between them but never interleave with another line's.
 
 The segment also marks the end of each active line period on
 ``pix_line_end``, whether the line arrived whole, short or not at all. The
-end of line L is the next counted BS or SR, and its mark follows line L's
-last pair and comes before the next header. A missed line period gives no
-mark, nor does a BS while the lanes are out of alignment, so the line before
-it ends only at a later mark or header. A mark that would come in the clock
+end of line L is the next counted BS or SR, or the next missed line period,
+and its mark follows line L's last pair and comes before the next header. A
+BS while the lanes are out of alignment gives no mark, so the line before it
+ends only at a later mark or header. A mark that would come in the clock
 of the next line's header is left out, since that header tells the top as
 much. Like entries, marks are delivered only while ``ctl_enable`` is high
 and from the first header after it rose.

@@ -158,6 +158,7 @@ module stream_parser (
   logic [1:0]                    phase_tracked;
   logic signed [14:0]            period_offset;
   logic signed [14:0]            period_sum;
+  logic                          window_be;
 
   // Kept bytes
   logic [3:0]                    keep_next;
@@ -325,16 +326,19 @@ module stream_parser (
       end
     end
 
-    // A missed line period starts a line that delivers nothing
+    // A missed line period ends the line before as a BS would, and starts
+    // a line that delivers nothing. Its VB-ID went with its BS, so it counts
+    // as blanking unless a BE comes in it, from the window on.
     if (missed) begin
       header_position_next = 2'd0;
       open = 1'b0;
       active_next = 1'b0;
       filling = 1'b0;
       number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
+      line_ending_next = !line_blank_next && !vbid_damaged_next;
       if (line_blank_next) count_valid_next = 1'b1;
       line_blank_next = 1'b0;
-      vbid_damaged_next = 1'b0;
+      vbid_damaged_next = !window_be && !(|is_be);
     end
 
     line_open_next = open;
@@ -402,11 +406,11 @@ module stream_parser (
   end
 
   // Line ends
-  // A counted line start ends the line before it, which may have come short
-  // or not at all. The end is marked two clocks on, beside that line's last
-  // bytes, and only for an active line while the lanes are aligned.
-  // A missed line period marks no end, so that the top still times out on a
-  // segment whose link has stopped.
+  // A counted line start or a missed period ends the line before it, which
+  // may have come short or not at all. The end is marked two clocks on,
+  // beside that line's last bytes, and only for an active line while the
+  // lanes are aligned. A stopped link gives no marks, since its missed
+  // periods count as blanking, so the top still times out on it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ending <= 1'b0;
@@ -577,6 +581,7 @@ module stream_parser (
       candidate_wait <= '0;
       candidate_index <= '0;
       candidate_on_time <= 1'b0;
+      window_be <= 1'b0;
       previous_on_time <= 1'b0;
       previous_missed <= 1'b0;
       framing_locked <= 1'b0;
@@ -614,6 +619,10 @@ module stream_parser (
       end else if (take) begin
         candidate_valid <= 1'b0;
       end
+
+      // BE of a line period whose start may be missed
+      if (timed_start || missed || number_step != NUMBER_HOLD) window_be <= 1'b0;
+      else if (|is_be && armed && countdown <= EARLY_LIMIT) window_be <= 1'b1;
 
       // Expected start
       if (timed_start) begin

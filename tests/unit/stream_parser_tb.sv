@@ -1,8 +1,8 @@
 // Unit test of stream_parser, fed through two lane_decoders and two
 // lane_descramblers from a source of framed, scrambled and encoded lines,
 // for headers, line numbers, line ends, bytes, attributes and framing lock,
-// with faults, false BS symbols, lane 1 out of step after a reset and line
-// periods under spread
+// with faults, false BS symbols, lost blanking periods, lane 1 out of step
+// after a reset and line periods under spread
 `timescale 1ns / 1ps
 
 module stream_parser_tb;
@@ -197,7 +197,7 @@ module stream_parser_tb;
   // Line period builder
   typedef enum {FAULT_NONE, FAULT_BS, FAULT_LATE, FAULT_VBID, FAULT_BE, FAULT_ALIGN, FAULT_SHORT, FAULT_DATA, FAULT_MSA,
                 FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL, FAULT_FALSE_BS,
-                FAULT_LATE_FALSE_BS, FAULT_EARLY} fault_t;
+                FAULT_LATE_FALSE_BS, FAULT_EARLY, FAULT_BS_DATA} fault_t;
 
   logic [9:0] build0 [$];
   logic [9:0] build1 [$];
@@ -239,12 +239,13 @@ module stream_parser_tb;
     int kept;
     bit delivered;
     delivered = fault != FAULT_BS && fault != FAULT_LATE && fault != FAULT_VBID && fault != FAULT_BE
-              && fault != FAULT_ALIGN;
+              && fault != FAULT_ALIGN && fault != FAULT_BS_DATA;
     build0.delete();
     build1.delete();
 
     // BS or SR, VB-ID, Mvid[7:0] and Maud
-    put_control(start_sr ? 8'h1C : 8'hBC, fault == FAULT_BS);
+    if (fault == FAULT_BS_DATA) put({2'b00, 8'hBC}, {2'b00, 8'hBC});
+    else put_control(start_sr ? 8'h1C : 8'hBC, fault == FAULT_BS);
     put({fault == FAULT_VBID, 1'b0, 6'b0, 1'(frame_parity_bit), blank},
         {fault == FAULT_VBID, 1'b0, 6'b0, 1'(frame_parity_bit), blank});
     put({2'b00, attributes[2]}, {2'b00, attributes[2]});
@@ -588,6 +589,19 @@ module stream_parser_tb;
     end
   end
 
+  // Every line end, for the steps that lose a line
+  int ends_number [$];
+  bit ends_parity [$];
+  bit lost_parity = 1'b0;
+  bit lost_ended = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && line_end) begin
+      ends_number.push_back(int'(end_number));
+      ends_parity.push_back(end_parity);
+    end
+  end
+
   task automatic check_stray_ends(input string step);
     if (stray_ends != 0) begin
       errors++;
@@ -832,7 +846,54 @@ module stream_parser_tb;
     check_attributes("blanking VB-ID");
     compare_lines("blanking VB-ID");
     check_stray_ends("blanking VB-ID");
+
+    // The BS of the last blanking line lost on both lanes, by a code error or
+    // by a data symbol, or 4 clocks late, which costs no active line
+    build_frame(FAULT_BS, BLANK_LINES - 1, 1'b0);
+    build_frame(FAULT_BS_DATA, BLANK_LINES - 1, 1'b0);
+    build_frame(FAULT_LATE, BLANK_LINES - 1, 1'b0);
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("lost blanking BS");
+    compare_lines("lost blanking BS");
+    check_stray_ends("lost blanking BS");
     check_ends = 1'b0;
+
+    // The BS of the last active line and the next one both lost. The lost
+    // line must still get its end, and the next frame keeps its numbers.
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    clear_lines();
+    ends_number.delete();
+    ends_parity.delete();
+    frame_parity_bit ^= 1;
+    active_index = 0;
+    new_attributes();
+    build_line(1'b1, 1'b1, 1'b0, FAULT_NONE);
+    build_line(1'b1, 1'b0, 1'b1, FAULT_NONE);
+    build_line(1'b1, 1'b0, 1'b0, FAULT_NONE);
+    for (int l = 0; l < ACTIVE_LINES - 1; l++) build_line(1'b0, 1'b0, 1'b0, FAULT_NONE);
+    build_line(1'b0, 1'b0, 1'b0, FAULT_BS);
+    lost_parity = frame_parity_bit;
+    frame_parity_bit ^= 1;
+    active_index = 0;
+    new_attributes();
+    build_line(1'b1, 1'b0, 1'b0, FAULT_BS);
+    build_line(1'b1, 1'b1, 1'b1, FAULT_NONE);
+    build_line(1'b1, 1'b0, 1'b0, FAULT_NONE);
+    for (int l = 0; l < ACTIVE_LINES; l++) build_line(1'b0, 1'b0, 1'b0, FAULT_NONE);
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    check_attributes("last line lost");
+    compare_lines("last line lost");
+    lost_ended = 1'b0;
+    foreach (ends_number[k]) begin
+      if (ends_number[k] >= ACTIVE_LINES - 1 && ends_parity[k] == lost_parity) lost_ended = 1'b1;
+    end
+    if (!lost_ended) begin
+      errors++;
+      $display("last line lost: no end of line %0d parity %0d", ACTIVE_LINES - 1, lost_parity);
+    end
 
     // Lane 1 out of step after a reset. Lane 0 takes every SR, and with SRs
     // on every line the blanking VB-IDs come at every word position, but no
