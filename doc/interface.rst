@@ -254,13 +254,16 @@ unless a missed period lies between it and the one before. When no BS or SR
 arrives within 2 lane clocks of the expected time, it counts a missed line
 period, which is numbered like any other line period and delivers nothing. A BS
 that arrives later, within half a period, is taken as the late start of the
-missed period and only moves the expected time.
+missed period and only moves the expected time. The BS or SR after a missed
+period is looked for up to 4 lane clocks after its expected time instead of
+2. One taken there makes half the time since the BS or SR before the miss the
+line period, and the next one is expected that period after it.
 
 While line framing is held, a BS or SR that arrives more than 8 lane clocks
 before the expected time is taken as a damaged symbol. It ends the line
 short, and it neither counts a line period nor moves the expected time or the
 period measurement. One that arrives from 8 lane clocks before the expected
-time to 2 after it starts a line at once. The first in that span counts the
+time to 2 after it (4 after a missed period) starts a line at once. The first in that span counts the
 line period and ends the line before. Each later one starts the line again
 under the same number, and the last one is the start taken for the timing. A
 false BS within the last 8 clocks of a line therefore costs only that line,

@@ -201,9 +201,17 @@ from the BS places in their words, and used up the whole window at 0.5%.
 
 After a lost BS the next is expected two periods on, with the period of the
 line before, so the error grows to three line-to-line changes (2.0 clocks)
-plus rounding. At the worst phase of the spread the next BS can then come 3
-clocks late, which costs that line too and drops line framing. A probe at
-0.5% and 33 kHz saw this for 1 of 128 lost BS, against 18 before the change.
+plus rounding, and at the worst phase of the spread that BS comes 3 clocks
+late. So the window after a miss reaches 4 clocks late. With less than 2
+symbols of rounding it holds for changes of up to (16 - 2) / 3 = 4.7
+symbols a line, about 0.9% of spread at 33 kHz. The BS taken there sets the
+period to half the time since the BS before the miss, the mean of the two
+periods, and the next BS is expected that period on. Its error is then one
+and a half changes (1.0 clock) plus rounding, so it is back within the
+usual window, and a second lost BS right after it stays within the wide one
+(four changes, 2.6 clocks). The run ``fix_spread_lost_bs`` loses a BS in
+about one line in four in every segment of the crossing set-up and loses no
+other line.
 
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

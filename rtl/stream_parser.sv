@@ -4,7 +4,8 @@
 // each transfer unit), and its verdict applies to both lanes. The next stage
 // holds each line to its 1,800 bytes and packs the kept bytes of each lane to
 // the low byte positions. The line period is tracked to the symbol from one BS
-// to the next, and a BS more than 2 clocks late counts as a missed line period.
+// to the next, and a BS more than 2 clocks late (4 after a miss) counts as a
+// missed line period.
 module stream_parser (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -158,6 +159,11 @@ module stream_parser (
   logic [1:0]                    phase_tracked;
   logic signed [14:0]            period_offset;
   logic signed [14:0]            period_sum;
+  logic                          wide;
+  logic signed [12:0]            late_limit;
+  logic                          halve;
+  logic                          measure_half;
+  logic signed [15:0]            half_sum;
   logic                          window_be;
 
   // Kept bytes
@@ -504,6 +510,12 @@ module stream_parser (
   // late start of the missed line period. It only moves the expected time,
   // because that line was already counted and delivers nothing.
   //
+  // The start after a miss is expected two periods on with the period of
+  // the line before, which under spread can be off by three line-to-line
+  // changes. So its window reaches 4 clocks late instead of 2, and the take
+  // in it expects the next start half the time since the start before the
+  // miss later, which also becomes the period.
+  //
   // Once framing is locked, a start more than EARLY_LIMIT clocks early is a
   // corrupted symbol. It ends the line short, but it neither counts a line
   // nor moves the expected time, so the later lines keep their numbers. A
@@ -519,12 +531,15 @@ module stream_parser (
     end
   end
 
+  assign wide = previous_missed;
+  assign late_limit = wide ? -13'sd4 : -13'sd2;
   assign framed = framing_locked && armed && !late_window;
   assign take = miss_due && candidate_valid;
   assign missed = armed && miss_due && !candidate_valid;
+  assign halve = take && previous_missed;
   assign false_start = framed && (countdown > EARLY_LIMIT || take);
-  assign window_start = |is_start && framed && countdown >= -13'sd2 && countdown <= EARLY_LIMIT;
-  assign start_word = |is_start && !(framed && (take || countdown >= -13'sd2));
+  assign window_start = |is_start && framed && countdown >= late_limit && countdown <= EARLY_LIMIT;
+  assign start_word = |is_start && !(framed && (take || countdown >= late_limit));
   assign line_starts = (late_window || missed || false_start) ? 4'b0000 : is_start;
   assign on_time = armed && countdown >= -13'sd2 && countdown <= 13'sd2;
   assign measure_difference = $signed({1'b0, measured}) - $signed({1'b0, last_measured});
@@ -540,24 +555,30 @@ module stream_parser (
   assign timed_length = {timed_since, 2'b00} + 14'(index_step);
 
   // Reloads
-  // Both are a single adder on a small offset: the tracked one adds to the
-  // clocks since the previous start, the other to the period in symbols. The
-  // choice between them comes from registers alone, so that no compare on
-  // the countdown stands ahead of an adder: a take uses the tracked one when
-  // it was on time, and any other start unless it is the late start of a
-  // miss. Once framed, every start but a late one comes as a take.
+  // Each is a single adder on a small offset: the tracked one adds to the
+  // clocks since the previous start, the halved one to four times that in
+  // half symbols, the other to the period in symbols. The choice between
+  // them comes from registers alone, so that no compare on the countdown
+  // stands ahead of an adder: a take after a miss halves, a take uses the
+  // tracked one when it was on time, and any other start unless it is the
+  // late start of a miss. Once framed, every start but a late one comes as
+  // a take.
   always_comb begin
     logic signed [3:0] twice;
     logic signed [6:0] offset;
+    logic signed [9:0] half_offset;
     twice = $signed({2'b00, timed_index}) + index_step;
     offset = 7'(twice >>> 2) - 7'sd1 - $signed({2'b00, timed_wait, 1'b0});
     track_reload = $signed({1'b0, since_start}) + 13'(offset);
     phase_tracked = twice[1:0];
+    half_offset = $signed({7'b0, timed_index, 1'b0}) + 10'(index_step) - $signed({3'b0, timed_wait, 3'b000})
+                  - $signed({4'b0, timed_wait, 2'b00}) - 10'sd8;
+    half_sum = $signed({2'b00, since_start, 2'b00}) + 16'(half_offset);
   end
 
   assign period_offset = (take || |is_start)
                          ? $signed({13'b0, timed_index}) - 15'sd4 - $signed({9'b0, timed_wait, 2'b00})
-                         : $signed({13'b0, phase}) - 15'sd16;
+                         : $signed({13'b0, phase}) - (wide ? 15'sd24 : 15'sd16);
   assign period_sum = $signed({1'b0, period}) + period_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,6 +587,7 @@ module stream_parser (
       start_seen <= 1'b0;
       measure_pending <= 1'b0;
       measure_on_time <= 1'b0;
+      measure_half <= 1'b0;
       measured <= '0;
       last_measured <= '0;
       last_valid <= 1'b0;
@@ -592,8 +614,9 @@ module stream_parser (
       start_seen <= start_seen || timed_start;
       measure_pending <= timed_start && start_seen && since_start != PERIOD_LIMIT;
       if (timed_start) begin
-        measured <= timed_length;
+        measured <= halve ? {1'b0, timed_length[13:1]} : timed_length;
         measure_on_time <= timed_on_time && !previous_missed;
+        measure_half <= halve;
         previous_index <= timed_index;
       end
 
@@ -603,7 +626,7 @@ module stream_parser (
           period_valid <= 1'b1;
           period <= measured;
         end
-        if (measure_on_time) period <= measured;
+        if (measure_on_time || measure_half) period <= measured;
         last_measured <= measured;
         last_valid <= 1'b1;
       end
@@ -613,7 +636,7 @@ module stream_parser (
       // after the expected time
       if (window_start) begin
         candidate_valid <= 1'b1;
-        candidate_wait <= countdown[3:0] + 4'd3;
+        candidate_wait <= countdown[3:0] + (wide ? 4'd5 : 4'd3);
         candidate_index <= start_index;
         candidate_on_time <= on_time;
       end else if (take) begin
@@ -627,7 +650,10 @@ module stream_parser (
       // Expected start
       if (timed_start) begin
         armed <= period_valid;
-        if (timed_tracked) begin
+        if (halve) begin
+          countdown <= half_sum[15:3];
+          phase <= half_sum[2:1];
+        end else if (timed_tracked) begin
           countdown <= track_reload;
           phase <= phase_tracked;
         end else begin
@@ -640,7 +666,7 @@ module stream_parser (
       end else begin
         countdown <= countdown - 13'sd1;
       end
-      miss_due <= !start_word && !missed && countdown == -13'sd2;
+      miss_due <= !start_word && !missed && countdown == late_limit;
       if (timed_start || countdown == $signed({2'b00, period[13:3]})) late_window <= 1'b0;
       else if (missed) late_window <= 1'b1;
 

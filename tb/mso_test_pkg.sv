@@ -70,6 +70,7 @@ package mso_test_pkg;
         "review_false_bs": run_review_false_bs();
         "review_late_false_bs": run_review_late_false_bs();
         "review_vbid_code_error": run_review_vbid_code_error();
+        "fix_spread_lost_bs": run_fix_spread_lost_bs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1949,6 +1950,122 @@ package mso_test_pkg;
       // Every line of that frame and the next as sent
       check_frames_shown(frame, frame + 1, -1, -1, -1,
                          $sformatf("after a code error in the VB-ID of blanking line %0d of segment 0", vline));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Lost lines in the crossing set-up
+
+    // Lines that a test loses in segments whose source does not mark them,
+    // since all their bytes go out, and the panel line starts it saw
+    bit lost_lines [SEGMENTS][int];
+    real panel_start_ns [int];
+
+    task automatic crossing_locked(int lock_delay);
+      crossing_sources(0);
+      bring_up(8, 9, 2600);
+      reg_write(REG_LOCK_DELAY, lock_delay);
+      commit_timing();
+      wait_locked_frames(1);
+    endtask
+
+    function automatic void lose_line(int segment, int frame, int line, int position);
+      if ($test$plusargs("trigger_off"))
+        return;
+      for (int lane = 0; lane < 2; lane++)
+        inject(segment, frame, VBLANK_LINES + line, position, lane, INJECT_CODE_ERROR);
+      lost_lines[segment][line_key(frame, line)] = 1;
+    endfunction
+
+    // Follow the panel until line 3 of the frame after the last one, marking
+    // the lost lines in the source's log once it has opened them. A line
+    // starts some 500 clocks after its record opens, and the monitor judges
+    // it 487 clocks after its start. Line 0's frame is known 100 clocks in.
+    task automatic follow_frames(int last, int interval_limit = 0);
+      int line;
+      int key;
+      real start_ns;
+      longint interval;
+      while (source_frame_at(0, $realtime) <= last || current_line != 3) begin
+        wait_line_start();
+        start_ns = last_line_start_ns;
+        line = current_line;
+        interval = line_strobe_cycles[$] - line_strobe_cycles[line_strobe_cycles.size() - 2];
+        for (int s = 0; s < SEGMENTS; s++)
+          if (lost_lines[s].first(key))
+            do
+              if (line_log[s].exists(key))
+                line_log[s][key].damaged = 1;
+            while (lost_lines[s].next(key));
+        wait_clocks(110);
+        key = line_key(current_source_frame, line);
+        panel_start_ns[key] = start_ns;
+        if (interval_limit > 0 && current_mode == MODE_LOCKED && line > 0 && interval > interval_limit)
+          fail($sformatf("line %0d of source frame %0d started %0d clocks after the line before, more than %0d",
+                         line, current_source_frame, interval, interval_limit));
+      end
+    endtask
+
+    // Every line of the frames shown as sent on every port, but the lost ones
+    function automatic void check_lost_run(int first, int last, string cause);
+      int key;
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int frame = first; frame <= last; frame++)
+          for (int line = 0; line < source_vactive; line++) begin
+            key = line_key(frame, line);
+            if (lost_lines[s].exists(key))
+              continue;
+            if (!shown_lines[s].exists(key))
+              fail($sformatf("port %0d line %0d of source frame %0d not shown %s: one damaged line must stay one damaged line",
+                             s, line, frame, cause));
+            else if (shown_lines[s][key].outcome != SHOWN_SOURCE)
+              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: one damaged line must stay one damaged line",
+                             s, line, frame, shown_text(shown_lines[s][key]), cause));
+          end
+    endfunction
+
+    task automatic check_no_overflow(string cause);
+      logic [31:0] data;
+      reg_read(REG_OVERFLOW_COUNT, data);
+      if (data != 32'd0)
+        fail($sformatf("OVERFLOW_COUNT %08h %s", data, cause));
+    endtask
+
+    // The crossing set-up with a BS lost on both lanes of each segment in
+    // about one line in four, never two in a row, by a code or disparity
+    // error. Only active lines lose their BS here. Only the damaged lines may
+    // be lost, and the panel must keep its line times.
+    task automatic run_fix_spread_lost_bs();
+      int frame;
+      int previous;
+      int period;
+      int lost;
+      logic [31:0] draw;
+      crossing_locked(8);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      lost = 0;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        previous = -2;
+        for (int f = frame; f < frame + 4; f++)
+          for (int line = 0; line < source_vactive; line++) begin
+            period = (f - frame) * vtotal() + line;
+            draw = mix32(32'(s * 4096 + period));
+            if (draw[1:0] != 2'd0 || period == previous + 1 || $test$plusargs("trigger_off"))
+              continue;
+            for (int lane = 0; lane < 2; lane++)
+              inject(s, f, VBLANK_LINES + line, 0, lane, draw[2] ? INJECT_DISPARITY_ERROR : INJECT_CODE_ERROR);
+            lost_lines[s][line_key(f, line)] = 1;
+            previous = period;
+            lost++;
+          end
+      end
+      $display("NOTE: %0d BS lost in four frames of four segments", lost);
+      locked_watch_mask = 4'hF;
+      locked_watch_value = 4'hF;
+      follow_frames(frame + 3, 510);
+      locked_watch_mask = 4'd0;
+      check_no_overflow("after BS symbols lost under spread");
+      check_lost_run(frame, frame + 3, "after BS symbols lost under spread");
     endtask
 
     //--------------------------------------------------------------------------

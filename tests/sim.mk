@@ -16,7 +16,7 @@ define sim_report
 	  else tail -n 30 $(SIM_REPORTS)/$(2); exit 1; fi
 endef
 
-.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim review-runs
+.PHONY: xcheck xcheck-netlist sim-entries gray-cases unit bench-sim review-runs fix-runs
 
 # Control outputs known after reset on the RTL, with the sources' stream on
 # the lanes and with unknown lanes, and the check's own bad cases
@@ -61,3 +61,7 @@ bench-sim:
 # Runs of the second review's open faults, which fail on the RTL
 review-runs:
 	$(call sim_report,env TESTS="review_skipped_line review_lane1_sr review_false_bs review_late_false_bs review_vbid_code_error" tests/bench/run_bench.sh $(SIM_OUT)/review,review_runs.log,24)
+
+# Runs of the faults mended after release 1.0, which fail on its RTL
+fix-runs:
+	$(call sim_report,env TESTS="fix_spread_lost_bs" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,12)
