@@ -96,6 +96,10 @@ module stream_parser (
   number_step_t                  number_step;
   logic                          line_ending_next;
   logic                          line_ending;
+  logic                          active_parity;
+  logic                          active_parity_next;
+  logic                          active_seen;
+  logic                          active_seen_next;
 
   // Attribute state
   logic                          ss_seen;
@@ -241,6 +245,8 @@ module stream_parser (
     active_next = active;
     filling = in_fill;
     parity_next = parity;
+    active_parity_next = active_parity;
+    active_seen_next = active_seen;
     number_step = NUMBER_HOLD;
     line_ending_next = 1'b0;
     ss_seen_next = ss_seen;
@@ -275,6 +281,7 @@ module stream_parser (
           number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
           line_ending_next = !line_blank_next && !vbid_damaged_next;
           if (line_blank_next) count_valid_next = 1'b1;
+          if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
           counted = 1'b1;
         end
         header_position_next = 2'd1;
@@ -292,6 +299,10 @@ module stream_parser (
         if (header_position_next == 2'd1) begin
           open = vbid_active[i] && aligned_word && count_valid_next;
           if (vbid_active[i] || vbid_blank[i]) parity_next = vbid_parity[i];
+          if (vbid_active[i]) begin
+            active_parity_next = vbid_parity[i];
+            active_seen_next = 1'b1;
+          end
           line_blank_next = vbid_blank[i] && descrambled;
           vbid_damaged_next = !vbid_active[i] && !vbid_blank[i];
         end
@@ -343,6 +354,7 @@ module stream_parser (
       number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
       line_ending_next = !line_blank_next && !vbid_damaged_next;
       if (line_blank_next) count_valid_next = 1'b1;
+      if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
       line_blank_next = 1'b0;
       vbid_damaged_next = !window_be && !(|is_be);
     end
@@ -364,6 +376,8 @@ module stream_parser (
       count_valid <= 1'b0;
       line_blank <= 1'b0;
       vbid_damaged <= 1'b0;
+      active_parity <= 1'b0;
+      active_seen <= 1'b0;
       lane0_seeded <= 1'b0;
       ss_seen <= 1'b0;
       attribute_open <= 1'b0;
@@ -393,6 +407,8 @@ module stream_parser (
       count_valid <= count_valid_next;
       line_blank <= line_blank_next;
       vbid_damaged <= vbid_damaged_next;
+      active_parity <= active_parity_next;
+      active_seen <= active_seen_next;
       lane0_seeded <= lane0_seeded_next;
       ss_seen <= ss_seen_next;
       attribute_open <= attribute_open_next;
@@ -417,6 +433,11 @@ module stream_parser (
   // beside that line's last bytes, and only for an active line while the
   // lanes are aligned. A stopped link gives no marks, since its missed
   // periods count as blanking, so the top still times out on it.
+  //
+  // The mark carries the parity of the line's own frame. A source may turn
+  // the parity over at the first active line, so while no active VB-ID of
+  // the frame has been read, that is the parity of the frame before turned
+  // over.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ending <= 1'b0;
@@ -428,7 +449,7 @@ module stream_parser (
       line_end <= line_ending;
       if (line_ending_next) begin
         end_number <= line_count;
-        end_parity <= parity;
+        end_parity <= active_seen ? active_parity : !active_parity;
       end
     end
   end

@@ -258,6 +258,9 @@ module mso_segment_source #(
         end
       end else if (position == 1) begin
         value[0] = line_no_video ? {4'd0, 1'b1, 1'b0, 1'(frame % 2), 1'b0} : {6'd0, 1'(frame % 2), !line_active};
+        // A source may also turn the parity over at the first active line
+        if (parity_at_active && !line_active)
+          value[0][1] = !value[0][1];
       end else if (position == 2) begin
         value[0] = 8'(mvid[SEGMENT]);
       end else if (position == 3) begin

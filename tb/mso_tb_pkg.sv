@@ -93,6 +93,7 @@ package mso_tb_pkg;
   int mvid [SEGMENTS];
   bit sources_configured;
   bit link_quiet [2];
+  bit parity_at_active;
 
   // Changes made while running
   injection_t injections [SEGMENTS][$];

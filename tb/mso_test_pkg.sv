@@ -70,6 +70,7 @@ package mso_test_pkg;
         "review_false_bs": run_review_false_bs();
         "review_late_false_bs": run_review_late_false_bs();
         "review_vbid_code_error": run_review_vbid_code_error();
+        "fix_line0_vbid": run_fix_line0_vbid();
         "fix_spread_lost_bs": run_fix_spread_lost_bs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
@@ -2029,6 +2030,62 @@ package mso_test_pkg;
       if (data != 32'd0)
         fail($sformatf("OVERFLOW_COUNT %08h %s", data, cause));
     endtask
+
+    // Line 0 of four frames lost in the lagging segment 0 by a code error on
+    // its VB-ID on both lanes, at LOCK_DELAY 12 unless given. The sources
+    // turn the frame parity over at the first active line, so the blanking
+    // before a lost line 0 carries the parity of the frame before.
+    task automatic run_fix_line0_vbid();
+      int lock_delay;
+      int frame;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 12;
+      parity_at_active = 1;
+      crossing_locked(lock_delay);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      for (int f = frame; f < frame + 4; f++)
+        lose_line(0, f, 0, 1);
+      follow_frames(frame + 3);
+      check_no_overflow("after line 0 lost by its VB-ID in segment 0");
+      check_lost_run(frame, frame + 3, "after line 0 lost by its VB-ID in segment 0");
+      check_lost_timing(frame, frame + 3);
+    endtask
+
+    // The panel line of a line lost in segment 0 must start no later after
+    // the time its last pair would have reached the pins than that of any
+    // whole line, since a whole line's last pair can wait in the elastic
+    // buffer and a lost line's end mark does not. One clock is allowed for
+    // the phase at which an entry crosses into the core clock.
+    function automatic void check_lost_timing(int first, int last);
+      int key;
+      real delay;
+      real whole_earliest;
+      real lost_latest;
+      whole_earliest = 1.0e9;
+      lost_latest = 0.0;
+      for (int frame = first; frame <= last; frame++)
+        for (int line = 0; line < source_vactive; line++) begin
+          key = line_key(frame, line);
+          if (!panel_start_ns.exists(key) || !line_log[0].exists(key)) begin
+            fail($sformatf("no line start or source record of line %0d of source frame %0d", line, frame));
+            continue;
+          end
+          delay = (panel_start_ns[key] - line_log[0][key].end_time) / core_period_ns;
+          if (verbose)
+            $display("NOTE: line %0d of source frame %0d%s starts %0.1f clocks after its last pair in segment 0", line,
+                     frame, lost_lines[0].exists(key) ? ", lost," : "", delay);
+          if (lost_lines[0].exists(key) && delay > lost_latest)
+            lost_latest = delay;
+          else if (!lost_lines[0].exists(key) && delay < whole_earliest)
+            whole_earliest = delay;
+        end
+      $display("NOTE: line starts at least %0.1f clocks after the last pair of a whole line of segment 0, at most %0.1f after that of a lost one",
+               whole_earliest, lost_latest);
+      if (lost_latest > whole_earliest + 1.0)
+        fail($sformatf("a lost line started %0.1f clocks after its last pair would have come, a whole one %0.1f",
+                       lost_latest, whole_earliest));
+    endfunction
 
     // The crossing set-up with a BS lost on both lanes of each segment in
     // about one line in four, never two in a row, by a code or disparity
