@@ -733,6 +733,9 @@ The segment also marks the end of each active line period on
 ``pix_line_end``, whether the line arrived whole, short or not at all. The
 end of line L is the next counted BS or SR, or the next missed line period,
 and its mark follows line L's last pair and comes before the next header. A
+line that never began (no header) is marked sooner, about a lane clock before
+its last pair would have come. That time is as far ahead of the expected BS
+as the last pair of the last whole line was ahead of its next BS. A
 BS while the lanes are out of alignment gives no mark, so the line before it
 ends only at a later mark or header. A mark that would come in the clock
 of the next line's header is left out, since that header tells the top as

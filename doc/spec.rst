@@ -166,15 +166,17 @@ at a rate of 0.15 clocks a line for a source 300 ppm off, which is why locked
 lines follow the source.
 
 A line that the lagging segment loses has no last pair to time from. The
-segment marks the line's end instead, a clock or two behind where the last
-pair would have come, and the aligner judges the mark a stage sooner than a
-completed line, so panel line n starts at the same clock as it would have
-after a whole line. Waiting for the header of line n+1, one blanking later,
-cost more than the 2 clocks in hand, and the leading segment overflowed at a
-``LOCK_DELAY`` of 12 (review row R16). We probed the crossing set-up with
-line 3 of a frame lost in the lagging segment. The leading segment could
-still be 2 clocks further ahead at a ``LOCK_DELAY`` of 12 and 6 at 8 without
-an overflow, the same as with no line lost.
+parser marks the end of a line that never began at the time its last pair
+would have come, less one lane clock for the error of the expected BS under
+spread, taking the time from the last whole line's last pair and the
+expected BS. The mark waits in no elastic buffer, and the aligner judges it
+a stage sooner than a completed line, so panel line n starts no later than
+it would have after a whole line. A mark at the next BS came about 4 clocks
+after that time with this blanking, and waiting for the header of line n+1,
+one blanking later, came later still. In the run ``fix_lost_lines`` (lines
+of 500.5 clocks, about 3 lane clocks from the last pair to the next BS) the
+panel lines of lost lines start 32 to 36 clocks after their last pair would
+have reached the pins, and those of whole lines 37 to 41.
 
 Line period under spread
 ~~~~~~~~~~~~~~~~~~~~~~~~

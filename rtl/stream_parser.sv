@@ -96,6 +96,10 @@ module stream_parser (
   number_step_t                  number_step;
   logic                          line_ending_next;
   logic                          line_ending;
+  logic                          line_headed;
+  logic                          line_headed_next;
+  logic                          end_marked;
+  logic                          end_marked_next;
   logic                          active_parity;
   logic                          active_parity_next;
   logic                          active_seen;
@@ -169,6 +173,14 @@ module stream_parser (
   logic                          measure_half;
   logic signed [15:0]            half_sum;
   logic                          window_be;
+
+  // Time of a lost line's end
+  logic                          last_kept;
+  logic                          start_passed;
+  logic signed [12:0]            end_lead;
+  logic                          end_lead_valid;
+  logic                          early_armed;
+  logic                          early_mark;
 
   // Kept bytes
   logic [3:0]                    keep_next;
@@ -248,7 +260,9 @@ module stream_parser (
     active_parity_next = active_parity;
     active_seen_next = active_seen;
     number_step = NUMBER_HOLD;
-    line_ending_next = 1'b0;
+    line_ending_next = early_mark;
+    end_marked_next = end_marked || early_mark;
+    line_headed_next = line_headed;
     ss_seen_next = ss_seen;
     collecting = attribute_open;
     collected = attribute_count;
@@ -279,7 +293,7 @@ module stream_parser (
       if (line_starts[i]) begin
         if (!counted) begin
           number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
-          line_ending_next = !line_blank_next && !vbid_damaged_next;
+          line_ending_next = line_ending_next || (!line_blank_next && !vbid_damaged_next && !end_marked_next);
           if (line_blank_next) count_valid_next = 1'b1;
           if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
           counted = 1'b1;
@@ -292,6 +306,8 @@ module stream_parser (
         collecting = 1'b0;
         line_blank_next = 1'b0;
         vbid_damaged_next = 1'b0;
+        line_headed_next = 1'b0;
+        end_marked_next = 1'b0;
       end else if (header_position_next != 2'd0) begin
         // VB-ID, Mvid and Maud
         // A line opens only once the line count is valid. An errored VB-ID
@@ -316,6 +332,7 @@ module stream_parser (
           if (!active_next) begin
             header_next = 1'b1;
             header_parity_next = parity_next;
+            line_headed_next = 1'b1;
           end
           active_next = 1'b1;
           filling = 1'b0;
@@ -352,11 +369,13 @@ module stream_parser (
       active_next = 1'b0;
       filling = 1'b0;
       number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
-      line_ending_next = !line_blank_next && !vbid_damaged_next;
+      line_ending_next = line_ending_next || (!line_blank_next && !vbid_damaged_next && !end_marked_next);
       if (line_blank_next) count_valid_next = 1'b1;
       if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
       line_blank_next = 1'b0;
       vbid_damaged_next = !window_be && !(|is_be);
+      line_headed_next = 1'b0;
+      end_marked_next = 1'b0;
     end
 
     line_open_next = open;
@@ -376,6 +395,8 @@ module stream_parser (
       count_valid <= 1'b0;
       line_blank <= 1'b0;
       vbid_damaged <= 1'b0;
+      line_headed <= 1'b0;
+      end_marked <= 1'b0;
       active_parity <= 1'b0;
       active_seen <= 1'b0;
       lane0_seeded <= 1'b0;
@@ -407,6 +428,8 @@ module stream_parser (
       count_valid <= count_valid_next;
       line_blank <= line_blank_next;
       vbid_damaged <= vbid_damaged_next;
+      line_headed <= line_headed_next;
+      end_marked <= end_marked_next;
       active_parity <= active_parity_next;
       active_seen <= active_seen_next;
       lane0_seeded <= lane0_seeded_next;
@@ -434,16 +457,29 @@ module stream_parser (
   // lanes are aligned. A stopped link gives no marks, since its missed
   // periods count as blanking, so the top still times out on it.
   //
+  // A line that never opened is marked sooner, by the time its last bytes
+  // would have come: as many clocks before the expected start as the last
+  // bytes of the last whole line came before it, and one more for the error
+  // of the expected time under spread.
+  //
   // The mark carries the parity of the line's own frame. A source may turn
   // the parity over at the first active line, so while no active VB-ID of
   // the frame has been read, that is the parity of the frame before turned
   // over.
+  assign last_kept = budget != '0 && budget_left <= 0;
+  assign early_mark = early_armed && armed && end_lead_valid && countdown == end_lead
+                      && !line_blank && !vbid_damaged && !line_headed && !end_marked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ending <= 1'b0;
       line_end <= 1'b0;
       end_number <= '0;
       end_parity <= 1'b0;
+      start_passed <= 1'b0;
+      end_lead <= '0;
+      end_lead_valid <= 1'b0;
+      early_armed <= 1'b0;
     end else begin
       line_ending <= line_ending_next && aligned_word && count_valid;
       line_end <= line_ending;
@@ -451,6 +487,15 @@ module stream_parser (
         end_number <= line_count;
         end_parity <= active_seen ? active_parity : !active_parity;
       end
+
+      // Learned in the clock after the last bytes, so one more is added
+      start_passed <= timed_start || missed;
+      if (last_kept && armed && !start_passed) begin
+        end_lead <= countdown + 13'sd2;
+        end_lead_valid <= 1'b1;
+      end
+      if (timed_start || missed) early_armed <= 1'b1;
+      else if (number_step != NUMBER_HOLD || early_mark) early_armed <= 1'b0;
     end
   end
 

@@ -71,6 +71,7 @@ package mso_test_pkg;
         "review_late_false_bs": run_review_late_false_bs();
         "review_vbid_code_error": run_review_vbid_code_error();
         "fix_line0_vbid": run_fix_line0_vbid();
+        "fix_lost_lines": run_fix_lost_lines();
         "fix_spread_lost_bs": run_fix_spread_lost_bs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
@@ -1961,8 +1962,10 @@ package mso_test_pkg;
     bit lost_lines [SEGMENTS][int];
     real panel_start_ns [int];
 
-    task automatic crossing_locked(int lock_delay);
+    task automatic crossing_locked(int lock_delay, real line_clocks = 0.0);
       crossing_sources(0);
+      if (line_clocks > 0.0)
+        line_period_ns = line_clocks * core_period_ns;
       bring_up(8, 9, 2600);
       reg_write(REG_LOCK_DELAY, lock_delay);
       commit_timing();
@@ -2049,6 +2052,25 @@ package mso_test_pkg;
       follow_frames(frame + 3);
       check_no_overflow("after line 0 lost by its VB-ID in segment 0");
       check_lost_run(frame, frame + 3, "after line 0 lost by its VB-ID in segment 0");
+      check_lost_timing(frame, frame + 3);
+    endtask
+
+    // Lines other than line 0 lost in segment 0 by a code error on their BE
+    // or VB-ID on both lanes, at LOCK_DELAY 12 unless given
+    task automatic run_fix_lost_lines();
+      int lock_delay;
+      int frame;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 12;
+      crossing_locked(lock_delay, 500.5);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      for (int f = 0; f < 4; f++)
+        for (int line = 1 + f % 3; line < source_vactive; line += 3)
+          lose_line(0, frame + f, line, (f % 2 == 0) ? BE_POSITION : 1);
+      follow_frames(frame + 3);
+      check_no_overflow("after lines lost in segment 0");
+      check_lost_run(frame, frame + 3, "after lines lost in segment 0");
       check_lost_timing(frame, frame + 3);
     endtask
 

@@ -64,4 +64,4 @@ review-runs:
 
 # Runs of the faults mended after release 1.0, which fail on its RTL
 fix-runs:
-	$(call sim_report,env TESTS="fix_line0_vbid fix_spread_lost_bs" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,12)
+	$(call sim_report,env TESTS="fix_line0_vbid fix_lost_lines fix_spread_lost_bs" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,12)
