@@ -314,7 +314,7 @@ frame starts when all three of these hold:
   line P or a later line has ended in that segment without line P arriving
   whole, or the header of a later line has already claimed a RAM (in both
   cases line P is lost in that segment);
-* ``LOCK_DELAY`` clocks (0 to 12, default 8) have passed since the last
+* ``LOCK_DELAY`` clocks (0 to 10, default 8) have passed since the last
   segment became ready;
 * at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
   passed since the previous line start.
@@ -509,7 +509,7 @@ for the next one.
      - ``LOCK_DELAY``
      - RW, shadowed
      - 8
-     - [4:0] clocks from the last segment ready to the line start; values above 12 act as 12
+     - [4:0] clocks from the last segment ready to the line start; values above 10 act as 10
    * - 0x030
      - ``MIN_LINE_PERIOD``
      - RW, shadowed

@@ -156,14 +156,21 @@ the source's horizontal blanking after t, and it needs that RAM.
 
 With reduced blanking a segment's line has as little as 5 clocks of blanking,
 and lane 1 sixteen symbols late in the lagging segment costs it 4 more lane
-clocks. The crossing run has exactly that case, and it passes with
-``LOCK_DELAY`` up to 14 and overflows at 15 (run record *Crossing run:
-overflow at the longest lock delay*). So the delay is capped at 12,
-which keeps 2 clocks in hand at the worst phase and about 6 at the default of
-8 (the crossing run also passes with the leading segment 6 clocks further
-ahead at that setting). A fixed 500-clock panel line would lose this margin
-at a rate of 0.15 clocks a line for a source 300 ppm off, which is why locked
-lines follow the source.
+clocks. The lagging segment's last pair can also wait a few clocks in its
+elastic buffer, since the transfer units bring pairs faster than the core
+clock takes them, more so when spread shortens the fill, and the buffer
+empties only in the blanking. The leading segment's header follows its
+blanking and finds its buffer empty. Under 0.5% spread the time from the
+last pair at the pins to the line start varies by about 5 clocks from line
+to line in the crossing run. Without spread that run passed with
+``LOCK_DELAY`` up to 14 (run record *Crossing run: overflow at the longest
+lock delay*). With spread it overflowed at 12 in 2 of 32 spread draws, and
+passes in all 32 at 11. So the delay is capped at 10. The crossing run then
+passes in all 32 draws with the leading segment 1 clock further ahead, and
+at the default of 8 with it 3 clocks further ahead (record *Parser and
+deskew fixes after release 1.0*). A fixed 500-clock panel line would lose
+this margin at a rate of 0.15 clocks a line for a source 300 ppm off, which
+is why locked lines follow the source.
 
 A line that the lagging segment loses has no last pair to time from. The
 parser marks the end of a line that never began at the time its last pair

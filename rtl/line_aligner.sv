@@ -66,7 +66,7 @@ module line_aligner (
 
   localparam int LB = mso_pkg::LINE_BITS;
   localparam logic [LB-1:0] LEAST_PERIOD = LB'(490);
-  localparam logic [4:0] LONGEST_DELAY = 5'd12;
+  localparam logic [4:0] LONGEST_DELAY = 5'd10;
   localparam logic [LB-1:0] PERIOD_LINE = LB'(8);
 
   typedef enum logic [1:0] {

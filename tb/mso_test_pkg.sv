@@ -649,7 +649,7 @@ package mso_test_pkg;
     endtask
 
     // The line start follows the last segment by LOCK_DELAY, and values above
-    // 12 act as 12
+    // 10 act as 10
     task automatic run_lock_delay();
       real offset_default;
       real offset_longest;
@@ -679,7 +679,7 @@ package mso_test_pkg;
       offset_longest = offset_sum_ns / real'(offset_count);
       $display("NOTE: line start %0.1f clocks after the last segment's data at LOCK_DELAY 8, %0.1f at %0d",
                offset_default / core_period_ns, offset_longest / core_period_ns, longest);
-      expected = ((longest > 12) ? 12 : longest) - 8;
+      expected = ((longest > 10) ? 10 : longest) - 8;
       added = (offset_longest - offset_default) / core_period_ns;
       if (added < real'(expected) - 1.0 || added > real'(expected) + 1.0)
         fail($sformatf("LOCK_DELAY %0d delays the line start by %0.1f clocks more than LOCK_DELAY 8, not %0d", longest,
@@ -756,7 +756,7 @@ package mso_test_pkg;
       end
 
       // A line lost in the lagging segment at the capped LOCK_DELAY
-      if (lock_delay >= 12)
+      if (lock_delay >= 10)
         lose_lagging_line();
 
       for (int s = 0; s < SEGMENTS; s++)
