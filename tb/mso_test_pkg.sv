@@ -1972,13 +1972,13 @@ package mso_test_pkg;
       wait_locked_frames(1);
     endtask
 
-    function automatic void lose_line(int segment, int frame, int line, int position);
+    task automatic lose_line(int segment, int frame, int line, int position);
       if ($test$plusargs("trigger_off"))
         return;
       for (int lane = 0; lane < 2; lane++)
         inject(segment, frame, VBLANK_LINES + line, position, lane, INJECT_CODE_ERROR);
       lost_lines[segment][line_key(frame, line)] = 1;
-    endfunction
+    endtask
 
     // Follow the panel until line 3 of the frame after the last one, marking
     // the lost lines in the source's log once it has opened them. A line
