@@ -699,7 +699,7 @@ module stream_parser (
 
       // Window
       // The take comes in the clock that would have counted a miss, 3 clocks
-      // after the expected time
+      // after the expected time, or 5 after a miss
       if (window_start) begin
         candidate_valid <= 1'b1;
         candidate_wait <= countdown[3:0] + (wide ? 4'd5 : 4'd3);
