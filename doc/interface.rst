@@ -239,7 +239,10 @@ unless a BE follows in the same line period, and so does a control symbol
 other than BS or SR in its place. An errored VB-ID in the vertical
 blanking therefore costs no active line, and an active line with an errored
 VB-ID delivers nothing but keeps its number. An errored VB-ID leaves the
-frame parity as it was. After alignment is lost, line numbering goes on, and lines are
+frame parity as it was. A missed line period (below) has lost its VB-ID with
+its BS, so it counts as blanking in the same way unless a BE comes in it,
+from 8 lane clocks before its expected time on. A BS lost in the vertical
+blanking therefore costs no active line either. After alignment is lost, line numbering goes on, and lines are
 delivered again from the first active VB-ID after realignment. After a lane reset the descramblers start
 from their seed while the source's scrambler runs on, so data symbols are
 meaningless until the next SR. Each lane's descrambler notes the first SR it
@@ -262,15 +265,18 @@ period. Before line framing is held, each one taken puts the next one its
 own BS-to-BS time after itself instead, whether or not it came on time,
 unless a missed period lies between it and the one before. When no BS or SR
 arrives within 2 lane clocks of the expected time, it counts a missed line
-period: the line number still advances, and that line delivers nothing. A BS
+period, which is numbered like any other line period and delivers nothing. A BS
 that arrives later, within half a period, is taken as the late start of the
-missed period and only moves the expected time.
+missed period and only moves the expected time. The BS or SR after a missed
+period is looked for up to 4 lane clocks after its expected time instead of
+2. One taken there makes half the time since the BS or SR before the miss the
+line period, and the next one is expected that period after it.
 
 While line framing is held, a BS or SR that arrives more than 8 lane clocks
 before the expected time is taken as a damaged symbol. It ends the line
 short, and it neither counts a line period nor moves the expected time or the
 period measurement. One that arrives from 8 lane clocks before the expected
-time to 2 after it starts a line at once. The first in that span counts the
+time to 2 after it (4 after a missed period) starts a line at once. The first in that span counts the
 line period and ends the line before. Each later one starts the line again
 under the same number, and the last one is the start taken for the timing. A
 false BS within the last 8 clocks of a line therefore costs only that line,
@@ -289,8 +295,10 @@ Line framing is held when two BS in a row came on time, and dropped after two
 missed line periods in a row. A BS off time changes neither. A segment is
 locked while both lanes have found BS at the same symbol after deskew, its
 line framing is held, and it has received the main stream attributes since
-the first SR after its lane reset. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
-deskew that no longer matches, or on a lane reset.
+the first SR after its lane reset. The deskew is checked at every BS or SR
+on either lane, and a single one that is not at the same symbol on both
+lanes, as when one lane's BS is errored, leaves the lanes aligned. One missed line period alone does not drop the lock. It loses lock on two missed line periods in a row, on a
+deskew that no longer matches at two line starts in a row, or on a lane reset.
 
 Scanout
 -------
@@ -319,7 +327,7 @@ frame starts when all three of these hold:
   line P or a later line has ended in that segment without line P arriving
   whole, or the header of a later line has already claimed a RAM (in both
   cases line P is lost in that segment);
-* ``LOCK_DELAY`` clocks (0 to 12, default 8) have passed since the last
+* ``LOCK_DELAY`` clocks (0 to 10, default 8) have passed since the last
   segment became ready;
 * at least ``MIN_LINE_PERIOD`` clocks (default 490, never less than 490) have
   passed since the previous line start.
@@ -532,7 +540,7 @@ for the next one.
      - ``LOCK_DELAY``
      - RW, shadowed
      - 8
-     - [4:0] clocks from the last segment ready to the line start; values above 12 act as 12
+     - [4:0] clocks from the last segment ready to the line start; values above 10 act as 10
    * - 0x030
      - ``MIN_LINE_PERIOD``
      - RW, shadowed
@@ -755,10 +763,13 @@ between them but never interleave with another line's.
 
 The segment also marks the end of each active line period on
 ``pix_line_end``, whether the line arrived whole, short or not at all. The
-end of line L is the next counted BS or SR, and its mark follows line L's
-last pair and comes before the next header. A missed line period gives no
-mark, nor does a BS while the lanes are out of alignment, so the line before
-it ends only at a later mark or header. A mark that would come in the clock
+end of line L is the next counted BS or SR, or the next missed line period,
+and its mark follows line L's last pair and comes before the next header. A
+line that never began (no header) is marked sooner, about a lane clock before
+its last pair would have come. That time is as far ahead of the expected BS
+as the last pair of the last whole line was ahead of its next BS. A
+BS while the lanes are out of alignment gives no mark, so the line before it
+ends only at a later mark or header. A mark that would come in the clock
 of the next line's header is left out, since that header tells the top as
 much. Like entries, marks are delivered only while ``ctl_enable`` is high
 and from the first header after it rose.

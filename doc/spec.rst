@@ -157,25 +157,34 @@ the source's horizontal blanking after t, and it needs that RAM.
 
 With reduced blanking a segment's line has as little as 5 clocks of blanking,
 and lane 1 sixteen symbols late in the lagging segment costs it 4 more lane
-clocks. The crossing run has exactly that case, and it passes with
-``LOCK_DELAY`` up to 14 and overflows at 15 (run record *Crossing run:
-overflow at the longest lock delay*). So the delay is capped at 12,
-which keeps 2 clocks in hand at the worst phase and about 6 at the default of
-8 (the crossing run also passes with the leading segment 6 clocks further
-ahead at that setting). A fixed 500-clock panel line would lose this margin
-at a rate of 0.15 clocks a line for a source 300 ppm off, which is why locked
-lines follow the source.
+clocks. The lagging segment's last pair can also wait a few clocks in its
+elastic buffer, since the transfer units bring pairs faster than the core
+clock takes them, more so when spread shortens the fill, and the buffer
+empties only in the blanking. The leading segment's header follows its
+blanking and finds its buffer empty. Under 0.5% spread the time from the
+last pair at the pins to the line start varies by about 5 clocks from line
+to line in the crossing run. Without spread that run passed with
+``LOCK_DELAY`` up to 14 (run record *Crossing run: overflow at the longest
+lock delay*). With spread it overflowed at 12 in 2 of 32 spread draws, and
+passes in all 32 at 11. So the delay is capped at 10. The crossing run then
+passes in all 32 draws with the leading segment 1 clock further ahead, and
+at the default of 8 with it 3 clocks further ahead (record *Parser and
+deskew fixes after release 1.0*). A fixed 500-clock panel line would lose
+this margin at a rate of 0.15 clocks a line for a source 300 ppm off, which
+is why locked lines follow the source.
 
 A line that the lagging segment loses has no last pair to time from. The
-segment marks the line's end instead, a clock or two behind where the last
-pair would have come, and the aligner judges the mark a stage sooner than a
-completed line, so panel line n starts at the same clock as it would have
-after a whole line. Waiting for the header of line n+1, one blanking later,
-cost more than the 2 clocks in hand, and the leading segment overflowed at a
-``LOCK_DELAY`` of 12 (review row R16). We probed the crossing set-up with
-line 3 of a frame lost in the lagging segment. The leading segment could
-still be 2 clocks further ahead at a ``LOCK_DELAY`` of 12 and 6 at 8 without
-an overflow, the same as with no line lost.
+parser marks the end of a line that never began at the time its last pair
+would have come, less one lane clock for the error of the expected BS under
+spread, taking the time from the last whole line's last pair and the
+expected BS. The mark waits in no elastic buffer, and the aligner judges it
+a stage sooner than a completed line, so panel line n starts no later than
+it would have after a whole line. A mark at the next BS came about 4 clocks
+after that time with this blanking, and waiting for the header of line n+1,
+one blanking later, came later still. In the run ``fix_lost_lines`` (lines
+of 500.5 clocks, about 3 lane clocks from the last pair to the next BS) the
+panel lines of lost lines start 32 to 36 clocks after their last pair would
+have reached the pins, and those of whole lines 37 to 41.
 
 Line period under spread
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,9 +211,17 @@ from the BS places in their words, and used up the whole window at 0.5%.
 
 After a lost BS the next is expected two periods on, with the period of the
 line before, so the error grows to three line-to-line changes (2.0 clocks)
-plus rounding. At the worst phase of the spread the next BS can then come 3
-clocks late, which costs that line too and drops line framing. A probe at
-0.5% and 33 kHz saw this for 1 of 128 lost BS, against 18 before the change.
+plus rounding, and at the worst phase of the spread that BS comes 3 clocks
+late. So the window after a miss reaches 4 clocks late. With less than 2
+symbols of rounding it holds for changes of up to (16 - 2) / 3 = 4.7
+symbols a line, about 0.9% of spread at 33 kHz. The BS taken there sets the
+period to half the time since the BS before the miss, the mean of the two
+periods, and the next BS is expected that period on. Its error is then one
+and a half changes (1.0 clock) plus rounding, so it is back within the
+usual window, and a second lost BS right after it stays within the wide one
+(four changes, 2.6 clocks). The run ``fix_spread_lost_bs`` loses a BS in
+about one line in four in every segment of the crossing set-up and loses no
+other line.
 
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,8 @@
 // each transfer unit), and its verdict applies to both lanes. The next stage
 // holds each line to its 1,800 bytes and packs the kept bytes of each lane to
 // the low byte positions. The line period is tracked to the symbol from one BS
-// to the next, and a BS more than 2 clocks late counts as a missed line period.
+// to the next, and a BS more than 2 clocks late (4 after a miss) counts as a
+// missed line period.
 module stream_parser (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -95,6 +96,14 @@ module stream_parser (
   number_step_t                  number_step;
   logic                          line_ending_next;
   logic                          line_ending;
+  logic                          line_headed;
+  logic                          line_headed_next;
+  logic                          end_marked;
+  logic                          end_marked_next;
+  logic                          active_parity;
+  logic                          active_parity_next;
+  logic                          active_seen;
+  logic                          active_seen_next;
 
   // Attribute state
   logic                          ss_seen;
@@ -158,6 +167,20 @@ module stream_parser (
   logic [1:0]                    phase_tracked;
   logic signed [14:0]            period_offset;
   logic signed [14:0]            period_sum;
+  logic                          wide;
+  logic signed [12:0]            late_limit;
+  logic                          halve;
+  logic                          measure_half;
+  logic signed [15:0]            half_sum;
+  logic                          window_be;
+
+  // Time of a lost line's end
+  logic                          last_kept;
+  logic                          start_passed;
+  logic signed [12:0]            end_lead;
+  logic                          end_lead_valid;
+  logic                          early_armed;
+  logic                          early_mark;
 
   // Kept bytes
   logic [3:0]                    keep_next;
@@ -234,8 +257,12 @@ module stream_parser (
     active_next = active;
     filling = in_fill;
     parity_next = parity;
+    active_parity_next = active_parity;
+    active_seen_next = active_seen;
     number_step = NUMBER_HOLD;
-    line_ending_next = 1'b0;
+    line_ending_next = early_mark;
+    end_marked_next = end_marked || early_mark;
+    line_headed_next = line_headed;
     ss_seen_next = ss_seen;
     collecting = attribute_open;
     collected = attribute_count;
@@ -266,8 +293,9 @@ module stream_parser (
       if (line_starts[i]) begin
         if (!counted) begin
           number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
-          line_ending_next = !line_blank_next && !vbid_damaged_next;
+          line_ending_next = line_ending_next || (!line_blank_next && !vbid_damaged_next && !end_marked_next);
           if (line_blank_next) count_valid_next = 1'b1;
+          if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
           counted = 1'b1;
         end
         header_position_next = 2'd1;
@@ -278,6 +306,8 @@ module stream_parser (
         collecting = 1'b0;
         line_blank_next = 1'b0;
         vbid_damaged_next = 1'b0;
+        line_headed_next = 1'b0;
+        end_marked_next = 1'b0;
       end else if (header_position_next != 2'd0) begin
         // VB-ID, Mvid and Maud
         // A line opens only once the line count is valid. An errored VB-ID
@@ -285,6 +315,10 @@ module stream_parser (
         if (header_position_next == 2'd1) begin
           open = vbid_active[i] && aligned_word && count_valid_next;
           if (vbid_active[i] || vbid_blank[i]) parity_next = vbid_parity[i];
+          if (vbid_active[i]) begin
+            active_parity_next = vbid_parity[i];
+            active_seen_next = 1'b1;
+          end
           line_blank_next = vbid_blank[i] && descrambled;
           vbid_damaged_next = !vbid_active[i] && !vbid_blank[i];
         end
@@ -298,6 +332,7 @@ module stream_parser (
           if (!active_next) begin
             header_next = 1'b1;
             header_parity_next = parity_next;
+            line_headed_next = 1'b1;
           end
           active_next = 1'b1;
           filling = 1'b0;
@@ -325,16 +360,22 @@ module stream_parser (
       end
     end
 
-    // A missed line period starts a line that delivers nothing
+    // A missed line period ends the line before as a BS would, and starts
+    // a line that delivers nothing. Its VB-ID went with its BS, so it counts
+    // as blanking unless a BE comes in it, from the window on.
     if (missed) begin
       header_position_next = 2'd0;
       open = 1'b0;
       active_next = 1'b0;
       filling = 1'b0;
       number_step = (line_blank_next || vbid_damaged_next) ? NUMBER_FIRST : NUMBER_NEXT;
+      line_ending_next = line_ending_next || (!line_blank_next && !vbid_damaged_next && !end_marked_next);
       if (line_blank_next) count_valid_next = 1'b1;
+      if (line_blank_next || vbid_damaged_next) active_seen_next = 1'b0;
       line_blank_next = 1'b0;
-      vbid_damaged_next = 1'b0;
+      vbid_damaged_next = !window_be && !(|is_be);
+      line_headed_next = 1'b0;
+      end_marked_next = 1'b0;
     end
 
     line_open_next = open;
@@ -354,6 +395,10 @@ module stream_parser (
       count_valid <= 1'b0;
       line_blank <= 1'b0;
       vbid_damaged <= 1'b0;
+      line_headed <= 1'b0;
+      end_marked <= 1'b0;
+      active_parity <= 1'b0;
+      active_seen <= 1'b0;
       lane0_seeded <= 1'b0;
       ss_seen <= 1'b0;
       attribute_open <= 1'b0;
@@ -383,6 +428,10 @@ module stream_parser (
       count_valid <= count_valid_next;
       line_blank <= line_blank_next;
       vbid_damaged <= vbid_damaged_next;
+      line_headed <= line_headed_next;
+      end_marked <= end_marked_next;
+      active_parity <= active_parity_next;
+      active_seen <= active_seen_next;
       lane0_seeded <= lane0_seeded_next;
       ss_seen <= ss_seen_next;
       attribute_open <= attribute_open_next;
@@ -402,24 +451,51 @@ module stream_parser (
   end
 
   // Line ends
-  // A counted line start ends the line before it, which may have come short
-  // or not at all. The end is marked two clocks on, beside that line's last
-  // bytes, and only for an active line while the lanes are aligned.
-  // A missed line period marks no end, so that the top still times out on a
-  // segment whose link has stopped.
+  // A counted line start or a missed period ends the line before it, which
+  // may have come short or not at all. The end is marked two clocks on,
+  // beside that line's last bytes, and only for an active line while the
+  // lanes are aligned. A stopped link gives no marks, since its missed
+  // periods count as blanking, so the top still times out on it.
+  //
+  // A line that never opened is marked sooner, by the time its last bytes
+  // would have come: as many clocks before the expected start as the last
+  // bytes of the last whole line came before it, and one more for the error
+  // of the expected time under spread.
+  //
+  // The mark carries the parity of the line's own frame. A source may turn
+  // the parity over at the first active line, so while no active VB-ID of
+  // the frame has been read, that is the parity of the frame before turned
+  // over.
+  assign last_kept = budget != '0 && budget_left <= 0;
+  assign early_mark = early_armed && armed && end_lead_valid && countdown == end_lead
+                      && !line_blank && !vbid_damaged && !line_headed && !end_marked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ending <= 1'b0;
       line_end <= 1'b0;
       end_number <= '0;
       end_parity <= 1'b0;
+      start_passed <= 1'b0;
+      end_lead <= '0;
+      end_lead_valid <= 1'b0;
+      early_armed <= 1'b0;
     end else begin
       line_ending <= line_ending_next && aligned_word && count_valid;
       line_end <= line_ending;
       if (line_ending_next) begin
         end_number <= line_count;
-        end_parity <= parity;
+        end_parity <= active_seen ? active_parity : !active_parity;
       end
+
+      // Learned in the clock after the last bytes, so one more is added
+      start_passed <= timed_start || missed;
+      if (last_kept && armed && !start_passed) begin
+        end_lead <= countdown + 13'sd2;
+        end_lead_valid <= 1'b1;
+      end
+      if (timed_start || missed) early_armed <= 1'b1;
+      else if (number_step != NUMBER_HOLD || early_mark) early_armed <= 1'b0;
     end
   end
 
@@ -500,6 +576,12 @@ module stream_parser (
   // late start of the missed line period. It only moves the expected time,
   // because that line was already counted and delivers nothing.
   //
+  // The start after a miss is expected two periods on with the period of
+  // the line before, which under spread can be off by three line-to-line
+  // changes. So its window reaches 4 clocks late instead of 2, and the take
+  // in it expects the next start half the time since the start before the
+  // miss later, which also becomes the period.
+  //
   // Once framing is locked, a start more than EARLY_LIMIT clocks early is a
   // corrupted symbol. It ends the line short, but it neither counts a line
   // nor moves the expected time, so the later lines keep their numbers. A
@@ -515,12 +597,15 @@ module stream_parser (
     end
   end
 
+  assign wide = previous_missed;
+  assign late_limit = wide ? -13'sd4 : -13'sd2;
   assign framed = framing_locked && armed && !late_window;
   assign take = miss_due && candidate_valid;
   assign missed = armed && miss_due && !candidate_valid;
+  assign halve = take && previous_missed;
   assign false_start = framed && (countdown > EARLY_LIMIT || take);
-  assign window_start = |is_start && framed && countdown >= -13'sd2 && countdown <= EARLY_LIMIT;
-  assign start_word = |is_start && !(framed && (take || countdown >= -13'sd2));
+  assign window_start = |is_start && framed && countdown >= late_limit && countdown <= EARLY_LIMIT;
+  assign start_word = |is_start && !(framed && (take || countdown >= late_limit));
   assign line_starts = (late_window || missed || false_start) ? 4'b0000 : is_start;
   assign on_time = armed && countdown >= -13'sd2 && countdown <= 13'sd2;
   assign measure_difference = $signed({1'b0, measured}) - $signed({1'b0, last_measured});
@@ -536,24 +621,30 @@ module stream_parser (
   assign timed_length = {timed_since, 2'b00} + 14'(index_step);
 
   // Reloads
-  // Both are a single adder on a small offset: the tracked one adds to the
-  // clocks since the previous start, the other to the period in symbols. The
-  // choice between them comes from registers alone, so that no compare on
-  // the countdown stands ahead of an adder: a take uses the tracked one when
-  // it was on time, and any other start unless it is the late start of a
-  // miss. Once framed, every start but a late one comes as a take.
+  // Each is a single adder on a small offset: the tracked one adds to the
+  // clocks since the previous start, the halved one to four times that in
+  // half symbols, the other to the period in symbols. The choice between
+  // them comes from registers alone, so that no compare on the countdown
+  // stands ahead of an adder: a take after a miss halves, a take uses the
+  // tracked one when it was on time, and any other start unless it is the
+  // late start of a miss. Once framed, every start but a late one comes as
+  // a take.
   always_comb begin
     logic signed [3:0] twice;
     logic signed [6:0] offset;
+    logic signed [9:0] half_offset;
     twice = $signed({2'b00, timed_index}) + index_step;
     offset = 7'(twice >>> 2) - 7'sd1 - $signed({2'b00, timed_wait, 1'b0});
     track_reload = $signed({1'b0, since_start}) + 13'(offset);
     phase_tracked = twice[1:0];
+    half_offset = $signed({7'b0, timed_index, 1'b0}) + 10'(index_step) - $signed({3'b0, timed_wait, 3'b000})
+                  - $signed({4'b0, timed_wait, 2'b00}) - 10'sd8;
+    half_sum = $signed({2'b00, since_start, 2'b00}) + 16'(half_offset);
   end
 
   assign period_offset = (take || |is_start)
                          ? $signed({13'b0, timed_index}) - 15'sd4 - $signed({9'b0, timed_wait, 2'b00})
-                         : $signed({13'b0, phase}) - 15'sd16;
+                         : $signed({13'b0, phase}) - (wide ? 15'sd24 : 15'sd16);
   assign period_sum = $signed({1'b0, period}) + period_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -562,6 +653,7 @@ module stream_parser (
       start_seen <= 1'b0;
       measure_pending <= 1'b0;
       measure_on_time <= 1'b0;
+      measure_half <= 1'b0;
       measured <= '0;
       last_measured <= '0;
       last_valid <= 1'b0;
@@ -577,6 +669,7 @@ module stream_parser (
       candidate_wait <= '0;
       candidate_index <= '0;
       candidate_on_time <= 1'b0;
+      window_be <= 1'b0;
       previous_on_time <= 1'b0;
       previous_missed <= 1'b0;
       framing_locked <= 1'b0;
@@ -587,8 +680,9 @@ module stream_parser (
       start_seen <= start_seen || timed_start;
       measure_pending <= timed_start && start_seen && since_start != PERIOD_LIMIT;
       if (timed_start) begin
-        measured <= timed_length;
+        measured <= halve ? {1'b0, timed_length[13:1]} : timed_length;
         measure_on_time <= timed_on_time && !previous_missed;
+        measure_half <= halve;
         previous_index <= timed_index;
       end
 
@@ -598,27 +692,34 @@ module stream_parser (
           period_valid <= 1'b1;
           period <= measured;
         end
-        if (measure_on_time) period <= measured;
+        if (measure_on_time || measure_half) period <= measured;
         last_measured <= measured;
         last_valid <= 1'b1;
       end
 
       // Window
       // The take comes in the clock that would have counted a miss, 3 clocks
-      // after the expected time
+      // after the expected time, or 5 after a miss
       if (window_start) begin
         candidate_valid <= 1'b1;
-        candidate_wait <= countdown[3:0] + 4'd3;
+        candidate_wait <= countdown[3:0] + (wide ? 4'd5 : 4'd3);
         candidate_index <= start_index;
         candidate_on_time <= on_time;
       end else if (take) begin
         candidate_valid <= 1'b0;
       end
 
+      // BE of a line period whose start may be missed
+      if (timed_start || missed || number_step != NUMBER_HOLD) window_be <= 1'b0;
+      else if (|is_be && armed && countdown <= EARLY_LIMIT) window_be <= 1'b1;
+
       // Expected start
       if (timed_start) begin
         armed <= period_valid;
-        if (timed_tracked) begin
+        if (halve) begin
+          countdown <= half_sum[15:3];
+          phase <= half_sum[2:1];
+        end else if (timed_tracked) begin
           countdown <= track_reload;
           phase <= phase_tracked;
         end else begin
@@ -631,7 +732,7 @@ module stream_parser (
       end else begin
         countdown <= countdown - 13'sd1;
       end
-      miss_due <= !start_word && !missed && countdown == -13'sd2;
+      miss_due <= !start_word && !missed && countdown == late_limit;
       if (timed_start || countdown == $signed({2'b00, period[13:3]})) late_window <= 1'b0;
       else if (missed) late_window <= 1'b1;
 

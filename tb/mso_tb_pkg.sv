@@ -99,6 +99,7 @@ package mso_tb_pkg;
   int mvid [SEGMENTS];
   bit sources_configured;
   bit link_quiet [2];
+  bit parity_at_active;
 
   // Changes made while running, and lines that a port may show blank or as sent
   injection_t injections [SEGMENTS][$];

@@ -74,6 +74,9 @@ package mso_test_pkg;
         "fix_lane_bs_lost": run_fix_lane_bs_lost();
         "fix_last_blank_bs_lost": run_fix_last_blank_bs_lost();
         "fix_mid_frame_enable": run_fix_mid_frame_enable();
+        "fix_line0_vbid": run_fix_line0_vbid();
+        "fix_lost_lines": run_fix_lost_lines();
+        "fix_spread_lost_bs": run_fix_spread_lost_bs();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -650,7 +653,7 @@ package mso_test_pkg;
     endtask
 
     // The line start follows the last segment by LOCK_DELAY, and values above
-    // 12 act as 12
+    // 10 act as 10
     task automatic run_lock_delay();
       real offset_default;
       real offset_longest;
@@ -680,7 +683,7 @@ package mso_test_pkg;
       offset_longest = offset_sum_ns / real'(offset_count);
       $display("NOTE: line start %0.1f clocks after the last segment's data at LOCK_DELAY 8, %0.1f at %0d",
                offset_default / core_period_ns, offset_longest / core_period_ns, longest);
-      expected = ((longest > 12) ? 12 : longest) - 8;
+      expected = ((longest > 10) ? 10 : longest) - 8;
       added = (offset_longest - offset_default) / core_period_ns;
       if (added < real'(expected) - 1.0 || added > real'(expected) + 1.0)
         fail($sformatf("LOCK_DELAY %0d delays the line start by %0.1f clocks more than LOCK_DELAY 8, not %0d", longest,
@@ -757,7 +760,7 @@ package mso_test_pkg;
       end
 
       // A line lost in the lagging segment at the capped LOCK_DELAY
-      if (lock_delay >= 12)
+      if (lock_delay >= 10)
         lose_lagging_line();
 
       for (int s = 0; s < SEGMENTS; s++)
@@ -2005,6 +2008,76 @@ package mso_test_pkg;
           previous = start;
           have_previous = 1;
         end
+    // Lost lines in the crossing set-up
+
+    // Lines that a test loses in segments whose source does not mark them,
+    // since all their bytes go out, and the panel line starts it saw
+    bit lost_lines [SEGMENTS][int];
+    real panel_start_ns [int];
+
+    task automatic crossing_locked(int lock_delay, real line_clocks = 0.0);
+      crossing_sources(0);
+      if (line_clocks > 0.0)
+        line_period_ns = line_clocks * core_period_ns;
+      bring_up(8, 9, 2600);
+      reg_write(REG_LOCK_DELAY, lock_delay);
+      commit_timing();
+      wait_locked_frames(1);
+    endtask
+
+    task automatic lose_line(int segment, int frame, int line, int position);
+      if ($test$plusargs("trigger_off"))
+        return;
+      for (int lane = 0; lane < 2; lane++)
+        inject(segment, frame, VBLANK_LINES + line, position, lane, INJECT_CODE_ERROR);
+      lost_lines[segment][line_key(frame, line)] = 1;
+    endtask
+
+    // Follow the panel until line 3 of the frame after the last one, marking
+    // the lost lines in the source's log once it has opened them. A line
+    // starts some 500 clocks after its record opens, and the monitor judges
+    // it 487 clocks after its start. Line 0's frame is known 100 clocks in.
+    task automatic follow_frames(int last, int interval_limit = 0);
+      int line;
+      int key;
+      real start_ns;
+      longint interval;
+      while (source_frame_at(0, $realtime) <= last || current_line != 3) begin
+        wait_line_start();
+        start_ns = last_line_start_ns;
+        line = current_line;
+        interval = line_strobe_cycles[$] - line_strobe_cycles[line_strobe_cycles.size() - 2];
+        for (int s = 0; s < SEGMENTS; s++)
+          if (lost_lines[s].first(key))
+            do
+              if (line_log[s].exists(key))
+                line_log[s][key].damaged = 1;
+            while (lost_lines[s].next(key));
+        wait_clocks(110);
+        key = line_key(current_source_frame, line);
+        panel_start_ns[key] = start_ns;
+        if (interval_limit > 0 && current_mode == MODE_LOCKED && line > 0 && interval > interval_limit)
+          fail($sformatf("line %0d of source frame %0d started %0d clocks after the line before, more than %0d",
+                         line, current_source_frame, interval, interval_limit));
+      end
+    endtask
+
+    // Every line of the frames shown as sent on every port, but the lost ones
+    function automatic void check_lost_run(int first, int last, string cause);
+      int key;
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int frame = first; frame <= last; frame++)
+          for (int line = 0; line < source_vactive; line++) begin
+            key = line_key(frame, line);
+            if (lost_lines[s].exists(key))
+              continue;
+            if (!shown_lines[s].exists(key))
+              fail($sformatf("port %0d line %0d of source frame %0d not shown %s: one damaged line must stay one damaged line",
+                             s, line, frame, cause));
+            else if (shown_lines[s][key].outcome != SHOWN_SOURCE)
+              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: one damaged line must stay one damaged line",
+                             s, line, frame, shown_text(shown_lines[s][key]), cause));
+          end
     endfunction
 
     task automatic check_no_overflow(string cause);
@@ -2349,6 +2422,117 @@ package mso_test_pkg;
       disable_and_enable(2, 1, 42);
       disable_and_enable(2, 2, 45);
       disable_and_enable(2, 1, 48);
+    // Line 0 of four frames lost in the lagging segment 0 by a code error on
+    // its VB-ID on both lanes, at LOCK_DELAY 12 unless given. The sources
+    // turn the frame parity over at the first active line, so the blanking
+    // before a lost line 0 carries the parity of the frame before.
+    task automatic run_fix_line0_vbid();
+      int lock_delay;
+      int frame;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 12;
+      parity_at_active = 1;
+      crossing_locked(lock_delay);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      for (int f = frame; f < frame + 4; f++)
+        lose_line(0, f, 0, 1);
+      follow_frames(frame + 3);
+      check_no_overflow("after line 0 lost by its VB-ID in segment 0");
+      check_lost_run(frame, frame + 3, "after line 0 lost by its VB-ID in segment 0");
+      check_lost_timing(frame, frame + 3);
+    endtask
+
+    // Lines other than line 0 lost in segment 0 by a code error on their BE
+    // or VB-ID on both lanes, at LOCK_DELAY 12 unless given
+    task automatic run_fix_lost_lines();
+      int lock_delay;
+      int frame;
+      if (!$value$plusargs("lock_delay=%d", lock_delay))
+        lock_delay = 12;
+      crossing_locked(lock_delay, 500.5);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      for (int f = 0; f < 4; f++)
+        for (int line = 1 + f % 3; line < source_vactive; line += 3)
+          lose_line(0, frame + f, line, (f % 2 == 0) ? BE_POSITION : 1);
+      follow_frames(frame + 3);
+      check_no_overflow("after lines lost in segment 0");
+      check_lost_run(frame, frame + 3, "after lines lost in segment 0");
+      check_lost_timing(frame, frame + 3);
+    endtask
+
+    // The panel line of a line lost in segment 0 must start no later after
+    // the time its last pair would have reached the pins than that of any
+    // whole line, since a whole line's last pair can wait in the elastic
+    // buffer and a lost line's end mark does not. One clock is allowed for
+    // the phase at which an entry crosses into the core clock.
+    function automatic void check_lost_timing(int first, int last);
+      int key;
+      real delay;
+      real whole_earliest;
+      real lost_latest;
+      whole_earliest = 1.0e9;
+      lost_latest = 0.0;
+      for (int frame = first; frame <= last; frame++)
+        for (int line = 0; line < source_vactive; line++) begin
+          key = line_key(frame, line);
+          if (!panel_start_ns.exists(key) || !line_log[0].exists(key)) begin
+            fail($sformatf("no line start or source record of line %0d of source frame %0d", line, frame));
+            continue;
+          end
+          delay = (panel_start_ns[key] - line_log[0][key].end_time) / core_period_ns;
+          if (verbose)
+            $display("NOTE: line %0d of source frame %0d%s starts %0.1f clocks after its last pair in segment 0", line,
+                     frame, lost_lines[0].exists(key) ? ", lost," : "", delay);
+          if (lost_lines[0].exists(key) && delay > lost_latest)
+            lost_latest = delay;
+          else if (!lost_lines[0].exists(key) && delay < whole_earliest)
+            whole_earliest = delay;
+        end
+      $display("NOTE: line starts at least %0.1f clocks after the last pair of a whole line of segment 0, at most %0.1f after that of a lost one",
+               whole_earliest, lost_latest);
+      if (lost_latest > whole_earliest + 1.0)
+        fail($sformatf("a lost line started %0.1f clocks after its last pair would have come, a whole one %0.1f",
+                       lost_latest, whole_earliest));
+    endfunction
+
+    // The crossing set-up with a BS lost on both lanes of each segment in
+    // about one line in four, never two in a row, by a code or disparity
+    // error. Only active lines lose their BS here. Only the damaged lines may
+    // be lost, and the panel must keep its line times.
+    task automatic run_fix_spread_lost_bs();
+      int frame;
+      int previous;
+      int period;
+      int lost;
+      logic [31:0] draw;
+      crossing_locked(8);
+      wait_line(1);
+      frame = source_frame_at(0, $realtime) + 1;
+      lost = 0;
+      for (int s = 0; s < SEGMENTS; s++) begin
+        previous = -2;
+        for (int f = frame; f < frame + 4; f++)
+          for (int line = 0; line < source_vactive; line++) begin
+            period = (f - frame) * vtotal() + line;
+            draw = mix32(32'(s * 4096 + period));
+            if (draw[1:0] != 2'd0 || period == previous + 1 || $test$plusargs("trigger_off"))
+              continue;
+            for (int lane = 0; lane < 2; lane++)
+              inject(s, f, VBLANK_LINES + line, 0, lane, draw[2] ? INJECT_DISPARITY_ERROR : INJECT_CODE_ERROR);
+            lost_lines[s][line_key(f, line)] = 1;
+            previous = period;
+            lost++;
+          end
+      end
+      $display("NOTE: %0d BS lost in four frames of four segments", lost);
+      locked_watch_mask = 4'hF;
+      locked_watch_value = 4'hF;
+      follow_frames(frame + 3, 510);
+      locked_watch_mask = 4'd0;
+      check_no_overflow("after BS symbols lost under spread");
+      check_lost_run(frame, frame + 3, "after BS symbols lost under spread");
     endtask
 
     //--------------------------------------------------------------------------
