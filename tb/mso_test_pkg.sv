@@ -2008,76 +2008,6 @@ package mso_test_pkg;
           previous = start;
           have_previous = 1;
         end
-    // Lost lines in the crossing set-up
-
-    // Lines that a test loses in segments whose source does not mark them,
-    // since all their bytes go out, and the panel line starts it saw
-    bit lost_lines [SEGMENTS][int];
-    real panel_start_ns [int];
-
-    task automatic crossing_locked(int lock_delay, real line_clocks = 0.0);
-      crossing_sources(0);
-      if (line_clocks > 0.0)
-        line_period_ns = line_clocks * core_period_ns;
-      bring_up(8, 9, 2600);
-      reg_write(REG_LOCK_DELAY, lock_delay);
-      commit_timing();
-      wait_locked_frames(1);
-    endtask
-
-    task automatic lose_line(int segment, int frame, int line, int position);
-      if ($test$plusargs("trigger_off"))
-        return;
-      for (int lane = 0; lane < 2; lane++)
-        inject(segment, frame, VBLANK_LINES + line, position, lane, INJECT_CODE_ERROR);
-      lost_lines[segment][line_key(frame, line)] = 1;
-    endtask
-
-    // Follow the panel until line 3 of the frame after the last one, marking
-    // the lost lines in the source's log once it has opened them. A line
-    // starts some 500 clocks after its record opens, and the monitor judges
-    // it 487 clocks after its start. Line 0's frame is known 100 clocks in.
-    task automatic follow_frames(int last, int interval_limit = 0);
-      int line;
-      int key;
-      real start_ns;
-      longint interval;
-      while (source_frame_at(0, $realtime) <= last || current_line != 3) begin
-        wait_line_start();
-        start_ns = last_line_start_ns;
-        line = current_line;
-        interval = line_strobe_cycles[$] - line_strobe_cycles[line_strobe_cycles.size() - 2];
-        for (int s = 0; s < SEGMENTS; s++)
-          if (lost_lines[s].first(key))
-            do
-              if (line_log[s].exists(key))
-                line_log[s][key].damaged = 1;
-            while (lost_lines[s].next(key));
-        wait_clocks(110);
-        key = line_key(current_source_frame, line);
-        panel_start_ns[key] = start_ns;
-        if (interval_limit > 0 && current_mode == MODE_LOCKED && line > 0 && interval > interval_limit)
-          fail($sformatf("line %0d of source frame %0d started %0d clocks after the line before, more than %0d",
-                         line, current_source_frame, interval, interval_limit));
-      end
-    endtask
-
-    // Every line of the frames shown as sent on every port, but the lost ones
-    function automatic void check_lost_run(int first, int last, string cause);
-      int key;
-      for (int s = 0; s < SEGMENTS; s++)
-        for (int frame = first; frame <= last; frame++)
-          for (int line = 0; line < source_vactive; line++) begin
-            key = line_key(frame, line);
-            if (lost_lines[s].exists(key))
-              continue;
-            if (!shown_lines[s].exists(key))
-              fail($sformatf("port %0d line %0d of source frame %0d not shown %s: one damaged line must stay one damaged line",
-                             s, line, frame, cause));
-            else if (shown_lines[s][key].outcome != SHOWN_SOURCE)
-              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: one damaged line must stay one damaged line",
-                             s, line, frame, shown_text(shown_lines[s][key]), cause));
-          end
     endfunction
 
     task automatic check_no_overflow(string cause);
@@ -2422,6 +2352,81 @@ package mso_test_pkg;
       disable_and_enable(2, 1, 42);
       disable_and_enable(2, 2, 45);
       disable_and_enable(2, 1, 48);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Lost lines in the crossing set-up
+
+    // Lines that a test loses in segments whose source does not mark them,
+    // since all their bytes go out, and the panel line starts it saw
+    bit lost_lines [SEGMENTS][int];
+    real panel_start_ns [int];
+
+    task automatic crossing_locked(int lock_delay, real line_clocks = 0.0);
+      crossing_sources(0);
+      if (line_clocks > 0.0)
+        line_period_ns = line_clocks * core_period_ns;
+      bring_up(8, 9, 2600);
+      reg_write(REG_LOCK_DELAY, lock_delay);
+      commit_timing();
+      wait_locked_frames(1);
+    endtask
+
+    task automatic lose_line(int segment, int frame, int line, int position);
+      if ($test$plusargs("trigger_off"))
+        return;
+      for (int lane = 0; lane < 2; lane++)
+        inject(segment, frame, VBLANK_LINES + line, position, lane, INJECT_CODE_ERROR);
+      lost_lines[segment][line_key(frame, line)] = 1;
+    endtask
+
+    // Follow the panel until line 3 of the frame after the last one, marking
+    // the lost lines in the source's log once it has opened them. A line
+    // starts some 500 clocks after its record opens, and the monitor judges
+    // it 487 clocks after its start. Line 0's frame is known 100 clocks in.
+    task automatic follow_frames(int last, int interval_limit = 0);
+      int line;
+      int key;
+      real start_ns;
+      longint interval;
+      while (source_frame_at(0, $realtime) <= last || current_line != 3) begin
+        wait_line_start();
+        start_ns = last_line_start_ns;
+        line = current_line;
+        interval = line_strobe_cycles[$] - line_strobe_cycles[line_strobe_cycles.size() - 2];
+        for (int s = 0; s < SEGMENTS; s++)
+          if (lost_lines[s].first(key))
+            do
+              if (line_log[s].exists(key))
+                line_log[s][key].damaged = 1;
+            while (lost_lines[s].next(key));
+        wait_clocks(110);
+        key = line_key(current_source_frame, line);
+        panel_start_ns[key] = start_ns;
+        if (interval_limit > 0 && current_mode == MODE_LOCKED && line > 0 && interval > interval_limit)
+          fail($sformatf("line %0d of source frame %0d started %0d clocks after the line before, more than %0d",
+                         line, current_source_frame, interval, interval_limit));
+      end
+    endtask
+
+    // Every line of the frames shown as sent on every port, but the lost ones
+    function automatic void check_lost_run(int first, int last, string cause);
+      int key;
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int frame = first; frame <= last; frame++)
+          for (int line = 0; line < source_vactive; line++) begin
+            key = line_key(frame, line);
+            if (lost_lines[s].exists(key))
+              continue;
+            if (!shown_lines[s].exists(key))
+              fail($sformatf("port %0d line %0d of source frame %0d not shown %s: one damaged line must stay one damaged line",
+                             s, line, frame, cause));
+            else if (shown_lines[s][key].outcome != SHOWN_SOURCE)
+              fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: one damaged line must stay one damaged line",
+                             s, line, frame, shown_text(shown_lines[s][key]), cause));
+          end
+    endfunction
+
     // Line 0 of four frames lost in the lagging segment 0 by a code error on
     // its VB-ID on both lanes, at LOCK_DELAY 12 unless given. The sources
     // turn the frame parity over at the first active line, so the blanking
