@@ -295,7 +295,7 @@ layout-cases: route
 # lists it under its target's name. The flat reports read the sign-off
 # runs' extraction of each corner.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist xcheck-netlist-unknown-lanes xcheck-netlist-cases flat-reports review-runs antenna-strict
+OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist xcheck-netlist-unknown-lanes xcheck-netlist-cases flat-reports review-runs fix-runs antenna-strict
 
 # The release run passes SIGNOFF_FLAGS=--release, under which an open item
 # of the sign-off command fails the run
@@ -333,7 +333,7 @@ ci:
 	signoff run signoff/mso_top.toml --early $(BUILD)/mso_top/3_place.def --out $(CI_OUT)/early_mso_top
 	$(MAKE) equiv
 	$(MAKE) xcheck-netlist xcheck-netlist-cases
-	$(MAKE) xcheck sim-entries gray-cases unit bench-sim
+	$(MAKE) xcheck sim-entries gray-cases unit bench-sim review-runs fix-runs
 	$(MAKE) scan-sim scan-cases
 	$(MAKE) flat-reports reports-cases
 	sh tests/check_route_cases.sh
