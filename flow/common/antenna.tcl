@@ -1,8 +1,13 @@
 # Diodes where nets cross a hardened block's edge
 
+# A net held from repair (the scan enable's) takes no new pin until it is
+# released, so the hold is lifted around the connection.
 proc add_diode {net near name} {
   set diode [odb::dbInst_create [db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   copy_placement $diode $near
 }
 

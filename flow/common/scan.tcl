@@ -302,10 +302,44 @@ proc build_scan_enable_tree {port fanout leaf_cell upper_cell} {
     }
   }
   if {[llength [$root getITerms]] == 1 && [llength $drivers] == 1} {
-    set root [[lindex $drivers 0] findITerm X]
-    set root [$root getNet]
+    set port_buffer [lindex $drivers 0]
+    $port_buffer swapMaster [[ord::get_db] findMaster $upper_cell]
+    set root [[$port_buffer findITerm X] getNet]
   }
   build_buffer_tree $root scan_enable $fanout $leaf_cell $upper_cell
+  hold_buffer_tree [port_net $port]
+}
+
+# Every buffer and net from a port down to the loads, kept from repair
+# The timing-driven placer's repair and the later repairs see no timed path
+# on the scan enable, and left free they took out leaf buffers and chained
+# the rest behind one another, 14 to 17 levels deep. Held, the tree keeps its
+# shape and the leaf cell that the settings give.
+proc hold_buffer_tree {net} {
+  set nets 0
+  set buffers 0
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      $net setDoNotTouch 1
+      incr nets
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        $inst setDoNotTouch 1
+        incr buffers
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "tree: $buffers buffers and $nets nets held"
 }
 
 # Nets that drive the reset pins of more than $minimum registers
