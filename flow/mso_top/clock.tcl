@@ -201,6 +201,10 @@ close $report
 # skew. Behind the mux they serve the shift clock as well. The mean here is
 # the top's own core registers'; the partitions' registers, four fifths of
 # the block's, sit earlier, so the config tree aims an offset below it.
+# The means are read with test_mode held low, as in functional use. With the
+# mux select free, the arrivals at the registers came out 0.6 to 1.3 ns over
+# the trees' own, by an amount that moved with the layout.
+set_case_analysis 0 [get_ports test_mode]
 set root_net [[mux_output_net cfg_clk] getName]
 set added 0
 while {[mean_insertion core_clk] - [mean_insertion cfg_clk] - $clock(balance_offset) > $clock(balance_tolerance)} {
@@ -214,6 +218,7 @@ while {[mean_insertion core_clk] - [mean_insertion cfg_clk] - $clock(balance_off
 }
 puts [format "clock: %d buffers at the config root, insertion core %.3f, config %.3f" \
   $added [mean_insertion core_clk] [mean_insertion cfg_clk]]
+unset_case_analysis [get_ports test_mode]
 
 # Port budgets count from the built tree, so the constraints are read
 # again, the shift mode with them. The RAM branches and the config balance

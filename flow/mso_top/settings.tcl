@@ -67,7 +67,7 @@ set clock(ram_delay_buffer) sg13g2_buf_2
 set clock(ram_delay_limit) 10
 set clock(balance_buffer) sg13g2_buf_4
 set clock(balance_tolerance) 0.1
-set clock(balance_offset) 0.6
+set clock(balance_offset) 0.25
 set clock(balance_limit) 40
 set clock(hold_margin) 0.1
 set clock(setup_margin) 0.0
