@@ -484,6 +484,16 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - 0
      - 3.783 x 1.686
+   * - scan_enable_tree (held)
+     - a691d98
+     - both, flat
+     - ``scan_en`` tree held from repair, config balance mended (b2a3371): ``scan_en`` setup +5.462, flat func setup +0.379, corner extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -512,5 +522,6 @@ gives the antenna run on the merged GDS of both levels and its bad cases.
 floorplan attempts, *Four-state reset check with the sources' stream* the
 netlist reset check, *Scan enable in the flat capture analysis* the timing
 of ``scan_en``, *Timing views by corner* and *Parasitics of the flow against
-the sign-off's* the views and the correlation of extractions, and
-*Hand-off constraints* the stand-alone constraints.
+the sign-off's* the views and the correlation of extractions,
+*Hand-off constraints* the stand-alone constraints, and *Scan enable tree
+held through repair* the scan enable tree and the config balance.
