@@ -1,8 +1,8 @@
 // Unit test of stream_parser, fed through two lane_decoders and two
 // lane_descramblers from a source of framed, scrambled and encoded lines,
 // for headers, line numbers, line ends, bytes, attributes and framing lock,
-// with faults, false BS symbols, lost blanking periods, lane 1 out of step
-// after a reset and line periods under spread
+// with faults, false BS symbols, lost blanking periods, late BS symbols,
+// lane 1 out of step after a reset and line periods under spread
 `timescale 1ns / 1ps
 
 module stream_parser_tb;
@@ -189,6 +189,9 @@ module stream_parser_tb;
   int  expected_number [$];
   bit  expected_parity [$];
   bit  expected_check [$];
+  bit  expected_optional [$];
+  int  ends_expected_number [$];
+  bit  ends_expected_parity [$];
   int  expected_length [$];
   byte expected0 [$];
   byte expected1 [$];
@@ -197,7 +200,7 @@ module stream_parser_tb;
   // Line period builder
   typedef enum {FAULT_NONE, FAULT_BS, FAULT_LATE, FAULT_VBID, FAULT_BE, FAULT_ALIGN, FAULT_SHORT, FAULT_DATA, FAULT_MSA,
                 FAULT_MSA_SHORT, FAULT_MSA_LONG, FAULT_MSA_LANE, FAULT_FILL, FAULT_FALSE_BS,
-                FAULT_LATE_FALSE_BS, FAULT_EARLY, FAULT_BS_DATA} fault_t;
+                FAULT_LATE_FALSE_BS, FAULT_EARLY, FAULT_BS_DATA, FAULT_LATE_ONE} fault_t;
 
   logic [9:0] build0 [$];
   logic [9:0] build1 [$];
@@ -220,6 +223,7 @@ module stream_parser_tb;
   int false_position = 0;
   int false_positions [4] = '{0, 0, 0, 0};
   int late_false_symbols = 0;
+  int late_symbols = 0;
   int early_symbols = 0;
   int active_index = 0;
   logic [7:0] attributes [15];
@@ -278,6 +282,7 @@ module stream_parser_tb;
         expected_number.push_back(active_index);
         expected_parity.push_back(1'(frame_parity_bit));
         expected_check.push_back(fault != FAULT_FILL);
+        expected_optional.push_back(fault == FAULT_LATE_ONE);
         expected_length.push_back(limit);
       end
       sent = 0;
@@ -316,6 +321,8 @@ module stream_parser_tb;
         end
       end
       if (fault == FAULT_SHORT) put_control(8'hFE, 1'b0);
+      ends_expected_number.push_back(active_index);
+      ends_expected_parity.push_back(1'(frame_parity_bit));
       active_index++;
     end
 
@@ -386,9 +393,10 @@ module stream_parser_tb;
   // One frame of blanking lines, one of them with the attributes, and active
   // lines. A late line comes 4 clocks after its time, an early one
   // EARLY_SYMBOLS before it, with the later lines on its new time, and a
-  // misaligned one starts with an SR. With NEW_PARITY the parity changes at the first active line,
-  // which follows SHIFT more symbols of blanking and has its BE right after
-  // Maud.
+  // misaligned one starts with an SR. A line late by LATE_SYMBOLS alone
+  // leaves the next line on its usual time. With NEW_PARITY the parity
+  // changes at the first active line, which follows SHIFT more symbols of
+  // blanking and has its BE right after Maud.
   task automatic build_frame(input fault_t fault, input int fault_line, input bit sr_every_line,
                              input bit new_parity = 1'b0, input int shift = 0);
     if (!new_parity) frame_parity_bit ^= 1;
@@ -401,11 +409,13 @@ module stream_parser_tb;
       blank = l < BLANK_LINES;
       line_fault = (l == fault_line) ? fault : FAULT_NONE;
       extra = (fault == FAULT_LATE && l == fault_line - 1) ? 16 : 0;
+      if (fault == FAULT_LATE_ONE && l == fault_line - 1) extra = late_symbols;
       if (new_parity && l == BLANK_LINES - 1) extra = shift;
       if (new_parity && l == BLANK_LINES) frame_parity_bit ^= 1;
       build_line(blank, sr_every_line || l == 0 || line_fault == FAULT_ALIGN, l == 1, line_fault, extra,
                  (new_parity && l == BLANK_LINES) ? 0 : -1,
-                 line_period() - ((fault == FAULT_EARLY && l == fault_line - 1) ? early_symbols : 0),
+                 line_period() - ((fault == FAULT_EARLY && l == fault_line - 1) ? early_symbols : 0)
+                  - ((fault == FAULT_LATE_ONE && l == fault_line) ? late_symbols : 0),
                  spread_on ? 60 : 52);
     end
   endtask
@@ -463,6 +473,7 @@ module stream_parser_tb;
     expected_number.delete();
     expected_parity.delete();
     expected_check.delete();
+    expected_optional.delete();
     expected_length.delete();
     expected0.delete();
     expected1.delete();
@@ -473,29 +484,35 @@ module stream_parser_tb;
     collected1.delete();
   endtask
 
-  // Lines delivered against lines expected, in order
+  // Lines delivered against lines expected, in order. An optional line that
+  // was not delivered is passed over.
   task automatic compare_lines(input string step);
     int count;
     int expected_start;
+    int e;
+    int l;
     count = collected_number.size();
     $display("%s: %0d lines delivered", step, count);
-    if (count != expected_number.size()) begin
-      errors++;
-      $display("%s: %0d lines delivered, %0d expected", step, count, expected_number.size());
-    end
     expected_start = 0;
-    for (int l = 0; l < count && l < expected_number.size(); l++) begin
+    e = 0;
+    for (l = 0; l < count; l++) begin
       int length;
+      while (e < expected_number.size() && expected_optional[e]
+             && (collected_number[l] != expected_number[e] || collected_parity[l] != expected_parity[e])) begin
+        expected_start += expected_length[e];
+        e++;
+      end
+      if (e == expected_number.size()) break;
       length = ((l + 1 < count) ? collected_start[l+1] : collected0.size()) - collected_start[l];
-      if (collected_number[l] != expected_number[l] || collected_parity[l] != expected_parity[l]) begin
+      if (collected_number[l] != expected_number[e] || collected_parity[l] != expected_parity[e]) begin
         errors++;
         $display("%s: line %0d is number %0d parity %0d, expected %0d parity %0d", step, l, collected_number[l],
-                 collected_parity[l], expected_number[l], expected_parity[l]);
+                 collected_parity[l], expected_number[e], expected_parity[e]);
       end
-      if (expected_check[l]) begin
-        if (length != expected_length[l]) begin
+      if (expected_check[e]) begin
+        if (length != expected_length[e]) begin
           errors++;
-          $display("%s: line %0d has %0d bytes, expected %0d", step, l, length, expected_length[l]);
+          $display("%s: line %0d has %0d bytes, expected %0d", step, l, length, expected_length[e]);
         end else begin
           for (int b = 0; b < length; b++) begin
             if (collected0[collected_start[l] + b] != expected0[expected_start + b]
@@ -507,7 +524,13 @@ module stream_parser_tb;
           end
         end
       end
-      expected_start += expected_length[l];
+      expected_start += expected_length[e];
+      e++;
+    end
+    while (e < expected_number.size() && expected_optional[e]) e++;
+    if (l != count || e != expected_number.size()) begin
+      errors++;
+      $display("%s: %0d lines delivered, %0d expected", step, count, expected_number.size());
     end
     clear_lines();
   endtask
@@ -677,6 +700,76 @@ module stream_parser_tb;
       end
       compare_lines(step);
       check_stray_ends(step);
+    end
+  endtask
+
+  // Every active line ends once and in order, lost or not
+  task automatic check_all_ends(input string step);
+    int count;
+    count = ends_number.size();
+    if (count != ends_expected_number.size()) begin
+      errors++;
+      $display("%s: %0d line ends, expected %0d", step, count, ends_expected_number.size());
+    end
+    for (int k = 0; k < count && k < ends_expected_number.size(); k++) begin
+      if (ends_number[k] != ends_expected_number[k] || ends_parity[k] != ends_expected_parity[k]) begin
+        errors++;
+        $display("%s: end %0d of line %0d parity %0d, expected line %0d parity %0d", step, k, ends_number[k],
+                 ends_parity[k], ends_expected_number[k], ends_expected_parity[k]);
+        break;
+      end
+    end
+    ends_number.delete();
+    ends_parity.delete();
+    ends_expected_number.delete();
+    ends_expected_parity.delete();
+  endtask
+
+  // The BS of one line of each of five frames late by 12 to 16 symbols,
+  // while the next BS keeps its usual time. A BS more than 2 clocks late
+  // counts a missed period, so a late active line may be lost, but every
+  // other line keeps its number and place, every active line ends, and the
+  // framing lock holds. Under spread the lanes are reset first, as in the
+  // spread cases.
+  task automatic late_case(input real fraction, input int line);
+    string step;
+    if (line < BLANK_LINES) step = $sformatf("late BS of blanking line %0d at %.1f%% spread", line, 100.0 * fraction);
+    else step = $sformatf("late BS of active line %0d at %.1f%% spread", line - BLANK_LINES, 100.0 * fraction);
+    wait_sent();
+    if (fraction > 0.0) begin
+      spread_on = 1'b1;
+      spread = fraction;
+      spread_rate = 33.0e3;
+      spread_phase = 0.0;
+      spread_line = 0;
+      rst_n = 1'b0;
+      @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      build_frame(FAULT_NONE, -1, 1'b1);
+      build_frame(FAULT_NONE, -1, 1'b0);
+      wait_sent();
+    end
+    clear_lines();
+    ends_number.delete();
+    ends_parity.delete();
+    ends_expected_number.delete();
+    ends_expected_parity.delete();
+    misses = 0;
+    unlocked_clocks = 0;
+    for (int late = 12; late <= 16; late++) begin
+      late_symbols = late;
+      build_frame(FAULT_LATE_ONE, line, 1'b0);
+    end
+    build_frame(FAULT_NONE, -1, 1'b0);
+    wait_sent();
+    $display("%s: %0d periods missed", step, misses);
+    compare_lines(step);
+    check_all_ends(step);
+    if (unlocked_clocks != 0 || misses > 5 || (fraction == 0.0 && misses != 5)) begin
+      errors++;
+      $display("%s: %0d periods missed, framing unlocked for %0d clocks, expected %s5 and none", step, misses,
+               unlocked_clocks, (fraction == 0.0) ? "" : "at most ");
     end
   endtask
 
@@ -858,6 +951,8 @@ module stream_parser_tb;
     compare_lines("lost blanking BS");
     check_stray_ends("lost blanking BS");
     check_ends = 1'b0;
+    late_case(0.0, BLANK_LINES - 1);
+    late_case(0.0, BLANK_LINES + 2);
 
     // The BS of the last active line and the next one both lost. The lost
     // line must still get its end, and the next frame keeps its numbers.
@@ -955,6 +1050,8 @@ module stream_parser_tb;
     spread_case(0.010, 33.0e3, 0.1, 1'b0, 2);
     spread_case(0.010, 33.0e3, 0.6, 1'b0, 2);
     spread_case(0.020, 33.0e3, 0.3, 1'b1, 0);
+    late_case(0.005, BLANK_LINES - 1);
+    late_case(0.005, BLANK_LINES + 2);
     spread_on = 1'b0;
 
     $display("attribute updates %0d", updates_seen);
