@@ -156,6 +156,8 @@ module stream_parser (
   logic [1:0]                    candidate_index;
   logic                          candidate_on_time;
   logic                          timed_start;
+  logic                          late_start;
+  logic                          measure_start;
   logic [3:0]                    timed_wait;
   logic [1:0]                    timed_index;
   logic                          timed_on_time;
@@ -574,7 +576,11 @@ module stream_parser (
   //
   // A start in the clock of a miss, or in the half period after it, is the
   // late start of the missed line period. It only moves the expected time,
-  // because that line was already counted and delivers nothing.
+  // because that line was already counted and delivers nothing. Times are
+  // still measured from the start before the miss, and the window stays
+  // wide. A next start on its usual time comes early on the moved time, but
+  // under spread it can fall within 2 clocks of it and would set a short
+  // period.
   //
   // The start after a miss is expected two periods on with the period of
   // the line before, which under spread can be off by three line-to-line
@@ -612,6 +618,8 @@ module stream_parser (
 
   // Start taken by the timing, now or at the end of the window
   assign timed_start = start_word || take;
+  assign late_start = |is_start && (missed || late_window);
+  assign measure_start = timed_start && !late_start;
   assign timed_wait = take ? candidate_wait : 4'd0;
   assign timed_index = take ? candidate_index : start_index;
   assign timed_on_time = take ? candidate_on_time : on_time;
@@ -675,11 +683,11 @@ module stream_parser (
       framing_locked <= 1'b0;
     end else begin
       // Measure
-      if (timed_start) since_start <= 12'(timed_wait) + 12'd1;
+      if (measure_start) since_start <= 12'(timed_wait) + 12'd1;
       else if (since_start != PERIOD_LIMIT) since_start <= since_start + 12'd1;
-      start_seen <= start_seen || timed_start;
-      measure_pending <= timed_start && start_seen && since_start != PERIOD_LIMIT;
-      if (timed_start) begin
+      start_seen <= start_seen || measure_start;
+      measure_pending <= measure_start && start_seen && since_start != PERIOD_LIMIT;
+      if (measure_start) begin
         measured <= halve ? {1'b0, timed_length[13:1]} : timed_length;
         measure_on_time <= timed_on_time && !previous_missed;
         measure_half <= halve;
@@ -737,10 +745,10 @@ module stream_parser (
       else if (missed) late_window <= 1'b1;
 
       // Lock after two starts on time in a row, lost after two misses in a row
-      if (timed_start || missed) begin
-        previous_on_time <= timed_start && timed_on_time;
+      if (measure_start || missed) begin
+        previous_on_time <= measure_start && timed_on_time;
         previous_missed <= missed;
-        if (timed_start && timed_on_time && previous_on_time) framing_locked <= 1'b1;
+        if (measure_start && timed_on_time && previous_on_time) framing_locked <= 1'b1;
         if (missed && previous_missed) framing_locked <= 1'b0;
       end
     end
