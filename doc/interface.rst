@@ -267,10 +267,13 @@ unless a missed period lies between it and the one before. When no BS or SR
 arrives within 2 lane clocks of the expected time, it counts a missed line
 period, which is numbered like any other line period and delivers nothing. A BS
 that arrives later, within half a period, is taken as the late start of the
-missed period and only moves the expected time. The BS or SR after a missed
-period is looked for up to 4 lane clocks after its expected time instead of
-2. One taken there makes half the time since the BS or SR before the miss the
-line period, and the next one is expected that period after it.
+missed period and only moves the expected time, so BS-to-BS times are still
+measured from the BS or SR before the miss. The BS or SR after a missed
+period, with or without a late start, is looked for up to 4 lane clocks after
+its expected time instead of 2. One taken there makes half the time since the
+BS or SR before the miss the line period, and the next one is expected that
+period after it. A BS 3 or 4 lane clocks late therefore costs its own line
+if that line is active, and no other line.
 
 While line framing is held, a BS or SR that arrives more than 8 lane clocks
 before the expected time is taken as a damaged symbol. It ends the line

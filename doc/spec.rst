@@ -223,6 +223,17 @@ usual window, and a second lost BS right after it stays within the wide one
 about one line in four in every segment of the crossing set-up and loses no
 other line.
 
+A BS that comes more than 2 clocks late also counts as a miss, and it is
+then taken as the late start of the missed period, which moves the expected
+time to one period after it. When the next BS keeps its usual time, it
+comes early on the moved time by the lateness, and with the error under
+spread it can still fall within the 2-clock window. A BS-to-BS time taken
+from the late BS would then become the period, short by the lateness, and
+the BS after it would be missed as well. So the late BS is no reference
+for the period, and the next BS sets it to half the time since the BS before
+the miss, as after a lost BS. The parser's unit bench sends BS 12 to 16
+symbols late at 0.5% spread and loses no line but a late active one.
+
 Elastic-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
