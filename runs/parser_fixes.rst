@@ -148,3 +148,101 @@ Weaknesses and what went unchecked
 * ``LOCK_DELAY`` 11 and 12 now act as 10. The margin at the cap is 1 clock
   in the worst draw tried, less than the 2 that the cap of 12 was meant to
   keep without spread.
+
+Late BS of a line
+-----------------
+
+The BS of the last blanking line 3 lane clocks late still cost segment 3
+its whole frame in ``fix_last_blank_bs_lost``. Port 3 showed line 0 blank,
+the panel timed out at line 1 and the frame was never shown. The code error
+and the data symbol in the same place passed.
+
+Cause. A BS more than 2 clocks late counts a missed period and is then
+taken as the late start of that period. The late start also restarted the
+time since the last start, and when it came in the clock of the miss it
+left the miss flag set. The take after it then halved a time of one period,
+not two, so the next start was expected half a line on, line 0 was cut
+there, and the period became half a line. A late start one clock later
+cleared the miss flag, which passed without spread. Under 0.5% spread the
+next BS, on its usual time, could fall within 2 clocks of the expected
+time moved by the late start, so it counted as on time and made the short
+time from the late BS the period. The BS after that was missed in turn.
+The same happens on an active line.
+
+Fix. The late start only moves the expected time
+(``stream_parser``, ``late_start`` and ``measure_start``). It restarts no
+measured time, updates no measurement and leaves the miss flag as the miss
+set it, so the window stays wide and the take after it halves the time
+since the start before the miss, as after a lost BS. The added logic is an
+AND of a few register outputs on the enables of the measurement registers.
+We first only cleared the miss flag at a late start. That passed every case
+without spread and failed both cases at 0.5% spread, with 4 and 5
+short periods.
+
+The unit bench's new step sends, in five frames each, the BS of the last
+blanking line or of active line 2 late by 12 to 16 symbols, with the next
+BS on its usual time, without spread and at 0.5% spread at 33 kHz. Every
+other line must come with its number and bytes, every active line must end
+once and in order, and framing lock must hold. A BS 3 clocks late or more
+must count one miss without spread, and at most one under spread, where a
+late active line may be delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Test
+     - 708944c
+     - 04ee199
+     - After (764b7df)
+   * - ``stream_parser_tb``, late BS of blanking line 2
+     - fail, lines numbered one high, 35 line ends for 30
+     - fail, 46 periods missed
+     - pass, 5 missed
+   * - ``stream_parser_tb``, late BS of active line 2
+     - fail, the line before the late one never ends
+     - fail, 43 periods missed, lock lost for 2,397 clocks
+     - pass, 5 missed
+   * - ``stream_parser_tb``, late blanking BS at 0.5% spread
+     - fail, lines numbered one high
+     - fail, 30 periods missed, 28 lines of 30
+     - pass, 4 missed
+   * - ``stream_parser_tb``, late active BS at 0.5% spread
+     - fail, 18 periods missed, 20 lines of 30
+     - fail, 34 periods missed, 22 lines of 30
+     - pass, 5 missed
+   * - ``fix_last_blank_bs_lost``
+     - fail, all three cases
+     - fail, the late case
+     - pass
+   * - ``fix_last_blank_bs_lost`` with ``+late_symbols=13`` to ``16``
+     - not run
+     - 16 passes, 13 to 15 not run
+     - pass
+   * - ``make unit``, ``bench-sim``, ``review-runs``, ``fix-runs``
+     - not run
+     - pass but for the late case
+     - pass
+
+The late case on 04ee199 (``make fix-runs``):
+
+.. code-block:: text
+
+   ERROR at 285915.486 ns: port 3 line 0 of source frame 7 is blank
+   NOTE: line timeout at line 1 after 4000 clocks
+   ERROR at 425240.682 ns: free-run blanking after locked frame lasted 11500 clocks from the last line start, expected 2000
+   ERROR at 793695.174 ns: source frame 7 never shown to its last line
+
+The unit steps ran with ``UNITS=stream_parser_tb tests/unit/run_units.sh``
+and the simulator variables of ``tests/sim.mk``, on the parser of 708944c
+(with its deskew and aligner) and of 04ee199 passed as replacements. The
+twelve sign-off runs took 27 to 28 s on the parser of 04ee199 and 25 to
+27 s on the mended one, in alternating rounds of ``tests/bench/run_bench.sh``.
+
+What went unchecked. The top-level bench can send a late BS only on a
+blanking line, so a late active line is shown only by the unit bench. The
+new logic was not synthesized. Twice, with ``make unit`` running beside
+``make fix-runs``, ``fix_last_blank_bs_lost`` failed with exactly the
+errors of 04ee199 above. It passed on the same RTL in 17 other runs, alone
+or beside the unit runs, and once in Verilator. We did not find the cause, so a simulator
+build that did not pick up the edited parser cannot be ruled out.
