@@ -175,9 +175,10 @@ measured time, updates no measurement and leaves the miss flag as the miss
 set it, so the window stays wide and the take after it halves the time
 since the start before the miss, as after a lost BS. The added logic is an
 AND of a few register outputs on the enables of the measurement registers.
-We first only cleared the miss flag at a late start. That passed every case
-without spread and failed both cases at 0.5% spread, with 4 and 5
-short periods.
+We first only cleared the miss flag at a late start. That passed without
+spread but failed at 0.5% spread, with 15 periods missed for 10 late BS
+(the blanking and active cases then ran as one step), because the next BS
+set a short period as described above.
 
 The unit bench's new step sends, in five frames each, the BS of the last
 blanking line or of active line 2 late by 12 to 16 symbols, with the next
