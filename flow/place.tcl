@@ -28,7 +28,9 @@ set held [get_nets $held]
 # Logic that the placer puts there sends its wires along the narrow strip
 # under the partitions, which then runs out of tracks after repair. The rows
 # are closed while the placer runs, and each lane port's buffer is then set
-# below its pin.
+# below its pin. From there on the rows are a fence around those buffers
+# alone, because the legalizer otherwise pushes registers that crowd the
+# partition channels down into them (116 on one layout).
 set lane_rows {}
 set blockages {}
 foreach row [[db_block] getRows] {
@@ -87,6 +89,25 @@ if {[llength $lane_rows]} {
     }
   }
   puts "place: $moved lane port buffers set below their pins"
+
+  set fence [odb::dbRegion_create [db_block] lane_rows]
+  $fence setRegionType EXCLUSIVE
+  foreach row $lane_rows {
+    set box [$row getBBox]
+    odb::dbBox_create $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set fenced [odb::dbGroup_create $fence lane_buffers]
+  foreach bterm [[db_block] getBTerms] {
+    if {![string match rx* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $fenced addInst $inst
+      }
+    }
+  }
 }
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(slew_margin)

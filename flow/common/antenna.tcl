@@ -9,6 +9,10 @@ proc add_diode {net near name} {
   [$diode findITerm A] connect $net
   $net setDoNotTouch $held
   copy_placement $diode $near
+  set group [$near getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $diode
+  }
 }
 
 # A partition's abstract carries no antenna areas, so the checker on either
