@@ -13,15 +13,26 @@ What is seen at the ports and registers, with every outcome that a test can
 check, is in the interface document (*Yamdrok-MSO interface*). This document
 explains how the block is built and derives its main sizes and margins.
 
-The RTL was frozen at commit f5d1a44. A later RTL change needs a reason from a report, a review or a
-failing test, and its run record gives that reason. There have been two. At
-commit 89ed052 the stream parser waits for an SR after a lane reset before it
+The RTL was frozen at commit f5d1a44. A later RTL change needs a reason from
+a report, a review or a failing test, and its run record gives that reason.
+Before release 1.0 there were three. At commit 89ed052 the stream parser waits for an SR after a lane reset before it
 delivers lines or stores attributes (record *Lines after a lane reset in
 mid-frame*). At commits f763d4c and a0001a0 the three faults of the second
 review were fixed: the parser waits for an SR on both lanes after a reset,
 ignores an early BS once framed, and each segment marks its line ends for the
 aligner on the partition port ``pix_line_end`` (record *Fixes of the second
-review's faults*).
+review's faults*). At commit a691d98 the parser tracks the line period to the symbol (section
+*Line period under spread* below). After release 1.0, nine faults found in
+simulation and in a reading of the reset paths were fixed, each with a run
+that fails on the RTL of release 1.0 (``make fix-runs`` and the unit
+benches): acquisition of a stale line 0 and a segment enabled again in
+mid-frame (record *Aligner: stale line 0 in acquisition, and a segment
+enabled again*), a BS lost on one lane, a lost or late last blanking BS, the
+frame parity and timing of a lost line's end mark, a lost BS under spread and
+the cap of ``LOCK_DELAY`` (record *Parser and deskew fixes after
+release 1.0*), and the reset races of the AXI front end and the reset value
+of ``sts_freerun`` (record *Reset races of the configuration path
+and the reset value of sts_freerun*).
 
 Levels
 ------
