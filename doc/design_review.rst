@@ -29,8 +29,8 @@ fixes all three.
    * - R1
      - Segments two lines apart with fixed 500-clock panel lines. The leading segment finds no free RAM for line n+4 unless panel line n starts within about 37 clocks of the lagging segment completing it, and a source 300 ppm off drifts 0.15 clock a line into overflow after about 270 lines.
      - high
-     - Locked panel lines start ``LOCK_DELAY`` (at most 12) clocks after every segment holds the line, and not before ``MIN_LINE_PERIOD`` after the previous start. Free-run keeps fixed lines.
-     - Bench runs ``crossing`` (two lines of skew at the worst phase), ``lock_delay``, ``line_rate`` and ``overflow``: pass. The crossing run first overflowed at a lock delay of 16, which is now capped at 12 (run record *Crossing run: overflow at the longest lock delay*).
+     - Locked panel lines start ``LOCK_DELAY`` (at most 10) clocks after every segment holds the line, and not before ``MIN_LINE_PERIOD`` after the previous start. Free-run keeps fixed lines.
+     - Bench runs ``crossing`` (two lines of skew at the worst phase), ``lock_delay``, ``line_rate`` and ``overflow``: pass. The crossing run first overflowed at a lock delay of 16. The delay is capped at 10, which the crossing run with spread meets in all 32 draws (run records *Crossing run: overflow at the longest lock delay* and *Parser and deskew fixes after release 1.0*).
    * - R2
      - The PLL trim word cannot come from 2·Mvid/Nvid, which is in lane clocks, and spread and ppm leave the core up to 2,700 clocks a frame off.
      - medium
@@ -104,7 +104,7 @@ fixes all three.
    * - R16
      - One line lost in the lagging segment, in the crossing run's set-up (segments two lines apart, lane 1 sixteen symbols late, 5 clocks of blanking) at a ``LOCK_DELAY`` of 12. The lagging segment becomes ready for the lost line only when the next line's header claims a RAM, one blanking later, which uses up the ownership margin, and the leading segment's line n+4 overflows. One damaged line becomes two.
      - medium
-     - Each segment now marks the end of every counted line period in its entries (``pix_line_end``), also when the line came short or not at all, and the aligner takes the mark as readiness for that line while no complete line is at the head of the segment's queue. The mark is judged in the clock it arrives, so panel line n starts at the same clock as after a whole line. The cap on ``LOCK_DELAY`` stays at 12.
+     - Each segment now marks the end of every counted line period in its entries (``pix_line_end``), also when the line came short or not at all, and the aligner takes the mark as readiness for that line while no complete line is at the head of the segment's queue. The mark is judged in the clock it arrives, so panel line n starts at the same clock as after a whole line. The cap on ``LOCK_DELAY`` is 10 (row R1).
      - Bench run ``review_skipped_line`` (``make review-runs``): passes, and the twelve sign-off runs pass. In probes on a scratch copy of the bench, line 0, 3 or 7 lost by its BE or its BS in segment 0, 1 or 3, and a line lost to an elastic overflow in segment 0, all passed, and with a line lost the leading segment could be as far ahead as with none (2 clocks at a ``LOCK_DELAY`` of 12, 6 at 8). The ``crossing`` run now also loses line 3 of a frame in the lagging segment at the capped ``LOCK_DELAY`` and checks the two frames, and it fails when the aligner ignores the marks. Fixed.
    * - R17
      - A link reset released after lane 1's SR but before lane 0's (lane 1 up to 16 symbols early). The parser takes the SR from lane 0 alone, so it delivers lines while lane 1's descrambler still runs from its seed, and every odd pixel is wrong for up to 512 lines, shown in locked mode with no error.
