@@ -899,6 +899,7 @@ package mso_test_pkg;
         wait_line_start();
       wait_line(1);
       locked_watch_mask = 4'h0;
+      check_line_times(frame, frame, "with a lost and a short line in the frame");
       check_segment_status(0, 1, 0, 2);
       check_segment_status(1, 1, 3, 2 << 16);
       check_segment_status(2, 1, 1, 0);
