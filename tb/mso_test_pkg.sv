@@ -889,6 +889,11 @@ package mso_test_pkg;
       inject(2, frame, VBLANK_LINES + 2, BE_POSITION, 0, INJECT_CODE_ERROR);
       inject(3, frame, VBLANK_LINES + 1, 0, 2, INJECT_DROP_CONTROL);
 
+      // Lost BE on line 1 of segment 1, and a false BS in the middle of the
+      // last line of segment 3, whose end then comes only from its mark
+      inject(1, frame, VBLANK_LINES + 1, BE_POSITION, 0, INJECT_CODE_ERROR);
+      inject(3, frame, VBLANK_LINES + 2, 1000, 0, INJECT_FALSE_BS);
+
       // The last blanking line of segment 3 says there is no video stream,
       // yet carries a BE and an active region, and must count as blanking
       inject(3, frame, VBLANK_LINES - 1, -1, 0, INJECT_NO_VIDEO);
@@ -899,9 +904,9 @@ package mso_test_pkg;
         wait_line_start();
       wait_line(1);
       locked_watch_mask = 4'h0;
-      check_line_times(frame, frame, "with a lost and a short line in the frame");
+      check_line_times(frame, frame, "with lost and short lines in the frame");
       check_segment_status(0, 1, 0, 2);
-      check_segment_status(1, 1, 3, 2 << 16);
+      check_segment_status(1, 1, 4, 2 << 16);
       check_segment_status(2, 1, 1, 0);
       check_segment_status(3);
       reg_read(REG_STATUS, data);
