@@ -237,3 +237,59 @@ mutants and fail. The same change at each of the other three positions also
 failed the unit bench when tried by hand (record *Fixes of the second
 review's faults*).
 
+
+The draw on the mended RTL
+--------------------------
+
+The fixes after release 1.0 changed the parser, the deskew, the aligner and
+the AXI front end, so the draw changed again. ``signoff run --only mutants``
+on each level (``-j 4``, commit 2c026cf for the partition, 264b418 for the
+top) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+   * - Partition, before the errors run's line-time check (ba875b0)
+     - 25 of 30 (83.3%, fails the bar of 85%)
+     - 16 of 20
+     - 3, 8, 22, 23, 25; 94, 99, 103, 104
+   * - Partition, with it
+     - 26 of 30 (86.7%)
+     - 17 of 20
+     - 8, 22, 23, 25; 94, 99, 103
+   * - Top
+     - 24 of 30 (80%, open)
+     - 16 of 20
+     - 0, 10, 12, 23, 24, 29; 97, 98, 100, 104
+
+Partition mutant 3 stops the unpacker's line-end marks from entering the
+entries. The aligner then takes a lost line as ready only when the next
+header claims a RAM, and in the errors run line 2, lost in segment 2,
+started 2,001 clocks after line 1. No sign-off run looked at line times, so
+the errors run now checks them for its damaged frame (within 20 clocks of
+one source line period), and fails on this mutant in the simulator with the
+mutation written in by hand. The partition's mutant 104 is caught too.
+
+At the top, four of the six survivors act on the parser logic that the
+mends added or changed, each in one partition instance: 23 and 29 on the
+arming of the early mark in segment 1, 24 on the end mark of a BS-ended line
+in segment 3, and 0 on the line count step in segment 1. In the sign-off
+runs the segments are in step when a line is lost, so a mark that comes a
+few clocks late, or a line that is ready a header later, moves no panel
+line start beyond the check. The runs of ``make fix-runs`` test that timing
+with a lagging segment, but only segment 0 lags there. We added a lost line
+in segment 1 and a short last line in segment 3 to the errors run, which
+still passes on the RTL; in the simulator, with the mutation of 24 written
+by hand into every parser, line 2 started 2,000 clocks late, but the
+sign-off draw of 264b418, where only segment 3 carries it, still lets 24
+survive, as it does 23 and 29. We did not find out which of the errors
+run's damaged lines made the hand-written mutant fail. Survivor 12 disables
+the line reader's parity check, which needs a corrupted RAM word that the
+top-level bench cannot make (the unit bench covers it), and survivor 10
+inverts one bit of the descrambler's key for a data symbol that follows an
+SR in the same word, on lane 1 of segment 0. The top's draw stays open in
+``signoff/pending``.
