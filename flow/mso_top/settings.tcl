@@ -28,7 +28,10 @@ set scan(domain_order) {core_clk:fall core_clk:rise cfg_clk:rise}
 set scan(strip) 40.32
 set scan(strip_direction) vertical
 set scan(enable_fanout) 8
-set scan(enable_leaf_cell) sg13g2_buf_1
+# The tree is held from repair once built, so its leaves must meet the slew
+# limit as placed: with sg13g2_buf_1 a leaf among the RAM read registers
+# reached 3.44 ns against 2.51 at the slow corner.
+set scan(enable_leaf_cell) sg13g2_buf_4
 set scan(enable_upper_cell) sg13g2_buf_4
 
 # Power grid
