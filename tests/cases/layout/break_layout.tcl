@@ -94,7 +94,11 @@ if {[catch {
       odb::dbWire_destroy $wire
     }
     mso_segment/empty {
-      # No cells, so that no net has two pins
+      # No cells, so that no net has two pins. The scan enable tree's nets
+      # are held from repair, and a held net keeps its pins.
+      foreach net [$block getNets] {
+        $net setDoNotTouch 0
+      }
       foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
