@@ -176,14 +176,14 @@ Clocks
 The block times ``cfg_clk`` as synchronous to ``core_clk``, so the chip must
 keep their rising edges aligned at the block's pins within the clock
 uncertainty (0.05 ns for hold). Inside the block the core clock reaches its
-registers at most 2.806 ns after the pin at the slow corner, with 0.616 ns
-of skew across both levels, and the config registers 2.815 to 2.837 ns after
+registers at most 2.406 ns after the pin at the slow corner, with 0.528 ns
+of skew across both levels, and the config registers 2.214 to 2.231 ns after
 it (flat clock report of the release run, on the sign-off's extraction); the chip balances the two clocks to the pins,
 not beyond them.
 
 Each lane's data changes 2.0 to 3.0 ns after its own clock's edge at the
-pins. The lane trees reach the capture registers at most 2.199 ns (lane 0) and
-1.563 ns (lane 1) after the pin at the slow corner (same report), and the specification's section *Lane input hold
+pins. The lane trees reach the capture registers at most 2.094 ns (lane 0) and
+1.627 ns (lane 1) after the pin at the slow corner (same report), and the specification's section *Lane input hold
 window* derives the hold margin from them. The lane clocks may carry the
 down-spread above: the block tracks the line period to the symbol and keeps
 a margin to about 1.1% spread (specification, *Line period under spread*).
@@ -252,9 +252,9 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its grid ends in
 TopMetal2 straps, 4.0 um wide on a 60 um pitch across the whole width, which
 the chip's grid must feed along their length. The static IR-drop budget of
 3% is split as 2.0% at the top and 1.0% inside a partition, because the two
-add. The sign-off runs of the release run report 0.219% at the top and 0.090%
+add. The sign-off runs of the release run report 0.201% at the top and 0.095%
 inside a partition, with ideal supplies on the straps, so the chip's own
-drop to the straps adds to it. The block draws 181.7 mW with its four
+drop to the straps adds to it. The block draws 182.1 mW with its four
 partitions on the workload at the typical corner (same run).
 
 The hand-off GDS of each level is the filled one, with the block's own fill
@@ -291,12 +291,10 @@ same pulse and every other register at the next rising edge, so a capture
 cycle with ``scan_en`` low runs from a falling edge to the rising edge after
 it. ``scan_en`` reaches every scan enable pin through a buffer tree of
 fanout eight in each level (record *Scan enable in the flat capture
-analysis*). In the release run it settles 17.6 ns after the port at the
-slow corner, in a partition's tree that grew with the new parser, and
-misses setup at the falling-edge registers by 0.608 ns, an open item. Until
-that tree is rebuilt, the tester must keep ``scan_clk`` high for at least
-20.7 ns, or change ``scan_en`` no later than 9.3 ns after the rising edge. Hold keeps 0.345 ns at the fast
-corner.
+analysis*). The tree is built at placement and held from repair from then
+on, so it keeps its shape. In the release run it settles 6.19 ns after the
+port at the slow corner, and the falling-edge scanout registers meet setup
+with 5.61 ns to spare; hold keeps 0.385 ns at the fast corner.
 
 SRAMs
 -----

@@ -464,3 +464,139 @@ HOME, sharing the machine with the release run). That commit adds to
 708944c only the listed rows and a stronger slowed lane leaf in the clock
 report's bad cases, whose old one no longer failed on the new partition's
 short leaf net.
+
+Release 1.1
+-----------
+
+Release 1.1 carries the RTL, constraints and flow of commit f12b3a6, with
+the nine fixes after release 1.0 and a new layout of both levels. The
+release run cloned f12b3a6 into an empty folder, built both levels and the
+hand-off views with ``make all handoff check-floorplan`` (1,110 s, 8
+threads, empty HOME), and then ran ``make signoff SIGNOFF_FLAGS=--record``
+in the same checkout, so that the sign-off of each level wrote its figures
+to ``runs/signoff.csv``; that file was then committed as it came out. The
+partition's sign-off report was in the build when the top's ran, so the
+top's power and levels figures count the partitions.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF OPEN mso_top (not signed off): 27 passed; open: mutants, goals; not applicable: lock, frozen, rebuilt, faults, record
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   fail die_area_um2: 6.4058e+06 (at most 6.245e+06)
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist passed
+   signoff: xcheck-netlist-unknown-lanes failed, open in signoff/pending
+   signoff: xcheck-netlist-cases passed
+   signoff: flat-reports passed
+   signoff: review-runs passed
+   signoff: fix-runs passed
+   antenna-strict: mso_segment: 31 rules read, 0 findings
+   antenna-strict: mso_top: 31 rules read, 0 findings
+   signoff: antenna-strict passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, hold slack (ns)
+     - +1.519, +0.061
+     - +0.546, +0.071
+   * - Coverage, lines and branches
+     - 99.1%, 97.6%
+     - 99.2%, 97.7%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 24 of 30, 16 of 20
+   * - Bench, summed wall time
+     - 43.0 s
+     - 37.9 s
+   * - Power, IR drop
+     - 33.36 mW, 0.095%
+     - 182.1 mW, 0.201%
+   * - Die (um)
+     - 443.52 x 1650.00
+     - 3799.68 x 1685.88
+   * - Cells, logic and placed
+     - 16,150 and 22,234
+     - 12,596 and 23,602
+
+Flat reports on the sign-off's extraction: setup +0.546 ns and hold
++0.067 ns over the functional and shift modes at both corners; capture mode
++5.545 ns of setup at the slow corner, with ``scan_en`` settling 6.19 ns
+after its port and 5.61 ns to spare; core insertion 2.406 ns with 0.528 ns
+of skew; config and core registers within 0.214 ns; lane insertion 2.094 ns
+with 0.148 ns of skew (lane 0, under its 2.41 ns hold ceiling) and
+1.627 ns for lane 1; Gray buses within 0.485 ns of spread and 1.147 ns of
+delay. The final netlists have SHA-1 2cacf2fd1540 (partition) and
+356ded26d97a (top). The hand-off views of ``build/handoff/`` and the first
+12 digits of their SHA-1 follow, and ``make handoff`` read each of the 12
+constraint files back with the hand-off views and passed.
+
+.. code-block:: text
+
+   1e0d2bea1afa  mso_segment/SHA1SUMS
+   4393d6ed73bd  mso_segment/mso_segment.func.fast.sdc
+   fba855753fe7  mso_segment/mso_segment.func.slow.sdc
+   786afb4b006a  mso_segment/mso_segment.func.typ.sdc
+   b23ea07428f8  mso_segment/mso_segment.gds
+   1e0091850e20  mso_segment/mso_segment.lef
+   6a0702030fe0  mso_segment/mso_segment.shift.fast.sdc
+   58458ecc3451  mso_segment/mso_segment.shift.slow.sdc
+   633ee6a341ea  mso_segment/mso_segment.shift.typ.sdc
+   2cacf2fd1540  mso_segment/mso_segment.v
+   5f7ea5ba2acd  mso_segment/mso_segment_fast.spef
+   5b86512981f3  mso_segment/mso_segment_func_fast.lib
+   0ac90b2944b5  mso_segment/mso_segment_func_slow.lib
+   70afed73b619  mso_segment/mso_segment_func_typ.lib
+   57b9b830a26b  mso_segment/mso_segment_shift_fast.lib
+   351078fd0479  mso_segment/mso_segment_shift_slow.lib
+   3e1ed2af3b1c  mso_segment/mso_segment_shift_typ.lib
+   fe4106c3c95e  mso_segment/mso_segment_slow.spef
+   c8f99cd3e274  mso_segment/mso_segment_typ.spef
+   53d1d9e9a987  mso_top/SHA1SUMS
+   e651dac6929c  mso_top/mso_top.func.fast.sdc
+   b7b494fbf99a  mso_top/mso_top.func.slow.sdc
+   5a1a5382544b  mso_top/mso_top.func.typ.sdc
+   45f2669e26bd  mso_top/mso_top.gds
+   62fc99123c6e  mso_top/mso_top.lef
+   59cf10977c85  mso_top/mso_top.shift.fast.sdc
+   b805ea8cb09e  mso_top/mso_top.shift.slow.sdc
+   820b75fced13  mso_top/mso_top.shift.typ.sdc
+   356ded26d97a  mso_top/mso_top.v
+   01f9edca2a0b  mso_top/mso_top_fast.spef
+   eab8388b4d39  mso_top/mso_top_func_fast.lib
+   b58c988f4d7e  mso_top/mso_top_func_slow.lib
+   f9cc4f7f96e8  mso_top/mso_top_func_typ.lib
+   a4cf58bd44fa  mso_top/mso_top_shift_fast.lib
+   f4cd4393e420  mso_top/mso_top_shift_slow.lib
+   1508b8743351  mso_top/mso_top_shift_typ.lib
+   32833231d581  mso_top/mso_top_slow.spef
+   a6769f9cabc0  mso_top/mso_top_typ.spef
+
+Two earlier attempts on this RTL were stopped. The first, on ba875b0,
+was stopped in its build once the partition's mutant pre-check gave 25 of
+30 (83%), under the bar; the errors run then gained its line-time check
+(record *Surviving mutants and their tests*). The second, built on 264b418
+and given a listed row and records before its sign-off, signed off the
+partition (PASS, with the same figures as above) and failed the top's
+electrical check: the scan enable tree, now held from repair, kept its
+sg13g2_buf_1 leaves as placed, and one leaf among the RAM read registers
+reached 3.44 ns of slew against 2.51 ns at the slow corner. The top's
+leaves became sg13g2_buf_4 (f12b3a6), which changed the top alone. Before
+these, the first build of the mended RTL in the working checkout had
+overflowed the top's global route along the strip under the partitions,
+where the legalizer had pushed 116 registers from the crowded partition
+channels into the lane rows; the lane rows are now a fence around the lane
+port buffers (f67c15c), and the top routed with no overflow.
+
+``make signoff`` ended with exit status 0 after 4,060 s, so the release
+run took 5,170 s in all. Not checked in this run: the kit's extra DRC rules beyond the sign-off
+decks, the shift and typical views against flat timing, and a reset in
+mid-run in the four-state check. The lock was not compared in this
+checkout, which has no lock beside it; CI and the working checkout compare
+it.

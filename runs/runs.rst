@@ -504,6 +504,46 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - -
+   * - parser_fixes
+     - 764b7df
+     - partition
+     - parser and deskew unit benches and bench runs: the faults of release 1.0 in the parser and deskew
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - reset_fixes
+     - 70d6d9d
+     - top
+     - AXI front end unit bench and the core reset run: reset races and ``sts_freerun``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - fix_runs
+     - 04ee199
+     - top
+     - bench runs of four faults of release 1.0: fail on 708944c, pass after the mends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release f12b3a6
+     - f12b3a6
+     - both
+     - whole sign-off: partition PASS, top OPEN (die-area goal, mutants)
+     - +0.546 (top), +1.519 (partition)
+     - 0
+     - +0.071 (top), +0.061 (partition)
+     - 0
+     - 0
+     - 3.800 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -536,4 +576,7 @@ the sign-off's* the views and the correlation of extractions,
 *Hand-off constraints* the stand-alone constraints, and *Scan enable tree
 held through repair* the scan enable tree and the config balance. *Aligner:
 stale line 0 in acquisition, and a segment enabled again* gives the
-aligner's two fixes and their unit bench runs.
+aligner's two fixes and their unit bench runs, *Parser and deskew fixes
+after release 1.0* and *Reset races of the configuration path and the reset
+value of sts_freerun* the other mends, and *Bench runs of four faults of
+release 1.0* the bench runs written for them.
