@@ -13,80 +13,101 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of commit db480ab; the layout of the present head differs from it
-in detail, not in arrangement.
+the layout of the release run of release 1.1.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the last commit on main, with the RTL, constraints and flow of
-commit 708944c. Its figures come from the release run, `make signoff` on a
-clean checkout of 708944c with an empty HOME, which built both levels and
-the hand-off views; before the sign-off runs the checkout was brought to
-82f2a88, whose changes touch only `signoff/pending` and a record (record
-*Release run from a clean checkout*, section *Release 1.0*). The run ended
-with every own check passed or listed:
+Release 1.1 is the last commit on main, with the RTL and flow of commit
+f12b3a6. It mends nine faults of release 1.0 in the line aligner, the stream
+parser, the deskew, the AXI front end and the reset value of `sts_freerun`,
+each with a run that fails on the RTL of release 1.0. The block was laid out
+anew from the mended RTL; no ECO or metal change was made, so none is kept.
+
+Its figures come from the release run: a clean clone of f12b3a6 with an
+empty HOME built both levels and the hand-off views (`make all handoff
+check-floorplan`, 1,110 s on 8 threads), and then, in the same checkout,
+`make signoff SIGNOFF_FLAGS=--record` ran the sign-off of both levels, which
+wrote their figures to `runs/signoff.csv`, and the project's own checks
+(record *Release run from a clean checkout*, section *Release 1.1*). It ended with:
 
 * `mso_segment`: **SIGNOFF PASS**.
 * `mso_top`: **SIGNOFF OPEN**, not signed off. Every check passed but the
-  die-area goal and the recorded figures, both listed in `signoff/pending`
-  with their cause.
-* own checks: equivalence, scan shift, four-state reset check (RTL and
-  netlists), the netlist check's bad cases, flat reports, review runs and
-  the stricter antenna check passed; the four-state run with unknown lanes
-  and the capture-mode setup of `scan_en` failed and are listed.
+  die-area goal and the mutant draw, both listed in `signoff/pending` with
+  their cause.
+* own checks: equivalence, scan shift, the four-state reset check (RTL and
+  netlists), the netlist check's bad cases, flat reports, review runs, the
+  runs of the faults of release 1.0 (`make fix-runs`) and the stricter
+  antenna check passed; the four-state run with unknown lanes failed and is
+  listed.
 
-The release run ended with exit status 0 after 4,262 s. CI (`.ci/run` on
-a fresh clone with an empty HOME) passed on c172039 in 1,851 s, sharing the
-machine with the release run; later commits change only documents and
-records.
+«CI»
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (die area, record) | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 41.8 s | pass in 32.6 s | sign-off `bench`, machine shared with CI |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (die area, mutants) | whole `signoff run` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 43.0 s | pass in 37.9 s | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
+| Runs of the faults of release 1.0 | all pass | pass | | `make fix-runs` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.606 ns | +0.602 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.071 ns | +0.054 ns | sign-off `slack` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.519 ns | +0.546 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.061 ns | +0.071 ns | sign-off `slack` |
 | Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` |
-| Line and branch coverage | at least 90% | 99.4%, 97.4% | 99.4%, 97.8% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
-| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.806 ns, 0.616 ns across both levels | | `make clock-report` |
-| Config and core registers together | spread 0.8 ns | 0.395 ns | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.199 ns, 0.118 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.578 ns, 1.084 ns | | `make gray-report` |
-| Flat setup and hold, func and shift, both corners | at least 0 | +0.604 ns, +0.044 ns | | `make flat-timing` |
-| Flat capture, `scan_en` at the slow corner | at least 0 | -0.608 ns (listed) | | `make flat-timing` |
+| Line and branch coverage | at least 90% | 99.1%, 97.6% | 99.2%, 97.7% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 17 of 20 | 24 of 30 (listed), 16 of 20 | sign-off `mutants` |
+| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.406 ns, 0.528 ns across both levels | | `make clock-report` |
+| Config and core registers together | spread 0.8 ns | 0.214 ns | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.094 ns, 0.148 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.485 ns, 1.147 ns | | `make gray-report` |
+| Flat setup and hold, func and shift, both corners | at least 0 | +0.546 ns, +0.067 ns | | `make flat-timing` |
+| Flat capture, `scan_en` at the slow corner | at least 0 | +5.612 ns | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset, lanes carrying the stream | none unknown | pass | pass | `make xcheck`, `xcheck-netlist` |
-| Static IR drop | 1.0%, 2.0% | 0.090% | 0.219% | sign-off `ir` |
-| Power on the workload, typical corner | | 33.37 mW | 181.7 mW with the partitions | sign-off `power` |
-| Die outline (um) | about 2:1 | 439.20 x 1650.00 | 3782.88 x 1685.88 | final DEF |
-| Die area | 753,000 and 6,245,000 um2 | 724,680 um2 | 6,377,482 um2 (listed) | sign-off `goals` |
-| Utilization at placement | 68%, 62% | 71% | 46% (listed) | `check_floorplan` |
-| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 15,735 | 12,628 | sign-off `size` |
-| Cells placed, fillers and diodes aside | | 21,570 | 24,126 | `make counts-placed` |
+| Static IR drop | 1.0%, 2.0% | 0.095% | 0.201% | sign-off `ir` |
+| Power on the workload, typical corner | | 33.36 mW | 182.1 mW with the partitions | sign-off `power` |
+| Die outline (um) | about 2:1 | 443.52 x 1650.00 | 3799.68 x 1685.88 | final DEF |
+| Die area | 753,000 and 6,245,000 um2 | 731,808 um2 | 6,405,805 um2 (listed) | sign-off `goals` |
+| Utilization at placement | 68%, 62% | 71% | 47% (listed) | `check_floorplan` |
+| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 16,150 | 12,596 | sign-off `size` |
+| Cells placed, fillers and diodes aside | | 22,234 | 23,602 | `make counts-placed` |
 | Antenna ratios of the merged GDS, stricter deck | no finding | none | none | `make antenna-strict` |
 | DRC and LVS of the filled GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 
-The block holds 75,568 cells of logic, buffers and ties aside (four
+The block holds 77,196 cells of logic, buffers and ties aside (four
 partitions and the top). The top is timed with the partition's timing views,
 so its slack leaves out paths inside the partitions, which the partition's
-own figures and `make flat-timing` cover. Placed, the block holds 110,406
-standard cells (4 x 21,570 + 24,126) and the 16 SRAMs (record *Sizing run:
-ELASTIC_ENTRIES*, section *Counts of the release build*).
+own figures and `make flat-timing` cover. Placed, the block holds 112,538
+standard cells (4 x 22,234 + 23,602) and the 16 SRAMs.
 
 ## What is closed and what is open
 
-The RTL was frozen at commit f5d1a44. Three changes have followed, each from
-a failing run: since commit 89ed052 the stream parser delivers no line after
-a lane reset until the source's next SR (record *Lines after a lane reset in
-mid-frame*); since commits f763d4c and a0001a0 the three faults of the
-second review are fixed (record *Fixes of the second review's faults*); and
-since commit a691d98 the parser tracks the line period to the symbol, takes
-the last line start in its window and counts a damaged blanking VB-ID as
-blanking (review rows R18 and R19).
+The RTL was frozen at commit f5d1a44. Before release 1.0 three changes
+followed, each from a failing run (specification, introduction). After it,
+nine faults were mended, each with a run that fails on the RTL of release
+1.0 and passes now, in the project's bench (`make fix-runs`) or a unit
+bench (`make unit`):
+
+| Fault of release 1.0 | Mend | Runs | Record |
+|---|---|---|---|
+| acquisition kept a stale line 0 beside another segment's next one | a line 0 of a frame that an enabled segment began without it is freed everywhere, and acquisition starts only one frame's line 0 | `fix_acquisition_stale_line0`, aligner unit bench | *Aligner: stale line 0 in acquisition, and a segment enabled again* |
+| a BS lost on one lane stalled the panel | one differing line start no longer drops the deskew's alignment; two in a row do | `fix_lane_bs_lost`, deskew unit bench | *Parser and deskew fixes after release 1.0* |
+| a lost or late BS of the last blanking line shifted the next frame by a line | a missed period counts as blanking unless a BE comes in it, and a late start only moves the expected time | `fix_last_blank_bs_lost`, parser unit bench | same |
+| a segment enabled in mid-frame lost a line whose header came after the enable | a line cut off by a disable is no candidate until the segment's next header | `fix_mid_frame_enable`, aligner unit bench | *Aligner: ...* |
+| a lost line 0 or other lost lines in the lagging segment overflowed a leading one | the end mark carries its own frame's parity and comes when the lost line's last pair would have come; `LOCK_DELAY` is capped at 10 | `fix_line0_vbid`, `fix_lost_lines`, crossing at `LOCK_DELAY` 12 in two spread draws | *Parser and deskew fixes after release 1.0* |
+| under 0.5% down-spread a lost BS often cost the next line too | after a miss the window reaches 4 clocks late and the period is half the two-period time | `fix_spread_lost_bs`, parser unit bench | same |
+| a core reset just before an accept edge lost the access | the readies, `pending` and the responses change only at `cfg_clk` edges; a ready already high is answered with SLVERR | AXI front end unit bench | *Reset races of the configuration path and the reset value of sts_freerun* |
+| `cfg_rst_n` near a performing core edge could load a mixture | the held request clears only after the register file has dropped the access | AXI front end unit bench | same |
+| `sts_freerun` was low after the core reset | it resets high, as `STATUS.FREERUN_ACTIVE` does | `reset_core_cfg` | same |
+
+The interface and the specification state what the mended design does: the
+counting of a missed period, the lost-line margin and the cap of
+`LOCK_DELAY` at 10, the spread figures, the readiness of a segment enabled
+again, acquisition of one frame's line 0, and the resets. The interface also
+now gives the source's obligations (shared frame parity, at most one pair a
+core clock, at least 5 clocks between lines, every line period as long as an
+active one), the reference points of the first frame start, the time-out
+while holding for line 0, the access time of the AXI port, the deskew
+field's sign and the status words across resets.
 
 Closed:
 
@@ -94,80 +115,72 @@ Closed:
 * the full RTL, the reference model and the testbench, which also runs in
   full in the project's simulator (`make bench-sim`); the crossing run
   carries 0.5% triangular down-spread at 30 to 33 kHz on every lane clock
-* the line period under that spread: the worst tracking error is 1 lane
-  clock against the 2-clock window, and the window holds to about 1.1%
-  spread (specification, *Line period under spread*)
-* a false BS within a line's last 8 lane clocks, and a code error on a
-  blanking VB-ID, now cost the damaged line alone (`make review-runs`)
+* the nine faults above, and the two spread misses that release 1.0 listed
+  (a lost BS costing the next line, and overflows at `LOCK_DELAY` 12)
+* the capture-mode setup of `scan_en`: its trees are now held from repair
+  once built, with stronger leaves at the top, and it meets setup by
+  5.61 ns at the slow corner (record *Scan enable tree held through
+  repair*); the config tree is balanced on insertions read with
+  `test_mode` low
+* the lane rows under the partitions are a fence around the lane port
+  buffers, which kept the mended RTL's top routable (record *Release run
+  from a clean checkout*, section *Release 1.1*)
+* the top's recorded figures, renewed by the release run
 * the four-state reset check on both final netlists with the segment
-  sources' stream on the lanes (`make xcheck-netlist`, in CI and in `make
-  signoff`); lock is reached and lines are shown, and no control output is
-  unknown after reset
-* the constraints of both levels in both modes, and stand-alone hand-off
-  constraints of each level, mode and corner, read back by `make handoff`
-  with the hand-off views (record *Hand-off constraints*)
-* timing views of each corner from that corner's own extraction, which agree
-  with flat timing within 4 ps at the top's ports (record *Timing views by
-  corner*), and the top's ECO margin set from the measured gap between the
-  flow's extraction and the sign-off's (record *Parasitics of the flow
-  against the sign-off's*)
-* `scan_en` timed flat in the capture analysis at both corners (record
-  *Scan enable in the flat capture analysis*), though it now misses at the
-  slow corner (open, below), and the lane input hold window derived again
-  from the built lane trees (lane 0 at 2.199 ns, under its 2.41 ns ceiling)
-* the `cells` limit, a ceiling at twice each level's estimate by the
-  specification's size section, with the counts compared with the estimates
-  in the sizing record
+  sources' stream on the lanes (`make xcheck-netlist`)
+* the constraints of both levels in both modes, stand-alone hand-off
+  constraints of each level, mode and corner, and timing views of each
+  corner from that corner's own extraction, each written in a session of its
+  own
 * the project's flat timing, clock, Gray-bus, scan shift, layout, antenna,
   floorplan and four-state checks, each with bad cases that it must fail on
 
 Open:
 
-* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.0 is
-  not signed off at the top. Beside the die area, its recorded figures moved
-  with the new layout (wire length, excepted endpoints and setup slack), and
-  the record run that would renew them needs the partition's report in the
-  same build, which the one made here lacked (row `mso_top:record`).
-* **Die area of the top**, 6,377,482 um2 against the goal of 6,245,000 um2,
-  2.1% over (row `mso_top:goals:die_area_um2`). Nine floorplan attempts of
-  five kinds reached the goal's area at placement, but none passed the
+* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.1 is
+  not signed off at the top.
+* **Top mutants**, 24 of 30 caught against the bar of 85% (row
+  `mso_top:mutants:all`). Four survivors act on the parser's new end-mark
+  logic in one partition instance each, where the sign-off bench loses
+  lines only with the segments in step; the fix runs test that timing with
+  segment 0 lagging, but stay out of the sign-off bench to keep it short
+  (record *Surviving mutants and their tests*, section *The draw on the
+  mended RTL*).
+* **Die area of the top**, 6,405,805 um2 against the goal of 6,245,000 um2,
+  2.6% over (row `mso_top:goals:die_area_um2`). The partitions grew to
+  443.52 um with the mended parser. Nine floorplan attempts on the layout of
+  release 1.0 reached the goal's area at placement, but none passed the
   global route (record *Floorplan attempts: the top's outline against its
   die-area goal*).
-* **Top utilization**, 46% at placement against 62% (row
-  `floorplan/mso_top/utilization`). The one attempt that reached 62% failed
-  the global route.
+* **Top utilization**, 47% at placement against 62% (row
+  `floorplan/mso_top/utilization`).
 * **Four-state check with unknown lanes.** `make
-  xcheck-netlist-unknown-lanes`, the netlists with the lane data unknown for
-  the whole run, fails because lock follows the lane data, as the
-  specification says it must (row `xcheck-netlist-unknown-lanes`). It stays
-  in as a listed miss; `make xcheck-netlist` is the reset check. That check
-  covers the power-up reset alone, and it showed that `sts_freerun` resets
-  low for three core clocks while `STATUS.FREERUN_ACTIVE` resets high.
-* **Mutants.** Six draws survive in the partition and seven at the top,
-  within the bars
-  (partition 8, 22, 23, 25, 98, 102; top 11, 13, 29, 95, 97, 101, 108). The
-  parser survivors fail the parser's unit bench, which the sign-off figures
-  do not count. The top-level bench corrupts no RAM word, so the line
-  reader's parity check is tested only by its unit bench.
-* **Spread margins.** A BS lost under spread can cost the next line as well
-  (about 1 in 128 in unit runs), and with `LOCK_DELAY` at 12 two of 32
-  other spread draws of the crossing run overflowed one line of segment 3
-  (they passed at 11).
+  xcheck-netlist-unknown-lanes` fails because lock follows the lane data, as
+  the specification says it must (row `xcheck-netlist-unknown-lanes`). The
+  check covers the power-up reset alone.
+* **Bench time.** The partition's sign-off bench took 43.0 s in the release
+  run against the target of 40 s, after the errors run gained its line-time
+  check and two more damaged lines; the top's took 37.9 s.
+* **Weaknesses found and not mended.** The parser marks a lost line's end
+  by the timing of the last whole line, so a source that moves its BE later
+  within a line could have a line marked ended before its header. With the
+  cap of `LOCK_DELAY` at 10, the worst spread draw tried leaves 1 clock in
+  hand. A segment enabled again in mid-frame delays the start of the line
+  under way until its next header, up to a source line (interface, *Locked
+  timing*), and in 3 of 400 random enable changes at 560 to 760 clocks of
+  skew a leading segment overflowed (as on release 1.0). A BS more than
+  4 lane clocks late was not tested. In the AXI front end, a reset edge that
+  meets a clock edge can still leave `answer_due` metastable, and
+  `answer_sync` and `answer_copy` share one clear net. Twice, with the unit
+  benches and the fix runs started together in one build folder,
+  `fix_last_blank_bs_lost` failed as on the old parser; it passed in 17
+  runs alone or side by side and in every make target, and the cause was not
+  found. The partition's mutant survivors are 8, 22, 23 and 25, and 94, 99
+  and 103 in the control draw.
 * **Layout flow limits.** The top's flow times its shift mode with the
   partition's functional views; its ECO takes the partitions 20% earlier
-  for hold to cover that, and the config tree aims 0.6 ns below the top's
-  own core registers, whose mean the clock stage sees later than the flat
-  timing does. The ECO repairs on the nominal extraction with a 0.42 ns
-  setup margin for the measured gap.
-* **Scan enable in capture.** `scan_en` settles 17.6 ns after its port at
-  the slow corner, in a partition's scan enable tree that grew with the new
-  parser, and misses setup at the falling-edge scanout registers by
-  0.608 ns (rows `flat:capture:slow:*`). Until the tree is rebuilt, the
-  tester must keep `scan_clk` high for 20.7 ns or more, or change `scan_en`
-  earlier (integration notes, *Test*).
-* **Bench time.** The partition's sign-off bench took 41.8 s in the release
-  run, on a machine shared with CI, against a target of 40 s (the top's
-  32.6 s, and both about 38 s alone).
+  for hold to cover that, and repairs on the nominal extraction with a
+  0.42 ns setup margin for the measured gap.
 * **Metal fill** comes from our own script (`make fill`), since the kit's
   fills nothing outside a seal ring (record *Metal density of the final
   GDS*).
