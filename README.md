@@ -40,7 +40,12 @@ wrote their figures to `runs/signoff.csv`, and the project's own checks
   antenna check passed; the four-state run with unknown lanes failed and is
   listed.
 
-«CI»
+The release run ended with exit status 0 after 5,170 s in all. CI (`.ci/run`
+on a fresh clone with an empty HOME) passed on 7425077 in 1,850 s, sharing
+the machine with the release run for its first minutes. That commit adds to
+f12b3a6 only a fix to the layout check's bad case `empty`, whose database
+edit the held scan enable nets refused; later commits change only
+documents, records and `signoff/pending`.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
