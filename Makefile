@@ -297,8 +297,9 @@ layout-cases: route
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := equiv scan-sim xcheck xcheck-netlist xcheck-netlist-unknown-lanes xcheck-netlist-cases flat-reports review-runs fix-runs antenna-strict
 
-# The release run passes SIGNOFF_FLAGS=--release, under which an open item
-# of the sign-off command fails the run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
+# SIGNOFF_FLAGS=--release fails the run on any open item of the sign-off
+# command
 SIGNOFF_FLAGS ?=
 
 signoff: all handoff check-floorplan
