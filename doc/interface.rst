@@ -399,9 +399,10 @@ Changes between modes
 
 Modes change only between frames, except at a line time-out, where the
 panel changes to free-run timing at once and shows the rest of the frame as
-blank lines. With ``CTRL.FREERUN`` set, the panel goes to free-run at the end
-of the last active line's period in the current locked frame, or at once if
-it is set while the panel holds for line 0. The pattern frame then starts
+blank lines. With ``CTRL.FREERUN`` set, the panel goes to free-run
+``FR_LINE_PERIOD`` clocks after the start of the last active line of the
+current locked frame, or at once if it is set while the panel holds for line
+0. The pattern frame then starts
 where the free-run vertical blanking timed from the last line start ends
 (*Locked timing* gives the time), or at once if that time has passed. At the
 end of a free-run frame, if ``CTRL.FREERUN`` is clear and every enabled
@@ -673,7 +674,7 @@ Requests that can meet
    * - A line start and a mode change
      - a mode changes between frames, or at a line time-out; a line that has started always completes its 480 pairs
    * - ``CTRL.FREERUN`` written during a locked frame
-     - takes effect after that frame's last active line
+     - takes effect ``FR_LINE_PERIOD`` clocks after the start of that frame's last active line
    * - A new line header while the previous line of the segment is incomplete
      - the incomplete line is discarded and its RAM freed
 
