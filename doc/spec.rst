@@ -467,21 +467,31 @@ synchronizers are bypassed, so that the tester controls reset.
 
 A reset of either side of a mixed-clock FIFO empties it from both sides: the
 reset is carried to the other side through a reset synchronizer, and neither
-side accepts a transfer until both have left reset. Either of ``core_rst_n``
-and ``cfg_rst_n`` clears the toggles and their remembered copies on both sides
-of the AXI handshake, so that a reset of one side alone neither loses nor
-invents an access. The two sides clear a little apart, which the toggles'
-synchronizers absorb.
+side accepts a transfer until both have left reset.
 
-The registers that the master or the other side reads change only at edges of
-their own clock, or with their reader's own reset. So the front end's readies,
-pending flag and responses take the core reset through their inputs. No ready
-is raised while the core reset is seen, and a ready that the master already
-sees is still taken and answered with SLVERR. The held request is cleared at
-the second ``cfg_clk`` edge after ``cfg_rst_n`` reaches the front end. By then
-more than a core clock has passed since the register file, reset within the
-6.0 ns bound of the reset paths, dropped the access, so a write is performed
-whole or not at all. The held answer is cleared by ``cfg_rst_n`` alone.
+In the AXI handshake, either of ``core_rst_n`` and ``cfg_rst_n`` clears the
+request and answer toggles of both sides at once, through the output of each
+side's reset synchronizer, which stays low for two edges after the reset
+ends. Every other register of the handshake, and every register that it
+enables, sees the other side's reset only through a further synchronizer
+(``core_running`` in the front end, ``cfg_running`` in the register file), so
+it changes only at an edge of its own clock, two or three edges after the
+reset arrives. The change of a toggle that a reset clears could look like a
+request or an answer. Its path therefore has two stages more than the reset's,
+so it arrives no sooner than the side has seen the reset, even when the reset
+reaches that synchronizer a clock late, and the side ignores it. A ready may
+still rise before the front end sees a core reset. Its access ends with
+SLVERR and is never handed to the core, because the flag that allows the
+handover (``handover_live``) is cleared with the toggle. An answer that
+reaches the front end before it sees the core reset ends its access with
+OKAY. The register file performs a write whole up to the edge after
+``cfg_running`` falls, the fourth core edge after ``cfg_rst_n`` arrives at the
+latest, and gives it no answer. The held request is cleared through a
+synchronizer at the third ``cfg_clk`` edge after ``cfg_rst_n`` reaches the
+front end or later, which is the fifth core edge or later. The held answer is
+cleared by ``cfg_rst_n`` alone. While ``test_mode`` is high the resets
+bypass their synchronizers, so there the other side's reset clears the whole
+handshake at once, as it does the toggles.
 
 Every crossing is one of these:
 

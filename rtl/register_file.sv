@@ -76,9 +76,17 @@ module register_file (
 
   localparam logic [31:0] BLOCK_ID = 32'h4D534F01;
 
-  // Configuration reset as seen in core
+  // Configuration reset as seen in core. The stretched reset clears the
+  // answer toggle and the held answer at once; the access stages see the
+  // configuration reset as cfg_running, which changes only at an edge, so
+  // that a write is performed whole or not at all. In test mode every reset
+  // bypasses its synchronizers, so there the configuration reset clears the
+  // whole handshake at once and cfg_running follows the pin.
   logic cfg_rst_core_n;
   logic handshake_rst_n;
+  logic request_rst_n;
+  logic cfg_seen_running;
+  logic cfg_running;
 
   reset_synchronizer u_cfg_reset_sync (
     .clk      (clk),
@@ -88,9 +96,25 @@ module register_file (
   );
 
   assign handshake_rst_n = rst_n & cfg_rst_core_n;
+  assign request_rst_n = rst_n & (cfg_rst_core_n | !test_mode);
 
-  // Request handshake
+  synchronizer u_cfg_running_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (cfg_rst_core_n),
+    .q    (cfg_seen_running)
+  );
+
+  assign cfg_running = test_mode ? cfg_rst_core_n : cfg_seen_running;
+
+  // Request handshake. A configuration reset clears request_toggle, which can
+  // look like a request. The request takes two stages more than cfg_running,
+  // so that such a change reaches access_start no sooner than cfg_running
+  // falls, even when the configuration reset reaches this side's synchronizer
+  // a clock late. Test mode, which clears the handshake at once, skips them.
   logic request_sync;
+  logic [1:0] request_late;
+  logic request_seen;
   logic request_copy;
   logic access_start;
   logic [1:0] access_wait;
@@ -98,28 +122,40 @@ module register_file (
 
   synchronizer u_request_sync (
     .clk  (clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(request_rst_n),
     .d    (request_toggle),
     .q    (request_sync)
   );
 
-  // Every stage from the request copy to the answer toggle clears on either
-  // reset, so a configuration reset also cancels an access in flight here:
-  // its write and its answer happen in the same clock or not at all.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      request_late <= 2'b00;
       request_copy <= 1'b0;
       access_start <= 1'b0;
       access_wait <= 2'b00;
       answer_due <= 1'b0;
-      answer_toggle <= 1'b0;
+    end else if (!cfg_running) begin
+      request_late <= 2'b00;
+      request_copy <= 1'b0;
+      access_start <= 1'b0;
+      access_wait <= 2'b00;
+      answer_due <= 1'b0;
     end else begin
-      request_copy <= request_sync;
-      access_start <= request_sync ^ request_copy;
+      request_late <= {request_late[0], request_sync};
+      request_copy <= request_seen;
+      access_start <= request_seen ^ request_copy;
       access_wait <= {access_wait[0], access_start};
       answer_due <= access_wait[1];
-      answer_toggle <= answer_toggle ^ answer_due;
     end
+  end
+
+  assign request_seen = test_mode ? request_sync : request_late[1];
+
+  // An access performed as cfg_running falls is not answered
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) answer_toggle <= 1'b0;
+    else if (!cfg_running) answer_toggle <= 1'b0;
+    else answer_toggle <= answer_toggle ^ answer_due;
   end
 
 `ifndef SYNTHESIS
@@ -317,9 +353,9 @@ module register_file (
   assign status_words = segment_status_data;
 
   // The address is held from the clock in which the request toggles, and the
-  // answer is taken seven clocks later. The status address register, the
-  // top's two boundary registers, the segment's two clocks and window_data
-  // take six.
+  // answer is taken nine clocks later (seven in test mode). The status address
+  // register, the top's two boundary registers, the segment's two clocks and
+  // window_data take six.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_status_address <= 4'd0;

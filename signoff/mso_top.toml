@@ -94,7 +94,7 @@ reason = "outside resets into the partitions, whose own configuration follows ea
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "outside resets into reset synchronizers, which assert at once and release at an edge of their own clock. The AXI handshake toggles of both sides clear together, and a register that the master or the other domain reads changes on a reset only at an edge of its own clock, or with its reader's own reset, as the unit bench of the AXI front end shows with delays on the reset paths"
+reason = "outside resets into reset synchronizers, which assert at once and release at an edge of their own clock. In the AXI handshake only the two toggles and handover_live clear at once on the other side's reset, and they feed only themselves and the other side's synchronizer. Every other handshake register, and every register that one enables, sees the other side's reset through a synchronizer and changes at an edge of its own clock, as the unit bench of the AXI front end shows with skewed reset paths and a synchronizer stage that resolves a clock late"
 
 [[crossing]]
 scheme = "other"

@@ -2313,9 +2313,9 @@ package mso_test_pkg;
       #(line_start_ns(segment, frame, cut_line) + 250.0 * core_period_ns - $realtime);
       reg_write(REG_CTRL, ctrl_value & ~bit_mask);
 
-      // The write is answered about 19 clocks after it starts
+      // The write is answered about 25 clocks after it starts
       bs_ns = line_start_ns(segment, frame + 1, 3);
-      #(bs_ns + real'(enable_clocks - 19) * core_period_ns - $realtime);
+      #(bs_ns + real'(enable_clocks - 25) * core_period_ns - $realtime);
       reg_write(REG_CTRL, ctrl_value | bit_mask);
       enabled_ns = enable_change_ns[segment][$];
       line_log[segment][line_key(frame + 1, 3)].damaged = 1;

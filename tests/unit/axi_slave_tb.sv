@@ -44,14 +44,15 @@ module axi_slave_tb;
   // Resets as the top wires them, each second path late by the skew
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
-  logic core_rst_late_n;
-  logic cfg_rst_late_n;
+  logic core_rst_late_n = 1'b0;
+  logic cfg_rst_late_n = 1'b0;
   logic test_mode = 1'b0;
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
 
-  assign #(RESET_SKEW) core_rst_late_n = core_rst_n;
-  assign #(RESET_SKEW) cfg_rst_late_n = cfg_rst_n;
+  // Transport delays, so that a pulse shorter than the skew reaches both
+  always @(core_rst_n) core_rst_late_n <= #(RESET_SKEW) core_rst_n;
+  always @(cfg_rst_n) cfg_rst_late_n <= #(RESET_SKEW) cfg_rst_n;
 
   reset_synchronizer u_core_reset (
     .clk      (core_clk),
@@ -237,6 +238,49 @@ module axi_slave_tb;
     end
   end
 
+  // Enables of those registers, on each side, follow the same rule: a reset
+  // of the other side reaches them only at an edge of their own clock. The
+  // ready enables also follow the master's valids.
+  realtime master_change = 0.0;
+
+  always @(axi_awvalid or axi_wvalid or axi_arvalid) master_change = $realtime;
+
+  always @(u_axi_slave.respond or u_axi_slave.respond_error or u_axi_slave.request_live) begin
+    if (checking && $realtime != cfg_edge && cfg_rst_sync_n) begin
+      fail("front end response enable changed between configuration edges");
+    end
+  end
+
+  always @(u_axi_slave.write_raise or u_axi_slave.read_raise) begin
+    if (checking && $realtime != cfg_edge && $realtime != master_change && cfg_rst_sync_n) begin
+      fail("front end ready enable changed between configuration edges");
+    end
+  end
+
+  always @(u_register_file.answer_due or u_register_file.access_start or u_register_file.access_wait
+           or u_register_file.write_access) begin
+    if (checking && $realtime != core_edge && core_rst_sync_n) begin
+      fail("register file write enable changed between core edges");
+    end
+  end
+
+  // Every access that the core starts was handed over by the front end, and
+  // not dropped by a core reset since
+  logic handed = 1'b0;
+
+  always @(request_toggle) begin
+    if (u_axi_slave.handshake_rst_n) handed = 1'b1;
+  end
+
+  always @(negedge core_rst_n) handed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (u_register_file.access_start) begin
+      if (checking && !handed) fail("core started an access that the front end did not hand over");
+      handed = 1'b0;
+    end
+  end
+
   always @(request_write or request_address or request_write_data or request_strobe) begin
     if (checking && $realtime != cfg_edge) fail("held request changed between configuration edges");
   end
@@ -247,10 +291,37 @@ module axi_slave_tb;
     end
   end
 
+  // Late resolution. With this set, the first stage of the synchronizer that
+  // tells each side of the other side's reset keeps its old value at the first
+  // edge after that reset arrives, as a metastable stage may, while the
+  // handshake synchronizers take every change at once.
+  logic late_resolution = 1'b0;
+
+  always @(negedge core_rst_late_n) begin
+    if (late_resolution) begin
+      force u_axi_slave.u_core_running_sync.sync_meta = 1'b1;
+      @(posedge cfg_clk);
+      #0.1;
+      release u_axi_slave.u_core_running_sync.sync_meta;
+    end
+  end
+
+  always @(negedge cfg_rst_late_n) begin
+    if (late_resolution) begin
+      force u_register_file.u_cfg_running_sync.sync_meta = 1'b1;
+      @(posedge core_clk);
+      #0.1;
+      release u_register_file.u_cfg_running_sync.sync_meta;
+    end
+  end
+
   // Master. It drives 1 ns after an edge and takes a transfer or a response at
   // the edge at which its own view shows the ready or the valid. Its reset is
-  // cfg_rst_n, which abandons the access.
+  // cfg_rst_n, which abandons the access, however short.
   logic outstanding = 1'b0;
+  int cfg_resets = 0;
+
+  always @(negedge cfg_rst_n) cfg_resets++;
 
   always @(posedge cfg_clk) begin
     if (checking && (seen_bvalid || seen_rvalid) && !outstanding) fail("response without an access");
@@ -266,6 +337,8 @@ module axi_slave_tb;
                         output logic answered);
     int waited;
     logic taken;
+    int resets_before;
+    resets_before = cfg_resets;
     answered = 1'b0;
     taken = 1'b0;
     response = 'x;
@@ -283,10 +356,10 @@ module axi_slave_tb;
     end
 
     // Transfer
-    for (waited = 0; waited < 40 && cfg_rst_n; waited++) begin
+    for (waited = 0; waited < 40 && cfg_resets == resets_before; waited++) begin
       @(posedge cfg_clk);
       if (write ? seen_awready && seen_wready : seen_arready) begin
-        taken = cfg_rst_n;
+        taken = cfg_resets == resets_before;
         break;
       end
     end
@@ -295,7 +368,7 @@ module axi_slave_tb;
     axi_wvalid = 1'b0;
     axi_arvalid = 1'b0;
     if (!taken) begin
-      if (cfg_rst_n) fail($sformatf("access to %h never accepted", address));
+      if (cfg_resets == resets_before) fail($sformatf("access to %h never accepted", address));
       return;
     end
     outstanding = 1'b1;
@@ -303,10 +376,10 @@ module axi_slave_tb;
     // Response
     if (write) axi_bready = 1'b1;
     else axi_rready = 1'b1;
-    for (waited = 0; waited < 40 && cfg_rst_n; waited++) begin
+    for (waited = 0; waited < 40 && cfg_resets == resets_before; waited++) begin
       @(posedge cfg_clk);
       if (write ? seen_bvalid : seen_rvalid) begin
-        answered = cfg_rst_n;
+        answered = cfg_resets == resets_before;
         response = write ? seen_bresp : seen_rresp;
         read_data = seen_rdata;
         break;
@@ -316,7 +389,7 @@ module axi_slave_tb;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     outstanding = 1'b0;
-    if (!answered && cfg_rst_n) fail($sformatf("access to %h accepted but never answered", address));
+    if (!answered && cfg_resets == resets_before) fail($sformatf("access to %h accepted but never answered", address));
   endtask
 
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
@@ -434,6 +507,129 @@ module axi_slave_tb;
     end
   endtask
 
+  // A core reset between two configuration edges: while an answer is being
+  // taken, while a read waits for its ready, and while an access waits in the
+  // core. Each access ends with OKAY and its data or with SLVERR and 0.
+  task automatic test_core_reset_between_edges();
+    realtime offsets [4] = '{2.0, 5.0, 9.0, 13.0};
+    logic [1:0] response;
+    logic [31:0] data;
+    logic answered;
+    $display("test: core reset between configuration edges");
+    for (int state = 0; state < 3; state++) begin
+      foreach (offsets[k]) begin
+        write_ok(PLL_TRIM, 32'h0000_3C3C, 4'h3);
+        fork
+          access(1'b0, PLL_TRIM, 32'd0, 4'd0, response, data, answered);
+          begin
+            case (state)
+              0: @(posedge u_axi_slave.answer_event);
+              1: @(posedge axi_arvalid);
+              default: @(posedge u_axi_slave.pending);
+            endcase
+            @(posedge cfg_clk);
+            #(offsets[k]);
+            core_rst_n = 1'b0;
+          end
+        join
+        if (!answered) fail("read met by a core reset got no answer");
+        else if (!(response === OKAY && data === 32'h0000_3C3C) && !(response === SLVERR && data === 32'd0)) begin
+          fail($sformatf("read met by a core reset (state %0d, %0.1f ns) answered %b with %h", state, offsets[k],
+                         response, data));
+        end
+        release_after(1'b1, 4);
+        read_expect(PLL_TRIM, 32'h0000_8000);
+      end
+    end
+  endtask
+
+  // Core resets shorter than a configuration clock, at every phase of an
+  // access from a clock before its valids to its response. An OKAY write may
+  // have been performed before or after the reset, so PLL_TRIM holds the new
+  // value or the reset value, and a write that ends with SLVERR must not be
+  // performed after the reset. A read answers OKAY with the value from before
+  // or after the reset, never with the answer of the read before it (ID), or
+  // SLVERR with 0. The next accesses get their own answers.
+  task automatic test_short_core_resets();
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    logic [1:0] response;
+    logic [31:0] data;
+    logic answered;
+    logic [31:0] value;
+    logic [1:0] trim_response;
+    logic [31:0] trim;
+    logic trim_answered;
+    $display("test: short core resets during a write or a read");
+    for (int write = 0; write < 2; write++) begin
+      foreach (widths[w]) begin
+        for (int step = 0; step < 140; step++) begin
+          value = 32'h0000_1000 + 32'(step) + 32'(w * 256);
+          // An odd count of answers since the last reset leaves answer_toggle
+          // high, so that the reset's clear of it can look like an answer
+          write_ok(PLL_TRIM, value ^ 32'h0000_0F00, 4'h3);
+          if (step % 2) read_expect(PLL_TRIM, value ^ 32'h0000_0F00);
+          read_expect(ID, 32'h4D534F01);
+          fork
+            access(1'(write), PLL_TRIM, value, 4'h3, response, data, answered);
+            begin
+              #(1.3 * step);
+              core_rst_n = 1'b0;
+              #(widths[w]);
+              core_rst_n = 1'b1;
+            end
+          join
+          repeat (8) @(posedge cfg_clk);
+          access(1'b0, PLL_TRIM, 32'd0, 4'd0, trim_response, trim, trim_answered);
+          if (!answered) begin
+            fail("access met by a short core reset got no answer");
+          end else if (write && (trim_response !== OKAY
+                                 || !(trim === 32'h0000_8000 || (trim === value && response === OKAY)))) begin
+            fail($sformatf("write answered %b around a short core reset (%0.1f ns, %0.1f ns wide) left PLL_TRIM %h",
+                           response, 1.3 * step, widths[w], trim));
+          end else if (!write && !(response === SLVERR && data === 32'd0)
+                       && !(response === OKAY && (data === (value ^ 32'h0000_0F00) || data === 32'h0000_8000))) begin
+            fail($sformatf("read around a short core reset (%0.1f ns, %0.1f ns wide) answered %b with %h",
+                           1.3 * step, widths[w], response, data));
+          end
+          write_ok(PLL_TRIM, 32'h0000_2222, 4'h3);
+          read_expect(PLL_TRIM, 32'h0000_2222);
+          read_expect(ID, 32'h4D534F01);
+        end
+      end
+    end
+  endtask
+
+  // Configuration resets shorter than a clock, at every phase of a write of
+  // CTRL from a clock before its valids. The register keeps its old value or takes the whole new one, and
+  // the next accesses are answered as usual.
+  task automatic test_short_cfg_resets();
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    logic [1:0] response;
+    logic [31:0] data;
+    logic answered;
+    $display("test: short configuration resets during a write");
+    foreach (widths[w]) begin
+      for (int step = 0; step < 140; step++) begin
+        write_ok(CTRL, 32'h0000_0050, 4'h1);
+        fork
+          access(1'b1, CTRL, 32'h0000_00A0, 4'h1, response, data, answered);
+          begin
+            #(1.3 * step);
+            cfg_rst_n = 1'b0;
+            #(widths[w]);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        repeat (8) @(posedge cfg_clk);
+        if (segment_enable !== 4'h5 && segment_enable !== 4'hA) begin
+          fail($sformatf("CTRL write met by a short configuration reset left SEG_ENABLE %b", segment_enable));
+        end
+        read_expect(CTRL, {24'd0, segment_enable, 4'd0});
+        read_expect(ID, 32'h4D534F01);
+      end
+    end
+  endtask
+
   // Sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -448,6 +644,14 @@ module axi_slave_tb;
     test_ready_at_core_reset();
     test_answer_at_core_reset();
     test_write_at_cfg_reset();
+    test_core_reset_between_edges();
+    test_short_core_resets();
+    test_short_cfg_resets();
+    $display("test: the short resets again, each side resolving the other side's reset a clock late");
+    late_resolution = 1'b1;
+    test_core_reset_between_edges();
+    test_short_core_resets();
+    test_short_cfg_resets();
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;
@@ -455,7 +659,7 @@ module axi_slave_tb;
 
   // Watchdog
   initial begin
-    #2ms;
+    #20ms;
     $display("error: watchdog");
     $display("FAIL");
     $finish;

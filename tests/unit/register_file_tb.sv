@@ -27,7 +27,7 @@ module register_file_tb;
   // Core edges from a change of request_toggle to the edge that performs the
   // access. The tests that meet an access with a hardware event use it, and
   // their control cases one clock either side show that it is right.
-  localparam int ACCESS_EDGE = 7;
+  localparam int ACCESS_EDGE = 9;
 
   localparam int SHADOWS = 7;
   localparam logic [11:0] SHADOW_ADDRESS [SHADOWS] = '{PLL_TRIM, FR_LINE_PERIOD, FR_FRAME_LINES, VACTIVE,
@@ -257,6 +257,15 @@ module register_file_tb;
   // An access abandoned by a reset is never answered
   always @(negedge core_rst_n or negedge cfg_rst_n) requests = answers;
 
+  // Writes of IRQ_ENABLE performed. A configuration reset may meet the clock
+  // in which the core side performs a write, which is then performed whole
+  // but not answered, so the reset sweep's reference model counts them here.
+  int performed = 0;
+
+  always @(posedge core_clk) begin
+    if (u_register_file.write_irq_enable) performed++;
+  end
+
   always @(posedge core_clk) begin
     if (answers > requests) fail($sformatf("core side made an access nobody asked for (%0d answers, %0d requests)",
                                            answers, requests));
@@ -268,12 +277,28 @@ module register_file_tb;
   int response_core_resets;
   int response_answers;
 
+  // The front end sees a core reset through a synchronizer, up to three
+  // configuration edges after the pin falls, and an access whose ready rises
+  // in that time ends with SLVERR like one raised before the reset. In test
+  // mode the reset bypasses the synchronizers.
+  int core_resets_at [4] = '{0, 0, 0, 0};
+
+  always @(posedge cfg_clk) begin
+    for (int i = 3; i > 0; i--) core_resets_at[i] = core_resets_at[i - 1];
+    core_resets_at[0] = core_resets;
+  end
+
   always @(posedge axi_awready or posedge axi_arready) begin
-    accept_core_resets = core_resets;
+    accept_core_resets = test_mode ? core_resets : core_resets_at[3];
     accept_answers = answers;
   end
 
+  // A response valid at an edge reflects every core reset that fell two
+  // configuration edges before it
+  int response_seen_core_resets;
+
   always @(posedge axi_bvalid or posedge axi_rvalid) begin
+    response_seen_core_resets = test_mode ? core_resets : core_resets_at[2];
     response_core_resets = core_resets;
     response_answers = answers;
   end
@@ -290,7 +315,9 @@ module register_file_tb;
   // Bus rules: readies only out of reset, one access at a time, stable responses.
   // A ready is raised at the edge before its transfer, so the rule applies to
   // the state at that edge: a ready raised before a core reset is still taken
-  // at the edge after it. A configuration reset clears the readies at once.
+  // at the edge after it, and one may rise in the three edges in which the
+  // front end has not yet seen the reset. A configuration reset clears the
+  // readies at once.
   int quiet_edges = 0;
   int quiet_before = 0;
   logic bvalid_held = 1'b0;
@@ -308,7 +335,8 @@ module register_file_tb;
     cfg_reset_since = !cfg_rst_n || cfg_resets != cfg_resets_seen;
     if (cfg_rst_n && core_rst_n) quiet_edges++;
     cfg_resets_seen = cfg_resets;
-    if ((axi_awready || axi_arready) && (quiet_before <= (test_mode ? 0 : 2) || cfg_reset_since)) begin
+    if ((axi_awready || axi_arready) && (cfg_reset_since || (quiet_before <= (test_mode ? 0 : 2)
+                                                            && (test_mode || core_resets == core_resets_at[3])))) begin
       fail("ready raised before both sides left reset");
     end
     quiet_before = quiet_edges;
@@ -465,9 +493,12 @@ module register_file_tb;
     if (write) axi_bready = 1'b0;
     else axi_rready = 1'b0;
 
-    // Every answer belongs to this access, unless a core reset ended it
+    // Every answer belongs to this access, unless a core reset ended it. An
+    // answer that reached the front end before it saw the reset may still end
+    // the access with OKAY.
     if (!aborted && response !== 2'bxx) begin
-      if (response_core_resets != accepted_core_resets) begin
+      if (response_seen_core_resets != accepted_core_resets
+          || (response_core_resets != accepted_core_resets && response !== OKAY)) begin
         if (response !== SLVERR) fail($sformatf("access to %h not ended with SLVERR by a core reset", address));
         if (!write && read_data !== 32'd0) fail("read ended by a core reset returned data");
       end else if (response_answers != accept_answers + 1) begin
@@ -1070,8 +1101,8 @@ module register_file_tb;
     logic [31:0] data;
     logic aborted;
     int accepted;
-    int answers_before;
-    int answers_after;
+    int performed_before;
+    int performed_after;
     int core_resets_before;
     logic [6:0] value;
     logic [15:0] trim;
@@ -1086,7 +1117,7 @@ module register_file_tb;
       if (request_toggle !== parity) fail("toggle parity not reached");
       value = 7'($urandom);
       if (value == model_irq_enable) value = ~value;
-      answers_before = answers;
+      performed_before = performed;
       core_resets_before = core_resets;
       trim_before = model_shadow[0];
       fork
@@ -1100,11 +1131,11 @@ module register_file_tb;
       join
 
       // The master's next access waits from the end of its own reset
-      answers_after = answers;
       if (aborted) begin
         wait (cfg_rst_n);
         axi_read(IRQ_ENABLE, read_data, read_response);
       end
+      performed_after = performed;
 
       // Reference after the reset
       if (core) begin
@@ -1121,7 +1152,7 @@ module register_file_tb;
           fail($sformatf("read after a core reset returned %h", data));
         end
       end else begin
-        if (write && answers_after == answers_before + 1) model_write(IRQ_ENABLE, {25'd0, value}, 4'h1);
+        if (write && performed_after == performed_before + 1) model_write(IRQ_ENABLE, {25'd0, value}, 4'h1);
         if (!aborted && (response !== OKAY || (!write && data !== {16'd0, trim_before}))) begin
           fail("access answered before a configuration reset was wrong");
         end
@@ -1131,6 +1162,9 @@ module register_file_tb;
         end
       end
 
+      // An access raised in the clocks in which the front end has not yet seen
+      // the reset ends with SLVERR, so the checks wait for it
+      settle();
       read_check(IRQ_ENABLE);
       read_check(PLL_TRIM);
       check_outputs();
