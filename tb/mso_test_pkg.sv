@@ -77,6 +77,8 @@ package mso_test_pkg;
         "fix_line0_vbid": run_fix_line0_vbid();
         "fix_lost_lines": run_fix_lost_lines();
         "fix_spread_lost_bs": run_fix_spread_lost_bs();
+        "fix_reenable_lead": run_fix_reenable_lead();
+        "fix_reenable_sweep": run_fix_reenable_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2544,6 +2546,127 @@ package mso_test_pkg;
       locked_watch_mask = 4'd0;
       check_no_overflow("after BS symbols lost under spread");
       check_lost_run(frame, frame + 3, "after BS symbols lost under spread");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Segment 2 disabled in line 1 of a frame and enabled again in the next
+    // frame, with segments 1 and 3 leading segment 0 by 1.31 and 1.71 lines
+    // and segment 2 by 0.49 line, in lines of 500 clocks. The panel must not
+    // wait for segment 2's next header so long that segment 3 runs out of
+    // RAMs. With trigger_off the CTRL writes leave segment 2 enabled.
+
+    task automatic lead_sources();
+      default_sources(6);
+      source_vblank = 2;
+      msa_vline = 1;
+      line_period_ns = 500.0 * core_period_ns;
+      segment_lead_ns[1] = 655.0 * core_period_ns;
+      segment_lead_ns[2] = 245.0 * core_period_ns;
+      segment_lead_ns[3] = 855.0 * core_period_ns;
+      bring_up(6, 8, 4000);
+      wait_locked_frames(1);
+    endtask
+
+    // Port 2 is blank for the lines whose header reached the top before the
+    // enable, about 25 clocks after their BS, and shows the rest. A line
+    // whose header came within 30 clocks of the enable may be either.
+    task automatic reenable_after_lead(int enable_clocks);
+      logic [31:0] overflows_before;
+      logic [31:0] overflows_after;
+      int frame;
+      int key;
+      int waiting_line;
+      real bs_ns;
+      real enabled_ns;
+      real header_ns;
+      int errors_before;
+      string delays;
+      string cause;
+      errors_before = error_count;
+      reg_read(REG_OVERFLOW_COUNT, overflows_before);
+      frame = source_frame_at(2, $realtime);
+      while (line_start_ns(2, frame, 1) + 250.0 * core_period_ns < $realtime + 100.0 * core_period_ns)
+        frame++;
+      #(line_start_ns(2, frame, 1) + 250.0 * core_period_ns - $realtime);
+      reg_write(REG_CTRL, $test$plusargs("trigger_off") ? ctrl_value : (ctrl_value & ~32'h40));
+
+      // The write is answered about 19 clocks after it starts
+      bs_ns = line_start_ns(2, frame + 1, 2);
+      #(bs_ns + real'(enable_clocks - 19) * core_period_ns - $realtime);
+      reg_write(REG_CTRL, ctrl_value | 32'h40);
+      enabled_ns = $realtime;
+      waiting_line = (current_line + 1) % source_vactive;
+      if (!$test$plusargs("trigger_off"))
+        for (int line = 0; line < source_vactive; line++) begin
+          key = line_key(frame + 1, line);
+          header_ns = line_start_ns(2, frame + 1, line) + 25.0 * core_period_ns;
+          if (header_ns > enabled_ns + 30.0 * core_period_ns)
+            continue;
+          if (header_ns > enabled_ns - 30.0 * core_period_ns)
+            either_lines[2][key] = 1;
+          else if (line_log[2].exists(key))
+            line_log[2][key].damaged = 1;
+        end
+      cause = $sformatf("after segment 2 was disabled in line 1 and enabled %0.1f clocks after the BS of its line 2, the panel waiting for line %0d",
+                        (enabled_ns - bs_ns) / core_period_ns, waiting_line);
+
+      // The next draw can then disable segment 2 in the frame after
+      for (int waited = 0; !shown_lines[0].exists(line_key(frame + 2, source_vactive - 1)); waited += 10) begin
+        if (waited > 4 * vtotal() * 500) begin
+          fail($sformatf("source frame %0d never shown to its last line", frame + 2));
+          break;
+        end
+        wait_clocks(10);
+      end
+      for (int s = 0; s < SEGMENTS; s++)
+        for (int line = 0; line < source_vactive; line++) begin
+          key = line_key(frame + 1, line);
+          if (s == 2 && either_lines[2].exists(key))
+            continue;
+          if (!shown_lines[s].exists(key))
+            fail($sformatf("port %0d line %0d of source frame %0d not shown %s", s, line, frame + 1, cause));
+          else if (s == 2 && line_log[2][key].damaged && shown_lines[s][key].outcome != SHOWN_BLANK)
+            fail($sformatf("port 2 line %0d of source frame %0d shown %s %s: its header came before the enable",
+                           line, frame + 1, shown_text(shown_lines[s][key]), cause));
+          else if (!(s == 2 && line_log[2][key].damaged) && shown_lines[s][key].outcome != SHOWN_SOURCE)
+            fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: it must be shown as sent",
+                           s, line, frame + 1, shown_text(shown_lines[s][key]), cause));
+        end
+      check_frames_shown(frame + 2, frame + 2, -1, -1, -1, cause);
+      check_line_times(frame, frame + 2, cause);
+      reg_read(REG_OVERFLOW_COUNT, overflows_after);
+      if (overflows_after != overflows_before)
+        fail($sformatf("OVERFLOW_COUNT went from %08h to %08h %s", overflows_before, overflows_after, cause));
+
+      // Line starts from segment 0's last pair at the pins
+      delays = "";
+      for (int line = 0; line < source_vactive; line++) begin
+        key = line_key(frame + 1, line);
+        if (shown_lines[0].exists(key) && line_log[0].exists(key))
+          delays = {delays, $sformatf(" %0.1f", ((real'(shown_lines[0][key].start_cycle) + 0.5) * core_period_ns
+                                                 - line_log[0][key].end_time) / core_period_ns)};
+        else
+          delays = {delays, " -"};
+      end
+      $display("NOTE: %s: %0d errors, OVERFLOW_COUNT %08h, lines 0 to %0d start%s clocks after the last pair of segment 0",
+               cause, error_count - errors_before, overflows_after, source_vactive - 1, delays);
+    endtask
+
+    task automatic run_fix_reenable_lead();
+      int enable_clocks;
+      if (!$value$plusargs("enable_clocks=%d", enable_clocks))
+        enable_clocks = 263;
+      lead_sources();
+      reenable_after_lead(enable_clocks);
+    endtask
+
+    // The enable at eight times across a line, clear of segment 2's headers
+    task automatic run_fix_reenable_sweep();
+      int offsets [8];
+      offsets = '{70, 125, 180, 235, 290, 345, 400, 455};
+      lead_sources();
+      foreach (offsets[i])
+        reenable_after_lead(offsets[i]);
     endtask
 
     //--------------------------------------------------------------------------
