@@ -103,6 +103,8 @@ module line_aligner (
   logic [3:0]               flag_stale;
   logic [3:0]               quiet;
   logic [3:0]               header_seen;
+  logic [3:0]               ahead;
+  logic [3:0]               flag_overtaken;
 
   // Line 0 that can no longer be acquired
   logic [3:0]               first_gone;
@@ -261,6 +263,22 @@ module line_aligner (
     else header_seen <= segment_enable & (header_seen | line_header);
   end
 
+  // A segment enabled again with no header since is overtaken once another
+  // enabled segment holds three lines besides the one it is reading, since
+  // that one has then claimed the header of the line two after the awaited
+  // one. The awaited line's header, if still to come in this segment, is
+  // more than two lines late, and waiting for it would overflow the other.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      ahead[s] = segment_enable[s] & (count[s] >= 3'd3 + {2'b0, reading[s]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) flag_overtaken <= '0;
+    else flag_overtaken <= segment_enable & ~header_seen & {4{|ahead}};
+  end
+
   // Candidate: the first held line that is not being read. A line cut off
   // while the segment was disabled stays held until the segment's next
   // header reuses its RAM. It is no candidate meanwhile, because the panel
@@ -371,10 +389,12 @@ module line_aligner (
 
   // Readiness, held until the line starts. A line end makes a segment ready
   // only while no complete line is at the head, because a passed line
-  // waiting there to be freed could hide the awaited one behind it.
+  // waiting there to be freed could hide the awaited one behind it. An
+  // overtaken segment is ready and shown blank.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (mode == LOCKED) ready_now[s] = quiet[s] & (flag_target[s] | flag_later[s] | (flag_ended[s] & ~flag_complete[s]));
+      if (mode == LOCKED) ready_now[s] = quiet[s] & (flag_target[s] | flag_later[s] | (flag_ended[s] & ~flag_complete[s])
+                                                     | flag_overtaken[s]);
       else ready_now[s] = quiet[s] & (mode == ACQUIRE) & flag_head[s] & flag_complete[s] & flag_first[s] & ~flag_stale[s];
     end
   end
