@@ -364,6 +364,7 @@ module line_aligner_tb;
   longint acquired;
   longint enabled_at;
   int enable_offsets [3] = '{1, 10, 40};
+  int lead_offsets [9] = '{20, 80, 140, 200, 230, 280, 350, 420, 480};
 
   initial begin
     // Acquisition in the silent frame, then locked lines that start exactly
@@ -604,6 +605,69 @@ module line_aligner_tb;
       expect_equal("overflows after the enable", overflows, 0);
     end
 
+    // Segment 2 disabled in line 1 of frame 3 and enabled again in line 2
+    // of frame 4, after that line's header, with segments 1, 2 and 3 leading
+    // segment 0 by 655, 245 and 855 clocks. Lines 0 to 2 of frame 4 are
+    // blank on port 2, every other line is shown at its usual time, and
+    // segment 3 keeps all its lines. The panel waits for line 1 at the first
+    // five offsets.
+    vactive = 6;
+    vtotal = 8;
+    free_run_lines = 8;
+    skew = '{855, 200, 610, 0};
+    foreach (lead_offsets[k]) begin
+      restart();
+      wait_for_source(2, 3, 1, 100);
+      @(negedge clk);
+      segment_enable[2] = 1'b0;
+      wait_for_source(2, 4, 2, lead_offsets[k]);
+      @(negedge clk);
+      segment_enable[2] = 1'b1;
+      enabled_at = cycle;
+      repeat (9000) @(negedge clk);
+      first = start_after(enabled_at - 1000, 0);
+      if (first < 0 || first + 2 * vactive > start_at.size()) begin
+        errors++;
+        $display("ERROR: enabled at phase %0d of line 2 with leading segments: too few lines after the enable", lead_offsets[k]);
+      end else begin
+        $display("enabled at phase %0d of line 2 with leading segments: line 1 starts %0d clocks after line 0, %0d overflows",
+                 lead_offsets[k], start_at[first + 1] - start_at[first], overflows);
+        for (int i = first; i < first + 2 * vactive; i++) begin
+          expect_equal("segments shown with leading segments", start_show[i], (i < first + 3) ? 4'b1011 : 15);
+          if (i != first && i != first + vactive && (start_at[i] - start_at[i - 1] < 490 || start_at[i] - start_at[i - 1] > 510)) begin
+            errors++;
+            $display("ERROR: enabled at phase %0d of line 2 with leading segments: line %0d starts %0d clocks after the one before",
+                     lead_offsets[k], start_number[i], start_at[i] - start_at[i - 1]);
+          end
+        end
+      end
+      expect_equal("overflows with leading segments", overflows, 0);
+    end
+
+    // Segment 0, the slowest, enabled again 50 clocks before its header of
+    // line 2 of frame 4, while segment 3 holds lines 1 to 3. Port 0 must
+    // show line 2 and every line after it.
+    restart();
+    wait_for_source(0, 3, 1, 100);
+    @(negedge clk);
+    segment_enable[0] = 1'b0;
+    wait_for_source(0, 4, 1, 455);
+    @(negedge clk);
+    segment_enable[0] = 1'b1;
+    enabled_at = cycle;
+    repeat (9000) @(negedge clk);
+    first = start_after(enabled_at - 1000, 0);
+    if (first < 0 || first + 2 * vactive > start_at.size()) begin
+      errors++;
+      $display("ERROR: slowest segment enabled before its header: too few lines after the enable");
+    end else begin
+      for (int i = first; i < first + 2 * vactive; i++)
+        expect_equal("segments shown with the slowest segment enabled before its header", start_show[i],
+                     (i < first + 2) ? 4'b1110 : 15);
+    end
+    expect_equal("overflows with the slowest segment enabled before its header", overflows, 0);
+
+    $display("ended at cycle %0d, %0t", cycle, $time);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;
