@@ -170,3 +170,143 @@ The top-level bench has no run for these faults in this change. The layout
 and sign-off were not run, so the timing above is that of synthesis alone.
 Acquisition with more skew than a frame less one line, and the overflow
 after an enable at more than a line of skew, stay as described above.
+
+A segment enabled again behind leading segments
+-----------------------------------------------
+
+On release 1.1 (f12b3a6) a segment enabled again in mid-frame became a
+candidate only at its first header after the enable, and the partition
+delivers nothing before that header. The panel therefore waited for it, up
+to a source line, however full the queues of the segments ahead were. In
+``fix_reenable_lead`` segments 1, 2 and 3 lead segment 0 by 655, 245 and
+855 clocks in lines of 500 clocks. Segment 2 is disabled in line 1 of a
+frame and enabled again 263 clocks after the BS of its line 2 in the next
+frame, when the panel waits for line 1 and segment 2's next header is that
+of line 3. Line 1 then started 262 clocks later after segment 0's last pair
+than line 0 did, segment 3 received its line 5 header while line 1 was
+still being read and lines 2 to 4 were held, and port 3 showed line 5
+blank. The panel gains back only 10 clocks a line at ``MIN_LINE_PERIOD``.
+
+The aligner now sets a registered flag for a segment that is enabled, has
+given no header since the enable, and sees another enabled segment holding
+three lines besides the one it is reading. In locked mode that flag makes
+the segment ready, shown blank, like a segment that lost the line. The
+segment ahead has then claimed the header of the line two after the awaited
+one, so if the awaited line's header is still to come in the waiting
+segment, that segment is more than two lines behind, outside the skew that
+the interface allows (*Line memory and overflow*). A line whose header comes
+after the enable is still shown whenever the segments stay within two lines.
+The flag is a clock behind the queues. Its one stale clock after a line
+start falls in the clock that ``quiet`` already excludes. It adds one OR
+input to ``ready_now`` and no logic before that register.
+
+Acquisition needs no change. A segment enabled again there waits only for
+its next header. Either that header is line 0, or the frame is marked gone
+at once and every segment frees its line 0 of that frame. Within two lines
+of skew this wait ends before a segment ahead claims its line 4, which the
+probes below confirm at VACTIVE 6.
+
+On f12b3a6:
+
+.. code-block:: text
+
+   ERROR at 151974.690 ns: port 3 line 5 of source frame 4 is blank
+   ERROR at 181042.758 ns: line 1 of source frame 4 started 762 clocks after the line before, the source takes 500.0 ...
+   NOTE: after segment 2 was disabled in line 1 and enabled 263.6 clocks after the BS of its line 2, the panel waiting for line 1:
+     5 errors, OVERFLOW_COUNT 01000000, lines 0 to 5 start 21.4 283.6 273.9 263.1 253.4 243.6 clocks after the last pair of segment 0
+
+After the fix:
+
+.. code-block:: text
+
+   NOTE: after segment 2 was disabled in line 1 and enabled 263.6 clocks after the BS of its line 2, the panel waiting for line 1:
+     0 errors, OVERFLOW_COUNT 00000000, lines 0 to 5 start 21.4 21.6 21.9 21.1 21.4 21.6 clocks after the last pair of segment 0
+
+``fix_reenable_sweep`` repeats the case with the enable 70 to 455 clocks
+after the BS, in steps of 55. Each draw checks that ports 0, 1 and 3 show
+every line of the two frames, that port 2 is blank exactly for the lines
+whose header reached the top before the enable (about 25 clocks after their
+BS), that the line times hold and that ``OVERFLOW_COUNT`` does not move.
+With ``+trigger_off`` the CTRL writes leave segment 2 enabled, and both
+runs pass on f12b3a6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - f12b3a6
+     - 9361b1a
+   * - ``fix_reenable_lead``, enable 263 clocks after the BS of line 2
+     - fail: line 1 262 clocks late, port 3 line 5 blank, one overflow
+     - pass
+   * - ``fix_reenable_sweep``, eight enable times across a line (``+error_limit=200``)
+     - fail: the four draws at 70 to 235 clocks, as above
+     - pass, 8 of 8
+   * - Unit bench, segment 2 enabled at nine phases of its line 2 with the same leads
+     - fail at phases 20 to 230: line 1 775 clocks after line 0, port 3 blank once, one overflow
+     - pass
+   * - Unit bench, segment 0, the slowest, enabled 50 clocks before its header of line 2
+     - pass
+     - pass
+
+The second unit check guards the other side. With the flag set at two
+lines besides the one being read instead of three, port 0 showed line 2
+blank (segments shown 1110) and the bench failed.
+
+Commands, on 9361b1a:
+
+.. code-block:: text
+
+   make fix-runs unit review-runs bench-sim
+   mkdir -p /tmp/aligner_r11 && git show f12b3a6:rtl/line_aligner.sv > /tmp/aligner_r11/line_aligner.sv
+   TESTS="fix_reenable_lead fix_reenable_sweep" tests/bench/run_bench.sh build/xsim/reenable_r11 /tmp/aligner_r11/line_aligner.sv
+   UNITS=line_aligner_tb tests/unit/run_units.sh build/xsim/unit_aligner_r11 /tmp/aligner_r11/line_aligner.sv
+
+The last two lines run with the simulator variables of ``sim_environment``
+in ``tests/sim.mk``. ``make fix-runs`` (nine runs and the two crossing
+draws), ``make unit`` (16 benches and the 12 bad cases), ``make
+review-runs`` (5 runs) and ``make bench-sim`` (the 12 sign-off runs, 28 s
+on f12b3a6 and 29 s after) all pass. The two new runs and the 12 sign-off
+runs also pass in Verilator 5.046.
+
+Probes
+------
+
+Scratch copies of the unit bench, not kept in the tree, with VACTIVE 6 and
+two blanking lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Probe
+     - f12b3a6
+     - 9361b1a
+   * - Locked, the slowest and the leading segment 600 to 950 clocks apart and the others between, one segment disabled at a random time of a frame and enabled at a random time of the next: no overflow, the segment shown from its first header after the enable
+     - 10 of 400 fail
+     - 0 of 400
+   * - The same with the leads of ``fix_reenable_lead`` and segment 2
+     - 9 of 40 fail
+     - 0 of 40
+   * - Acquisition with those skews, the segment disabled from reset and enabled up to 5,000 clocks after free-run is cleared, or up to 4,500 clocks after acquisition begins: no overflow, no line of two frames, locked
+     - 0 of 600 fail
+     - 0 of 600
+
+We synthesized ``line_aligner`` alone with the slow library and a scratch
+constraint, without layout. With a 3.0 ns clock, which makes synthesis build
+for speed, the latest start-side endpoint is ``target_last`` at -0.131 ns on
+f12b3a6 and -0.171 ns after, on a path the fix does not touch, and no
+register of the readiness is among the 20 worst endpoints either time. The aligner
+grows from 538 to 542 registers and from 44,501 to 44,952 um² at that clock.
+
+Not checked
+-----------
+
+At exactly two lines of skew the header that the waiting segment still
+owes and the leading segment's header two lines on can arrive in the same
+clocks, and the line may then be blank on that port. No run sits on that
+boundary. The flag can also stay set for one clock after the leading
+segment frees a passed line at its head, which a segment holds only after
+it was late with a line or lost part of it. The layout and sign-off were not run, and the interface's
+*Locked timing* still states the old wait.
