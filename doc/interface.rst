@@ -342,10 +342,13 @@ VACTIVE-1 the panel waits in the same way for line 0 of the
 next frame, so the vertical blanking is the source's.
 
 A segment enabled again in mid-frame is ready for the awaited line at its
-first header after the enable, when that header belongs to a later line.
-A line whose header came before the enable is therefore blank on that
-port, and its start waits for the segment's next header, which can come up
-to a source line later.
+first header after the enable, when that header belongs to a later line. It
+is also ready, without a header, once another enabled segment holds three
+lines besides the one being shown, because the awaited line's header would
+then be more than two lines late. A line whose header came before the
+enable is therefore blank on that port. Its start waits for the segment's
+next header only until then, so no segment within two lines of the slowest
+overflows.
 
 If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
 previous start, the panel gives up the source. A start exactly

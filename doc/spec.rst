@@ -32,7 +32,13 @@ frame parity and timing of a lost line's end mark, a lost BS under spread and
 the cap of ``LOCK_DELAY`` (record *Parser and deskew fixes after
 release 1.0*), and the reset races of the AXI front end and the reset value
 of ``sts_freerun`` (record *Reset races of the configuration path
-and the reset value of sts_freerun*).
+and the reset value of sts_freerun*). After release 1.1, a segment enabled
+again no longer holds the line start while a segment ahead fills its RAMs
+(record *Aligner: stale line 0 in acquisition, and a segment enabled again*,
+section *A segment enabled again behind leading segments*), and a reset of one
+side of the AXI handshake reaches the other side's registers only at their
+clock edges (record *Resets of the other side at the AXI handshake's clock
+edges*).
 
 Levels
 ------
