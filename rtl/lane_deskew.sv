@@ -85,8 +85,9 @@ module lane_deskew (
 
   // Lane 1 into lane 0's clock
   mixed_clock_fifo #(
-    .DEPTH(FIFO_DEPTH),
-    .WIDTH(41)
+    .DEPTH       (FIFO_DEPTH),
+    .WIDTH       (41),
+    .SHARED_RESET(1'b1)
   ) u_lane1_fifo (
     .scan_en     (scan_en),
     .test_mode   (test_mode),

@@ -3,12 +3,15 @@
 // and only the pointers cross. The pointers count through a cyclic Gray code
 // of 2*DEPTH states, the middle of the reflected code of the next power of
 // two, so that every step changes one bit for any depth, the wrap included.
-// Full and empty come straight from the second synchronizer stage, and a reset
-// of either side empties both sides and holds writes off until both have left
-// reset.
+// A reset of either side empties both sides and holds writes off until both
+// have left reset. Each side clears at once only on its own reset, and on the
+// other side's reset only at its own edges, once it sees the other side stop.
 module mixed_clock_fifo #(
   parameter int DEPTH = 8,
-  parameter int WIDTH = 40
+  parameter int WIDTH = 40,
+  // Both sides reset from the same pin, so every reader of either side
+  // resets with it and the short paths of test mode serve
+  parameter bit SHARED_RESET = 1'b0
 ) (
   input  logic             scan_en,
   input  logic             test_mode,
@@ -44,9 +47,23 @@ module mixed_clock_fifo #(
   localparam logic [POINTER_BITS-1:0] EMPTY_GRAY = gray_code(1'b0, '0);
   localparam logic [POINTER_BITS-1:0] FULL_GRAY = gray_code(1'b1, '0);
 
+  logic                    short_paths;
   logic                    write_side_rst_n;
   logic                    read_side_rst_n;
+  logic                    write_own_rst_n;
+  logic                    read_own_rst_n;
+  logic                    write_clear_n;
+  logic                    read_clear_n;
+  logic                    storage_rst_n;
+  logic                    write_running;
+  logic [2:0]              write_cleared_clocks;
+  logic                    write_settling;
   logic                    read_running;
+  logic [2:0]              read_cleared_clocks;
+  logic                    read_settling;
+  logic                    read_running_synced;
+  logic                    write_running_synced;
+  logic                    read_ready;
   logic                    write_push;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] write_address_next;
@@ -56,6 +73,8 @@ module mixed_clock_fifo #(
   logic [POINTER_BITS-1:0] write_gray_next;
   logic [POINTER_BITS-1:0] write_full_gray;
   logic [POINTER_BITS-1:0] read_gray_synced;
+  logic [POINTER_BITS-1:0] read_gray_late [2];
+  logic [POINTER_BITS-1:0] read_gray_seen;
   logic                    read_pop;
   logic [ADDRESS_BITS-1:0] read_address;
   logic [ADDRESS_BITS-1:0] read_address_next;
@@ -64,9 +83,13 @@ module mixed_clock_fifo #(
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_next;
   logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] write_gray_late [2];
+  logic [POINTER_BITS-1:0] write_gray_seen;
   logic [WIDTH-1:0]        storage [DEPTH];
 
-  // Side resets: each side also resets with the other one
+  assign short_paths = SHARED_RESET || test_mode;
+
+  // Side resets: either reset, released at an edge of the side's clock
   reset_synchronizer u_write_reset (
     .clk      (write_clk),
     .rst_n_in (write_rst_n & read_rst_n),
@@ -81,31 +104,111 @@ module mixed_clock_fifo #(
     .rst_n_out(read_side_rst_n)
   );
 
-  // Read side out of reset, seen by the writer
-  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
-    if (!read_side_rst_n) read_running <= 1'b0;
-    else read_running <= 1'b1;
-  end
-
-  synchronizer u_read_running_sync (
-    .clk  (write_clk),
-    .rst_n(write_side_rst_n),
-    .d    (read_running),
-    .q    (write_ready)
+  // Own resets, released as late as the side resets
+  reset_synchronizer u_write_own_reset (
+    .clk      (write_clk),
+    .rst_n_in (write_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(write_own_rst_n)
   );
 
-  // Write pointer
+  reset_synchronizer u_read_own_reset (
+    .clk      (read_clk),
+    .rst_n_in (read_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(read_own_rst_n)
+  );
+
+  // Clears at once. The side resets clear only the two running flags, which
+  // feed nothing but themselves and the other side's synchronizer. With the
+  // short paths they clear the whole side, as the storage.
+  assign write_clear_n = short_paths ? write_side_rst_n : write_own_rst_n;
+  assign read_clear_n = short_paths ? read_side_rst_n : read_own_rst_n;
+  assign storage_rst_n = short_paths ? write_side_rst_n : 1'b1;
+
+  // Running flags
+  // A reset of either side drops both flags at once, and a side stops while
+  // it sees the other side's flag low. A side raises its flag again once both
+  // resets have ended and its pointer has stayed cleared for four clocks,
+  // after its own reset or since it stopped, so that the other side's view of
+  // that pointer has settled by the time it sees the flag. Both rules hold
+  // for clocks within a factor of two.
+  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) write_running <= 1'b0;
+    else write_running <= short_paths || write_running || (write_cleared_clocks == 3'd4);
+  end
+
+  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) read_running <= 1'b0;
+    else read_running <= short_paths || read_running || (read_cleared_clocks == 3'd4);
+  end
+
+  // Each side's view of the other
+  // A reset moves a pointer in many bits at once, and the flag that falls
+  // with it can reach the other side a clock later, and be taken a clock late
+  // too. So the pointer takes two stages more than the flag, and shows the
+  // move only after the side has stopped. While stopped, the view skips
+  // those stages. The short paths never take them.
+  synchronizer u_read_running_sync (
+    .clk  (write_clk),
+    .rst_n(write_clear_n),
+    .d    (read_running),
+    .q    (read_running_synced)
+  );
+
   synchronizer #(
     .WIDTH      (POINTER_BITS),
     .RESET_VALUE(EMPTY_GRAY)
   ) u_read_gray_sync (
     .clk  (write_clk),
-    .rst_n(write_side_rst_n),
+    .rst_n(write_clear_n),
     .d    (read_gray),
     .q    (read_gray_synced)
   );
 
-  assign write_full = !write_ready || (read_gray_synced == write_full_gray);
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      read_gray_late <= '{default: EMPTY_GRAY};
+    end else begin
+      read_gray_late[0] <= read_gray_synced;
+      read_gray_late[1] <= write_ready ? read_gray_late[0] : read_gray_synced;
+    end
+  end
+
+  assign write_ready = read_running_synced;
+  assign read_gray_seen = short_paths ? read_gray_synced : read_gray_late[1];
+
+  synchronizer u_write_running_sync (
+    .clk  (read_clk),
+    .rst_n(read_clear_n),
+    .d    (write_running),
+    .q    (write_running_synced)
+  );
+
+  synchronizer #(
+    .WIDTH      (POINTER_BITS),
+    .RESET_VALUE(EMPTY_GRAY)
+  ) u_write_gray_sync (
+    .clk  (read_clk),
+    .rst_n(read_clear_n),
+    .d    (write_gray),
+    .q    (write_gray_synced)
+  );
+
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      write_gray_late <= '{default: EMPTY_GRAY};
+    end else begin
+      write_gray_late[0] <= write_gray_synced;
+      write_gray_late[1] <= read_ready ? write_gray_late[0] : write_gray_synced;
+    end
+  end
+
+  assign read_ready = short_paths || write_running_synced;
+  assign write_gray_seen = short_paths ? write_gray_synced : write_gray_late[1];
+
+  // Write pointer, cleared while the read side is not seen running
+  assign write_full = !write_ready || (read_gray_seen == write_full_gray);
 
   assign write_push = write_enable && !write_full;
 
@@ -115,17 +218,29 @@ module mixed_clock_fifo #(
     write_gray_next = gray_code(write_lap_next, write_address_next);
   end
 
-  always_ff @(posedge write_clk or negedge write_side_rst_n) begin
-    if (!write_side_rst_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_address <= '0;
       write_lap <= 1'b0;
       write_gray <= EMPTY_GRAY;
       write_full_gray <= FULL_GRAY;
-    end else if (write_push) begin
-      write_address <= write_address_next;
-      write_lap <= write_lap_next;
-      write_gray <= write_gray_next;
-      write_full_gray <= gray_code(!write_lap_next, write_address_next);
+      write_cleared_clocks <= '0;
+      write_settling <= 1'b1;
+    end else begin
+      if (write_ready && !write_settling) write_cleared_clocks <= '0;
+      else if (write_cleared_clocks != 3'd4) write_cleared_clocks <= write_cleared_clocks + 1'b1;
+      if (write_cleared_clocks == 3'd4) write_settling <= 1'b0;
+      if (!write_ready) begin
+        write_address <= '0;
+        write_lap <= 1'b0;
+        write_gray <= EMPTY_GRAY;
+        write_full_gray <= FULL_GRAY;
+      end else if (write_push) begin
+        write_address <= write_address_next;
+        write_lap <= write_lap_next;
+        write_gray <= write_gray_next;
+        write_full_gray <= gray_code(!write_lap_next, write_address_next);
+      end
     end
   end
 
@@ -144,7 +259,8 @@ module mixed_clock_fifo #(
   end
 `endif
 
-  // Storage, one gated clock an entry
+  // Storage, one gated clock an entry. An entry clears only with the short
+  // paths, since the read side may still take it after a write side reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_data;
@@ -156,26 +272,16 @@ module mixed_clock_fifo #(
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge write_side_rst_n) begin
-      if (!write_side_rst_n) entry_data <= '0;
+    always_ff @(posedge entry_clk or negedge storage_rst_n) begin
+      if (!storage_rst_n) entry_data <= '0;
       else entry_data <= write_data;
     end
 
     assign storage[entry] = entry_data;
   end
 
-  // Read pointer
-  synchronizer #(
-    .WIDTH      (POINTER_BITS),
-    .RESET_VALUE(EMPTY_GRAY)
-  ) u_write_gray_sync (
-    .clk  (read_clk),
-    .rst_n(read_side_rst_n),
-    .d    (write_gray),
-    .q    (write_gray_synced)
-  );
-
-  assign read_empty = (write_gray_synced == read_gray);
+  // Read pointer, cleared while the write side is not seen running
+  assign read_empty = !read_ready || (write_gray_seen == read_gray);
 
   assign read_pop = read_enable && !read_empty;
 
@@ -185,15 +291,26 @@ module mixed_clock_fifo #(
     read_gray_next = gray_code(read_lap_next, read_address_next);
   end
 
-  always_ff @(posedge read_clk or negedge read_side_rst_n) begin
-    if (!read_side_rst_n) begin
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
       read_address <= '0;
       read_lap <= 1'b0;
       read_gray <= EMPTY_GRAY;
-    end else if (read_pop) begin
-      read_address <= read_address_next;
-      read_lap <= read_lap_next;
-      read_gray <= read_gray_next;
+      read_cleared_clocks <= '0;
+      read_settling <= 1'b1;
+    end else begin
+      if (read_ready && !read_settling) read_cleared_clocks <= '0;
+      else if (read_cleared_clocks != 3'd4) read_cleared_clocks <= read_cleared_clocks + 1'b1;
+      if (read_cleared_clocks == 3'd4) read_settling <= 1'b0;
+      if (!read_ready) begin
+        read_address <= '0;
+        read_lap <= 1'b0;
+        read_gray <= EMPTY_GRAY;
+      end else if (read_pop) begin
+        read_address <= read_address_next;
+        read_lap <= read_lap_next;
+        read_gray <= read_gray_next;
+      end
     end
   end
 

@@ -3,7 +3,8 @@
 // while enabled, starting only at a line header. A line-end mark is delivered
 // on pix_line_end, with pix_valid low. An overflow of the unpacker
 // crosses as a toggle, flipped at most once every four lane clocks so that the
-// core side sees every flip. Both ends of the toggle reset with either side.
+// core side sees every flip. A reset of either side clears the toggle, and
+// the core side clears its copy only at its own edges.
 module pixel_elastic_buffer (
   input  logic                          scan_en,
   input  logic                          test_mode,
@@ -43,9 +44,14 @@ module pixel_elastic_buffer (
   logic                 deliver;
   logic                 lane_handshake_rst_n;
   logic                 core_handshake_rst_n;
+  logic                 overflow_rst_n;
+  logic                 lane_seen_running;
+  logic                 lane_running;
   logic                 overflow_toggle;
   logic [1:0]           overflow_holdoff;
   logic                 overflow_synced;
+  logic [1:0]           overflow_late;
+  logic                 overflow_seen;
   logic                 overflow_previous;
 
   mixed_clock_fifo #(
@@ -131,18 +137,46 @@ module pixel_elastic_buffer (
     end
   end
 
+  // Lane reset as seen in core. The stretched reset clears the toggle at
+  // once, and the core copy sees it as lane_running, which changes only at an
+  // edge. In test mode every reset bypasses its synchronizers, so there the
+  // lane reset clears the core copy at once.
+  assign overflow_rst_n = core_rst_n & (core_handshake_rst_n | !test_mode);
+
+  synchronizer u_lane_running_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (core_handshake_rst_n),
+    .q    (lane_seen_running)
+  );
+
+  assign lane_running = test_mode ? core_handshake_rst_n : lane_seen_running;
+
+  // A reset that clears a set toggle looks like a flip. The toggle takes two
+  // stages more than lane_running, so such a flip arrives no sooner than
+  // lane_running falls, even when that synchronizer resolves a clock late,
+  // and lane_running drops it. Test mode skips the stages.
   synchronizer u_overflow_sync (
     .clk  (core_clk),
-    .rst_n(core_handshake_rst_n),
+    .rst_n(overflow_rst_n),
     .d    (overflow_toggle),
     .q    (overflow_synced)
   );
 
-  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) overflow_previous <= 1'b0;
-    else overflow_previous <= overflow_synced;
+  always_ff @(posedge core_clk or negedge overflow_rst_n) begin
+    if (!overflow_rst_n) begin
+      overflow_late <= 2'b00;
+      overflow_previous <= 1'b0;
+    end else if (!lane_running) begin
+      overflow_late <= 2'b00;
+      overflow_previous <= 1'b0;
+    end else begin
+      overflow_late <= {overflow_late[0], overflow_synced};
+      overflow_previous <= overflow_seen;
+    end
   end
 
-  assign overflow_event = overflow_synced ^ overflow_previous;
+  assign overflow_seen = test_mode ? overflow_synced : overflow_late[1];
+  assign overflow_event = lane_running && (overflow_seen ^ overflow_previous);
 
 endmodule

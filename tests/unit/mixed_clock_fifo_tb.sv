@@ -1,5 +1,7 @@
 // Unit test of mixed_clock_fifo: order and integrity under random traffic,
-// throughput at full demand, and a reset of each side alone in mid-traffic
+// throughput at full demand, a reset of each side alone in mid-traffic, and
+// short resets of each side at many phases with edge monitors on each side's
+// outputs
 `timescale 1ns / 1ps
 
 module mixed_clock_fifo_tb #(
@@ -66,10 +68,19 @@ module mixed_clock_fifo_tb #(
   logic [WIDTH-1:0] next_value = '0;
   int               full_demand_floor;
 
-  always @(negedge write_rst_n or negedge read_rst_n) expected.delete();
+  // Emptying on a reset. The entries written before the write side clears
+  // may still be read until the read side stops, at the third read edge after
+  // the reset (later by the synchronizer's stages held in the late passes),
+  // and are dropped then.
+  int stale = 0;
+  int stale_edges = 3;
+  int read_edges_since_reset = 0;
+
+  always @(negedge write_rst_n or negedge read_rst_n) read_edges_since_reset = 0;
 
   always @(posedge write_clk) begin
     write_cycles++;
+    if (!write_ready) stale = expected.size();
     if (write_rst_n && write_enable && !write_full) begin
       expected.push_back(write_data);
       pushes++;
@@ -92,8 +103,14 @@ module mixed_clock_fifo_tb #(
           errors++;
         end
         void'(expected.pop_front());
+        if (stale > 0) stale--;
       end
       pops++;
+    end
+    read_edges_since_reset++;
+    if (!read_rst_n || read_edges_since_reset >= stale_edges) begin
+      repeat (stale) void'(expected.pop_front());
+      stale = 0;
     end
     read_enable <= ($urandom_range(0, 99) < read_chance);
   end
@@ -105,6 +122,87 @@ module mixed_clock_fifo_tb #(
       errors++;
     end
   end
+
+  // Edge monitors. What each side's registers take from the FIFO changes
+  // only at an edge of that side's clock, or at once on that side's own
+  // reset. The read side takes the data only while the FIFO is not empty.
+  realtime    write_edge = -1.0;
+  realtime    read_edge = -1.0;
+  logic       monitoring = 1'b0;
+  int         write_edge_faults = 0;
+  int         read_edge_faults = 0;
+  logic [WIDTH:0] read_view;
+
+  assign read_view = {read_empty, read_empty ? '0 : read_data};
+
+  always @(posedge write_clk) write_edge = $realtime;
+  always @(posedge read_clk) read_edge = $realtime;
+
+  always @(write_full or write_ready) begin
+    if (monitoring && $realtime != write_edge && write_rst_n) begin
+      if (write_edge_faults < 5) $display("ERROR: write side output changed between write edges at %0t", $realtime);
+      write_edge_faults++;
+    end
+  end
+
+  always @(read_view) begin
+    if (monitoring && $realtime != read_edge && read_rst_n) begin
+      if (read_edge_faults < 5) $display("ERROR: read side output changed between read edges at %0t", $realtime);
+      read_edge_faults++;
+    end
+  end
+
+  // Late resolution. The first stage of the synchronizer that tells a side
+  // of the other side's reset keeps its old value at the first edges after
+  // that reset arrives, one edge for a stage that resolves late, two for a
+  // reset that also reaches it after an edge.
+  int late_edges = 0;
+
+  always @(negedge write_rst_n) begin
+    if (late_edges > 0) begin
+      force dut.u_write_running_sync.sync_meta = 1'b1;
+      repeat (late_edges) @(posedge read_clk);
+      #0.1;
+      release dut.u_write_running_sync.sync_meta;
+    end
+  end
+
+  always @(negedge read_rst_n) begin
+    if (late_edges > 0) begin
+      force dut.u_read_running_sync.sync_meta = 1'b1;
+      repeat (late_edges) @(posedge write_clk);
+      #0.1;
+      release dut.u_read_running_sync.sync_meta;
+    end
+  end
+
+  // Short resets of one side at 64 phases, 0.5, 3 and 9 ns wide, in random
+  // traffic. Both sides must take up the traffic again within 40 write clocks
+  // with every entry in order.
+  task automatic short_resets(input logic write_side);
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    int pushes_before;
+    int pops_before;
+    foreach (widths[w]) begin
+      for (int step = 0; step < 64; step++) begin
+        run_write_cycles(30);
+        #(0.23 * step);
+        if (write_side) write_rst_n = 1'b0;
+        else read_rst_n = 1'b0;
+        #(widths[w]);
+        write_rst_n = 1'b1;
+        read_rst_n = 1'b1;
+        pushes_before = pushes;
+        pops_before = pops;
+        run_write_cycles(40);
+        if (pushes == pushes_before || pops == pops_before) begin
+          $display("ERROR: no traffic within 40 write clocks of a %0.1f ns %s reset", widths[w],
+                   write_side ? "write" : "read");
+          errors++;
+        end
+      end
+    end
+  endtask
 
   task automatic run_write_cycles(input int count);
     repeat (count) @(posedge write_clk);
@@ -165,7 +263,7 @@ module mixed_clock_fifo_tb #(
       $display("ERROR: write side open in the clock of its own reset");
       errors++;
     end
-    repeat (2) @(posedge read_clk);
+    repeat (3) @(posedge read_clk);
     if (!read_empty) begin
       $display("ERROR: read side not empty during write reset");
       errors++;
@@ -179,16 +277,13 @@ module mixed_clock_fifo_tb #(
     end
     run_write_cycles(2000);
 
-    // Read side reset alone in mid-traffic
+    // Read side reset alone in mid-traffic. The write side sees it at its
+    // second write edge, or its third if the reset meets an edge.
     @(posedge read_clk);
     #1 read_rst_n = 1'b0;
+    repeat (3) @(posedge write_clk);
+    #0.1;
     pushes_after_reset = 0;
-    #1;
-    if (write_ready || !write_full) begin
-      $display("ERROR: write side open in the clock of the read reset");
-      errors++;
-    end
-    repeat (2) @(posedge write_clk);
     if (!write_full || write_ready) begin
       $display("ERROR: write side open during read reset");
       errors++;
@@ -201,6 +296,27 @@ module mixed_clock_fifo_tb #(
       errors++;
     end
     run_write_cycles(2000);
+
+    // Short resets of each side, then again with late synchronizer stages
+    write_chance = 70;
+    read_chance = 70;
+    monitoring = 1'b1;
+    for (int late = 0; late <= 2; late++) begin
+      $display("test: short resets, the other side's reset seen %0d edges late", late);
+      late_edges = late;
+      stale_edges = 3 + late;
+      short_resets(1'b1);
+      short_resets(1'b0);
+    end
+    late_edges = 0;
+    stale_edges = 3;
+    monitoring = 1'b0;
+    run_write_cycles(20);
+    if (write_edge_faults != 0 || read_edge_faults != 0) begin
+      $display("ERROR: short resets: %0d write side and %0d read side output changes between edges",
+               write_edge_faults, read_edge_faults);
+      errors++;
+    end
 
     // Drain
     write_chance = 0;

@@ -1,6 +1,7 @@
 // Unit test of pixel_elastic_buffer: lines at the link's peak and average
 // rates through an unpacker-like skid queue, delivery gated by ctl_enable,
-// overflow events, and each side's reset alone in mid-traffic
+// overflow events, each side's reset alone in mid-traffic, and short resets
+// of each side at many phases with edge monitors on what each side takes
 `timescale 1ns / 1ps
 
 module pixel_elastic_buffer_tb;
@@ -96,8 +97,10 @@ module pixel_elastic_buffer_tb;
       entry_valid <= 1'b0;
       overflow <= 1'b0;
       waiting_header = 1'b1;
+      stale = written.size();
     end else begin
       overflow <= force_overflow;
+      if (!accept) stale = written.size();
 
       // Write side: one entry a clock, held while full
       if (entry_valid && !fifo_full) begin
@@ -135,10 +138,15 @@ module pixel_elastic_buffer_tb;
     end
   end
 
-  // A reset empties the buffer, but the entry already in the output register still counts
-  logic flush = 1'b0;
+  // A reset empties the buffer. The entries written before the lane side
+  // clears may still be delivered until the core side stops, and show on the
+  // outputs until the fourth core edge after the reset (later by the
+  // synchronizer's stages held in the late passes). They are dropped then.
+  int stale = 0;
+  int stale_edges = 4;
+  int core_edges_since_reset = 0;
 
-  always @(negedge lane_rst_n or negedge core_rst_n) flush = 1'b1;
+  always @(negedge lane_rst_n or negedge core_rst_n) core_edges_since_reset = 0;
 
   // Core side: every delivered entry in order, with a gap only before a header
   int delivered = 0;
@@ -153,6 +161,7 @@ module pixel_elastic_buffer_tb;
       skipped = 0;
       while (written.size() > 0 && written[0] != seen) begin
         void'(written.pop_front());
+        if (stale > 0) stale--;
         skipped++;
       end
       if (written.size() == 0) begin
@@ -160,6 +169,7 @@ module pixel_elastic_buffer_tb;
         errors++;
       end else begin
         void'(written.pop_front());
+        if (stale > 0) stale--;
         if (skipped != 0 && !pix_line_start) begin
           $display("ERROR: %0d entries lost inside a line before %h", skipped, seen);
           errors++;
@@ -167,9 +177,113 @@ module pixel_elastic_buffer_tb;
       end
       delivered++;
     end
-    if (flush) written.delete();
-    flush = 1'b0;
+    core_edges_since_reset++;
+    if (!core_rst_n || core_edges_since_reset >= stale_edges) begin
+      repeat (stale) void'(written.pop_front());
+      stale = 0;
+    end
   end
+
+  // Edge monitors. What each side's registers take from the buffer changes
+  // only at an edge of that side's clock, or at once on that side's own
+  // reset. The core side takes the FIFO's head only while it is not empty.
+  realtime                lane_edge = -1.0;
+  realtime                core_edge = -1.0;
+  logic                   monitoring = 1'b0;
+  int                     lane_edge_faults = 0;
+  int                     core_edge_faults = 0;
+  logic [PAIR_BITS+2:0]   core_view;
+
+  assign core_view = {dut.empty, dut.empty ? '0 : dut.head};
+
+  always @(posedge lane_clk) lane_edge = $realtime;
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(fifo_full or accept) begin
+    if (monitoring && $realtime != lane_edge && lane_rst_n) begin
+      if (lane_edge_faults < 5) $display("ERROR: accept or fifo_full changed between lane edges at %0t", $realtime);
+      lane_edge_faults++;
+    end
+  end
+
+  always @(core_view or overflow_event) begin
+    if (monitoring && $realtime != core_edge && core_rst_n) begin
+      if (core_edge_faults < 5) $display("ERROR: FIFO head or overflow event changed between core edges at %0t",
+                                         $realtime);
+      core_edge_faults++;
+    end
+  end
+
+  // Late resolution. The first stage of each synchronizer that tells a side
+  // of the other side's reset keeps its old value at the first edges after
+  // that reset arrives, one edge for a stage that resolves late, two for a
+  // FIFO flag that also reaches it after an edge. The overflow toggle's
+  // lane_running takes one edge only: it samples a reset synchronizer, whose
+  // low time would move with such a reset.
+  int late_edges = 0;
+
+  always @(negedge lane_rst_n) begin
+    if (late_edges > 0) begin
+      force dut.u_fifo.u_write_running_sync.sync_meta = 1'b1;
+      force dut.u_lane_running_sync.sync_meta = 1'b1;
+      @(posedge core_clk);
+      #0.1;
+      release dut.u_lane_running_sync.sync_meta;
+      repeat (late_edges - 1) @(posedge core_clk);
+      #0.1;
+      release dut.u_fifo.u_write_running_sync.sync_meta;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (late_edges > 0) begin
+      force dut.u_fifo.u_read_running_sync.sync_meta = 1'b1;
+      repeat (late_edges) @(posedge lane_clk);
+      #0.1;
+      release dut.u_fifo.u_read_running_sync.sync_meta;
+    end
+  end
+
+  // Short resets of one side at 24 phases of a line, 0.5, 3 and 9 ns wide,
+  // each 1.3 lines after the last. Before every second one the unpacker
+  // reports an overflow, so that the reset clears a set toggle. Every
+  // overflow gives exactly one event, and lines are delivered between the
+  // resets.
+  task automatic short_resets(input logic lane_side);
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    int pulses;
+    int start;
+    pulses = 0;
+    events = 0;
+    start = delivered;
+    foreach (widths[w]) begin
+      for (int step = 0; step < 24; step++) begin
+        core_clocks(640);
+        if (step % 2) begin
+          @(posedge lane_clk) force_overflow = 1'b1;
+          @(posedge lane_clk) force_overflow = 1'b0;
+          pulses++;
+          core_clocks(20);
+        end
+        #(0.31 * step);
+        if (lane_side) lane_rst_n = 1'b0;
+        else core_rst_n = 1'b0;
+        #(widths[w]);
+        lane_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+      end
+    end
+    core_clocks(2 * LINE_CLOCKS);
+    if (events != pulses) begin
+      $display("ERROR: %0d overflow events for %0d overflows around short %s resets", events, pulses,
+               lane_side ? "lane" : "core");
+      errors++;
+    end
+    if (delivered - start < 60 * (PAIRS_PER_LINE / 2)) begin
+      $display("ERROR: %0d entries delivered around short %s resets", delivered - start, lane_side ? "lane" : "core");
+      errors++;
+    end
+  endtask
 
   task automatic core_clocks(input int count);
     repeat (count) @(posedge core_clk);
@@ -223,7 +337,7 @@ module pixel_elastic_buffer_tb;
     // Lane reset alone in mid-traffic
     core_clocks(300);
     #1 lane_rst_n = 1'b0;
-    core_clocks(2);
+    core_clocks(4);
     if (pix_valid || accept) begin
       $display("ERROR: delivery or accept during lane reset");
       errors++;
@@ -245,7 +359,7 @@ module pixel_elastic_buffer_tb;
     // Core reset alone in mid-traffic
     core_clocks(200);
     #1 core_rst_n = 1'b0;
-    repeat (2) @(posedge lane_clk);
+    repeat (3) @(posedge lane_clk);
     if (accept || !fifo_full) begin
       $display("ERROR: lane side open during core reset");
       errors++;
@@ -264,6 +378,24 @@ module pixel_elastic_buffer_tb;
       errors++;
     end
 
+    // Short resets of each side, then again with late synchronizer stages
+    monitoring = 1'b1;
+    for (int late = 0; late <= 2; late++) begin
+      $display("test: short resets, the other side's reset seen %0d edges late", late);
+      late_edges = late;
+      stale_edges = 4 + late;
+      short_resets(1'b1);
+      short_resets(1'b0);
+    end
+    late_edges = 0;
+    stale_edges = 4;
+    monitoring = 1'b0;
+    if (lane_edge_faults != 0 || core_edge_faults != 0) begin
+      $display("ERROR: short resets: %0d lane side and %0d core side changes between edges", lane_edge_faults,
+               core_edge_faults);
+      errors++;
+    end
+
     if (overflows != 0) begin
       $display("ERROR: %0d skid overflows", overflows);
       errors++;
@@ -276,7 +408,7 @@ module pixel_elastic_buffer_tb;
 
   // Watchdog
   initial begin
-    #5ms;
+    #20ms;
     $display("ERROR: watchdog");
     $display("FAIL");
     $finish;
