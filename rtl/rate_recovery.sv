@@ -2,8 +2,9 @@
 // by a restoring divider that takes one quotient bit a lane clock. Step 0
 // subtracts without a shift and flags Mvid >= Nvid, which saturates the rate.
 // The attributes and the rate then cross into core together under a
-// four-phase request and acknowledge. Both ends of the handshake reset with
-// either side, so a reset cancels a transfer instead of leaving half of it.
+// four-phase request and acknowledge. Each side clears its end of the
+// handshake only on its own reset. A core reset also withdraws a request at
+// once and cancels the transfer, and the lane side sees it at its own edges.
 module rate_recovery (
   input  logic        scan_en,
   input  logic        test_mode,
@@ -33,8 +34,14 @@ module rate_recovery (
 
   logic        lane_handshake_rst_n;
   logic        core_handshake_rst_n;
+  logic        lane_clear_n;
+  logic        core_clear_n;
+  logic        hold_rst_n;
+  logic        core_seen_running;
+  logic        core_running;
   logic        pending;
   logic        busy;
+  logic        load_ready;
   logic        load;
   logic [4:0]  step;
   logic        last_step;
@@ -51,6 +58,8 @@ module rate_recovery (
   logic [25:0] difference;
   logic        fits;
   logic [16:0] quotient;
+  logic        raised;
+  logic        withdrawn;
   logic        request;
   logic        acknowledge_synced;
   logic        request_synced;
@@ -73,8 +82,28 @@ module rate_recovery (
     .rst_n_out(core_handshake_rst_n)
   );
 
-  // Attribute bank, loaded when idle with an update waiting
-  assign load = pending && !busy && !request && !acknowledge_synced;
+  // Clears at once. Apart from test mode, each end of the handshake clears at
+  // once only on its own side's reset, and the published request on either.
+  // The bank and the divider keep their values over a lane reset, since the
+  // core side may still take them after it.
+  assign lane_clear_n = lane_rst_n & (lane_handshake_rst_n | !test_mode);
+  assign core_clear_n = core_rst_n & (core_handshake_rst_n | !test_mode);
+  assign hold_rst_n = lane_rst_n | !test_mode;
+
+  // Core reset as seen in lane 0's clock
+  synchronizer u_core_running_sync (
+    .clk  (lane_clk),
+    .rst_n(lane_rst_n),
+    .d    (lane_handshake_rst_n),
+    .q    (core_seen_running)
+  );
+
+  assign core_running = test_mode ? lane_handshake_rst_n : core_seen_running;
+
+  // Attribute bank, loaded when idle with an update waiting. The load is a
+  // register, so a reset can only end it and never starts one. A load never
+  // meets a capture in core, which ends before the acknowledge falls.
+  assign load_ready = pending && !busy && !load && !raised && !acknowledge_synced && core_running;
 
   clock_gate u_bank_gate (
     .clk      (lane_clk),
@@ -83,8 +112,8 @@ module rate_recovery (
     .gated_clk(bank_clk)
   );
 
-  always_ff @(posedge bank_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  always_ff @(posedge bank_clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       mvid_hold <= '0;
       nvid_hold <= '0;
       total_hold <= '0;
@@ -105,7 +134,9 @@ module rate_recovery (
       pending <= 1'b0;
       busy <= 1'b0;
       step <= '0;
+      load <= 1'b0;
     end else begin
+      load <= load_ready;
       if (msa_update) pending <= 1'b1;
       else if (load) pending <= 1'b0;
       if (load) busy <= 1'b1;
@@ -127,8 +158,8 @@ module rate_recovery (
   assign difference = {1'b0, operand} - {2'b00, nvid_hold};
   assign fits = !difference[25];
 
-  always_ff @(posedge divider_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  always_ff @(posedge divider_clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       remainder <= '0;
       quotient <= '0;
       too_large <= 1'b0;
@@ -147,30 +178,47 @@ module rate_recovery (
     end
   end
 
-  // Four-phase request and acknowledge
+  // Four-phase request and acknowledge. The lane side withdraws a raised
+  // request while it sees the core in reset. The published request follows it
+  // a clock later, and either reset clears it at once. It rises again only
+  // after the lane side has seen that reset, so the core never takes a
+  // request from before its own reset, however short the reset and however
+  // late core_running falls. Test mode, which clears the handshake at once,
+  // needs no such wait.
+  always_ff @(posedge lane_clk or negedge lane_clear_n) begin
+    if (!lane_clear_n) raised <= 1'b0;
+    else if (!core_running) raised <= 1'b0;
+    else if (busy && last_step) raised <= 1'b1;
+    else if (acknowledge_synced) raised <= 1'b0;
+  end
+
   always_ff @(posedge lane_clk or negedge lane_handshake_rst_n) begin
-    if (!lane_handshake_rst_n) request <= 1'b0;
-    else if (busy && last_step) request <= 1'b1;
-    else if (acknowledge_synced) request <= 1'b0;
+    if (!lane_handshake_rst_n) begin
+      withdrawn <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      withdrawn <= withdrawn || !core_running;
+      request <= raised && core_running && (withdrawn || test_mode);
+    end
   end
 
   synchronizer u_request_sync (
     .clk  (core_clk),
-    .rst_n(core_handshake_rst_n),
+    .rst_n(core_clear_n),
     .d    (request),
     .q    (request_synced)
   );
 
   assign capture = request_synced && !acknowledge;
 
-  always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) acknowledge <= 1'b0;
+  always_ff @(posedge core_clk or negedge core_clear_n) begin
+    if (!core_clear_n) acknowledge <= 1'b0;
     else acknowledge <= request_synced;
   end
 
   synchronizer u_acknowledge_sync (
     .clk  (lane_clk),
-    .rst_n(lane_handshake_rst_n),
+    .rst_n(lane_clear_n),
     .d    (acknowledge),
     .q    (acknowledge_synced)
   );

@@ -1,6 +1,7 @@
 // Unit test of rate_recovery: the rate and the attributes in core for random
 // and edge values of Mvid and Nvid, updates that meet a transfer, each side's
-// reset alone, and one capture a transfer
+// reset alone, one capture a transfer, and short resets of each side at many
+// phases of a transfer with edge monitors on each side
 `timescale 1ns / 1ps
 
 module rate_recovery_tb;
@@ -79,6 +80,98 @@ module rate_recovery_tb;
         || core_msa_active !== {vactive, hactive}) begin
       $display("ERROR: %s: M %h N %h gives rate %h, expected %h", name, mvid, nvid, core_rate, rate);
       errors++;
+    end
+  endtask
+
+  // The core copy is 0 or one whole attribute set as the bench sends them
+  task automatic check_whole(input string name);
+    if ({core_mvid, core_nvid, core_rate, core_msa_total, core_msa_active} === '0) return;
+    if (core_rate !== expected_rate(core_mvid, core_nvid) || core_msa_total !== {core_nvid[15:0] ^ 16'h4321,
+        core_mvid[15:0] ^ 16'h1234} || core_msa_active !== {core_nvid[23:8], core_mvid[23:8]}) begin
+      $display("ERROR: %s: core copy M %h N %h rate %h total %h active %h is no set sent", name, core_mvid,
+               core_nvid, core_rate, core_msa_total, core_msa_active);
+      errors++;
+    end
+  endtask
+
+  // Edge monitors. The capture enable changes only at core edges, and the
+  // load enable of the bank only at lane edges, or at once on their own
+  // side's reset. The bank and the rate never change while the core side is
+  // capturing them.
+  realtime lane_edge = -1.0;
+  realtime core_edge = -1.0;
+  logic    monitoring = 1'b0;
+  int      lane_edge_faults = 0;
+  int      core_edge_faults = 0;
+  int      bank_faults = 0;
+
+  always @(posedge lane_clk) lane_edge = $realtime;
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(dut.capture) begin
+    if (monitoring && $realtime != core_edge && core_rst_n) begin
+      if (core_edge_faults < 5) $display("ERROR: capture changed between core edges at %0t", $realtime);
+      core_edge_faults++;
+    end
+  end
+
+  always @(dut.load) begin
+    if (monitoring && $realtime != lane_edge && lane_rst_n) begin
+      if (lane_edge_faults < 5) $display("ERROR: bank load changed between lane edges at %0t", $realtime);
+      lane_edge_faults++;
+    end
+  end
+
+  always @(dut.mvid_hold or dut.nvid_hold or dut.total_hold or dut.active_hold or dut.quotient) begin
+    if (monitoring && dut.capture && core_rst_n) begin
+      if (bank_faults < 5) $display("ERROR: bank or rate changed while the core captures at %0t", $realtime);
+      bank_faults++;
+    end
+  end
+
+  // Late resolution. The first stage of the synchronizer that tells the lane
+  // side of a core reset keeps its old value at the first lane edge after it.
+  logic late_resolution = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    if (late_resolution) begin
+      force dut.u_core_running_sync.sync_meta = 1'b1;
+      @(posedge lane_clk);
+      #0.1;
+      release dut.u_core_running_sync.sync_meta;
+    end
+  end
+
+  // Short resets of one side at 60 phases of a transfer with the next set
+  // waiting, 0.5, 3 and 9 ns wide. After a lane reset the core keeps a whole
+  // set, the one before or one of the two in flight. After a core reset it
+  // holds 0 or one of the two in flight, whole, and never the set before. A
+  // new set then arrives whole.
+  task automatic short_resets(input logic lane_side);
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    logic [23:0] previous_mvid;
+    foreach (widths[w]) begin
+      for (int step = 0; step < 60; step++) begin
+        previous_mvid = core_mvid;
+        send(24'd1000 + 24'(step), 24'd3000 + 24'(w));
+        repeat (17) @(posedge lane_clk);
+        send(24'd2000 + 24'(step), 24'd3000 + 24'(w));
+        #(1.3 * step);
+        if (lane_side) lane_rst_n = 1'b0;
+        else core_rst_n = 1'b0;
+        #(widths[w]);
+        lane_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        repeat (60) @(posedge lane_clk);
+        check_whole($sformatf("%s reset %0.1f ns wide, step %0d", lane_side ? "lane" : "core", widths[w], step));
+        if (core_mvid !== (lane_side ? previous_mvid : '0) && core_mvid !== 24'd1000 + 24'(step)
+            && core_mvid !== 24'd2000 + 24'(step)) begin
+          $display("ERROR: %s reset %0.1f ns wide, step %0d: core copy M %h, before it %h", lane_side ? "lane" : "core",
+                   widths[w], step, core_mvid, previous_mvid);
+          errors++;
+        end
+        send_and_check(24'd500 + 24'(step), 24'd7000);
+      end
     end
   endtask
 
@@ -171,6 +264,22 @@ module rate_recovery_tb;
       send_and_check(24'd555 + 24'(delay), 24'd2000);
     end
 
+    // Short resets of each side, then with the core reset seen a lane edge late
+    monitoring = 1'b1;
+    $display("test: short resets");
+    short_resets(1'b1);
+    short_resets(1'b0);
+    $display("test: short core resets, seen a lane edge late");
+    late_resolution = 1'b1;
+    short_resets(1'b0);
+    late_resolution = 1'b0;
+    monitoring = 1'b0;
+    if (lane_edge_faults != 0 || core_edge_faults != 0 || bank_faults != 0) begin
+      $display("ERROR: short resets: %0d load changes between lane edges, %0d capture changes between core edges, %0d bank changes in a capture",
+               lane_edge_faults, core_edge_faults, bank_faults);
+      errors++;
+    end
+
     $display("%0d errors", errors);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
@@ -192,7 +301,7 @@ module rate_recovery_tb;
 
   // Watchdog
   initial begin
-    #2ms;
+    #8ms;
     $display("ERROR: watchdog");
     $display("FAIL");
     $finish;
