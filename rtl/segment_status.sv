@@ -3,6 +3,8 @@
 // counts to core under a four-phase handshake that runs continuously, lane 0's
 // with the measured skew. The core side adds them to saturating counters,
 // keeps the per-frame CRC-16 of each colour and the line and frame counts.
+// Each end of a handshake clears at once only on its own side's reset, and a
+// lane side sees the core reset at its own edges.
 module segment_status (
   input  logic                                 scan_en,
   input  logic                                 test_mode,
@@ -77,6 +79,7 @@ module segment_status (
   logic [2:0]                    code_errors [LANES];
   logic [2:0]                    disparity_errors [LANES];
   logic                          lane_handshake_rst_n [LANES];
+  logic                          hold_rst_n [LANES];
   logic                          hold_clk [LANES];
   logic                          capture [LANES];
   logic [7:0]                    code_hold [LANES];
@@ -84,6 +87,7 @@ module segment_status (
   logic [15:0]                   code_count [LANES];
   logic [15:0]                   disparity_count [LANES];
   logic                          core_handshake_rst_n;
+  logic                          core_clear_n;
   logic                          error_clear;
   logic [STATUS_ADDR_BITS-1:0]   status_address;
   logic                          lane_locked;
@@ -129,7 +133,8 @@ module segment_status (
     end
   end
 
-  // Core end of the lane handshakes resets with any of the three domains
+  // Core end of the lane handshakes. In test mode every reset bypasses its
+  // synchronizers, and any of the three domains clears it at once.
   reset_synchronizer u_core_handshake_reset (
     .clk      (core_clk),
     .rst_n_in (core_rst_n & lane0_rst_n & lane1_rst_n),
@@ -137,13 +142,21 @@ module segment_status (
     .rst_n_out(core_handshake_rst_n)
   );
 
+  assign core_clear_n = core_rst_n & (core_handshake_rst_n | !test_mode);
+
   // Error counts of each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic        lane_clear_n;
+    logic        core_seen_running;
+    logic        core_running;
+    logic        snapshot_ready;
     logic        snapshot;
     logic [7:0]  code_pending;
     logic [7:0]  code_pending_next;
     logic [7:0]  disparity_pending;
     logic [7:0]  disparity_pending_next;
+    logic        raised;
+    logic        withdrawn;
     logic        request;
     logic        request_synced;
     logic        acknowledge;
@@ -160,22 +173,63 @@ module segment_status (
       .rst_n_out(lane_handshake_rst_n[lane])
     );
 
+    // Clears at once. Apart from test mode, the lane end clears at once only
+    // on the lane reset, and the published request on either. The snapshots
+    // keep their values over a lane reset, since the core side may still
+    // take them after it.
+    assign lane_clear_n = lane_rst_n[lane] & (lane_handshake_rst_n[lane] | !test_mode);
+    assign hold_rst_n[lane] = lane_rst_n[lane] | !test_mode;
+
+    // Core reset as seen in this lane's clock
+    synchronizer u_core_running_sync (
+      .clk  (lane_clk[lane]),
+      .rst_n(lane_rst_n[lane]),
+      .d    (lane_handshake_rst_n[lane]),
+      .q    (core_seen_running)
+    );
+
+    assign core_running = test_mode ? lane_handshake_rst_n[lane] : core_seen_running;
+
     assign code_pending_next = add_saturating(code_pending, code_errors[lane]);
     assign disparity_pending_next = add_saturating(disparity_pending, disparity_errors[lane]);
 
-    // A new snapshot as soon as the last one has been acknowledged
-    assign snapshot = !request && !acknowledge_synced;
+    // A new snapshot as soon as the last one has been acknowledged. The
+    // snapshot is a register, so a reset can only end it and never starts
+    // one, and it never meets a capture in core, which ends before the
+    // acknowledge falls. While the core is in reset the counts restart.
+    assign snapshot_ready = !raised && !acknowledge_synced && !snapshot && core_running;
 
-    always_ff @(posedge lane_clk[lane] or negedge lane_handshake_rst_n[lane]) begin
-      if (!lane_handshake_rst_n[lane]) begin
+    always_ff @(posedge lane_clk[lane] or negedge lane_clear_n) begin
+      if (!lane_clear_n) begin
         code_pending <= '0;
         disparity_pending <= '0;
-        request <= 1'b0;
+        snapshot <= 1'b0;
+        raised <= 1'b0;
+      end else if (!core_running) begin
+        code_pending <= '0;
+        disparity_pending <= '0;
+        snapshot <= 1'b0;
+        raised <= 1'b0;
       end else begin
         code_pending <= snapshot ? '0 : code_pending_next;
         disparity_pending <= snapshot ? '0 : disparity_pending_next;
-        if (snapshot) request <= 1'b1;
-        else if (acknowledge_synced) request <= 1'b0;
+        snapshot <= snapshot_ready;
+        if (snapshot) raised <= 1'b1;
+        else if (acknowledge_synced) raised <= 1'b0;
+      end
+    end
+
+    // The published request follows a clock later, and either reset clears
+    // it at once. It rises again only after the lane side has seen that
+    // reset, so the core never takes a request from before its own reset,
+    // however short the reset and however late core_running falls.
+    always_ff @(posedge lane_clk[lane] or negedge lane_handshake_rst_n[lane]) begin
+      if (!lane_handshake_rst_n[lane]) begin
+        withdrawn <= 1'b0;
+        request <= 1'b0;
+      end else begin
+        withdrawn <= withdrawn || !core_running;
+        request <= raised && core_running && (withdrawn || test_mode);
       end
     end
 
@@ -186,8 +240,8 @@ module segment_status (
       .gated_clk(hold_clk[lane])
     );
 
-    always_ff @(posedge hold_clk[lane] or negedge lane_handshake_rst_n[lane]) begin
-      if (!lane_handshake_rst_n[lane]) begin
+    always_ff @(posedge hold_clk[lane] or negedge hold_rst_n[lane]) begin
+      if (!hold_rst_n[lane]) begin
         code_snapshot <= '0;
         disparity_snapshot <= '0;
       end else begin
@@ -201,19 +255,19 @@ module segment_status (
 
     synchronizer u_request_sync (
       .clk  (core_clk),
-      .rst_n(core_handshake_rst_n),
+      .rst_n(core_clear_n),
       .d    (request),
       .q    (request_synced)
     );
 
-    always_ff @(posedge core_clk or negedge core_handshake_rst_n) begin
-      if (!core_handshake_rst_n) acknowledge <= 1'b0;
+    always_ff @(posedge core_clk or negedge core_clear_n) begin
+      if (!core_clear_n) acknowledge <= 1'b0;
       else acknowledge <= request_synced;
     end
 
     synchronizer u_acknowledge_sync (
       .clk  (lane_clk[lane]),
-      .rst_n(lane_handshake_rst_n[lane]),
+      .rst_n(lane_clear_n),
       .d    (acknowledge),
       .q    (acknowledge_synced)
     );
@@ -237,8 +291,8 @@ module segment_status (
 
   // Skew rides on lane 0's snapshot. Only an aligned one replaces the core
   // copy, so the last measurement stays through a lane reset.
-  always_ff @(posedge hold_clk[0] or negedge lane_handshake_rst_n[0]) begin
-    if (!lane_handshake_rst_n[0]) begin
+  always_ff @(posedge hold_clk[0] or negedge hold_rst_n[0]) begin
+    if (!hold_rst_n[0]) begin
       skew_aligned <= 1'b0;
       skew_hold <= '0;
     end else begin

@@ -1,6 +1,7 @@
 // Unit test of segment_status: every status word through the read port,
 // error counts from both lanes with saturation and clear, sticky flags, the
-// per-frame colour CRCs and counts, and each domain's reset alone
+// per-frame colour CRCs and counts, each domain's reset alone, and short
+// resets of each side at many phases with edge monitors on each side
 `timescale 1ns / 1ps
 
 module segment_status_tb;
@@ -222,6 +223,138 @@ module segment_status_tb;
     pix_line_start = 1'b0;
   endtask
 
+  // Edge monitors. The capture enables change only at core edges, and the
+  // snapshot enables only at lane edges, or at once on their own side's
+  // reset. A snapshot never changes while the core side captures it.
+  realtime lane0_edge = -1.0;
+  realtime lane1_edge = -1.0;
+  realtime core_edge = -1.0;
+  logic    monitoring = 1'b0;
+  int      lane_edge_faults = 0;
+  int      core_edge_faults = 0;
+  int      snapshot_faults = 0;
+
+  always @(posedge lane0_clk) lane0_edge = $realtime;
+  always @(posedge lane1_clk) lane1_edge = $realtime;
+  always @(posedge core_clk) core_edge = $realtime;
+
+  always @(dut.capture[0] or dut.capture[1]) begin
+    if (monitoring && $realtime != core_edge && core_rst_n) begin
+      if (core_edge_faults < 5) $display("ERROR: capture changed between core edges at %0t", $realtime);
+      core_edge_faults++;
+    end
+  end
+
+  always @(dut.g_lane[0].snapshot) begin
+    if (monitoring && $realtime != lane0_edge && lane_rst_n) begin
+      if (lane_edge_faults < 5) $display("ERROR: lane 0 snapshot enable changed between lane edges at %0t", $realtime);
+      lane_edge_faults++;
+    end
+  end
+
+  always @(dut.g_lane[1].snapshot) begin
+    if (monitoring && $realtime != lane1_edge && lane_rst_n) begin
+      if (lane_edge_faults < 5) $display("ERROR: lane 1 snapshot enable changed between lane edges at %0t", $realtime);
+      lane_edge_faults++;
+    end
+  end
+
+  always @(dut.code_hold[0] or dut.disparity_hold[0] or dut.skew_hold or dut.skew_aligned) begin
+    if (monitoring && dut.capture[0] && core_rst_n) begin
+      if (snapshot_faults < 5) $display("ERROR: lane 0 snapshot changed while the core captures at %0t", $realtime);
+      snapshot_faults++;
+    end
+  end
+
+  always @(dut.code_hold[1] or dut.disparity_hold[1]) begin
+    if (monitoring && dut.capture[1] && core_rst_n) begin
+      if (snapshot_faults < 5) $display("ERROR: lane 1 snapshot changed while the core captures at %0t", $realtime);
+      snapshot_faults++;
+    end
+  end
+
+  // Late resolution. The first stage of the synchronizers that tell the lane
+  // sides of a core reset keeps its old value at the first lane edge after it.
+  logic late_resolution = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    if (late_resolution) begin
+      force dut.g_lane[0].u_core_running_sync.sync_meta = 1'b1;
+      force dut.g_lane[1].u_core_running_sync.sync_meta = 1'b1;
+      fork
+        begin
+          @(posedge lane0_clk);
+          #0.1;
+          release dut.g_lane[0].u_core_running_sync.sync_meta;
+        end
+        begin
+          @(posedge lane1_clk);
+          #0.1;
+          release dut.g_lane[1].u_core_running_sync.sync_meta;
+        end
+      join
+    end
+  end
+
+  // Short lane resets at 60 phases, 0.5, 3 and 9 ns wide, in a stream of
+  // errors. The counts never fall and never pass the errors sent, since the
+  // counts in flight at a reset may be lost.
+  task automatic short_lane_resets();
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    logic [31:0] data;
+    logic [15:0] last_counts [4];
+    last_counts = '{default: '0};
+    clear_errors();
+    foreach (widths[w]) begin
+      for (int step = 0; step < 60; step++) begin
+        error_chance = 40;
+        repeat (20) @(posedge lane0_clk);
+        #(0.27 * step);
+        lane_rst_n = 1'b0;
+        #(widths[w]);
+        lane_rst_n = 1'b1;
+        repeat (20) @(posedge lane0_clk);
+        error_chance = 0;
+        repeat (30) @(posedge core_clk);
+        for (int lane = 0; lane < 2; lane++) begin
+          read_word(7 + lane, data);
+          if (data[15:0] < last_counts[2 * lane] || data[31:16] < last_counts[2 * lane + 1]
+              || int'(data[15:0]) > (lane ? lane1_code_total : lane0_code_total)
+              || int'(data[31:16]) > (lane ? lane1_disparity_total : lane0_disparity_total)) begin
+            $display("ERROR: short lane reset %0.1f ns wide, step %0d: lane %0d counts %h after %h, %0d and %0d sent",
+                     widths[w], step, lane, data, {last_counts[2 * lane + 1], last_counts[2 * lane]},
+                     lane ? lane1_code_total : lane0_code_total, lane ? lane1_disparity_total : lane0_disparity_total);
+            errors++;
+          end
+          last_counts[2 * lane] = data[15:0];
+          last_counts[2 * lane + 1] = data[31:16];
+        end
+      end
+    end
+  endtask
+
+  // Short core resets at 60 phases, 0.5, 3 and 9 ns wide, in a stream of
+  // errors that stops 10 lane clocks before the reset. The counts start from
+  // 0 after the reset and hold no error from before it.
+  task automatic short_core_resets();
+    realtime widths [3] = '{0.5, 3.0, 9.0};
+    foreach (widths[w]) begin
+      for (int step = 0; step < 60; step++) begin
+        error_chance = 40;
+        repeat (20) @(posedge lane0_clk);
+        error_chance = 0;
+        repeat (10) @(posedge lane0_clk);
+        #(0.27 * step);
+        core_rst_n = 1'b0;
+        #(widths[w]);
+        core_rst_n = 1'b1;
+        clear_totals();
+        repeat (30) @(posedge core_clk);
+        expect_errors($sformatf("short core reset %0.1f ns wide, step %0d", widths[w], step));
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
 
@@ -361,6 +494,23 @@ module segment_status_tb;
     expect_word(4, 32'h0, "CRC_R after core reset");
     expect_word(11, 32'h0, "COUNTS after core reset");
 
+    // Short resets of each side, then with the core reset seen a lane edge late
+    monitoring = 1'b1;
+    $display("test: short lane resets");
+    short_lane_resets();
+    $display("test: short core resets");
+    short_core_resets();
+    $display("test: short core resets, seen a lane edge late");
+    late_resolution = 1'b1;
+    short_core_resets();
+    late_resolution = 1'b0;
+    monitoring = 1'b0;
+    if (lane_edge_faults != 0 || core_edge_faults != 0 || snapshot_faults != 0) begin
+      $display("ERROR: short resets: %0d snapshot enable changes between lane edges, %0d capture changes between core edges, %0d snapshot changes in a capture",
+               lane_edge_faults, core_edge_faults, snapshot_faults);
+      errors++;
+    end
+
     $display("%0d errors", errors);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
@@ -369,7 +519,7 @@ module segment_status_tb;
 
   // Watchdog
   initial begin
-    #3ms;
+    #12ms;
     $display("ERROR: watchdog");
     $display("FAIL");
     $finish;
