@@ -101,7 +101,8 @@ module lane_deskew (
     .read_rst_n  (lane0_rst_n),
     .read_enable (lane1_reading),
     .read_data   (lane1_fifo_data),
-    .read_empty  (lane1_empty)
+    .read_empty  (lane1_empty),
+    .read_ready  ()
   );
 
   // Reading starts one clock after the first word shows, which keeps one

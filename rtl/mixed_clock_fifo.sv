@@ -6,6 +6,8 @@
 // A reset of either side empties both sides and holds writes off until both
 // have left reset. Each side clears at once only on its own reset, and on the
 // other side's reset only at its own edges, once it sees the other side stop.
+// Until then, for up to two clocks before read_ready falls, the reader can
+// take entries that were never written, and it must drop them.
 module mixed_clock_fifo #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 40,
@@ -29,7 +31,8 @@ module mixed_clock_fifo #(
   input  logic             read_rst_n,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
-  output logic             read_empty
+  output logic             read_empty,
+  output logic             read_ready
 );
 
   localparam int POINTER_BITS = $clog2(2 * DEPTH);
@@ -63,7 +66,6 @@ module mixed_clock_fifo #(
   logic                    read_settling;
   logic                    read_running_synced;
   logic                    write_running_synced;
-  logic                    read_ready;
   logic                    write_push;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] write_address_next;
@@ -73,8 +75,6 @@ module mixed_clock_fifo #(
   logic [POINTER_BITS-1:0] write_gray_next;
   logic [POINTER_BITS-1:0] write_full_gray;
   logic [POINTER_BITS-1:0] read_gray_synced;
-  logic [POINTER_BITS-1:0] read_gray_late [2];
-  logic [POINTER_BITS-1:0] read_gray_seen;
   logic                    read_pop;
   logic [ADDRESS_BITS-1:0] read_address;
   logic [ADDRESS_BITS-1:0] read_address_next;
@@ -83,8 +83,6 @@ module mixed_clock_fifo #(
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_next;
   logic [POINTER_BITS-1:0] write_gray_synced;
-  logic [POINTER_BITS-1:0] write_gray_late [2];
-  logic [POINTER_BITS-1:0] write_gray_seen;
   logic [WIDTH-1:0]        storage [DEPTH];
 
   assign short_paths = SHARED_RESET || test_mode;
@@ -145,10 +143,11 @@ module mixed_clock_fifo #(
 
   // Each side's view of the other
   // A reset moves a pointer in many bits at once, and the flag that falls
-  // with it can reach the other side a clock later, and be taken a clock late
-  // too. So the pointer takes two stages more than the flag, and shows the
-  // move only after the side has stopped. While stopped, the view skips
-  // those stages. The short paths never take them.
+  // with it can reach the other side a clock or two after the move. So for up
+  // to two clocks before a side sees the flag low, its view of the pointer
+  // can be wrong. The writer then only misjudges full while the reader is in
+  // reset. The reader can take entries that were never written, so whatever
+  // it takes in the two clocks before read_ready falls must be dropped.
   synchronizer u_read_running_sync (
     .clk  (write_clk),
     .rst_n(write_clear_n),
@@ -166,17 +165,7 @@ module mixed_clock_fifo #(
     .q    (read_gray_synced)
   );
 
-  always_ff @(posedge write_clk or negedge write_clear_n) begin
-    if (!write_clear_n) begin
-      read_gray_late <= '{default: EMPTY_GRAY};
-    end else begin
-      read_gray_late[0] <= read_gray_synced;
-      read_gray_late[1] <= write_ready ? read_gray_late[0] : read_gray_synced;
-    end
-  end
-
   assign write_ready = read_running_synced;
-  assign read_gray_seen = short_paths ? read_gray_synced : read_gray_late[1];
 
   synchronizer u_write_running_sync (
     .clk  (read_clk),
@@ -195,20 +184,10 @@ module mixed_clock_fifo #(
     .q    (write_gray_synced)
   );
 
-  always_ff @(posedge read_clk or negedge read_clear_n) begin
-    if (!read_clear_n) begin
-      write_gray_late <= '{default: EMPTY_GRAY};
-    end else begin
-      write_gray_late[0] <= write_gray_synced;
-      write_gray_late[1] <= read_ready ? write_gray_late[0] : write_gray_synced;
-    end
-  end
-
   assign read_ready = short_paths || write_running_synced;
-  assign write_gray_seen = short_paths ? write_gray_synced : write_gray_late[1];
 
   // Write pointer, cleared while the read side is not seen running
-  assign write_full = !write_ready || (read_gray_seen == write_full_gray);
+  assign write_full = !write_ready || (read_gray_synced == write_full_gray);
 
   assign write_push = write_enable && !write_full;
 
@@ -281,7 +260,7 @@ module mixed_clock_fifo #(
   end
 
   // Read pointer, cleared while the write side is not seen running
-  assign read_empty = !read_ready || (write_gray_seen == read_gray);
+  assign read_empty = !read_ready || (write_gray_synced == read_gray);
 
   assign read_pop = read_enable && !read_empty;
 

@@ -35,6 +35,11 @@ module pixel_elastic_buffer (
   localparam int LINE_START_BIT = PAIR_BITS;
   localparam int FRAME_START_BIT = PAIR_BITS + 1;
 
+  logic                 fifo_empty;
+  logic                 fifo_ready;
+  logic [PAIR_BITS+1:0] fifo_head;
+  logic [1:0]           held_valid;
+  logic [PAIR_BITS+1:0] held_entry [2];
   logic                 empty;
   logic [PAIR_BITS+1:0] head;
   logic                 head_header;
@@ -69,9 +74,27 @@ module pixel_elastic_buffer (
     .read_clk    (core_clk),
     .read_rst_n  (core_rst_n),
     .read_enable (1'b1),
-    .read_data   (head),
-    .read_empty  (empty)
+    .read_data   (fifo_head),
+    .read_empty  (fifo_empty),
+    .read_ready  (fifo_ready)
   );
+
+  // Entries wait two clocks here. After a lane reset the FIFO can hand out
+  // entries that were never written for up to two clocks before its
+  // read_ready falls, and those are dropped here.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_valid <= 2'b00;
+      held_entry <= '{default: '0};
+    end else begin
+      held_valid <= {held_valid[0], !fifo_empty} & {2{fifo_ready}};
+      held_entry[0] <= fifo_head;
+      held_entry[1] <= held_entry[0];
+    end
+  end
+
+  assign empty = !(held_valid[1] && fifo_ready);
+  assign head = held_entry[1];
 
   // Entry kinds
   // A pair has neither flag, a header the line-start flag (and the

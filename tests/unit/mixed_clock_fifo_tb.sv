@@ -78,6 +78,14 @@ module mixed_clock_fifo_tb #(
 
   always @(negedge write_rst_n or negedge read_rst_n) read_edges_since_reset = 0;
 
+  // Until the read side sees a write side reset, its view of the write
+  // pointer can be wrong, and it may take entries that were never written.
+  // Its reader drops whatever it takes then, so those reads are not checked.
+  int read_edges_since_write_reset = 1000;
+  int dropped = 0;
+
+  always @(negedge write_rst_n) read_edges_since_write_reset = 0;
+
   always @(posedge write_clk) begin
     write_cycles++;
     if (!write_ready) stale = expected.size();
@@ -93,7 +101,13 @@ module mixed_clock_fifo_tb #(
   end
 
   always @(posedge read_clk) begin
-    if (read_rst_n && read_enable && !read_empty) begin
+    if (read_rst_n && read_enable && !read_empty && read_edges_since_write_reset < stale_edges) begin
+      dropped++;
+      if (stale > 0) begin
+        void'(expected.pop_front());
+        stale--;
+      end
+    end else if (read_rst_n && read_enable && !read_empty) begin
       if (expected.size() == 0) begin
         $display("ERROR: read with nothing written, data %h", read_data);
         errors++;
@@ -108,6 +122,7 @@ module mixed_clock_fifo_tb #(
       pops++;
     end
     read_edges_since_reset++;
+    read_edges_since_write_reset++;
     if (!read_rst_n || read_edges_since_reset >= stale_edges) begin
       repeat (stale) void'(expected.pop_front());
       stale = 0;
@@ -115,9 +130,16 @@ module mixed_clock_fifo_tb #(
     read_enable <= ($urandom_range(0, 99) < read_chance);
   end
 
-  // Never more entries held than the FIFO has
+  // Never more entries held than the FIFO has. Until the write side sees a
+  // read side reset, its view of the read pointer can be wrong and it may
+  // overfill the FIFO, whose entries that reset drops.
+  int write_edges_since_read_reset = 1000;
+
+  always @(negedge read_rst_n) write_edges_since_read_reset = 0;
+
   always @(posedge write_clk) begin
-    if (expected.size() > DEPTH) begin
+    write_edges_since_read_reset++;
+    if (expected.size() > DEPTH && write_edges_since_read_reset > stale_edges + 4) begin
       $display("ERROR: %0d entries held in a FIFO of %0d", expected.size(), DEPTH);
       errors++;
     end
