@@ -644,11 +644,11 @@ Each reset may be asserted alone, at any time.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included, except the held answer of the last AXI access, which only ``cfg_rst_n`` clears. Every segment status word reads 0 after it. The LOCKED, ALIGNED and MSA_VALID bits of ``STATE`` follow the lanes again a few clocks after the release, and its deskew field a few lane clocks later if the lanes are aligned. The attribute words (``MVID``, ``NVID``, ``RATE``, ``MSA_TOTAL`` and ``MSA_ACTIVE``) stay 0 until the next attribute set arrives, and the colour CRCs until the second line 0 header after the release. The error counters and ``COUNTS`` count from 0. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides, and its lane side writes nothing into it until both sides have left reset. The AXI front end sees the reset at the second or third ``cfg_clk`` edge after it arrives. An AXI access whose response is not yet valid by then ends with SLVERR and read data 0, valid at the next edge, unless its answer from the core side reached the front end first, in which case it ends with OKAY and its data. A ready that rises before the front end sees the reset is still taken, because the master may see it, and that access ends with SLVERR too. After that the AXI port takes no new access until the core side has left reset. A response that is already valid stays unchanged until the master takes it.
+     - Every core register of the top and the segments returns to its reset value, registers and the PLL trim word included, except the held answer of the last AXI access, which only ``cfg_rst_n`` clears. Every segment status word reads 0 after it. The LOCKED, ALIGNED and MSA_VALID bits of ``STATE`` follow the lanes again a few clocks after the release, and its deskew field a few lane clocks later if the lanes are aligned. The attribute words (``MVID``, ``NVID``, ``RATE``, ``MSA_TOTAL`` and ``MSA_ACTIVE``) stay 0 until the next attribute set arrives, and the colour CRCs until the second line 0 header after the release. The error counters and ``COUNTS`` count from 0. ``sts_locked`` restarts at 0, so its rise as the segments' lock reaches the core again sets ``IRQ_STATUS.LOCK_CHANGE``. The panel restarts in free-run mode. Each segment's elastic buffer is emptied from both sides. Its lane side sees the reset at the second to fourth lane clock edge after it arrives, writes nothing into it from then until both sides have left reset, and what it wrote before then is dropped. The AXI front end sees the reset at the second or third ``cfg_clk`` edge after it arrives. An AXI access whose response is not yet valid by then ends with SLVERR and read data 0, valid at the next edge, unless its answer from the core side reached the front end first, in which case it ends with OKAY and its data. A ready that rises before the front end sees the reset is still taken, because the master may see it, and that access ends with SLVERR too. After that the AXI port takes no new access until the core side has left reset. A response that is already valid stays unchanged until the master takes it.
    * - ``cfg_rst_n``
      - The AXI front end returns to idle and its ready signals stay low until both the configuration and the core side have left reset. An access under way is abandoned and no response is given for it. The core side sees the reset at the second or third core clock edge after it arrives. A write that it performs before then, at the latest at the fourth edge, is performed whole, and a later one is not performed. No core register changes, and no access is made that a master did not request.
    * - ``rxa_rst_n``, ``rxb_rst_n``
-     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides, and the core side delivers nothing more until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. ``STATE.LOCKED``, ``STATE.ALIGNED`` and ``STATE.MSA_VALID`` fall with the reset. The error counters, ERROR and ELASTIC_OVERFLOW keep their values, and the deskew field and the attribute words keep their last values until new ones arrive. The words of the first two lane clocks after the release are lost. The other link, the top and the registers go on.
+     - The lane side of the two segments of that link resets (decoding, descrambling, deskew, parsing, unpacking, rate recovery). Their elastic buffers are emptied from both sides. The core side sees the reset at the second to fourth core clock edge after it arrives, may deliver entries written before the reset until then, and delivers nothing more from then until both sides have left reset. A line in flight ends short and is discarded. The segments lose lock. ``STATE.LOCKED``, ``STATE.ALIGNED`` and ``STATE.MSA_VALID`` fall with the reset. The error counters, ERROR and ELASTIC_OVERFLOW keep their values, and the deskew field and the attribute words keep their last values until new ones arrive. The words of the first two lane clocks after the release are lost. The other link, the top and the registers go on.
 
 Apart from the AXI transfers whose ready rose before the front end saw
 ``core_rst_n``, no port accepts a transfer while the logic behind it is in

@@ -36,9 +36,10 @@ and the reset value of sts_freerun*). After release 1.1, a segment enabled
 again no longer holds the line start while a segment ahead fills its RAMs
 (record *Aligner: stale line 0 in acquisition, and a segment enabled again*,
 section *A segment enabled again behind leading segments*), and a reset of one
-side of the AXI handshake reaches the other side's registers only at their
-clock edges (record *Resets of the other side at the AXI handshake's clock
-edges*).
+clock domain reaches the registers of another only at their clock edges, in
+the AXI handshake (record *Resets of the other side at the AXI handshake's
+clock edges*) and at the segment's crossings (record *Resets of the other side
+at the segment's crossings*).
 
 Levels
 ------
@@ -261,7 +262,9 @@ clocks through the synchronizer, the reader reads at once and its pointer
 takes two lane clocks back. With the flags taken straight from the second
 synchronizer stage, R is 5 to 6.5 lane clocks, so 6 entries carry 0.92 to 1.2
 entries a clock against the 0.92 needed on average. The unpacker's skid queue
-covers the bursts of 1.07 pairs a clock within a transfer unit. The plan's
+covers the bursts of 1.07 pairs a clock within a transfer unit. The two-clock
+hold after the FIFO delays every segment's entries alike and is not part of
+the round trip. The plan's
 24 entries hold about a quarter of a transfer unit of slack beyond the round
 trip, and the 30 entries built hold more.
 
@@ -471,9 +474,23 @@ asynchronously and released through a ``reset_synchronizer`` in every domain
 that it resets. While ``test_mode`` is high, in shift and in capture, the reset
 synchronizers are bypassed, so that the tester controls reset.
 
-A reset of either side of a mixed-clock FIFO empties it from both sides: the
-reset is carried to the other side through a reset synchronizer, and neither
-side accepts a transfer until both have left reset.
+A reset of either side of a mixed-clock FIFO empties it from both sides. Each
+side clears at once only on its own reset. The other side's reset drops that
+side's running flag at once, and a side that sees the flag low through its
+synchronizer stops and clears its pointer at its own edges. Neither side
+accepts a transfer until both have left reset and raised their flags again,
+each once its pointer has stayed cleared for four clocks. For up to two clocks
+before the core side sees a lane reset, its view of the write pointer can be
+wrong and the FIFO can hand out entries that were never written. So the
+elastic buffer holds every entry for two core clocks after the FIFO and drops
+those it holds when the FIFO's ``read_ready`` falls. The lane side can
+misjudge full in the same way, but only while the core side is in reset,
+which drops what it writes. The deskew FIFO, whose two sides take one reset
+pin, and test mode keep the clears at once. The overflow toggle of the
+elastic buffer and the handshakes of the rate recovery and the error counts
+follow the rule of the AXI handshake below: a reset of the other side clears
+at once only the toggles, the published requests and the flags that hold them
+low, and reaches every other register through a synchronizer.
 
 In the AXI handshake, either of ``core_rst_n`` and ``cfg_rst_n`` clears the
 request and answer toggles of both sides at once, through the output of each

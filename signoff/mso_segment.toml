@@ -88,7 +88,7 @@ reason = "lockup latches (sg13g2_dllrq_1) hold the shifted bit for half a cycle 
 scheme = "reset"
 from = ["lane_rst_n", "core_rst_n", "u_lane0_reset.sync_out", "u_lane1_reset.sync_out", "u_core_reset.sync_out"]
 modes = ["func"]
-reason = "outside resets, and each domain's reset carried to the other side of a FIFO or handshake; in the receiving domain each asserts at once, through the same reset synchronizer that releases it at an edge of that domain's clock"
+reason = "outside resets, and each domain's reset carried to the other side of a FIFO or handshake through a reset synchronizer, which asserts at once and releases at an edge of the receiving domain's clock. There it clears at once only registers that feed nothing but themselves and the other domain's synchronizers (the FIFO running flags, the overflow toggle and its hold-off, the published requests and the flags that hold them low). Every other register of a crossing, and every register that one feeds or enables, sees the other domain's reset through a synchronizer and changes only at an edge of its own clock, as the unit benches of the FIFO, the elastic buffer, the rate recovery and the segment status show with edge monitors, short resets at many phases and synchronizer stages that resolve late. The deskew FIFO's two sides take one reset pin and clear together, and in test mode every reset bypasses its synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,8 +97,8 @@ reason = "Gray pointers of the deskew and elastic-buffer FIFOs, one bit changing
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew.u_lane1_fifo.read_running", "u_elastic_buffer.u_fifo.read_running", "u_elastic_buffer.overflow_toggle", "u_rate_recovery.request", "u_rate_recovery.acknowledge", "u_status.g_lane[*].request", "u_status.g_lane[*].acknowledge"]
-reason = "single-bit levels and toggles: a FIFO's read side out of reset, the overflow toggle, and the request and acknowledge of the rate and error-count handshakes"
+from = ["u_deskew.u_lane1_fifo.read_running", "u_deskew.u_lane1_fifo.write_running", "u_elastic_buffer.u_fifo.read_running", "u_elastic_buffer.u_fifo.write_running", "u_elastic_buffer.overflow_toggle", "u_rate_recovery.request", "u_rate_recovery.acknowledge", "u_status.g_lane[*].request", "u_status.g_lane[*].acknowledge"]
+reason = "single-bit levels and toggles: each side of a FIFO running, the overflow toggle, and the request and acknowledge of the rate and error-count handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
