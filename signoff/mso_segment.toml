@@ -97,7 +97,7 @@ reason = "Gray pointers of the deskew and elastic-buffer FIFOs, one bit changing
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew.u_lane1_fifo.read_running", "u_deskew.u_lane1_fifo.write_running", "u_elastic_buffer.u_fifo.read_running", "u_elastic_buffer.u_fifo.write_running", "u_elastic_buffer.overflow_toggle", "u_rate_recovery.request", "u_rate_recovery.acknowledge", "u_status.g_lane[*].request", "u_status.g_lane[*].acknowledge"]
+from = ["u_deskew.u_lane1_fifo.read_running", "u_elastic_buffer.u_fifo.read_running", "u_elastic_buffer.u_fifo.write_running", "u_elastic_buffer.overflow_toggle", "u_rate_recovery.request", "u_rate_recovery.acknowledge", "u_status.g_lane[*].request", "u_status.g_lane[*].acknowledge"]
 reason = "single-bit levels and toggles: each side of a FIFO running, the overflow toggle, and the request and acknowledge of the rate and error-count handshakes"
 
 [[crossing]]
