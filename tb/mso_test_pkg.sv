@@ -1861,8 +1861,11 @@ package mso_test_pkg;
       real sync_ns;
       real release_ns;
       real end_ns;
+      real next_sync_ns;
       int frame;
       int checked [2];
+      logic [31:0] counts;
+      bit counted;
 
       // With the release after lane 0's SR neither lane takes it
       if (!$value$plusargs("release_offset=%f", offset))
@@ -1871,8 +1874,15 @@ package mso_test_pkg;
       if (line_start_ns(0, frame, -VBLANK_LINES) < $realtime + 1000.0)
         frame++;
       sync_ns = line_start_ns(0, frame, -VBLANK_LINES);
-      for (int s = 0; s < 2; s++)
+
+      // The next frame starts with BS, and its blanking BSs come 1 to 3
+      // symbols late. Lane 0's VB-IDs then take every place in the word while
+      // lane 1 is out of step.
+      for (int s = 0; s < 2; s++) begin
         inject(s, frame + 1, 0, -1, 0, INJECT_NO_SR);
+        for (int line = 0; line < VBLANK_LINES; line++)
+          inject(s, frame + 1, line, line + 1, 0, INJECT_LATE_BS);
+      end
 
       // Reset, with lane 1 moved 16 symbols early while it lasts
       #(sync_ns - 500.0 - $realtime);
@@ -1887,15 +1897,26 @@ package mso_test_pkg;
         $display("NOTE: link A released at %0.1f ns, lane 0 of segment 0 took the SR of source frame %0d at %0.1f ns",
                  release_ns, frame, scrambler_reset_log[0][frame].lane0_time_ns);
 
-      // Every line shown on link A's ports from now on blank or as sent
+      // Every line shown on link A's ports from now on blank or as sent. The
+      // panel gives up the source meanwhile, so a line that segment 0
+      // delivers before the next SR shows in COUNTS and not at the scanout.
+      // Segment 1's lane 1 may take the SR, and then its lines are whole.
       for (int s = 0; s < 2; s++)
         if (!shown_lines[s].last(checked[s]))
           checked[s] = -1;
+      reg_read(REG_SEGMENT_STATUS + 12'(4 * STATUS_COUNTS), counts);
+      next_sync_ns = line_start_ns(0, frame + 2, -VBLANK_LINES);
       end_ns = line_start_ns(0, frame + 2, 0);
+      counted = 0;
       while ($realtime < end_ns) begin
         wait_clocks(10);
         for (int s = 0; s < 2; s++)
           check_lines_since(s, checked[s]);
+        if (!counted && $realtime >= next_sync_ns) begin
+          reg_check(REG_SEGMENT_STATUS + 12'(4 * STATUS_COUNTS), counts, 32'hFFFF_FFFF,
+                    "segment 0 COUNTS from the release of link A to the next SR");
+          counted = 1;
+        end
       end
     endtask
 
