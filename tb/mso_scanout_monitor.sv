@@ -126,9 +126,11 @@ module mso_scanout_monitor (
     gap = frame_start_cycle - previous_start_cycle;
     period = free_run_period(previous_timing);
     if (previous_mode == MODE_FREERUN && frame_mode == MODE_FREERUN) begin
-      // An acquisition that gives up after LINE_TIMEOUT runs another free-run frame
+      // An acquisition that gives up after one silent free-run frame and
+      // LINE_TIMEOUT more runs another free-run frame
       expected = longint'(previous_timing.fr_frame_lines) * period;
-      if (gap >= expected + previous_timing.line_timeout && gap <= expected + previous_timing.line_timeout + 2)
+      silent = expected + previous_timing.line_timeout;
+      if (gap >= expected + silent && gap <= expected + silent + 2)
         $display("NOTE: acquisition gave up after %0d clocks", gap - expected);
       else if (gap != expected)
         fail($sformatf("free-run frame lasted %0d clocks, expected %0d", gap, expected));
