@@ -1871,7 +1871,7 @@ package mso_test_pkg;
       if (!$value$plusargs("release_offset=%f", offset))
         offset = $test$plusargs("trigger_off") ? 15.0 : -15.0;
       frame = source_frame_at(0, $realtime) + 1;
-      if (line_start_ns(0, frame, -VBLANK_LINES) < $realtime + 1000.0)
+      if (line_start_ns(0, frame - 1, -1) + 0.5 * line_period_ns < $realtime + 100.0)
         frame++;
       sync_ns = line_start_ns(0, frame, -VBLANK_LINES);
 
@@ -1884,8 +1884,10 @@ package mso_test_pkg;
           inject(s, frame + 1, line, line + 1, 0, INJECT_LATE_BS);
       end
 
-      // Reset, with lane 1 moved 16 symbols early while it lasts
-      #(sync_ns - 500.0 - $realtime);
+      // Reset from the middle of the last blanking line of the frame before,
+      // after its blanking VB-ID, with lane 1 moved 16 symbols early while it
+      // lasts. The parser must forget that VB-ID.
+      #(line_start_ns(0, frame - 1, -1) + 0.5 * line_period_ns - $realtime);
       set_link_reset(0, 0);
       lane1_skew[0] = -16;
       lane1_skew[1] = -16;
