@@ -293,3 +293,166 @@ top-level bench cannot make (the unit bench covers it), and survivor 10
 inverts one bit of the descrambler's key for a data symbol that follows an
 SR in the same word, on lane 1 of segment 0. The top's draw stays open in
 ``signoff/pending``.
+
+
+The draw after the segment's reset crossings
+--------------------------------------------
+
+The reset handling at the segment's crossings (record *Resets of the other
+side at the segment's crossings*) changed the partition's draw.
+``signoff run signoff/mso_segment.toml --only bench,mutants -j 4`` on commit
+439c344 caught 24 of 30 (80%, below the bar of 85%) and 17 of 20 in the
+control draw. The survivors of the full draw were 3, 8, 17, 24, 25 and 27.
+The bench's runs took 47.8 s in all on that run.
+
+Two of them now fail ``reset_lanes``, and both checks sit in the link A reset
+that is released between the SRs of its lanes (lane 1 brings its SR 16
+symbols before lane 0, and the release falls between them), which is also the
+body of ``review_lane1_sr``.
+
+**27, the parser's descrambled flag ignores lane 1 for the symbol at word
+place 3.** The sign-off mutant acts on one of the four places of the unrolled
+loop, the one that decides whether a blanking VB-ID at place 3 counts. With
+the nominal sources every line lasts exactly 519 lane clocks, so every BS of
+segment 0 reaches the parser at place 3 and its VB-ID at place 0, and the
+mutant never acted. A copy of the parser with the change at all four places
+failed the old bench at once, which is why the hand copy has to follow the
+netlist. The next frame's three blanking BSs are now sent 1, 2 and 3 symbols
+late, which the parser allows, so that lane 0's VB-IDs take every place in the
+word while lane 1 is out of step. The panel gives up the source in that
+stretch, so a line delivered then never reaches the scanout, and the run now
+reads segment 0's ``COUNTS`` after the release and again at the next SR, and
+expects no change. Segment 1's lane 1 can take the SR with lane 0, and then
+its lines are whole, so only segment 0 is read.
+
+**24, the parser's line_blank is never reset.** The flag survives a lane
+reset only if the reset comes after a blanking VB-ID, and before this change
+every lane reset of the sign-off runs began in an active line. It then gives a
+valid line count at the first BS after the release. Without an SR on both
+lanes the data is not descrambled, but with lane 0 in step its VB-IDs are
+right and lines open with lane 1 unscrambled. The reset between the SRs now
+starts in the middle of the last blanking line of the frame before, so it
+spans that frame's active lines, and the same ``COUNTS`` check fails.
+
+That longer reset breaks an acquisition that the panel had begun, and the
+panel then ran its next free-run frame 6,600 clocks after the last one. The
+monitor expected 4,600 (the free-run frame and ``LINE_TIMEOUT``). The
+interface, *Changes between modes*, has acquisition wait one silent free-run
+frame and ``LINE_TIMEOUT`` more, which gives 2,000 + 2,000 + 2,600 = 6,600
+clocks, and the monitor's own window for a free-run frame followed by a locked
+one already counts the silent frame. No sign-off run had given up an
+acquisition before. The monitor now takes 6,600 as a give-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``reset_lanes``
+     - bench of 439c344
+     - new bench, simulator
+     - new bench, sign-off netlist in Verilator
+   * - RTL
+     - pass
+     - pass (``review_lane1_sr`` too)
+     - pass (``review_lane1_sr`` too)
+   * - mutant 27
+     - pass
+     - fail
+     - fail
+   * - mutant 24
+     - pass
+     - fail
+     - fail
+
+The simulator ran a copy of ``stream_parser.sv`` with the change written in
+(``descrambled = lane0_seeded_next && (lane1_step_word || i == 3)`` for 27,
+the reset of ``line_blank`` taken out for 24). Verilator ran the sign-off
+command's mutant netlist of 439c344 with ``+signoff_mutant=27`` and ``24``::
+
+   ERROR at 374405.254 ns: segment 0 COUNTS from the release of link A to the next SR 0x12c reads 000b0020, expected 000a001d under mask ffffffff
+   ERROR at 374405.254 ns: segment 0 COUNTS from the release of link A to the next SR 0x12c reads 000a0023, expected 000a001d under mask ffffffff
+
+No run gained simulated time. ``reset_lanes`` still ends at 385.7 us and
+``review_lane1_sr`` at 132.0 us. The same sign-off command on commit 0dd65d6
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``--only bench,mutants -j 4``
+     - 439c344
+     - 0dd65d6
+   * - full draw
+     - 24 of 30 (80%)
+     - 26 of 30 (86.7%)
+   * - control draw
+     - 17 of 20
+     - 17 of 20
+   * - the twelve runs, summed
+     - 47.8 s
+     - 40.8 s
+
+Each run ended at the same simulated time as before, and the wall times
+follow the machine's load (``reset_lanes`` 8.1 s before, 8.5 s after). The
+command still notes that the runs took 41 s in all, over its 40 s.
+``make bench-sim``, ``make review-runs`` and ``make fix-runs`` pass.
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+**3, lane 1's published error-count request without ``withdrawn``.** The
+request is held in reset until ``lane_handshake_rst_n`` has stayed high for two
+lane edges after a core reset, and ``core_running`` samples that same signal
+through two more flops. So at the first edge where the request can rise,
+``core_running`` is already low, and ``withdrawn`` is set. Only a
+synchronizer that resolves a clock late lets the old request through. The
+segment status unit bench forces that case, but it still passes on a copy of
+this mutant, probably because it sends no errors in the ten lane clocks before
+each reset. No
+port stimulus shows it in a zero-delay simulation. In test mode the term is
+bypassed.
+
+**17, the FIFO's write_settling held at 1.** After a core reset the write side
+then raises its running flag as soon as its side reset ends, without its four
+clocks of a cleared pointer. With both clocks running, the write side sees
+the read side's flag fall two edges after the reset arrives and clears its
+pointer at the third, which is never after the edge at which the early flag
+rises. The read side takes the flag and the pointer through two flops each, so
+it sees the cleared pointer with the flag. The mutant shows only where the
+lane clock stops across a short core reset (see below).
+
+**8, the write side reset synchronizer's first stage of the elastic buffer
+FIFO is never reset.** ``write_side_rst_n`` ends one lane edge early, but it
+clears only the write side's running flag, which waits for four clocks of a
+cleared pointer after either reset. Its earlier rise only raises ``read_ready``
+a lane clock sooner, while the FIFO is still empty.
+
+**25, the deskew's lane 0 delay line is never reset.** The words of lane 0
+held at the reset reach the parser in the first clocks after the release. An
+SR among them sets ``lane0_seeded``, but that counts only once lane 1's
+descrambler, which restarts with the reset, has taken an SR of its own. So
+lane 1's SR would have to arrive after the release while lane 0's is still in
+the delay line, and even then lane 0's descrambler is out of step with the
+source, and only random VB-IDs could open a line. We found no stimulus within
+the skew that the deskew covers that shows it for certain.
+
+Failed or unchecked
+-------------------
+
+The stopped lane clock of survivor 17 shows a fault of the RTL. Mutant 6
+above takes a lane clock that stops across a core reset as allowed by the
+interface. If it stops before the reset arrives and runs again only after the
+core side has raised its running flag, the write side never sees that flag
+low, keeps its pointer and never counts four clocks of a cleared one, so
+``write_running`` stays low and the core side never sees ``read_ready`` again.
+The segment delivers nothing more until a lane reset. A throwaway bench of
+``mixed_clock_fifo`` (write clock stopped 50 ns before a 20 ns read reset and
+back 200 ns after it) showed it::
+
+   before: writes 58 reads 54 ready 1/1
+   after: writes 72 reads 58 write_ready 1 read_ready 0 full 1
+
+20 us after the restart. The mutant's copy kept running (2,653 reads). No run
+checks this, since the top-level bench cannot stop a lane clock, and a check
+would fail on the RTL.
