@@ -318,7 +318,7 @@ segment 0 reaches the parser at place 3 and its VB-ID at place 0, and the
 mutant never acted. A copy of the parser with the change at all four places
 failed the old bench at once, which is why the hand copy has to follow the
 netlist. The next frame's three blanking BSs are now sent 1, 2 and 3 symbols
-late, which the parser allows, so that lane 0's VB-IDs take every place in the
+late, well inside the two lane clocks of an on-time BS, so that lane 0's VB-IDs take every place in the
 word while lane 1 is out of step. The panel gives up the source in that
 stretch, so a line delivered then never reaches the scanout, and the run now
 reads segment 0's ``COUNTS`` after the release and again at the next SR, and
@@ -327,10 +327,11 @@ its lines are whole, so only segment 0 is read.
 
 **24, the parser's line_blank is never reset.** The flag survives a lane
 reset only if the reset comes after a blanking VB-ID, and before this change
-every lane reset of the sign-off runs began in an active line. It then gives a
+every lane reset of the sign-off runs came before the parser had taken the
+blanking VB-ID of its line. It then gives a
 valid line count at the first BS after the release. Without an SR on both
 lanes the data is not descrambled, but with lane 0 in step its VB-IDs are
-right and lines open with lane 1 unscrambled. The reset between the SRs now
+right and lines open with lane 1's pixels still scrambled. The reset between the SRs now
 starts in the middle of the last blanking line of the frame before, so it
 spans that frame's active lines, and the same ``COUNTS`` check fails.
 
