@@ -170,3 +170,44 @@ first placement, so the incremental one filled the rows again.
 Not tried: more routing layers (the limits cap signal routing at Metal5), a
 different arrangement of the RAM clusters (the plan fixes them), and
 partitions that route their own east-going buses.
+
+The outline after the mends of release 1.1
+------------------------------------------
+
+The mends after release 1.1 add 160 registers to the partition, 126 of them
+for the elastic buffer's two-clock hold (record *Resets of the other side at
+the segment's crossings*). Its synthesized cell area with scan flops is
+492,898 um2, about 2.3% more than before, and at the 68% target the
+partition grows from 443.52 to 453.60 um of width. The top then grows from
+3,799.68 to 3,840.48 um, 6,474,588 um2 of die, 1.1% more than release 1.1 and
+3.7% over the goal. Three outlines that would keep the top at or under the
+area of release 1.1 were each built through the flow with the RTL of
+439c344, in a separate build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Top die (um), area (um2)
+     - Outcome
+   * - partition 1,620 um tall with a 2.4 um core margin (455.04 um wide)
+     - 3,846.24 x 1,655.64, 6,367,989
+     - global route failed (GRT-0116): 9% of the die above capacity, up to
+       185% among the RAM clusters, and 2,885 nets across a band over the
+       RAM stacks that holds 2,274 tracks. The die is then as tall as the
+       stacks, which leaves no rows above them.
+   * - partition core margin 2.4 um (446.88 um wide), vertical channel 40 um
+     - 3,793.92 x 1,685.88, 6,396,094
+     - global route passed; the detailed route ended with 57 violations,
+       Metal5 shorts and spacing over partitions 2 and 3 and the narrower
+       channel, and extraction refused the layout (RCX-0577)
+   * - partition core margin 2.4 um, top margin 7.2 um
+     - 3,808.80 x 1,678.32, 6,392,385
+     - routed with no violation, but the top's final timing missed: setup
+       -0.124 ns from ``entry_end[0]`` to the aligner's ``flag_ended[0]``,
+       and hold -0.148 ns at the fast corner on ten top registers fed by
+       partition 3, after the ECO's fourth round was undone
+
+The released layout keeps the floorplan settings of release 1.1, and its
+die area is listed as open. Fitting a smaller outline would need the top's
+timing closed on the third one, which this round did not attempt.
