@@ -144,6 +144,21 @@ module segment_status (
 
   assign core_clear_n = core_rst_n & (core_handshake_rst_n | !test_mode);
 
+  // Lane resets as seen in core. The core end takes no capture while a lane
+  // side is in reset, so it never trusts a lane end that has had no clock
+  // since its reset began.
+  logic lanes_seen_running;
+  logic lanes_running;
+
+  synchronizer u_lanes_running_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (core_handshake_rst_n),
+    .q    (lanes_seen_running)
+  );
+
+  assign lanes_running = test_mode ? core_handshake_rst_n : lanes_seen_running;
+
   // Error counts of each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        lane_clear_n;
@@ -262,7 +277,7 @@ module segment_status (
 
     always_ff @(posedge core_clk or negedge core_clear_n) begin
       if (!core_clear_n) acknowledge <= 1'b0;
-      else acknowledge <= request_synced;
+      else acknowledge <= request_synced && lanes_running;
     end
 
     synchronizer u_acknowledge_sync (
@@ -272,7 +287,7 @@ module segment_status (
       .q    (acknowledge_synced)
     );
 
-    assign capture[lane] = request_synced && !acknowledge;
+    assign capture[lane] = request_synced && !acknowledge && lanes_running;
 
     // Saturating counters, where errors that arrive with a clear still count
     always_ff @(posedge core_clk or negedge core_rst_n) begin
