@@ -206,3 +206,35 @@ reset, so the snapshot stays put only while the clocks stay that close. The
 rate recovery loads its bank again only after a new attribute set, which
 needs the parser to lock again. The FIFO on its own now hands out
 entries that were never written in those edges, which its one reader drops.
+
+A lane end with no clock since its reset
+----------------------------------------
+
+The first release run of this round (clone of 1fe5e9c) failed the top's
+gate simulations from random starts in the four runs that keep link B
+quiet, with its lane clocks stopped and ``rxb_rst_n`` low (``lock_delay``,
+``line_rate``, ``reset_core_cfg``, ``axi_races``; the partition's own gate
+simulations and every run from the all-ones start passed)::
+
+   ERROR at 897.118 ns: IRQ_STATUS after reset, with only sts_locked moving: 0x00c reads 00000008, expected 00000000 under mask ffffffff
+
+The RTL from random starts shows it too, in the sign-off command's
+Verilator build of the bench with ``+verilator+rand+reset+2``: at 134.6 ns
+the status of segments 0 and 3 captured a snapshot with random counts
+(``capture`` high, code count a4 and 3b), which set ERROR. Since the mend
+above, the core end of an error-count handshake is cleared by the core reset
+alone. The published ``request`` of a lane end whose clock has not run since
+its reset began stays as the simulation started it, since its reset comes
+from a reset synchronizer's flop that may start low and then never falls, so
+the core took it. In silicon that reset holds the request low. In release 1.1
+the lane resets also held the core end in reset, which hid the case.
+
+The core end now takes no capture, and does not acknowledge, while a lane
+side of the segment is in reset as it sees it through a synchronizer
+(``lanes_running``, from the core-side reset synchronizer of the core and
+both lane resets), so the edges of its registers stay its own. All twelve
+bench runs then pass in that Verilator build from three random starts each
+(36 runs), as well as ``make unit``, ``make bench-sim``, ``make fix-runs``,
+``make review-runs`` and ``make xcheck``. No unit bench models a lane end
+that has had no clock since its reset, so the sign-off command's gate
+simulations are the check that failed before and passes after.

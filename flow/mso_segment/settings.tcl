@@ -31,7 +31,7 @@ set pdn(strap_pitch) 50.4
 set pdn(strap_offset) 12.0
 
 # Placement
-set place(density) 0.74
+set place(density) 0.78
 set place(signal_layers) Metal2-Metal4
 set place(clock_layers) Metal2-Metal4
 set place(setup_margin) 0.0
