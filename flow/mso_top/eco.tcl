@@ -42,9 +42,10 @@ detailed_route -top_routing_layer [lindex [split $place(signal_layers) -] end]
 # Hold from the partitions' outputs
 # The flow times shift mode with the partition's functional views, whose
 # arcs from core_clk are later than the shift views' arcs from scan_clk, so
-# sign-off found shift-mode hold misses of up to 41 ps on paths that the flow
-# had repaired to its margin. The partitions' cells are taken earlier in
-# hold for the repair.
+# sign-off found shift-mode hold misses of up to 41 ps, and 83 ps on 23 status
+# outputs of the partition of release 1.2, on paths that the flow had repaired
+# to its margin. The partitions' cells are taken 40% earlier in hold for the
+# repair.
 set_timing_derate -early -cell_delay $eco(partition_early_derate) [get_cells u_seg*]
 layout_routed_repair $::platform/IHP_rcx_patterns.rules $eco(setup_margin) $eco(hold_margin) $eco(slew_margin)
 puts "eco: [detailed_route_num_drvs] route violations after repair"

@@ -92,6 +92,6 @@ set route(hold_margin) 0.1
 set eco(setup_margin) 0.42
 set eco(slew_margin) 15
 set eco(hold_margin) 0.1
-set eco(partition_early_derate) 0.8
+set eco(partition_early_derate) 0.6
 set eco(clock_slew) 0.15
 set eco(clock_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
