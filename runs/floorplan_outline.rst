@@ -209,5 +209,7 @@ area of release 1.1 were each built through the flow with the RTL of
        partition 3, after the ECO's fourth round was undone
 
 The released layout keeps the floorplan settings of release 1.1, and its
-die area is listed as open. Fitting a smaller outline would need the top's
+die area is listed as open. With the status mend that followed (c129a84) the
+partition is 454.08 um wide and the top 3,841.92 x 1,685.88 um, 6,477,016
+um2 (release run of c55077f). Fitting a smaller outline would need the top's
 timing closed on the third one, which this round did not attempt.

@@ -544,6 +544,86 @@ markers, and area the die. A dash is a figure that the run does not give.
      - 0
      - 0
      - 3.800 x 1.686
+   * - reset_edges
+     - fce1bd4
+     - top
+     - AXI front end unit bench: edge monitors and short resets of both sides fail on f12b3a6, pass after the mend
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - aligner_reenable
+     - 6628d4c
+     - top
+     - bench runs fix_reenable_lead and fix_reenable_sweep and the aligner unit bench: fail on f12b3a6, pass after the mend
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - segment_reset_edges
+     - 112cf82
+     - partition
+     - unit benches of the FIFO, elastic buffer, rate recovery and status: fail on f12b3a6, pass after the mend; 6 entries keep full rate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - floorplan 1,620 um partition
+     - 439c344
+     - top
+     - global route: fails (9% of the die over capacity among the RAM clusters)
+     - -
+     - -
+     - -
+     - fail
+     - -
+     - 3.846 x 1.656
+   * - floorplan vertical channel 40 um
+     - 439c344
+     - top
+     - detailed route: 57 violations left
+     - -
+     - -
+     - -
+     - 0
+     - 57
+     - 3.794 x 1.686
+   * - floorplan margins 2.4 and 7.2 um
+     - 439c344
+     - top
+     - final: routed, timing missed
+     - -0.124
+     - -0.124
+     - -0.148
+     - 0
+     - 0
+     - 3.809 x 1.678
+   * - release 1fe5e9c
+     - 1fe5e9c
+     - both
+     - whole sign-off: partition PASS; top gate simulations from random starts failed (IRQ_STATUS.SEGMENT_ERROR after reset), run stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 3.840 x 1.686
+   * - release c129a84
+     - c129a84
+     - partition
+     - build: floorplan check failed, 71.4% at placement against 68% within 3 points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.454 x 1.650
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -579,4 +659,7 @@ stale line 0 in acquisition, and a segment enabled again* gives the
 aligner's two fixes and their unit bench runs, *Parser and deskew fixes
 after release 1.0* and *Reset races of the configuration path and the reset
 value of sts_freerun* the other mends, and *Bench runs of four faults of
-release 1.0* the bench runs written for them.
+release 1.0* the bench runs written for them. *Resets of the other side at the AXI handshake's clock edges* and
+*Resets of the other side at the segment's crossings* give the reset mends
+after release 1.1, and the aligner record's section *A segment enabled again
+behind leading segments* the aligner's.
