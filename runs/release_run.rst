@@ -600,3 +600,84 @@ decks, the shift and typical views against flat timing, and a reset in
 mid-run in the four-state check. The lock was not compared in this
 checkout, which has no lock beside it; CI and the working checkout compare
 it.
+
+Release 1.2
+-----------
+
+Release 1.2 carries the RTL, constraints and flow of commit b766ef4, with
+the mends of the three faults left in release 1.1, the reset mend at the
+segment's crossings, and a new layout of both levels. As for release 1.1,
+the release run cloned b766ef4 into an empty folder, built both levels and
+the hand-off views with ``make all handoff check-floorplan`` (828 s, 8
+threads, empty HOME), and then ran ``make signoff SIGNOFF_FLAGS=--record`` in
+the same checkout; its ``runs/signoff.csv`` was committed as it came out.
+CI (``.ci/run`` on a fresh clone) ran beside the first part of that run.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF OPEN mso_top (not signed off): 27 passed; open: mutants, goals; not applicable: lock, frozen, rebuilt, faults, record
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   fail die_area_um2: 6.477e+06 (at most 6.245e+06)
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist passed
+   signoff: xcheck-netlist-unknown-lanes failed, open in signoff/pending
+   signoff: xcheck-netlist-cases passed
+   flat_timing: FAIL 2 negative slacks that the known misses do not name: flat:shift:fast:hold, flat:capture:fast:hold
+   signoff: flat-reports failed
+   signoff: review-runs passed
+   signoff: fix-runs passed
+   antenna-strict: mso_segment: 31 rules read, 0 findings
+   antenna-strict: mso_top: 31 rules read, 0 findings
+   signoff: antenna-strict passed
+   make: *** [Makefile:308: signoff] Error 1
+
+The flat hold miss, -0.052 ns on one path from ``scan_in[18]`` to the head of
+its chain in the top, was listed in ``signoff/pending`` after the run, so
+``make signoff`` ended with exit status 2 after 3,663 s here and would report the two rows as
+open now. The run before it, on c55077f, stopped at the top's shift-mode hold
+(-0.083 ns on 23 paths from partition 3's status outputs), which the top's
+ECO now covers by taking the partitions 40% earlier in hold; the one before,
+on 1fe5e9c, stopped at the top's gate simulations from random starts
+(record *Resets of the other side at the segment's crossings*, section *A
+lane end with no clock since its reset*), and one build on c129a84 stopped
+at the partition's utilization at placement (71.4%), which the placement
+density of 0.78 brought to 70.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, hold slack (ns)
+     - +1.536, +0.058
+     - +0.564, +0.065
+   * - Coverage, lines and branches
+     - 99.1%, 97.8%
+     - 99.3%, 98.0%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 22 of 30, 15 of 20
+   * - Bench, summed wall time
+     - 41.9 s
+     - 38.2 s
+   * - Power, IR drop
+     - 35.14 mW, 0.102%
+     - 189.3 mW, 0.165%
+   * - Die (um)
+     - 454.08 x 1650.00
+     - 3841.92 x 1685.88
+   * - Cells, logic and placed
+     - 16,327 and 23,016
+     - 12,662 and 24,304
+
+Flat reports on the sign-off's extraction: setup +0.582 ns over the
+functional and shift modes at both corners, hold +0.071 ns in the functional
+mode and -0.052 ns in shift and capture at the fast corner (listed);
+capture mode ``scan_en`` setup +5.849 ns at the slow corner; core insertion
+2.601 ns with 0.578 ns of skew; config and core registers within 0.286 ns;
+lane insertion 1.914 ns with 0.138 ns of skew; Gray buses within 0.516 ns of
+spread and 0.768 ns of delay.
