@@ -13,76 +13,97 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of the release run of release 1.1.
+the layout of the release run of release 1.2.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the last commit on main, with the RTL and flow of commit
-f12b3a6. It mends nine faults of release 1.0 in the line aligner, the stream
-parser, the deskew, the AXI front end and the reset value of `sts_freerun`,
-each with a run that fails on the RTL of release 1.0. The block was laid out
+Release 1.2 is the last commit on main, with the RTL and flow of commit
+b766ef4. It mends the three faults left in release 1.1 (a segment enabled
+again in mid-frame made a leading segment overflow, and a reset of one side
+of the AXI handshake could still change the other side's registers between
+clock edges, in both directions), and the same reset fault wherever it
+occurred in the segment: its elastic buffer, the overflow toggle, the rate
+recovery and the error-count handshakes. Each mend has a test that fails on
+the RTL of release 1.1 (f12b3a6) and passes now. The block was laid out
 anew from the mended RTL; no ECO or metal change was made, so none is kept.
 
-Its figures come from the release run: a clean clone of f12b3a6 with an
+Its figures come from the release run: a clean clone of b766ef4 with an
 empty HOME built both levels and the hand-off views (`make all handoff
-check-floorplan`, 1,110 s on 8 threads), and then, in the same checkout,
+check-floorplan`, 828 s on 8 threads), and then, in the same checkout,
 `make signoff SIGNOFF_FLAGS=--record` ran the sign-off of both levels, which
 wrote their figures to `runs/signoff.csv`, and the project's own checks
-(record *Release run from a clean checkout*, section *Release 1.1*). It ended with:
+(record *Release run from a clean checkout*, section *Release 1.2*). It ended
+with:
 
 * `mso_segment`: **SIGNOFF PASS**.
 * `mso_top`: **SIGNOFF OPEN**, not signed off. Every check passed but the
   die-area goal and the mutant draw, both listed in `signoff/pending` with
   their cause.
 * own checks: equivalence, scan shift, the four-state reset check (RTL and
-  netlists), the netlist check's bad cases, flat reports, review runs, the
-  runs of the faults of release 1.0 (`make fix-runs`) and the stricter
-  antenna check passed; the four-state run with unknown lanes failed and is
-  listed.
+  netlists), the netlist check's bad cases, review runs, the runs of the
+  faults of releases 1.0 and 1.1 (`make fix-runs`) and the stricter antenna
+  check passed; the four-state run with unknown lanes failed and is listed;
+  the flat timing failed on one hold path in shift and capture mode, -0.052
+  ns, which was listed after the run (see Open below).
 
-The release run ended with exit status 0 after 5,170 s in all. CI (`.ci/run`
-on a fresh clone with an empty HOME) passed on 7425077 in 1,850 s, sharing
-the machine with the release run for its first minutes. That commit adds to
-f12b3a6 only a fix to the layout check's bad case `empty`, whose database
-edit the held scan enable nets refused; later commits change only
-documents, records and `signoff/pending`.
+The release run ended with exit status 2 after 828 s and 3,663 s, from
+the flat timing check, whose miss was not yet listed. CI (`.ci/run` on a fresh clone with an empty
+HOME) passed on 8f754c5 in 1,721 s, on the flow's own extraction, where the
+same flat path reads -0.076 ns as a listed miss; it shared the machine with
+the release run for its first minutes. 8f754c5 adds to b766ef4 only
+`signoff/pending`, `runs/signoff.csv` and records, and later commits change
+only documents, records, the picture and `signoff/pending`.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | OPEN (die area, mutants) | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 43.0 s | pass in 37.9 s | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 41.9 s (1.1: 43.0 s) | pass in 38.2 s (1.1: 37.9 s) | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
-| Runs of the faults of release 1.0 | all pass | pass | | `make fix-runs` |
+| Runs of the faults of releases 1.0 and 1.1 | all pass | pass | | `make fix-runs` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.519 ns | +0.546 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.061 ns | +0.071 ns | sign-off `slack` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.536 ns | +0.564 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.058 ns (1.1: +0.061) | +0.065 ns (1.1: +0.071) | sign-off `slack` |
 | Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` |
-| Line and branch coverage | at least 90% | 99.1%, 97.6% | 99.2%, 97.7% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 26 of 30, 17 of 20 | 24 of 30 (listed), 16 of 20 | sign-off `mutants` |
-| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.406 ns, 0.528 ns across both levels | | `make clock-report` |
-| Config and core registers together | spread 0.8 ns | 0.214 ns | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 2.094 ns, 0.148 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.485 ns, 1.147 ns | | `make gray-report` |
-| Flat setup and hold, func and shift, both corners | at least 0 | +0.546 ns, +0.067 ns | | `make flat-timing` |
-| Flat capture, `scan_en` at the slow corner | at least 0 | +5.612 ns | | `make flat-timing` |
+| Line and branch coverage | at least 90% | 99.1%, 97.8% | 99.3%, 98.0% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 17 of 20 | 22 of 30 (listed; 1.1: 24), 15 of 20 (1.1: 16) | sign-off `mutants` |
+| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.601 ns, 0.578 ns across both levels (1.1: 2.406, 0.528) | | `make clock-report` |
+| Config and core registers together | spread 0.8 ns | 0.286 ns (1.1: 0.214) | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 1.914 ns, 0.138 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.516 ns (1.1: 0.485), 0.768 ns | | `make gray-report` |
+| Flat setup and hold, func and shift, both corners | at least 0 | +0.582 ns, -0.052 ns (listed; 1.1: +0.067) | | `make flat-timing` |
+| Flat capture, `scan_en` at the slow corner | at least 0 | +5.849 ns (1.1: +5.612) | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset, lanes carrying the stream | none unknown | pass | pass | `make xcheck`, `xcheck-netlist` |
-| Static IR drop | 1.0%, 2.0% | 0.095% | 0.201% | sign-off `ir` |
-| Power on the workload, typical corner | | 33.36 mW | 182.1 mW with the partitions | sign-off `power` |
-| Die outline (um) | about 2:1 | 443.52 x 1650.00 | 3799.68 x 1685.88 | final DEF |
-| Die area | 753,000 and 6,245,000 um2 | 731,808 um2 | 6,405,805 um2 (listed) | sign-off `goals` |
-| Utilization at placement | 68%, 62% | 71% | 47% (listed) | `check_floorplan` |
-| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 16,150 | 12,596 | sign-off `size` |
-| Cells placed, fillers and diodes aside | | 22,234 | 23,602 | `make counts-placed` |
+| Static IR drop | 1.0%, 2.0% | 0.102% (1.1: 0.095%) | 0.165% | sign-off `ir` |
+| Power on the workload, typical corner | | 35.14 mW (1.1: 33.36) | 189.3 mW with the partitions (1.1: 182.1) | sign-off `power` |
+| Die outline (um) | about 2:1 | 454.08 x 1650.00 | 3841.92 x 1685.88 | final DEF |
+| Die area | 753,000 and 6,245,000 um2 | 749,232 um2 | 6,477,016 um2 (listed; 1.1: 6,405,805) | sign-off `goals` |
+| Utilization at placement | 68%, 62% | 70.9% | 47.4% (listed) | `check_floorplan` |
+| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 16,327 | 12,662 | sign-off `size` |
+| Cells placed, as sign-off counts them | | 23,016 | 24,304 | sign-off `placed_cells` figure |
 | Antenna ratios of the merged GDS, stricter deck | no finding | none | none | `make antenna-strict` |
 | DRC and LVS of the filled GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 
-The block holds 77,196 cells of logic, buffers and ties aside (four
+The block holds 77,970 cells of logic, buffers and ties aside (four
 partitions and the top). The top is timed with the partition's timing views,
 so its slack leaves out paths inside the partitions, which the partition's
-own figures and `make flat-timing` cover. Placed, the block holds 112,538
-standard cells (4 x 22,234 + 23,602) and the 16 SRAMs.
+own figures and `make flat-timing` cover. Placed, the block holds 116,368
+cells as sign-off counts them (4 x 23,016 + 24,304) and the 16 SRAMs.
+
+Figures that came out worse than in release 1.1 are stated here plainly,
+with their cause. The mends add logic to every partition (160 registers, 126
+of them for the elastic buffer's two-clock hold), so the partition's cells,
+area and power grew, and with the partitions the top's die, whose area goal
+was already missed: 6,477,016 um2 against 6,405,805 um2, 1.1% more. Three
+outlines at or under the old area failed the global route, the detailed
+route or the top's final timing (record *Floorplan attempts: the top's
+outline against its die-area goal*, section *The outline after the mends of
+release 1.1*). The top's mutant draw lost two more mutants, in the test-mode reset
+bypasses that the mends added, and the flat analysis finds a hold miss of
+0.052 ns on one scan input path, both listed. The table gives the release
+1.1 value beside each figure that is worse now; the smaller changes in
+slack, clock spread and IR drop come with the new layout.
 
 ## What is closed and what is open
 
@@ -104,15 +125,28 @@ bench (`make unit`):
 | `cfg_rst_n` near a performing core edge could load a mixture | the held request clears only after the register file has dropped the access | AXI front end unit bench | same |
 | `sts_freerun` was low after the core reset | it resets high, as `STATUS.FREERUN_ACTIVE` does | `reset_core_cfg` | same |
 
+After release 1.1, three more faults were mended, with the same reset fault
+wherever else it occurred, each with a test that fails on the RTL of release
+1.1 (f12b3a6) and passes now:
+
+| Fault of release 1.1 | Mend | Tests | Record |
+|---|---|---|---|
+| a segment enabled again in mid-frame held the line start for its next header, so a segment ahead overflowed | a segment enabled again with no header since is ready, and blank, once another enabled segment holds three lines besides the one shown | `fix_reenable_lead`, `fix_reenable_sweep`, aligner unit bench | *Aligner: stale line 0 in acquisition, and a segment enabled again*, section *A segment enabled again behind leading segments* |
+| a core reset at a `cfg_clk` edge could load a read answer with stale data | the front end sees the core reset through a synchronizer (`core_running`), clears its handshake at its own edges, and the answer path has two more stages | AXI front end unit bench (edge monitors, short resets of both sides, a late synchronizer stage) | *Resets of the other side at the AXI handshake's clock edges* |
+| `cfg_rst_n` at a core edge could write part of a register | the register file sees the configuration reset as `cfg_running` and clears its access stages at core edges; a write is performed whole up to the fourth core edge | same | same |
+| the same fault at the segment's crossings: the elastic buffer's FIFO and overflow toggle, the rate recovery and the error-count handshakes | each side clears at once only on its own reset and sees the other side's through a synchronizer; the elastic buffer holds entries two clocks and drops those taken before the FIFO's `read_ready` falls; the status core end takes no capture while a lane side is in reset | unit benches of the FIFO, the elastic buffer, the rate recovery and the segment status; the sign-off gate simulations from random starts | *Resets of the other side at the segment's crossings* |
+
 The interface and the specification state what the mended design does: the
 counting of a missed period, the lost-line margin and the cap of
 `LOCK_DELAY` at 10, the spread figures, the readiness of a segment enabled
-again, acquisition of one frame's line 0, and the resets. The interface also
-now gives the source's obligations (shared frame parity, at most one pair a
-core clock, at least 5 clocks between lines, every line period as long as an
-active one), the reference points of the first frame start, the time-out
-while holding for line 0, the access time of the AXI port, the deskew
-field's sign and the status words across resets.
+again, acquisition of one frame's line 0, when `CTRL.FREERUN` takes effect
+in locked mode, and the resets, with the clock edges at which each side sees
+the other side's reset. The interface also gives the source's obligations
+(shared frame parity, at most one pair a core clock, at least 5 clocks
+between lines, every line period as long as an active one), the reference
+points of the first frame start, the time-out while holding for line 0, the
+access time of the AXI port, the deskew field's sign and the status words
+across resets.
 
 Closed:
 
@@ -120,17 +154,21 @@ Closed:
 * the full RTL, the reference model and the testbench, which also runs in
   full in the project's simulator (`make bench-sim`); the crossing run
   carries 0.5% triangular down-spread at 30 to 33 kHz on every lane clock
-* the nine faults above, and the two spread misses that release 1.0 listed
-  (a lost BS costing the next line, and overflows at `LOCK_DELAY` 12)
-* the capture-mode setup of `scan_en`: its trees are now held from repair
-  once built, with stronger leaves at the top, and it meets setup by
-  5.61 ns at the slow corner (record *Scan enable tree held through
-  repair*); the config tree is balanced on insertions read with
+* the twelve faults above and the reset fault at the segment's crossings,
+  and the two spread misses that release 1.0 listed (a lost BS costing the
+  next line, and overflows at `LOCK_DELAY` 12)
+* the partition's mutant draw, which the new logic moved to 24 of 30: two
+  lane-reset checks in `reset_lanes` bring it back to 26 of 30 (record
+  *Surviving mutants and their tests*, section *The draw after the segment's
+  reset crossings*)
+* the capture-mode setup of `scan_en`: its trees are held from repair once
+  built, with stronger leaves at the top (record *Scan enable tree held
+  through repair*); the config tree is balanced on insertions read with
   `test_mode` low
 * the lane rows under the partitions are a fence around the lane port
-  buffers, which kept the mended RTL's top routable (record *Release run
-  from a clean checkout*, section *Release 1.1*)
-* the top's recorded figures, renewed by the release run
+  buffers, which keeps the top routable (record *Release run from a clean
+  checkout*, section *Release 1.1*)
+* the recorded figures of both levels, renewed by the release run
 * the four-state reset check on both final netlists with the segment
   sources' stream on the lanes (`make xcheck-netlist`)
 * the constraints of both levels in both modes, stand-alone hand-off
@@ -142,46 +180,55 @@ Closed:
 
 Open:
 
-* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.1 is
+* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.2 is
   not signed off at the top.
-* **Top mutants**, 24 of 30 caught against the bar of 85% (row
-  `mso_top:mutants:all`). Four survivors act on the parser's new end-mark
-  logic in one partition instance each, where the sign-off bench loses
-  lines only with the segments in step; the fix runs test that timing with
-  segment 0 lagging, but stay out of the sign-off bench to keep it short
-  (record *Surviving mutants and their tests*, section *The draw on the
-  mended RTL*).
-* **Die area of the top**, 6,405,805 um2 against the goal of 6,245,000 um2,
-  2.6% over (row `mso_top:goals:die_area_um2`). The partitions grew to
-  443.52 um with the mended parser. Nine floorplan attempts on the layout of
-  release 1.0 reached the goal's area at placement, but none passed the
-  global route (record *Floorplan attempts: the top's outline against its
-  die-area goal*).
-* **Top utilization**, 47% at placement against 62% (row
+* **Top mutants**, 22 of 30 caught against the bar of 85% (row
+  `mso_top:mutants:all`). Survivors 12 and 28 are new and sit in
+  the test-mode bypasses of the mended crossings, which no sign-off run
+  exercises with lane resets in test mode. Four survivors act on the
+  parser's end-mark logic in one partition instance each, where the sign-off
+  bench loses lines only with the segments in step; the fix runs test that
+  timing with segment 0 lagging, but stay out of the sign-off bench to keep
+  it short (record *Surviving mutants and their tests*).
+* **Flat hold in shift and capture**, -0.052 ns at the fast corner on one
+  path, from `scan_in[18]` to the head of its chain in the top (rows
+  `flat:shift:fast:hold` and `flat:capture:fast:hold`). The sign-off
+  command's top timing, with the partitions' views, passed hold at
+  +0.065 ns. An ECO that delays the port was not run in this round.
+* **Die area of the top**, 6,477,016 um2 against the goal of 6,245,000 um2,
+  3.7% over and 1.1% more than release 1.1 (row
+  `mso_top:goals:die_area_um2`), for the cause above.
+* **Top utilization**, 47.4% at placement against 62% (row
   `floorplan/mso_top/utilization`).
 * **Four-state check with unknown lanes.** `make
   xcheck-netlist-unknown-lanes` fails because lock follows the lane data, as
   the specification says it must (row `xcheck-netlist-unknown-lanes`). The
   check covers the power-up reset alone.
-* **Bench time.** The partition's sign-off bench took 43.0 s in the release
-  run against the target of 40 s, after the errors run gained its line-time
-  check and two more damaged lines; the top's took 37.9 s.
+* **Bench time.** The partition's sign-off bench took 41.9 s in the release
+  run against the target of 40 s (43.0 s in release 1.1), and the top's
+  38.2 s (37.9 s).
 * **Weaknesses found and not mended.** The parser marks a lost line's end
   by the timing of the last whole line, so a source that moves its BE later
   within a line could have a line marked ended before its header. With the
   cap of `LOCK_DELAY` at 10, the worst spread draw tried leaves 1 clock in
-  hand. A segment enabled again in mid-frame delays the start of the line
-  under way until its next header, up to a source line (interface, *Locked
-  timing*), and in 3 of 400 random enable changes at 560 to 760 clocks of
-  skew a leading segment overflowed (as on release 1.0). A BS more than
-  4 lane clocks late was not tested. In the AXI front end, a reset edge that
-  meets a clock edge can still leave `answer_due` metastable, and
-  `answer_sync` and `answer_copy` share one clear net. Twice, with the unit
-  benches and the fix runs started together in one build folder,
-  `fix_last_blank_bs_lost` failed as on the old parser; it passed in 17
-  runs alone or side by side and in every make target, and the cause was not
-  found. The partition's mutant survivors are 8, 22, 23 and 25, and 94, 99
-  and 103 in the control draw.
+  hand. A segment enabled again is ready without its header once a segment
+  ahead holds three lines besides the one shown; at exactly two lines of
+  skew that segment's owed header and the leading header can come in the
+  same clocks, and that line may then be blank on its port, which no run
+  tests. A BS more than 4 lane clocks late was not tested. If a lane clock
+  stops without its lane reset across a short core reset, the elastic
+  buffer's write side never sees the core side stop and the segment delivers
+  nothing until a lane reset; the interface asserts the lane reset while the
+  PHY is unlocked, which avoids it, and no run can stop a lane clock (record
+  *Surviving mutants and their tests*, section *The draw after the segment's
+  reset crossings*). The reset mends rest on zero-delay benches that show
+  the order of events, with a synchronizer stage forced to resolve a clock
+  late, not on a model of a metastable flop, and on the FIFO's two clocks
+  being within a factor of two. Twice, with the unit benches and the fix
+  runs started together in one build folder, `fix_last_blank_bs_lost`
+  failed as on the old parser; it passed in every run alone and in every
+  make target, and the cause was not found. The partition's mutant
+  survivors are 3, 8, 17 and 25, and 94, 99 and 102 in the control draw.
 * **Layout flow limits.** The top's flow times its shift mode with the
   partition's functional views; its ECO takes the partitions 20% earlier
   for hold to cover that, and repairs on the nominal extraction with a
