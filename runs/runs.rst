@@ -624,6 +624,26 @@ markers, and area the die. A dash is a figure that the run does not give.
      - -
      - -
      - 0.454 x 1.650
+   * - release c55077f
+     - c55077f
+     - both
+     - whole sign-off: partition PASS; top shift-mode hold -0.083 ns on 23 paths from partition 3, run stopped
+     - -
+     - -
+     - -0.083 (top)
+     - 0
+     - 0
+     - 3.842 x 1.686
+   * - release b766ef4
+     - b766ef4
+     - both
+     - whole sign-off: partition PASS, top OPEN (die-area goal, mutants); flat hold -0.052 ns listed
+     - +0.564 (top), +1.536 (partition)
+     - 0
+     - +0.065 (top), +0.058 (partition)
+     - 0
+     - 0
+     - 3.842 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
