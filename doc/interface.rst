@@ -343,12 +343,13 @@ next frame, so the vertical blanking is the source's.
 
 A segment enabled again in mid-frame is ready for the awaited line at its
 first header after the enable, when that header belongs to a later line. It
-is also ready, without a header, once another enabled segment holds three
-lines besides the one being shown, because the awaited line's header would
-then be more than two lines late. A line whose header came before the
-enable is therefore blank on that port. Its start waits for the segment's
-next header only until then, so no segment within two lines of the slowest
-overflows.
+is also ready, without a header, once another enabled segment has held three
+lines besides the one being shown for 8 clocks. The awaited line's header is
+then more than two lines late, by more than the lane deskew and the clock
+crossings can delay it at two lines of skew. A line whose header came before
+the enable is therefore blank on that port, and a line whose header comes
+after it is shown. Its start waits for the segment's next header only until
+then, so no segment within two lines of the slowest overflows.
 
 If no line starts within ``LINE_TIMEOUT`` clocks (default 4,000) of the
 previous start, the panel gives up the source. A start exactly
@@ -621,6 +622,12 @@ Segment status words
    * - 12 to 15
      -
      - read 0
+
+``MVID``, ``NVID``, ``RATE``, ``MSA_TOTAL`` and ``MSA_ACTIVE`` take an
+attribute set 22 lane clocks after the segment has received it, since the
+set passes the rate divider and a handshake into the core clock. That is up
+to 24 core clocks after ``sts_locked`` and ``STATE.MSA_VALID`` rise, so just
+after the lock they can still read the previous set (0 after a reset).
 
 The error counters, ERROR and ELASTIC_OVERFLOW clear on ``CTRL.ERROR_CLEAR``.
 The segment CRC-16 uses polynomial 0x8005 (x^16 + x^15 + x^2 + 1), not

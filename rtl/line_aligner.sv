@@ -68,6 +68,7 @@ module line_aligner (
   localparam logic [LB-1:0] LEAST_PERIOD = LB'(490);
   localparam logic [4:0] LONGEST_DELAY = 5'd10;
   localparam logic [LB-1:0] PERIOD_LINE = LB'(8);
+  localparam logic [3:0] OVERTAKE_MARGIN = 4'd8;
 
   typedef enum logic [1:0] {
     LOCKED,
@@ -104,6 +105,7 @@ module line_aligner (
   logic [3:0]               quiet;
   logic [3:0]               header_seen;
   logic [3:0]               ahead;
+  logic [3:0]               overtake_wait;
   logic [3:0]               flag_overtaken;
 
   // Line 0 that can no longer be acquired
@@ -264,10 +266,12 @@ module line_aligner (
   end
 
   // A segment enabled again with no header since is overtaken once another
-  // enabled segment holds three lines besides the one it is reading, since
-  // that one has then claimed the header of the line two after the awaited
-  // one. The awaited line's header, if still to come in this segment, is
-  // more than two lines late, and waiting for it would overflow the other.
+  // enabled segment has held three lines besides the one it is reading for
+  // OVERTAKE_MARGIN clocks. That one claimed the header of the line two
+  // after the awaited one when it got there, and at exactly two lines of
+  // skew the awaited header can still follow by the lane deskew and the
+  // crossings, up to about 6 clocks. Any later, it is more than two lines
+  // late, and waiting for it would overflow the other segment.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       ahead[s] = segment_enable[s] & (count[s] >= 3'd3 + {2'b0, reading[s]});
@@ -275,8 +279,14 @@ module line_aligner (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) flag_overtaken <= '0;
-    else flag_overtaken <= segment_enable & ~header_seen & {4{|ahead}};
+    if (!rst_n) begin
+      overtake_wait <= '0;
+      flag_overtaken <= '0;
+    end else begin
+      if (!(|ahead)) overtake_wait <= '0;
+      else if (overtake_wait != OVERTAKE_MARGIN) overtake_wait <= overtake_wait + 1'b1;
+      flag_overtaken <= segment_enable & ~header_seen & {4{(|ahead) & (overtake_wait == OVERTAKE_MARGIN)}};
+    end
   end
 
   // Candidate: the first held line that is not being read. A line cut off
