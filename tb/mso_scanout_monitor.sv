@@ -302,6 +302,7 @@ module mso_scanout_monitor (
     shown.source_line = -1;
     shown.frame_offset = 0;
     shown.start_cycle = line_start_cycle;
+    shown.start_ns = line_start_time;
     if (blank) begin
       shown.outcome = SHOWN_BLANK;
     end else if (!source_shown) begin

@@ -488,14 +488,14 @@ module mso_segment_source #(
     return word;
   endfunction
 
-  // Start inside the stream at the first lane 0 edge
-  function automatic void start_stream();
+  // Start inside the stream at a lane 0 edge
+  function automatic void start_stream(longint first_edge_count);
     longint first;
     longint start;
     int skew;
     skew = lane1_skew[SEGMENT];
-    first = longint'((lane0_phase_ns[SEGMENT] + 0.5 * lane_period_ns[SEGMENT] - (source_origin_ns - segment_lead_ns[SEGMENT]))
-                     / symbol_period_ns(SEGMENT));
+    first = longint'((lane0_phase_ns[SEGMENT] + (real'(first_edge_count) + 0.5) * lane_period_ns[SEGMENT]
+                      - (source_origin_ns - segment_lead_ns[SEGMENT])) / symbol_period_ns(SEGMENT));
     start = first - ((skew > 0) ? skew : 0);
     scrambler = 16'hFFFF;
     disparity[0] = 0;
@@ -537,19 +537,20 @@ module mso_segment_source #(
   // The lane's data changes on the falling edge, half a period from the
   // capture, in the same process as the clock, so that it takes no time step
   // or wake-up of its own.
-  task automatic run_lane(int lane);
+  task automatic run_lane(int lane, longint first_edge_count);
     real first_edge;
     real period;
     real amplitude;
     real wander;
     longint edge_count;
+    lanes_running++;
     period = lane_period_ns[SEGMENT];
     first_edge = lane0_phase_ns[SEGMENT] + ((lane == 1) ? lane1_phase_ns[SEGMENT] : 0.0);
     amplitude = (lane == 1) ? lane1_wander_ns[SEGMENT] : 0.0;
-    edge_count = 0;
-    wander = 0.0;
-    #(edge_time_ns(SEGMENT, first_edge) - $realtime);
-    forever begin
+    edge_count = first_edge_count;
+    wander = amplitude * $sin(2.0 * 3.14159265 * real'(edge_count) / real'(WANDER_CLOCKS));
+    #(edge_time_ns(SEGMENT, first_edge + wander + real'(edge_count) * period) - $realtime);
+    while (sources_configured) begin
       if (lane == 0)
         lane0_clk = 1;
       else
@@ -567,15 +568,13 @@ module mso_segment_source #(
         wander = amplitude * $sin(2.0 * 3.14159265 * real'(edge_count) / real'(WANDER_CLOCKS));
       #(edge_time_ns(SEGMENT, first_edge + wander + real'(edge_count) * period) - $realtime);
     end
+    lanes_running--;
   endtask
 
-  initial begin
-    lane0_clk = 0;
-    lane1_clk = 0;
-    lane0_data = 40'd0;
-    lane1_data = 40'd0;
+  function automatic void clear_stream();
     next_symbol = 0;
     line_global = -1;
+    line_active = 0;
     injections_scanned = 0;
     line_silent = 0;
     line_dense = 0;
@@ -585,15 +584,40 @@ module mso_segment_source #(
     be_position = BE_POSITION;
     group_bits[0] = '0;
     group_bits[1] = '0;
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+  endfunction
+
+  // A run may stop the sources and start them again with other settings. A
+  // later start takes up the lane clocks at their old phase, from the second
+  // lane 0 edge ahead, so that no edge of lane 1 with its wander lies in the
+  // past. It places the stream by real time, which holds only without spread.
+  initial begin
+    longint first_edge_count;
+    lane0_clk = 0;
+    lane1_clk = 0;
+    lane0_data = 40'd0;
+    lane1_data = 40'd0;
     build_code_table();
-    wait (sources_configured);
-    if (link_quiet[SEGMENT / 2])
-      wait (0);
-    start_stream();
-    fork
-      run_lane(0);
-      run_lane(1);
-    join_none
+    forever begin
+      clear_stream();
+      wait (sources_configured);
+      if (link_quiet[SEGMENT / 2])
+        wait (0);
+      first_edge_count = 0;
+      if ($realtime > lane0_phase_ns[SEGMENT])
+        first_edge_count = longint'($ceil((clock_time_ns(SEGMENT, $realtime) - lane0_phase_ns[SEGMENT])
+                                          / lane_period_ns[SEGMENT])) + 1;
+      if (first_edge_count > 0 && spread_fraction[SEGMENT] != 0.0)
+        fail($sformatf("source segment %0d started again under spread", SEGMENT));
+      start_stream(first_edge_count);
+      fork
+        run_lane(0, first_edge_count);
+        run_lane(1, first_edge_count);
+      join_none
+      wait (!sources_configured);
+      wait (lanes_running == 0);
+    end
   end
 
 endmodule

@@ -286,8 +286,15 @@ module mso_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("error_limit=%d", error_limit));
     limit_us = 1000.0;
+
+    // Five starts of the sources with four draws each, and up to three
+    // errors a draw, so that the log names every draw that fails
+    if (test_name == "fix_reenable_boundary_sweep") begin
+      limit_us = 4000.0;
+      error_limit = 100;
+    end
+    void'($value$plusargs("error_limit=%d", error_limit));
 
     // Test mode from the start, on the 25 MHz scan clock
     test_mode = (test_name == "test_mode");

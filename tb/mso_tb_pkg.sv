@@ -79,6 +79,7 @@ package mso_tb_pkg;
     int source_line;
     int frame_offset;
     longint start_cycle;
+    real start_ns;
   } shown_line_t;
 
   // Source settings, fixed before the sources start
@@ -98,6 +99,8 @@ package mso_tb_pkg;
   int msa_vline = 0;
   int mvid [SEGMENTS];
   bit sources_configured;
+  // Lane processes under way, none once stopped sources have halted
+  int lanes_running;
   bit link_quiet [2];
   bit parity_at_active;
 

@@ -44,6 +44,8 @@ package mso_test_pkg;
       frame_period = 0;
       reset_mark = 0;
       enabled_segments = 4'hF;
+      reenable_draws = 0;
+      reenable_losses = 0;
       for (int s = 0; s < SEGMENTS; s++) begin
         counts_last[s] = 32'd0;
         counts_time[s] = 0.0;
@@ -79,6 +81,8 @@ package mso_test_pkg;
         "fix_spread_lost_bs": run_fix_spread_lost_bs();
         "fix_reenable_lead": run_fix_reenable_lead();
         "fix_reenable_sweep": run_fix_reenable_sweep();
+        "fix_reenable_boundary": run_fix_reenable_boundary();
+        "fix_reenable_boundary_sweep": run_fix_reenable_boundary_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -391,9 +395,13 @@ package mso_test_pkg;
         reg_write(REG_CTRL, {24'd0, enabled_segments, 4'd0});
     endtask
 
+    // The resets are released 100.3 ns into the run, or after a restart at
+    // the same phase of the core clock at least 100 ns on
     task automatic bring_up(int vactive, int fr_frame_lines, int line_timeout, bit check_resets = 1, bit stay_freerun = 0);
       real release_ns;
       release_ns = 100.3;
+      if ($realtime + 100.0 > release_ns)
+        release_ns += core_period_ns * $ceil(($realtime + 100.0 - release_ns) / core_period_ns);
       start_sources(release_ns, fr_frame_lines);
       #(release_ns - $realtime);
       set_core_reset(1);
@@ -405,6 +413,24 @@ package mso_test_pkg;
       if (check_resets)
         check_reset_values();
       program_panel(vactive, fr_frame_lines, line_timeout, stay_freerun);
+    endtask
+
+    // Every reset asserted as at the start of the run, the sources halted and
+    // the logs cleared, so that bring_up can start the sources with new settings
+    task automatic stop_sources();
+      real reset_ns;
+      @(negedge bus.core_clk);
+      reset_ns = $realtime;
+      set_core_reset(0);
+      bus.cfg_rst_n = 0;
+      for (int link = 0; link < 2; link++)
+        set_link_reset(link, 0);
+      sources_configured = 0;
+      wait (lanes_running == 0);
+      clear_logs();
+      core_reset_assert.push_back(reset_ns);
+      for (int link = 0; link < 2; link++)
+        link_reset_assert[link].push_back(reset_ns);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2572,68 +2598,87 @@ package mso_test_pkg;
     endtask
 
     //--------------------------------------------------------------------------
-    // Segment 2 disabled in line 1 of a frame and enabled again in the next
-    // frame, with segments 1 and 3 leading segment 0 by 1.31 and 1.71 lines
-    // and segment 2 by 0.49 line, in lines of 500 clocks. The panel must not
-    // wait for segment 2's next header so long that segment 3 runs out of
-    // RAMs. With trigger_off the CTRL writes leave segment 2 enabled.
+    // A segment disabled in line 1 of a frame and enabled again in the next
+    // frame, in lines of 500 clocks, with the others leading segment 0. The
+    // panel must not wait for the segment's next header so long that a
+    // segment ahead runs out of RAMs, nor give up a line whose header comes
+    // after the enable. With trigger_off the CTRL writes leave the segment
+    // enabled.
 
-    task automatic lead_sources();
+    // Leads in core clocks
+    task automatic lead_sources(int lead1, int lead2, int lead3);
       default_sources(6);
       source_vblank = 2;
       msa_vline = 1;
       line_period_ns = 500.0 * core_period_ns;
-      segment_lead_ns[1] = 655.0 * core_period_ns;
-      segment_lead_ns[2] = 245.0 * core_period_ns;
-      segment_lead_ns[3] = 855.0 * core_period_ns;
+      segment_lead_ns[1] = real'(lead1) * core_period_ns;
+      segment_lead_ns[2] = real'(lead2) * core_period_ns;
+      segment_lead_ns[3] = real'(lead3) * core_period_ns;
+    endtask
+
+    task automatic lock_lead_sources();
       bring_up(6, 8, 4000);
       wait_locked_frames(1);
     endtask
 
-    // Port 2 is blank for the lines whose header reached the top before the
+    // Draws of the enable, and those whose port lost a line sent after it
+    int reenable_draws;
+    int reenable_losses;
+
+    // The port is blank for the lines whose header reached the top before the
     // enable, about 25 clocks after their BS, and shows the rest. A line
     // whose header came within 30 clocks of the enable may be either.
-    task automatic reenable_after_lead(int enable_clocks);
+    task automatic reenable_after_lead(int segment, int enable_clocks, string setting = "");
+      logic [31:0] bit_mask;
       logic [31:0] overflows_before;
       logic [31:0] overflows_after;
       int frame;
       int key;
       int waiting_line;
+      int first_after;
+      int lost;
+      bit slowest;
       real bs_ns;
       real enabled_ns;
       real header_ns;
       int errors_before;
       string delays;
+      string outcomes;
       string cause;
+      bit_mask = 32'h10 << segment;
       errors_before = error_count;
       reg_read(REG_OVERFLOW_COUNT, overflows_before);
-      frame = source_frame_at(2, $realtime);
-      while (line_start_ns(2, frame, 1) + 250.0 * core_period_ns < $realtime + 100.0 * core_period_ns)
+      frame = source_frame_at(segment, $realtime);
+      while (line_start_ns(segment, frame, 1) + 250.0 * core_period_ns < $realtime + 100.0 * core_period_ns)
         frame++;
-      #(line_start_ns(2, frame, 1) + 250.0 * core_period_ns - $realtime);
-      reg_write(REG_CTRL, $test$plusargs("trigger_off") ? ctrl_value : (ctrl_value & ~32'h40));
+      #(line_start_ns(segment, frame, 1) + 250.0 * core_period_ns - $realtime);
+      reg_write(REG_CTRL, $test$plusargs("trigger_off") ? ctrl_value : (ctrl_value & ~bit_mask));
 
       // The write is answered about 19 clocks after it starts
-      bs_ns = line_start_ns(2, frame + 1, 2);
+      bs_ns = line_start_ns(segment, frame + 1, 2);
       #(bs_ns + real'(enable_clocks - 19) * core_period_ns - $realtime);
-      reg_write(REG_CTRL, ctrl_value | 32'h40);
+      reg_write(REG_CTRL, ctrl_value | bit_mask);
       enabled_ns = $realtime;
       waiting_line = (current_line + 1) % source_vactive;
+      first_after = source_vactive;
+      for (int line = 0; line < source_vactive && first_after == source_vactive; line++)
+        if (line_start_ns(segment, frame + 1, line) + 25.0 * core_period_ns > enabled_ns + 30.0 * core_period_ns)
+          first_after = line;
       if (!$test$plusargs("trigger_off"))
         for (int line = 0; line < source_vactive; line++) begin
           key = line_key(frame + 1, line);
-          header_ns = line_start_ns(2, frame + 1, line) + 25.0 * core_period_ns;
+          header_ns = line_start_ns(segment, frame + 1, line) + 25.0 * core_period_ns;
           if (header_ns > enabled_ns + 30.0 * core_period_ns)
             continue;
           if (header_ns > enabled_ns - 30.0 * core_period_ns)
-            either_lines[2][key] = 1;
-          else if (line_log[2].exists(key))
-            line_log[2][key].damaged = 1;
+            either_lines[segment][key] = 1;
+          else if (line_log[segment].exists(key))
+            line_log[segment][key].damaged = 1;
         end
-      cause = $sformatf("after segment 2 was disabled in line 1 and enabled %0.1f clocks after the BS of its line 2, the panel waiting for line %0d",
-                        (enabled_ns - bs_ns) / core_period_ns, waiting_line);
+      cause = $sformatf("after segment %0d was disabled in line 1 and enabled %0.1f clocks after the BS of its line 2, the panel waiting for line %0d%s",
+                        segment, (enabled_ns - bs_ns) / core_period_ns, waiting_line, setting);
 
-      // The next draw can then disable segment 2 in the frame after
+      // The next draw can then disable the segment in the frame after
       for (int waited = 0; !shown_lines[0].exists(line_key(frame + 2, source_vactive - 1)); waited += 10) begin
         if (waited > 4 * vtotal() * 500) begin
           fail($sformatf("source frame %0d never shown to its last line", frame + 2));
@@ -2644,19 +2689,27 @@ package mso_test_pkg;
       for (int s = 0; s < SEGMENTS; s++)
         for (int line = 0; line < source_vactive; line++) begin
           key = line_key(frame + 1, line);
-          if (s == 2 && either_lines[2].exists(key))
+          if (s == segment && either_lines[segment].exists(key))
             continue;
           if (!shown_lines[s].exists(key))
             fail($sformatf("port %0d line %0d of source frame %0d not shown %s", s, line, frame + 1, cause));
-          else if (s == 2 && line_log[2][key].damaged && shown_lines[s][key].outcome != SHOWN_BLANK)
-            fail($sformatf("port 2 line %0d of source frame %0d shown %s %s: its header came before the enable",
-                           line, frame + 1, shown_text(shown_lines[s][key]), cause));
-          else if (!(s == 2 && line_log[2][key].damaged) && shown_lines[s][key].outcome != SHOWN_SOURCE)
+          else if (s == segment && line_log[segment][key].damaged && shown_lines[s][key].outcome != SHOWN_BLANK)
+            fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: its header came before the enable",
+                           segment, line, frame + 1, shown_text(shown_lines[s][key]), cause));
+          else if (!(s == segment && line_log[segment][key].damaged) && shown_lines[s][key].outcome != SHOWN_SOURCE)
             fail($sformatf("port %0d line %0d of source frame %0d shown %s %s: it must be shown as sent",
                            s, line, frame + 1, shown_text(shown_lines[s][key]), cause));
         end
       check_frames_shown(frame + 2, frame + 2, -1, -1, -1, cause);
-      check_line_times(frame, frame + 2, cause);
+
+      // While the slowest segment is disabled the panel follows the next one
+      // and gains on it, so it falls back when that segment is enabled again
+      slowest = 1;
+      for (int s = 0; s < SEGMENTS; s++)
+        if (segment_lead_ns[s] < segment_lead_ns[segment])
+          slowest = 0;
+      if (!slowest)
+        check_line_times(frame, frame + 2, cause);
       reg_read(REG_OVERFLOW_COUNT, overflows_after);
       if (overflows_after != overflows_before)
         fail($sformatf("OVERFLOW_COUNT went from %08h to %08h %s", overflows_before, overflows_after, cause));
@@ -2666,30 +2719,92 @@ package mso_test_pkg;
       for (int line = 0; line < source_vactive; line++) begin
         key = line_key(frame + 1, line);
         if (shown_lines[0].exists(key) && line_log[0].exists(key))
-          delays = {delays, $sformatf(" %0.1f", ((real'(shown_lines[0][key].start_cycle) + 0.5) * core_period_ns
-                                                 - line_log[0][key].end_time) / core_period_ns)};
+          delays = {delays, $sformatf(" %0.1f", (shown_lines[0][key].start_ns - line_log[0][key].end_time)
+                                                / core_period_ns)};
         else
           delays = {delays, " -"};
       end
       $display("NOTE: %s: %0d errors, OVERFLOW_COUNT %08h, lines 0 to %0d start%s clocks after the last pair of segment 0",
                cause, error_count - errors_before, overflows_after, source_vactive - 1, delays);
+
+      // What the port showed, and the lines sent after the enable that it lost
+      outcomes = "";
+      lost = 0;
+      for (int line = 0; line < source_vactive; line++) begin
+        key = line_key(frame + 1, line);
+        if (!shown_lines[segment].exists(key))
+          outcomes = {outcomes, " none"};
+        else if (shown_lines[segment][key].outcome == SHOWN_SOURCE)
+          outcomes = {outcomes, " sent"};
+        else if (shown_lines[segment][key].outcome == SHOWN_BLANK)
+          outcomes = {outcomes, " blank"};
+        else
+          outcomes = {outcomes, " other"};
+        if (line >= first_after && !either_lines[segment].exists(key)
+            && (!shown_lines[segment].exists(key) || shown_lines[segment][key].outcome != SHOWN_SOURCE))
+          lost++;
+      end
+      reenable_draws++;
+      if (lost > 0)
+        reenable_losses++;
+      $display("NOTE: port %0d lines 0 to %0d of source frame %0d:%s, headers after the enable from line %0d, %0d of them lost",
+               segment, source_vactive - 1, frame + 1, outcomes, first_after, lost);
     endtask
 
     task automatic run_fix_reenable_lead();
       int enable_clocks;
       if (!$value$plusargs("enable_clocks=%d", enable_clocks))
         enable_clocks = 263;
-      lead_sources();
-      reenable_after_lead(enable_clocks);
+      lead_sources(655, 245, 855);
+      lock_lead_sources();
+      reenable_after_lead(2, enable_clocks);
     endtask
 
     // The enable at eight times across a line, clear of segment 2's headers
     task automatic run_fix_reenable_sweep();
       int offsets [8];
       offsets = '{70, 125, 180, 235, 290, 345, 400, 455};
-      lead_sources();
+      lead_sources(655, 245, 855);
+      lock_lead_sources();
       foreach (offsets[i])
-        reenable_after_lead(offsets[i]);
+        reenable_after_lead(2, offsets[i]);
+    endtask
+
+    // Segment 0, the slowest, enabled again with its lane 1 16 symbols late,
+    // segments 1 and 2 leading it by 165 and 385 clocks, and segment 3 by two
+    // lines less a few clocks. Segment 3 then takes the header of the line two
+    // past the awaited one a few clocks before segment 0, whose lane 1 is
+    // late, takes the awaited line's header. That line must still be shown.
+    task automatic boundary_sources(int short_clocks);
+      lead_sources(165, 385, 1000 - short_clocks);
+      lane1_skew[0] = 16;
+      lock_lead_sources();
+    endtask
+
+    function automatic string boundary_setting(int short_clocks);
+      return $sformatf(", segment 3 leading segment 0 by two lines less %0d clocks", short_clocks);
+    endfunction
+
+    task automatic run_fix_reenable_boundary();
+      int enable_clocks;
+      if (!$value$plusargs("enable_clocks=%d", enable_clocks))
+        enable_clocks = 250;
+      boundary_sources(2);
+      reenable_after_lead(0, enable_clocks, boundary_setting(2));
+    endtask
+
+    // Four enable times at each of five leads, from 60 to 440 clocks after the
+    // BS of line 2 in steps of 20 and clear of segment 0's headers. Each lead
+    // needs its own start of the sources.
+    task automatic run_fix_reenable_boundary_sweep();
+      for (int short_clocks = 0; short_clocks <= 4; short_clocks++) begin
+        if (short_clocks > 0)
+          stop_sources();
+        boundary_sources(short_clocks);
+        for (int i = 0; i < 4; i++)
+          reenable_after_lead(0, 60 + 100 * i + 20 * short_clocks, boundary_setting(short_clocks));
+      end
+      $display("NOTE: %0d of %0d draws lost a line sent after the enable", reenable_losses, reenable_draws);
     endtask
 
     //--------------------------------------------------------------------------
