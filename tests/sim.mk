@@ -65,6 +65,6 @@ review-runs:
 # Runs of the faults mended after release 1.0, which fail on its RTL, and the
 # crossing run at LOCK_DELAY 12 in the two spread draws that overflowed there
 fix-runs:
-	$(call sim_report,env TESTS="fix_acquisition_stale_line0 fix_lane_bs_lost fix_last_blank_bs_lost fix_mid_frame_enable fix_line0_vbid fix_lost_lines fix_spread_lost_bs fix_reenable_lead fix_reenable_sweep" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,18)
+	$(call sim_report,env TESTS="fix_acquisition_stale_line0 fix_lane_bs_lost fix_last_blank_bs_lost fix_mid_frame_enable fix_line0_vbid fix_lost_lines fix_spread_lost_bs fix_reenable_lead fix_reenable_sweep fix_reenable_boundary fix_reenable_boundary_sweep" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,20)
 	$(call sim_report,env SIM_COMMAND="$(SIM) $(SIM_RTL_OPTIONS) +lock_delay=12 +spread_seed=6" TESTS=crossing tests/bench/run_bench.sh $(SIM_OUT)/fix_draw6,fix_draw6.log,4)
 	$(call sim_report,env SIM_COMMAND="$(SIM) $(SIM_RTL_OPTIONS) +lock_delay=12 +spread_seed=20" TESTS=crossing tests/bench/run_bench.sh $(SIM_OUT)/fix_draw20,fix_draw20.log,4)
