@@ -310,3 +310,161 @@ boundary. The flag can also stay set for one clock after the leading
 segment frees a passed line at its head, which a segment holds only after
 it was late with a line or lost part of it. The layout and sign-off were not run, and the interface's
 *Locked timing* still states the old wait.
+
+A segment enabled again at two lines of skew
+--------------------------------------------
+
+The overtaken flag above makes a segment enabled again ready, without a
+header, once another enabled segment holds three lines besides the one being
+read. The interface lets a segment lead the slowest by two lines, with 16
+symbols of lane skew (*Line memory and overflow*). At exactly two lines the
+segment ahead takes the header of the line two past the awaited one in about
+the clock in which the waiting segment takes the awaited line's own header.
+On release 1.2 (b766ef4) the flag can then win, and a line whose header came
+after the enable, and which arrives whole, is shown blank.
+
+``fix_reenable_boundary`` sets this up with four clean sources in lines of
+500 clocks, lane clocks at 135 MHz, VACTIVE 6 with two blanking lines
+(``FR_FRAME_LINES`` 8), every other register at its reset value and the panel
+locked. Segment 0 is the slowest, and its lane 1 is 16 symbols behind lane 0.
+Segments 1 and 2 lead it by 165 and 385 clocks, and segment 3 by two lines
+less 2 clocks, so segment 3's line 3 BS reaches the pins 2 clocks after
+segment 0's line 1 BS. Segment 0 is disabled 250 clocks into its line 1 of a
+frame. In the next frame it is enabled again 255.6 clocks after the BS of its
+line 2, measured at the write's response, while the panel waits for line 2.
+Port 0 must show lines 0 to 2 of that frame blank and lines 3 to 5 as sent,
+the other ports must show every line, and ``OVERFLOW_COUNT`` must not move.
+
+On b766ef4 segment 0 is ready at once at the enable, and line 2 is blank on
+port 0 as it should be. We probed the aligner with a scratch module added to
+the bench's file list, which we did not keep. Segment 3 took its line 5
+header at 136,052 ns, segment 0's ``flag_overtaken`` was set a clock later,
+and in the next clock, the one that took segment 0's line 3 header, segment 0
+was latched ready and blank for line 3. Line 3 then started 131 clocks before
+its last pair reached segment 0's pins, and line 4 waited for segment 0
+again:
+
+.. code-block:: text
+
+   ERROR at 142436.610 ns: port 0 line 3 of source frame 4 is blank
+   ERROR at 142436.610 ns: line 3 started 1010.5 ns before its last segment had been sent
+   NOTE: after segment 0 was disabled in line 1 and enabled 255.6 clocks after the BS of its line 2, the panel waiting for line 2,
+     segment 3 leading segment 0 by two lines less 2 clocks: 3 errors, OVERFLOW_COUNT 00000000,
+     lines 0 to 5 start -132.1 -132.8 -133.9 -131.4 35.9 34.9 clocks after the last pair of segment 0
+   NOTE: port 0 lines 0 to 5 of source frame 4: blank blank blank blank sent sent, headers after the enable from line 3, 1 of them lost
+
+``fix_reenable_boundary_sweep`` repeats the case with segment 3 leading by
+two lines less 0, 1, 2, 3 and 4 clocks. At each lead segment 0 is enabled at
+four times, 100 clocks apart, and the times move by 20 clocks from one lead to
+the next, so the 20 draws cover 65.6 to 445.6 clocks after the BS of line 2,
+clear of segment 0's headers. A lead needs its own sources, so the run
+resets the block and starts the sources again for each lead. Each draw checks
+as the single run does and prints what port 0 showed. On b766ef4, 13 of the
+20 draws lose line 3 on port 0, and none overflows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Segment 3's lead
+     - Draws
+     - Lost a line on b766ef4
+     - After the mend
+   * - Two lines
+     - 4
+     - 4
+     - not yet run
+   * - Two lines less 1 clock
+     - 4
+     - 4
+     - not yet run
+   * - Two lines less 2 clocks
+     - 4
+     - 4
+     - not yet run
+   * - Two lines less 3 clocks
+     - 4
+     - 1 (enable at 326.6 clocks)
+     - not yet run
+   * - Two lines less 4 clocks
+     - 4
+     - 0
+     - not yet run
+
+We did not trace why only one draw loses the line at two lines less 3
+clocks. With ``+trigger_off`` the CTRL writes leave segment 0 enabled, and
+both runs pass on b766ef4, so the checks ask no more than the interface does
+in the same traffic without the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - b766ef4
+     - After the mend
+   * - ``fix_reenable_boundary``
+     - fail: port 0 line 3 blank, no overflow
+     - not yet run
+   * - ``fix_reenable_boundary_sweep``
+     - fail: 13 of 20 draws lose line 3, no overflow
+     - not yet run
+   * - ``fix_reenable_lead``
+     - pass
+     - not yet run
+   * - ``fix_reenable_sweep``
+     - pass, 8 of 8
+     - not yet run
+
+The results after the mend are to be added once the mended aligner exists.
+
+The enable check is now one task for any segment, and the two runs of
+segment 2 keep their stimulus and verdicts. The runs on segment 0 leave out
+the line-time check. While the slowest segment is disabled the panel follows
+segment 1 and gains 10 clocks a line at ``MIN_LINE_PERIOD``. Once segment 0
+is shown again the panel falls back to it in one line, from about 132 clocks
+before segment 0's last pair to 35 clocks after it in these runs. The
+interface allows that, and it would fail the 20 clocks of slack.
+
+To start the sources again, the bench asserts every reset, halts the lane
+clocks, clears its logs and brings the block up as at the start of a run,
+with the resets released at the same phase of the core clock. A restart
+places the stream by real time, so it fails for a source with spread. The
+sweep takes 2.3 ms of simulated time, so it has a watchdog of 4 ms and an
+error limit of 100, which lets its log name every draw that fails. Each shown
+line now keeps its start time, and the NOTE's line starts are taken from it.
+They used to come from the monitor's clock count, which starts at the reset
+release, and read 12 clocks low, as do the NOTE lines quoted in the section
+above. On b766ef4 ``fix_reenable_lead`` now prints 35.4 for line 0, where it
+printed 23.4. The other 24 runs of the sign-off, review and fix lists give
+the same logs as before the change.
+
+The two runs take 2 s and 5 s in the simulator, and 3 s and 36 s in
+Verilator 5.046, which gives the same errors and the same 13 of 20. The
+twelve sign-off runs and ``fix_reenable_lead`` and ``fix_reenable_sweep``
+pass in both.
+
+Commands, on bench commit 18b3ebc with the RTL of b766ef4:
+
+.. code-block:: text
+
+   make fix-runs
+   TESTS="fix_reenable_boundary fix_reenable_boundary_sweep fix_reenable_lead fix_reenable_sweep" tests/bench/run_bench.sh build/xsim/boundary
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mso_tb \
+     -f tb/bench.f -f tb/models.f -Mdir build/verilator_boundary
+   build/verilator_boundary/Vmso_tb +test=fix_reenable_boundary_sweep
+
+The second line runs with the simulator variables of ``sim_environment``,
+once more with ``+trigger_off`` added to the simulator command. After the
+mend the same line takes the mended ``line_aligner.sv`` after the output
+folder.
+
+``make fix-runs`` now fails on b766ef4 and stops before its two crossing
+draws. ``make ci`` and the sign-off's own checks run it, so both fail there
+until the mend is in. Only segment 0, the slowest, is enabled again, only
+its lane 1 is late, and the enable always falls between its line 2 and line
+3 headers, so the awaited line is line 2 or 3. A line whose header comes
+within 30 clocks of the enable may be either, and no draw has one. The
+sweep starts the sources again at other phases of the lane clocks against
+the core clock, which we did not vary on purpose. The layout and sign-off
+were not run.
