@@ -269,8 +269,8 @@ module line_aligner (
   // enabled segment has held three lines besides the one it is reading for
   // OVERTAKE_MARGIN clocks. That one claimed the header of the line two
   // after the awaited one when it got there, and at exactly two lines of
-  // skew the awaited header can still follow by the lane deskew and the
-  // crossings, up to about 6 clocks. Any later, it is more than two lines
+  // skew the awaited header can still follow by a few clocks, through the
+  // lane deskew and the crossings. Any later, it is more than two lines
   // late, and waiting for it would overflow the other segment.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
