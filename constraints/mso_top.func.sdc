@@ -58,9 +58,9 @@ set_output_delay {*}$config -max 7.7 [get_ports axi_* -filter "direction == outp
 # Register reads
 # The front end holds an access's address and read flag from the clock of its
 # request toggle until the answer, and the register file loads the answer
-# seven core clocks after that toggle. We give the read mux four of them and
-# keep three in hand. An assertion in the register file checks that both stay
-# put while the access is in flight.
+# nine core clocks after that toggle (seven in test mode). We give the read
+# mux four of them and keep five in hand. An assertion in the register file
+# checks that both stay put while the access is in flight.
 set requests [get_cells {u_axi_slave.request_address* u_axi_slave.request_write$*}]
 set answers [get_cells {u_register_file.answer_read_data* u_register_file.answer_error*}]
 set_multicycle_path -setup 4 -from $requests -to $answers

@@ -15,31 +15,6 @@ explains how the block is built and derives its main sizes and margins.
 
 The RTL was frozen at commit f5d1a44. A later RTL change needs a reason from
 a report, a review or a failing test, and its run record gives that reason.
-Before release 1.0 there were three. At commit 89ed052 the stream parser waits for an SR after a lane reset before it
-delivers lines or stores attributes (record *Lines after a lane reset in
-mid-frame*). At commits f763d4c and a0001a0 the three faults of the second
-review were fixed: the parser waits for an SR on both lanes after a reset,
-ignores an early BS once framed, and each segment marks its line ends for the
-aligner on the partition port ``pix_line_end`` (record *Fixes of the second
-review's faults*). At commit a691d98 the parser tracks the line period to the symbol (section
-*Line period under spread* below). After release 1.0, nine faults found in
-simulation and in a reading of the reset paths were fixed, each with a run
-that fails on the RTL of release 1.0 (``make fix-runs`` and the unit
-benches): acquisition of a stale line 0 and a segment enabled again in
-mid-frame (record *Aligner: stale line 0 in acquisition, and a segment
-enabled again*), a BS lost on one lane, a lost or late last blanking BS, the
-frame parity and timing of a lost line's end mark, a lost BS under spread and
-the cap of ``LOCK_DELAY`` (record *Parser and deskew fixes after
-release 1.0*), and the reset races of the AXI front end and the reset value
-of ``sts_freerun`` (record *Reset races of the configuration path
-and the reset value of sts_freerun*). After release 1.1, a segment enabled
-again no longer holds the line start while a segment ahead fills its RAMs
-(record *Aligner: stale line 0 in acquisition, and a segment enabled again*,
-section *A segment enabled again behind leading segments*), and a reset of one
-clock domain reaches the registers of another only at their clock edges, in
-the AXI handshake (record *Resets of the other side at the AXI handshake's
-clock edges*) and at the segment's crossings (record *Resets of the other side
-at the segment's crossings*).
 
 Levels
 ------
@@ -539,10 +514,11 @@ is also a config edge. The AXI front end therefore hands each access to the
 register file as a toggle that the core side sees exactly once, and the
 answer returns the same way. The front end holds the access's address, data
 and strobes from the toggle until the answer returns. The register file sees
-the toggle two clocks later through its synchronizer and loads the answer
-seven core clocks after the toggle, so the paths from the held address to
-the answer registers are constrained with a multicycle of four core clocks,
-which leaves three in hand. An assertion in the register file checks that the
+the toggle four clocks later, through its synchronizer and two more stages,
+and loads the answer nine core clocks after the toggle (seven in test mode,
+which skips the two stages). The paths from the held address to the answer
+registers are therefore constrained with a multicycle of four core clocks,
+which leaves five in hand. An assertion in the register file checks that the
 address and the read flag stay put while an access is in flight. The writes
 keep their single-cycle timing.
 

@@ -230,7 +230,7 @@ Open:
   make target, and the cause was not found. The partition's mutant
   survivors are 3, 8, 17 and 25, and 94, 99 and 102 in the control draw.
 * **Layout flow limits.** The top's flow times its shift mode with the
-  partition's functional views; its ECO takes the partitions 20% earlier
+  partition's functional views; its ECO takes the partitions 40% earlier
   for hold to cover that, and repairs on the nominal extraction with a
   0.42 ns setup margin for the measured gap.
 * **Metal fill** comes from our own script (`make fill`), since the kit's
