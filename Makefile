@@ -86,6 +86,21 @@ $(KIT_DIR)/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
 	@sed 's/\(max_capacitance *: *\)"6.4e-14"/\1"0.064"/' $< > $@
 	@grep -q 'max_capacitance *: *"0.064"' $@ || { echo "$@: load limit not found"; exit 1; }
 
+# Run-time copies of the extraction rules for the slow and fast corners
+# Sign-off extracts the slow corner with 12% more capacitance, coupling and
+# ground, than the kit's rules give, and the fast corner with 12% less. The
+# copies scale both columns of every table but the resistance tables, for the
+# top's routed repair.
+CORNER_RULES := $(KIT_DIR)/rcx_patterns_slow.rules $(KIT_DIR)/rcx_patterns_fast.rules
+rules_factor_slow := 1.12
+rules_factor_fast := 0.88
+$(KIT_DIR)/rcx_patterns_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	@mkdir -p $(@D)
+	@awk -v factor=$(rules_factor_$*) '/^Metal [0-9]+ / { resistance = ($$3 == "RESOVER") } \
+	  NF == 4 && $$1 ~ /^[0-9.]+$$/ && !resistance { printf "%s %.6g %.6g %s\n", $$1, $$2 * factor, $$3 * factor, $$4; scaled++; next } \
+	  { print } END { if (scaled < 1000 || factor == "") exit 1 }' $< > $@ \
+	  || { echo "$@: no factor, or too few capacitance rows scaled"; rm -f $@; exit 1; }
+
 # Synthesis
 # The top takes the partition as a black box, placed later from its views.
 SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -117,7 +132,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 SEGMENT_LEF ?= $(BUILD)/mso_segment/views/mso_segment.lef
 SEGMENT_GDS := $(BUILD)/mso_segment/6_final.gds
 SEGMENT_LIBS := $(if $(findstring /views/,$(SEGMENT_LEF)),$(patsubst %/,%,$(dir $(SEGMENT_LEF))))
-SEGMENT_VIEWS := $(SEGMENT_LEF) $(if $(SEGMENT_LIBS),$(foreach corner,slow typ fast,$(SEGMENT_LIBS)/mso_segment_$(corner).lib) $(SEGMENT_GDS))
+SEGMENT_VIEWS := $(SEGMENT_LEF) $(if $(SEGMENT_LIBS),$(foreach corner,slow typ fast,$(SEGMENT_LIBS)/mso_segment_$(corner).lib) \
+  $(foreach view,slow fast shift_slow shift_fast,$(SEGMENT_LIBS)/mso_segment_$(view).latency) $(SEGMENT_GDS))
 level_inputs = $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/settings.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
   $(RAM_LIBS) tools/tools.mk $(LAYOUT_HOOKS) $(if $(filter mso_top,$(1)),$(SEGMENT_VIEWS))
 
@@ -142,7 +158,7 @@ $(BUILD)/$(1)/route.stamp: $(call cts_out,$(1)) $(call level_inputs,$(1)) flow/r
 $(call route_out,$(1)): $(BUILD)/$(1)/route.stamp
 	$$(call layout_step,$(1),5_route,flow/route.tcl)
 
-$(BUILD)/$(1)/final.stamp: $(call route_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/eco.tcl flow/finish.tcl FORCE
+$(BUILD)/$(1)/final.stamp: $(call route_out,$(1)) $(call level_inputs,$(1)) flow/$(1)/eco.tcl flow/finish.tcl $(CORNER_RULES) FORCE
 	$$(stamp)
 $(call final_out,$(1)): $(BUILD)/$(1)/final.stamp
 	$$(call layout_step,$(1),6_final,flow/finish.tcl)
@@ -183,7 +199,8 @@ $(BUILD)/mso_segment/views.stamp: $(call final_out,mso_segment) $(call corner_sp
 	$(stamp)
 $(BUILD)/mso_segment/views/mso_segment.lef: $(BUILD)/mso_segment/views.stamp
 	$(call view_steps,mso_segment)
-$(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib): \
+$(foreach corner,slow typ fast,$(BUILD)/mso_segment/views/mso_segment_$(corner).lib $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).lib \
+  $(BUILD)/mso_segment/views/mso_segment_$(corner).latency $(BUILD)/mso_segment/views/mso_segment_shift_$(corner).latency): \
   $(BUILD)/mso_segment/views/mso_segment.lef
 
 # The top's own views for chip integration, also one corner and mode a session

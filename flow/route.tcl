@@ -27,6 +27,10 @@ foreach {layer adjustment} $route(layer_adjustment) {
 global_route -congestion_report_file [report_file 5_route.congestion.rpt]
 
 estimate_parasitics -global_routing
+if {[info procs read_block_constraints] ne ""} {
+  read_block_constraints
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)

@@ -54,6 +54,33 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -corner $corner -library_name $view $::build/views/$view.lib
 
+# Register count and mean clock arrival of each clock, midway between early
+# and late, for the port budgets of the level above. A level's view hides its
+# registers, while the flat block counts them in its mean arrival.
+set latencies [open $::build/views/${view}.latency w]
+foreach view_clock [all_clocks] {
+  set name [get_name $view_clock]
+  set head "($name ^) r "
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $view_clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    puts $latencies [list $name $count [expr {$total / $count}]]
+  }
+}
+close $latencies
+
 # The partition's abstract leaves the top its Metal5 between the rails; the
 # top's is closed to chip integration up to its top routing layer
 if {$corner eq "slow" && $mode eq "func"} {

@@ -226,6 +226,8 @@ unset_case_analysis [get_ports test_mode]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+read_block_constraints
+estimate_parasitics -placement
 
 # Repair at both corners
 repair_timing -setup -setup_margin $clock(setup_margin)

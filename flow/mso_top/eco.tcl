@@ -46,6 +46,21 @@ detailed_route -top_routing_layer [lindex [split $place(signal_layers) -] end]
 # outputs of the partition of release 1.2, on paths that the flow had repaired
 # to its margin. The partitions' cells are taken 40% earlier in hold for the
 # repair.
+read_block_constraints
 set_timing_derate -early -cell_delay $eco(partition_early_derate) [get_cells u_seg*]
+foreach mode [block_modes] {
+  set_mode $mode
+  set_timing_derate -early -cell_delay $eco(partition_early_derate) [get_cells u_seg*]
+}
+set_scene slow
+
+# Repair on each corner's capacitance
+# Long nets on small drivers read up to 0.53 ns better on the kit's rules than
+# on sign-off's slow extraction, and short RAM data paths hold about 0.05 ns
+# less on its fast one. The first repair reads the rules' copy with the slow
+# corner's capacitance for setup, the second the kit's rules as before, and
+# the last the copy with the fast corner's capacitance for hold.
+layout_routed_repair $::env(KIT_DIR)/rcx_patterns_slow.rules $eco(slow_setup_margin) 0.0 $eco(slew_margin)
 layout_routed_repair $::platform/IHP_rcx_patterns.rules $eco(setup_margin) $eco(hold_margin) $eco(slew_margin)
+layout_routed_repair $::env(KIT_DIR)/rcx_patterns_fast.rules 0.0 $eco(hold_margin) $eco(slew_margin)
 puts "eco: [detailed_route_num_drvs] route violations after repair"

@@ -90,6 +90,7 @@ set route(hold_margin) 0.1
 # slew limit applies at the sinks at the slow corner, where the flow's 0.24 ns
 # was 0.21 ns at the typical corner in sign-off, against its 0.15 ns.
 set eco(setup_margin) 0.42
+set eco(slow_setup_margin) 0.6
 set eco(slew_margin) 15
 set eco(hold_margin) 0.1
 set eco(partition_early_derate) 0.6

@@ -16,3 +16,4 @@ if {$::env(SEGMENT_LIBS) ne ""} {
 }
 
 source $::flow/mso_top/settings.tcl
+source $::flow/mso_top/budgets.tcl
