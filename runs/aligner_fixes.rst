@@ -373,23 +373,23 @@ as the single run does and prints what port 0 showed. On b766ef4, 13 of the
    * - Two lines
      - 4
      - 4
-     - not yet run
+     - 0
    * - Two lines less 1 clock
      - 4
      - 4
-     - not yet run
+     - 0
    * - Two lines less 2 clocks
      - 4
      - 4
-     - not yet run
+     - 0
    * - Two lines less 3 clocks
      - 4
      - 1 (enable at 326.6 clocks)
-     - not yet run
+     - 0
    * - Two lines less 4 clocks
      - 4
      - 0
-     - not yet run
+     - 0
 
 We did not trace why only one draw loses the line at two lines less 3
 clocks. With ``+trigger_off`` the CTRL writes leave segment 0 enabled, and
@@ -405,18 +405,25 @@ in the same traffic without the fault.
      - After the mend
    * - ``fix_reenable_boundary``
      - fail: port 0 line 3 blank, no overflow
-     - not yet run
+     - pass
    * - ``fix_reenable_boundary_sweep``
      - fail: 13 of 20 draws lose line 3, no overflow
-     - not yet run
+     - pass, 0 of 20 lose a line
    * - ``fix_reenable_lead``
      - pass
-     - not yet run
+     - pass
    * - ``fix_reenable_sweep``
      - pass, 8 of 8
-     - not yet run
+     - pass, 8 of 8
 
-The results after the mend are to be added once the mended aligner exists.
+The mend (commit 0fda996) sets the overtaken flag only once the segment
+ahead has held three lines besides the one being read for 8 clocks, which
+covers the few clocks by which the lane deskew and the crossings can put the
+awaited header behind the leading one at two lines of skew. The "after"
+columns are the same command with the mended aligner, and the aligner's unit
+bench passes too. A header later than the margin is still treated as more
+than two lines late, so the runs of segment 2 behind leading segments keep
+their results.
 
 The enable check is now one task for any segment, and the two runs of
 segment 2 keep their stimulus and verdicts. The runs on segment 0 leave out
@@ -466,5 +473,5 @@ its lane 1 is late, and the enable always falls between its line 2 and line
 3 headers, so the awaited line is line 2 or 3. A line whose header comes
 within 30 clocks of the enable may be either, and no draw has one. The
 sweep starts the sources again at other phases of the lane clocks against
-the core clock, which we did not vary on purpose. The layout and sign-off
-were not run.
+the core clock, which we did not vary on purpose. The layout and sign-off of
+the mended design are in the record *Release run from a clean checkout*.

@@ -644,6 +644,46 @@ markers, and area the die. A dash is a figure that the run does not give.
      - 0
      - 0
      - 3.842 x 1.686
+   * - budgets trial
+     - 0fda996
+     - top
+     - sign-off timing and flat check, the block's port budgets: flat hold met, setup down on one long path
+     - +0.164 (top)
+     - 0
+     - +0.053 (top)
+     - 0
+     - 0
+     - 3.842 x 1.686
+   * - old flow, mended RTL
+     - 0fda996
+     - top
+     - sign-off timing with the flow of release 1.2: the same setup path, so the budgets did not cause it
+     - +0.151 (top)
+     - -
+     - +0.055 (top)
+     - 0
+     - 0
+     - 3.842 x 1.686
+   * - slow-corner pass
+     - 0fda996
+     - top
+     - sign-off timing, setup repaired on the slow corner's capacitance
+     - +0.652 (top)
+     - 0
+     - +0.053 (top)
+     - 0
+     - 0
+     - 3.842 x 1.686
+   * - fast-corner pass
+     - 0fda996
+     - top
+     - sign-off timing and flat check, hold repaired on the fast corner's capacitance: flat setup +0.650, flat hold +0.081
+     - +0.649 (top)
+     - 0
+     - +0.094 (top)
+     - 0
+     - 0
+     - 3.842 x 1.686
 
 Each run above has a record in this folder under its title: *Sizing run:
 ELASTIC_ENTRIES*, *Crossing run: overflow at the longest lock delay*, *First
@@ -682,4 +722,7 @@ value of sts_freerun* the other mends, and *Bench runs of four faults of
 release 1.0* the bench runs written for them. *Resets of the other side at the AXI handshake's clock edges* and
 *Resets of the other side at the segment's crossings* give the reset mends
 after release 1.1, and the aligner record's section *A segment enabled again
-behind leading segments* the aligner's.
+behind leading segments* the aligner's. *Flat hold at the top's scan inputs,
+and repair on each corner's extraction* gives the four trial layouts of the
+top after release 1.2, and the aligner record's section *A segment enabled
+again at two lines of skew* the runs of the aligner's mend.

@@ -62,8 +62,9 @@ bench-sim:
 review-runs:
 	$(call sim_report,env TESTS="review_skipped_line review_lane1_sr review_false_bs review_late_false_bs review_vbid_code_error" tests/bench/run_bench.sh $(SIM_OUT)/review,review_runs.log,24)
 
-# Runs of the faults mended after release 1.0, which fail on its RTL, and the
-# crossing run at LOCK_DELAY 12 in the two spread draws that overflowed there
+# Runs of the faults mended since release 1.0, each failing on the RTL of the
+# release it was found in, and the crossing run at LOCK_DELAY 12 in the two
+# spread draws that overflowed there
 fix-runs:
 	$(call sim_report,env TESTS="fix_acquisition_stale_line0 fix_lane_bs_lost fix_last_blank_bs_lost fix_mid_frame_enable fix_line0_vbid fix_lost_lines fix_spread_lost_bs fix_reenable_lead fix_reenable_sweep fix_reenable_boundary fix_reenable_boundary_sweep" tests/bench/run_bench.sh $(SIM_OUT)/fix,fix_runs.log,20)
 	$(call sim_report,env SIM_COMMAND="$(SIM) $(SIM_RTL_OPTIONS) +lock_delay=12 +spread_seed=6" TESTS=crossing tests/bench/run_bench.sh $(SIM_OUT)/fix_draw6,fix_draw6.log,4)
