@@ -681,3 +681,76 @@ capture mode ``scan_en`` setup +5.849 ns at the slow corner; core insertion
 2.601 ns with 0.578 ns of skew; config and core registers within 0.286 ns;
 lane insertion 1.914 ns with 0.138 ns of skew; Gray buses within 0.516 ns of
 spread and 0.768 ns of delay.
+
+Release 1.3
+-----------
+
+Release 1.3 carries the RTL, constraints and flow of commit 1d1ac0e: the
+aligner's mend for a segment enabled again at two lines of skew, and the
+top's flow with the flat block's port budgets and its repair on each
+corner's capacitance (record *Flat hold at the top's scan inputs, and repair
+on each corner's extraction*). The release run cloned 1d1ac0e into an empty
+folder and built both levels and the hand-off views with ``make all handoff
+check-floorplan`` (1,150 s, 8 threads, empty HOME; a mutant run of the top on
+6 threads shared the machine for most of it). The same checkout was then
+brought to 91aa6f7, which adds records only, and ran ``make signoff
+SIGNOFF_FLAGS=--record``; its ``runs/signoff.csv`` was committed as it came
+out. The partition's final DEF and netlist equal those of release 1.2.
+
+.. code-block:: text
+
+   SIGNOFF PASS mso_segment: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF OPEN mso_top (not signed off): 27 passed; open: mutants, goals; not applicable: lock, frozen, rebuilt, faults, record
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   fail die_area_um2: 6.477e+06 (at most 6.245e+06)
+   signoff: equiv passed
+   signoff: scan-sim passed
+   signoff: xcheck passed
+   signoff: xcheck-netlist passed
+   signoff: xcheck-netlist-unknown-lanes failed, open in signoff/pending
+   signoff: xcheck-netlist-cases passed
+   signoff: flat-reports passed
+   signoff: review-runs passed
+   signoff: fix-runs passed
+   antenna-strict: mso_segment: 31 rules read, 0 findings
+   antenna-strict: mso_top: 31 rules read, 0 findings
+   signoff: antenna-strict passed
+
+``make signoff`` ended with exit status 0 after 3,757 s, and no row was
+added to ``signoff/pending`` for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, hold slack (ns)
+     - +1.536, +0.058
+     - +0.649, +0.094
+   * - Coverage, lines and branches
+     - 99.1%, 97.8%
+     - 99.3%, 98.0%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 22 of 30, 15 of 20
+   * - Bench, summed wall time
+     - 38.5 s
+     - 39.6 s
+   * - Power, IR drop
+     - 35.14 mW, 0.102%
+     - 188.9 mW, 0.181%
+   * - Die (um)
+     - 454.08 x 1650.00
+     - 3841.92 x 1685.88
+   * - Cells, logic and placed
+     - 16,327 and 23,016
+     - 12,650 and 25,043
+
+Flat reports on the sign-off's extraction: setup +0.650 ns over the
+functional and shift modes at both corners, hold +0.089 ns in the functional
+mode and +0.081 ns in shift and capture at the fast corner, on a path across
+a partition's pins; capture mode ``scan_en`` setup +5.641 ns at the slow
+corner; core insertion 2.550 ns with 0.562 ns of skew; config and core
+registers within 0.288 ns; lane insertion 1.913 ns with 0.138 ns of skew;
+Gray buses within 0.507 ns of spread and 0.768 ns of delay.

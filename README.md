@@ -13,102 +13,99 @@ inside the top level (`mso_top`).
 turned SRAMs in the east half](doc/images/mso_top.png)
 
 The picture is the routed top from `make doc/images/mso_top.png`, made from
-the layout of the release run of release 1.2.
+the layout of the release run of release 1.3.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the last commit on main, with the RTL and flow of commit
-b766ef4. It mends the three faults left in release 1.1 (a segment enabled
-again in mid-frame made a leading segment overflow, and a reset of one side
-of the AXI handshake could still change the other side's registers between
-clock edges, in both directions), and the same reset fault wherever it
-occurred in the segment: its elastic buffer, the overflow toggle, the rate
-recovery and the error-count handshakes. Each mend has a test that fails on
-the RTL of release 1.1 (f12b3a6) and passes now. The block was laid out
-anew from the mended RTL; no ECO or metal change was made, so none is kept.
+Release 1.3 is the last commit on main, with the RTL and flow of commit
+1d1ac0e. It mends the fault left in release 1.2 (at exactly two lines of
+skew a segment enabled again could show a line blank whose header came after
+the enable) and the flat hold miss of its layout, whose cause was the top's
+port budgets: the flow counted them from the top's own registers, while the
+flat block counts the partitions' registers too. The top's repair now holds
+every port to both budgets, and repairs setup and hold on copies of the
+extraction rules at the slow and fast corners' capacitance. The aligner's
+mend has a test that fails on the RTL of release 1.2 (b766ef4) and passes
+now. The partition's layout is that of release 1.2, and the top was laid out
+anew from the mended RTL. No ECO or metal change was made, so none is kept.
 
-Its figures come from the release run: a clean clone of b766ef4 with an
+Its figures come from the release run: a clean clone of 1d1ac0e with an
 empty HOME built both levels and the hand-off views (`make all handoff
-check-floorplan`, 828 s on 8 threads), and then, in the same checkout,
-`make signoff SIGNOFF_FLAGS=--record` ran the sign-off of both levels, which
-wrote their figures to `runs/signoff.csv`, and the project's own checks
-(record *Release run from a clean checkout*, section *Release 1.2*). It ended
-with:
+check-floorplan`, 1,150 s on 8 threads, with a mutant run of the top sharing
+the machine), and then, in the same checkout brought to 91aa6f7, which adds
+records only, `make signoff SIGNOFF_FLAGS=--record` ran the sign-off of both
+levels, which wrote their figures to `runs/signoff.csv`, and the project's
+own checks (record *Release run from a clean checkout*, section *Release
+1.3*). It ended with:
 
 * `mso_segment`: **SIGNOFF PASS**.
 * `mso_top`: **SIGNOFF OPEN**, not signed off. Every check passed but the
   die-area goal and the mutant draw, both listed in `signoff/pending` with
   their cause.
 * own checks: equivalence, scan shift, the four-state reset check (RTL and
-  netlists), the netlist check's bad cases, review runs, the runs of the
-  faults of releases 1.0 and 1.1 (`make fix-runs`) and the stricter antenna
-  check passed; the four-state run with unknown lanes failed and is listed;
-  the flat timing failed on one hold path in shift and capture mode, -0.052
-  ns, which was listed after the run (see Open below).
+  netlists), the netlist check's bad cases, flat timing, clock and Gray-bus
+  reports, review runs, the runs of the faults of releases 1.0 to 1.2 (`make
+  fix-runs`) and the stricter antenna check passed; the four-state run with
+  unknown lanes failed and is listed.
 
-The release run ended with exit status 2 after 828 s and 3,663 s, from
-the flat timing check, whose miss was not yet listed. CI (`.ci/run` on a fresh clone with an empty
-HOME) passed on 8f754c5 in 1,721 s, on the flow's own extraction, where the
-same flat path reads -0.076 ns as a listed miss; it shared the machine with
-the release run for its first minutes. 8f754c5 adds to b766ef4 only
-`signoff/pending`, `runs/signoff.csv` and records, and later commits change
-only documents, records, the picture and `signoff/pending`.
+The release run's `make signoff` ended with exit status 0 after 3,757 s.
+@@CI@@ Commits after 91aa6f7 change only `runs/signoff.csv`, records,
+documents, the picture and `signoff/pending`.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | OPEN (die area, mutants) | whole `signoff run` |
-| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 41.9 s (1.1: 43.0 s) | pass in 38.2 s (1.1: 37.9 s) | sign-off `bench` |
+| Testbench, 12 runs on the RTL | all pass, under 40 s | pass in 38.5 s | pass in 39.6 s (1.2: 38.2 s) | sign-off `bench` |
 | Testbench on the synthesized and final netlists | all pass | pass | pass | sign-off `gatesim` |
-| Runs of the faults of releases 1.0 and 1.1 | all pass | pass | | `make fix-runs` |
+| Runs of the faults of releases 1.0 to 1.2 | all pass | pass | | `make fix-runs` |
 | Pairs per 1,000 core clocks, each port | at least 960 | | 960 | sign-off `goals` |
 | Line start to first pair at the pins | at most 8 clocks | | 7 | sign-off `goals` |
-| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.536 ns | +0.564 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.058 ns (1.1: +0.061) | +0.065 ns (1.1: +0.071) | sign-off `slack` |
+| Setup slack at 130 MHz, slow corner, 5% OCV | at least 0 | +1.536 ns | +0.649 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.058 ns | +0.094 ns | sign-off `slack` |
 | Equivalence of the routed netlists to the RTL | proved | proved | proved | `make equiv`; sign-off `equiv` and `rtl` |
 | Line and branch coverage | at least 90% | 99.1%, 97.8% | 99.3%, 98.0% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 26 of 30, 17 of 20 | 22 of 30 (listed; 1.1: 24), 15 of 20 (1.1: 16) | sign-off `mutants` |
-| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.601 ns, 0.578 ns across both levels (1.1: 2.406, 0.528) | | `make clock-report` |
-| Config and core registers together | spread 0.8 ns | 0.286 ns (1.1: 0.214) | | `make clock-report` |
-| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 1.914 ns, 0.138 ns | | `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.516 ns (1.1: 0.485), 0.768 ns | | `make gray-report` |
-| Flat setup and hold, func and shift, both corners | at least 0 | +0.582 ns, -0.052 ns (listed; 1.1: +0.067) | | `make flat-timing` |
-| Flat capture, `scan_en` at the slow corner | at least 0 | +5.849 ns (1.1: +5.612) | | `make flat-timing` |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 17 of 20 | 22 of 30 (listed), 15 of 20 | sign-off `mutants` |
+| Core clock insertion and skew | 5.1 ns, 0.8 ns | 2.550 ns, 0.562 ns across both levels | | `make clock-report` |
+| Config and core registers together | spread 0.8 ns | 0.288 ns (1.2: 0.286) | | `make clock-report` |
+| Lane clock insertion and skew | 2.7 ns, 0.5 ns | 1.913 ns, 0.138 ns | | `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.507 ns, 0.768 ns | | `make gray-report` |
+| Flat setup and hold, func and shift, both corners | at least 0 | +0.650 ns, +0.081 ns | | `make flat-timing` |
+| Flat capture, `scan_en` at the slow corner | at least 0 | +5.641 ns (1.2: +5.849) | | `make flat-timing` |
 | Scan shift through 20 chains | all pass | pass | pass | `make scan-sim` |
 | Control outputs known after reset, lanes carrying the stream | none unknown | pass | pass | `make xcheck`, `xcheck-netlist` |
-| Static IR drop | 1.0%, 2.0% | 0.102% (1.1: 0.095%) | 0.165% | sign-off `ir` |
-| Power on the workload, typical corner | | 35.14 mW (1.1: 33.36) | 189.3 mW with the partitions (1.1: 182.1) | sign-off `power` |
+| Static IR drop | 1.0%, 2.0% | 0.102% | 0.181% (1.2: 0.165%) | sign-off `ir` |
+| Power on the workload, typical corner | | 35.14 mW | 188.9 mW with the partitions | sign-off `power` |
 | Die outline (um) | about 2:1 | 454.08 x 1650.00 | 3841.92 x 1685.88 | final DEF |
-| Die area | 753,000 and 6,245,000 um2 | 749,232 um2 | 6,477,016 um2 (listed; 1.1: 6,405,805) | sign-off `goals` |
+| Die area | 753,000 and 6,245,000 um2 | 749,232 um2 | 6,477,016 um2 (listed) | sign-off `goals` |
 | Utilization at placement | 68%, 62% | 70.9% | 47.4% (listed) | `check_floorplan` |
-| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 16,327 | 12,662 | sign-off `size` |
-| Cells placed, as sign-off counts them | | 23,016 | 24,304 | sign-off `placed_cells` figure |
+| Cells, buffers and ties aside (synthesis) | about 23,000 and 22,000 | 16,327 | 12,650 | sign-off `size` |
+| Cells placed, as sign-off counts them | | 23,016 | 25,043 (1.2: 24,304) | sign-off `placed_cells` figure |
 | Antenna ratios of the merged GDS, stricter deck | no finding | none | none | `make antenna-strict` |
 | DRC and LVS of the filled GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 
-The block holds 77,970 cells of logic, buffers and ties aside (four
+The block holds 77,958 cells of logic, buffers and ties aside (four
 partitions and the top). The top is timed with the partition's timing views,
 so its slack leaves out paths inside the partitions, which the partition's
-own figures and `make flat-timing` cover. Placed, the block holds 116,368
-cells as sign-off counts them (4 x 23,016 + 24,304) and the 16 SRAMs.
+own figures and `make flat-timing` cover. Placed, the block holds 117,107
+cells as sign-off counts them (4 x 23,016 + 25,043) and the 16 SRAMs.
 
-Figures that came out worse than in release 1.1 are stated here plainly,
-with their cause. The mends add logic to every partition (160 registers, 126
-of them for the elastic buffer's two-clock hold), so the partition's cells,
-area and power grew, and with the partitions the top's die, whose area goal
-was already missed: 6,477,016 um2 against 6,405,805 um2, 1.1% more. Three
-outlines at or under the old area failed the global route, the detailed
-route or the top's final timing (record *Floorplan attempts: the top's
-outline against its die-area goal*, section *The outline after the mends of
-release 1.1*). The top's mutant draw lost two more mutants, in the test-mode reset
-bypasses that the mends added, and the flat analysis finds a hold miss of
-0.052 ns on one scan input path, both listed. The table gives the release
-1.1 value beside each figure that is worse now; the smaller changes in
-slack, clock spread and IR drop come with the new layout.
+Figures that came out worse than in release 1.2 are stated here with their
+1.2 value and cause. The top's repair on the corners' capacitance and the
+flat block's port budgets add 739 placed cells to the top, and with the new
+top layout its IR drop rose from 0.165% to 0.181%, and the spread of the
+config and core registers from 0.286 to 0.288 ns. The flat capture-mode
+setup of `scan_en` fell from +5.849 to +5.641 ns with the new top layout, a
+path that the flow leaves to the tree built at placement; it was not traced
+further. The bench figures are summed wall times, which move by a few
+seconds with the load on the machine: the top's rose from 38.2 to 39.6 s in
+the run in which the partition's fell from 41.9 to 38.5 s. The die area and
+the top's mutant draw are as in release 1.2, both listed.
 
 ## What is closed and what is open
 
 The RTL was frozen at commit f5d1a44. Before release 1.0 three changes
-followed, each from a failing run (specification, introduction). After it,
+followed, each from a failing run (records *Lines after a lane reset in
+mid-frame* and *Fixes of the second review's faults*). After it,
 nine faults were mended, each with a run that fails on the RTL of release
 1.0 and passes now, in the project's bench (`make fix-runs`) or a unit
 bench (`make unit`):
@@ -131,15 +128,24 @@ wherever else it occurred, each with a test that fails on the RTL of release
 
 | Fault of release 1.1 | Mend | Tests | Record |
 |---|---|---|---|
-| a segment enabled again in mid-frame held the line start for its next header, so a segment ahead overflowed | a segment enabled again with no header since is ready, and blank, once another enabled segment holds three lines besides the one shown | `fix_reenable_lead`, `fix_reenable_sweep`, aligner unit bench | *Aligner: stale line 0 in acquisition, and a segment enabled again*, section *A segment enabled again behind leading segments* |
+| a segment enabled again in mid-frame held the line start for its next header, so a segment ahead overflowed | a segment enabled again with no header since is ready, and blank, once another enabled segment has held three lines besides the one shown for 8 clocks | `fix_reenable_lead`, `fix_reenable_sweep`, aligner unit bench | *Aligner: stale line 0 in acquisition, and a segment enabled again*, section *A segment enabled again behind leading segments* |
 | a core reset at a `cfg_clk` edge could load a read answer with stale data | the front end sees the core reset through a synchronizer (`core_running`), clears its handshake at its own edges, and the answer path has two more stages | AXI front end unit bench (edge monitors, short resets of both sides, a late synchronizer stage) | *Resets of the other side at the AXI handshake's clock edges* |
 | `cfg_rst_n` at a core edge could write part of a register | the register file sees the configuration reset as `cfg_running` and clears its access stages at core edges; a write is performed whole up to the fourth core edge | same | same |
 | the same fault at the segment's crossings: the elastic buffer's FIFO and overflow toggle, the rate recovery and the error-count handshakes | each side clears at once only on its own reset and sees the other side's through a synchronizer; the elastic buffer holds entries two clocks and drops those taken before the FIFO's `read_ready` falls; the status core end takes no capture while a lane side is in reset | unit benches of the FIFO, the elastic buffer, the rate recovery and the segment status; the sign-off gate simulations from random starts | *Resets of the other side at the segment's crossings* |
 
+After release 1.2, one more fault was mended, with a test that fails on the
+RTL of release 1.2 (b766ef4) and passes now, and the top's layout flow was
+mended for a flat hold miss:
+
+| Fault of release 1.2 | Mend | Tests | Record |
+|---|---|---|---|
+| at exactly two lines of skew a segment enabled again was taken as overtaken two clocks before its own header arrived, so a line whose header came after the enable was blank on its port | the segment ahead must have held three lines besides the one shown for 8 clocks, which covers the lane deskew and the crossings | `fix_reenable_boundary`, `fix_reenable_boundary_sweep` (13 of 20 draws lose a line on b766ef4, none now) | *Aligner: stale line 0 in acquisition, and a segment enabled again*, section *A segment enabled again at two lines of skew* |
+| the layout missed flat hold by 0.052 ns from `scan_in[18]`, since the top's flow counted port budgets from its own registers and the flat block counts the partitions' registers too | the top's repair also holds every port to budgets counted from the whole block's mean clock arrival, and repairs setup and hold on copies of the extraction rules at the slow and fast corners' capacitance | `make flat-timing` on the release layout | *Flat hold at the top's scan inputs, and repair on each corner's extraction* |
+
 The interface and the specification state what the mended design does: the
 counting of a missed period, the lost-line margin and the cap of
 `LOCK_DELAY` at 10, the spread figures, the readiness of a segment enabled
-again, acquisition of one frame's line 0, when `CTRL.FREERUN` takes effect
+again, the lag of the attribute words behind the lock, acquisition of one frame's line 0, when `CTRL.FREERUN` takes effect
 in locked mode, and the resets, with the clock edges at which each side sees
 the other side's reset. The interface also gives the source's obligations
 (shared frame parity, at most one pair a core clock, at least 5 clocks
@@ -154,7 +160,7 @@ Closed:
 * the full RTL, the reference model and the testbench, which also runs in
   full in the project's simulator (`make bench-sim`); the crossing run
   carries 0.5% triangular down-spread at 30 to 33 kHz on every lane clock
-* the twelve faults above and the reset fault at the segment's crossings,
+* the thirteen faults above and the reset fault at the segment's crossings,
   and the two spread misses that release 1.0 listed (a lost BS costing the
   next line, and overflows at `LOCK_DELAY` 12)
 * the partition's mutant draw, which the new logic moved to 24 of 30: two
@@ -175,26 +181,24 @@ Closed:
   constraints of each level, mode and corner, and timing views of each
   corner from that corner's own extraction, each written in a session of its
   own
+* flat timing in every mode at both corners, with the top's ports repaired
+  to the flat block's budgets (record *Flat hold at the top's scan inputs,
+  and repair on each corner's extraction*)
 * the project's flat timing, clock, Gray-bus, scan shift, layout, antenna,
   floorplan and four-state checks, each with bad cases that it must fail on
 
 Open:
 
-* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.2 is
+* **Top sign-off.** The top's verdict is SIGNOFF OPEN, so release 1.3 is
   not signed off at the top.
 * **Top mutants**, 22 of 30 caught against the bar of 85% (row
-  `mso_top:mutants:all`). Survivors 12 and 28 are new and sit in
-  the test-mode bypasses of the mended crossings, which no sign-off run
+  `mso_top:mutants:all`), the same draw and survivors as in release 1.2.
+  Survivors 12 and 28 sit in the test-mode bypasses of the mended crossings, which no sign-off run
   exercises with lane resets in test mode. Four survivors act on the
   parser's end-mark logic in one partition instance each, where the sign-off
   bench loses lines only with the segments in step; the fix runs test that
   timing with segment 0 lagging, but stay out of the sign-off bench to keep
   it short (record *Surviving mutants and their tests*).
-* **Flat hold in shift and capture**, -0.052 ns at the fast corner on one
-  path, from `scan_in[18]` to the head of its chain in the top (rows
-  `flat:shift:fast:hold` and `flat:capture:fast:hold`). The sign-off
-  command's top timing, with the partitions' views, passed hold at
-  +0.065 ns. An ECO that delays the port was not run in this round.
 * **Die area of the top**, 6,477,016 um2 against the goal of 6,245,000 um2,
   3.7% over and 1.1% more than release 1.1 (row
   `mso_top:goals:die_area_um2`), for the cause above.
@@ -204,18 +208,18 @@ Open:
   xcheck-netlist-unknown-lanes` fails because lock follows the lane data, as
   the specification says it must (row `xcheck-netlist-unknown-lanes`). The
   check covers the power-up reset alone.
-* **Bench time.** The partition's sign-off bench took 41.9 s in the release
-  run against the target of 40 s (43.0 s in release 1.1), and the top's
-  38.2 s (37.9 s).
+* **Bench time.** Both sign-off benches ran under the target of 40 s in the
+  release run (38.5 s and 39.6 s), but the partition's took 41.9 s in the
+  run of release 1.2, so the margin depends on the load on the machine.
 * **Weaknesses found and not mended.** The parser marks a lost line's end
   by the timing of the last whole line, so a source that moves its BE later
   within a line could have a line marked ended before its header. With the
   cap of `LOCK_DELAY` at 10, the worst spread draw tried leaves 1 clock in
-  hand. A segment enabled again is ready without its header once a segment
-  ahead holds three lines besides the one shown; at exactly two lines of
-  skew that segment's owed header and the leading header can come in the
-  same clocks, and that line may then be blank on its port, which no run
-  tests. A BS more than 4 lane clocks late was not tested. If a lane clock
+  hand. The runs of a segment enabled again at two lines of skew enable only
+  segment 0, the slowest, with only its lane 1 late, between its line 2 and
+  line 3 headers, and leave out the line-time check, since the panel falls
+  back to segment 0 by about 165 clocks in one line when it is shown again;
+  no draw puts a header within the 30 clocks around the enable. A BS more than 4 lane clocks late was not tested. If a lane clock
   stops without its lane reset across a short core reset, the elastic
   buffer's write side never sees the core side stop and the segment delivers
   nothing until a lane reset; the interface asserts the lane reset while the
@@ -231,8 +235,12 @@ Open:
   survivors are 3, 8, 17 and 25, and 94, 99 and 102 in the control draw.
 * **Layout flow limits.** The top's flow times its shift mode with the
   partition's functional views; its ECO takes the partitions 40% earlier
-  for hold to cover that, and repairs on the nominal extraction with a
-  0.42 ns setup margin for the measured gap.
+  for hold to cover that. It repairs setup on a copy of the extraction rules
+  at the slow corner's capacitance (margin 0.6 ns), then on the kit's rules
+  with a 0.42 ns setup margin, then hold on a copy at the fast corner's
+  capacitance. Its estimate of the flat block's mean clock arrival reads the
+  partitions' inner arrivals from an ideal edge at their clock pins, which
+  puts it about 0.05 ns early, on the safe side for input hold.
 * **Metal fill** comes from our own script (`make fill`), since the kit's
   fills nothing outside a seal ring (record *Metal density of the final
   GDS*).
