@@ -49,7 +49,8 @@ own checks (record *Release run from a clean checkout*, section *Release
   unknown lanes failed and is listed.
 
 The release run's `make signoff` ended with exit status 0 after 3,757 s.
-@@CI@@ Commits after 91aa6f7 change only `runs/signoff.csv`, records,
+CI (`.ci/run` on a fresh clone with an empty HOME) passed on 8ff2ce5 in
+2,020 s. Commits after 91aa6f7 change only `runs/signoff.csv`, records,
 documents, the picture and `signoff/pending`.
 
 | Target | Limit | Partition | Top | Run |
